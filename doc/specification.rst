@@ -387,6 +387,43 @@ this, because an exact magnitude comparison per component does not fit the
 change's budget of 250 cells, and such a step can only follow a sign change
 of the error.
 
+A step grows a component's magnitude when it moves the component away from
+zero. At zero every nonzero step grows it, so a component at zero holds for
+either sign of the error. At the clamp limit a step beyond the limit grows the
+unclamped sum only, and the component holds where the base revision's clamp
+would have left it. A zero error leaves the component unchanged whether it
+holds or steps, so the ``eI`` test can be left out of an implementation.
+Examples for a set flag, with ``eI`` in the same units as ``I``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``I``
+     - ``eI``
+     - Next ``I``
+   * - 1,000
+     - 40
+     - 1,000 (held)
+   * - 1,000
+     - -40
+     - 960
+   * - -1,000
+     - -40
+     - -1,000 (held)
+   * - 0
+     - -40
+     - 0 (held)
+   * - 30
+     - -100
+     - -70
+   * - 8,388,607
+     - 5
+     - 8,388,607 (held)
+
+The flag is cleared while the engine is stopped, so the first three samples
+after a start are never held by it. A channel that is disabled holds as in
+the base revision.
+
 The latency, the schedule and every other rule are unchanged.
 
 Floorplan

@@ -107,3 +107,9 @@ max = 13
 figure = "cycles_per_sample"
 value = "bench_cycles / bench_dac_words"
 max = 4.0
+
+# outline frozen with the RTL: 2,733.6 x 1,822.4 um, 67 strap units, nearest 45% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4.97e6
+max = 4.99e6
