@@ -160,3 +160,9 @@ signoff: $(FINAL_GDS) $(CLOCK_REPORT)
 
 # Hand-off views
 include flow/handoff.mk
+
+# Anti-windup revision: patched sources, their synthesis and equivalence, the bench,
+# and the ECO on the routed base database
+-include eco/source.mk
+-include eco/bench.mk
+-include flow/eco.mk
