@@ -1,0 +1,49 @@
+# Anti-windup revision: the base RTL patched in a copy, its synthesis and equivalence
+
+ECO_BUILD ?= build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_PATCH := eco/rtl.patch
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+ECO_DIGEST := $(ECO_SRC)/inputs.sha256
+ECO_APPLIED := $(ECO_SRC)/rtl.applied
+ECO_SYNTH_V := $(ECO_BUILD)/synth/synth.v
+ECO_NETLIST ?= $(ECO_BUILD)/12_eco.v
+
+.PHONY: eco-rtl eco-synth eco-equiv eco-inputs
+
+eco-rtl: $(ECO_APPLIED)
+eco-synth: $(ECO_SYNTH_V)
+
+$(ECO_LOGS):
+	mkdir -p $@
+
+# The digest is rewritten only when the base RTL or the patch changes, so the
+# copy below is redone on a change of content and not on a change of date alone.
+$(ECO_DIGEST): eco-inputs
+	@mkdir -p $(@D)
+	@sha256sum rtl/*.sv $(ECO_PATCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Patched copy of the base RTL, refused on any reject, offset or fuzz
+$(ECO_APPLIED): $(ECO_DIGEST)
+	rm -rf $(ECO_SRC)/rtl $@
+	cp -r rtl $(ECO_SRC)/rtl
+	cd $(ECO_SRC) && patch -p1 --forward --no-backup-if-mismatch --fuzz=0 < $(abspath $(ECO_PATCH)) > patch.log \
+	  || { cat patch.log; exit 1; }
+	cat $(ECO_SRC)/patch.log
+	! grep -E 'Hunk|FAILED|reject|Reversed' $(ECO_SRC)/patch.log
+	test -z "$$(find $(ECO_SRC)/rtl -name '*.rej' -o -name '*.orig')"
+	touch $@
+
+# Patched RTL, with the base revision's synthesis settings
+$(ECO_SYNTH_V): $(ECO_APPLIED) $(SDC_FILES) tools/synth.tcl $(SRAM_LIBS) | $(ECO_LOGS)
+	SYNTH_DIR=$(ECO_BUILD)/synth SYNTH_TOP=$(TOP) SYNTH_PARAMS="LANES=$(LANES)" SYNTH_FILES="$(ECO_RTL_FILES)" \
+	SYNTH_SDC=$(FUNC_SDC) SYNTH_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" CELL_LEFS="$(CELL_LEF) $(SRAM_LEFS)" \
+	$(SYNTH_RUN) > $(ECO_LOGS)/synth.log 2>&1 || { tail -20 $(ECO_LOGS)/synth.log; exit 1; }
+	python3 scripts/count_cells.py $@ | tee $(ECO_BUILD)/synth/count.txt
+
+# A netlist of the revision against the patched RTL
+eco-equiv: $(ECO_NETLIST) $(ECO_SYNTH_V)
+	LANES=$(LANES) SLOW_LIB=$(SLOW_LIB) SRAM_LIBS="$(SRAM_LIBS)" THREADS=$(THREADS) \
+	$(EQUIV_SCRIPT) $(ECO_BUILD)/equiv $(TOP) $(ECO_NETLIST) $(ECO_BUILD)/synth/stages $(ECO_RTL_FILES)
