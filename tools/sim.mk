@@ -21,3 +21,15 @@ xcheck:
 	  +test=xcheck +seed=$(XCHECK_SEED) +period_ns=12.5 > $(XCHECK_DIR)/xcheck.log 2>&1
 	grep -E '^(SUMMARY|ERROR|BENCH)' $(XCHECK_DIR)/xcheck.log
 	tail -n 5 $(XCHECK_DIR)/xcheck.log | grep -q '^BENCH PASS'
+
+# One testbench run on RTL in the simulator, for checks of the project's own:
+# $(call SIM_BENCH,FOLDER,SOURCES,DEFINES,PLUSARGS) leaves FOLDER/sim.log.
+# The exit status is not the verdict: the caller reads the bench's last lines.
+SIM_BENCH = mkdir -p $(1) && printf '%s\n' \
+	  "-v $(XCHECK_KIT)/sky130_fd_sc_hd/verilog/primitives.v" \
+	  "-v $(XCHECK_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v" \
+	  $(XCHECK_KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+	  $(XCHECK_KIT)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+	  $(2) > $(1)/files.f && \
+	{ $(SIM4_TOOL) sim -f $(1)/files.f --top witney_dan_tb --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+	  $(addprefix -D,$(3)) --threads $(THREADS) $(4) > $(1)/sim.log 2>&1 || true; }
