@@ -1,0 +1,41 @@
+# Anti-windup revision: the testbench and model patched in a copy, and the revision's function checks
+
+ECO_SRC ?= build/eco/src
+ECO_TB := $(ECO_SRC)/tb
+ECO_BENCH_PATCH := eco/bench.patch
+ECO_BENCH_FILES := $(ECO_TB)/witney_dan_model.sv $(ECO_TB)/witney_dan_tb.sv
+ECO_LAG_DIR := build/eco_bench
+
+.PHONY: eco-bench eco-function eco-lag-fails
+
+# Fresh copy of tb/ with the revision's model and runs, refused on any reject, offset or fuzz
+eco-bench:
+	rm -rf $(ECO_TB)
+	mkdir -p $(ECO_SRC)
+	cp -r tb $(ECO_TB)
+	cd $(ECO_SRC) && patch -p0 --forward --no-backup-if-mismatch --fuzz=0 < $(abspath $(ECO_BENCH_PATCH)) > tb.patch.log \
+	  || { cat tb.patch.log; exit 1; }
+	! grep -E 'Hunk|FAILED|reject|Reversed' $(ECO_SRC)/tb.patch.log
+	test -z "$$(find $(ECO_TB) -name '*.rej' -o -name '*.orig')"
+
+# Sign-off's function checks of the revision: lock, design description, every bench run,
+# coverage and mutants, all on the patched RTL
+eco-function: eco-rtl eco-bench
+	signoff run signoff/witney_dan_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out build/signoff/eco_function
+
+# The flag must come from DAC word m - 3. A model built with a lag of 2 or 4 words has to
+# fail the slot run against the patched RTL, on a DAC word, while the lag of 3 passes it.
+ECO_LAG_RUN := +test=clip_slots +seed=13 +period_ns=12.5
+
+eco-lag-fails: eco-rtl eco-bench
+	$(call SIM_BENCH,$(ECO_LAG_DIR)/lag3,$(ECO_RTL_FILES) $(ECO_BENCH_FILES),,$(ECO_LAG_RUN))
+	grep -q '^BENCH PASS' $(ECO_LAG_DIR)/lag3/sim.log
+	! grep -q '^BENCH FAIL' $(ECO_LAG_DIR)/lag3/sim.log
+	for lag in 2 4; do \
+	  $(call SIM_BENCH,$(ECO_LAG_DIR)/lag$$lag,$(ECO_RTL_FILES) $(ECO_BENCH_FILES),WITNEY_DAN_FLAG_LAG=$$lag,$(ECO_LAG_RUN)); \
+	  grep -m 1 '^ERROR .* DAC sample' $(ECO_LAG_DIR)/lag$$lag/sim.log || exit 1; \
+	  grep -q '^BENCH FAIL' $(ECO_LAG_DIR)/lag$$lag/sim.log || exit 1; \
+	  ! grep -q '^BENCH PASS' $(ECO_LAG_DIR)/lag$$lag/sim.log || exit 1; \
+	  echo "lag of $$lag words: the slot run fails, as it must"; \
+	done
