@@ -1,0 +1,65 @@
+# Anti-windup ECO on the routed base database: logic edit, routing, finish, GDS, clock
+# report, scan shift and equivalence with the patched RTL
+
+ECO_START ?= build/flow
+ECO_BUILD ?= build/eco
+ECO_LOGS ?= $(ECO_BUILD)/logs
+ECO_SYNTH_V ?= $(ECO_BUILD)/synth/synth.v
+
+ECO_START_DEF := $(ECO_BUILD)/11_start.def
+ECO_EDIT_DB := $(ECO_BUILD)/12_1_edit.odb
+ECO_ROUTE_DB := $(ECO_BUILD)/12_2_route.odb
+ECO_DB := $(ECO_BUILD)/12_eco.odb
+ECO_DEF := $(ECO_BUILD)/12_eco.def
+ECO_V := $(ECO_BUILD)/12_eco.v
+ECO_GDS := $(ECO_BUILD)/$(TOP).gds
+ECO_CLOCK_REPORT := $(ECO_BUILD)/reports/clock/clock_report.rpt
+ECO_SCRIPTS := flow/eco_common.tcl flow/settings_backend.tcl $(FLOW_COMMON)
+
+# The base's own SRAM views, so that the ECO reads the same masters as its start
+ECO_SRAM_LEFS := $(addprefix $(ECO_START)/lef/,$(addsuffix .lef,$(SRAMS)))
+ECO_SRAM_LIBS := $(addprefix $(ECO_START)/lib/,$(SRAM_LIB_NAMES))
+ECO_ENV = BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_SYNTH=$(ECO_SYNTH_V) \
+  SRAM_LEFS="$(ECO_SRAM_LEFS)" SRAM_LIBS="$(ECO_SRAM_LIBS)"
+
+define run_eco_stage
+	$(ECO_ENV) $(PNR_RUN) -log $(ECO_LOGS)/$(1).log flow/$(1).tcl > /dev/null
+	python3 scripts/check_flow_log.py $(ECO_LOGS)/$(1).log
+endef
+
+.PHONY: eco eco-edit eco-route eco-finish eco-gds eco-clock-report eco-scan-shift
+
+eco-edit: $(ECO_EDIT_DB)
+eco-route: $(ECO_ROUTE_DB)
+eco-finish: $(ECO_DEF)
+eco-gds: $(ECO_GDS)
+eco-clock-report: $(ECO_CLOCK_REPORT)
+
+# The sign-off configuration compares the ECO with this copy of the start.
+$(ECO_START_DEF): $(ECO_START)/11_final.def
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_EDIT_DB): $(ECO_START)/11_final.odb $(ECO_SYNTH_V) $(ECO_START_DEF) flow/eco.tcl $(ECO_SCRIPTS) | $(ECO_LOGS)
+	$(call run_eco_stage,eco)
+
+$(ECO_ROUTE_DB): $(ECO_EDIT_DB) flow/eco_route.tcl $(ECO_SCRIPTS)
+	$(call run_eco_stage,eco_route)
+
+$(ECO_DB) $(ECO_DEF) $(ECO_V) &: $(ECO_ROUTE_DB) flow/eco_finish.tcl flow/reports.tcl $(ECO_SCRIPTS)
+	$(call run_eco_stage,eco_finish)
+
+$(ECO_GDS): $(ECO_DEF) scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $(ECO_DEF) --tech $(STREAM_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(ECO_SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS) \
+	  --top $(TOP) --out $@ > $(ECO_LOGS)/gds.log 2>&1 || { cat $(ECO_LOGS)/gds.log; exit 1; }
+
+$(ECO_CLOCK_REPORT): $(ECO_DB) scripts/clock_report.tcl
+	$(ECO_ENV) CLOCK_DB=$(ECO_DB) $(PNR_RUN) -log $(ECO_LOGS)/clock_report.log scripts/clock_report.tcl > /dev/null
+	grep "^Clock:\|^Slack:" $(ECO_LOGS)/clock_report.log
+
+eco-scan-shift: $(ECO_V)
+	SCAN_JOBS=$(THREADS) scripts/scan_shift.sh $(ECO_V)
+
+# eco-equiv proves ECO_NETLIST, which is the routed netlist unless given otherwise.
+eco: $(ECO_GDS) $(ECO_CLOCK_REPORT) eco-scan-shift eco-equiv
