@@ -7,6 +7,18 @@ synth = "build/eco/synth/synth.v"
 def = "build/eco/12_eco.def"
 gds = "build/eco/witney_dan.gds"
 
+# The ECO against the base's routed layout, copied by the ECO flow from its start. Signal
+# wiring changes on met4, so of the grid's layers only met5 and its vias are held.
+[frozen]
+start = "build/eco/11_start.def"
+keep = ["clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["met5", "via4"]
+# The clip flag copies are spare scan flops of the base renamed to the patched RTL's
+# registers, so the clock tree sees them as new sinks and the spares as gone sinks,
+# in the same places on the same leaves.
+except = ["gen_lane*.u_lane.clip_flag*", "spare_lane*_sdfrtp_*"]
+reason = "the lane clip flag copies are the lanes' spare scan flops renamed to the patched RTL's registers, on the clock leaves that the base tree gave the spares"
+
 # The SRAMs have a typical view only, which every corner takes as it is
 [[corner]]
 name = "ss_100C_1v60"
@@ -118,3 +130,9 @@ scheme = "static"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["shift"]
 reason = "in test_mode the reset pins drive the flops directly and stay inactive while shifting"
+
+# The ECO's own bound on disturbance: cells added or moved against the base layout
+[[goal]]
+figure = "eco_disturbance"
+value = "cells_added + cells_moved"
+max = 250
