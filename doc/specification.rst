@@ -451,6 +451,60 @@ with pins keeps a routing channel. The ADC input sits at the west end of the
 band, the output sums and DAC registers at the east end, and the register
 port and frame stream in the south channel.
 
+Channels and south pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every channel between macros, and between a macro and the core edge, is at
+least 60 um wide, because a macro's side faces carry its address and control
+pins (up to nine per face on met3). In the south row all channels have that
+width except one, the channel above the south pins, which takes the rest of
+the row. With four lanes the row holds 2,325.8 um of macros in a core
+2,722.6 um wide, so four channels of 60 um leave 156.8 um for the pin channel
+(155.5 um after the macros are put on the site grid).
+
+The width of the pin channel follows from the nets that must cross it from the
+south edge into the band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Count
+   * - Register port (``cfg_*``)
+     - 79
+   * - Frame stream (``frame_*``)
+     - 35
+   * - Clocks and resets
+     - 4
+   * - Test (``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``)
+     - 18
+   * - Side pins of the two macros beside the channel
+     - 15
+   * - Total
+     - 151
+
+North-south wires in the channel use met2 and met4, since met1 and met3 run
+east to west. met2 has a track every 0.46 um, and the router keeps 30% of it
+in reserve, which leaves 1.52 tracks per um. met4 has a track every 0.92 um.
+Its supply straps take about 5 um of every 27.2 um and the router keeps 10% in
+reserve, which leaves 0.80 tracks per um. Together that is 2.32 tracks per um.
+The cells placed in the channel need about half of that for their own wires
+and for detours, so the crossing nets may use the other half. The least pin
+channel is therefore 2 x 151 / 2.32 = 130 um, and the row's 155.5 um meets it.
+
+The 136 south pins stand two met2 tracks (0.92 um) apart and span 124 um,
+centred under the pin channel, so every pin net rises straight into it. Wider
+spacing would put pins under the neighbouring macros, whose nets then run east
+or west along the 34 um south channel first. That channel has about 45 free
+met3 tracks, because the cells in it use met1, and at 4.6 um spacing 59 pin
+nets had to run along it on one side of a 79 um channel. Global routing
+overflowed exactly there, at the south-east corner of the lane 1 table.
+
+The south row is therefore no longer centred on the north row. Each lane's
+table and frame buffer are still in the same order from west to east, and the
+largest shift against the partner across the band is 140 um, small against the
+band's height of about 900 um.
+
 Signals use met1 to met4. The grid has met1 rails, met4 straps running north
 to south in the standard-cell area, and met5 straps running east to west at
 the chip's pitch: VPWR and VGND alternate 54.4 um apart, each 3.2 um wide,

@@ -125,28 +125,31 @@ foreach inst $north {
   set x [expr {$x + $width + $channel}]
 }
 
-# The south row is mirrored so port 0 faces the band. Each macro is centred under its
-# partner where that keeps every channel, else the row gets equal channels.
+# The south row is mirrored so port 0 faces the band. Every channel of the row has the
+# least width except the one above the south pins, which takes the rest of the row. The
+# macros west of it are placed from the west end and the others from the east end.
+proc snap_up {value grid} { expr {ceil($value / $grid - 1e-9) * $grid} }
+proc snap_down {value grid} { expr {floor($value / $grid + 1e-9) * $grid} }
+set pin_channel_index [expr {$lanes / 2}]
 set places {}
-set east_edge $core_left
-foreach inst $south centre $centres {
-  set width [lindex [size_of $inst] 0]
-  set x [snap [expr {$centre - $width / 2}] 0.46]
-  if {$x - $east_edge < $floorplan(min_channel)} { set places {}; break }
+set x $core_left
+for {set index 0} {$index < $pin_channel_index} {incr index} {
+  set x [snap_up [expr {$x + $floorplan(min_channel)}] 0.46]
   lappend places $x
-  set east_edge [expr {$x + $width}]
+  set x [expr {$x + [lindex [size_of [lindex $south $index]] 0]}]
 }
-if {[llength $places] && $core_right - $east_edge < $floorplan(min_channel)} { set places {} }
-if {![llength $places]} {
-  set row_width 0.0
-  foreach inst $south { set row_width [expr {$row_width + [lindex [size_of $inst] 0]}] }
-  set gap [expr {($core_right - $core_left - $row_width) / ($lanes + 1)}]
-  set x [expr {$core_left + $gap}]
-  foreach inst $south {
-    lappend places [snap $x 0.46]
-    set x [expr {$x + [lindex [size_of $inst] 0] + $gap}]
-  }
+set pin_channel_west $x
+set east_places {}
+set x $core_right
+for {set index [expr {$lanes - 1}]} {$index >= $pin_channel_index} {incr index -1} {
+  set x [snap_down [expr {$x - $floorplan(min_channel) - [lindex [size_of [lindex $south $index]] 0]}] 0.46]
+  set east_places [linsert $east_places 0 $x]
 }
+set pin_channel_east [lindex $east_places 0]
+lappend places {*}$east_places
+set pin_channel [expr {$pin_channel_east - $pin_channel_west}]
+puts [format "Floorplan: south row channels of %.1f um, %.1f um above the south pins" $floorplan(min_channel) $pin_channel]
+if {$pin_channel < $floorplan(min_pin_channel)} { error "the south pin channel of $pin_channel um is under $floorplan(min_pin_channel) um" }
 foreach inst $south x $places {
   place_macro -macro_name [$inst getName] -location [list $x [snap $floorplan(south_channel) 0.005]] -orientation MX -exact
   $inst setPlacementStatus FIRM
@@ -203,7 +206,7 @@ foreach edge {west east south} {
   set pitch [expr {$edge eq "south" ? $floorplan(pin_pitch_south) : $floorplan(pin_pitch_side)}]
   set span [expr {([llength $pins] - 1) * $pitch}]
   if {$edge eq "south"} {
-    set start [snap [expr {($die_width - $span) / 2}] 0.46]
+    set start [snap [expr {($pin_channel_west + $pin_channel_east - $span) / 2}] 0.46]
   } else {
     set start [snap [expr {($band_low + $band_high - $span) / 2}] 0.68]
   }

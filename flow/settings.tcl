@@ -26,14 +26,18 @@ set floorplan(halo) 10.0
 # The kit's latch-up rule asks for a tap every 15 um along each well.
 set floorplan(tap_distance) 14.0
 set floorplan(tap_cell) sky130_fd_sc_hd__tapvpwrvgnd_1
+# The south row channel above the south pins carries every pin net north into the band,
+# and must hold at least this width (derived in the specification's floorplan section).
+set floorplan(min_pin_channel) 130.0
 # Channels narrower than this between macros of one row get a soft blockage.
 set floorplan(block_channels_below) 200.0
 # Pins sit on met3 at the west and east edges and on met2 at the south edge.
 set floorplan(pin_layer_side) met3
 set floorplan(pin_layer_south) met2
-# Pins stand seven met3 tracks or ten met2 tracks apart.
+# Side pins stand seven met3 tracks apart. South pins stand two met2 tracks apart, so that
+# the whole south cluster lies under its channel.
 set floorplan(pin_pitch_side) 4.76
-set floorplan(pin_pitch_south) 4.6
+set floorplan(pin_pitch_south) 0.92
 
 # Power grid
 # Rails on met1 follow the rows.
