@@ -1,57 +1,120 @@
-# Witney-DAN hand-off views for chip integration, from the routed database
+# Witney-DAN hand-off views for chip integration, from a routed revision
 
-HANDOFF := $(BUILD)/handoff
+# The base revision by default. The anti-windup revision takes the ECO's outputs through
+# a second make call that sets these variables.
+HANDOFF_BUILD ?= $(BUILD)
+HANDOFF_DB ?= $(FINAL_DB)
+HANDOFF_NETLIST ?= $(FINAL_V)
+HANDOFF_POWER_NETLIST ?= $(BUILD)/11_final_pg.v
+HANDOFF_GDS ?= $(FINAL_GDS)
+HANDOFF_ECO_BUILD ?= build/eco
+HANDOFF_ECO = HANDOFF_BUILD=$(HANDOFF_ECO_BUILD) HANDOFF_DB=$(HANDOFF_ECO_BUILD)/12_eco.odb \
+  HANDOFF_NETLIST=$(HANDOFF_ECO_BUILD)/12_eco.v HANDOFF_POWER_NETLIST=$(HANDOFF_ECO_BUILD)/12_eco_pg.v \
+  HANDOFF_GDS=$(HANDOFF_ECO_BUILD)/$(TOP).gds
+
+HANDOFF := $(HANDOFF_BUILD)/handoff
+HANDOFF_LOGS := $(HANDOFF_BUILD)/logs
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_ABSTRACT := $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_pg.v
-HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef)
-HANDOFF_COPIES := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).pins $(addprefix $(HANDOFF)/,$(notdir $(SDC_FILES)))
-HANDOFF_VIEWS := $(HANDOFF_ABSTRACT) $(HANDOFF_TIMING) $(HANDOFF_COPIES)
-HANDOFF_CHECK = python3 scripts/check_handoff.py --netlist $(HANDOFF)/$(TOP).v --power-netlist $(HANDOFF)/$(TOP)_pg.v
+HANDOFF_MODES := func shift
+HANDOFF_ABSTRACT := $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).pins
+HANDOFF_NETLISTS := $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_pg.v
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
+HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(mode)_$(corner).lib))
+HANDOFF_VIEWS := $(HANDOFF_ABSTRACT) $(HANDOFF_NETLISTS) $(HANDOFF)/$(TOP).gds $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIBS)
+HANDOFF_CHECK = python3 scripts/check_handoff.py --netlist $(HANDOFF)/$(TOP).v --power-netlist $(HANDOFF)/$(TOP)_pg.v \
+  --floorplan-pins $(BUILD)/$(TOP).pins
 
-# Functional constraints for the timing models, copied at run time without the driving
-# cells, which the models would otherwise count into every arc
-HANDOFF_SDC_DIR := $(BUILD)/handoff_sdc
-HANDOFF_SDC := $(HANDOFF_SDC_DIR)/$(notdir $(FUNC_SDC))
-HANDOFF_SDC_SOURCES := $(FUNC_SDC) constraints/witney_dan_io.sdc
+# Delivered constraints without the driving cells, for the timing models
+HANDOFF_MODEL_SDC := $(HANDOFF_BUILD)/handoff_sdc
 
-.PHONY: handoff handoff-check-fails
+# A delivered SDC read alone in the timer, from inside the hand-off folder as the chip reads it
+TIMER_RUN := sta -no_init -no_splash -exit
+check_sdc_alone = (cd $(HANDOFF) && CHECK_SDC=$(1) CHECK_LIB=$(SLOW_LIB) SRAM_LIBS="$(abspath $(SRAM_LIBS))" \
+  CHECK_NETLIST=$(TOP).v $(TIMER_RUN) $(CURDIR)/scripts/check_sdc_alone.tcl)
 
-handoff: $(HANDOFF_VIEWS)
-	$(HANDOFF_CHECK) --lef $(HANDOFF)/$(TOP).lef $(filter-out $(HANDOFF_ABSTRACT),$(HANDOFF_VIEWS))
+.PHONY: handoff handoff-revision handoff-check-fails handoff-sdc-check-fails
 
-$(HANDOFF) $(HANDOFF_SDC_DIR):
+handoff: handoff-revision
+	$(MAKE) handoff-revision $(HANDOFF_ECO)
+
+handoff-revision: $(HANDOFF_VIEWS)
+	$(HANDOFF_CHECK) --lef $(HANDOFF)/$(TOP).lef --pins $(HANDOFF)/$(TOP).pins $(filter-out $(HANDOFF_ABSTRACT) $(HANDOFF_NETLISTS),$(HANDOFF_VIEWS))
+	$(call check_sdc_alone,$(TOP)_func.sdc)
+	$(call check_sdc_alone,$(TOP)_shift.sdc)
+
+$(HANDOFF):
+	mkdir -p $@ $(HANDOFF_LOGS)
+
+$(HANDOFF_MODEL_SDC):
 	mkdir -p $@
 
-$(HANDOFF_SDC): $(HANDOFF_SDC_SOURCES) | $(HANDOFF_SDC_DIR)
-	for file in $(HANDOFF_SDC_SOURCES); do \
-	  sed -e '/^set_driving_cell/d' -e 's|^source constraints/|source $(HANDOFF_SDC_DIR)/|' $$file > $(HANDOFF_SDC_DIR)/$$(basename $$file) || exit 1; \
-	done
-	! grep -n "set_driving_cell\|^source constraints/" $(HANDOFF_SDC_DIR)/*.sdc
+$(HANDOFF_ABSTRACT) &: $(HANDOFF_DB) scripts/abstract_views.tcl $(SRAM_ANTENNA_LEFS) | $(HANDOFF)
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_DB=$(HANDOFF_DB) SRAM_LEFS="$(SRAM_ANTENNA_LEFS)" \
+	$(PNR_RUN) -log $(HANDOFF_LOGS)/handoff_abstract.log scripts/abstract_views.tcl > /dev/null
+	python3 scripts/check_flow_log.py $(HANDOFF_LOGS)/handoff_abstract.log
 
-$(HANDOFF_ABSTRACT) &: $(FINAL_DB) scripts/abstract_views.tcl flow/settings_backend.tcl $(SRAM_ANTENNA_LEFS) | $(HANDOFF) $(LOGS)
-	HANDOFF_DIR=$(HANDOFF) SRAM_LEFS="$(SRAM_ANTENNA_LEFS)" \
-	$(PNR_RUN) -log $(LOGS)/handoff_abstract.log scripts/abstract_views.tcl > /dev/null
-	python3 scripts/check_flow_log.py $(LOGS)/handoff_abstract.log
+# Parasitics, one session for each corner
+$(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_DB) flow/handoff_spef.tcl $(SRAM_ANTENNA_LEFS) | $(HANDOFF)
+	HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) HANDOFF_DB=$(HANDOFF_DB) SRAM_LEFS="$(SRAM_ANTENNA_LEFS)" \
+	$(PNR_RUN) -log $(HANDOFF_LOGS)/handoff_spef_$*.log flow/handoff_spef.tcl > /dev/null
+	python3 scripts/check_flow_log.py $(HANDOFF_LOGS)/handoff_spef_$*.log
 
-# One session for each corner
-$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(FINAL_DB) flow/handoff.tcl $(HANDOFF_SDC) $(SRAM_LIBS) $(SRAM_ANTENNA_LEFS) | $(HANDOFF) $(LOGS)
-	HANDOFF_CORNER=$* CORNER_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_DIR=$(HANDOFF) \
-	SRAM_LEFS="$(SRAM_ANTENNA_LEFS)" $(PNR_RUN) -log $(LOGS)/handoff_$*.log flow/handoff.tcl > /dev/null
-	python3 scripts/check_flow_log.py $(LOGS)/handoff_$*.log
+# Delivered constraints of each mode, with the port budgets' reference register found on
+# this layout at all three corners
+$(HANDOFF)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc constraints/witney_dan_io.sdc flow/handoff_sdc.tcl $(HANDOFF_DB) $(HANDOFF_SPEF) $(SRAM_LIBS) | $(HANDOFF)
+	MODE_SDC=$< IO_SDC=constraints/witney_dan_io.sdc CELL_LIB_DIR=$(CELL_LIB_DIR) HANDOFF_DIR=$(HANDOFF) \
+	HANDOFF_DB=$(HANDOFF_DB) SRAM_LEFS="$(SRAM_ANTENNA_LEFS)" \
+	$(PNR_RUN) -log $(HANDOFF_LOGS)/handoff_sdc_$*.log flow/handoff_sdc.tcl > /dev/null
+	python3 scripts/check_flow_log.py $(HANDOFF_LOGS)/handoff_sdc_$*.log
+	grep "^Reference:" $(HANDOFF_LOGS)/handoff_sdc_$*.log
 
-$(HANDOFF)/$(TOP).gds: $(FINAL_GDS) | $(HANDOFF)
+$(HANDOFF_MODEL_SDC)/%.sdc: $(HANDOFF)/%.sdc | $(HANDOFF_MODEL_SDC)
+	sed '/^set_driving_cell/d' $< > $@
+	! grep -n "set_driving_cell" $@
+
+# Timing models, one session for each corner and mode
+define timing_model
+	HANDOFF_CORNER=$* HANDOFF_MODE=$(1) CORNER_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib \
+	MODEL_SDC=$(HANDOFF_MODEL_SDC)/$(TOP)_$(1).sdc HANDOFF_DIR=$(HANDOFF) HANDOFF_DB=$(HANDOFF_DB) \
+	SRAM_LEFS="$(SRAM_ANTENNA_LEFS)" $(PNR_RUN) -log $(HANDOFF_LOGS)/handoff_$(1)_$*.log flow/handoff.tcl > /dev/null
+	python3 scripts/check_flow_log.py $(HANDOFF_LOGS)/handoff_$(1)_$*.log
+endef
+
+$(HANDOFF)/$(TOP)_func_%.lib: $(HANDOFF_DB) $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_MODEL_SDC)/$(TOP)_func.sdc flow/handoff.tcl $(SRAM_LIBS)
+	$(call timing_model,func)
+
+$(HANDOFF)/$(TOP)_shift_%.lib: $(HANDOFF_DB) $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_MODEL_SDC)/$(TOP)_shift.sdc flow/handoff.tcl $(SRAM_LIBS)
+	$(call timing_model,shift)
+
+# Copies of the revision's own views
+$(BUILD)/11_final_pg.v: $(FINAL_DB)
+
+$(HANDOFF)/$(TOP).gds: $(HANDOFF_GDS) | $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/$(TOP).pins: $(BUILD)/$(TOP).pins | $(HANDOFF)
+$(HANDOFF)/$(TOP).v: $(HANDOFF_NETLIST) | $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/%.sdc: constraints/%.sdc | $(HANDOFF)
+$(HANDOFF)/$(TOP)_pg.v: $(HANDOFF_POWER_NETLIST) | $(HANDOFF)
 	cp $< $@
 
-# The check, seen to fail on a LEF copy without the frame_last pin
-handoff-check-fails: $(HANDOFF_ABSTRACT)
-	mkdir -p $(BUILD)/bad
-	sed '/^  PIN frame_last$$/,/^  END frame_last$$/d' $(HANDOFF)/$(TOP).lef > $(BUILD)/bad/$(TOP)_no_frame_last.lef
-	! $(HANDOFF_CHECK) --lef $(BUILD)/bad/$(TOP)_no_frame_last.lef > $(LOGS)/handoff_check_bad.log
-	cat $(LOGS)/handoff_check_bad.log
-	grep -q "^FAIL .*: port frame_last has no LEF pin" $(LOGS)/handoff_check_bad.log
+# The checks, seen to fail on a LEF copy without the frame_last pin, on a pin list with one
+# pin moved, and on the design's own functional SDC, which sources a file that the chip lacks
+handoff-check-fails: $(HANDOFF_VIEWS)
+	mkdir -p $(HANDOFF_BUILD)/bad
+	sed '/^  PIN frame_last$$/,/^  END frame_last$$/d' $(HANDOFF)/$(TOP).lef > $(HANDOFF_BUILD)/bad/$(TOP)_no_frame_last.lef
+	! $(HANDOFF_CHECK) --lef $(HANDOFF_BUILD)/bad/$(TOP)_no_frame_last.lef --pins $(HANDOFF)/$(TOP).pins > $(HANDOFF_LOGS)/handoff_check_bad.log
+	cat $(HANDOFF_LOGS)/handoff_check_bad.log
+	grep -q "^FAIL .*: port frame_last has no LEF pin" $(HANDOFF_LOGS)/handoff_check_bad.log
+	sed 's/^\(south cfg_req met2\) [0-9.]*/\1 999.990/' $(HANDOFF)/$(TOP).pins > $(HANDOFF_BUILD)/bad/$(TOP)_moved.pins
+	! $(HANDOFF_CHECK) --lef $(HANDOFF)/$(TOP).lef --pins $(HANDOFF_BUILD)/bad/$(TOP)_moved.pins > $(HANDOFF_LOGS)/handoff_check_bad.log
+	cat $(HANDOFF_LOGS)/handoff_check_bad.log
+	grep -q "^FAIL .*: south cfg_req met2 999.990 0.500, the floorplan has" $(HANDOFF_LOGS)/handoff_check_bad.log
+
+handoff-sdc-check-fails: $(HANDOFF)/$(TOP).v
+	mkdir -p $(HANDOFF_BUILD)/bad
+	cp $(FUNC_SDC) $(HANDOFF_BUILD)/bad/$(TOP)_func_sourcing.sdc
+	! $(call check_sdc_alone,$(abspath $(HANDOFF_BUILD)/bad/$(TOP)_func_sourcing.sdc)) > $(HANDOFF_LOGS)/handoff_sdc_bad.log
+	cat $(HANDOFF_LOGS)/handoff_sdc_bad.log
+	grep -q "^FAIL .*couldn't read file \"constraints/witney_dan_io.sdc\"" $(HANDOFF_LOGS)/handoff_sdc_bad.log

@@ -1,18 +1,45 @@
-# Abstract LEF and final netlists of the routed block
-source flow/settings_backend.tcl
-set build $::env(BUILD)
+# Abstract LEF and pin list of a routed revision
 set handoff $::env(HANDOFF_DIR)
 set top $::env(TOP)
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(SRAM_LEFS) { read_lef $lef }
-read_db $build/11_final.odb
+read_db $::env(HANDOFF_DB)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# Netlists, the plain one without fill and the one with supplies for LVS
-write_verilog -remove_cells $finish(fillers) $handoff/$top.v
-write_verilog -include_pwr_gnd $handoff/${top}_pg.v
+# Pin list of this layout, in the floorplan's format and order
+set die [$block getDieArea]
+set edges {west {} east {} south {} north {}}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [$bpin getBBox]
+  if {[$box xMin] == [$die xMin]} {
+    set edge west
+    set along [$box yMin]
+  } elseif {[$box xMax] == [$die xMax]} {
+    set edge east
+    set along [$box yMin]
+  } elseif {[$box yMin] == [$die yMin]} {
+    set edge south
+    set along [$box xMin]
+  } else {
+    set edge north
+    set along [$box xMin]
+  }
+  set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
+  set line [format "%s %s %s %.3f %.3f" $edge [$bterm getName] $layer \
+    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  dict lappend edges $edge [list $along $line]
+}
+set pin_file [open $handoff/$top.pins w]
+puts $pin_file "# edge port layer x y"
+dict for {edge pins} $edges {
+  foreach pin [lsort -integer -index 0 $pins] { puts $pin_file [lindex $pin 1] }
+}
+close $pin_file
 
 # Supply pins on met5
 set met5 [[$block getTech] findLayer met5]

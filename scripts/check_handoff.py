@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Check the hand-off views: each one written and not empty, and the LEF's pins equal to the netlists' ports."""
+"""Check the hand-off views: each one written and not empty, the LEF's pins equal to the netlists' ports,
+and the layout's pin list equal to the floorplan's."""
 import argparse
 import pathlib
 import re
@@ -40,6 +41,29 @@ def netlist_ports(path):
     return ports
 
 
+def pin_list(path):
+    if not pathlib.Path(path).is_file():
+        return []
+    lines = [line.split() for line in pathlib.Path(path).read_text().splitlines()]
+    return [words for words in lines if words and not words[0].startswith("#")]
+
+
+def compare_pin_lists(layout, floorplan, label):
+    problems = []
+    placed = {words[1]: words for words in layout}
+    planned = {words[1]: words for words in floorplan}
+    for name in sorted(set(planned) - set(placed)):
+        problems.append(f"FAIL {label}: pin {name} is missing")
+    for name in sorted(set(placed) - set(planned)):
+        problems.append(f"FAIL {label}: pin {name} is not in the floorplan")
+    for name in sorted(set(placed) & set(planned)):
+        if placed[name] != planned[name]:
+            problems.append(f"FAIL {label}: {' '.join(placed[name])}, the floorplan has {' '.join(planned[name])}")
+    if not problems and [words[1] for words in layout] != [words[1] for words in floorplan]:
+        problems.append(f"FAIL {label}: pin order differs from the floorplan")
+    return problems
+
+
 def compare(pins, ports, label):
     problems = []
     for name in sorted(set(ports) - set(pins)):
@@ -56,11 +80,13 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--lef", required=True)
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--power-netlist", required=True)
+parser.add_argument("--pins", required=True, help="pin list written from the layout")
+parser.add_argument("--floorplan-pins", required=True, help="pin list written by the floorplan")
 parser.add_argument("views", nargs="*")
 args = parser.parse_args()
 
 problems = []
-views = [args.lef, args.netlist, args.power_netlist, *args.views]
+views = [args.lef, args.netlist, args.power_netlist, args.pins, *args.views]
 for view in views:
     path = pathlib.Path(view)
     if not path.is_file():
@@ -72,10 +98,11 @@ pins = lef_pins(args.lef)
 signal_pins = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
 problems += compare(signal_pins, netlist_ports(args.netlist), args.netlist)
 problems += compare(pins, netlist_ports(args.power_netlist), args.power_netlist)
+problems += compare_pin_lists(pin_list(args.pins), pin_list(args.floorplan_pins), args.pins)
 
 for line in problems:
     print(line)
 if problems:
     sys.exit(1)
 print(f"Hand-off: {len(views)} views written, LEF pins equal to the netlist ports "
-      f"({len(signal_pins)} signal, {len(pins) - len(signal_pins)} supply)")
+      f"({len(signal_pins)} signal, {len(pins) - len(signal_pins)} supply), pin list equal to the floorplan's")
