@@ -59,11 +59,10 @@ Clocks and resets
 -----------------
 
 ``clk_core`` (80 MHz) and ``clk_cfg`` (25 MHz) are asynchronous to each other.
-Both are balanced inside the engine. In the first routed run the
-``clk_core`` insertion delay was 3.66 to 3.94 ns at the slow corner and
-about 1.37 ns at the fast corner. Port budgets count from the mean clock
+Both are balanced inside the engine. Port budgets count from the mean clock
 arrival at the registers, so the chip's clock tree needs to account for that
-latency at each engine.
+latency at each engine. The figures of both revisions are under `Figures of
+the two revisions`_.
 
 Each reset must be held low for at least 200 ns with both clocks running.
 Two rules bind the logic next to the engine:
@@ -100,3 +99,154 @@ Timing at the ports
 
 Every port is timed with a ``sky130_fd_sc_hd__buf_4`` driver and a 20 fF
 load. Every output comes straight from a register.
+
+Revisions
+---------
+
+Two revisions are delivered. The base revision clamps each integrator only at
+its own limit. The anti-windup revision also holds a channel's integrator
+when the previous nuller DAC word clipped and the error would grow its I or
+Q magnitude. It is made by an ECO on the base's routed database, with the
+macros, clock trees and power grid unchanged. The anti-windup rule still
+awaits approval after the cryogenic tests.
+
+The ports, pins and pin order are the same in both revisions, so the chip
+can take either one without changing its own floorplan or routing. The
+hand-off check holds each revision's pin list, read from its own routed
+database, to the list that the base's floorplan wrote. Any pin that differs
+in edge, layer or position fails the hand-off.
+
+Figures of the two revisions
+----------------------------
+
+The base revision's figures come from run 7, the last run that gave SIGNOFF
+PASS. The ``clk_core`` latency at ss and its skew at every corner are from
+that run's record. The other latencies and the ``clk_cfg`` figures come from
+the clock report of a rebuild with the same scripts, whose ``clk_core``
+figures equal run 7's. Latency is taken from the clock port to each register's clock pin,
+midway between early and late, and skew is the spread over all registers of
+the clock.
+
+The anti-windup revision's figures follow its own sign-off run, and are
+entered here from that run. Until then the chip should plan with the base's
+figures, since the ECO leaves the clock trees and the power grid as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base revision (run 7)
+     - Anti-windup revision
+   * - ``clk_core`` latency, ss_100C_1v60
+     - 4.03 to 4.51 ns
+     - from its sign-off run
+   * - ``clk_core`` skew, ss_100C_1v60
+     - 477 ps
+     - from its sign-off run
+   * - ``clk_core`` latency, tt_025C_1v80
+     - 2.21 to 2.47 ns
+     - from its sign-off run
+   * - ``clk_core`` skew, tt_025C_1v80
+     - 259 ps
+     - from its sign-off run
+   * - ``clk_core`` latency, ff_n40C_1v95
+     - 1.46 to 1.61 ns
+     - from its sign-off run
+   * - ``clk_core`` skew, ff_n40C_1v95
+     - 150 ps
+     - from its sign-off run
+   * - ``clk_cfg`` latency (skew), ss / tt / ff
+     - 1.07 ns (4 ps) / 0.60 ns (2 ps) / 0.41 ns (2 ps)
+     - from its sign-off run
+   * - Power, sustained workload
+     - 99.4 mW (estimate, 54.1 mW of it the SRAMs' stated power)
+     - from its sign-off run
+   * - Static IR drop, worst rail
+     - 0.15% (2.4 mV, estimate)
+     - from its sign-off run
+
+Power and IR drop are estimates because the SRAMs have a typical view only.
+The IR drop is the engine's own grid fed over every met5 strap, and the
+chip's grid adds its own share.
+
+Hand-off views
+--------------
+
+``make handoff`` writes each revision's views into a folder of its own:
+``handoff`` in the base's build folder and in the ECO's build folder. Every
+file is written from that revision's routed database or copied from its
+final outputs, and the two folders hold the same file names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``witney_dan.gds``
+     - layout
+   * - ``witney_dan.lef``
+     - abstract, with signal pins and the met5 supply pins
+   * - ``witney_dan.v``, ``witney_dan_pg.v``
+     - routed netlist without fill, and with supply pins for LVS
+   * - ``witney_dan_CORNER.spef``
+     - extracted parasitics, largest RC at ss and smallest at ff
+   * - ``witney_dan_func.sdc``, ``witney_dan_shift.sdc``
+     - constraints of the two modes, standing alone
+   * - ``witney_dan_func_CORNER.lib``, ``witney_dan_shift_CORNER.lib``
+     - timing model of each mode
+   * - ``witney_dan.pins``
+     - placed pin list (edge, port, layer, position)
+
+CORNER is ``ss_100C_1v60``, ``tt_025C_1v80`` or ``ff_n40C_1v95``. Each
+SPEF, each timing model and each mode's SDC is written in a session of its
+own.
+
+Delivered constraints
+---------------------
+
+The design's own constraints source a file of port budgets that is common to
+both modes, and that file uses sign-off's helper to time the ports from the
+mean clock arrival. Neither can be read at the chip. We therefore resolve
+the reference on each revision's layout and deliver one file per mode that
+needs nothing else:
+
+* The common file is written inline in place of its ``source`` line.
+* The helper is no longer sourced. For each clock, the register whose clock
+  pin lies nearest the mean arrival at all three corners is found with the
+  layout's parasitics, and the port budgets name it as their reference:
+
+  .. code-block:: tcl
+
+     set outside [list -clock clk_core -reference_pin [get_pins {gen_lane\[1\].u_lane.u_demod.product_i\[17\]$_DFF_P_/CLK}]]
+
+* ``set_propagated_clock [all_clocks]`` is added, because the reference
+  only counts with the built clock trees.
+
+The register is chosen again for every revision and every build, and its
+name differs between them. On the base layout it lay within 1 ps of the mean
+arrival at every corner. The driving cells stay in the delivered SDC.
+
+``make handoff`` reads each delivered SDC alone in OpenSTA, from inside the
+hand-off folder, against the delivered netlist, the kit's slow Liberty and
+the SRAM views. Any warning or error while reading fails the hand-off. The
+same check fails on the design's own functional SDC, which sources a file
+that the hand-off folder lacks (``make handoff-sdc-check-fails``).
+
+Timing models
+-------------
+
+The timing models are written from the delivered SDC of their mode with the
+``set_driving_cell`` lines removed, because the model would count the driver
+into every arc and the chip adds its own. Each corner's model is written in
+a session with that corner alone, since a session with several corners gives
+the fast model the slow clock-to-output.
+
+A model holds arcs, not clock periods, so the shift models time the 20 MHz
+shift only with the chip's own shift SDC. In the shift mode ``test_mode``
+bypasses the reset synchronizers, and the arcs of ``rst_core_n`` and
+``rst_cfg_n`` are therefore the ones that differ between the two models. The
+functional inputs keep their arcs in the shift model, because the kit's scan
+flops check their data input whatever the scan enable. At 50 ns these arcs
+leave wide margins. Path exceptions with ``-through`` or ``-to`` are left out
+of the models, which makes them slightly tighter than the block.
+

@@ -98,11 +98,13 @@ four-state reset check, the floorplan and scan targets on the final layout,
 and the clock report (skew and insertion delay). It runs outside CI and takes
 about an hour, most of it in DRC.
 
-`make handoff` writes the hand-off views of the routed design into the
-build folder: GDS, abstract LEF, Liberty and SPEF for each corner, the
-netlists with and without supply pins, the SDC of both modes and the pin list,
-and checks that the LEF's pins equal the netlist's ports. doc/integration.rst
-has the notes for placing the block on the chip.
+`make handoff` writes the hand-off views of both revisions, each into a
+`handoff` folder of its own: GDS, abstract LEF, SPEF for each corner, a
+Liberty model for each corner and mode, the netlists with and without supply
+pins, a stand-alone SDC for each mode and the pin list. It checks that the
+LEF's pins equal the netlist's ports, that the pin list equals the base's
+floorplan, and that each SDC reads alone in OpenSTA. doc/integration.rst has
+the notes for placing the block on the chip.
 
 Other targets: `make placed`, `make picture`, `make scan-shift` (the scan
 shift simulation through every chain of the placed netlist, about 3 minutes),
