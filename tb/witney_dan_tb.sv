@@ -2547,7 +2547,84 @@ module witney_dan_tb;
     for (int lane = 0; lane < LANES; lane++)
       for (int entry = 0; entry < TABLE_WORDS; entry += 16)
         reg_check(table_address(lane, entry));
+    reset_before_ack_seen();
     drain_frames();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // core reset after the core's acknowledge and before the front has seen it
+
+  // The acknowledge reaches clk_cfg through a two-flop synchronizer and cfg_ack comes
+  // from a register behind it, so the front first samples the acknowledge two clk_cfg
+  // periods before cfg_ack rises. We time one undisturbed request, repeat it with the
+  // same clock phases, and assert the reset after the last clk_core edge before that
+  // sample. The acknowledge is then already up, but the front has not seen it, so the
+  // request must be performed again after the reset.
+  task automatic reset_before_ack_seen();
+    realtime reference_start;
+    realtime reference_ack;
+    realtime core_edge;
+    realtime start;
+    realtime first_sample;
+    realtime last_core_edge;
+    realtime reset_time;
+    logic [31:0] value;
+    bit is_write;
+
+    @(posedge clk_core);
+    core_edge = $realtime;
+    for (int round = 0; round < 2; round++) begin
+      is_write = round == 1;
+
+      // reference request
+      reg_write(ADDR_DECIM, 32'd7);
+      wait_cfg(4);
+      reference_start = $realtime;
+      fork
+        raw_request(is_write, ADDR_DECIM, 32'd5, CFG_TIMEOUT);
+        begin
+          @(posedge cfg_ack);
+          reference_ack = $realtime;
+        end
+      join
+      model.reg_write(ADDR_DECIM, is_write ? 32'd5 : 32'd7);
+      reg_write(ADDR_DECIM, 32'd7);
+
+      // the same request from the same phase of both clocks
+      do
+        @(negedge clk_cfg);
+      while ($realtime - reference_start < 1000.0
+             || $rtoi(($realtime - reference_start) * 1000.0 + 0.5) % $rtoi(core_period_ns * 1000.0 + 0.5) != 0);
+      start = $realtime;
+      first_sample = reference_ack - 2.0 * cfg_period_ns + (start - reference_start);
+      last_core_edge = core_edge
+                       + real'($floor((first_sample - core_edge - 0.001) / core_period_ns)) * core_period_ns;
+      reset_time = (last_core_edge + first_sample) / 2.0;
+      fork
+        raw_request(is_write, ADDR_DECIM, 32'd5, CFG_TIMEOUT);
+        begin
+          #(reset_time - $realtime);
+          rst_core_n = 0;
+          #(RESET_NS);
+          rst_core_n = 1;
+        end
+      join
+
+      check_count++;
+      if (!access_ack_seen)
+        fail("request across a core reset before the front saw the acknowledge: never acknowledged");
+      if (is_write) begin
+        read_value(ADDR_DECIM, value);
+        if (value !== 32'd5)
+          fail($sformatf("write caught by a core reset before the front saw the acknowledge left DECIM 0x%08h, not performed again",
+                         value));
+        model.reg_write(ADDR_DECIM, value);
+      end
+      else if (access_rdata !== 32'd10)
+        fail($sformatf("read caught by a core reset before the front saw the acknowledge returned 0x%08h, not the value after the reset",
+                       access_rdata));
+      reg_check(ADDR_DECIM);
+    end
   endtask
 
   // -------------------------------------------------------------------------
