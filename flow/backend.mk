@@ -26,7 +26,7 @@ SRAM_ANTENNA_LEFS := $(addprefix $(BUILD)/lef/,$(addsuffix .lef,$(SRAMS)))
 
 export TYPICAL_LIB RC_RULES_DIR
 
-.PHONY: spares cts route route-repair finish gds clock-report backend
+.PHONY: spares cts route route-repair finish gds clock-report backend worst-paths
 
 spares: $(SPARES_DB)
 cts: $(CTS_DB)
@@ -69,6 +69,19 @@ $(CLOCK_REPORT): $(FINAL_DB) scripts/clock_report.tcl
 	CLOCK_DB=$(FINAL_DB) SRAM_LEFS="$(SRAM_ANTENNA_LEFS)" \
 	$(PNR_RUN) -log $(LOGS)/clock_report.log scripts/clock_report.tcl > /dev/null
 	grep "^Clock:\|^Slack:" $(LOGS)/clock_report.log
+
+# Worst paths of the final database, committed under runs/ with this target as its generator.
+# RUN_NAME, when given, names the run in the excerpt's first line.
+WORST_PATHS := runs/worst_paths.txt
+SIGNOFF_PARASITICS := build/signoff/$(TOP)/parasitics
+RUN_NAME ?=
+
+worst-paths: $(FINAL_DB) scripts/worst_paths.tcl
+	mkdir -p $(BUILD)/reports/worst_paths
+	PATHS_DB=$(FINAL_DB) PATHS_FILE=$(WORST_PATHS) PATHS_SIGNOFF_DIR=$(SIGNOFF_PARASITICS) \
+	PATHS_LABEL="$(FINAL_DB)$(if $(RUN_NAME), of $(RUN_NAME))" SRAM_LEFS="$(SRAM_ANTENNA_LEFS)" \
+	$(PNR_RUN) -log $(BUILD)/reports/worst_paths/worst_paths.log scripts/worst_paths.tcl > /dev/null
+	grep "^Parasitics:\|^Worst paths:" $(BUILD)/reports/worst_paths/worst_paths.log
 
 # The sign-off configuration names the SRAM views with gate areas
 early function: $(SRAM_ANTENNA_LEFS)
