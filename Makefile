@@ -103,10 +103,6 @@ check-floorplan-fails: $(PLACED_DEF)
 picture: $(PLACED_DEF)
 	$(VIEW_RUN) scripts/picture.tcl > $(LOGS)/picture.log 2>&1
 
-# The README's small picture, committed with this target as its generator
-doc-picture: $(PLACED_DEF)
-	PICTURE_RESOLUTION=2.6 PICTURE_FILE=doc/placed.png $(VIEW_RUN) scripts/picture.tcl > $(LOGS)/doc_picture.log 2>&1
-
 # Placed netlist against the RTL
 equiv: $(PLACED_DEF)
 	LANES=$(LANES) SLOW_LIB=$(SLOW_LIB) SRAM_LIBS="$(SRAM_LIBS)" THREADS=$(THREADS) \

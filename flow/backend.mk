@@ -26,7 +26,7 @@ SRAM_ANTENNA_LEFS := $(addprefix $(BUILD)/lef/,$(addsuffix .lef,$(SRAMS)))
 
 export TYPICAL_LIB RC_RULES_DIR
 
-.PHONY: spares cts route route-repair finish gds clock-report backend worst-paths
+.PHONY: spares cts route route-repair finish gds clock-report backend worst-paths readme-picture
 
 spares: $(SPARES_DB)
 cts: $(CTS_DB)
@@ -90,3 +90,10 @@ early function: $(SRAM_ANTENNA_LEFS)
 routed-picture: $(FINAL_DEF)
 	PICTURE_RESOLUTION=2.6 PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=runs/routed.png SRAM_LEFS="$(SRAM_ANTENNA_LEFS)" \
 	$(VIEW_RUN) scripts/picture.tcl > $(LOGS)/routed_picture.log 2>&1
+
+# The README's picture of the routed design, committed under doc/ with this target as its
+# generator. At 2.6 um a pixel the rows, the wires and the macros stay apart in about 100 KB.
+readme-picture: $(FINAL_DEF) scripts/layout_picture.py
+	python3 scripts/layout_picture.py --def $(FINAL_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_ANTENNA_LEFS) \
+	  --resolution 2.6 --out doc/layout.png
+	test $$(stat -c %s doc/layout.png) -le 204800

@@ -10,11 +10,13 @@ through a 32-bit frame stream, and a four-phase register port on a separate
 25 MHz clock configures the engine. The block is closed flat with eight SRAMs
 (a sine table and a frame buffer per lane).
 
-![Placed layout: tables and frame buffers in two alternating rows, lanes in the band between](doc/placed.png)
+![Routed layout: tables and frame buffers in two alternating rows, lanes in the band between](doc/layout.png)
 
-The picture is the placed design of run 5 (see runs/runs.rst), made by
-`make doc-picture`. runs/routed.png shows the routed layout of run 7, made by
-`make routed-picture`.
+The picture is the routed layout, made by `make readme-picture` from the final
+DEF. It shows the eight macros, the standard-cell rows in two shades (N and FS)
+and the signal wires on met2 (blue), met3 (green) and met4 (orange). The power
+grid is left out because it would cover every wire at this scale.
+runs/routed.png shows the routed layout of run 7, made by `make routed-picture`.
 
 ## Targets and results
 
@@ -117,7 +119,8 @@ The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS is signed off. The synthesis, place-and-route, simulation
 and equivalence tools are named only under tools/, whose README gives their
 versions and which tool runs each step. The flow also uses OpenROAD (for
-pictures), Verilator and KLayout, and the sky130A kit in `$PDK_ROOT`.
+pictures), Verilator and KLayout, and the sky130A kit in `$PDK_ROOT`. The
+README's picture needs KLayout's Python module (`klayout`) in `python3`.
 
 ## Layout of the repository
 
