@@ -62,20 +62,41 @@ Open: the anti-windup revision (the late change) is not built yet. Its rule is
 in the specification, and spare cells for it stand beside each lane's
 integrator and the output sums.
 
-Mutants: sign-off's bars are met (28 of 30 caught, and 19 of 20 in control
-logic). The three survivors were each read against the RTL:
+Mutants: sign-off's bars are met (29 of 30 caught, and 18 of 20 in control
+logic). Run 7 also left the register port's core acknowledge without its reset
+alive. With that mutant a core reset leaves the acknowledge up while the
+request is up, so a request that the core had acknowledged but the front had
+not yet sampled completes with the value read before the reset. The interface
+asks for the request to be performed again after the reset. The `reset_core`
+run now times one request, repeats it at the same clock phases and asserts the
+reset between the core's acknowledge and the front's first sample of it, which
+catches the mutant.
 
-- the register port's core acknowledge without reset, which can only move the
-  outcome of a request caught by a core reset from one outcome that the
-  interface allows to the other;
-- a compare in the timebase's period count, whose changed value is held only
-  in a slot where nothing reads it;
-- the window length taken in every cycle of a window's last sample, which
-  only loads early the value that the next step loads anyway.
+The three survivors were each read against the RTL, and no test at the ports
+can tell them from the design:
 
-No test can tell the last two from the design, and the first changes nothing
-that the interface fixes. They are listed here as known weaknesses of the
-mutant set, not as caught.
+- The timebase's period count steps at the end of slot 2 instead of slot 3
+  (`slot[0]` inverted in `slot == 2'd3`). It is one ahead only during slot 3,
+  and its readers (the window step in slot 2 and the carry load in slot 0)
+  see the same value. A stop holds it and the next alignment clears it, as in
+  the design.
+- The window length is loaded in every cycle of a window's last sample
+  (`window_step` stuck at 1 for `window_k`). It then takes `DECIM.K`, the
+  value that the next window step loads anyway. Nothing reads it early: the
+  frame takes its length in the cycle after the step that starts the last
+  sample, before the first early load, and the rounding half is used only in a
+  window's first sample, which is never its last because `DECIM.K` is at
+  least 4.
+- Lane 1's `amplitude_valid` is stuck at 1, and it only enables the
+  decimator's sums. They then also load before the first integrator result
+  after a start, and while stopped. The first sample's results reach the
+  decimator in cycles a + 8 to a + 11 (a is the aligning cycle), which are
+  exactly the cycles in which window 0's first-sample flag is set, so each
+  channel's first real update restarts its sum from the rounding half. A frame
+  word reads a sum only after that channel's update in the window's last
+  sample, and no frame is written while stopped, so every frame is the same.
+
+They are listed here as known weaknesses of the mutant set, not as caught.
 
 The block is one flat level, so flat timing across a hierarchy has nothing to
 judge.
@@ -108,7 +129,13 @@ LEF's pins equal the netlist's ports, that the pin list equals the base's
 floorplan, and that each SDC reads alone in OpenSTA. doc/integration.rst has
 the notes for placing the block on the chip.
 
-Other targets: `make placed`, `make picture`, `make scan-shift` (the scan
+`make worst-paths` writes runs/worst_paths.txt, the three worst setup and
+hold paths of the final database in short form, each named by its structure,
+and the worst setup slack of the integrator step and of the output sums. It
+times sign-off's own extraction when that is newer than the database.
+
+Other targets: `make placed`, `make picture`, `make readme-picture`,
+`make scan-shift` (the scan
 shift simulation through every chain of the placed netlist, about 3 minutes),
 `make scan-self-test` (the same check seen to fail on a broken chain), and
 `make versions`.
