@@ -127,7 +127,7 @@ scan-self-test: $(PLACED_DEF)
 	scripts/scan_shift.sh --self-test $(BUILD)/6_placed.v
 
 # Continuous integration, in the order of .ci/run
-CI_STEPS := function ci-flow equiv early xcheck
+CI_STEPS := function eco-function ci-flow equiv early xcheck
 
 ci: $(CI_STEPS)
 
@@ -152,6 +152,20 @@ signoff: $(FINAL_GDS) $(CLOCK_REPORT)
 	$(MAKE) xcheck || status=1; \
 	CHECK_DEF=$(FINAL_DEF) $(PNR_RUN) -log $(LOGS)/check_floorplan_final.log scripts/check_floorplan.tcl > /dev/null || status=1; \
 	cat $(CLOCK_REPORT); \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+# The anti-windup revision: the ECO on the routed base with its scan shift and equivalence,
+# then its whole sign-off, the four-state check on the patched sources and the floorplan
+# and scan targets on its layout
+.PHONY: signoff-eco
+signoff-eco:
+	status=0; \
+	$(MAKE) eco eco-rtl eco-bench || exit 1; \
+	signoff run signoff/witney_dan_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) xcheck XCHECK_DIR=$(ECO_BUILD)/xcheck XCHECK_RTL="$(ECO_RTL_FILES)" XCHECK_BENCH="$(ECO_TB)/witney_dan_model.sv $(ECO_TB)/witney_dan_tb.sv" || status=1; \
+	CHECK_DEF=$(ECO_DEF) BUILD=$(ECO_START) $(PNR_RUN) -log $(ECO_LOGS)/check_floorplan_final.log scripts/check_floorplan.tcl > /dev/null || status=1; \
+	cat $(ECO_CLOCK_REPORT); \
 	exit $$status
 
 # Hand-off views
@@ -159,6 +173,6 @@ include flow/handoff.mk
 
 # Anti-windup revision: patched sources, their synthesis and equivalence, the bench,
 # and the ECO on the routed base database
--include eco/source.mk
--include eco/bench.mk
--include flow/eco.mk
+include eco/source.mk
+include eco/bench.mk
+include flow/eco.mk
