@@ -371,7 +371,7 @@
    // core reset seen at the pins
  
    function automatic void flush_core_state();
-@@ -2940,8 +3155,139 @@
+@@ -3017,8 +3232,139 @@
    endtask
  
    // -------------------------------------------------------------------------
@@ -511,7 +511,7 @@
    initial begin
      real cfg_phase_ns;
      real watchdog_ns;
-@@ -2964,11 +3310,26 @@
+@@ -3041,11 +3387,26 @@
      note($sformatf("test %s, seed %0d, clk_core %0.3f ns, clk_cfg phase %0.2f ns", test_name,
                     seed, core_period_ns, cfg_phase_ns));
  
@@ -543,7 +543,7 @@
      fork
        begin
          #(watchdog_ns);
-@@ -2988,32 +3349,22 @@
+@@ -3065,32 +3426,22 @@
      rst_cfg_n = 1;
      @(negedge clk_cfg);
  
