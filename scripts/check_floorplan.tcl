@@ -283,7 +283,7 @@ proc loads_through_buffers {net} {
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[regexp {__(buf|bufbuf|clkbuf|inv|clkinv|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$} [[$inst getMaster] getName]]} {
+      if {[regexp {__(buf|bufbuf|bufinv|clkbuf|inv|clkinv|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
         }
