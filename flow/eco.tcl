@@ -244,15 +244,15 @@ foreach lane $lanes {
   set follower [lindex $link 1]
   wire $flag SCD [[$follower findITerm SCD] getNet]
   # The enable comes from the nearest branch of the scan_en tree with room for one more pin.
-  set enable {}
+  set branch {}
   foreach net [$block getNets] {
     if {![string match scan_enable_* [$net getName]]} continue
     if {[llength [$net getITerms]] - 1 >= $scan(enable_fanout)} continue
     set gap [distance [centre [[$net getFirstOutput] getInst]] [centre $flag]]
-    if {$enable eq {} || $gap < [lindex $enable 0]} { set enable [list $gap $net] }
+    if {$branch eq {} || $gap < [lindex $branch 0]} { set branch [list $gap $net] }
   }
-  if {$enable eq {}} { error "no branch of scan_en has room for the lane $lane clip flag" }
-  wire $flag SCE [lindex $enable 1]
+  if {$branch eq {}} { error "no branch of scan_en has room for the lane $lane clip flag" }
+  wire $flag SCE [lindex $branch 1]
   wire $follower SCD $flag_net
   puts "ECO: lane $lane clip flag [plain_name [$flag getName]] on [$clock_net getName], scan link into [plain_name [$follower getName]]"
 
