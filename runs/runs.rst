@@ -89,6 +89,26 @@ cell area without taps. A dash means the stage did not produce the figure.
      - 0 (router), DRC and LVS pass
      - 507,559
      - `Sign-off pass`_
+   * - 8
+     - 9580a86
+     - routed, GDS, sign-off stopped before the decks
+     - +0.76 (flow)
+     - 0
+     - +0.13 (flow)
+     - 0 (14 gcell edges over the adjusted capacity, all with free tracks)
+     - 0 (router)
+     - see `South pin channel and clock skew`_
+     - `South pin channel and clock skew`_
+   * - 9
+     - 714af9c
+     - anti-windup ECO on run 8, GDS
+     - +0.76 (flow)
+     - 0
+     - +0.13 (flow)
+     - 0
+     - 0 (router)
+     - 85 cells added
+     - `Anti-windup ECO`_
 
 Lane count
 ----------
@@ -289,6 +309,109 @@ the final layout, at two faults of the check itself: it did not follow the
 hold delay cells that repair had put on a chain, and it counted the unused
 spare flops as flops off every chain. Both were mended, and the mended check
 passed on the same final DEF.
+
+South pin channel and clock skew
+--------------------------------
+
+Run 7's global routing overflowed at the south-east corner of the lane 1
+table, at (1297, 0) um. All 136 south pins stood 4.6 um apart over 621 um,
+above a 79 um channel of the south row. The 59 pin nets west of the channel
+ran east along the 34 um south channel first, which has about 45 free met3
+tracks. The floorplan now gives every south-row channel 60 um except the one
+above the pins, which takes the rest (155.5 um), and the pins stand 0.92 um
+apart under it (the derivation is in the specification's floorplan section).
+A first try at 1.38 um put 11 pins on each side under the macros and still
+left an overflow of 2 tracks at the same corner, so the pitch went to 0.92 um.
+
+The clock report of run 7 showed why its skew rose. Its latest sinks were the
+317 registers of the south channel (stream queue and the lane 1 table's port 1
+read registers), at up to 4.51 ns. Their branch left the root buffer beside
+the clk_core pin, went to the tree's centre at (1458, 1253) um, came back
+down through the crowded channel on a net of 1,543 um for a 650 um span, and
+then took four delay buffers. With the channel open, the root buffer stands in
+the band above it at (1410, 421) um, and the south-channel sinks lie between
+3.42 and 3.57 ns. The remaining skew is set by gated branches (the latest
+registers sit behind the channel register clock gates of lane 1), which the
+tree builder balances coarsely.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow extraction)
+     - Run 7 layout
+     - Run 8
+   * - Global route overflow
+     - 611, then 12 tracks
+     - 0
+   * - Routed repair rounds
+     - 4
+     - 1 (nothing left to repair)
+   * - clk_core skew slow / typical / fast (ps)
+     - 477 / 259 / 150
+     - 258 / 107 / 69
+   * - clk_core mean latency slow / typical / fast (ns)
+     - 4.20 / 2.31 / 1.52
+     - 3.55 / 1.94 / 1.29
+   * - Port registers, farthest from the mean, slow (ps)
+     - +306
+     - -67
+   * - clk_core setup, slow (ns)
+     - +0.83 (sign-off)
+     - +0.76 (flow)
+   * - clk_core hold, fast (ns)
+     - +0.11 (sign-off)
+     - +0.13 (flow)
+
+A whole sign-off of run 8 was started and stopped after 684 s, to be started
+again with ``--record``. By then 26 checks had passed, among them bench,
+crossings, equiv, rtl, gatesim, slack, corners, electrical, clocks, placement,
+routing, power and ir. DRC, LVS and the record check did not finish, and the
+run was not started again before the end of this work, so run 8 is not signed
+off. The floorplan check passed on its final DEF after the chain trace was
+taught the ``bufinv`` cells that repair puts on long chain links.
+
+Anti-windup ECO
+---------------
+
+``make eco`` on run 8's final database: the logic edit with spares, a local
+repair, incremental routing of 375 nets, antenna jumpers on 3 nets, fill and
+GDS, in about 6 minutes. No tool computes a functional patch, and the changed
+registers' whole fan-in cones (every amplitude and state flop of each
+integrator) are far over the budget, so the edit adds only the new logic: per
+lane the clip flag copy (a renamed spare scan flop with a spare mux in front)
+and per component a hold term joined to the existing enable of the
+integrator's select. The enable's fan-out is traced to the I and Q registers
+and gates that reach both sides are cloned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells added (the ECO's own count)
+     - 85 (64 in the zero tests, 11 clones, 10 repair buffers)
+   * - Spares used
+     - 48, 4 of them renamed as the flag flops
+   * - Cells moved or resized
+     - 0
+   * - Integrator step setup, slow, before and after (ns)
+     - +1.099 / +1.087
+   * - Integrator step hold, fast, before and after (ns)
+     - +0.277 / +0.308
+   * - clk_core skew slow / typical / fast (ps)
+     - 260 / 108 / 69
+   * - Router violations
+     - 0
+
+The scan shift simulation passed on every chain of the ECO netlist, the
+equivalence check proved it equal to the patched RTL, and the floorplan check
+passed on its DEF. On an earlier start database (run 7's layout) the same
+script gave sign-off's figures cells_added 89 and cells_moved 1, and the
+frozen, equiv, timing, placement, routing and antenna groups passed. A
+first run on run 8 failed the floorplan check, because the flag flops took
+the scan enable of their chain neighbour and one branch of the tree reached 25
+pins. The flags now take the nearest branch with room. The ECO has had no
+whole sign-off.
 
 Checks seen to fail
 -------------------

@@ -47,20 +47,41 @@ corner (skew 150 ps).
 
 ## Status
 
-The base revision is signed off: run 7 gave SIGNOFF PASS, and the project's
-own checks in `make signoff` passed (the scan shift through every chain of the
-final netlist, the four-state reset check, and the floorplan and scan targets
-after two faults of that check were mended, see runs/runs.rst). signoff/pending
-is empty.
+Not signed off at the current commit. Run 7 (commit 2da097a) gave SIGNOFF
+PASS on the base revision, and the figures above are its own. Since then the
+floorplan changed (run 8: a 155.5 um channel above the south pins, pins 0.92
+um apart under it), which took global routing from 12 tracks of overflow to
+none, the routed repair from four rounds to one, and the slow-corner
+`clk_core` skew from 477 ps to 258 ps (typical 107 ps, fast 69 ps). A whole
+sign-off of run 8 was stopped after its first 26 checks had passed (DRC, LVS
+and the record check had not run), and was not run again before this commit.
+runs/signoff.csv still holds run 7's figures, so sign-off's record check will
+fail on the next run until it is run with `--record`.
+
+The anti-windup revision (witney_dan_eco) is built: a patch of the RTL and the
+bench in eco/, and a scripted ECO on the routed base (`make eco`, flow/eco.tcl)
+that adds 85 cells and moves none (run 9). Its netlist is proved equal to the
+patched RTL, the scan shift passes through every chain, and the floorplan
+check passes. Its function checks (lock, design, bench, coverage and mutants)
+pass and run in CI. Its whole sign-off (`make signoff` runs both revisions) has
+not been run, so the revision is not signed off either, and release 1.0 is not
+made.
+
+Open:
+
+- A whole `make signoff SIGNOFF_FLAGS=--record` of both revisions on a clean
+  checkout.
+- The ECO's [frozen] table holds met5 and via4 of the grid, not met4, because
+  the ECO's signal wiring changes on met4, which also carries the grid's
+  north-south straps. The router also rejogged a few segments of four clock
+  leaf nets, which the clock tree check (cells, places and sinks) does not see.
+- Hand-off views of the revision were checked only on a stand-in copy of the
+  base; the integration notes still give run 7's clock figures.
 
 The RTL is frozen at commit a63ba9e (see the specification, RTL freeze):
 36,681 cells and 383,176 um2 of standard cells after synthesis, and a die of
 2,733.6 x 1,822.4 um (4.982 mm2). Coverage is in CI from freeze on, and met
 sign-off's bar of 90% of lines and of branches in run 7.
-
-Open: the anti-windup revision (the late change) is not built yet. Its rule is
-in the specification, and spare cells for it stand beside each lane's
-integrator and the output sums.
 
 Mutants: sign-off's bars are met (29 of 30 caught, and 18 of 20 in control
 logic). Run 7 also left the register port's core acknowledge without its reset
