@@ -5,6 +5,8 @@ THREADS ?= 8
 # Synthesis
 SYNTH_TOOL := gatesyn
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
+# The anti-windup revision's synthesis, built like the base's (tools/eco_synth.tcl)
+ECO_SYNTH_RUN = $(SYNTH_TOOL) tools/eco_synth.tcl
 
 # Floorplan, grid, placement and repair
 PNR_TOOL := laypnr
