@@ -36,11 +36,26 @@ $(ECO_APPLIED): $(ECO_DIGEST)
 	test -z "$$(find $(ECO_SRC)/rtl -name '*.rej' -o -name '*.orig')"
 	touch $@
 
-# Patched RTL, with the base revision's synthesis settings
-$(ECO_SYNTH_V): $(ECO_APPLIED) $(SDC_FILES) tools/synth.tcl $(SRAM_LIBS) | $(ECO_LOGS)
+# The base's synthesis run again with the same settings, writing its record of how each
+# operator was built. Its netlist must equal the one that the start database was built
+# from, or the record would describe another netlist.
+ECO_CHOICES := $(ECO_BUILD)/base_synth/choices.txt
+
+$(ECO_CHOICES): $(ECO_START)/synth/synth.v $(RTL_FILES) $(SDC_FILES) tools/eco_synth.tcl $(SRAM_LIBS) | $(ECO_LOGS)
+	SYNTH_DIR=$(ECO_BUILD)/base_synth SYNTH_TOP=$(TOP) SYNTH_PARAMS="LANES=$(LANES)" SYNTH_FILES="$(RTL_FILES)" \
+	SYNTH_SDC=$(FUNC_SDC) SYNTH_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" CELL_LEFS="$(CELL_LEF) $(SRAM_LEFS)" \
+	SYNTH_CHOICES_OUT=$@.new $(ECO_SYNTH_RUN) > $(ECO_LOGS)/base_synth.log 2>&1 || { tail -20 $(ECO_LOGS)/base_synth.log; exit 1; }
+	cmp $(ECO_BUILD)/base_synth/synth.v $(ECO_START)/synth/synth.v \
+	  || { echo "the base's synthesis, run again, differs from $(ECO_START)/synth/synth.v"; exit 1; }
+	mv $@.new $@
+
+# Patched RTL, with the base revision's synthesis settings, built like the base wherever
+# the patch leaves an operator as it was, so that the untouched logic keeps the structure
+# of the routed base and sign-off's equivalence can pair it with the ECO netlist
+$(ECO_SYNTH_V): $(ECO_APPLIED) $(ECO_CHOICES) $(SDC_FILES) tools/eco_synth.tcl $(SRAM_LIBS) | $(ECO_LOGS)
 	SYNTH_DIR=$(ECO_BUILD)/synth SYNTH_TOP=$(TOP) SYNTH_PARAMS="LANES=$(LANES)" SYNTH_FILES="$(ECO_RTL_FILES)" \
 	SYNTH_SDC=$(FUNC_SDC) SYNTH_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" CELL_LEFS="$(CELL_LEF) $(SRAM_LEFS)" \
-	$(SYNTH_RUN) > $(ECO_LOGS)/synth.log 2>&1 || { tail -20 $(ECO_LOGS)/synth.log; exit 1; }
+	SYNTH_LIKE=$(ECO_CHOICES) $(ECO_SYNTH_RUN) > $(ECO_LOGS)/synth.log 2>&1 || { tail -20 $(ECO_LOGS)/synth.log; exit 1; }
 	python3 scripts/count_cells.py $@ | tee $(ECO_BUILD)/synth/count.txt
 
 # A netlist of the revision against the patched RTL
