@@ -27,7 +27,7 @@ define run_eco_stage
 	python3 scripts/check_flow_log.py $(ECO_LOGS)/$(1).log
 endef
 
-.PHONY: eco eco-edit eco-route eco-finish eco-gds eco-clock-report eco-scan-shift
+.PHONY: eco eco-edit eco-route eco-finish eco-gds eco-clock-report eco-scan-shift eco-worst-paths
 
 eco-edit: $(ECO_EDIT_DB)
 eco-route: $(ECO_ROUTE_DB)
@@ -57,6 +57,19 @@ $(ECO_GDS): $(ECO_DEF) scripts/merge_gds.py
 $(ECO_CLOCK_REPORT): $(ECO_DB) scripts/clock_report.tcl
 	$(ECO_ENV) CLOCK_DB=$(ECO_DB) $(PNR_RUN) -log $(ECO_LOGS)/clock_report.log scripts/clock_report.tcl > /dev/null
 	grep "^Clock:\|^Slack:" $(ECO_LOGS)/clock_report.log
+
+# Worst paths of the ECO database with the revision's own sign-off extraction, committed
+# under runs/ with this target as its generator (the base's are made by worst-paths)
+ECO_WORST_PATHS := runs/worst_paths_eco.txt
+ECO_SIGNOFF_PARASITICS := build/signoff/$(TOP)_eco/parasitics
+
+eco-worst-paths: $(ECO_DB) scripts/worst_paths.tcl
+	mkdir -p $(ECO_BUILD)/reports/worst_paths
+	$(ECO_ENV) PATHS_DB=$(ECO_DB) PATHS_FILE=$(ECO_WORST_PATHS) PATHS_SIGNOFF_DIR=$(ECO_SIGNOFF_PARASITICS) \
+	PATHS_FLOW_SPEF=$(ECO_BUILD)/12_eco \
+	PATHS_LABEL="$(ECO_DB)$(if $(RUN_NAME), of $(RUN_NAME))" \
+	$(PNR_RUN) -log $(ECO_BUILD)/reports/worst_paths/worst_paths.log scripts/worst_paths.tcl > /dev/null
+	grep "^Parasitics:\|^Worst paths:" $(ECO_BUILD)/reports/worst_paths/worst_paths.log
 
 eco-scan-shift: $(ECO_V)
 	SCAN_JOBS=$(THREADS) scripts/scan_shift.sh $(ECO_V)

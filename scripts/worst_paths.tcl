@@ -9,13 +9,15 @@ file mkdir $report_dir
 # those when they are at least as new as the database, because an older set belongs to
 # an earlier layout and would time wires that are no longer there.
 set signoff_dir $::env(PATHS_SIGNOFF_DIR)
+# The flow's own extraction, as PREFIX_slow.spef and PREFIX_fast.spef (the base's by default)
+set flow_spef [expr {[info exists ::env(PATHS_FLOW_SPEF)] ? $::env(PATHS_FLOW_SPEF) : "$build/11_final"}]
 set spef(slow) $signoff_dir/ss_100C_1v60.spef
 set spef(fast) $signoff_dir/ff_n40C_1v95.spef
 set parasitics "sign-off's extraction in $signoff_dir"
 foreach corner {slow fast} {
   if {![file exists $spef($corner)] || [file mtime $spef($corner)] < [file mtime $database]} {
-    set spef(slow) $build/11_final_slow.spef
-    set spef(fast) $build/11_final_fast.spef
+    set spef(slow) ${flow_spef}_slow.spef
+    set spef(fast) ${flow_spef}_fast.spef
     set parasitics "the flow's extraction, $spef(slow) and $spef(fast)"
     break
   }
