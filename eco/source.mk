@@ -1,6 +1,8 @@
 # Anti-windup revision: the base RTL patched in a copy, its synthesis and equivalence
 
 ECO_BUILD ?= build/eco
+# The routed base that the ECO starts from (also set in flow/eco.mk)
+ECO_START ?= build/flow
 ECO_SRC := $(ECO_BUILD)/src
 ECO_LOGS := $(ECO_BUILD)/logs
 ECO_PATCH := eco/rtl.patch
