@@ -109,6 +109,26 @@ cell area without taps. A dash means the stage did not produce the figure.
      - 0 (router)
      - 85 cells added
      - `Anti-windup ECO`_
+   * - 10
+     - e53689a
+     - both revisions to GDS, whole sign-off of each
+     - +0.883
+     - 0
+     - +0.136
+     - 0 (14 gcell edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 505,864
+     - `Clean sign-off and the revision's equivalence`_
+   * - 11
+     - 100cce3
+     - both revisions to GDS, whole sign-off of each
+     - +0.883
+     - 0
+     - +0.136
+     - 0 (as run 10)
+     - 0
+     - 505,864
+     - `Release sign-off of both revisions`_
 
 Lane count
 ----------
@@ -410,8 +430,177 @@ script gave sign-off's figures cells_added 89 and cells_moved 1, and the
 frozen, equiv, timing, placement, routing and antenna groups passed. A
 first run on run 8 failed the floorplan check, because the flag flops took
 the scan enable of their chain neighbour and one branch of the tree reached 25
-pins. The flags now take the nearest branch with room. The ECO has had no
-whole sign-off.
+pins. The flags now take the nearest branch with room.
+
+The same script on run 11's base gave the same cells and wires (its DEF is
+byte for byte run 10's). The paths that it touched, before and after, with
+sign-off's own extraction of each revision (runs/worst_paths.txt and
+runs/worst_paths_eco.txt, from ``make worst-paths`` and ``make
+eco-worst-paths`` on run 11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, slow corner setup unless named
+     - Base
+     - Anti-windup
+   * - Integrator step (gain shift, accumulate, clamp, hold select), into
+       which the hold terms join
+     - +1.335 ns
+     - +1.326 ns
+   * - Output sums into the DAC and nuller clip registers, whose clip feeds
+       the flag copies
+     - +0.983 ns
+     - +0.981 ns
+   * - Worst setup of the block (a decimator sum in both)
+     - +0.883 ns
+     - +0.880 ns
+   * - Worst hold of the block, fast corner (scan stitches, lane sums)
+     - +0.136 ns
+     - +0.136 ns
+
+Sign-off counted 89 cells added (the ECO's 85 and the 4 renamed spare flops,
+which it also counts as 4 removed), none moved or resized, and 403 nets
+rerouted, against the ECO's own list of 375 nets to route. Its whole
+sign-off is run 11 (`Release sign-off of both revisions`_).
+
+Clean sign-off and the revision's equivalence
+---------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit e53689a
+rebuilt both revisions from the RTL to the GDS and signed each off. The base
+revision gave SIGNOFF PASS (28 checks passed; lock not applicable, since that
+checkout stood apart from the locked limits), with the figures of run 11 below.
+The anti-windup revision passed 28 checks and failed one::
+
+    ERROR equiv        5 of 6 items passed, 331 s
+            error registers: 7 of 7837 registers' next states are undecided:
+            gen_lane[0].u_lane.u_synth.partial_i_low[16], gen_lane[0].u_lane.u_synth.partial_i_low[17],
+            gen_lane[0].u_lane.u_synth.partial_i_low[18], gen_lane[3].u_lane.u_synth.partial_q_high[16],
+            gen_lane[3].u_lane.u_synth.partial_q_high[17] and 2 more
+
+The seven registers are product bits of the nuller multipliers of lanes 0 and
+3, which the ECO does not touch. The ECO netlist keeps the base's multipliers,
+but the flat synthesis of the patched RTL, which sign-off takes as the
+reference (``files.synth``), had built some of them anew: synthesis is timing
+driven, and the patch moved its estimate (0.09 ns of slack in the base, 0.07
+ns with the patch, the latest path moving from lane 0's multiplier to lane
+1's). Two different multiplier structures are hard to prove equal, and the
+proof ran out of its budget at both of its efforts. The flow's own
+equivalence step had proved the same ECO netlist equal to the patched RTL.
+
+The fix keeps the base's structure in the reference wherever the patch leaves
+an operator as it was. The revision's synthesis now runs the base's synthesis
+again with a record of how it built each operator, holds that rerun's netlist
+byte for byte equal to the start's, and builds the patched RTL like the record
+(``tools/eco_synth.tcl``, ``eco/source.mk``). All 120 operators were built as in
+the base, and sign-off's equivalence, run alone on the run 10 layout with
+that reference, passed in 31 s. The check that the rerun equals the start was
+seen to fail on a start folder holding another netlist. The base's own
+synthesis script is unchanged. Run 11 is the whole sign-off after this fix.
+
+Release sign-off of both revisions
+----------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of commit
+100cce3, beside the locked limits, rebuilt both revisions from the RTL to the
+GDS in 56 minutes and gave::
+
+    SIGNOFF PASS witney_dan: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS witney_dan_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Both verdicts with every check's line are in runs/signoff_run11.txt. The
+project's own checks in the same target passed on each revision: the scan
+shift simulation through every chain of the final netlist (chains of 1,107
+flops six times, 1,104 and 87), the four-state reset check, the floorplan and
+scan targets on the final DEF, and the clock report. DRC took 21 minutes of
+each sign-off. runs/signoff.csv holds the figures of both revisions.
+
+The base revision against run 7, the last earlier sign-off pass. The
+floorplan and clock changes between them are in `South pin channel and clock
+skew`_; the RTL is the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 7
+     - Run 11
+   * - Global route overflow before detailed routing
+     - 12 tracks
+     - 0 (14 gcell edges over the adjusted capacity, all with free tracks)
+   * - Routed repair rounds
+     - 4
+     - 1 (nothing to repair)
+   * - clk_core skew slow / typical / fast, clock report (ps)
+     - 477 / 259 / 150
+     - 258 / 107 / 69
+   * - clk_core insertion delay at slow (ns)
+     - 4.03 to 4.51
+     - 3.42 to 3.68
+   * - Port skew, sign-off's clocks check (ps)
+     - 341
+     - 106
+   * - Setup slack, worst of both modes and three corners (ns)
+     - +0.833
+     - +0.883
+   * - Hold slack, worst of both modes and three corners (ns)
+     - +0.110
+     - +0.136
+   * - Static IR drop, worst rail
+     - 0.15% (2.4 mV)
+     - 0.15% (2.4 mV)
+   * - Power, sustained workload (mW)
+     - 99.4
+     - 99.0
+   * - Standard cell area (um2)
+     - 507,559
+     - 505,864
+   * - Wire length (um)
+     - 3,506,320
+     - 3,472,099
+   * - Die
+     - 2,733.6 x 1,822.4 um
+     - the same (sign-off's outline goal passed)
+
+The worst paths of this run, with sign-off's own extraction, are in
+runs/worst_paths.txt (``make worst-paths``). The worst setup path is a
+decimator sum (+0.883 ns), the worst hold paths are scan stitches and the lane
+sums carried to the east edge (+0.136 ns), the integrator's one-cycle step has
++1.335 ns and the output sums +0.983 ns at the slow corner.
+
+The anti-windup revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Anti-windup
+   * - Setup slack, worst (ns)
+     - +0.883
+     - +0.880
+   * - Hold slack, worst (ns)
+     - +0.136
+     - +0.136
+   * - Cells added, removed, moved (sign-off's count)
+     - -
+     - 89, 4, 0 (ECO disturbance 89 of at most 250)
+   * - Nets rerouted (sign-off's count)
+     - -
+     - 403
+   * - Standard cell area (um2)
+     - 505,864
+     - 506,650
+   * - Wire length (um)
+     - 3,472,099
+     - 3,486,177
+   * - Power (mW) and static IR drop
+     - 99.0, 0.15%
+     - 99.2, 0.15%
+   * - Latency (cycles) and cycles per sample
+     - 11, 4.0
+     - 11, 4.0
 
 Checks seen to fail
 -------------------
