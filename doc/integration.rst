@@ -119,51 +119,48 @@ in edge, layer or position fails the hand-off.
 Figures of the two revisions
 ----------------------------
 
-The base revision's figures come from run 7, the last run that gave SIGNOFF
-PASS. The ``clk_core`` latency at ss and its skew at every corner are from
-that run's record. The other latencies and the ``clk_cfg`` figures come from
-the clock report of a rebuild with the same scripts, whose ``clk_core``
-figures equal run 7's. Latency is taken from the clock port to each register's clock pin,
-midway between early and late, and skew is the spread over all registers of
-the clock.
-
-The anti-windup revision's figures follow its own sign-off run, and are
-entered here from that run. Until then the chip should plan with the base's
-figures, since the ECO leaves the clock trees and the power grid as they are.
+Every figure below comes from run 11, one ``make signoff`` on a clean
+checkout that built both revisions and gave SIGNOFF PASS on each (runs/runs.rst,
+`Release sign-off of both revisions`). Latency is taken from the clock port to
+each register's clock pin, midway between early and late, and skew is the
+spread over all registers of the clock (the project's clock report, on the
+flow's extraction). Power and IR drop are sign-off's own.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Base revision (run 7)
+     - Base revision
      - Anti-windup revision
-   * - ``clk_core`` latency, ss_100C_1v60
-     - 4.03 to 4.51 ns
-     - from its sign-off run
-   * - ``clk_core`` skew, ss_100C_1v60
-     - 477 ps
-     - from its sign-off run
-   * - ``clk_core`` latency, tt_025C_1v80
-     - 2.21 to 2.47 ns
-     - from its sign-off run
-   * - ``clk_core`` skew, tt_025C_1v80
-     - 259 ps
-     - from its sign-off run
-   * - ``clk_core`` latency, ff_n40C_1v95
-     - 1.46 to 1.61 ns
-     - from its sign-off run
-   * - ``clk_core`` skew, ff_n40C_1v95
-     - 150 ps
-     - from its sign-off run
+   * - ``clk_core`` latency (skew), ss_100C_1v60
+     - 3.422 to 3.680 ns (258 ps)
+     - 3.424 to 3.684 ns (260 ps)
+   * - ``clk_core`` latency (skew), tt_025C_1v80
+     - 1.889 to 1.995 ns (107 ps)
+     - 1.890 to 1.997 ns (108 ps)
+   * - ``clk_core`` latency (skew), ff_n40C_1v95
+     - 1.249 to 1.318 ns (69 ps)
+     - 1.249 to 1.318 ns (69 ps)
+   * - ``clk_core`` port registers, farthest from the mean, ss / tt / ff
+     - -67 / -38 / -27 ps
+     - -67 / -39 / -28 ps
+   * - SRAM clock pins, from the register mean at ss
+     - -221 to +175 ps
+     - -221 to +175 ps
    * - ``clk_cfg`` latency (skew), ss / tt / ff
-     - 1.07 ns (4 ps) / 0.60 ns (2 ps) / 0.41 ns (2 ps)
-     - from its sign-off run
+     - 0.998 ns (8 ps) / 0.552 ns (5 ps) / 0.371 ns (4 ps)
+     - 0.998 ns (8 ps) / 0.552 ns (5 ps) / 0.371 ns (4 ps)
    * - Power, sustained workload
-     - 99.4 mW (estimate, 54.1 mW of it the SRAMs' stated power)
-     - from its sign-off run
+     - 99.0 mW (estimate, 54.1 mW of it the SRAMs' stated power)
+     - 99.2 mW (estimate, 54.1 mW of it the SRAMs' stated power)
    * - Static IR drop, worst rail
      - 0.15% (2.4 mV, estimate)
-     - from its sign-off run
+     - 0.15% (2.4 mV, estimate)
+
+The ECO adds no clock buffer and leaves the tree's cells as they were: its
+four clip flag flops are spare flops of the base, on the leaves that the base
+gave them. The latencies of the two revisions differ by at most 4 ps; the
+cause of that difference was not traced.
 
 Power and IR drop are estimates because the SRAMs have a typical view only.
 The IR drop is the engine's own grid fed over every met5 strap, and the
