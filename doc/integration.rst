@@ -203,9 +203,9 @@ Delivered constraints
 
 The design's own constraints source a file of port budgets that is common to
 both modes, and that file uses sign-off's helper to time the ports from the
-mean clock arrival. Neither can be read at the chip. We therefore resolve
-the reference on each revision's layout and deliver one file per mode that
-needs nothing else:
+mean clock arrival. Neither can be read at the chip. The hand-off therefore
+resolves the reference on each revision's layout and delivers one file per
+mode that needs nothing else:
 
 * The common file is written inline in place of its ``source`` line.
 * The helper is no longer sourced. For each clock, the register whose clock
@@ -219,8 +219,10 @@ needs nothing else:
 * ``set_propagated_clock [all_clocks]`` is added, because the reference
   only counts with the built clock trees.
 
-The register is chosen again for every revision and every build, and its
-name differs between them. On the base layout it lay within 1 ps of the mean
+The register is chosen again for every revision and every build, so its name
+may differ between them. In run 11 both revisions chose the same registers
+(``gen_lane[1].u_lane.u_demod.product_i[17]`` for ``clk_core`` and
+``u_cfg_front.hold_addr[0]`` for ``clk_cfg``), each within 1 ps of the mean
 arrival at every corner. The driving cells stay in the delivered SDC.
 
 ``make handoff`` reads each delivered SDC alone in OpenSTA, from inside the

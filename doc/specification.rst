@@ -382,7 +382,7 @@ computed.
 When the flag is set, component ``I`` of a channel holds if ``eI`` is not
 zero and either ``I`` is zero or ``eI`` has the sign of ``I``. ``Q`` follows
 the same rule. A step against the sign of the current value is taken. It can
-cross zero and end with a larger magnitude when ``|eI| > 2|I|``. We accept
+cross zero and end with a larger magnitude when ``|eI| > 2|I|``. The rule accepts
 this, because an exact magnitude comparison per component does not fit the
 change's budget of 250 cells, and such a step can only follow a sign change
 of the error.
