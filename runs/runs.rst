@@ -516,6 +516,18 @@ flops six times, 1,104 and 87), the four-state reset check, the floorplan and
 scan targets on the final DEF, and the clock report. DRC took 21 minutes of
 each sign-off. runs/signoff.csv holds the figures of both revisions.
 
+With those figures committed (commit ca7973f), ``signoff run
+signoff/NAME.toml --release`` on run 11's build, from a checkout beside the
+locked limits, gave::
+
+    SIGNOFF PASS witney_dan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS witney_dan_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check passed on both (every figure within 2% of runs/signoff.csv),
+as did the lock check. The lines of both release runs are in
+runs/release_1.0.txt. DRC took 18 and 19 minutes. ``make handoff`` on the same
+build wrote both revisions' views in 2 minutes, and its checks passed on each.
+
 The base revision against run 7, the last earlier sign-off pass. The
 floorplan and clock changes between them are in `South pin channel and clock
 skew`_; the RTL is the same.
