@@ -174,7 +174,6 @@ proc sides {net} {
 
 # Start of incremental routing, with the base's fill out of the way
 remove_fillers
-global_route -start_incremental
 
 set eco_cells {}
 set new_cells {}
@@ -416,6 +415,56 @@ for {set pass 0} {$pass < 4} {incr pass} {
     if {$count} { $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}] }
   }
 }
+# A net that carries met4 in the base keeps its wiring, and each pin that it gains is
+# reached by a branch of its own on met1 to met3 (flow/eco_route.tcl). A far pin would
+# hang a long branch on the old wiring: at 110 to 130 um, three flop outputs broke the
+# slew limit at the slow corner. Such a pin is driven instead by a buffer beside the
+# net's driver, whose short branch is all that the net gains.
+set itr [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+proc carries_upper {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  $::itr begin $wire
+  while {[$::itr next $::shape]} {
+    if {[$::shape isVia]} {
+      if {[[[$::shape getTechVia] getTopLayer] getName] in $::eco(held_layers)} { return 1 }
+    } elseif {[[$::shape getTechLayer] getName] in $::eco(held_layers)} {
+      return 1
+    }
+  }
+  return 0
+}
+lassign $before cells_before nets_before
+set reach [expr {round($eco(branch_reach) * [$block getDbUnitsPerMicron])}]
+set buffered 0
+foreach net [$block getNets] {
+  if {![dict exists $nets_before [$net getId]] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set old [dict get $nets_before [$net getId]]
+  if {$old eq [connections $net] || ![carries_upper $net]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[list [[$iterm getInst] getId] [[$iterm getMTerm] getName]] in $old || ![$iterm isInputSignal]} continue
+    if {[distance [centre [$iterm getInst]] [centre [$driver getInst]]] > $reach} { lappend far $iterm }
+  }
+  if {![llength $far]} continue
+  set buffer [new_cell $eco(branch_buffer) "${eco(prefix)}_branch_buffer_$buffered" [centre [$driver getInst]]]
+  set out [new_net "${eco(prefix)}_branch_buffered_$buffered"]
+  incr buffered
+  wire $buffer A $net
+  wire $buffer X $out
+  foreach iterm $far {
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $out
+    $net setDoNotTouch $held
+  }
+  puts "ECO: [llength $far] far pins of [plain_name [$net getName]], which carries met4, behind [$buffer getName]"
+}
+puts "ECO: $buffered buffers for far pins of nets that carry met4"
 global_connect
 
 # Local repair. Everything outside the change is held, so that the repair sizes and
@@ -440,14 +489,16 @@ repair_design -slew_margin $route(repair_slew_margin) -cap_margin $route(repair_
 foreach object $held { $object setDoNotTouch 0 }
 
 legalize_changed $before
+lassign [changed_cells $before] added
+set shifted [place_clear_of_wiring [lmap name $added { $block findInst $name }]]
+puts "ECO: [llength $shifted] new cells moved to sites that no held met1 crosses"
 check_placement -verbose
 
 lassign [changed_cells $before] added moved resized
 puts "ECO: [llength $added] cells added, [llength $moved] moved, [llength $resized] resized, $spares_used spares used,\
   [llength $flags] of them renamed as the flag flops"
-set rerouted [destroy_changed_wires $before]
-puts "ECO: [llength $rerouted] nets to route again"
-global_route -end_incremental
+set rerouted [lmap net [changed_nets $before] { $net getName }]
+puts "ECO: [llength $rerouted] nets to route"
 
 set channel [open $reports/changes.txt w]
 set renamed [lmap inst $flags { $inst getName }]
@@ -456,4 +507,38 @@ foreach {kind names} [list added $added renamed $renamed moved $moved resized $r
 }
 close $channel
 
+# The routing plan: each net to route, new or changed, with the pins that it gained and
+# lost against the base, by instance and pin name as the database holds them
+lassign $before cells_before nets_before
+set by_id {}
+foreach inst [$block getInsts] { dict set by_id [$inst getId] [$inst getName] }
+set channel [open $reports/route_plan.txt w]
+foreach name $rerouted {
+  set net [$block findNet $name]
+  if {![dict exists $nets_before [$net getId]]} {
+    puts $channel [list net $name new]
+    continue
+  }
+  puts $channel [list net $name changed]
+  set old [dict get $nets_before [$net getId]]
+  set now [connections $net]
+  foreach pair $now {
+    if {$pair ni $old} { puts $channel [list added $name [dict get $by_id [lindex $pair 0]] [lindex $pair 1]] }
+  }
+  foreach pair $old {
+    if {$pair ni $now} { puts $channel [list removed $name [dict get $by_id [lindex $pair 0]] [lindex $pair 1]] }
+  }
+}
+close $channel
+
+# Changed nets whose wiring the repair took away: the routing passes start them from the
+# base's wiring, as they start the other changed nets
+set channel [open $reports/restore.nets w]
+foreach name $rerouted {
+  set net [$block findNet $name]
+  if {[dict exists $nets_before [$net getId]] && [$net getWire] eq "NULL"} { puts $channel "branch $name $name" }
+}
+close $channel
+
 write_db $build/12_1_edit.odb
+write_def $build/12_1_edit.def
