@@ -8,7 +8,12 @@ ECO_SYNTH_V ?= $(ECO_BUILD)/synth/synth.v
 
 ECO_START_DEF := $(ECO_BUILD)/11_start.def
 ECO_EDIT_DB := $(ECO_BUILD)/12_1_edit.odb
-ECO_ROUTE_DB := $(ECO_BUILD)/12_2_route.odb
+ECO_EDIT_DEF := $(ECO_BUILD)/12_1_edit.def
+ECO_RESTORED_DEF := $(ECO_BUILD)/12_2_0_restored.def
+ECO_TRIM_DEF := $(ECO_BUILD)/12_2_1_trim.def
+ECO_ROUTE_DEF := $(ECO_BUILD)/12_2_route.def
+ECO_SCRATCH := $(ECO_BUILD)/scratch
+ECO_PLAN_DIR := $(ECO_BUILD)/reports/eco
 ECO_DB := $(ECO_BUILD)/12_eco.odb
 ECO_DEF := $(ECO_BUILD)/12_eco.def
 ECO_V := $(ECO_BUILD)/12_eco.v
@@ -30,7 +35,7 @@ endef
 .PHONY: eco eco-edit eco-route eco-finish eco-gds eco-clock-report eco-scan-shift eco-worst-paths
 
 eco-edit: $(ECO_EDIT_DB)
-eco-route: $(ECO_ROUTE_DB)
+eco-route: $(ECO_ROUTE_DEF)
 eco-finish: $(ECO_DEF)
 eco-gds: $(ECO_GDS)
 eco-clock-report: $(ECO_CLOCK_REPORT)
@@ -40,13 +45,33 @@ $(ECO_START_DEF): $(ECO_START)/11_final.def
 	mkdir -p $(@D)
 	cp $< $@
 
-$(ECO_EDIT_DB): $(ECO_START)/11_final.odb $(ECO_SYNTH_V) $(ECO_START_DEF) flow/eco.tcl $(ECO_SCRIPTS) | $(ECO_LOGS)
+# The edit also writes its DEF, the routing plan and the nets whose wiring its repair took away.
+$(ECO_EDIT_DB) $(ECO_EDIT_DEF) &: $(ECO_START)/11_final.odb $(ECO_SYNTH_V) $(ECO_START_DEF) flow/eco.tcl $(ECO_SCRIPTS) | $(ECO_LOGS)
 	$(call run_eco_stage,eco)
 
-$(ECO_ROUTE_DB): $(ECO_EDIT_DB) flow/eco_route.tcl $(ECO_SCRIPTS)
-	$(call run_eco_stage,eco_route)
+# Routing of the changed nets alone (flow/eco_route.tcl): the repaired nets get the base's
+# wiring back, the trim pass cuts back the nets with met4 that lost pins, and the route pass
+# routes the rest on met1 to met3. Each pass's wiring is spliced into the DEF before it.
+$(ECO_RESTORED_DEF): $(ECO_EDIT_DEF) $(ECO_START_DEF) scripts/splice_routes.py
+	python3 scripts/splice_routes.py --restore --in $(ECO_EDIT_DEF) --routed $(ECO_START_DEF) \
+	  --nets $(ECO_PLAN_DIR)/restore.nets --out $@
 
-$(ECO_DB) $(ECO_DEF) $(ECO_V) &: $(ECO_ROUTE_DB) flow/eco_finish.tcl flow/reports.tcl $(ECO_SCRIPTS)
+define run_route_pass
+	mkdir -p $(ECO_SCRATCH)
+	ECO_ROUTE_PASS=$(1) ECO_ROUTE_IN=$(2) ECO_ROUTE_OUT=$(ECO_SCRATCH)/$(1).def \
+	$(ECO_ENV) $(PNR_RUN) -log $(ECO_LOGS)/eco_route_$(1).log flow/eco_route.tcl > /dev/null
+	python3 scripts/check_flow_log.py $(ECO_LOGS)/eco_route_$(1).log
+	python3 scripts/splice_routes.py --in $(2) --routed $(ECO_SCRATCH)/$(1).def \
+	  --nets $(ECO_SCRATCH)/$(1).def.nets --out $(3)
+endef
+
+$(ECO_TRIM_DEF): $(ECO_RESTORED_DEF) flow/eco_route.tcl scripts/splice_routes.py $(ECO_SCRIPTS)
+	$(call run_route_pass,trim,$(ECO_RESTORED_DEF),$@)
+
+$(ECO_ROUTE_DEF): $(ECO_TRIM_DEF) flow/eco_route.tcl scripts/splice_routes.py $(ECO_SCRIPTS)
+	$(call run_route_pass,route,$(ECO_TRIM_DEF),$@)
+
+$(ECO_DB) $(ECO_DEF) $(ECO_V) &: $(ECO_ROUTE_DEF) flow/eco_finish.tcl flow/reports.tcl $(ECO_SCRIPTS)
 	$(call run_eco_stage,eco_finish)
 
 $(ECO_GDS): $(ECO_DEF) scripts/merge_gds.py
@@ -76,3 +101,25 @@ eco-scan-shift: $(ECO_V)
 
 # eco-equiv proves ECO_NETLIST, which is the routed netlist unless given otherwise.
 eco: $(ECO_GDS) $(ECO_CLOCK_REPORT) eco-scan-shift eco-equiv
+
+# The supply wiring on every layer and the wiring of every clock net, held from the start
+# (the sign-off's [frozen] layers and clock_tree keys judge met4 and above, and the tree's
+# cells, places and sinks), and the same check seen to fail on a copy with one met4 strap
+# of VPWR, and on one with one clock wire, moved by a site
+ECO_HELD_WIRING := $(ECO_BUILD)/reports/eco/held_wiring.txt
+
+.PHONY: eco-held-wiring eco-held-wiring-self-test
+
+eco-held-wiring: $(ECO_DEF) $(ECO_START_DEF)
+	status=0; python3 scripts/check_held_wiring.py $(ECO_START_DEF) $(ECO_DEF) > $(ECO_HELD_WIRING) || status=1; \
+	cat $(ECO_HELD_WIRING); exit $$status
+
+eco-held-wiring-self-test: $(ECO_DEF) $(ECO_START_DEF)
+	mkdir -p $(ECO_BUILD)/bad
+	for kind in supply clock; do \
+	  python3 scripts/move_wire.py $$kind $(ECO_DEF) $(ECO_BUILD)/bad/moved_$$kind.def || exit 1; \
+	  if python3 scripts/check_held_wiring.py $(ECO_START_DEF) $(ECO_BUILD)/bad/moved_$$kind.def \
+	    > $(ECO_BUILD)/bad/moved_$$kind.txt; then echo "the held wiring check passed a moved $$kind wire"; exit 1; fi; \
+	  grep "^FAIL $$kind net" $(ECO_BUILD)/bad/moved_$$kind.txt || exit 1; \
+	done
+	rm -f $(ECO_BUILD)/bad/moved_*.def

@@ -5,7 +5,7 @@ source flow/common.tcl
 source flow/eco_common.tcl
 source flow/reports.tcl
 
-read_eco_stage $build/12_2_route.odb
+read_eco_stage $build/12_2_route.def
 set block [ord::get_db_block]
 set reports $build/reports/eco
 file mkdir $reports

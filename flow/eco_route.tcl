@@ -1,35 +1,399 @@
-# Witney-DAN anti-windup ECO: detailed route of the changed nets, and antenna rounds
+# Witney-DAN anti-windup ECO: routing of the nets that the edit created or changed, and
+# of no other net, in a scratch session read from a DEF.
+#
+# Every other net is held: its wiring becomes special wiring, which the router neither
+# moves nor rips up, so its wires stay as the base has them. The routed nets' wiring is
+# then spliced back into the edit's DEF (scripts/splice_routes.py).
+#
+# Pass "trim" routes the changed nets that carry met4 in the base and lost pins: the
+# router cuts back their wiring to the lost pins, and their met4 and via3 must come out as
+# they went in. Pass "route" then routes the new nets and the changed nets without met4 on
+# met1 to met3 only. A changed net that carries met4 and only gained pins is held as it is,
+# and its gained pins are joined to one old pin of the net, the nearest that the router can
+# reach, by a branch of their own on met1 to met3, which the splice adds to the net's
+# wiring. The edit puts a buffer beside the driver for a gained pin that lies far off
+# (flow/eco.tcl), so that such branches stay short.
 source flow/settings.tcl
 source flow/settings_backend.tcl
 source flow/common.tcl
 source flow/eco_common.tcl
 
-read_eco_stage $build/12_1_edit.odb
-set block [ord::get_db_block]
+set pass $::env(ECO_ROUTE_PASS)
+if {$pass ni {trim route}} { error "unknown routing pass $pass" }
+set out $::env(ECO_ROUTE_OUT)
 set reports $build/reports/eco
 file mkdir $reports
 
-# Only the nets without wires are routed, and the rest is left as the base has it.
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route(end_iteration) \
-  -droute_time_limit $route(time_limit) -verbose 1
-puts "ECO route: [detailed_route_num_drvs] violations after detailed route"
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(SRAM_LEFS) { read_lef $lef }
+read_def $::env(ECO_ROUTE_IN)
+set block [ord::get_db_block]
 
-# Long new nets can break the antenna rules, and every repair costs another detailed route.
-for {set round 1} {$round <= $eco(antenna_rounds)} {incr round} {
-  set antennas [check_antennas -report_file $reports/antenna_$round.rpt]
-  puts "ECO route: round $round, $antennas antenna violations"
-  if {$antennas == 0} break
-  set before [snapshot]
-  global_route -start_incremental
-  repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
-  legalize_changed $before
-  set rerouted [destroy_changed_wires $before]
-  lassign [changed_cells $before] added
-  puts "ECO route: round $round, [llength $added] diodes added, [llength $rerouted] nets to route again"
-  global_route -end_incremental
-  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route(end_iteration) \
-    -droute_time_limit $route(time_limit) -verbose 1
-  puts "ECO route: round $round, [detailed_route_num_drvs] violations after detailed route"
+# The edit's plan: kind of each net, and the pins it gained and lost
+set kind {}
+set added {}
+set removed {}
+set channel [open $reports/route_plan.txt]
+while {[gets $channel line] >= 0} {
+  switch [lindex $line 0] {
+    net { dict set kind [lindex $line 1] [lindex $line 2] }
+    added { dict lappend added [lindex $line 1] [lrange $line 2 3] }
+    removed { dict lappend removed [lindex $line 1] [lrange $line 2 3] }
+    default { error "unread line in the routing plan: $line" }
+  }
+}
+close $channel
+
+set itr [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+
+# Shapes of a net's wiring as a sorted list: layer or via name, and the box
+proc wire_shapes {net} {
+  set found {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return {} }
+  $::itr begin $wire
+  while {[$::itr next $::shape]} {
+    if {[$::shape isVia]} {
+      set via [$::shape getTechVia]
+      if {$via eq "NULL"} { error "[$net getName] has a via that is not in the technology" }
+      lappend found [list via [$via getName] [[$via getBottomLayer] getName] [[$via getTopLayer] getName] {*}[$::shape getViaXY]]
+    } else {
+      lappend found [list rect [[$::shape getTechLayer] getName] [$::shape xMin] [$::shape yMin] [$::shape xMax] [$::shape yMax]]
+    }
+  }
+  lsort $found
 }
 
-write_db $build/12_2_route.odb
+# met4 and above, and the vias onto them
+proc upper_shapes {net} {
+  set found {}
+  foreach item [wire_shapes $net] {
+    if {[lindex $item 0] eq "via" && [lindex $item 3] in $::eco(held_layers)} { lappend found $item }
+    if {[lindex $item 0] eq "rect" && [lindex $item 1] in $::eco(held_layers)} { lappend found $item }
+  }
+  return $found
+}
+
+# Shapes of a net's wiring as the odb objects that make them
+proc odb_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return {} }
+  $::itr begin $wire
+  while {[$::itr next $::shape]} {
+    if {[$::shape isVia]} {
+      lappend shapes [list via [$::shape getTechVia] {*}[$::shape getViaXY]]
+    } else {
+      lappend shapes [list rect [$::shape getTechLayer] [$::shape xMin] [$::shape yMin] [$::shape xMax] [$::shape yMax]]
+    }
+  }
+  return $shapes
+}
+
+# Shapes made special wiring of a net, so that the router holds them. Vias from li1
+# inside the boxes of skip, and the met1 that lands on them, go instead to the branch
+# net that takes the pin that they reach, whose shapes they then are in this session.
+# Returns the count of such shapes.
+proc hold_shapes {net shapes {skip {}} {branch_net NULL}} {
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  set freed {}
+  set kept {}
+  set moved {}
+  foreach item $shapes {
+    if {[lindex $item 0] eq "via"} {
+      lassign $item kind via x y
+      set inside 0
+      foreach box $skip {
+        lassign $box x0 y0 x1 y1
+        if {[[$via getBottomLayer] getName] eq "li1" && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set inside 1 }
+      }
+      if {$inside} { lappend freed [list $x $y]; lappend moved $item } else { lappend kept $item }
+    } else {
+      lappend kept $item
+    }
+  }
+  set held {}
+  foreach item $kept {
+    if {[lindex $item 0] eq "rect"} {
+      lassign $item kind layer x0 y0 x1 y1
+      set lands 0
+      foreach point $freed {
+        lassign $point x y
+        if {[$layer getName] eq "met1" && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set lands 1 }
+      }
+      if {$lands} { lappend moved $item; continue }
+    }
+    lappend held $item
+  }
+  make_swire $net $held
+  if {$branch_net ne "NULL"} {
+    foreach swire [$branch_net getSWires] { odb::dbSWire_destroy $swire }
+    make_swire $branch_net $moved
+  }
+  llength $moved
+}
+
+proc make_swire {net shapes} {
+  if {![llength $shapes]} return
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach item $shapes {
+    if {[lindex $item 0] eq "via"} {
+      odb::dbSBox_create $swire {*}[lrange $item 1 end] NONE
+    } else {
+      odb::dbSBox_create $swire {*}[lrange $item 1 end] NONE
+    }
+  }
+}
+
+proc hold {net} {
+  set shapes [odb_shapes $net]
+  if {[llength $shapes]} {
+    hold_shapes $net $shapes
+    odb::dbWire_destroy [$net getWire]
+  }
+  $net setSpecial
+  lappend ::held $net
+}
+
+# Global and detailed route of the nets that are not held, up to a top layer
+proc route_nets {top_layer} {
+  set_routing_layers -signal $::place(min_layer)-$top_layer
+  global_route -verbose
+  detailed_route -output_drc $::reports/route_drc_$::pass.rpt -droute_end_iter $::route(end_iteration) \
+    -droute_time_limit $::route(time_limit) -top_routing_layer $top_layer -verbose 1
+}
+
+proc centre {box} { list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] }
+
+# Nets of the plan by how they are routed
+set trim {}
+set branch {}
+set lower {}
+dict for {name how} $kind {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "the routing plan names $name, which the DEF lacks" }
+  set upper [upper_shapes $net]
+  set lost [expr {[dict exists $removed $name] ? [dict get $removed $name] : {}}]
+  set gained [expr {[dict exists $added $name] ? [dict get $added $name] : {}}]
+  if {![llength $upper]} {
+    lappend lower $net
+  } elseif {[llength $lost]} {
+    lappend trim $net
+  } elseif {[llength $gained]} {
+    lappend branch $net
+  } else {
+    error "$name carries met4 and keeps its pins, but a cell on it moved or changed"
+  }
+}
+puts "ECO route: [llength $lower] nets without met4, [llength $trim] with met4 to cut back, [llength $branch] with met4 to branch"
+
+set held {}
+set routed {}
+set branches {}
+# met4 and above of the nets to route, before routing; branch nets start with no wiring
+set upper_before {}
+foreach net [concat $lower $trim] { dict set upper_before [$net getName] [upper_shapes $net] }
+if {$pass eq "trim"} {
+  set routed $trim
+  # The other nets of the plan are routed in the next pass. Their old wiring, which may
+  # still reach pins that they lost, is left out of this session.
+  foreach net $lower {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && $net ni $trim} { hold $net }
+  }
+} else {
+  set routed $lower
+  # Branches: the gained pins of a held net leave it for a net of their own, with an old
+  # pin of the net, in this session only. The held net's via onto that old pin, and the met1
+  # that lands on it, are held as the branch's, so that the branch can reach the pin and
+  # other nets keep clear of them; the splice leaves them with the net. The nearest old pin
+  # is tried first, and the next while the router finds no way into the pin.
+  set items {}
+  set shapes_of {}
+  foreach net $branch {
+    set name [$net getName]
+    dict set shapes_of $name [odb_shapes $net]
+    set gained [dict get $added $name]
+    set iterms {}
+    set sum_x 0
+    set sum_y 0
+    foreach pin $gained {
+      lassign $pin inst_name pin_name
+      set iterm [[$block findInst $inst_name] findITerm $pin_name]
+      lappend iterms $iterm
+      lassign [centre [$iterm getBBox]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $iterms]}]
+    set y [expr {$sum_y / [llength $iterms]}]
+    set old {}
+    foreach other [$net getITerms] {
+      set other_pin [list [[$other getInst] getName] [[$other getMTerm] getName]]
+      if {$other_pin in $gained || [[[$other getInst] getMaster] isBlock]} continue
+      lassign [centre [$other getBBox]] ox oy
+      lappend old [list [expr {abs($ox - $x) + abs($oy - $y)}] $other]
+    }
+    if {![llength $old]} { error "$name has no old pin to branch from" }
+    lappend items [dict create net $net iterms $iterms anchors [lmap pair [lsort -integer -index 0 $old] { lindex $pair 1 }] try 0]
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || $net in $lower} continue
+    hold $net
+  }
+  set count 0
+  foreach index [lsearch -all $items *] {
+    set item [lindex $items $index]
+    set branch_net [odb::dbNet_create $block "$eco(prefix)_branch_$count"]
+    incr count
+    foreach iterm [dict get $item iterms] {
+      $iterm disconnect
+      $iterm connect $branch_net
+    }
+    dict set item branch $branch_net
+    lset items $index $item
+    lappend routed $branch_net
+    lappend branches [list [$branch_net getName] [[dict get $item net] getName]]
+  }
+  set tries 0
+  while 1 {
+    # Anchors of the present try, and the held nets with their pins freed
+    foreach item $items {
+      set anchor [lindex [dict get $item anchors] [dict get $item try]]
+      if {[$anchor getNet] ne [dict get $item branch]} {
+        $anchor disconnect
+        $anchor connect [dict get $item branch]
+      }
+    }
+    set freed 0
+    foreach item $items {
+      set anchor [lindex [dict get $item anchors] [dict get $item try]]
+      set box [$anchor getBBox]
+      set name [[dict get $item net] getName]
+      incr freed [hold_shapes [dict get $item net] [dict get $shapes_of $name] \
+        [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] [dict get $item branch]]
+    }
+    incr tries
+    # No capacity on met4 for global routing, and no layer above met3 in detail
+    set_global_routing_layer_adjustment met4 1.0
+    # The router names the pins that it found no way into in its messages (DRT-0074 and
+    # DRT-0073). They are kept here, and logged in full for the try that routes.
+    utl::redirectStringBegin
+    set failed [catch {route_nets met3} message]
+    set text [utl::redirectStringEnd]
+    if {!$failed} { puts -nonewline $text; break }
+    if {$message ne "DRT-0073"} { puts -nonewline $text; error $message }
+    set blocked {}
+    foreach line [split $text "\n"] {
+      if {[regexp {DRT-007[34]\] No access point for (\S+)/(\S+) } $line -> inst_name pin_name]} {
+        lappend blocked "$inst_name/$pin_name"
+      }
+    }
+    if {![llength $blocked]} { error "the router found no way into a pin, and its log does not say which" }
+    set found 0
+    foreach index [lsearch -all $items *] {
+      set item [lindex $items $index]
+      set anchor [lindex [dict get $item anchors] [dict get $item try]]
+      if {"[[$anchor getInst] getName]/[[$anchor getMTerm] getName]" ni $blocked} continue
+      $anchor disconnect
+      $anchor connect [dict get $item net]
+      dict incr item try
+      if {[dict get $item try] >= [llength [dict get $item anchors]]} {
+        error "no old pin of [[dict get $item net] getName] can be reached for its branch"
+      }
+      lset items $index $item
+      set found 1
+    }
+    if {!$found} { error "the router found no way into [lindex $blocked 0], which is no branch's old pin" }
+    puts "ECO route: try $tries found no way into [join [lmap pin $blocked { plain_name $pin }] {, }]; the next old pins are tried"
+    if {$tries > $eco(branch_tries)} { error "no set of branch pins found in $tries tries" }
+  }
+  foreach item $items {
+    set anchor [lindex [dict get $item anchors] [dict get $item try]]
+    set pins [lmap iterm [dict get $item iterms] { string cat [plain_name [[$iterm getInst] getName]] / [[$iterm getMTerm] getName] }]
+    puts "ECO route: branch [[dict get $item branch] getName] of [plain_name [[dict get $item net] getName]] from\
+      [plain_name [[$anchor getInst] getName]]/[[$anchor getMTerm] getName] (old pin [expr {[dict get $item try] + 1}]) to [join $pins {, }]"
+  }
+  puts "ECO route: $freed shapes of held nets at the branches' old pins held as the branches' own, $tries tries"
+}
+puts "ECO route: pass $pass routes [llength $routed] nets and holds [llength $held]"
+
+if {[llength $routed] && $pass eq "trim"} { route_nets met4 }
+
+# Long new nets on met2 and met3 can break the antenna rules. Bridges on the routed nets,
+# below the top layer of the pass, cure them without cells; held nets are left as they are.
+if {[llength $routed] && [check_antennas] > 0} {
+  set bridged [repair_antennas $route(diode) -jumper_only -ratio_margin $route(antenna_margin)]
+  detailed_route -output_drc $reports/route_drc_$pass.rpt -droute_end_iter $route(end_iteration) \
+    -droute_time_limit $route(time_limit) -top_routing_layer [expr {$pass eq "trim" ? "met4" : "met3"}] -verbose 1
+  puts "ECO route: pass $pass, antenna bridges laid and the routed nets routed again"
+}
+# A branch meets its held net where it joins it, which the router takes for a short or a
+# spacing fault between two nets, or for a piece of the branch alone; once spliced they
+# are one net. Every other violation counts. The finish checks the spliced layout in full.
+set violations [detailed_route_num_drvs]
+set parent_of {}
+foreach pair $branches { dict set parent_of [lindex $pair 0] [lindex $pair 1] }
+set joins 0
+set counted 0
+if {$violations} {
+  set channel [open $reports/route_drc_$pass.rpt]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+    set names {}
+    foreach source [split [string trim $sources] " "] { lappend names [regsub {^net:} $source {}] }
+    set join 0
+    if {[llength $names] == 2} {
+      lassign $names a b
+      foreach {x y} [list $a $b $b $a] {
+        if {[dict exists $parent_of $x] && [dict get $parent_of $x] eq $y} { set join 1 }
+      }
+    }
+    # A branch's own piece where it joins its net, such as a small patch of met1
+    if {[llength $names] == 1 && [dict exists $parent_of [lindex $names 0]]} { set join 1 }
+    if {$join} { incr joins } else { incr counted }
+  }
+  close $channel
+  if {$joins + $counted != $violations} { error "read $joins joins and $counted other violations of the $violations reported" }
+}
+puts "ECO route: pass $pass, $violations violations, $joins of them where a branch joins its net"
+if {$counted} { error "pass $pass of the ECO route is not clean" }
+# The held nets whose pins a branch took read as open here, so antennas are judged on
+# the spliced layout by the finish, and only reported here.
+set antennas [check_antennas -report_file $reports/antenna_$pass.rpt]
+puts "ECO route: pass $pass, $antennas antenna violations in this session"
+
+# The pass must leave met4 and above of its nets as they were, and add no cell.
+foreach net $routed {
+  set before [expr {[dict exists $upper_before [$net getName]] ? [dict get $upper_before [$net getName]] : {}}]
+  if {[upper_shapes $net] ne $before} {
+    error "pass $pass changed met4 or via3 of [$net getName]"
+  }
+}
+
+# Layers of the routed wiring
+set layers {}
+foreach net $routed {
+  foreach item [wire_shapes $net] {
+    dict incr layers [lindex $item 1]
+  }
+}
+puts "ECO route: pass $pass shapes by layer and via: $layers"
+
+# Held nets as they were, so that the DEF holds only the routed nets' new wiring
+foreach net $held {
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  $net clearSpecial
+}
+foreach pair $branches {
+  foreach swire [[$block findNet [lindex $pair 0]] getSWires] { odb::dbSWire_destroy $swire }
+}
+set channel [open $out.nets w]
+foreach net $routed { if {![dict exists $parent_of [$net getName]]} { puts $channel "route [$net getName]" } }
+foreach pair $branches { puts $channel "branch [join $pair]" }
+close $channel
+write_def $out
