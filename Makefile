@@ -156,8 +156,9 @@ signoff: $(FINAL_GDS) $(CLOCK_REPORT)
 	exit $$status
 
 # The anti-windup revision: the ECO on the routed base with its scan shift and equivalence,
-# then its whole sign-off, the four-state check on the patched sources and the floorplan
-# and scan targets on its layout
+# then its whole sign-off, the four-state check on the patched sources, the floorplan
+# and scan targets on its layout, and the supply and clock wiring held from the base, with
+# that check also seen to fail on a moved strap and on a moved clock wire
 .PHONY: signoff-eco
 signoff-eco:
 	status=0; \
@@ -165,6 +166,8 @@ signoff-eco:
 	signoff run signoff/witney_dan_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) xcheck XCHECK_DIR=$(ECO_BUILD)/xcheck XCHECK_RTL="$(ECO_RTL_FILES)" XCHECK_BENCH="$(ECO_TB)/witney_dan_model.sv $(ECO_TB)/witney_dan_tb.sv" || status=1; \
 	CHECK_DEF=$(ECO_DEF) BUILD=$(ECO_START) $(PNR_RUN) -log $(ECO_LOGS)/check_floorplan_final.log scripts/check_floorplan.tcl > /dev/null || status=1; \
+	$(MAKE) eco-held-wiring || status=1; \
+	$(MAKE) eco-held-wiring-self-test || status=1; \
 	cat $(ECO_CLOCK_REPORT); \
 	exit $$status
 
