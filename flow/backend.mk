@@ -86,11 +86,6 @@ worst-paths: $(FINAL_DB) scripts/worst_paths.tcl
 # The sign-off configuration names the SRAM views with gate areas
 early function: $(SRAM_ANTENNA_LEFS)
 
-# Picture of the routed design, committed under runs/ with this target as its generator
-routed-picture: $(FINAL_DEF)
-	PICTURE_RESOLUTION=2.6 PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=runs/routed.png SRAM_LEFS="$(SRAM_ANTENNA_LEFS)" \
-	$(VIEW_RUN) scripts/picture.tcl > $(LOGS)/routed_picture.log 2>&1
-
 # The README's picture of the routed design, committed under doc/ with this target as its
 # generator. At 2.6 um a pixel the rows, the wires and the macros stay apart in about 100 KB.
 readme-picture: $(FINAL_DEF) scripts/layout_picture.py
