@@ -19,18 +19,18 @@ witney_dan,wire_length_um,3.4721e+06
 witney_dan_eco,bench_cycles,9596
 witney_dan_eco,bench_dac_words,2399
 witney_dan_eco,bench_latency_cycles,11
-witney_dan_eco,cell_area_um2,506650
+witney_dan_eco,cell_area_um2,506735
 witney_dan_eco,core_area_um2,4.93146e+06
 witney_dan_eco,cycles_per_sample,4
 witney_dan_eco,die_area_um2,4.98171e+06
-witney_dan_eco,eco_disturbance,89
+witney_dan_eco,eco_disturbance,104
 witney_dan_eco,excepted_endpoints,12132
 witney_dan_eco,exceptions,10
-witney_dan_eco,hold_slack_ns,0.135819
+witney_dan_eco,hold_slack_ns,0.135752
 witney_dan_eco,max_delays_ns,12.5
 witney_dan_eco,period_ns,12.5
-witney_dan_eco,power_mw,99.1562
-witney_dan_eco,setup_slack_ns,0.880392
+witney_dan_eco,power_mw,99.1846
+witney_dan_eco,setup_slack_ns,0.881644
 witney_dan_eco,synth_cells,37091
 witney_dan_eco,timed_endpoints,34992
-witney_dan_eco,wire_length_um,3.48618e+06
+witney_dan_eco,wire_length_um,3.4893e+06
