@@ -107,7 +107,10 @@ Two revisions are delivered. The base revision clamps each integrator only at
 its own limit. The anti-windup revision also holds a channel's integrator
 when the previous nuller DAC word clipped and the error would grow its I or
 Q magnitude. It is made by an ECO on the base's routed database, with the
-macros, clock trees and power grid unchanged. The anti-windup rule still
+macros, every cell's place, the clock trees' cells and wiring and the power
+grid unchanged. The ECO routes only the nets that it creates or whose pins it
+changes, on met1 to met3, so met4 and met5 and their vias are the base's, and
+every other net keeps the base's wiring. The anti-windup rule still
 awaits approval after the cryogenic tests.
 
 The ports, pins and pin order are the same in both revisions, so the chip
@@ -119,9 +122,10 @@ in edge, layer or position fails the hand-off.
 Figures of the two revisions
 ----------------------------
 
-Every figure below comes from run 11, one ``make signoff`` on a clean
+Every figure below comes from run 13, one ``make signoff`` on a clean
 checkout that built both revisions and gave SIGNOFF PASS on each (runs/runs.rst,
-`Release sign-off of both revisions`). Latency is taken from the clock port to
+`The anti-windup ECO on its changed nets alone`). The base's figures are those
+of run 11. Latency is taken from the clock port to
 each register's clock pin, midway between early and late, and skew is the
 spread over all registers of the clock (the project's clock report, on the
 flow's extraction). Power and IR drop are sign-off's own.
@@ -134,19 +138,19 @@ flow's extraction). Power and IR drop are sign-off's own.
      - Anti-windup revision
    * - ``clk_core`` latency (skew), ss_100C_1v60
      - 3.422 to 3.680 ns (258 ps)
-     - 3.424 to 3.684 ns (260 ps)
+     - 3.423 to 3.681 ns (258 ps)
    * - ``clk_core`` latency (skew), tt_025C_1v80
      - 1.889 to 1.995 ns (107 ps)
-     - 1.890 to 1.997 ns (108 ps)
+     - 1.889 to 1.996 ns (107 ps)
    * - ``clk_core`` latency (skew), ff_n40C_1v95
      - 1.249 to 1.318 ns (69 ps)
      - 1.249 to 1.318 ns (69 ps)
    * - ``clk_core`` port registers, farthest from the mean, ss / tt / ff
      - -67 / -38 / -27 ps
-     - -67 / -39 / -28 ps
+     - -67 / -38 / -28 ps
    * - SRAM clock pins, from the register mean at ss
      - -221 to +175 ps
-     - -221 to +175 ps
+     - -222 to +174 ps
    * - ``clk_cfg`` latency (skew), ss / tt / ff
      - 0.998 ns (8 ps) / 0.552 ns (5 ps) / 0.371 ns (4 ps)
      - 0.998 ns (8 ps) / 0.552 ns (5 ps) / 0.371 ns (4 ps)
@@ -157,10 +161,11 @@ flow's extraction). Power and IR drop are sign-off's own.
      - 0.15% (2.4 mV, estimate)
      - 0.15% (2.4 mV, estimate)
 
-The ECO adds no clock buffer and leaves the tree's cells as they were: its
-four clip flag flops are spare flops of the base, on the leaves that the base
-gave them. The latencies of the two revisions differ by at most 4 ps; the
-cause of that difference was not traced.
+The ECO adds no clock buffer and leaves the tree's cells and wiring as they
+were: its four clip flag flops are spare flops of the base, on the leaves that
+the base gave them. The latencies of the two revisions differ by at most 2 ps,
+from coupling: in the extraction of the clock report, 287 of the 1,528 clock
+nets gain up to 4.4 fF from the ECO's new wires beside them.
 
 Power and IR drop are estimates because the SRAMs have a typical view only.
 The IR drop is the engine's own grid fed over every met5 strap, and the
@@ -220,10 +225,12 @@ mode that needs nothing else:
   only counts with the built clock trees.
 
 The register is chosen again for every revision and every build, so its name
-may differ between them. In run 11 both revisions chose the same registers
-(``gen_lane[1].u_lane.u_demod.product_i[17]`` for ``clk_core`` and
-``u_cfg_front.hold_addr[0]`` for ``clk_cfg``), each within 1 ps of the mean
-arrival at every corner. The driving cells stay in the delivered SDC.
+may differ between them. In run 13 the base chose
+``gen_lane[1].u_lane.u_demod.product_i[17]`` for ``clk_core`` and the
+anti-windup revision, whose latencies differ by up to 2 ps,
+``gen_lane[1].u_lane.u_decimator.gen_channel[0].value_q[21]``; both chose
+``u_cfg_front.hold_addr[0]`` for ``clk_cfg``. Each lies within 1 ps of the
+mean arrival at every corner. The driving cells stay in the delivered SDC.
 
 ``make handoff`` reads each delivered SDC alone in OpenSTA, from inside the
 hand-off folder, against the delivered netlist, the kit's slow Liberty and

@@ -129,6 +129,27 @@ cell area without taps. A dash means the stage did not produce the figure.
      - 0
      - 505,864
      - `Release sign-off of both revisions`_
+   * - 12
+     - 2897245
+     - anti-windup ECO on its changed nets alone, on run 11's base, GDS and
+       whole sign-off of the revision
+     - +0.882
+     - 0
+     - +0.136
+     - 0 (as run 10)
+     - 0
+     - 506,735
+     - `The anti-windup ECO on its changed nets alone`_
+   * - 13
+     - 621e7b1
+     - both revisions to GDS, whole sign-off of each
+     - +0.883
+     - 0
+     - +0.136
+     - 0 (as run 10)
+     - 0
+     - 505,864
+     - `The anti-windup ECO on its changed nets alone`_
 
 Lane count
 ----------
@@ -614,6 +635,158 @@ The anti-windup revision:
      - 11, 4.0
      - 11, 4.0
 
+The anti-windup ECO on its changed nets alone
+---------------------------------------------
+
+Release 1.0's ECO destroyed the wiring of the 375 nets that the edit changed
+and ran the router over the whole design, which rerouted 403 nets (28
+neighbours among them), rejogged four clock leaf nets and changed met4. Run 12
+developed the ECO that routes the changed nets alone, on a build folder holding
+run 11's base, and run 13 signed both revisions off from a clean checkout.
+
+What was tried, in order, each in a scratch session read from the edit's DEF,
+with every other net's wiring made special so that the router holds it:
+
+1. The changed nets given to the router with their old wiring and a layer
+   range of met1 to met3 (a preference, not a bound). 48 pins of the new
+   cells had no access point: the legalizer had put the cells on free sites
+   under the base's met1. With the cells moved clear of held met1 the route
+   was clean, and 88 of the 242 changed nets kept all their old wiring, but
+   7 nets that carry met4 came out with their met4 split at a new via3 or
+   with no met4 at all, and the clip flag net ``u_output.nuller_clip`` took
+   met4 for its east-west run.
+2. The same, with each changed net's met4 and via3 held as special wiring of
+   the net itself. The router did not count those shapes as joining the net,
+   and laid met4 of its own over them.
+3. The scheme that stands (``flow/eco_route.tcl``): a trim pass cuts back the
+   two changed nets with met4 that lost pins (``net1419``, ``net2112``), and
+   must leave their met4 and via3 as they were; a route pass routes the new
+   nets and the changed nets without met4 with no met4 capacity in global
+   routing and met3 as the top layer in detail; and the changed nets with met4
+   that only gained pins are held whole, their gained pins joined to one old
+   pin of the net by a branch of their own, which the splice adds to the net.
+   The branch takes the held net's via onto that pin, and the met1 that lands
+   on it, as its own shapes, so that other nets keep clear of them. The
+   nearest old pins were often shut in by held wiring, and the pass tries the
+   next while the router finds no way in (four tries in run 13).
+
+The first full route of scheme 3 broke the slew limit on three flop outputs
+(1.07 to 1.18 ns against 1.0 at the slow corner), whose branches ran 117 to
+133 um from the flop to a far zero test. The edit now drives a pin that a net
+with met4 gains more than 60 um from its driver through a buffer beside the
+driver (15 buffers), which left no slew, capacitance or fanout violation. Long
+clip flag nets broke the antenna side-area rule on met2 (684 against 400); the
+route pass lays bridges on the routed nets below met4 and routes them again.
+
+The route pass gave the same DEF, byte for byte, at 4 threads in another
+build folder as at 8. With the new scheme, sign-off's frozen check on run 12's
+layout passed every key, met4 and via3 included, and counted 390 nets
+rerouted: the edit's changed nets, 15 of them from the branch buffers. Run 12's
+whole sign-off of the revision passed every check but the record, whose
+eco_disturbance had been recorded as 89.
+
+The project's held wiring check (``make eco-held-wiring``) compares the supply
+wiring on every layer and the wiring of every clock net between the start DEF
+and the final DEF. It passed on run 12's layout, failed on release 1.0's ECO
+layout (four clock leaf nets, ``clknet_leaf_36_clk_core`` among them, with
+3 to 5 statements changed), and failed on copies of the final DEF with one
+met4 strap of ``VPWR`` and with one wire of the clock net ``_00513_`` moved
+by a site (``make eco-held-wiring-self-test``, in every ``make signoff``).
+
+Run 13 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean
+checkout of commit 621e7b1, beside the locked limits. It rebuilt both revisions
+from the RTL to the GDS in 47 minutes and gave::
+
+    SIGNOFF PASS witney_dan: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS witney_dan_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Both verdicts with every check's line are in runs/signoff_run13.txt. The
+project's own checks passed on both revisions: the scan shift simulation of
+each final netlist, the four-state reset check, the floorplan and scan targets
+on each final DEF, the clock reports, and on the revision the held wiring check
+and its two failing copies. The base's synthesis netlist, sign-off figures and
+clock report are those of run 11, and the revision's routed DEF is byte for
+byte run 12's. ``make worst-paths``, ``make eco-worst-paths`` and ``make
+handoff`` ran on run 13's build; the hand-off checks passed on both revisions.
+
+The revision in release 1.0 (run 11) and now (run 13), sign-off's figures
+unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 11
+     - Run 13
+   * - Nets rerouted
+     - 403 (the 375 changed nets and 28 neighbours)
+     - 390, the edit's changed nets alone (375 of the patch and 15 of the
+       branch buffers)
+   * - Layers whose wiring changed, against the start DEF (statements gone
+       and new, all nets)
+     - met1 to met4, mcon and via to via3 (met4: 33 gone, 77 new; via3: 54
+       gone, 121 new)
+     - met1 to met3, mcon, via and via2 only
+   * - met4 wire length (um)
+     - 413,650 (base 412,332)
+     - 412,332, as the base
+   * - Frozen keys
+     - clock_tree, ports, pins, pin_order, outline; layers met5 and via4
+     - the same, with placement; layers via3, met4, via4 and met5: all
+       passed with 0 changes
+   * - Supply and clock wiring (the held wiring check)
+     - four clock leaf nets changed
+     - equal to the base on every layer
+   * - Cells added, removed, moved, resized
+     - 89, 4, 0, 0
+     - 104, 4, 0, 0 (100 new cells: 85 of the patch and 15 branch buffers;
+       4 spares renamed)
+   * - ECO disturbance (at most 250)
+     - 89
+     - 104
+   * - Setup, worst (ns)
+     - +0.880
+     - +0.882
+   * - Hold, worst (ns)
+     - +0.136
+     - +0.136
+   * - Integrator step, setup at slow (``make eco-worst-paths``, ns; base
+       +1.335)
+     - +1.326
+     - +1.315
+   * - Output sums, setup at slow (ns; base +0.983)
+     - +0.981
+     - +0.983
+   * - clk_core latency and skew against the base, three corners (clock
+       report)
+     - within 4 ps, skew 260 / 108 / 69 ps
+     - within 2 ps, skew 258 / 107 / 69 ps, as the base
+   * - Port skew, sign-off's clocks check (ps; base 106)
+     - 107
+     - 108
+   * - DRC, LVS, antennas, routing
+     - clean
+     - clean
+   * - Wire length (um) and standard cell area (um2)
+     - 3,486,177 and 506,650
+     - 3,489,301 and 506,735
+   * - Power (mW) and static IR drop
+     - 99.2, 0.15%
+     - 99.2, 0.15%
+   * - Run time of the ECO stages, synthesized netlist to extracted timing
+     - 15 s (edit 4, route 2, finish 9)
+     - 36 s (edit 5, restore 2, trim 5, route 17, finish 7)
+
+The clock report of the revision equals the base's in every register count,
+skew and port-register spread, and its latencies differ by 1 ps at typical and
+fast and by 2 ps at slow (40 of its 197 lines differ, each by at most those
+amounts). The clock wiring, cells and sinks are the base's (held wiring check
+and sign-off's clock_tree key), so the difference comes from extraction: in
+the clock report's own SPEF, 287 of the 1,528 clock nets gained capacitance
+against the base's, at most 4.4 fF (``clknet_leaf_0__00545_``) and 103 fF in
+all at slow, from coupling to the ECO's new wires beside them. One lost a
+negligible amount.
+
 Checks seen to fail
 -------------------
 
@@ -642,11 +815,18 @@ Each check that the project writes was run once on a bad input and failed:
    * - scan chain trace and shift simulation (``scan-self-test``)
      - a copy of the netlist with the middle flop of chain 3 left open
      - ``chain 3: break after ...``, and 2,852 mismatches on chain 3 alone
+   * - held wiring of the ECO (``eco-held-wiring``)
+     - a copy of the ECO's final DEF with one met4 strap of ``VPWR`` moved by
+       a site, and one with one clock wire moved (``eco-held-wiring-self-test``,
+       in every ``make signoff``), and release 1.0's ECO layout
+     - ``FAIL supply net VPWR``, ``FAIL clock net _00513_``, and four
+       ``FAIL clock net`` lines on release 1.0
    * - four-state reset check (``xcheck``)
      - a copy of the RTL in which the front's reset no longer clears
        ``cfg_ack``
      - ``ERROR ... cfg_ack unknown``, ``BENCH FAIL``
 
-The floorplan check's bad input is made in every CI run, and the scan
-self-test is repeated by ``make scan-self-test``. The other bad inputs were
+The floorplan check's bad input is made in every CI run, the held wiring
+check's in every ``make signoff``, and the scan self-test is repeated by
+``make scan-self-test``. The other bad inputs were
 made by hand in scratch folders and are not part of the repository.
