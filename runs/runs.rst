@@ -777,6 +777,17 @@ unless named:
      - 15 s (edit 4, route 2, finish 9)
      - 36 s (edit 5, restore 2, trim 5, route 17, finish 7)
 
+With run 13's figures committed (commit 55039e2), ``signoff run
+signoff/NAME.toml --release`` on run 13's build, from a checkout beside the
+locked limits, gave::
+
+    SIGNOFF PASS witney_dan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS witney_dan_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The lock and record checks passed on both, and the revision's frozen check
+passed all ten keys. DRC took 22 and 24 minutes. The lines of both release
+runs are in runs/release_1.1.txt.
+
 The clock report of the revision equals the base's in every register count,
 skew and port-register spread, and its latencies differ by 1 ps at typical and
 fast and by 2 ps at slow (40 of its 197 lines differ, each by at most those

@@ -13,11 +13,10 @@ through a 32-bit frame stream, and a four-phase register port on a separate
 ![Routed layout: tables and frame buffers in two alternating rows, lanes in the band between](doc/layout.png)
 
 The picture is the routed layout of the base revision in run 11, made by
-`make readme-picture` from the final DEF. It shows the eight macros, the
-standard-cell rows in two shades (N and FS) and the signal wires on met2
-(blue), met3 (green) and met4 (orange). The power grid is left out because it
-would cover every wire at this scale. runs/routed.png shows the routed layout
-of run 7, made by `make routed-picture`.
+`make readme-picture` from the final DEF; run 13 rebuilt the same layout. It
+shows the eight macros, the standard-cell rows in two shades (N and FS) and the
+signal wires on met2 (blue), met3 (green) and met4 (orange). The power grid is
+left out because it would cover every wire at this scale.
 
 ## Targets and results
 
@@ -26,44 +25,62 @@ revision (`witney_dan_eco`), made by a scripted ECO on the base's routed
 database. Setup is at ss_100C_1v60 and hold at ff_n40C_1v95, with 5% OCV (10%
 on the SRAMs, which have a typical view only, so every SRAM path, and the
 SRAMs' power, are estimates) and the specification's clock uncertainties.
-Every figure below is from run 11 (runs/runs.rst), one `make signoff` on a
-clean checkout of commit 100cce3, which gave SIGNOFF PASS on both revisions.
+Every figure below is from run 13 (runs/runs.rst), one `make signoff` on a
+clean checkout of commit 621e7b1, which gave SIGNOFF PASS on both revisions.
+The base's figures are those of run 11, the run of release 1.0.
 
 | Target | Limit | Base | Anti-windup |
 |---|---|---|---|
-| Setup, func and shift, three corners | slack not negative at 12.5 ns | +0.883 ns | +0.880 ns |
+| Setup, func and shift, three corners | slack not negative at 12.5 ns | +0.883 ns | +0.882 ns |
 | Hold, func and shift, three corners | slack not negative | +0.136 ns | +0.136 ns |
 | Latency, ADC pin to DAC pin | at most 13 cycles | 11 cycles | 11 cycles |
 | Cycles per sample | at most 4.0 | 4.0 (9,596 cycles for 2,399 DAC words) | 4.0 (9,596 for 2,399) |
 | Static IR drop, each rail | at most 2% | 0.15% (2.4 mV) at 99.0 mW | 0.15% (2.4 mV) at 99.2 mW |
 | Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | all met | all met |
-| Clocks at port registers | sign-off's bound | passed, port skew 106 ps | passed, port skew 107 ps |
+| Clocks at port registers | sign-off's bound | passed, port skew 106 ps | passed, port skew 108 ps |
 | DRC, LVS, antennas, routing | clean | clean | clean |
-| Cells | about 35,000 planned | 36,681 after synthesis, 46,374 placed | 37,091 after synthesis of the patched RTL; the ECO used 48 spares and added 85 new cells (46,459 placed) |
-| ECO disturbance | at most 250 cells added or moved | - | 89 (89 added, 0 moved) |
+| Cells | about 35,000 planned | 36,681 after synthesis, 46,374 placed | 37,091 after synthesis of the patched RTL; the ECO used 48 spares and added 100 new cells (46,474 placed) |
+| ECO disturbance | at most 250 cells added or moved | - | 104 (104 added, 0 moved) |
+| ECO wiring | the specification freezes the macros, the clock tree and the power grid | - | 390 nets rerouted, the changed nets alone, on met1 to met3; every other net's wiring, the grid and the clock wiring as the base has them |
 | Outline | 4.97 to 4.99 mm2; width 1.5 times height, height an odd multiple of 27.2 um | 2,733.6 x 1,822.4 um (4.982 mm2, 67 x 27.2 um) | the same, frozen |
 | Starting utilization | 45% | 46.3% at floorplan | - |
 | Signals on met1 to met4 | no signal above met4 | met1 to met4 only | met1 to met4 only |
 
 The clock report of the same run gives a `clk_core` insertion delay of 3.42
 to 3.68 ns at the slow corner (skew 258 ps), 1.89 to 2.00 ns at typical (107
-ps) and 1.25 to 1.32 ns at fast (69 ps) in the base, and within 4 ps of these
-in the anti-windup revision. doc/integration.rst gives both revisions' clock,
-power and IR figures side by side.
+ps) and 1.25 to 1.32 ns at fast (69 ps) in the base. The anti-windup
+revision's has the same skews and port-register spreads, and latencies within
+2 ps: its clock wiring is the base's, and its extraction adds the coupling to
+the ECO's new wires (runs/runs.rst). doc/integration.rst gives both revisions'
+clock, power and IR figures side by side.
 
-Sign-off counts 89 cells added and 4 removed: the ECO's 85 new cells, and
+Sign-off counts 104 cells added and 4 removed: the ECO's 100 new cells, and
 the 4 spare flops renamed as the clip flag flops, each counted once as removed
-and once as added. The 44 other spares that it used were already placed.
+and once as added. The 44 other spares that it used were already placed. Of
+the new cells, 85 are the patch and 15 are buffers beside the drivers of nets
+that carry met4, for gained pins more than 60 um away.
+
+The ECO routes only the nets that it creates or whose pins it changes, in
+scratch sessions where every other net is held as special wiring, and splices
+their wiring into the patched DEF. New nets and changed nets without met4 are
+routed on met1 to met3. The two changed nets with met4 that lost pins are cut
+back with their met4 unchanged, and the 19 that carry met4 and only gained pins
+keep their wiring, their new pins joined by branches on met1 to met3. Sign-off
+freezes placement, via3, met4, via4 and met5 beside the clock tree, ports,
+pins, pin order and outline, and `make eco-held-wiring` holds the supply
+wiring on every layer and every clock net's wiring to the base.
 
 ## Status
 
-Signed off: run 11 (`make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of commit 100cce3) gave SIGNOFF PASS on the base revision and on the
+Signed off: run 13 (`make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout of commit 621e7b1) gave SIGNOFF PASS on the base revision and on the
 anti-windup revision, and the project's own checks passed on both: the scan
 shift simulation through every chain of each final netlist, the four-state
 reset check on each revision's sources, the floorplan and scan targets on
-each final layout, and the clock reports. The anti-windup revision's netlist
-is also proved equal to the patched RTL by the flow's equivalence step.
+each final layout, and the clock reports; and on the anti-windup revision the
+held wiring check, with its two bad copies failing as they must. The
+anti-windup revision's netlist is also proved equal to the patched RTL by the
+flow's equivalence step.
 
 Sign-off's rtl check compares each final netlist with its RTL register by
 register: 891 of 24,063 compare points of the base (892 of 24,075 in the
@@ -72,24 +89,36 @@ the first that it names are bits of the demodulators' products. The flow's
 equivalence step proves the placed base netlist and the routed ECO netlist
 equal to their RTL in full.
 
-`make handoff` on run 11's build wrote both revisions' views, and its checks
+`make handoff` on run 13's build wrote both revisions' views, and its checks
 passed on each: LEF pins equal to the netlist's ports (184 signal, 2 supply),
 the pin list equal to the base floorplan's, and each delivered SDC read alone.
 
-Release 1.0: with run 11's figures committed, `signoff run
-signoff/witney_dan.toml --release` and `signoff run
-signoff/witney_dan_eco.toml --release` both gave SIGNOFF PASS on run 11's
-build, from a checkout of commit ca7973f beside the locked limits (the lock
-and record checks passed on both; runs/release_1.0.txt). The commits after it
-change only documents and records, none of the files that the build or
-sign-off reads.
+Releases:
+
+| Release | Content | Run | Commit |
+|---|---|---|---|
+| 1.0 | both revisions signed off | run 11, on commit 100cce3; release runs from a checkout of commit ca7973f (runs/release_1.0.txt) | 18be01f |
+| 1.1 | the anti-windup ECO routes its changed nets alone and holds met4, via3, placement, the supply and the clock wiring | run 13, on commit 621e7b1; release runs from a checkout of commit 55039e2 (runs/release_1.1.txt) | RELEASE11_COMMIT |
+
+For each release, `signoff run signoff/witney_dan.toml --release` and
+`signoff run signoff/witney_dan_eco.toml --release` gave SIGNOFF PASS on the
+run's build, from a checkout of the named commit beside the locked limits,
+with that run's figures committed (the lock and record checks passed on both).
+The commits after the release runs change only documents and records, none of
+the files that the build or sign-off reads. The base revision is the same in
+both releases: its RTL, scripts, netlist and figures are unchanged.
 
 Open:
 
-- The ECO's [frozen] table holds met5 and via4 of the grid, not met4, because
-  the ECO's signal wiring changes on met4, which also carries the grid's
-  north-south straps. The router also rejogged a few segments of four clock
-  leaf nets, which the clock tree check (cells, places and sinks) does not see.
+- The ECO's route pass lets through the faults that its router reports
+  between a branch and the held net that it joins, which are one net once
+  spliced; the spliced layout is judged by the finish's design rule check and
+  by sign-off's DRC, both clean in run 13. Its antenna count is only reported,
+  since held nets whose pins a branch took read as open there; the finish's
+  antenna check on the spliced layout found none.
+- The held wiring check compares wiring statement by statement. A tool that
+  wrote the same wires in other statements would fail it, which has not
+  happened: the held nets' entries are copied from the start's DEF text.
 - All SRAM timing and power is an estimate, because the SRAMs have typical-only
   views (derated 10%).
 - IR drop is fed over every met5 strap of the block. It was not analysed with
@@ -102,10 +131,10 @@ Open:
 The RTL is frozen at commit a63ba9e (see the specification, RTL freeze):
 36,681 cells and 383,176 um2 of standard cells after synthesis, and a die of
 2,733.6 x 1,822.4 um (4.982 mm2). Coverage is in CI from freeze on, and met
-sign-off's bar of 90% of lines and of branches in run 11 (100% of lines and
+sign-off's bar of 90% of lines and of branches in run 13 (100% of lines and
 99.5% of branches on both revisions).
 
-Mutants: sign-off's bars are met in run 11 on both revisions (29 of 30 caught,
+Mutants: sign-off's bars are met in run 13 on both revisions (29 of 30 caught,
 and 19 of 20 in control logic). The report lists two survivors, 21 and 93. It
 also sets mutant 107 aside by its own rule (a change only of a RAM's idle pins,
 unused reads or order of words, or of scan mode) and draws another control
@@ -163,8 +192,8 @@ placement with the floorplan and scan checks (the floorplan check is also
 seen to fail on a copy with one macro turned), equivalence of the placed
 netlist with the RTL, sign-off's early checks on the placed design, and the
 four-state reset check. It closes with a line counting passed and failed
-steps. On a clean checkout of commit 6974767 it passed all six steps in 5
-minutes at 8 threads.
+steps. On a clean checkout of commit dfdd29e, with an empty HOME, it passed
+all six steps in 6 minutes 25 seconds at 8 threads.
 
 `make signoff` rebuilds the design to GDS and runs the whole sign-off, then
 the project's own checks: the scan shift simulation of the final netlist, the
@@ -172,9 +201,9 @@ four-state reset check, the floorplan and scan targets on the final layout,
 and the clock report (skew and insertion delay). It then does the same for the
 anti-windup revision: the patched RTL and bench, the ECO on the routed base
 (`make eco`, which also runs the ECO netlist's scan shift and its equivalence
-with the patched RTL), and that revision's whole sign-off and own checks. It
-runs outside CI and took 56 minutes at 8 threads in run 11, 21 minutes of
-each sign-off in DRC.
+with the patched RTL), and that revision's whole sign-off and own checks, the
+held wiring check among them. It runs outside CI and took 47 minutes at 8
+threads in run 13, 19 and 22 minutes of the two sign-offs in DRC.
 
 `make handoff` writes the hand-off views of both revisions, each into a
 `handoff` folder of its own: GDS, abstract LEF, SPEF for each corner, a
@@ -190,6 +219,11 @@ and the worst setup slack of the integrator step and of the output sums. It
 times sign-off's own extraction when that is newer than the database.
 `make eco-worst-paths` writes the same for the anti-windup revision to
 runs/worst_paths_eco.txt.
+
+`make eco-held-wiring` compares the anti-windup revision's supply wiring on
+every layer and the wiring of every clock net with the base's, and `make
+eco-held-wiring-self-test` sees it fail on copies with one met4 strap and one
+clock wire moved; `make signoff` runs both.
 
 Other targets: `make placed`, `make picture`, `make readme-picture`,
 `make scan-shift` (the scan
