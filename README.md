@@ -98,7 +98,7 @@ Releases:
 | Release | Content | Run | Commit |
 |---|---|---|---|
 | 1.0 | both revisions signed off | run 11, on commit 100cce3; release runs from a checkout of commit ca7973f (runs/release_1.0.txt) | 18be01f |
-| 1.1 | the anti-windup ECO routes its changed nets alone and holds met4, via3, placement, the supply and the clock wiring | run 13, on commit 621e7b1; release runs from a checkout of commit 55039e2 (runs/release_1.1.txt) | RELEASE11_COMMIT |
+| 1.1 | the anti-windup ECO routes its changed nets alone and holds met4, via3, placement, the supply and the clock wiring | run 13, on commit 621e7b1; release runs from a checkout of commit 55039e2 (runs/release_1.1.txt) | 54d2b0e |
 
 For each release, `signoff run signoff/witney_dan.toml --release` and
 `signoff run signoff/witney_dan_eco.toml --release` gave SIGNOFF PASS on the
