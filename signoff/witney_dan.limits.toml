@@ -113,3 +113,8 @@ max = 4.0
 figure = "die_area_um2"
 min = 4.97e6
 max = 4.99e6
+
+# power recovery: 10% below the 99.0 mW of the workload at the slow corner in release 1.1
+[[goal]]
+figure = "power_mw"
+max = 89.0
