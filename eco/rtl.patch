@@ -96,7 +96,7 @@ diff -ru a/rtl/witney_dan_lane.sv b/rtl/witney_dan_lane.sv
    logic [3:0][31:0]   freq;
    logic [3:0][15:0]   cal;
    logic [3:0][15:0]   carrier;
-@@ -167,6 +170,19 @@
+@@ -168,6 +171,19 @@
      .product_q (product_q)
    );
  
@@ -116,7 +116,7 @@ diff -ru a/rtl/witney_dan_lane.sv b/rtl/witney_dan_lane.sv
    witney_dan_integrator u_integrator (
      .clk         (clk),
      .rst_n       (rst_n),
-@@ -178,6 +194,7 @@
+@@ -179,6 +195,7 @@
      .product_q   (product_q),
      .enable      (enable),
      .gain        (gain),

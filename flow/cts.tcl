@@ -73,16 +73,29 @@ proc gated {net} {
 
 # SRAM clock pins come off the clock before the tree is built and join it afterwards
 # at the latency of their own read registers, so that each port is balanced against
-# the flops that it talks to rather than against the tree as a whole.
+# the flops that it talks to rather than against the tree as a whole. A port whose
+# clock comes through a gate of its own moves with that gate: the gate's clock pin
+# comes off the tree, and the gate later stands where the pin's buffer would.
 set macro_clocks {}
 foreach macro [sram_instances] {
   foreach iterm [$macro getITerms] {
     if {![regexp {^clk(\d+)$} [[$iterm getMTerm] getName] -> port]} continue
-    if {[$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
     set registers [read_registers $macro $port]
     if {![llength $registers]} { error "no registers found at port $port of [$macro getName]" }
-    lappend macro_clocks [list $iterm $registers]
-    $iterm disconnect
+    set driver [$net getFirstOutput]
+    set gate NULL
+    if {$driver ne "NULL" && [[$driver getInst] findITerm GCLK] ne "NULL"} {
+      set gate [$driver getInst]
+      if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+        error "the clock gate [$gate getName] of [$macro getName]/clk$port drives more than the pin"
+      }
+      [$gate findITerm CLK] disconnect
+    } else {
+      $iterm disconnect
+    }
+    lappend macro_clocks [list $iterm $registers $gate]
   }
 }
 puts "Clock tree: [llength $macro_clocks] SRAM clock pins taken off for balancing"
@@ -133,8 +146,18 @@ proc add_clock_buffer {name input location} {
   $buffer setPlacementStatus PLACED
   return $net
 }
+# A gated pin's gate takes the place of the pin's own buffer and keeps driving the pin.
+proc hang_macro_clock {iterm gate label input location} {
+  if {$gate eq "NULL"} {
+    $iterm connect [add_clock_buffer $label $input $location]
+  } else {
+    [$gate findITerm CLK] connect $input
+    $gate setLocation {*}$location
+    $gate setPlacementStatus PLACED
+  }
+}
 foreach pair $macro_clocks {
-  lassign $pair iterm registers
+  lassign $pair iterm registers gate
   set macro [$iterm getInst]
   set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
   regsub -all {[^A-Za-z0-9]+} $pin_name _ label
@@ -157,7 +180,7 @@ foreach pair $macro_clocks {
   set parent [[[$leaf_buffer findITerm A] getNet] getFirstOutput]
 
   if {$distance <= $reach || $parent eq "NULL"} {
-    set net [add_clock_buffer $label [[$leaf_buffer findITerm A] getNet] [$leaf_buffer getLocation]]
+    hang_macro_clock $iterm $gate $label [[$leaf_buffer findITerm A] getNet] [$leaf_buffer getLocation]
     set how "beside [$leaf_buffer getName]"
   } else {
     # The second buffer stands just outside the halo of the macro face that holds the pin.
@@ -171,10 +194,10 @@ foreach pair $macro_clocks {
       2 { set y [expr {[$outline yMin] - $offset}] }
       3 { set y [expr {[$outline yMax] + $offset}] }
     }
-    set net [add_clock_buffer $label $first [list $x $y]]
+    hang_macro_clock $iterm $gate $label $first [list $x $y]
     set how "beside [$parent_buffer getName] and the pin"
   }
-  $iterm connect $net
+  if {$gate ne "NULL"} { append how " through [$gate getName]" }
   puts [format "Clock tree: %s %s, leaf %.0f um away, %.0f ps from the mean of its %d registers" $pin_name $how \
     [expr {$distance / double($dbu)}] [expr {1000 * $miss}] [llength $registers]]
 }

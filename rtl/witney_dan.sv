@@ -244,6 +244,7 @@ module witney_dan #(
   ) u_stream (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .frame_commit   (frame_commit),
     .wr_slot        (write_slot),
     .frames_waiting (frames_waiting),

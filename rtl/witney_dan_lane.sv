@@ -142,6 +142,7 @@ module witney_dan_lane #(
     .clk           (clk),
     .rst_n         (rst_n),
     .clear         (clear),
+    .scan_en       (scan_en),
     .run           (run),
     .carrier_index (carrier_index),
     .nuller_index  (nuller_index),
@@ -219,6 +220,7 @@ module witney_dan_lane #(
 
   witney_dan_frame_ram u_frame (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (wr_en),
     .wr_addr (wr_addr),
     .wr_data (wr_data),

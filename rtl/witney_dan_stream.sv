@@ -10,6 +10,7 @@ module witney_dan_stream #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  frame_commit,
   output logic [4:0]            wr_slot,
   output logic [5:0]            frames_waiting,
@@ -163,11 +164,20 @@ module witney_dan_stream #(
     end
   end
 
-  // Queue storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_data[queue_tail] <= arrive_data;
-      queue_last[queue_tail] <= arrive_last;
+  // Queue storage, each entry clocked only when a word is pushed into it
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
+    logic entry_clk;
+
+    witney_dan_clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (push & (queue_tail == 2'(entry))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_data[entry] <= arrive_data;
+      queue_last[entry] <= arrive_last;
     end
   end
 

@@ -9,6 +9,7 @@ module witney_dan_table #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        scan_en,
   input  logic        run,
   input  logic [10:0] carrier_index,
   input  logic [10:0] nuller_index,
@@ -31,6 +32,7 @@ module witney_dan_table #(
   logic [31:0] p0_rdata;
   logic        p1_en;
   logic [8:0]  p1_addr;
+  logic        wdata_clk;
   logic [31:0] p1_rdata;
   logic [1:0]  carrier_quadrant [3];
   logic [1:0]  nuller_quadrant [3];
@@ -53,15 +55,21 @@ module witney_dan_table #(
   end
 
   // Write data loads only with a table write, so the held register-port word
-  // is taken while the synchronized request selects it
-  always_ff @(posedge clk) begin
-    if (table_hit & bus_write) begin
-      p0_wdata <= bus_wdata;
-    end
+  // is taken while the synchronized request selects it. Its clock runs only then.
+  witney_dan_clock_gate u_wdata_gate (
+    .clk     (clk),
+    .enable  (table_hit & bus_write),
+    .scan_en (scan_en),
+    .gclk    (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    p0_wdata <= bus_wdata;
   end
 
   witney_dan_table_ram u_ram (
     .clk      (clk),
+    .scan_en  (scan_en),
     .p0_en    (p0_en),
     .p0_write (p0_write),
     .p0_addr  (p0_addr),
