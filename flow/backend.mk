@@ -92,3 +92,28 @@ readme-picture: $(FINAL_DEF) scripts/layout_picture.py
 	python3 scripts/layout_picture.py --def $(FINAL_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_ANTENNA_LEFS) \
 	  --resolution 2.6 --out doc/layout.png
 	test $$(stat -c %s doc/layout.png) -le 204800
+
+# Power by unit: sign-off's power by instance, with each synthesized gate given to the
+# units whose registers, clock gates or SRAMs it feeds (the netlist is flat)
+POWER_UNITS := $(BUILD)/reports/power_units.tsv
+SIGNOFF_POWER := build/signoff/$(TOP)/power/instances.tsv
+
+.PHONY: power-units cell-growth
+power-units: scripts/power_units.py
+	test -s $(SIGNOFF_POWER) || { echo "no sign-off power report at $(SIGNOFF_POWER)"; exit 1; }
+	python3 scripts/power_units.py $(SIGNOFF_POWER) $(FINAL_V) > $(POWER_UNITS)
+	column -t -s "$$(printf '\t')" $(POWER_UNITS)
+
+# Cells and cell area that each stage adds to the synthesis netlist, by kind
+CELL_STAGES := 1_floorplan 2_scan_swap 4_global_place 5_scan_stitch 6_placed 7_spares 8_cts \
+  10_1_route_repair 11_final
+CELL_GROWTH := $(BUILD)/reports/cell_growth.tsv
+
+cell-growth: $(FINAL_DB) scripts/stage_cells.tcl scripts/cell_growth.py
+	mkdir -p $(BUILD)/reports/cells
+	for stage in $(CELL_STAGES); do \
+	  STAGE_DB=$(BUILD)/$$stage.odb CELLS_OUT=$(BUILD)/reports/cells/$$stage.tsv \
+	  $(PNR_RUN) -log $(BUILD)/reports/cells/$$stage.log scripts/stage_cells.tcl > /dev/null || exit 1; \
+	done
+	python3 scripts/cell_growth.py $(SYNTH_V) $(foreach stage,$(CELL_STAGES),$(stage) $(BUILD)/reports/cells/$(stage).tsv) > $(CELL_GROWTH)
+	column -t -s "$$(printf '\t')" $(CELL_GROWTH)
