@@ -1,23 +1,16 @@
-# Witney-DAN anti-windup ECO: routing of the nets that the edit created or changed, and
-# of no other net, in a scratch session read from a DEF.
-#
-# Every other net is held: its wiring becomes special wiring, which the router neither
-# moves nor rips up, so its wires stay as the base has them. The routed nets' wiring is
-# then spliced back into the edit's DEF (scripts/splice_routes.py).
-#
-# Pass "trim" routes the changed nets that carry met4 in the base and lost pins: the
-# router cuts back their wiring to the lost pins, and their met4 and via3 must come out as
-# they went in. Pass "route" then routes the new nets and the changed nets without met4 on
-# met1 to met3 only. A changed net that carries met4 and only gained pins is held as it is,
-# and its gained pins are joined to one old pin of the net, the nearest that the router can
-# reach, by a branch of their own on met1 to met3, which the splice adds to the net's
-# wiring. The edit puts a buffer beside the driver for a gained pin that lies far off
-# (flow/eco.tcl), so that such branches stay short.
+# Witney-DAN anti-windup ECO: routing of the nets that the edit created or changed
 source flow/settings.tcl
 source flow/settings_backend.tcl
 source flow/common.tcl
 source flow/eco_common.tcl
 
+# Every other net is held as special wiring, which the router neither moves nor rips up,
+# and the routed nets' wiring is spliced back into the edit's DEF (scripts/splice_routes.py).
+# Pass "trim" cuts back the changed nets that carry met4 and lost pins; their met4 and via3
+# must come out as they went in. Pass "route" routes the new nets and the changed nets
+# without met4 on met1 to met3. A changed net with met4 that only gained pins stays as it
+# is, and its gained pins are joined to the nearest old pin that the router can reach by a
+# branch of their own on met1 to met3.
 set pass $::env(ECO_ROUTE_PASS)
 if {$pass ni {trim route}} { error "unknown routing pass $pass" }
 set out $::env(ECO_ROUTE_OUT)

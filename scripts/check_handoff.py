@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Check the hand-off views: each one written and not empty, the LEF's pins equal to the netlists' ports,
-and the layout's pin list equal to the floorplan's."""
+"""Check the hand-off views against the netlists and the floorplan."""
 import argparse
 import pathlib
 import re

@@ -1,21 +1,5 @@
 #!/usr/bin/env python3
-"""Check that an ECO held the supply wiring and the clock wiring of its start.
-
-    check_held_wiring.py START.def FINAL.def
-
-Compares, between the two DEFs:
-
-- every special net (the supply nets VPWR and VGND): its special wiring on every layer,
-  met1 rails, straps and via stacks alike;
-- every net marked USE CLOCK in either DEF: its wiring, on every layer.
-
-Wiring is compared statement by statement (each path, via or patch of the ROUTED part of
-the entry, which DEF makes self-contained), as a multiset, so that the order in which a
-tool writes them does not count. A clock net's pins are not compared: the clock tree's
-cells and sinks are sign-off's to judge, and a sink renamed by the ECO is still the same
-pin in the same place. Prints one line per difference and a summary, and exits 1 on any
-difference, on a section that is missing and on an entry that can't be read.
-"""
+"""Check that an ECO held the supply and clock wiring of its start."""
 import collections
 import sys
 
@@ -99,8 +83,12 @@ def compare(kind, name, start, final, problems, layers):
 
 def main():
     if len(sys.argv) != 3:
-        sys.exit(__doc__)
+        sys.exit("usage: check_held_wiring.py START.def FINAL.def")
     start_path, final_path = sys.argv[1:]
+    # Each supply net's special wiring on every layer and each clock net's wiring are
+    # compared statement by statement as multisets, so that the order in which a tool
+    # writes them does not count. Clock pins are sign-off's to judge, so they are not
+    # compared. Any difference, missing section or unreadable entry fails.
     problems = []
 
     start_special = read_entries(start_path, "SPECIALNETS")

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Write a copy of a DEF with one wire moved, as a bad input for check_held_wiring.py.
-
-    move_wire.py supply|clock IN.def OUT.def
-
-supply moves the first met4 strap of VPWR, clock the first wire segment of the first
-net marked USE CLOCK, each by one site (0.46 um) in x. Everything else is copied as it
-is. Stops with an error if it finds nothing to move.
-"""
+"""Write a copy of a DEF with one supply or clock wire moved by a site."""
 import re
 import sys
 
@@ -22,8 +15,10 @@ def shift_points(line):
 
 
 def main():
+    # supply moves the first met4 strap of VPWR, clock the first wire segment of the first
+    # net marked USE CLOCK, each by one site in x; nothing to move is an error.
     if len(sys.argv) != 4 or sys.argv[1] not in ("supply", "clock"):
-        sys.exit(__doc__)
+        sys.exit("usage: move_wire.py supply|clock IN.def OUT.def")
     kind, source, target = sys.argv[1:]
     section = "SPECIALNETS" if kind == "supply" else "NETS"
     inside = False

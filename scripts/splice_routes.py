@@ -1,22 +1,5 @@
 #!/usr/bin/env python3
-"""Splice the wiring of the nets that an ECO routing pass routed into a DEF.
-
-The pass routes in a scratch session in which every other net is held, and writes its
-DEF and a list of its nets (flow/eco_route.tcl):
-
-    route NET            the net's entry replaces the one in the input DEF
-    branch NET PARENT    the net's wiring is added to the entry of PARENT, whose pins
-                         and wiring stay as the input DEF has them
-
-With --restore, the nets file names the ECO's changed nets whose wiring the edit's repair
-took away (flow/eco.tcl), as "branch NET NET", and the routed DEF is the ECO's start:
-their wiring comes back from the start, for the routing passes to cut back and extend.
-
-Every other line of the input DEF is kept as it is. The scratch session must have left
-the cells as they were: the two COMPONENTS sections must be equal. Anything unexpected
-(a net that is missing, a branch without wiring, a line that can't be read) stops the
-splice with an error.
-"""
+"""Splice the wiring of the nets that an ECO routing pass routed into a DEF."""
 import argparse
 import sys
 
@@ -77,7 +60,7 @@ def routing(lines, span, name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--in", dest="source", required=True, help="DEF that the pass read")
     parser.add_argument("--routed", required=True, help="DEF that the pass wrote")
     parser.add_argument("--nets", required=True, help="the pass's list of routed nets and branches")
@@ -91,6 +74,10 @@ def main():
     if not args.restore and components != routed_components:
         sys.exit("the routing pass changed the cells: its COMPONENTS differ from the input's")
 
+    # The nets file has "route NET" (the routed entry replaces the input's) and "branch NET
+    # PARENT" (the net's wiring is added to PARENT's entry). With --restore it names the
+    # changed nets whose wiring the edit's repair took away, whose wiring comes back from
+    # the ECO's start. The scratch session must have left the cells as they were.
     replace = {}
     extra = {}
     with open(args.nets) as handle:
