@@ -1,11 +1,4 @@
-# Synthesis for the anti-windup revision with gatesyn, driven by eco/source.mk. The settings
-# are those of tools/synth.tcl, which stays as it is so that the base rebuilds unchanged.
-# The base's own synthesis is run again here with report_choices, which records how each
-# operator was built, and the patched RTL is then built with synthesize -like on that
-# record, so that the logic which the patch does not touch keeps the base's structure
-# (sums, products and register polarities) and the ECO netlist can be proved against it.
-#   SYNTH_CHOICES_OUT  write the record of choices to this file (the base's run)
-#   SYNTH_LIKE         build like this record (the patched RTL's run)
+# Synthesis of the anti-windup revision with gatesyn, built like the base (eco/source.mk)
 set out $::env(SYNTH_DIR)
 file mkdir $out
 
@@ -29,6 +22,10 @@ foreach setting $::env(SYNTH_PARAMS) { lappend params -parameter $setting }
 read_rtl -top $::env(SYNTH_TOP) {*}$params {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# The base is run again with report_choices (SYNTH_CHOICES_OUT), which records how each
+# operator was built, and the patched RTL is built with synthesize -like on that record
+# (SYNTH_LIKE), so that logic the patch does not touch keeps the base's structure and the
+# revision's netlist can be proved against it. tools/synth.tcl stays as it is.
 set like {}
 if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
   set like [list -like $::env(SYNTH_LIKE)]
