@@ -46,8 +46,9 @@ module witney_dan_stream #(
   logic [31:0]      arrive_data;
 
   // Queue
-  logic [31:0] queue_data [DEPTH];
-  logic        queue_last [DEPTH];
+  // Packed, so that each entry is a register of its own behind its own clock gate
+  logic [DEPTH-1:0][31:0] queue_data;
+  logic [DEPTH-1:0]       queue_last;
   logic [1:0]  queue_head;
   logic [1:0]  queue_tail;
   logic [2:0]  queue_count;
