@@ -23,6 +23,19 @@ proc read_stage {database} {
   source $::env(PLATFORM)/setRC.tcl
 }
 
+# Setup repair runs only where a path needs it. With every path above the margin, the
+# repair still resized and rebuffered thousands of cells on paths that met (release 1.1:
+# 5,408 cells resized after placement and 5,822 behind the clock tree, 1,302 buffers added
+# there, at a worst slack of +0.32 and +0.63 ns), which cost area and switching power.
+proc repair_setup {margin} {
+  set slack [worst_slack -max]
+  if {$slack >= $margin + $::repair(setup_guard)} {
+    puts [format "Repair: setup left as it is, worst slack %.3f ns" $slack]
+    return
+  }
+  repair_timing -setup -setup_margin $margin
+}
+
 proc sram_instances {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

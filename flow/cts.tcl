@@ -216,7 +216,7 @@ report_worst_slack -min
 repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $cts(setup_margin)
+repair_setup $cts(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin)
 
 # Shift paths from each flop to the next one's scan input are timed only with scan_en

@@ -84,7 +84,7 @@ foreach object [enable_tree] { $object setDoNotTouch 1 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_setup 0.0
 detailed_placement
 optimize_mirroring
 check_placement -verbose

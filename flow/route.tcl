@@ -38,7 +38,7 @@ foreach net $enable_nets { $net setDoNotTouch 0 }
 repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
 foreach object [enable_tree] { $object setDoNotTouch 1 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin $cts(setup_margin)
+repair_setup $cts(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin)
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $cts(hold_margin)

@@ -82,3 +82,7 @@ set repair(cap_margin) 20
 # A port's outside driver is a buf_4 and may see little wire, and a buffer of the same
 # strength at the pin drives the long way into the core.
 set repair(port_buffer) sky130_fd_sc_hd__buf_4
+# Setup repair is left out while the worst slack stands this far above its margin: 2% of
+# the clk_core period, the amount by which the estimate after the clock tree fell short of
+# sign-off's slack in release 1.1 (+0.63 against +0.88 ns).
+set repair(setup_guard) 0.25
