@@ -346,8 +346,12 @@ if {$violations} {
         if {[dict exists $parent_of $x] && [dict get $parent_of $x] eq $y} { set join 1 }
       }
     }
-    # A branch's own piece where it joins its net, such as a small patch of met1
-    if {[llength $names] == 1 && [dict exists $parent_of [lindex $names 0]]} { set join 1 }
+    # A branch's own piece where it joins its net, such as a small patch of met1, or the
+    # held net's piece there, which lent the branch its via and met1 onto the old pin
+    set parents [dict values $parent_of]
+    if {[llength $names] == 1 && ([dict exists $parent_of [lindex $names 0]] || [lindex $names 0] in $parents)} {
+      set join 1
+    }
     if {$join} { incr joins } else { incr counted }
   }
   close $channel
@@ -360,12 +364,32 @@ if {$counted} { error "pass $pass of the ECO route is not clean" }
 set antennas [check_antennas -report_file $reports/antenna_$pass.rpt]
 puts "ECO route: pass $pass, $antennas antenna violations in this session"
 
-# The pass must leave met4 and above of its nets as they were, and add no cell.
+# The pass must leave met4 and above of its nets as they were, and add no cell. Where the
+# router cut back met4 or via3 that led only to pins that the net lost, the splice puts
+# the net's old wiring back but for the pieces on those pins, so that met4 and via3 come
+# out as they went in; the boxes of the lost pins go with the net's name. New met4 fails.
+set kept {}
 foreach net $routed {
-  set before [expr {[dict exists $upper_before [$net getName]] ? [dict get $upper_before [$net getName]] : {}}]
-  if {[upper_shapes $net] ne $before} {
-    error "pass $pass changed met4 or via3 of [$net getName]"
+  set name [$net getName]
+  set before [expr {[dict exists $upper_before $name] ? [dict get $upper_before $name] : {}}]
+  set after [upper_shapes $net]
+  if {$after eq $before} continue
+  set added_upper [lmap item $after { if {[lsearch -exact $before $item] >= 0} continue; set item }]
+  if {$pass ne "trim" || [llength $added_upper] || ![dict exists $removed $name]} {
+    error "pass $pass changed met4 or via3 of $name"
   }
+  set boxes {}
+  foreach pin [dict get $removed $name] {
+    lassign $pin inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL"} {
+      error "$name lost $inst_name/$pin_name, which the DEF lacks"
+    }
+    set box [$iterm getBBox]
+    lappend boxes [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  dict set kept $name $boxes
+  puts "ECO route: pass $pass cut back [expr {[llength $before] - [llength $after]}] shapes of met4 and via3 of $name, which the splice puts back"
 }
 
 # Layers of the routed wiring
@@ -386,7 +410,15 @@ foreach pair $branches {
   foreach swire [[$block findNet [lindex $pair 0]] getSWires] { odb::dbSWire_destroy $swire }
 }
 set channel [open $out.nets w]
-foreach net $routed { if {![dict exists $parent_of [$net getName]]} { puts $channel "route [$net getName]" } }
+foreach net $routed {
+  set name [$net getName]
+  if {[dict exists $parent_of $name]} continue
+  if {[dict exists $kept $name]} {
+    puts $channel "keep $name [dict get $kept $name]"
+  } else {
+    puts $channel "route $name"
+  }
+}
 foreach pair $branches { puts $channel "branch [join $pair]" }
 close $channel
 write_def $out

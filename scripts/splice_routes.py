@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Splice the wiring of the nets that an ECO routing pass routed into a DEF."""
 import argparse
+import collections
 import sys
 
 
@@ -59,6 +60,165 @@ def routing(lines, span, name):
     return [" ".join(part.split()) for part in body.split(" NEW ")]
 
 
+VIA_LAYERS = {"L1M1": ("li1", "met1"), "M1M2": ("met1", "met2"), "M2M3": ("met2", "met3"),
+              "M3M4": ("met3", "met4"), "M4M5": ("met4", "met5")}
+UPPER = ("met4", "met5")
+# Old wiring within this distance of a lost pin's box stays out, so that the pin's new
+# net can reach it.
+PIN_MARGIN = 200
+# Wires and via pads are up to 0.3 um wide about their centre lines, and patches lie on
+# their edges, so pieces join where their centre lines or boxes come within this distance.
+JOIN_MARGIN = 300
+
+
+def geometry(statement):
+    """Layer, segments, rectangles and vias of one wiring statement, in DEF units."""
+    words = statement.replace("(", " ( ").replace(")", " ) ").split()
+    layer = words[0]
+    points, rects, vias = [], [], []
+    at = 1
+    while at < len(words):
+        word = words[at]
+        if word == "(":
+            close = words.index(")", at)
+            values = words[at + 1:close]
+            last = points[-1] if points else (None, None)
+            x = last[0] if values[0] == "*" else int(values[0])
+            y = last[1] if values[1] == "*" else int(values[1])
+            points.append((x, y))
+            at = close + 1
+        elif word == "RECT":
+            close = words.index(")", at + 2)
+            dx1, dy1, dx2, dy2 = (int(v) for v in words[at + 2:close])
+            x, y = points[-1]
+            rects.append((x + dx1, y + dy1, x + dx2, y + dy2))
+            at = close + 1
+        else:
+            prefix = word[:4]
+            if prefix not in VIA_LAYERS or not points:
+                sys.exit(f"unread wiring statement: {statement}")
+            vias.append((word, points[-1]))
+            at += 1
+    segments = [(a, b) for a, b in zip(points, points[1:])] or [(points[0], points[0])]
+    return layer, segments, rects, vias
+
+
+def ports(statement):
+    """Places where a statement can join another: (layer, box) pairs."""
+    layer, segments, rects, vias = geometry(statement)
+    found = []
+    for (x1, y1), (x2, y2) in segments:
+        found.append((layer, (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))))
+    for box in rects:
+        found.append((layer, box))
+    for name, (x, y) in vias:
+        for via_layer in VIA_LAYERS[name[:4]]:
+            found.append((via_layer, (x, y, x, y)))
+    return found
+
+
+def meets(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def is_upper(statement):
+    layer, _, _, vias = geometry(statement)
+    return layer in UPPER or any(VIA_LAYERS[name[:4]][1] in UPPER for name, _ in vias)
+
+
+def on_lost_pin(statement, boxes):
+    """Whether a statement lies on a pin that the net lost: li1 or met1 wiring over the
+    pin, or a via with a met1 pad there, any of which would keep the pin's new net out."""
+    layer, segments, rects, vias = geometry(statement)
+    grown = [(x1 - PIN_MARGIN, y1 - PIN_MARGIN, x2 + PIN_MARGIN, y2 + PIN_MARGIN) for x1, y1, x2, y2 in boxes]
+    shapes = []
+    if layer in ("li1", "met1"):
+        shapes += [(min(a[0], b[0]), min(a[1], b[1]), max(a[0], b[0]), max(a[1], b[1])) for a, b in segments]
+        shapes += rects
+    shapes += [(x, y, x, y) for name, (x, y) in vias if name[:4] in ("L1M1", "M1M2")]
+    return any(meets(shape, box) for shape in shapes for box in grown)
+
+
+def joins(wiring):
+    """For each statement, the others that it touches."""
+    places = [[(layer, (b[0] - JOIN_MARGIN, b[1] - JOIN_MARGIN, b[2] + JOIN_MARGIN, b[3] + JOIN_MARGIN))
+               for layer, b in ports(statement)] for statement in wiring]
+    touching = [dict() for _ in wiring]
+    for i in range(len(wiring)):
+        for j in range(i + 1, len(wiring)):
+            layers = {la for la, a in places[i] for lb, b in places[j] if la == lb and meets(a, b)}
+            if layers:
+                touching[i][j] = layers
+                touching[j][i] = layers
+    return touching
+
+
+def keep_old_wiring(name, old, routed, boxes):
+    """The old wiring that a router cut back, to put back beside its routed wiring, so that
+    met4 and above stay as they were. Pieces below met4 come back only where they join met4
+    to the routed wiring: tails towards the pins that the net lost stay out, and so does
+    anything on those pins. A piece with met4 whose way to the net crossed a lost pin stays
+    as metal of its own, joined to nothing. Returns the statements to put back and the
+    number of such pieces."""
+    if not routed:
+        sys.exit(f"net {name}: its router left no wiring")
+    missing = collections.Counter(old) - collections.Counter(routed)
+    candidates = [statement for statement in missing.elements() if not on_lost_pin(statement, boxes)]
+    wiring = list(routed) + candidates
+    touching = joins(wiring)
+    alive = set(range(len(wiring)))
+    # Tails: pieces below met4 that touch at most one other piece, taken off until none is
+    # left. A piece that touches met4 or a via onto it stays, so that the via's pad below
+    # keeps the wire that gives it its least area.
+    # A via is a tail too once the pieces that it touches all lie on one of its layers.
+    upper = {i for i in alive if is_upper(wiring[i])}
+
+    def tail(i):
+        near = set(touching[i]) & alive
+        if near & upper:
+            return False
+        if geometry(wiring[i])[3]:
+            return len(set().union(*(touching[i][j] for j in near))) <= 1 if near else True
+        return len(near) <= 1
+
+    changed = True
+    while changed:
+        changed = False
+        for i in sorted(alive):
+            if i >= len(routed) and i not in upper and tail(i):
+                alive.discard(i)
+                changed = True
+    reached = set(range(len(routed)))
+    frontier = list(reached)
+    while frontier:
+        for j in set(touching[frontier.pop()]) & alive:
+            if j not in reached:
+                reached.add(j)
+                frontier.append(j)
+    back = [wiring[i] for i in sorted(alive) if i >= len(routed)]
+    islands = 0
+    loose = sorted(alive - reached)
+    while loose:
+        group = {loose[0]}
+        frontier = [loose[0]]
+        while frontier:
+            for j in set(touching[frontier.pop()]) & alive:
+                if j not in group:
+                    group.add(j)
+                    frontier.append(j)
+        if not any(is_upper(wiring[i]) for i in group):
+            back = [piece for i, piece in enumerate(wiring) if i in alive and i >= len(routed) and i not in group]
+            alive -= group
+        else:
+            islands += 1
+        loose = [i for i in loose if i not in group]
+    back = [wiring[i] for i in sorted(alive) if i >= len(routed)]
+    if collections.Counter(s for s in list(routed) + back if is_upper(s)) != \
+            collections.Counter(s for s in old if is_upper(s)):
+        sys.exit(f"net {name}: its met4 and above differ from the old wiring after the splice")
+    return back, islands
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--in", dest="source", required=True, help="DEF that the pass read")
@@ -74,17 +234,24 @@ def main():
     if not args.restore and components != routed_components:
         sys.exit("the routing pass changed the cells: its COMPONENTS differ from the input's")
 
-    # The nets file has "route NET" (the routed entry replaces the input's) and "branch NET
-    # PARENT" (the net's wiring is added to PARENT's entry). With --restore it names the
+    # The nets file has "route NET" (the routed entry replaces the input's), "keep NET BOXES"
+    # (as route, with the old wiring that the router cut back put back but for the pieces on
+    # the lost pins' boxes) and "branch NET PARENT" (the net's wiring is added to PARENT's
+    # entry). With --restore it names the
     # changed nets whose wiring the edit's repair took away, whose wiring comes back from
     # the ECO's start. The scratch session must have left the cells as they were.
     replace = {}
     extra = {}
+    kept = {}
     with open(args.nets) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
             if len(words) == 2 and words[0] == "route":
                 replace[words[1]] = True
+            elif len(words) > 2 and words[0] == "keep" and (len(words) - 2) % 4 == 0:
+                replace[words[1]] = True
+                values = [int(v) for v in words[2:]]
+                kept[words[1]] = [tuple(values[i:i + 4]) for i in range(0, len(values), 4)]
             elif len(words) == 3 and words[0] == "branch":
                 extra.setdefault(words[2], []).append(words[1])
             else:
@@ -96,6 +263,19 @@ def main():
             sys.exit(f"net {name} is missing from the input or the routed DEF")
         start, end = routed_entries[name]
         new_text[name] = routed_lines[start:end + 1]
+        if name in kept:
+            old = routing(lines, entries[name], name)
+            back, islands = keep_old_wiring(name, old, routing(routed_lines, routed_entries[name], name), kept[name])
+            body = list(new_text[name])
+            body[-1] = body[-1].rstrip()
+            if not body[-1].endswith(";"):
+                sys.exit(f"net {name}: its routed entry does not end with ';'")
+            body[-1] = body[-1][:-1].rstrip()
+            body += [f"      NEW {statement}" for statement in back]
+            body[-1] += " ;"
+            new_text[name] = body
+            print(f"net {name}: {len(back)} pieces of its old wiring put back beside the routed wiring, "
+                  f"{islands} of them groups with met4 that join nothing")
     for parent, branches in extra.items():
         if parent not in entries:
             sys.exit(f"branch parent {parent} is missing from the input DEF")
