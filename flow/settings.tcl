@@ -53,13 +53,12 @@ set pdn(met5_first_vpwr) 27.2
 
 # Placement
 # At 0.65 the cells packed into one block in the middle of the band. At 0.40 the lanes spread
-# west to east towards their tables and setup gained 0.3 ns, but the registers lay so thinly
-# that the clock tree's leaves averaged five sinks (1,541 buffers, 225 mm of clock wire) and
-# repair buffered 3,045 nets for slew and load. At 0.55 the lanes keep their west-to-east
-# order (median flop x of lanes 0 to 3 at 1,041, 1,092, 1,562 and 1,718 um), the tree takes
-# 1,206 buffers and 198 mm of wire, the signal wires are 10% shorter, and setup still has
-# 0.8 ns in hand. At 0.30 the lanes mixed again.
-set place(density) 0.55
+# west to east towards their tables and setup gained 0.3 ns. At 0.30 the lanes mixed again.
+# At 0.55 the registers lay closer (the clock tree took 1,206 buffers and 198 mm of wire
+# against 1,541 and 225 mm, for 1.7 mW less), but the anti-windup ECO could not route its
+# changed nets among the held wiring: pins of the loads that it moves and of its spares had
+# no way in past the denser met1. 0.40 stays.
+set place(density) 0.40
 # Cells are padded by one site on each side to leave room for repair buffers.
 set place(padding) 1
 # Signals stay on met1 to met4, with met5 left to the grid.
