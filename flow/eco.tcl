@@ -90,18 +90,95 @@ proc nearest_copy {net point} {
   return $best
 }
 
-# Spares of a group, each used once
+# Whether the router can reach every signal pin of a cell past the routed design's met1:
+# some height along each pin must be free of met1, within a contact pad and a spacing
+# beside the pin. Spares stay where the start placed them.
+proc met1_by_row {} {
+  lassign [row_grid] origin height
+  set found {}
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $itr begin $wire
+    while {[$itr next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL" || "met1" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
+      } elseif {[[$shape getTechLayer] getName] ne "met1"} {
+        continue
+      }
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$net getId]]
+      for {set row [expr {([$shape yMin] - $origin) / $height}]} {$origin + $row * $height < [$shape yMax]} {incr row} {
+        dict lappend found $row $box
+      }
+    }
+  }
+  return $found
+}
+
+proc pins_reachable {inst} {
+  if {![info exists ::met1_rows]} { set ::met1_rows [met1_by_row] }
+  lassign [row_grid] origin height
+  set clear [expr {$::eco(pin_pad) + $::eco(pin_spacing)}]
+  # The spare's own tie wiring comes off with the change, so it blocks nothing.
+  set own {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { lappend own [[$iterm getNet] getId] }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    set row [expr {([$pin yMin] - $origin) / $height}]
+    set blocked {}
+    foreach box [expr {[dict exists $::met1_rows $row] ? [dict get $::met1_rows $row] : {}}] {
+      lassign $box x0 y0 x1 y1 id
+      if {$id in $own} continue
+      if {$x1 <= [$pin xMin] - $clear || $x0 >= [$pin xMax] + $clear} continue
+      lappend blocked [list [expr {$y0 - $clear}] [expr {$y1 + $clear}]]
+    }
+    # The lowest height on the pin that no blocked span covers
+    set y [$pin yMin]
+    foreach span [lsort -integer -index 0 $blocked] {
+      lassign $span low high
+      if {$low > $y} break
+      set y [expr {max($y, $high)}]
+    }
+    if {$y > [$pin yMax]} { return 0 }
+  }
+  return 1
+}
+
+# Spares of a group, each used once: the first free one under no met1, else the first free
 proc take_spare {group kind} {
   set low [$::block findNet "$::spares(prefix)_${group}_low"]
   set high [$::block findNet "$::spares(prefix)_${group}_high"]
+  set free_spares {}
   for {set index 0} {1} {incr index} {
     set inst [$::block findInst "$::spares(prefix)_${group}_${kind}_$index"]
-    if {$inst eq "NULL"} { error "group $group has no free $kind spare" }
+    if {$inst eq "NULL"} break
     set free 1
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" && [$iterm getNet] ni [list $low $high]} { set free 0 }
     }
-    if {$free && [output_net $inst] eq "NULL"} break
+    if {$free && [output_net $inst] eq "NULL"} { lappend free_spares $inst }
+  }
+  if {![llength $free_spares]} { error "group $group has no free $kind spare" }
+  set inst {}
+  foreach candidate $free_spares {
+    if {[pins_reachable $candidate]} { set inst $candidate; break }
+  }
+  if {$inst eq {}} {
+    set inst [lindex $free_spares 0]
+    # A gate with no free spare of its kind whose pins the router can reach is a new cell,
+    # which the edit then places clear of the held met1. A flop stays a spare, on the leaf that the
+    # clock tree gave it.
+    if {![is_register $inst]} {
+      set name "$::eco(prefix)_${group}_[string map {_ {}} $kind]_[incr ::covered_spares]"
+      puts "ECO: no free $kind spare of $group has pins clear of held met1, so $name is new"
+      return [new_cell [[$inst getMaster] getName] $name [$inst getLocation]]
+    }
   }
   $inst setDoNotTouch 0
   lappend ::eco_cells $inst
@@ -179,6 +256,7 @@ set eco_cells {}
 set new_cells {}
 set flags {}
 set spares_used 0
+set covered_spares 0
 set before [snapshot]
 set global_net [[$block findBTerm clk_core] getNet]
 
@@ -465,33 +543,59 @@ foreach net [$block getNets] {
   puts "ECO: [llength $far] far pins of [plain_name [$net getName]], which carries met4, behind [$buffer getName]"
 }
 puts "ECO: $buffered buffers for far pins of nets that carry met4"
+
 global_connect
 
-# Local repair. Everything outside the change is held, so that the repair sizes and
-# buffers only the nets and cells of the edit.
-set free {}
-foreach inst $eco_cells { dict set free $inst 1 }
-lassign $before cells_before nets_before
-foreach net [$block getNets] {
-  if {![dict exists $nets_before [$net getId]] || [dict get $nets_before [$net getId]] ne [connections $net]} {
-    dict set free $net 1
-  }
-}
-set held {}
-foreach object [concat [$block getInsts] [$block getNets]] {
-  if {![dict exists $free $object] && ![$object isDoNotTouch]} {
-    $object setDoNotTouch 1
-    lappend held $object
-  }
-}
-estimate_parasitics -placement
-repair_design -slew_margin $route(repair_slew_margin) -cap_margin $route(repair_cap_margin)
-foreach object $held { $object setDoNotTouch 0 }
-
+# The new cells go to sites clear of held met1 before the repair, which then sees the
+# wires that they will drive: placed after it, cells moved up to 40 rows left 29 pins
+# above the slew limit on the routed wires.
 legalize_changed $before
 lassign [changed_cells $before] added
 set shifted [place_clear_of_wiring [lmap name $added { $block findInst $name }]]
 puts "ECO: [llength $shifted] new cells moved to sites that no held met1 crosses"
+
+# Local repair. Everything outside the change is held, so that the repair sizes and
+# buffers only the nets and cells of the edit. The spares that the edit used stand in the
+# start's placement, which is frozen, so they keep their size and place too: a larger
+# spare no longer fitted its site and moved, with its neighbours.
+set free {}
+lassign $before cells_before nets_before
+foreach inst $eco_cells {
+  if {![dict exists $cells_before [$inst getId]]} { dict set free $inst 1 }
+}
+# A changed net that carries met4 keeps its wiring, so the repair buffers none of them.
+foreach net [$block getNets] {
+  if {![dict exists $nets_before [$net getId]] || [dict get $nets_before [$net getId]] ne [connections $net]} {
+    if {[dict exists $nets_before [$net getId]] && [carries_upper $net]} continue
+    dict set free $net 1
+  }
+}
+# Rounds of repair, each followed by the legal placement of its buffers clear of held met1,
+# until a round adds no cell: a buffer moved clear of the wiring lengthens its wires.
+for {set round 1} {$round <= $eco(repair_rounds)} {incr round} {
+  set held {}
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    if {![dict exists $free $object] && ![$object isDoNotTouch]} {
+      $object setDoNotTouch 1
+      lappend held $object
+    }
+  }
+  set count_before [llength [$block getInsts]]
+  estimate_parasitics -placement
+  repair_design -slew_margin $eco(repair_slew_margin) -cap_margin $route(repair_cap_margin) \
+    -max_wire_length $eco(max_wire_length)
+  foreach object $held { $object setDoNotTouch 0 }
+  set placed_before_repair $added
+  legalize_changed $before
+  lassign [changed_cells $before] added
+  set shifted [place_clear_of_wiring [lmap name $added { if {$name in $placed_before_repair} continue; $block findInst $name }]]
+  foreach name $added { if {$name ni $placed_before_repair} { dict set free [$block findInst $name] 1 } }
+  foreach net [$block getNets] {
+    if {![dict exists $nets_before [$net getId]]} { dict set free $net 1 }
+  }
+  puts "ECO: repair round $round added [expr {[llength [$block getInsts]] - $count_before}] cells, [llength $shifted] moved clear of held met1"
+  if {[llength [$block getInsts]] == $count_before} break
+}
 check_placement -verbose
 
 lassign [changed_cells $before] added moved resized

@@ -11,6 +11,10 @@ set eco(zero_second) sky130_fd_sc_hd__nand3_1
 # A new cell stands on no site that held met1 crosses, nor within this many database
 # units of such wiring (met1 spacing is 0.14 um), since its pins could not be reached.
 set eco(wire_margin) 200
+# A spare's pin is in reach if some height along it stands this far, half a contact's
+# met1 pad and the met1 spacing, from every held met1 shape beside it.
+set eco(pin_pad) 170
+set eco(pin_spacing) 140
 # Met1 within this distance of a row's edge belongs to the rails.
 set eco(rail_band) 250
 # Rows searched each way for a site clear of held met1
@@ -21,6 +25,15 @@ set eco(held_layers) {met4 met5}
 # driven by a buffer of this kind beside the driver (flow/eco.tcl).
 set eco(branch_reach) 60.0
 set eco(branch_buffer) sky130_fd_sc_hd__buf_2
+# The new nets stay on met1 to met3, where no jumper to a higher layer can break a long
+# run: nets that cross lanes broke the antenna side-area rule on met3 by up to 15 times.
+# The edit's repair buffers a new net's wire every this many microns.
+set eco(max_wire_length) 200
+# Most rounds of the edit's repair
+set eco(repair_rounds) 4
+# New nets go round held wiring on met1 to met3 alone: at the base's margin of 15% one of
+# them reached 1.04 ns of slew against the limit of 1.0 once routed.
+set eco(repair_slew_margin) 30
 # Tries at finding old pins that the branches of held nets can reach
 set eco(branch_tries) 100
 
@@ -79,13 +92,23 @@ proc snapshot {} {
 proc legalize_changed {before} {
   lassign $before cells
   set held {}
+  set restored 0
   foreach inst [[ord::get_db_block] getInsts] {
     set id [$inst getId]
     if {![dict exists $cells $id] || [lindex [dict get $cells $id] 0] ne [[$inst getMaster] getName]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
+    # The repair places its buffers by nudging their neighbours a site or two, held or
+    # not. A start cell goes back to its place, and the new cells are legalized around it.
+    lassign [dict get $cells $id] master x y orient
+    if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      incr restored
+    }
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
+  puts "ECO: $restored start cells that the repair nudged put back in place"
   detailed_placement
   foreach inst $held { $inst setPlacementStatus PLACED }
 }
