@@ -174,6 +174,7 @@ dict for {name how} $kind {
     lappend lower $net
   } elseif {[llength $lost]} {
     lappend trim $net
+    if {[llength $gained]} { lappend branch $net }
   } elseif {[llength $gained]} {
     lappend branch $net
   } else {
@@ -315,7 +316,21 @@ if {$pass eq "trim"} {
 }
 puts "ECO route: pass $pass routes [llength $routed] nets and holds [llength $held]"
 
-if {[llength $routed] && $pass eq "trim"} { route_nets met4 }
+if {[llength $routed] && $pass eq "trim"} {
+  # The router only cuts back here: pins that a net gained are taken off it for this
+  # route and joined by branches in the route pass, so that it lays no met4 towards them.
+  set gained_off {}
+  foreach net $trim {
+    if {![dict exists $added [$net getName]]} continue
+    foreach pin [dict get $added [$net getName]] {
+      set iterm [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]
+      $iterm disconnect
+      lappend gained_off [list $iterm $net]
+    }
+  }
+  route_nets met4
+  foreach pair $gained_off { [lindex $pair 0] connect [lindex $pair 1] }
+}
 
 # Long new nets on met2 and met3 can break the antenna rules. Bridges on the routed nets,
 # below the top layer of the pass, cure them without cells; held nets are left as they are.
@@ -365,17 +380,17 @@ set antennas [check_antennas -report_file $reports/antenna_$pass.rpt]
 puts "ECO route: pass $pass, $antennas antenna violations in this session"
 
 # The pass must leave met4 and above of its nets as they were, and add no cell. Where the
-# router cut back met4 or via3 that led only to pins that the net lost, the splice puts
-# the net's old wiring back but for the pieces on those pins, so that met4 and via3 come
-# out as they went in; the boxes of the lost pins go with the net's name. New met4 fails.
+# trim pass's router cut back met4 or via3 that led only to pins that the net lost, or laid
+# met4 of its own, the splice drops the router's met4 and puts the net's old met4 and via3
+# back with the old wiring that joins them, but for the contacts onto the lost pins, whose
+# boxes go with the net's name; met4 and above then come out as they went in.
 set kept {}
 foreach net $routed {
   set name [$net getName]
   set before [expr {[dict exists $upper_before $name] ? [dict get $upper_before $name] : {}}]
   set after [upper_shapes $net]
   if {$after eq $before} continue
-  set added_upper [lmap item $after { if {[lsearch -exact $before $item] >= 0} continue; set item }]
-  if {$pass ne "trim" || [llength $added_upper] || ![dict exists $removed $name]} {
+  if {$pass ne "trim" || ![dict exists $removed $name]} {
     error "pass $pass changed met4 or via3 of $name"
   }
   set boxes {}

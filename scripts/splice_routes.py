@@ -63,9 +63,10 @@ def routing(lines, span, name):
 VIA_LAYERS = {"L1M1": ("li1", "met1"), "M1M2": ("met1", "met2"), "M2M3": ("met2", "met3"),
               "M3M4": ("met3", "met4"), "M4M5": ("met4", "met5")}
 UPPER = ("met4", "met5")
-# Old wiring within this distance of a lost pin's box stays out, so that the pin's new
-# net can reach it.
-PIN_MARGIN = 200
+# A contact onto a lost pin stands within this distance of the pin's box, and met1 within
+# the second keeps the pin's new net from reaching it.
+PIN_MARGIN = 50
+ACCESS_MARGIN = 200
 # Wires and via pads are up to 0.3 um wide about their centre lines, and patches lie on
 # their edges, so pieces join where their centre lines or boxes come within this distance.
 JOIN_MARGIN = 300
@@ -126,17 +127,16 @@ def is_upper(statement):
     return layer in UPPER or any(VIA_LAYERS[name[:4]][1] in UPPER for name, _ in vias)
 
 
-def on_lost_pin(statement, boxes):
-    """Whether a statement lies on a pin that the net lost: li1 or met1 wiring over the
-    pin, or a via with a met1 pad there, any of which would keep the pin's new net out."""
+def near_pin(statement, box, margin, wide):
+    """Whether a statement touches a pin's box grown by the margin: a contact onto it or li1
+    over it, and with wide also met1 over it and a via with a met1 pad there."""
     layer, segments, rects, vias = geometry(statement)
-    grown = [(x1 - PIN_MARGIN, y1 - PIN_MARGIN, x2 + PIN_MARGIN, y2 + PIN_MARGIN) for x1, y1, x2, y2 in boxes]
-    shapes = []
-    if layer in ("li1", "met1"):
+    box = (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+    shapes = [(x, y, x, y) for name, (x, y) in vias if name[:4] == "L1M1" or (wide and name[:4] == "M1M2")]
+    if layer == "li1" or (wide and layer == "met1"):
         shapes += [(min(a[0], b[0]), min(a[1], b[1]), max(a[0], b[0]), max(a[1], b[1])) for a, b in segments]
         shapes += rects
-    shapes += [(x, y, x, y) for name, (x, y) in vias if name[:4] in ("L1M1", "M1M2")]
-    return any(meets(shape, box) for shape in shapes for box in grown)
+    return any(meets(shape, box) for shape in shapes)
 
 
 def joins(wiring):
@@ -155,68 +155,85 @@ def joins(wiring):
 
 def keep_old_wiring(name, old, routed, boxes):
     """The old wiring that a router cut back, to put back beside its routed wiring, so that
-    met4 and above stay as they were. Pieces below met4 come back only where they join met4
-    to the routed wiring: tails towards the pins that the net lost stay out, and so does
-    anything on those pins. A piece with met4 whose way to the net crossed a lost pin stays
-    as metal of its own, joined to nothing. Returns the statements to put back and the
-    number of such pieces."""
+    met4 and above stay as they were. The contacts onto the pins that the net lost stay out,
+    and so do the met1 and vias over those pins, where the pins' new nets must reach them,
+    unless the old met4 joins the net only through them. Then the tails that lead nowhere
+    go. Every piece put back must join the routed wiring (extraction refuses metal that
+    reaches no pin). Returns the statements to put back."""
     if not routed:
         sys.exit(f"net {name}: its router left no wiring")
-    missing = collections.Counter(old) - collections.Counter(routed)
-    candidates = [statement for statement in missing.elements() if not on_lost_pin(statement, boxes)]
-    wiring = list(routed) + candidates
+    # met4 and above that the router laid itself gives way to the old
+    routed = [statement for statement in routed if not is_upper(statement) or statement in old]
+    missing = list((collections.Counter(old) - collections.Counter(routed)).elements())
+    wiring = list(routed) + missing
     touching = joins(wiring)
-    alive = set(range(len(wiring)))
-    # Tails: pieces below met4 that touch at most one other piece, taken off until none is
-    # left. A piece that touches met4 or a via onto it stays, so that the via's pad below
-    # keeps the wire that gives it its least area.
-    # A via is a tail too once the pieces that it touches all lie on one of its layers.
-    upper = {i for i in alive if is_upper(wiring[i])}
+    upper = {i for i in range(len(wiring)) if is_upper(wiring[i])}
+    pieces = range(len(routed), len(wiring))
+    contacts = {i for i in pieces if any(near_pin(wiring[i], box, PIN_MARGIN, False) for box in boxes)}
+    over = [{i for i in pieces if near_pin(wiring[i], box, ACCESS_MARGIN, True)} - contacts for box in boxes]
 
-    def tail(i):
-        near = set(touching[i]) & alive
-        if near & upper:
-            return False
-        if geometry(wiring[i])[3]:
-            return len(set().union(*(touching[i][j] for j in near))) <= 1 if near else True
-        return len(near) <= 1
+    def settle(dropped):
+        alive = set(range(len(wiring))) - dropped
 
-    changed = True
-    while changed:
-        changed = False
-        for i in sorted(alive):
-            if i >= len(routed) and i not in upper and tail(i):
-                alive.discard(i)
-                changed = True
-    reached = set(range(len(routed)))
-    frontier = list(reached)
-    while frontier:
-        for j in set(touching[frontier.pop()]) & alive:
-            if j not in reached:
-                reached.add(j)
-                frontier.append(j)
-    back = [wiring[i] for i in sorted(alive) if i >= len(routed)]
-    islands = 0
-    loose = sorted(alive - reached)
-    while loose:
-        group = {loose[0]}
-        frontier = [loose[0]]
+        # A via is a tail too once the pieces that it touches all lie on one of its layers.
+        # A piece that touches met4 or a via onto it stays, so that the via keeps its pad.
+        def tail(i):
+            near = set(touching[i]) & alive
+            if near & upper:
+                return False
+            if geometry(wiring[i])[3]:
+                return len(set().union(*(touching[i][j] for j in near))) <= 1 if near else True
+            return len(near) <= 1
+
+        changed = True
+        while changed:
+            changed = False
+            for i in sorted(alive):
+                if i >= len(routed) and i not in upper and tail(i):
+                    alive.discard(i)
+                    changed = True
+        reached = set(range(len(routed)))
+        frontier = list(reached)
         while frontier:
             for j in set(touching[frontier.pop()]) & alive:
-                if j not in group:
-                    group.add(j)
+                if j not in reached:
+                    reached.add(j)
                     frontier.append(j)
-        if not any(is_upper(wiring[i]) for i in group):
-            back = [piece for i, piece in enumerate(wiring) if i in alive and i >= len(routed) and i not in group]
-            alive -= group
-        else:
-            islands += 1
-        loose = [i for i in loose if i not in group]
-    back = [wiring[i] for i in sorted(alive) if i >= len(routed)]
+        loose = alive - reached
+        stranded = set()
+        while loose:
+            group = {min(loose)}
+            frontier = list(group)
+            while frontier:
+                for j in set(touching[frontier.pop()]) & loose:
+                    if j not in group:
+                        group.add(j)
+                        frontier.append(j)
+            if group & upper:
+                stranded |= group
+            loose -= group
+        return reached, stranded
+
+    # The met1 over the lost pins nearest the stranded met4 comes back, pin by pin, until
+    # the met4 joins the net again
+    kept_over = set()
+    while True:
+        dropped = set(contacts).union(*(over[index] for index in range(len(boxes)) if index not in kept_over))
+        reached, stranded = settle(dropped)
+        if not stranded:
+            break
+        ends = [point for i in stranded & upper for _, box in ports(wiring[i]) for point in (box[:2], box[2:])]
+        left = [index for index in range(len(boxes)) if index not in kept_over and over[index]]
+        if not left:
+            sys.exit(f"net {name}: its old met4 no longer joins its wiring, such as {wiring[min(stranded & upper)]}")
+        kept_over.add(min(left, key=lambda index: min(
+            abs((boxes[index][0] + boxes[index][2]) / 2 - x) + abs((boxes[index][1] + boxes[index][3]) / 2 - y)
+            for x, y in ends)))
+    back = [wiring[i] for i in sorted(reached) if i >= len(routed)]
     if collections.Counter(s for s in list(routed) + back if is_upper(s)) != \
             collections.Counter(s for s in old if is_upper(s)):
         sys.exit(f"net {name}: its met4 and above differ from the old wiring after the splice")
-    return back, islands
+    return back
 
 
 def main():
@@ -265,7 +282,7 @@ def main():
         new_text[name] = routed_lines[start:end + 1]
         if name in kept:
             old = routing(lines, entries[name], name)
-            back, islands = keep_old_wiring(name, old, routing(routed_lines, routed_entries[name], name), kept[name])
+            back = keep_old_wiring(name, old, routing(routed_lines, routed_entries[name], name), kept[name])
             body = list(new_text[name])
             body[-1] = body[-1].rstrip()
             if not body[-1].endswith(";"):
@@ -274,8 +291,7 @@ def main():
             body += [f"      NEW {statement}" for statement in back]
             body[-1] += " ;"
             new_text[name] = body
-            print(f"net {name}: {len(back)} pieces of its old wiring put back beside the routed wiring, "
-                  f"{islands} of them groups with met4 that join nothing")
+            print(f"net {name}: {len(back)} pieces of its old wiring put back beside the routed wiring")
     for parent, branches in extra.items():
         if parent not in entries:
             sys.exit(f"branch parent {parent} is missing from the input DEF")
