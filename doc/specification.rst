@@ -45,6 +45,16 @@ There are two modes. In the functional mode (``func``) ``scan_en`` and
 at 20 MHz. Every flop is a scan flop, and clock gates are
 ``sky130_fd_sc_hd__sdlclkp`` cells whose test enable is ``scan_en``.
 
+The SRAMs' views state the same energy for every clock edge, whether the port
+is selected or not. Each SRAM port therefore has a clock gate of its own,
+enabled by the flop that drives its chip select, so that the port is clocked
+only in the cycles that end with it selected: a table's port 0 while running
+or on a register access to the table, its port 1 while running, and a frame
+buffer's ports only when a frame word is written or read. Register banks that
+load a few times per window or only on register writes sit behind gates of
+their own too: the frame buffer's read register, the table's write data and
+the four entries of the frame stream's queue.
+
 Sample timing
 -------------
 
@@ -529,7 +539,7 @@ against 6,733 under), so ``LANES`` is 4.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen as it stands at commit a63ba9e. At freeze, synthesis gives
+The RTL was first frozen at commit a63ba9e. At that freeze, synthesis gave
 36,681 cells (7,833 flops) and 383,176 um2 of standard cells. With the eight
 macros (1,901,004 um2) the core needs 5.08 mm2 at 45%. The odd multiples of
 27.2 um nearest that, with the width 1.5 times the height, are 67 units
@@ -537,3 +547,14 @@ macros (1,901,004 um2) the core needs 5.08 mm2 at 45%. The odd multiples of
 2,733.6 um by 1,822.4 um, a die area of 4.982 mm2, and the floorplan keeps it
 from freeze on. Later RTL changes, the anti-windup revision among them, cite
 the report, review or failing test that calls for them.
+
+The freeze was reopened once, for power. Sign-off's power report of release
+1.1 put 30.0 mW of its 99.0 mW on the SRAMs' clock pins, all sixteen ports
+being clocked in every cycle (17.7 mW the tables, 12.3 mW the frame buffers),
+and about 1 mW on the clock pins of register banks that load a few times per
+window. The clock gates of the SRAM ports and of those banks (Clocks and
+modes) were added at commit 89f5cf0, and commit cbfdd26 made the frame
+stream's queue entries packed registers. The RTL is frozen again at commit
+cbfdd26, where synthesis gives 36,475 cells (7,833 flops) and 380,919 um2 of
+standard cells. Function, interface, latency, cycles per sample and the
+outline are unchanged.
