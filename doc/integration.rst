@@ -122,10 +122,11 @@ in edge, layer or position fails the hand-off.
 Figures of the two revisions
 ----------------------------
 
-Every figure below comes from run 13, one ``make signoff`` on a clean
-checkout that built both revisions and gave SIGNOFF PASS on each (runs/runs.rst,
-`The anti-windup ECO on its changed nets alone`). The base's figures are those
-of run 11. Latency is taken from the clock port to
+Every figure below comes from run 16, one ``make signoff`` on a clean
+checkout that built both revisions (runs/runs.rst, `Power recovery`). It gave
+SIGNOFF PASS on the base. The anti-windup revision failed sign-off's equiv
+check on two register bits, so its figures are those of a revision that is not
+signed off (see the README's status). Latency is taken from the clock port to
 each register's clock pin, midway between early and late, and skew is the
 spread over all registers of the clock (the project's clock report, on the
 flow's extraction). Power and IR drop are sign-off's own.
@@ -137,35 +138,38 @@ flow's extraction). Power and IR drop are sign-off's own.
      - Base revision
      - Anti-windup revision
    * - ``clk_core`` latency (skew), ss_100C_1v60
-     - 3.422 to 3.680 ns (258 ps)
-     - 3.423 to 3.681 ns (258 ps)
+     - 4.027 to 4.418 ns (391 ps)
+     - 4.035 to 4.427 ns (392 ps)
    * - ``clk_core`` latency (skew), tt_025C_1v80
-     - 1.889 to 1.995 ns (107 ps)
-     - 1.889 to 1.996 ns (107 ps)
+     - 2.188 to 2.387 ns (200 ps)
+     - 2.192 to 2.396 ns (204 ps)
    * - ``clk_core`` latency (skew), ff_n40C_1v95
-     - 1.249 to 1.318 ns (69 ps)
-     - 1.249 to 1.318 ns (69 ps)
+     - 1.444 to 1.570 ns (126 ps)
+     - 1.446 to 1.573 ns (126 ps)
    * - ``clk_core`` port registers, farthest from the mean, ss / tt / ff
-     - -67 / -38 / -27 ps
-     - -67 / -38 / -28 ps
+     - -217 / -106 / -62 ps
+     - -220 / -108 / -63 ps
    * - SRAM clock pins, from the register mean at ss
-     - -221 to +175 ps
-     - -222 to +174 ps
+     - -125 to +319 ps
+     - -129 to +316 ps
    * - ``clk_cfg`` latency (skew), ss / tt / ff
-     - 0.998 ns (8 ps) / 0.552 ns (5 ps) / 0.371 ns (4 ps)
-     - 0.998 ns (8 ps) / 0.552 ns (5 ps) / 0.371 ns (4 ps)
+     - 1.007 ns (8 ps) / 0.556 ns (5 ps) / 0.373 ns (3 ps)
+     - 1.007 ns (8 ps) / 0.556 ns (5 ps) / 0.373 ns (3 ps)
    * - Power, sustained workload
-     - 99.0 mW (estimate, 54.1 mW of it the SRAMs' stated power)
-     - 99.2 mW (estimate, 54.1 mW of it the SRAMs' stated power)
+     - 80.4 mW (estimate, 36.9 mW of it the SRAMs' stated power)
+     - 80.6 mW (estimate, 36.9 mW of it the SRAMs' stated power)
    * - Static IR drop, worst rail
-     - 0.15% (2.4 mV, estimate)
-     - 0.15% (2.4 mV, estimate)
+     - 0.13% (2.1 mV, estimate)
+     - 0.13% (2.1 mV, estimate)
 
 The ECO adds no clock buffer and leaves the tree's cells and wiring as they
 were: its four clip flag flops are spare flops of the base, on the leaves that
-the base gave them. The latencies of the two revisions differ by at most 2 ps,
-from coupling: in the extraction of the clock report, 287 of the 1,528 clock
-nets gain up to 4.4 fF from the ECO's new wires beside them.
+the base gave them. The latencies of the two revisions differ by at most 9 ps,
+from the coupling of the ECO's new wires beside the clock wires in extraction.
+
+Every SRAM port's clock passes a clock gate of its own, enabled by the port's
+select, so a chip-level power analysis should take the SRAM clock pins as
+toggling only in the cycles in which their ports are selected.
 
 Power and IR drop are estimates because the SRAMs have a typical view only.
 The IR drop is the engine's own grid fed over every met5 strap, and the

@@ -150,6 +150,39 @@ cell area without taps. A dash means the stage did not produce the figure.
      - 0
      - 505,864
      - `The anti-windup ECO on its changed nets alone`_
+   * - 14
+     - 54d2b0e
+     - release 1.1 rebuilt on this machine, both revisions to GDS, whole
+       sign-off of each
+     - +0.883
+     - 0
+     - +0.136
+     - 0 (as run 10)
+     - 0
+     - 505,864
+     - `Power recovery`_
+   * - 15
+     - 12425d0
+     - power changes with placement at 0.55: base to GDS and whole sign-off;
+       the revision's ECO stopped in its trim pass
+     - +0.791
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 498,304
+     - `Power recovery`_
+   * - 16
+     - b13d70d
+     - power changes with placement at 0.40 and the ECO reworked: both
+       revisions to GDS, whole sign-off of each
+     - +0.537
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 506,700
+     - `Power recovery`_
 
 Lane count
 ----------
@@ -798,6 +831,377 @@ against the base's, at most 4.4 fF (``clknet_leaf_0__00545_``) and 103 fF in
 all at slow, from coupling to the ECO's new wires beside them. One lost a
 negligible amount.
 
+Power recovery
+--------------
+
+The specification now sets a goal of at most 89.0 mW on the workload at
+ss_100C_1v60 for both revisions, against 99.0 and 99.2 mW in release 1.1.
+
+Measurement (run 14)
+~~~~~~~~~~~~~~~~~~~~
+
+Run 14 is ``make signoff THREADS=8`` on a clean checkout of commit 54d2b0e
+(release 1.1), on this machine and without recording. Every figure equals run
+13's: 99.03 mW (base) and 99.19 mW (revision), setup +0.883 ns, hold +0.136 ns,
+505,864 um2. Every check passed on both revisions but lock, because the locked
+limits now carry the power goal. Its power split, base and revision, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Revision
+   * - Total
+     - 99.03
+     - 99.19
+   * - Internal / switching / leakage
+     - 52.56 / 22.06 / 0.41
+     - 52.58 / 22.20 / 0.41
+   * - Clock / sequential / combinational
+     - 11.09 / 15.07 / 18.82
+     - 11.10 / 15.14 / 18.89
+   * - Macros (the SRAMs' views, 30.06, and the specification's 24.0)
+     - 54.06
+     - 54.06
+
+``make power-units`` gives sign-off's power by instance per unit. The netlist is
+flat and its gates carry no hierarchy, so each gate goes to the units whose
+registers, clock gates or SRAMs it feeds, in equal shares; cells that the
+layout adds go by their names (repair, hold, port and clock buffers, spares,
+diodes). The table's rows, run 14 and run 16 (base), in mW, the four lanes
+summed where a row is a lane unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Run 14
+     - Run 16
+   * - SRAMs, tables (four)
+     - 17.75
+     - 12.74
+   * - SRAMs, frame buffers (four)
+     - 12.31
+     - 0.20
+   * - Clock tree buffers
+     - 10.47
+     - 10.03
+   * - SRAM clock buffers and clock gates
+     - 0.30 and 0.32
+     - 0.12 and 0.41
+   * - Repair buffers (placement, design rules, setup)
+     - 6.46
+     - 5.19
+   * - Hold delay cells, port buffers, antenna buffers, spares
+     - 0.02, 0.02, 0.01, 0.04
+     - 0.13, 0.02, 0.01, 0.04
+   * - Lanes: synthesis
+     - 9.62
+     - 10.23
+   * - Lanes: integrators
+     - 4.64
+     - 4.85
+   * - Lanes: demodulators
+     - 3.94
+     - 3.99
+   * - Lanes: table logic
+     - 3.84
+     - 3.66
+   * - Lanes: decimators
+     - 2.45
+     - 2.56
+   * - Lanes: phase generators
+     - 0.82
+     - 0.81
+   * - Lanes: frame buffer logic, channel registers, the rest
+     - 0.33, 0.04, 0.17
+     - 0.02, 0.04, 0.16
+   * - Lane sums, lanes 0 to 3
+     - 6.46, 6.59, 6.42, 6.37
+     - 6.46, 6.63, 6.64, 6.57
+   * - Frame stream
+     - 0.61
+     - 0.29
+   * - Register port, output sums, timebase and window
+     - 0.32, 0.35, 0.17
+     - 0.33, 0.35, 0.17
+   * - All instances (the total less the specification's 24.0 mW)
+     - 75.03
+     - 56.40
+
+The reading of the issue holds. Both SRAM views state one energy for each clock
+edge, selected or not (13.8 pJ the table, 9.59 pJ the frame buffer), and all
+sixteen ports were clocked in every cycle: 30.0 mW. The frame buffers are
+written eight words a window and read as frames leave, and the tables' ports
+rest while the engine is stopped, as it is through the workload's table and
+channel set-up over the register port; gated, the tables' power fell by 28%.
+
+What changed, biggest first
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each change was measured on a development layout (``make backend``, then
+``signoff run --only power,slack,electrical,clocks``), each row adding one
+change to the row above. Layouts differ by a few tenths of a mW and of a ns
+from one another for reasons of their own, so the small steps are within that
+noise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change
+     - Power (mW)
+     - Setup / hold (ns)
+   * - run 14
+     - release 1.1
+     - 99.03
+     - +0.883 / +0.136
+   * - A
+     - SRAM ports clocked only when selected, and the frame buffer's read
+       register, the table's write data and the stream's queue entries behind
+       clock gates (RTL, commit 89f5cf0)
+     - 81.22
+     - +1.005 / +0.130
+   * - B
+     - A, with the placer's own buffering left out (commit c246f5d)
+     - 80.96
+     - +0.865 / +0.106
+   * - C
+     - B, placed at a target density of 0.55
+     - 79.23
+     - +0.909 / +0.137
+   * - D
+     - C, with setup repair only where a path needs it (commit 0a9058c)
+     - 78.45
+     - +0.790 / +0.072
+   * - run 16
+     - D at a density of 0.40 again, the final RTL (commit cbfdd26), the ECO
+       reworked
+     - 80.40
+     - +0.537 / +0.107
+
+1. The frame buffers' port clocks: 12.31 to 0.20 mW (run 14 to run 16). Cause:
+   each port clocked every cycle for a few writes and reads per window.
+2. The tables' port clocks: 17.75 to 12.74 mW. Cause: both ports clocked while
+   the engine is stopped. While running, both ports read every cycle, so no
+   more can come from them.
+3. Flow-added cells: the repair buffers' share fell from 6.46 to 5.19 mW and
+   the clock tree's from 10.47 to 10.03 mW. Leaving out the placer's own
+   buffering (7,499 buffers and 44,847 um2 on its first rough spread, at a
+   worst slack of +0.65 ns) and setup repair on paths that met (5,408 and
+   5,822 cells resized after placement and behind the tree in release 1.1) were
+   worth 0.26 and 0.78 mW in the development layouts.
+
+The idle register banks behind their own gates (frame read register, table
+write data, queue entries) took 0.32 mW off the frame stream and 0.31 mW off
+the frame buffers' logic. Placing at 0.55 saved a further 1.73 mW (clock tree
+1,206 buffers and 198 mm of wire on layout D, against 1,576 and 235 mm on
+layout A), but the anti-windup ECO could not route on that base (below), so
+0.40 stays.
+
+Cells that the layout adds
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make cell-growth`` lists each stage database's cells and compares them stage
+by stage. Release 1.1 (run 14) added 9,693 cells to the 36,681 of synthesis
+and 122,688 um2 to its 383,176 um2; run 16 adds 8,956 cells to 36,475 and
+125,781 um2 to 380,919 um2. By kind, over all stages (cells, um2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Run 14
+     - Run 16
+   * - Scan swap (every flop to its scan twin, same count)
+     - 7,833 swapped, 49,016
+     - 7,833 swapped, 49,015
+   * - Repair buffers, net (placement 7,499 and 44,847 um2 in run 14 with its
+       sizes; none in run 16)
+     - 7,394, 39,439
+     - 5,242, 33,706
+   * - Clock tree buffers
+     - 1,395, 18,384
+     - 1,488, 18,284
+   * - Sizing of synthesized cells
+     - 12,859 resized, 7,431
+     - 7,911 resized, 11,457
+   * - Scan enable tree and scan-in buffers
+     - 367, 5,430
+     - 367, 5,430
+   * - Hold delay cells
+     - 187, 747
+     - 1,176, 4,961
+   * - Spares
+     - 145, 1,170
+     - 145, 1,170
+   * - Port buffers, net
+     - 163, 912
+     - 166, 631
+   * - Antenna buffers and diodes
+     - 88 and 75, 897
+     - 127 and 106, 1,141
+   * - Other (buffers of synthesis taken out, inverters added)
+     - -121, -738
+     - 139, -14
+
+Taps (38,218 cells, 47,818 um2) are not counted in sign-off's cell area. The
+scan swap and the clock tree are needed as they are. The hold delay cells rose
+because the new gated banks sit behind an extra clock gate: their clock comes
+later than their scan neighbours', so shift paths into them need delay; they
+cost 0.13 mW. The cell area did not fall: the repair buffers that the placer no
+longer adds are partly added by the repair after placement instead, on the
+spread placement.
+
+What each change cost
+~~~~~~~~~~~~~~~~~~~~~
+
+Setup fell from +0.883 to +0.537 ns and hold from +0.136 to +0.107 ns (run 14
+to run 16), both in sign-off's extraction at the worst corner. The clock tree
+grew by a level: 1,475 buffers (1,366 in run 14's tree step), latency at the
+slow corner 4.03 to 4.42 ns (3.42 to 3.68), skew 391 ps (258), at typical 200
+ps (107) and at fast 126 ps (69), and the port registers' farthest from the
+mean at -217 ps at slow, inside the 250 ps that the interface allows. The 16
+SRAM clock gates and 13 bank gates split the sinks into more gated groups, so
+the tree has 1,167 leaf buffers against 1,057. IR drop went from 0.152% to
+0.132%. Sign-off's clocks check passed with a port skew of 198 ps (106 in
+run 14).
+
+The anti-windup ECO on a new base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stages were made for release 1.1's base, and each new base met them
+with faults that release 1.1's had not:
+
+1. The trim pass's router cut back met4 and via3 that led only to pins a net
+   lost, which the frozen layers forbid (every new base had one to five such
+   nets). The splice now puts the old met4 and via3 back, with the old wiring
+   that joins them to the net, but not the contacts onto the lost pins, nor the
+   met1 over them unless the met4 joins the net only through it; tails that
+   then lead nowhere go. Met4 left joined to nothing stops the splice, since
+   extraction refuses metal that reaches no pin (seen once: ``RCX-0577`` on
+   ``net37141``).
+2. The trim router also laid met4 of its own towards pins that a net gained;
+   those pins are now off the net while it cuts back, and are joined by
+   branches in the route pass.
+3. The edit's repair nudged start cells a site or two and grew two spares out
+   of their sites (6 cells moved, 2 resized in run 15). Start cells now go back
+   to their places, the spares that the edit uses keep their size, and changed
+   nets with met4 are not buffered.
+4. Pins of spares and of moved loads had no access past held met1 (``DRT-0073``
+   on ``spare_lane3_inv_1_0/Y``). A spare is taken only if its pins can be
+   reached; else a gate becomes a new cell placed clear of the wiring.
+5. New nets routed on met1 to met3 broke the antenna side-area rule on met3,
+   which no jumper can cure below met4, and one reached 1.04 ns of slew: the
+   edit's repair now buffers them every 200 um, with 30% of the slew limit in
+   hand, in rounds with the clear placement until a round adds nothing.
+
+At a density of 0.55 the route pass still found no way into some moved loads'
+pins and left spacing faults beside held nets, on two layouts; at 0.40 it
+routed clean on two layouts, so the base went back to 0.40 (commit a86a3be).
+
+Run 15 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean
+checkout of commit 12425d0 (placement at 0.55): the base gave SIGNOFF PASS (29
+checks, 79.41 mW, setup +0.791 ns, hold +0.116 ns), and the revision's ECO
+stopped in its trim pass on a changed net with met4 whose repair had moved a
+cell.
+
+Run 16 is the same command on a clean checkout of commit b13d70d, beside the
+locked limits. Its lines are in runs/signoff_run16.txt.
+It rebuilt both revisions from the RTL to the GDS in 62 minutes and gave::
+
+    SIGNOFF PASS witney_dan: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL witney_dan_eco (not signed off): 29 passed; failed: equiv; not applicable: rebuilt, levels, faults, record
+
+The base is signed off at 80.4 mW. The revision passed every check but equiv,
+which left 2 of its 7,853 registers undecided:
+``gen_lane[3].u_lane.u_synth.partial_carrier_high[17]`` and
+``partial_carrier_low[11]``. Its resynthesis follows the base's record of
+operator builds for 118 of 120 operators (release 1.1: 120 of 120) and builds
+lane 3's two carrier products smaller (260 cells in the cone of one bit,
+against the base's 311), while the layout keeps the base's build, which the
+ECO does not touch. Synthesizing the base like a record of the revision's own
+synthesis left the same two operators unmatched (296 cells), and the
+revision's synthesis at a higher effort or with ``-provable`` matched no more
+(118 and 94 of 120). The rtl check passed on the same netlist, with 890 of
+24,091 compare points on random cycles, and the flow's equivalence step proved
+the revision's netlist equal to the patched RTL. The item stands in
+signoff/pending with this reason, and there is no release 1.2.
+
+The project's own checks passed on both revisions: the scan shift simulation
+of each final netlist, the four-state reset check, the floorplan and scan
+targets on each final DEF, the clock reports, and on the revision the held
+wiring check (supply wiring on every layer and all 1,649 clock nets equal to
+the base's) with its two bad copies failing. Sign-off's frozen check passed
+all ten keys on the revision.
+
+Release 1.1 (run 14) and run 16, sign-off's figures unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 14, base / revision
+     - Run 16, base / revision
+   * - Power (mW; goal at most 89.0)
+     - 99.03 / 99.19
+     - 80.40 / 80.59
+   * - Internal, switching, leakage (mW)
+     - 52.56, 22.06, 0.41 / 52.58, 22.20, 0.41
+     - 34.18, 21.81, 0.41 / 34.20, 21.98, 0.41
+   * - Clock, sequential, combinational, macros (mW)
+     - 11.09, 15.07, 18.82, 54.06 / 11.10, 15.14, 18.89, 54.06
+     - 10.56, 14.40, 18.50, 36.94 / 10.58, 14.45, 18.62, 36.94
+   * - Cells after synthesis, placed
+     - 36,681, 46,374 / 37,091, 46,474
+     - 36,475, 45,431 / 36,366, 45,602
+   * - Standard cell area (um2)
+     - 505,864 / 506,735
+     - 506,700 / 507,777
+   * - Setup, worst (ns)
+     - +0.883 / +0.882
+     - +0.537 / +0.532
+   * - Hold, worst (ns)
+     - +0.136 / +0.136
+     - +0.107 / +0.107
+   * - Integrator step and output sums, setup at slow (``make worst-paths``, ns)
+     - +1.335 and +0.983 / +1.315 and +0.983
+     - +1.312 and +1.809 / +1.249 and +1.816
+   * - clk_core latency and skew, slow (clock report)
+     - 3.42 to 3.68 ns, 258 ps
+     - 4.03 to 4.42 ns, 391 ps / 4.04 to 4.43 ns, 392 ps
+   * - Skew at typical and fast
+     - 107 and 69 ps
+     - 200 and 126 ps / 204 and 126 ps
+   * - Port skew, sign-off's clocks check (ps)
+     - 106 / 108
+     - 198 / 202
+   * - Static IR drop
+     - 0.152% (2.4 mV)
+     - 0.132% (2.1 mV)
+   * - Wire length (um)
+     - 3,472,099 / 3,489,301
+     - 3,416,013 / 3,436,971
+   * - ECO: cells added, removed, moved, resized; disturbance (at most 250)
+     - 104, 4, 0, 0; 104
+     - 175, 4, 0, 0; 175
+   * - ECO: nets rerouted; met4 wire length against the base
+     - 390; equal
+     - 454; equal (444,480 um)
+   * - DRC, LVS, antennas, routing
+     - clean
+     - clean
+
+The worst setup path of run 16 runs from the ``frame_ready`` pin to the
+enables of the frame stream's new queue entry gates (+0.497 ns in ``make
+worst-paths``): a clock gate's clock pin sits higher in the tree than a
+register's, so its enable has less time. The output sums' setup rose by 0.8
+ns; those paths were not studied further. The revision added 71 more cells
+than in release 1.1: 71 repair buffers of the edit on its new nets, 9 more
+branch buffers and 2 new gates, and 11 fewer cells of the patch.
+
+
 Checks seen to fail
 -------------------
 
@@ -832,6 +1236,10 @@ Each check that the project writes was run once on a bad input and failed:
        in every ``make signoff``), and release 1.0's ECO layout
      - ``FAIL supply net VPWR``, ``FAIL clock net _00513_``, and four
        ``FAIL clock net`` lines on release 1.0
+   * - the ECO splice's hold on met4 of the nets that its trim pass cuts back
+     - a development layout whose net ``net37141`` joined its old met4 only
+       through the met1 over a lost pin, before the splice kept such met1
+     - ``net net37141: its old met4 no longer joins its wiring``
    * - four-state reset check (``xcheck``)
      - a copy of the RTL in which the front's reset no longer clears
        ``cfg_ack``

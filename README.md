@@ -12,8 +12,8 @@ through a 32-bit frame stream, and a four-phase register port on a separate
 
 ![Routed layout: tables and frame buffers in two alternating rows, lanes in the band between](doc/layout.png)
 
-The picture is the routed layout of the base revision in run 11, made by
-`make readme-picture` from the final DEF; run 13 rebuilt the same layout. It
+The picture is the routed layout of the base revision in run 16, made by
+`make readme-picture` from the final DEF. It
 shows the eight macros, the standard-cell rows in two shades (N and FS) and the
 signal wires on met2 (blue), met3 (green) and met4 (orange). The power grid is
 left out because it would cover every wire at this scale.
@@ -25,73 +25,114 @@ revision (`witney_dan_eco`), made by a scripted ECO on the base's routed
 database. Setup is at ss_100C_1v60 and hold at ff_n40C_1v95, with 5% OCV (10%
 on the SRAMs, which have a typical view only, so every SRAM path, and the
 SRAMs' power, are estimates) and the specification's clock uncertainties.
-Every figure below is from run 13 (runs/runs.rst), one `make signoff` on a
-clean checkout of commit 621e7b1, which gave SIGNOFF PASS on both revisions.
-The base's figures are those of run 11, the run of release 1.0.
+Every figure below is from run 16 (runs/runs.rst), one `make signoff` on a
+clean checkout of commit b13d70d, which gave SIGNOFF PASS on the base and
+failed the anti-windup revision on one check, equiv (see Status). Release 1.1's
+figures (run 13, and run 14 rebuilt them) are in runs/runs.rst beside them.
 
 | Target | Limit | Base | Anti-windup |
 |---|---|---|---|
-| Setup, func and shift, three corners | slack not negative at 12.5 ns | +0.883 ns | +0.882 ns |
-| Hold, func and shift, three corners | slack not negative | +0.136 ns | +0.136 ns |
+| Power on the workload at ss_100C_1v60 | at most 89.0 mW (release 1.1: 99.0 and 99.2) | 80.4 mW | 80.6 mW |
+| Setup, func and shift, three corners | slack not negative at 12.5 ns | +0.537 ns | +0.532 ns |
+| Hold, func and shift, three corners | slack not negative | +0.107 ns | +0.107 ns |
 | Latency, ADC pin to DAC pin | at most 13 cycles | 11 cycles | 11 cycles |
 | Cycles per sample | at most 4.0 | 4.0 (9,596 cycles for 2,399 DAC words) | 4.0 (9,596 for 2,399) |
-| Static IR drop, each rail | at most 2% | 0.15% (2.4 mV) at 99.0 mW | 0.15% (2.4 mV) at 99.2 mW |
+| Static IR drop, each rail | at most 2% | 0.13% (2.1 mV) | 0.13% (2.1 mV) |
 | Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | all met | all met |
-| Clocks at port registers | sign-off's bound | passed, port skew 106 ps | passed, port skew 108 ps |
+| Clocks at port registers | sign-off's bound | passed, port skew 198 ps | passed, port skew 202 ps |
 | DRC, LVS, antennas, routing | clean | clean | clean |
-| Cells | about 35,000 planned | 36,681 after synthesis, 46,374 placed | 37,091 after synthesis of the patched RTL; the ECO used 48 spares and added 100 new cells (46,474 placed) |
-| ECO disturbance | at most 250 cells added or moved | - | 104 (104 added, 0 moved) |
-| ECO wiring | the specification freezes the macros, the clock tree and the power grid | - | 390 nets rerouted, the changed nets alone, on met1 to met3; every other net's wiring, the grid and the clock wiring as the base has them |
+| Cells | about 35,000 planned | 36,475 after synthesis, 45,431 placed | 36,366 after synthesis of the patched RTL; the ECO used 46 spares and added 171 new cells (45,602 placed) |
+| ECO disturbance | at most 250 cells added or moved | - | 175 (175 added, 0 moved) |
+| ECO wiring | the specification freezes the macros, the clock tree and the power grid | - | 454 nets rerouted, the changed nets alone, new wiring on met1 to met3; every other net's wiring, the grid and the clock wiring as the base has them |
 | Outline | 4.97 to 4.99 mm2; width 1.5 times height, height an odd multiple of 27.2 um | 2,733.6 x 1,822.4 um (4.982 mm2, 67 x 27.2 um) | the same, frozen |
 | Starting utilization | 45% | 46.3% at floorplan | - |
 | Signals on met1 to met4 | no signal above met4 | met1 to met4 only | met1 to met4 only |
 
-The clock report of the same run gives a `clk_core` insertion delay of 3.42
-to 3.68 ns at the slow corner (skew 258 ps), 1.89 to 2.00 ns at typical (107
-ps) and 1.25 to 1.32 ns at fast (69 ps) in the base. The anti-windup
-revision's has the same skews and port-register spreads, and latencies within
-2 ps: its clock wiring is the base's, and its extraction adds the coupling to
-the ECO's new wires (runs/runs.rst). doc/integration.rst gives both revisions'
-clock, power and IR figures side by side.
+The clock report of the same run gives a `clk_core` insertion delay of 4.03
+to 4.42 ns at the slow corner (skew 391 ps), 2.19 to 2.39 ns at typical (200
+ps) and 1.44 to 1.57 ns at fast (126 ps) in the base, against 3.42 to 3.68 ns
+(258 ps), 1.89 to 2.00 ns (107 ps) and 1.25 to 1.32 ns (69 ps) in release 1.1:
+the clock gates of the SRAM ports and idle banks split the sinks into more
+gated groups, and the tree took a level more. The anti-windup revision's
+clock wiring is the base's (runs/runs.rst). doc/integration.rst gives both
+revisions' clock, power and IR figures side by side.
 
-Sign-off counts 104 cells added and 4 removed: the ECO's 100 new cells, and
-the 4 spare flops renamed as the clip flag flops, each counted once as removed
-and once as added. The 44 other spares that it used were already placed. Of
-the new cells, 85 are the patch and 15 are buffers beside the drivers of nets
-that carry met4, for gained pins more than 60 um away.
+Power fell from 99.0 to 80.4 mW (base) and from 99.2 to 80.6 mW (revision).
+Sign-off's power report of release 1.1 put 30.0 mW on the SRAMs' clock pins,
+whose views state one energy for every clock edge, selected or not, while all
+sixteen ports were clocked in every cycle. Each port now has a clock gate
+enabled by its select, which took the frame buffers from 12.3 to 0.2 mW and
+the tables from 17.7 to 12.7 mW (they rest while the engine is stopped); gates
+on register banks that load a few times per window, and less buffering and
+sizing by placement and repair on paths that met, gave most of the rest. The
+specification's fixed 24.0 mW for the SRAMs is unchanged.
+`make power-units` gives the power by unit and `make cell-growth` the cells
+that each layout stage adds; runs/runs.rst has both tables for release 1.1 and
+run 16.
+
+Placement, the clock tree and repair add 8,956 cells to the 36,475 of
+synthesis (9,693 to 36,681 in release 1.1): 5,242 repair buffers for slew,
+load and setup (7,394), 1,488 clock tree buffers (1,395), 1,176 hold delay
+cells (187), 367 buffers of the scan enable tree and scan inputs, 166 port
+buffers, 145 spares, 127 antenna buffers and 106 antenna diodes, and 139 other
+cells. The hold cells rose because the new gated banks are clocked later than
+their scan neighbours, so shift paths into them need delay. The scan swap
+(49,015 um2) and these cells take the standard cell area from 380,919 um2
+after synthesis to 506,700 um2.
+
+Sign-off counts 175 cells added and 4 removed: the ECO's 171 new
+cells, and the 4 spare flops renamed as the clip flag flops, each counted once
+as removed and once as added. The 42 other spares that it used were already
+placed. Of the new cells, 74 are the patch, 24 are buffers beside the drivers
+of nets that carry met4 for gained pins more than 60 um away, 71 are the
+edit's repair buffers, which split every new net each 200 um of wire, and 2
+are gates whose free spares had pins that held met1 covers.
 
 The ECO routes only the nets that it creates or whose pins it changes, in
 scratch sessions where every other net is held as special wiring, and splices
 their wiring into the patched DEF. New nets and changed nets without met4 are
-routed on met1 to met3. The two changed nets with met4 that lost pins are cut
-back with their met4 unchanged, and the 19 that carry met4 and only gained pins
-keep their wiring, their new pins joined by branches on met1 to met3. Sign-off
+routed on met1 to met3. Changed nets with met4 that lost pins are cut back by
+the router, and the splice puts back the met4 and via3 that it took, with the
+old wiring that joins them to the net; the nets with met4 that gained pins keep
+their wiring, their new pins joined by branches on met1 to met3. Sign-off
 freezes placement, via3, met4, via4 and met5 beside the clock tree, ports,
 pins, pin order and outline, and `make eco-held-wiring` holds the supply
 wiring on every layer and every clock net's wiring to the base.
 
 ## Status
 
-Signed off: run 13 (`make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of commit 621e7b1) gave SIGNOFF PASS on the base revision and on the
-anti-windup revision, and the project's own checks passed on both: the scan
-shift simulation through every chain of each final netlist, the four-state
-reset check on each revision's sources, the floorplan and scan targets on
-each final layout, and the clock reports; and on the anti-windup revision the
-held wiring check, with its two bad copies failing as they must. The
-anti-windup revision's netlist is also proved equal to the patched RTL by the
-flow's equivalence step.
+Run 16 (`make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean checkout of
+commit b13d70d) gave SIGNOFF PASS on the base revision, 29 checks, at 80.4 mW
+against the goal of 89.0 mW. The project's own checks passed on it: the scan
+shift simulation through every chain of the final netlist, the four-state reset
+check, the floorplan and scan targets on the final layout, and the clock
+report.
+
+The anti-windup revision is not signed off. In run 16 every sign-off check
+passed on it but equiv, and its power is 80.6 mW. Equiv left 2 of its 7,853
+registers undecided, `gen_lane[3].u_lane.u_synth.partial_carrier_high[17]` and
+`partial_carrier_low[11]`: the revision's resynthesis follows the base's record
+of operator builds for 118 of 120 operators, and builds lane 3's two carrier
+products otherwise than the base, whose build the layout keeps, since the ECO
+does not touch them. Sign-off's rtl check on the same netlist passed, and the
+flow's own equivalence step (`make eco`) proved the revision's whole netlist
+equal to the patched RTL. signoff/pending lists the item with this reason.
+Its own checks passed: the scan shift simulation of its final netlist, the
+four-state reset check on the patched sources, the floorplan and scan targets,
+the clock report, and the held wiring check, which found the supply wiring on
+every layer and every clock net's wiring equal to the base's and failed on its
+two bad copies. Sign-off's frozen check passed all ten keys, placement and the
+layers via3, met4, via4 and met5 among them.
 
 Sign-off's rtl check compares each final netlist with its RTL register by
-register: 891 of 24,063 compare points of the base (892 of 24,075 in the
+register: 891 of 24,079 compare points of the base (890 of 24,091 in the
 revision) rest on 20,000 random cycles rather than a proof, as its note says;
-the first that it names are bits of the demodulators' products. The flow's
-equivalence step proves the placed base netlist and the routed ECO netlist
-equal to their RTL in full.
+the first that it names are bits of the demodulators' products.
 
-`make handoff` on run 13's build wrote both revisions' views, and its checks
-passed on each: LEF pins equal to the netlist's ports (184 signal, 2 supply),
-the pin list equal to the base floorplan's, and each delivered SDC read alone.
+So there is no release 1.2: release 1.1 (commit 54d2b0e, run 13) stays the
+signed-off release of both revisions. The power changes, the base signed off in
+run 16 and the reworked ECO stages are on main, and the revision's open check
+is the one item between them and a release.
 
 Releases:
 
@@ -104,18 +145,31 @@ For each release, `signoff run signoff/witney_dan.toml --release` and
 `signoff run signoff/witney_dan_eco.toml --release` gave SIGNOFF PASS on the
 run's build, from a checkout of the named commit beside the locked limits,
 with that run's figures committed (the lock and record checks passed on both).
-The commits after the release runs change only documents and records, none of
-the files that the build or sign-off reads. The base revision is the same in
-both releases: its RTL, scripts, netlist and figures are unchanged.
+The base revision is the same in both releases. Release 1.1's build still
+rebuilds from its commit (run 14 rebuilt it on this machine with the same
+figures), but its limits files are older than the lock, which now carries the
+power goal, so its lock check fails against today's lock.
 
 Open:
 
+- The anti-windup revision's equiv check (above): its resynthesis builds lane
+  3's carrier products otherwise than the base. Running the base's synthesis
+  like the revision's record left the same two operators unmatched, and
+  neither a higher effort nor `-provable` brought them into line.
 - The ECO's route pass lets through the faults that its router reports
-  between a branch and the held net that it joins, which are one net once
-  spliced; the spliced layout is judged by the finish's design rule check and
-  by sign-off's DRC, both clean in run 13. Its antenna count is only reported,
-  since held nets whose pins a branch took read as open there; the finish's
-  antenna check on the spliced layout found none.
+  between a branch and the held net that it joins, and those whose only source
+  is that held net, which are one net once spliced; the spliced layout is
+  judged by the finish's design rule check and by sign-off's DRC, both clean in
+  run 16. Its antenna count is only reported, since held nets whose pins a
+  branch took read as open there; the finish's antenna check on the spliced
+  layout found none.
+- The splice keeps the old met1 over a lost pin where the old met4 joins its
+  net only through it. The pin's new net may then find no way in, and the route
+  pass stops; at a placement density of 0.55 that happened, so the base stays
+  at 0.40, which costs about 1.7 mW.
+- The power changes cost setup slack and clock quality: setup +0.537 ns
+  (+0.883 in release 1.1), and the clock tree one level deeper, its slow-corner
+  skew 391 ps (258) and sign-off's port skew 198 ps (106), inside their bounds.
 - The held wiring check compares wiring statement by statement. A tool that
   wrote the same wires in other statements would fail it, which has not
   happened: the held nets' entries are copied from the start's DEF text.
@@ -128,14 +182,16 @@ Open:
 - The anti-windup rule awaits approval after the cryogenic tests, so both
   revisions are delivered and the chip can take either.
 
-The RTL is frozen at commit a63ba9e (see the specification, RTL freeze):
-36,681 cells and 383,176 um2 of standard cells after synthesis, and a die of
-2,733.6 x 1,822.4 um (4.982 mm2). Coverage is in CI from freeze on, and met
-sign-off's bar of 90% of lines and of branches in run 13 (100% of lines and
-99.5% of branches on both revisions).
+The RTL is frozen at commit cbfdd26 (see the specification, RTL freeze), after
+the freeze of a63ba9e was reopened once for power: 36,475 cells and 380,919 um2
+of standard cells after synthesis, and a die of 2,733.6 x 1,822.4 um (4.982
+mm2), unchanged. Coverage is in CI from freeze on, and met sign-off's bar of
+90% of lines and of branches in run 16 (100% of lines and 99.5% of branches on
+both revisions).
 
-Mutants: sign-off's bars are met in run 13 on both revisions (29 of 30 caught,
-and 19 of 20 in control logic). The report lists two survivors, 21 and 93. It
+Mutants: sign-off's bars are met in run 16 on both revisions (29 of 30 caught,
+and 19 of 20 in control logic). The report lists two survivors, 21 and 93, the
+same changes as in release 1.1. It
 also sets mutant 107 aside by its own rule (a change only of a RAM's idle pins,
 unused reads or order of words, or of scan mode) and draws another control
 mutant in its place.
@@ -202,8 +258,8 @@ and the clock report (skew and insertion delay). It then does the same for the
 anti-windup revision: the patched RTL and bench, the ECO on the routed base
 (`make eco`, which also runs the ECO netlist's scan shift and its equivalence
 with the patched RTL), and that revision's whole sign-off and own checks, the
-held wiring check among them. It runs outside CI and took 47 minutes at 8
-threads in run 13, 19 and 22 minutes of the two sign-offs in DRC.
+held wiring check among them. It runs outside CI and took 62 minutes at 8
+threads in run 16, 22 and 26 minutes of the two sign-offs in DRC.
 
 `make handoff` writes the hand-off views of both revisions, each into a
 `handoff` folder of its own: GDS, abstract LEF, SPEF for each corner, a
