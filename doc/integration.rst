@@ -229,12 +229,12 @@ mode that needs nothing else:
   only counts with the built clock trees.
 
 The register is chosen again for every revision and every build, so its name
-may differ between them. In run 13 the base chose
-``gen_lane[1].u_lane.u_demod.product_i[17]`` for ``clk_core`` and the
-anti-windup revision, whose latencies differ by up to 2 ps,
-``gen_lane[1].u_lane.u_decimator.gen_channel[0].value_q[21]``; both chose
-``u_cfg_front.hold_addr[0]`` for ``clk_cfg``. Each lies within 1 ps of the
-mean arrival at every corner. The driving cells stay in the delivered SDC.
+may differ between them. In run 16 the base chose
+``gen_lane[3].u_lane.u_decimator.gen_channel[3].value_i[19]`` for ``clk_core``
+and the anti-windup revision, whose latencies differ by up to 9 ps,
+``gen_lane[3].u_lane.u_decimator.gen_channel[3].value_i[33]``; both chose
+``u_cfg_front.armed`` for ``clk_cfg``. The driving cells stay in the delivered
+SDC.
 
 ``make handoff`` reads each delivered SDC alone in OpenSTA, from inside the
 hand-off folder, against the delivered netlist, the kit's slow Liberty and

@@ -869,8 +869,9 @@ limits now carry the power goal. Its power split, base and revision, in mW:
 flat and its gates carry no hierarchy, so each gate goes to the units whose
 registers, clock gates or SRAMs it feeds, in equal shares; cells that the
 layout adds go by their names (repair, hold, port and clock buffers, spares,
-diodes). The table's rows, run 14 and run 16 (base), in mW, the four lanes
-summed where a row is a lane unit:
+diodes). The full tables, each lane's units apart, are
+runs/power_units_run14.tsv and runs/power_units_run16.tsv; the rows below, run
+14 and run 16 (base), in mW, sum the four lanes where a row is a lane unit:
 
 .. list-table::
    :header-rows: 1
@@ -1004,7 +1005,7 @@ Cells that the layout adds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make cell-growth`` lists each stage database's cells and compares them stage
-by stage. Release 1.1 (run 14) added 9,693 cells to the 36,681 of synthesis
+by stage (runs/cell_growth_run14.tsv and runs/cell_growth_run16.tsv). Release 1.1 (run 14) added 9,693 cells to the 36,681 of synthesis
 and 122,688 um2 to its 383,176 um2; run 16 adds 8,956 cells to 36,475 and
 125,781 um2 to 380,919 um2. By kind, over all stages (cells, um2):
 

@@ -129,6 +129,10 @@ register: 891 of 24,079 compare points of the base (890 of 24,091 in the
 revision) rest on 20,000 random cycles rather than a proof, as its note says;
 the first that it names are bits of the demodulators' products.
 
+`make handoff` on run 16's build wrote both revisions' views, and its checks
+passed on each: LEF pins equal to the netlist's ports (184 signal, 2 supply),
+the pin list equal to the base floorplan's, and each delivered SDC read alone.
+
 So there is no release 1.2: release 1.1 (commit 54d2b0e, run 13) stays the
 signed-off release of both revisions. The power changes, the base signed off in
 run 16 and the reworked ECO stages are on main, and the revision's open check
@@ -248,8 +252,8 @@ placement with the floorplan and scan checks (the floorplan check is also
 seen to fail on a copy with one macro turned), equivalence of the placed
 netlist with the RTL, sign-off's early checks on the placed design, and the
 four-state reset check. It closes with a line counting passed and failed
-steps. On a clean checkout of commit dfdd29e, with an empty HOME, it passed
-all six steps in 6 minutes 25 seconds at 8 threads.
+steps. On a clean checkout of commit b543957, with an empty HOME, it passed
+all six steps in 7 minutes 6 seconds at 8 threads.
 
 `make signoff` rebuilds the design to GDS and runs the whole sign-off, then
 the project's own checks: the scan shift simulation of the final netlist, the
