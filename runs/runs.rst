@@ -1081,8 +1081,7 @@ with faults that release 1.1's had not:
    that joins them to the net, but not the contacts onto the lost pins, nor the
    met1 over them unless the met4 joins the net only through it; tails that
    then lead nowhere go. Met4 left joined to nothing stops the splice, since
-   extraction refuses metal that reaches no pin (seen once: ``RCX-0577`` on
-   ``net37141``).
+   extraction refuses metal that reaches no pin (seen once, on ``net37141``).
 2. The trim router also laid met4 of its own towards pins that a net gained;
    those pins are now off the net while it cuts back, and are joined by
    branches in the route pass.
@@ -1124,8 +1123,8 @@ lane 3's two carrier products smaller (260 cells in the cone of one bit,
 against the base's 311), while the layout keeps the base's build, which the
 ECO does not touch. Synthesizing the base like a record of the revision's own
 synthesis left the same two operators unmatched (296 cells), and the
-revision's synthesis at a higher effort or with ``-provable`` matched no more
-(118 and 94 of 120). The rtl check passed on the same netlist, with 890 of
+revision's synthesis at a higher effort or without the rewrites that are hard
+to prove matched no more (118 and 94 of 120). The rtl check passed on the same netlist, with 890 of
 24,091 compare points on random cycles, and the flow's equivalence step proved
 the revision's netlist equal to the patched RTL. The item stands in
 signoff/pending with this reason, and there is no release 1.2.

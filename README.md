@@ -159,7 +159,8 @@ Open:
 - The anti-windup revision's equiv check (above): its resynthesis builds lane
   3's carrier products otherwise than the base. Running the base's synthesis
   like the revision's record left the same two operators unmatched, and
-  neither a higher effort nor `-provable` brought them into line.
+  neither a higher effort nor leaving out the rewrites that are hard to prove
+  brought them into line.
 - The ECO's route pass lets through the faults that its router reports
   between a branch and the held net that it joins, and those whose only source
   is that held net, which are one net once spliced; the spliced layout is
