@@ -17,6 +17,9 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# The lane's synthesis unit is built once for all lanes, as in the base
+set_keep_hierarchy -ports witney_dan_synth
+
 set params {}
 foreach setting $::env(SYNTH_PARAMS) { lappend params -parameter $setting }
 read_rtl -top $::env(SYNTH_TOP) {*}$params {*}$::env(SYNTH_FILES)
@@ -26,9 +29,14 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # operator was built, and the patched RTL is built with synthesize -like on that record
 # (SYNTH_LIKE), so that logic the patch does not touch keeps the base's structure and the
 # revision's netlist can be proved against it. tools/synth.tcl stays as it is.
+# The base's times at the ports of that unit (SYNTH_BORDERS, from its report_borders) are
+# kept too, so that the unit is built as in the base.
 set like {}
 if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
   set like [list -like $::env(SYNTH_LIKE)]
+}
+if {[info exists ::env(SYNTH_BORDERS)] && $::env(SYNTH_BORDERS) ne ""} {
+  lappend like -borders $::env(SYNTH_BORDERS)
 }
 synthesize -stages $out/stages {*}$like
 report_results > $out/results.rpt
@@ -37,4 +45,5 @@ report_checks -path_count 20 > $out/paths.rpt
 if {[info exists ::env(SYNTH_CHOICES_OUT)] && $::env(SYNTH_CHOICES_OUT) ne ""} {
   report_choices > $::env(SYNTH_CHOICES_OUT)
 }
-write_netlist $out/synth.v
+report_borders > $out/borders.txt
+write_netlist -flat -paths $out/synth.v

@@ -18,6 +18,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# The lane's synthesis unit is built once, alone, for all four lanes, so that a change of
+# logic elsewhere (the anti-windup revision) leaves its products as they were: built flat,
+# the choice between product forms followed the timing of the whole design, and one lane's
+# carrier products came out otherwise after the patch, which equivalence could not decide.
+set_keep_hierarchy -ports witney_dan_synth
+
 set params {}
 foreach setting $::env(SYNTH_PARAMS) { lappend params -parameter $setting }
 read_rtl -top $::env(SYNTH_TOP) {*}$params {*}$::env(SYNTH_FILES)
@@ -27,4 +33,5 @@ synthesize -stages $out/stages
 report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt
 report_checks -path_count 20 > $out/paths.rpt
-write_netlist $out/synth.v
+report_borders > $out/borders.txt
+write_netlist -flat -paths $out/synth.v
