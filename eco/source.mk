@@ -57,7 +57,8 @@ $(ECO_CHOICES): $(ECO_START)/synth/synth.v $(RTL_FILES) $(SDC_FILES) tools/eco_s
 $(ECO_SYNTH_V): $(ECO_APPLIED) $(ECO_CHOICES) $(SDC_FILES) tools/eco_synth.tcl $(SRAM_LIBS) | $(ECO_LOGS)
 	SYNTH_DIR=$(ECO_BUILD)/synth SYNTH_TOP=$(TOP) SYNTH_PARAMS="LANES=$(LANES)" SYNTH_FILES="$(ECO_RTL_FILES)" \
 	SYNTH_SDC=$(FUNC_SDC) SYNTH_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" CELL_LEFS="$(CELL_LEF) $(SRAM_LEFS)" \
-	SYNTH_LIKE=$(ECO_CHOICES) $(ECO_SYNTH_RUN) > $(ECO_LOGS)/synth.log 2>&1 || { tail -20 $(ECO_LOGS)/synth.log; exit 1; }
+	SYNTH_LIKE=$(ECO_CHOICES) SYNTH_BORDERS=$(ECO_BUILD)/base_synth/borders.txt \
+	$(ECO_SYNTH_RUN) > $(ECO_LOGS)/synth.log 2>&1 || { tail -20 $(ECO_LOGS)/synth.log; exit 1; }
 	python3 scripts/count_cells.py $@ | tee $(ECO_BUILD)/synth/count.txt
 
 # A netlist of the revision against the patched RTL
