@@ -158,6 +158,25 @@ proc route_nets {top_layer} {
     -droute_time_limit $::route(time_limit) -top_routing_layer $top_layer -verbose 1
 }
 
+# Branches that the router's report names alone in a spacing fault: the branch's own new
+# via or met1 beside the met1 that its old pin lent it, or beside itself. Once spliced
+# these are one net, and the fault stays.
+proc branch_spacing_faults {report branch_names} {
+  set found {}
+  set type ""
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {violation type:\s*(.*)$} $line -> type]} continue
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+    set names [lmap source [split [string trim $sources] " "] { regsub {^net:} $source {} }]
+    if {[string match "*Spacing*" $type] && [llength $names] == 1 && [lindex $names 0] in $branch_names} {
+      lappend found [lindex $names 0]
+    }
+  }
+  close $channel
+  lsort -unique $found
+}
+
 proc centre {box} { list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] }
 
 # Nets of the plan by how they are routed
@@ -279,7 +298,32 @@ if {$pass eq "trim"} {
     utl::redirectStringBegin
     set failed [catch {route_nets met3} message]
     set text [utl::redirectStringEnd]
-    if {!$failed} { puts -nonewline $text; break }
+    if {!$failed} {
+      puts -nonewline $text
+      # A spacing fault of a branch alone stays once spliced: such branches take their
+      # next old pin, and every routed net is routed again.
+      set branch_names [lmap item $items { [dict get $item branch] getName }]
+      set spaced [branch_spacing_faults $reports/route_drc_$pass.rpt $branch_names]
+      if {![llength $spaced]} break
+      foreach index [lsearch -all $items *] {
+        set item [lindex $items $index]
+        if {[[dict get $item branch] getName] ni $spaced} continue
+        set anchor [lindex [dict get $item anchors] [dict get $item try]]
+        $anchor disconnect
+        $anchor connect [dict get $item net]
+        dict incr item try
+        if {[dict get $item try] >= [llength [dict get $item anchors]]} {
+          error "no old pin of [[dict get $item net] getName] gives its branch a way in without a spacing fault"
+        }
+        lset items $index $item
+      }
+      foreach net $routed {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      }
+      puts "ECO route: try $tries left spacing faults of [join $spaced {, }] alone; their next old pins are tried"
+      if {$tries > $eco(branch_tries)} { error "no set of branch pins found in $tries tries" }
+      continue
+    }
     if {$message ne "DRT-0073"} { puts -nonewline $text; error $message }
     set blocked {}
     foreach line [split $text "\n"] {
@@ -350,7 +394,9 @@ set joins 0
 set counted 0
 if {$violations} {
   set channel [open $reports/route_drc_$pass.rpt]
+  set type ""
   while {[gets $channel line] >= 0} {
+    if {[regexp {violation type:\s*(.*)$} $line -> type]} continue
     if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
     set names {}
     foreach source [split [string trim $sources] " "] { lappend names [regsub {^net:} $source {}] }
@@ -363,9 +409,10 @@ if {$violations} {
     }
     # A branch's own piece where it joins its net, such as a small patch of met1, or the
     # held net's piece there, which lent the branch its via and met1 onto the old pin
+    # (a spacing fault of a branch alone is no join: it stays once spliced)
     set parents [dict values $parent_of]
     if {[llength $names] == 1 && ([dict exists $parent_of [lindex $names 0]] || [lindex $names 0] in $parents)} {
-      set join 1
+      set join [expr {!([string match "*Spacing*" $type] && [dict exists $parent_of [lindex $names 0]])}]
     }
     if {$join} { incr joins } else { incr counted }
   }
