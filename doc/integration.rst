@@ -122,11 +122,9 @@ in edge, layer or position fails the hand-off.
 Figures of the two revisions
 ----------------------------
 
-Every figure below comes from run 16, one ``make signoff`` on a clean
-checkout that built both revisions (runs/runs.rst, `Power recovery`). It gave
-SIGNOFF PASS on the base. The anti-windup revision failed sign-off's equiv
-check on two register bits, so its figures are those of a revision that is not
-signed off (see the README's status). Latency is taken from the clock port to
+Every figure below comes from run 18, one ``make signoff`` on a clean
+checkout that built both revisions (runs/runs.rst, `Release 1.2`). It gave
+SIGNOFF PASS on both, and is release 1.2. Latency is taken from the clock port to
 each register's clock pin, midway between early and late, and skew is the
 spread over all registers of the clock (the project's clock report, on the
 flow's extraction). Power and IR drop are sign-off's own.
@@ -138,33 +136,33 @@ flow's extraction). Power and IR drop are sign-off's own.
      - Base revision
      - Anti-windup revision
    * - ``clk_core`` latency (skew), ss_100C_1v60
-     - 4.027 to 4.418 ns (391 ps)
-     - 4.035 to 4.427 ns (392 ps)
+     - 3.951 to 4.342 ns (390 ps)
+     - 3.953 to 4.341 ns (388 ps)
    * - ``clk_core`` latency (skew), tt_025C_1v80
-     - 2.188 to 2.387 ns (200 ps)
-     - 2.192 to 2.396 ns (204 ps)
+     - 2.166 to 2.359 ns (193 ps)
+     - 2.168 to 2.359 ns (191 ps)
    * - ``clk_core`` latency (skew), ff_n40C_1v95
-     - 1.444 to 1.570 ns (126 ps)
-     - 1.446 to 1.573 ns (126 ps)
+     - 1.415 to 1.538 ns (122 ps)
+     - 1.415 to 1.538 ns (122 ps)
    * - ``clk_core`` port registers, farthest from the mean, ss / tt / ff
-     - -217 / -106 / -62 ps
-     - -220 / -108 / -63 ps
+     - -116 / -47 / -30 ps
+     - -118 / -47 / -31 ps
    * - SRAM clock pins, from the register mean at ss
-     - -125 to +319 ps
-     - -129 to +316 ps
+     - -221 to +110 ps
+     - -224 to +107 ps
    * - ``clk_cfg`` latency (skew), ss / tt / ff
-     - 1.007 ns (8 ps) / 0.556 ns (5 ps) / 0.373 ns (3 ps)
-     - 1.007 ns (8 ps) / 0.556 ns (5 ps) / 0.373 ns (3 ps)
+     - 1.018 ns (8 ps) / 0.561 ns (4 ps) / 0.375 ns (3 ps)
+     - 1.018 ns (8 ps) / 0.561 ns (4 ps) / 0.375 ns (3 ps)
    * - Power, sustained workload
-     - 80.4 mW (estimate, 36.9 mW of it the SRAMs' stated power)
-     - 80.6 mW (estimate, 36.9 mW of it the SRAMs' stated power)
+     - 79.8 mW (estimate, 36.9 mW of it the SRAMs' stated power)
+     - 79.9 mW (estimate, 36.9 mW of it the SRAMs' stated power)
    * - Static IR drop, worst rail
      - 0.13% (2.1 mV, estimate)
      - 0.13% (2.1 mV, estimate)
 
 The ECO adds no clock buffer and leaves the tree's cells and wiring as they
 were: its four clip flag flops are spare flops of the base, on the leaves that
-the base gave them. The latencies of the two revisions differ by at most 9 ps,
+the base gave them. The latencies of the two revisions differ by a few ps,
 from the coupling of the ECO's new wires beside the clock wires in extraction.
 
 Every SRAM port's clock passes a clock gate of its own, enabled by the port's
@@ -229,7 +227,8 @@ mode that needs nothing else:
   only counts with the built clock trees.
 
 The register is chosen again for every revision and every build, so its name
-may differ between them. In run 16 the base chose
+may differ between them. In run 16 (the hand-off was not made again on run
+18's build) the base chose
 ``gen_lane[3].u_lane.u_decimator.gen_channel[3].value_i[19]`` for ``clk_core``
 and the anti-windup revision, whose latencies differ by up to 9 ps,
 ``gen_lane[3].u_lane.u_decimator.gen_channel[3].value_i[33]``; both chose

@@ -555,6 +555,16 @@ and about 1 mW on the clock pins of register banks that load a few times per
 window. The clock gates of the SRAM ports and of those banks (Clocks and
 modes) were added at commit 89f5cf0, and commit cbfdd26 made the frame
 stream's queue entries packed registers. The RTL is frozen again at commit
-cbfdd26, where synthesis gives 36,475 cells (7,833 flops) and 380,919 um2 of
+cbfdd26, where synthesis gave 36,475 cells (7,833 flops) and 380,919 um2 of
 standard cells. Function, interface, latency, cycles per sample and the
 outline are unchanged.
+
+Synthesis, not the RTL, changed once more after that freeze, at commit
+ba76253: the lane's synthesis unit (``witney_dan_synth``) is built once for all
+four lanes, with its ports as written, and the anti-windup revision's synthesis
+keeps the base's times at that unit's ports. Built flat, the choice between
+product forms followed the timing of the whole design, and after the patch one
+lane's carrier products came out in another form than the routed base's, which
+sign-off's equivalence of the revision could not decide. The netlist is still
+written flat, under the same names. From the same RTL, synthesis now gives
+36,157 cells (7,833 flops) and 378,049 um2 of standard cells.

@@ -12,7 +12,7 @@ through a 32-bit frame stream, and a four-phase register port on a separate
 
 ![Routed layout: tables and frame buffers in two alternating rows, lanes in the band between](doc/layout.png)
 
-The picture is the routed layout of the base revision in run 16, made by
+The picture is the routed layout of the base revision in run 18, made by
 `make readme-picture` from the final DEF. It
 shows the eight macros, the standard-cell rows in two shades (N and FS) and the
 signal wires on met2 (blue), met3 (green) and met4 (orange). The power grid is
@@ -25,67 +25,69 @@ revision (`witney_dan_eco`), made by a scripted ECO on the base's routed
 database. Setup is at ss_100C_1v60 and hold at ff_n40C_1v95, with 5% OCV (10%
 on the SRAMs, which have a typical view only, so every SRAM path, and the
 SRAMs' power, are estimates) and the specification's clock uncertainties.
-Every figure below is from run 16 (runs/runs.rst), one `make signoff` on a
-clean checkout of commit b13d70d, which gave SIGNOFF PASS on the base and
-failed the anti-windup revision on one check, equiv (see Status). Release 1.1's
-figures (run 13, and run 14 rebuilt them) are in runs/runs.rst beside them.
+Every figure below is from run 18 (runs/runs.rst), one `make signoff` on a
+clean checkout of commit 8c6c87c, which gave SIGNOFF PASS on both revisions;
+it is release 1.2. Release 1.1's figures (run 13, and run 14 rebuilt them) are
+in runs/runs.rst beside them.
 
 | Target | Limit | Base | Anti-windup |
 |---|---|---|---|
-| Power on the workload at ss_100C_1v60 | at most 89.0 mW (release 1.1: 99.0 and 99.2) | 80.4 mW | 80.6 mW |
-| Setup, func and shift, three corners | slack not negative at 12.5 ns | +0.537 ns | +0.532 ns |
-| Hold, func and shift, three corners | slack not negative | +0.107 ns | +0.107 ns |
+| Power on the workload at ss_100C_1v60 | at most 89.0 mW (release 1.1: 99.0 and 99.2) | 79.8 mW | 79.9 mW |
+| Setup, func and shift, three corners | slack not negative at 12.5 ns | +0.304 ns | +0.310 ns |
+| Hold, func and shift, three corners | slack not negative | +0.126 ns | +0.126 ns |
 | Latency, ADC pin to DAC pin | at most 13 cycles | 11 cycles | 11 cycles |
 | Cycles per sample | at most 4.0 | 4.0 (9,596 cycles for 2,399 DAC words) | 4.0 (9,596 for 2,399) |
 | Static IR drop, each rail | at most 2% | 0.13% (2.1 mV) | 0.13% (2.1 mV) |
 | Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | all met | all met |
-| Clocks at port registers | sign-off's bound | passed, port skew 198 ps | passed, port skew 202 ps |
+| Clocks at port registers | sign-off's bound | passed, port skew 103 ps | passed, port skew 103 ps |
 | DRC, LVS, antennas, routing | clean | clean | clean |
-| Cells | about 35,000 planned | 36,475 after synthesis, 45,431 placed | 36,366 after synthesis of the patched RTL; the ECO used 46 spares and added 171 new cells (45,602 placed) |
-| ECO disturbance | at most 250 cells added or moved | - | 175 (175 added, 0 moved) |
-| ECO wiring | the specification freezes the macros, the clock tree and the power grid | - | 454 nets rerouted, the changed nets alone, new wiring on met1 to met3; every other net's wiring, the grid and the clock wiring as the base has them |
+| Cells | about 35,000 planned | 36,157 after synthesis, 45,296 placed | 36,312 after synthesis of the patched RTL; the ECO used 45 spares and added 127 new cells (45,423 placed) |
+| ECO disturbance | at most 250 cells added or moved | - | 131 (131 added, 0 moved) |
+| ECO wiring | the specification freezes the macros, the clock tree and the power grid | - | 408 nets rerouted, the changed nets alone, new wiring on met1 to met3; every other net's wiring, the grid and the clock wiring as the base has them |
 | Outline | 4.97 to 4.99 mm2; width 1.5 times height, height an odd multiple of 27.2 um | 2,733.6 x 1,822.4 um (4.982 mm2, 67 x 27.2 um) | the same, frozen |
 | Starting utilization | 45% | 46.3% at floorplan | - |
 | Signals on met1 to met4 | no signal above met4 | met1 to met4 only | met1 to met4 only |
 
-The clock report of the same run gives a `clk_core` insertion delay of 4.03
-to 4.42 ns at the slow corner (skew 391 ps), 2.19 to 2.39 ns at typical (200
-ps) and 1.44 to 1.57 ns at fast (126 ps) in the base, against 3.42 to 3.68 ns
+The clock report of the same run gives a `clk_core` insertion delay of 3.95
+to 4.34 ns at the slow corner (skew 390 ps), 2.17 to 2.36 ns at typical (193
+ps) and 1.42 to 1.54 ns at fast (122 ps) in the base, against 3.42 to 3.68 ns
 (258 ps), 1.89 to 2.00 ns (107 ps) and 1.25 to 1.32 ns (69 ps) in release 1.1:
 the clock gates of the SRAM ports and idle banks split the sinks into more
 gated groups, and the tree took a level more. The anti-windup revision's
 clock wiring is the base's (runs/runs.rst). doc/integration.rst gives both
 revisions' clock, power and IR figures side by side.
 
-Power fell from 99.0 to 80.4 mW (base) and from 99.2 to 80.6 mW (revision).
+Power fell from 99.0 to 79.8 mW (base) and from 99.2 to 79.9 mW (revision).
 Sign-off's power report of release 1.1 put 30.0 mW on the SRAMs' clock pins,
 whose views state one energy for every clock edge, selected or not, while all
 sixteen ports were clocked in every cycle. Each port now has a clock gate
 enabled by its select, which took the frame buffers from 12.3 to 0.2 mW and
-the tables from 17.7 to 12.7 mW (they rest while the engine is stopped); gates
-on register banks that load a few times per window, and less buffering and
-sizing by placement and repair on paths that met, gave most of the rest. The
+the tables from 17.7 to 12.7 mW (they rest while the engine is stopped); the
+clock tree (10.5 to 9.3 mW) and repair buffers (6.5 to 5.7 mW), with less
+buffering and sizing by placement and repair on paths that met, and gates on
+register banks that load a few times per window, gave most of the rest. The
 specification's fixed 24.0 mW for the SRAMs is unchanged.
 `make power-units` gives the power by unit and `make cell-growth` the cells
 that each layout stage adds; runs/runs.rst has both tables for release 1.1 and
-run 16.
+runs 16 and 18.
 
-Placement, the clock tree and repair add 8,956 cells to the 36,475 of
-synthesis (9,693 to 36,681 in release 1.1): 5,242 repair buffers for slew,
-load and setup (7,394), 1,488 clock tree buffers (1,395), 1,176 hold delay
+Placement, the clock tree and repair add 9,139 cells to the 36,157 of
+synthesis (9,693 to 36,681 in release 1.1): 5,488 repair buffers for slew,
+load and setup (7,394), 1,314 clock tree buffers (1,395), 775 hold delay
 cells (187), 367 buffers of the scan enable tree and scan inputs, 166 port
-buffers, 145 spares, 127 antenna buffers and 106 antenna diodes, and 139 other
-cells. The hold cells rose because the new gated banks are clocked later than
+buffers, 145 spares, 152 antenna buffers and 117 antenna diodes, and 615 other
+cells (inverters and gates that repair adds, less buffers of synthesis that it
+takes out). The hold cells rose because the new gated banks are clocked later than
 their scan neighbours, so shift paths into them need delay. The scan swap
-(49,015 um2) and these cells take the standard cell area from 380,919 um2
-after synthesis to 506,700 um2.
+(49,016 um2) and these cells take the standard cell area from 378,049 um2
+after synthesis to 505,086 um2.
 
-Sign-off counts 175 cells added and 4 removed: the ECO's 171 new
+Sign-off counts 131 cells added and 4 removed: the ECO's 127 new
 cells, and the 4 spare flops renamed as the clip flag flops, each counted once
-as removed and once as added. The 42 other spares that it used were already
-placed. Of the new cells, 74 are the patch, 24 are buffers beside the drivers
-of nets that carry met4 for gained pins more than 60 um away, 71 are the
-edit's repair buffers, which split every new net each 200 um of wire, and 2
+as removed and once as added. The 41 other spares that it used were already
+placed. Of the new cells, 72 are the patch, 6 are buffers beside the drivers
+of nets that carry met4 for gained pins more than 60 um away, 46 are the
+edit's repair buffers, which split every new net each 200 um of wire, and 3
 are gates whose free spares had pins that held met1 covers.
 
 The ECO routes only the nets that it creates or whose pins it changes, in
@@ -101,42 +103,30 @@ wiring on every layer and every clock net's wiring to the base.
 
 ## Status
 
-Run 16 (`make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean checkout of
-commit b13d70d) gave SIGNOFF PASS on the base revision, 29 checks, at 80.4 mW
-against the goal of 89.0 mW. The project's own checks passed on it: the scan
-shift simulation through every chain of the final netlist, the four-state reset
-check, the floorplan and scan targets on the final layout, and the clock
-report.
+Release 1.2 is the commit named in the table of releases (run 18): both revisions are signed off at
+the power goal of at most 89.0 mW, 79.8 mW (base) and 79.9 mW (anti-windup
+revision), against 99.0 and 99.2 mW in release 1.1.
 
-The anti-windup revision is not signed off. In run 16 every sign-off check
-passed on it but equiv, and its power is 80.6 mW. Equiv left 2 of its 7,853
-registers undecided, `gen_lane[3].u_lane.u_synth.partial_carrier_high[17]` and
-`partial_carrier_low[11]`: the revision's resynthesis follows the base's record
-of operator builds for 118 of 120 operators, and builds lane 3's two carrier
-products otherwise than the base, whose build the layout keeps, since the ECO
-does not touch them. Sign-off's rtl check on the same netlist passed, and the
-flow's own equivalence step (`make eco`) proved the revision's whole netlist
-equal to the patched RTL. signoff/pending lists the item with this reason.
-Its own checks passed: the scan shift simulation of its final netlist, the
-four-state reset check on the patched sources, the floorplan and scan targets,
-the clock report, and the held wiring check, which found the supply wiring on
+Run 18 (`make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean checkout of
+commit 8c6c87c, beside the locked limits) gave SIGNOFF PASS on the base, 29
+checks, and on the anti-windup revision, 30 checks. The revision's equiv check
+proved all 7,853 registers' next states, which run 16 could not: since commit
+ba76253 synthesis builds the lane's synthesis unit once for all lanes, so the
+patch no longer moves the form of lane 3's carrier products (runs/runs.rst,
+Release 1.2). The project's own checks passed on both: the scan shift
+simulation through every chain of each final netlist, the four-state reset
+check, the floorplan and scan targets on each final layout, the clock reports,
+and on the revision the held wiring check, which found the supply wiring on
 every layer and every clock net's wiring equal to the base's and failed on its
-two bad copies. Sign-off's frozen check passed all ten keys, placement and the
-layers via3, met4, via4 and met5 among them.
+two bad copies. Sign-off's frozen check passed all its items on the revision,
+placement and the layers via3, met4, via4 and met5 among them.
 
 Sign-off's rtl check compares each final netlist with its RTL register by
-register: 891 of 24,079 compare points of the base (890 of 24,091 in the
-revision) rest on 20,000 random cycles rather than a proof, as its note says;
-the first that it names are bits of the demodulators' products.
+register: some compare points of each revision (the first that it names are
+bits of the demodulators' products) rest on 20,000 random cycles rather than a
+proof, as its note in runs/signoff_run18.txt says.
 
-`make handoff` on run 16's build wrote both revisions' views, and its checks
-passed on each: LEF pins equal to the netlist's ports (184 signal, 2 supply),
-the pin list equal to the base floorplan's, and each delivered SDC read alone.
-
-So there is no release 1.2: release 1.1 (commit 54d2b0e, run 13) stays the
-signed-off release of both revisions. The power changes, the base signed off in
-run 16 and the reworked ECO stages are on main, and the revision's open check
-is the one item between them and a release.
+`make handoff` was not run on run 18's build; it last passed on run 16's.
 
 Releases:
 
@@ -144,37 +134,41 @@ Releases:
 |---|---|---|---|
 | 1.0 | both revisions signed off | run 11, on commit 100cce3; release runs from a checkout of commit ca7973f (runs/release_1.0.txt) | 18be01f |
 | 1.1 | the anti-windup ECO routes its changed nets alone and holds met4, via3, placement, the supply and the clock wiring | run 13, on commit 621e7b1; release runs from a checkout of commit 55039e2 (runs/release_1.1.txt) | 54d2b0e |
+| 1.2 | power recovery to 79.8 and 79.9 mW: clock gates on the SRAM ports and idle register banks, less buffering by layout, the lane's synthesis unit built once | run 18, on commit 8c6c87c; release runs from a checkout of commit 161ee9b (runs/release_1.2.txt) | the commit "Release 1.2: ..." that follows 161ee9b |
 
 For each release, `signoff run signoff/witney_dan.toml --release` and
 `signoff run signoff/witney_dan_eco.toml --release` gave SIGNOFF PASS on the
 run's build, from a checkout of the named commit beside the locked limits,
 with that run's figures committed (the lock and record checks passed on both).
-The base revision is the same in both releases. Release 1.1's build still
-rebuilds from its commit (run 14 rebuilt it on this machine with the same
-figures), but its limits files are older than the lock, which now carries the
-power goal, so its lock check fails against today's lock.
+The base revision is the same in releases 1.0 and 1.1; release 1.2 changes
+it. Release 1.1's build still rebuilds from its commit (run 14 rebuilt it on
+this machine with the same figures), but its limits files are older than the
+lock, which now carries the power goal, so its lock check fails against
+today's lock. Release 1.2's base release run was made twice, because a
+mistaken rebuild of its layout stages ran into the same build while the first
+was reading it (the rebuilt final DEF was byte for byte the same); both passed
+(runs/runs.rst, Release 1.2).
 
 Open:
 
-- The anti-windup revision's equiv check (above): its resynthesis builds lane
-  3's carrier products otherwise than the base. Running the base's synthesis
-  like the revision's record left the same two operators unmatched, and
-  neither a higher effort nor leaving out the rewrites that are hard to prove
-  brought them into line.
 - The ECO's route pass lets through the faults that its router reports
   between a branch and the held net that it joins, and those whose only source
-  is that held net, which are one net once spliced; the spliced layout is
-  judged by the finish's design rule check and by sign-off's DRC, both clean in
-  run 16. Its antenna count is only reported, since held nets whose pins a
+  is that held net or a branch (but for spacing faults of a branch), which are
+  one net once spliced; the spliced layout is judged by the finish's design
+  rule check and by sign-off's DRC, both clean in run 18. Its antenna count is only reported, since held nets whose pins a
   branch took read as open there; the finish's antenna check on the spliced
   layout found none.
 - The splice keeps the old met1 over a lost pin where the old met4 joins its
   net only through it. The pin's new net may then find no way in, and the route
   pass stops; at a placement density of 0.55 that happened, so the base stays
   at 0.40, which costs about 1.7 mW.
-- The power changes cost setup slack and clock quality: setup +0.537 ns
-  (+0.883 in release 1.1), and the clock tree one level deeper, its slow-corner
-  skew 391 ps (258) and sign-off's port skew 198 ps (106), inside their bounds.
+- The power changes and the kept synthesis unit cost setup slack and clock
+  quality: setup +0.304 ns (+0.883 in release 1.1), its worst paths now inside
+  the lane's synthesis unit, and the clock tree one level deeper, its
+  slow-corner skew 390 ps (258), inside their bounds.
+- The ECO's route pass moves a branch to its next old pin when the router
+  reports a spacing fault on that branch alone (run 18 needed one such move).
+  A base on which no old pin of a net serves stops the route pass.
 - The held wiring check compares wiring statement by statement. A tool that
   wrote the same wires in other statements would fail it, which has not
   happened: the held nets' entries are copied from the start's DEF text.
@@ -188,14 +182,15 @@ Open:
   revisions are delivered and the chip can take either.
 
 The RTL is frozen at commit cbfdd26 (see the specification, RTL freeze), after
-the freeze of a63ba9e was reopened once for power: 36,475 cells and 380,919 um2
-of standard cells after synthesis, and a die of 2,733.6 x 1,822.4 um (4.982
+the freeze of a63ba9e was reopened once for power. Synthesis changed once more
+at commit ba76253 (the lane's synthesis unit built once), with the RTL as it
+was: 36,157 cells and 378,049 um2 of standard cells after synthesis, and a die of 2,733.6 x 1,822.4 um (4.982
 mm2), unchanged. Coverage is in CI from freeze on, and met sign-off's bar of
-90% of lines and of branches in run 16 (100% of lines and 99.5% of branches on
-both revisions).
+90% of lines and of branches in run 18.
 
-Mutants: sign-off's bars are met in run 16 on both revisions (29 of 30 caught,
-and 19 of 20 in control logic). The report lists two survivors, 21 and 93, the
+Mutants: sign-off's bars are met in run 18 on both revisions (29 of 30 caught
+on each; in control logic 19 of 20 on the base and 18 of 20 on the revision,
+against a bar of 14). The report lists two survivors, 21 and 93, the
 same changes as in release 1.1. It
 also sets mutant 107 aside by its own rule (a change only of a RAM's idle pins,
 unused reads or order of words, or of scan mode) and draws another control
@@ -264,7 +259,8 @@ anti-windup revision: the patched RTL and bench, the ECO on the routed base
 (`make eco`, which also runs the ECO netlist's scan shift and its equivalence
 with the patched RTL), and that revision's whole sign-off and own checks, the
 held wiring check among them. It runs outside CI and took 62 minutes at 8
-threads in run 16, 22 and 26 minutes of the two sign-offs in DRC.
+threads in run 16 and 51 minutes in run 18, about 20 minutes of each
+sign-off in DRC.
 
 `make handoff` writes the hand-off views of both revisions, each into a
 `handoff` folder of its own: GDS, abstract LEF, SPEF for each corner, a
