@@ -103,7 +103,7 @@ wiring on every layer and every clock net's wiring to the base.
 
 ## Status
 
-Release 1.2 is the commit named in the table of releases (run 18): both revisions are signed off at
+Release 1.2 is commit fd14096 (run 18): both revisions are signed off at
 the power goal of at most 89.0 mW, 79.8 mW (base) and 79.9 mW (anti-windup
 revision), against 99.0 and 99.2 mW in release 1.1.
 
@@ -134,7 +134,7 @@ Releases:
 |---|---|---|---|
 | 1.0 | both revisions signed off | run 11, on commit 100cce3; release runs from a checkout of commit ca7973f (runs/release_1.0.txt) | 18be01f |
 | 1.1 | the anti-windup ECO routes its changed nets alone and holds met4, via3, placement, the supply and the clock wiring | run 13, on commit 621e7b1; release runs from a checkout of commit 55039e2 (runs/release_1.1.txt) | 54d2b0e |
-| 1.2 | power recovery to 79.8 and 79.9 mW: clock gates on the SRAM ports and idle register banks, less buffering by layout, the lane's synthesis unit built once | run 18, on commit 8c6c87c; release runs from a checkout of commit 161ee9b (runs/release_1.2.txt) | the commit "Release 1.2: ..." that follows 161ee9b |
+| 1.2 | power recovery to 79.8 and 79.9 mW: clock gates on the SRAM ports and idle register banks, less buffering by layout, the lane's synthesis unit built once | run 18, on commit 8c6c87c; release runs from a checkout of commit 161ee9b (runs/release_1.2.txt) | fd14096 |
 
 For each release, `signoff run signoff/witney_dan.toml --release` and
 `signoff run signoff/witney_dan_eco.toml --release` gave SIGNOFF PASS on the
