@@ -126,7 +126,13 @@ register: some compare points of each revision (the first that it names are
 bits of the demodulators' products) rest on 20,000 random cycles rather than a
 proof, as its note in runs/signoff_run18.txt says.
 
-`make handoff` was not run on run 18's build; it last passed on run 16's.
+The hand-off was made on run 18's build after the release runs, by `make
+handoff-revision` for each revision (the two steps of `make handoff`), with the
+layout's files marked as not to be remade (`make -o`): by file dates make would
+have remade the ECO, whose inputs the mistaken rebuild had written again. It wrote both revisions' views in under 3
+minutes, and its checks passed on each: 16 views,
+LEF pins equal to the netlist ports and the pin list to the floorplan's, and
+both delivered SDCs read alone without a warning.
 
 Releases:
 
