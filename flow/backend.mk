@@ -40,7 +40,7 @@ backend: gds clock-report
 $(SRAM_ANTENNA_LEFS) &: scripts/sram_antenna_lefs.py flow/settings_backend.tcl
 	python3 scripts/sram_antenna_lefs.py $(SRAM_GATE_AREA) $(BUILD)/lef $(SRAM_LEFS)
 
-$(SPARES_DB): $(PLACED_DEF) flow/spares.tcl flow/settings_backend.tcl $(FLOW_COMMON) | $(LOGS)
+$(SPARES_DB): $(PLACED_DEF) flow/spares.tcl flow/change_map.tcl flow/settings_backend.tcl $(FLOW_COMMON) | $(LOGS)
 	$(PNR_RUN) -log $(LOGS)/spares.log flow/spares.tcl > /dev/null
 	python3 scripts/check_flow_log.py $(LOGS)/spares.log
 

@@ -112,3 +112,84 @@ proc enable_tree {} {
   }
   return $found
 }
+
+# Names as the database holds them (brackets escaped) and as the RTL writes them
+proc plain_name {name} { string map {\\ {}} $name }
+proc odb_name {name} { string map {[ \\[ ] \\]} $name }
+
+# Keep-outs on met1 and met2 over each spare's outputs (the specification's Spare cells
+# section), on one shape of each output pin, the one farthest from the inputs, so that an
+# ECO can reach them: the inputs are reached by their tie wiring, but an open output by
+# nothing. The ECO lifts those of the spares that it uses. The shape is taken in the master
+# and turned as the cell is placed. They are made before detailed routing, once the spares
+# stand where they stay; the design has no other obstructions.
+proc placed_box {inst box} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [$inst getLocation] x y
+  lassign $box x0 y0 x1 y1
+  switch [$inst getOrient] {
+    R0 { list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] }
+    MX { list [expr {$x + $x0}] [expr {$y + $height - $y1}] [expr {$x + $x1}] [expr {$y + $height - $y0}] }
+    MY { list [expr {$x + $width - $x1}] [expr {$y + $y0}] [expr {$x + $width - $x0}] [expr {$y + $y1}] }
+    R180 { list [expr {$x + $width - $x1}] [expr {$y + $height - $y1}] [expr {$x + $width - $x0}] [expr {$y + $height - $y0}] }
+    default { error "[$inst getName] has the orientation [$inst getOrient]" }
+  }
+}
+proc pin_boxes {mterm} {
+  set boxes {}
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne "li1"} continue
+      lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $boxes
+}
+proc box_gap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {max(0, max($bx0 - $ax1, $ax0 - $bx1)) + max(0, max($by0 - $ay1, $ay0 - $by1))}
+}
+proc spare_keepouts {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach obstruction [$block getObstructions] { odb::dbObstruction_destroy $obstruction }
+  set layers [lmap name {met1 met2} { $tech findLayer $name }]
+  # The rails are 0.48 um wide on the cell edges; met2 keeps 0.14 um from the supply vias.
+  set rail_clear [expr {round((0.24 + 0.14) * $dbu)}]
+  set keepouts 0
+  foreach inst [$block getInsts] {
+    if {![string match "$::spares(prefix)_*" [$inst getName]] || [string match *_tie [$inst getName]]} continue
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { lappend inputs {*}[pin_boxes [$iterm getMTerm]] }
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set best {}
+      foreach box [pin_boxes [$iterm getMTerm]] {
+        set gap 1e9
+        foreach other $inputs { set gap [expr {min($gap, [box_gap $box $other])}] }
+        lassign $box x0 y0 x1 y1
+        set score [list $gap [expr {($x1 - $x0) * ($y1 - $y0)}]]
+        if {$best eq {} || [lindex $score 0] > [lindex $best 0 0] ||
+            ([lindex $score 0] == [lindex $best 0 0] && [lindex $score 1] > [lindex $best 0 1])} {
+          set best [list $score $box]
+        }
+      }
+      if {$best eq {}} { error "[$inst getName] has no li1 shape on [[$iterm getMTerm] getName]" }
+      lassign [lindex $best 1] x0 y0 x1 y1
+      set y0 [expr {max($y0, $rail_clear)}]
+      set y1 [expr {min($y1, [[$inst getMaster] getHeight] - $rail_clear)}]
+      if {$y1 <= $y0} { error "[$inst getName] has no room for a keep-out on [[$iterm getMTerm] getName]" }
+      foreach layer $layers {
+        odb::dbObstruction_create $block $layer {*}[placed_box $inst [list $x0 $y0 $x1 $y1]]
+      }
+      incr keepouts
+    }
+  }
+  puts "Spares: $keepouts output keep-outs on met1 and met2"
+}

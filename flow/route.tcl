@@ -72,6 +72,7 @@ foreach corner {slow fast} {
   report_checks -path_delay min -corner $corner -format slack_only
 }
 
+spare_keepouts
 write_db $build/9_global_route.odb
 
 # Detailed route

@@ -1,33 +1,126 @@
 # Witney-DAN settings after placement, by stage
 
-# Spare cells
-# The anti-windup change adds a registered clip flag to each lane and widens each
-# integrator's hold term, and the clip flag itself comes from the output sums.
-# Each group holds two to four of every gate that this logic needs, and a few scan flops.
-set spares(cells) {
-  sky130_fd_sc_hd__nand2_1 3
-  sky130_fd_sc_hd__nor2_1 3
-  sky130_fd_sc_hd__xnor2_1 3
-  sky130_fd_sc_hd__and2_1 2
-  sky130_fd_sc_hd__or2_1 2
-  sky130_fd_sc_hd__o21ai_1 3
-  sky130_fd_sc_hd__a21oi_1 3
-  sky130_fd_sc_hd__inv_1 4
-  sky130_fd_sc_hd__mux2_1 2
+# Spare cells (the specification's Spare cells section)
+# The anti-windup change is built from spares alone, so the base holds every gate, flop
+# and buffer that its mapping (flow/change_map.tcl, flow/eco.tcl) needs, with a margin,
+# and a general set for fixes that nobody foresaw. Each group has its own tie cell;
+# inputs are tied, outputs open, flops on clk_core and outside the scan chains.
+#
+# Change groups, from the mapping of the change onto each lane (flow/change_map.tcl):
+# - a four-input nor beside each cluster of four current registers, twelve to a lane, for
+#   the two zero tests, with a buffer for its output, whose single p-channel stack of four
+#   broke the slew limit on 100 um to the nand once routed, and a buffer that can part
+#   the change's loads from a register's net;
+# - an xnor2 beside each component's product register, whose top bit the sign test reads;
+# - beside the hold term's register, an o21ai and an and2 for each component's new term;
+# - at the centre of the lane's current registers, the two three-input nands and the nor2
+#   of each zero test, the clones of the gates that the hold term's fan-out splits
+#   (counted here and added), one more of each kind, buffers and delay cells.
+set spares(zero_cells) {
+  sky130_fd_sc_hd__nor4_2 1
+  sky130_fd_sc_hd__buf_2 2
 }
-# The integrator state flops take an asynchronous reset, the pipeline flops none.
-set spares(flops) {
-  sky130_fd_sc_hd__sdfrtp_1 2
+set spares(sign_cells) {
+  sky130_fd_sc_hd__xnor2_1 1
+  sky130_fd_sc_hd__buf_2 1
+}
+set spares(term_cells) {
+  sky130_fd_sc_hd__o21ai_1 3
+  sky130_fd_sc_hd__and2_2 3
+  sky130_fd_sc_hd__buf_4 2
+}
+set spares(lane_cells) {
+  sky130_fd_sc_hd__nor4_2 1
+  sky130_fd_sc_hd__nand3_1 5
+  sky130_fd_sc_hd__nor2_1 3
+  sky130_fd_sc_hd__xnor2_1 1
+  sky130_fd_sc_hd__nand2_1 2
+  sky130_fd_sc_hd__inv_1 2
+  sky130_fd_sc_hd__a21oi_1 1
+  sky130_fd_sc_hd__or2_1 1
+  sky130_fd_sc_hd__mux2_1 1
+  sky130_fd_sc_hd__buf_2 4
+  sky130_fd_sc_hd__buf_4 2
+  sky130_fd_sc_hd__dlygate4sd3_1 2
+}
+set spares(lane_flops) {
+  sky130_fd_sc_hd__sdfrtp_1 1
   sky130_fd_sc_hd__sdfxtp_1 1
 }
+# The clip flag group, at the centre of the three registers that each lane's clip flag
+# copy reads (the output's clip flag and DAC load, the register port's run bit): a flop
+# with a mux, a nand and an inverter in front for each lane, one spare set more, and
+# buffers to start the flag's long nets to the lanes
+set spares(flag_cells) {
+  sky130_fd_sc_hd__mux2_1 5
+  sky130_fd_sc_hd__nand2_1 5
+  sky130_fd_sc_hd__inv_1 5
+  sky130_fd_sc_hd__buf_4 4
+  sky130_fd_sc_hd__buf_2 2
+  sky130_fd_sc_hd__dlygate4sd3_1 2
+}
+set spares(flag_flops) {
+  sky130_fd_sc_hd__sdfrtp_1 5
+}
+# General groups for fixes that nobody foresaw, a few tens of gates in all, beside the
+# register port, the frame stream, each lane's decimator and phase generator, and the
+# ADC and DAC ports
+set spares(general_cells) {
+  sky130_fd_sc_hd__nand2_1 2
+  sky130_fd_sc_hd__nor2_1 2
+  sky130_fd_sc_hd__and2_1 1
+  sky130_fd_sc_hd__or2_1 1
+  sky130_fd_sc_hd__xnor2_1 1
+  sky130_fd_sc_hd__a21oi_1 1
+  sky130_fd_sc_hd__o21ai_1 1
+  sky130_fd_sc_hd__inv_1 2
+  sky130_fd_sc_hd__mux2_1 1
+  sky130_fd_sc_hd__buf_2 1
+  sky130_fd_sc_hd__buf_4 1
+  sky130_fd_sc_hd__dlygate4sd3_1 1
+}
+set spares(general_flops) {
+  sky130_fd_sc_hd__sdfrtp_1 1
+  sky130_fd_sc_hd__sdfxtp_1 1
+}
+# Registers (RTL names, glob) whose centre places each general group
+set spares(general_groups) {
+  regs {u_regs.* u_cfg_core.*}
+  cfg {u_cfg_front.*}
+  stream {u_stream.*}
+  dec0 {{gen_lane\[0\].u_lane.u_decimator.*}}
+  dec1 {{gen_lane\[1\].u_lane.u_decimator.*}}
+  dec2 {{gen_lane\[2\].u_lane.u_decimator.*}}
+  dec3 {{gen_lane\[3\].u_lane.u_decimator.*}}
+  phase0 {{gen_lane\[0\].u_lane.u_phase.*}}
+  phase1 {{gen_lane\[1\].u_lane.u_phase.*}}
+  phase2 {{gen_lane\[2\].u_lane.u_phase.*}}
+  phase3 {{gen_lane\[3\].u_lane.u_phase.*}}
+}
+# Groups beside the cells that the ADC inputs drive and that drive the DAC outputs
+set spares(port_groups) {
+  adc {adc_*}
+  dac {dac_*}
+}
+# Repeater sites: a square grid over the core, with a few buffers, a delay cell and an
+# inverter at the centre of the cells of each square that holds logic, so that a long
+# net of a change, such as a lane's clip flag from the output sums, finds a buffer every
+# pitch along its way, and a hold repair finds a delay cell nearby. The ECO's new nets run
+# on met1 to met3 alone, where the edit's repair buffers every 200 um.
+set spares(repeater_cells) {
+  sky130_fd_sc_hd__buf_4 1
+  sky130_fd_sc_hd__buf_2 1
+  sky130_fd_sc_hd__dlygate4sd3_1 1
+  sky130_fd_sc_hd__inv_2 1
+}
+set spares(repeater_pitch) 120.0
+# A square holds logic if this many cells stand in it.
+set spares(repeater_min_cells) 60
 set spares(tie_cell) sky130_fd_sc_hd__conb_1
 set spares(prefix) spare
-# Groups sit at the centre of each lane's integrator and of the output sums.
-set spares(integrator_pattern) {*u_integrator*}
-set spares(output_pattern) {u_output*}
 # Spares stand in a block this wide, in microns, before legalization.
 set spares(block_width) 40.0
-# Three free sites beside every spare keep room for the change's own buffers and sizing.
+# Three free sites beside every spare keep room for legalization around it.
 set spares(padding) 3
 
 # Clock tree

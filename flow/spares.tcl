@@ -1,47 +1,125 @@
-# Witney-DAN spare cells beside each lane's integrator and the output sums
+# Witney-DAN spare cells: the plan of the specification's Spare cells section. The change
+# groups hold what the anti-windup change maps to, counted here on the placed netlist;
+# general groups and a grid of repeater sites hold the rest.
 source flow/settings.tcl
 source flow/settings_backend.tcl
 source flow/common.tcl
+source flow/change_map.tcl
 
 read_stage $build/6_placed.odb
 flow_setup
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set registers [register_map]
+set lanes [change_lanes $registers]
+set sram_lanes [llength [lsearch -all [lmap inst [sram_instances] { [$inst getMaster] getName }] sky130_sram_2kbyte_*]]
+if {[llength $lanes] != $sram_lanes} { error "the netlist has hold terms for lanes $lanes, and $sram_lanes lane tables" }
 
-# Groups by instance name
+proc registers_matching {patterns} {
+  set found {}
+  dict for {name inst} $::registers {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { lappend found $inst; break }
+    }
+  }
+  return $found
+}
+
+proc add_cells {list master number} {
+  upvar $list cells
+  if {[dict exists $cells $master]} { set number [expr {[dict get $cells $master] + $number}] }
+  dict set cells $master $number
+}
+
+# Groups: name, centre and cells (master and count)
 set groups {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match $spares(integrator_pattern) $name]} {
-    if {![regexp {lane\D*(\d+)} $name -> lane]} { error "no lane number in $name" }
-    dict lappend groups "lane$lane" $inst
-  } elseif {[string match $spares(output_pattern) $name]} {
-    dict lappend groups output $inst
+
+# Change groups. The clones that the split of each lane's hold term takes come from the
+# mapping on this netlist; the ECO takes a spare of the same function where the base's
+# later repair has resized a gate.
+set mapping {}
+foreach lane $lanes {
+  set lane_name "gen_lane\[$lane\].u_lane"
+  set current {}
+  dict for {name inst} $registers {
+    if {[regexp "^gen_lane\\\[$lane\\\]\\.u_lane\\.u_integrator\\.current_\[iq\]\\\[" $name]} { lappend current $inst }
   }
+  if {[llength $current] != 48} { error "lane $lane has [llength $current] current registers, not 48" }
+  set enable_register [dict get $registers "$lane_name.u_integrator.current_enable"]
+  set enable_net [[$enable_register findITerm Q] getNet]
+  set plan [hold_term_plan $enable_net {}]
+  set clones [plan_clones $plan]
+  set cells $spares(lane_cells)
+  foreach master $clones { add_cells cells $master 1 }
+  dict for {master number} $spares(lane_flops) { add_cells cells $master $number }
+  dict set groups lane$lane [list [centre_of $current] $cells]
+  dict set groups lane${lane}term [list [centre $enable_register] $spares(term_cells)]
+  foreach side {i q} {
+    set side_registers {}
+    for {set bit 0} {$bit < 24} {incr bit} {
+      lappend side_registers [dict get $registers "$lane_name.u_integrator.current_$side\[$bit\]"]
+    }
+    set index 0
+    foreach cluster [zero_clusters $side_registers] {
+      dict set groups lane${lane}zero$side$index [list [centre_of $cluster] $spares(zero_cells)]
+      incr index
+    }
+    set product [dict get $registers "$lane_name.u_demod.product_$side\[29\]"]
+    dict set groups lane${lane}sign$side [list [centre $product] $spares(sign_cells)]
+  }
+  lappend mapping [format "lane %d: %d loads of the hold term traced, %d gates to clone (%s)" $lane \
+    [llength $plan] [llength $clones] [join [lsort [lmap master $clones { cell_function $master }]] " "]]
 }
-# One table per lane
-set lanes [llength [lsearch -all [lmap inst [sram_instances] { [$inst getMaster] getName }] sky130_sram_2kbyte_*]]
-if {[dict size $groups] != $lanes + 1 || ![dict exists $groups output]} {
-  error "spare groups found: [dict keys $groups], for $lanes lanes and the output sums"
+set flag_registers [registers_matching {u_output.nuller_clip u_output.dac_load u_regs.run}]
+if {[llength $flag_registers] != 3} { error "the clip flag's source registers are not all in the netlist" }
+set cells $spares(flag_cells)
+dict for {master number} $spares(flag_flops) { add_cells cells $master $number }
+dict set groups flag [list [centre_of $flag_registers] $cells]
+
+# General groups
+set general $spares(general_cells)
+dict for {master number} $spares(general_flops) { add_cells general $master $number }
+foreach {group patterns} $spares(general_groups) {
+  set members [registers_matching $patterns]
+  if {![llength $members]} { error "no registers for the spare group $group ($patterns)" }
+  dict set groups $group [list [centre_of $members] $general]
+}
+foreach {group pattern} $spares(port_groups) {
+  set members {}
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] { lappend members [$iterm getInst] }
+  }
+  if {![llength $members]} { error "no cells on the ports $pattern for the spare group $group" }
+  dict set groups $group [list [centre_of $members] $general]
 }
 
-proc centre_of {insts} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-  }
-  list [expr {round($sum_x / [llength $insts])}] [expr {round($sum_y / [llength $insts])}]
+# Repeater sites on a grid over the core, at the centre of each square's cells
+set core [$block getCoreArea]
+set pitch [expr {round($spares(repeater_pitch) * $dbu)}]
+set tiles {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [string match *tapvpwrvgnd* [$master getName]]} continue
+  lassign [centre $inst] x y
+  set key [list [expr {($x - [$core xMin]) / $pitch}] [expr {($y - [$core yMin]) / $pitch}]]
+  dict lappend tiles $key $inst
+}
+set repeaters 0
+foreach key [lsort -dictionary [dict keys $tiles]] {
+  set members [dict get $tiles $key]
+  if {[llength $members] < $spares(repeater_min_cells)} continue
+  lassign $key column row
+  dict set groups "grid${column}x$row" [list [centre_of $members] $spares(repeater_cells)]
+  incr repeaters
 }
 
 proc pin_role {iterm} {
   set pin [[$iterm getMTerm] getName]
+  if {$pin eq "CLK"} { return clock }
   if {[$iterm isOutputSignal]} { return output }
   if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} { return supply }
-  if {$pin eq "CLK"} { return clock }
   if {$pin in {RESET_B SET_B}} { return high }
   return low
 }
@@ -53,9 +131,12 @@ set row_height [$site getHeight]
 set gap [expr {2 * $spares(padding) * [$site getWidth]}]
 set block_width [expr {round($spares(block_width) * $dbu)}]
 set created {}
+set flop_masters [concat [dict keys $spares(lane_flops)] [dict keys $spares(flag_flops)] [dict keys $spares(general_flops)]]
+set plan_file [open $build/reports/spare_plan.txt w]
 
-dict for {group members} $groups {
-  lassign [centre_of $members] centre_x centre_y
+dict for {group item} $groups {
+  lassign $item centre cells
+  lassign $centre centre_x centre_y
 
   # Tie cell
   set tie [odb::dbInst_create $block [$db findMaster $spares(tie_cell)] "$spares(prefix)_${group}_tie"]
@@ -70,7 +151,7 @@ dict for {group members} $groups {
   set x [expr {$centre_x - $block_width / 2}]
   set y [expr {$centre_y + $row_height}]
   set count 0
-  foreach {master_name number} [concat $spares(cells) $spares(flops)] {
+  dict for {master_name number} $cells {
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} { error "no master $master_name" }
     regsub {^sky130_fd_sc_hd__} $master_name {} kind
@@ -86,7 +167,7 @@ dict for {group members} $groups {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       # dont_touch on a flop stops the tree builder, so only the gates get it.
-      if {[lsearch -exact [dict keys $spares(flops)] $master_name] < 0} { $inst setDoNotTouch 1 }
+      if {$master_name ni $flop_masters} { $inst setDoNotTouch 1 }
       lappend created $inst
       incr count
       set x [expr {$x + [$master getWidth] + $gap}]
@@ -95,11 +176,13 @@ dict for {group members} $groups {
         set y [expr {$y - $row_height}]
       }
     }
+    puts $plan_file [format "%s %s %d" $group [cell_function $master_name] $number]
   }
   foreach object [list $tie $low $high] { $object setDoNotTouch 1 }
-  puts [format "Spares: %s has %d spares and a tie cell at (%.1f, %.1f) um, centre of %d cells" \
-    $group $count [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}] [llength $members]]
+  puts [format "Spares: %s has %d spares and a tie cell at (%.1f, %.1f) um" \
+    $group $count [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
 }
+foreach line $mapping { puts "Spares: change mapping, $line" }
 
 # Legal places, with free sites kept beside every spare
 set_placement_padding -instances [lmap inst $created { $inst getName }] -left $spares(padding) -right $spares(padding)
@@ -108,15 +191,13 @@ check_placement -verbose
 global_connect
 check_supply_pins
 
-set worst 0.0
-dict for {group members} $groups {
-  lassign [centre_of $members] centre_x centre_y
-  foreach inst $created {
-    if {![string match "$spares(prefix)_${group}_*" [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    set worst [expr {max($worst, hypot($x - $centre_x, $y - $centre_y) / $dbu)}]
-  }
+set area 0.0
+foreach inst $created {
+  set master [$inst getMaster]
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-puts [format "Spares: %d placed, the farthest %.1f um from its group's centre" [llength $created] $worst]
+close $plan_file
+puts [format "Spares: %d placed in %d groups (%d of them repeater sites), %.0f um2 of cells" \
+  [llength $created] [dict size $groups] $repeaters $area]
 
 write_db $build/7_spares.odb
