@@ -168,6 +168,8 @@ signoff-eco:
 	CHECK_DEF=$(ECO_DEF) BUILD=$(ECO_START) $(PNR_RUN) -log $(ECO_LOGS)/check_floorplan_final.log scripts/check_floorplan.tcl > /dev/null || status=1; \
 	$(MAKE) eco-held-wiring || status=1; \
 	$(MAKE) eco-held-wiring-self-test || status=1; \
+	$(MAKE) eco-masks || status=1; \
+	$(MAKE) eco-masks-self-test || status=1; \
 	cat $(ECO_CLOCK_REPORT); \
 	exit $$status
 

@@ -19,7 +19,7 @@ ECO_DEF := $(ECO_BUILD)/12_eco.def
 ECO_V := $(ECO_BUILD)/12_eco.v
 ECO_GDS := $(ECO_BUILD)/$(TOP).gds
 ECO_CLOCK_REPORT := $(ECO_BUILD)/reports/clock/clock_report.rpt
-ECO_SCRIPTS := flow/eco_common.tcl flow/settings_backend.tcl $(FLOW_COMMON)
+ECO_SCRIPTS := flow/eco_common.tcl flow/change_map.tcl flow/settings_backend.tcl $(FLOW_COMMON)
 
 # The base's own SRAM views, so that the ECO reads the same masters as its start
 ECO_SRAM_LEFS := $(addprefix $(ECO_START)/lef/,$(addsuffix .lef,$(SRAMS)))
@@ -123,3 +123,28 @@ eco-held-wiring-self-test: $(ECO_DEF) $(ECO_START_DEF)
 	  grep "^FAIL $$kind net" $(ECO_BUILD)/bad/moved_$$kind.txt || exit 1; \
 	done
 	rm -f $(ECO_BUILD)/bad/moved_*.def
+
+# Masks that the revision changes: a layer-by-layer XOR of the two revisions' GDS, which
+# lists every layer and datatype with its count of differing shapes and fails if any
+# layer below the contact to met1 differs (a metal-only change), and the same comparison
+# seen to fail on a copy of the revision's GDS with one cell moved by a site
+ECO_MASKS := $(ECO_BUILD)/reports/eco/masks.txt
+MASK_LAYER_NAMES := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
+MASK_METAL_ONLY := mcon met1 via met2 via2 met3
+MASK_DIFF = python3 scripts/mask_diff.py --top $(TOP) --may-differ $(MASK_METAL_ONLY) \
+  --layer-names $(MASK_LAYER_NAMES) --threads $(THREADS)
+
+.PHONY: eco-masks eco-masks-self-test
+
+eco-masks: $(FINAL_GDS) $(ECO_GDS) scripts/mask_diff.py
+	mkdir -p $(dir $(ECO_MASKS))
+	status=0; $(MASK_DIFF) $(FINAL_GDS) $(ECO_GDS) > $(ECO_MASKS) || status=1; \
+	cat $(ECO_MASKS); exit $$status
+
+eco-masks-self-test: $(ECO_GDS) scripts/mask_diff.py scripts/move_cell_gds.py
+	mkdir -p $(ECO_BUILD)/bad
+	python3 scripts/move_cell_gds.py $(ECO_GDS) $(ECO_BUILD)/bad/moved_cell.gds --top $(TOP)
+	if $(MASK_DIFF) $(ECO_GDS) $(ECO_BUILD)/bad/moved_cell.gds > $(ECO_BUILD)/bad/moved_cell.txt; then \
+	  echo "the mask comparison passed a cell moved by a site"; exit 1; fi
+	grep "^FAIL base layers differ" $(ECO_BUILD)/bad/moved_cell.txt
+	rm -f $(ECO_BUILD)/bad/moved_cell.gds

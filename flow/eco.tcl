@@ -1,12 +1,15 @@
-# Witney-DAN anti-windup ECO: logic edit, local repair and legalization on the routed base
+# Witney-DAN anti-windup ECO in metal only: the change is built from the base's spares,
+# and its buffering and hold repair too. No cell is added, removed, moved or resized.
 source flow/settings.tcl
 source flow/settings_backend.tcl
 source flow/common.tcl
 source flow/eco_common.tcl
+source flow/change_map.tcl
 
 read_eco_stage $eco(start)/11_final.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set reports $build/reports/eco
 file mkdir $reports
 
@@ -16,37 +19,29 @@ foreach corner {slow fast} {
 }
 report_step $reports/step_before.rpt
 
-# Registers by their RTL names
-proc is_register {inst} { regexp {__(sr)?(s|e|se)?d(f|l[^y])} [[$inst getMaster] getName] }
-proc is_buffer {inst} { regexp {__(buf|clkbuf|inv|clkinv)_\d+$} [[$inst getMaster] getName] }
-proc is_inverter {inst} { regexp {__(inv|clkinv)_\d+$} [[$inst getMaster] getName] }
-
-set registers {}
+# Slew of the base's routed nets at their drivers, for the nets that the change may load:
+# those of registers and of buffers
+set base_slew {}
 foreach inst [$block getInsts] {
-  if {![is_register $inst]} continue
-  regsub {\$.*} [plain_name [$inst getName]] {} name
-  dict set registers $name $inst
+  set master [[$inst getMaster] getName]
+  if {![regexp {__(sr)?(s|e|se)?d(f|l[^y])|__(buf|clkbuf|inv|clkinv)_\d+$} $master]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} continue
+    dict set base_slew [[$iterm getNet] getId] [get_property $pin slew_max]
+  }
 }
+
+set registers [register_map]
 proc register {name} {
   if {![dict exists $::registers $name]} { error "no register $name in the base" }
   dict get $::registers $name
 }
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
-  }
-  return NULL
-}
 proc q_net {name} { [[register $name] findITerm Q] getNet }
+set lanes [change_lanes $registers]
 
-set lanes {}
-dict for {name inst} $registers {
-  if {[regexp {^gen_lane\[(\d+)\]\.u_lane\.u_integrator\.current_enable$} $name -> lane]} { lappend lanes $lane }
-}
-set lanes [lsort -integer $lanes]
-
-# The patched RTL's netlist names the flag flops. Equivalence pairs registers by name,
-# so each copy must carry exactly that name.
+# The patched RTL's netlist names the flag flops.
 set flag_names {}
 set channel [open $eco(synth)]
 while {[gets $channel line] >= 0} {
@@ -57,15 +52,6 @@ while {[gets $channel line] >= 0} {
 close $channel
 if {[lsort -integer [dict keys $flag_names]] ne $lanes} {
   error "the patched netlist has clip flags for lanes [dict keys $flag_names], the base has lanes $lanes"
-}
-
-# Locations, in database units
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-proc distance {a b} {
-  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
 # The copy of a signal nearest to a point, through buffers and inverter pairs
@@ -92,7 +78,7 @@ proc nearest_copy {net point} {
 
 # Whether the router can reach every signal pin of a cell past the routed design's met1:
 # some height along each pin must be free of met1, within a contact pad and a spacing
-# beside the pin. Spares stay where the start placed them.
+# beside the pin. The spare's own tie wiring comes off with the change.
 proc met1_by_row {} {
   lassign [row_grid] origin height
   set found {}
@@ -122,7 +108,6 @@ proc pins_reachable {inst} {
   if {![info exists ::met1_rows]} { set ::met1_rows [met1_by_row] }
   lassign [row_grid] origin height
   set clear [expr {$::eco(pin_pad) + $::eco(pin_spacing)}]
-  # The spare's own tie wiring comes off with the change, so it blocks nothing.
   set own {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} { lappend own [[$iterm getNet] getId] }
@@ -138,7 +123,6 @@ proc pins_reachable {inst} {
       if {$x1 <= [$pin xMin] - $clear || $x0 >= [$pin xMax] + $clear} continue
       lappend blocked [list [expr {$y0 - $clear}] [expr {$y1 + $clear}]]
     }
-    # The lowest height on the pin that no blocked span covers
     set y [$pin yMin]
     foreach span [lsort -integer -index 0 $blocked] {
       lassign $span low high
@@ -150,50 +134,85 @@ proc pins_reachable {inst} {
   return 1
 }
 
-# Spares of a group, each used once: the first free one under no met1, else the first free
-proc take_spare {group kind} {
-  set low [$::block findNet "$::spares(prefix)_${group}_low"]
-  set high [$::block findNet "$::spares(prefix)_${group}_high"]
-  set free_spares {}
-  for {set index 0} {1} {incr index} {
-    set inst [$::block findInst "$::spares(prefix)_${group}_${kind}_$index"]
-    if {$inst eq "NULL"} break
-    set free 1
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" && [$iterm getNet] ni [list $low $high]} { set free 0 }
-    }
-    if {$free && [output_net $inst] eq "NULL"} { lappend free_spares $inst }
-  }
-  if {![llength $free_spares]} { error "group $group has no free $kind spare" }
-  set inst {}
-  foreach candidate $free_spares {
-    if {[pins_reachable $candidate]} { set inst $candidate; break }
-  }
-  if {$inst eq {}} {
-    set inst [lindex $free_spares 0]
-    # A gate with no free spare of its kind whose pins the router can reach is a new cell,
-    # which the edit then places clear of the held met1. A flop stays a spare, on the leaf that the
-    # clock tree gave it.
-    if {![is_register $inst]} {
-      set name "$::eco(prefix)_${group}_[string map {_ {}} $kind]_[incr ::covered_spares]"
-      puts "ECO: no free $kind spare of $group has pins clear of held met1, so $name is new"
-      return [new_cell [[$inst getMaster] getName] $name [$inst getLocation]]
+# The free spares: cells of the spare plan, other than the tie cells, whose inputs are all
+# tied and whose outputs drive nothing, by function
+set pool {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match "$spares(prefix)_*" $name] || [string match "*_tie" $name]} continue
+  set function [cell_function [[$inst getMaster] getName]]
+  dict lappend pool $function $inst
+}
+set pool_count [llength [concat {*}[dict values $pool]]]
+proc is_free {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} { return 0 }
+    } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" && $net ne "NULL" &&
+              ![string match "$::spares(prefix)_*_low" [$net getName]] && ![string match "$::spares(prefix)_*_high" [$net getName]]} {
+      return 0
     }
   }
-  $inst setDoNotTouch 0
-  lappend ::eco_cells $inst
-  incr ::spares_used
-  return $inst
+  return 1
+}
+proc spare_group {inst} {
+  regexp "^$::spares(prefix)_(\[^_\]+)_" [$inst getName] -> group
+  return $group
 }
 
-proc new_cell {master name point} {
-  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-  if {$inst eq "NULL"} { error "cannot create $name" }
-  $inst setLocation {*}$point
-  $inst setPlacementStatus PLACED
-  lappend ::eco_cells $inst
-  lappend ::new_cells $inst
-  return $inst
+# The spares' keep-outs on their outputs, by spare
+set keepouts {}
+set spare_boxes {}
+dict for {function insts} $pool {
+  foreach inst $insts { lappend spare_boxes $inst [$inst getBBox] }
+}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  foreach {inst cell} $spare_boxes {
+    if {[$box xMin] >= [$cell xMin] && [$box xMax] <= [$cell xMax] && [$box yMin] >= [$cell yMin] && [$box yMax] <= [$cell yMax]} {
+      dict lappend keepouts [$inst getId] $obstruction
+      break
+    }
+  }
+}
+
+# Takes the free spare of a function nearest to a point, among a group's spares first
+# where a group is named, whose pins the router can reach. Buffers and inverters of the
+# clock kinds stand in for the plain ones and the other way round.
+set eco_cells {}
+set used {}
+proc take_spare {function point {group ""}} {
+  set function [string map {clkbuf buf clkinv inv} $function]
+  set candidates {}
+  foreach kind [list $function clk$function] {
+    if {[dict exists $::pool $kind]} { lappend candidates {*}[dict get $::pool $kind] }
+  }
+  set ranked {}
+  foreach inst $candidates {
+    if {[dict exists $::used $inst] || ![is_free $inst]} continue
+    set cost [distance [centre $inst] $point]
+    if {$group ne "" && [spare_group $inst] ne $group} { set cost [expr {$cost + 1e12}] }
+    lappend ranked [list $cost [$inst getName] $inst]
+  }
+  foreach item [lsort -real -index 0 [lsort -index 1 $ranked]] {
+    set inst [lindex $item 2]
+    # A spare of the plan has its inputs reached by its tie wiring, which comes off with the
+    # change, and its outputs kept clear of met1 and met2 by its keep-outs. Other cells'
+    # pins are checked against the held met1.
+    if {![dict exists $::keepouts [$inst getId]] && ![pins_reachable $inst]} {
+      puts "ECO: spare [$inst getName] passed over, held met1 covers a pin"
+      continue
+    }
+    dict set ::used $inst 1
+    $inst setDoNotTouch 0
+    if {[dict exists $::keepouts [$inst getId]]} {
+      foreach obstruction [dict get $::keepouts [$inst getId]] { odb::dbObstruction_destroy $obstruction }
+    }
+    lappend ::eco_cells $inst
+    return $inst
+  }
+  error "no free $function spare [expr {$group ne "" ? "in or beyond group $group" : ""}] that the router can reach"
 }
 
 proc new_net {name} {
@@ -216,74 +235,58 @@ proc wire {inst pin net} {
   $iterm connect $net
   foreach object $held { $object setDoNotTouch 1 }
 }
-
-# Sides of the integrator that a net reaches: i or q for the state and amplitude
-# registers of each component, scan for scan inputs, other for anything else
-proc register_side {iterm} {
-  set pin [[$iterm getMTerm] getName]
-  if {$pin in {SCD SCE}} { return scan }
-  set name [plain_name [[$iterm getInst] getName]]
-  if {$pin eq "D" && [regexp {u_integrator\.(amplitude|gen_channel\[\d+\]\.value)_([iq])\[} $name -> kind side]} {
-    return $side
+proc move_load {iterm net} {
+  set old [$iterm getNet]
+  set held {}
+  foreach object [list $old $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} { $object setDoNotTouch 0; lappend held $object }
   }
-  return other
-}
-proc sides {net} {
-  set seen {}
-  set found {}
-  set todo [list $net]
-  while {[llength $todo]} {
-    set todo [lassign $todo current]
-    if {[dict exists $seen [$current getName]]} continue
-    dict set seen [$current getName] 1
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[is_register $inst]} {
-        dict set found [register_side $iterm] 1
-      } elseif {[output_net $inst] ne "NULL"} {
-        lappend todo [output_net $inst]
-      }
-    }
-  }
-  lsort [dict keys $found]
+  $iterm disconnect
+  $iterm connect $net
+  foreach object $held { $object setDoNotTouch 1 }
 }
 
-# Start of incremental routing, with the base's fill out of the way
-remove_fillers
+# The reset tree's root above a net, through buffers
+proc reset_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || [is_inverter [$driver getInst]]} { return $net }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
 
-set eco_cells {}
-set new_cells {}
 set flags {}
-set spares_used 0
-set covered_spares 0
 set before [snapshot]
 set global_net [[$block findBTerm clk_core] getNet]
+proc group_centre {group} { centre [$::block findInst "$::spares(prefix)_${group}_tie"] }
+set flag_site [group_centre flag]
 
 foreach lane $lanes {
   set group lane$lane
   set lane_name "gen_lane\[$lane\].u_lane"
   set enable_net [q_net $lane_name.u_integrator.current_enable]
-  set site [centre [$block findInst "$spares(prefix)_${group}_tie"]]
 
-  # Clip flag copy: loads the output's flag with the DAC load, and clears while stopped
-  set flag [take_spare $group sdfrtp_1]
-  if {![$flag rename [odb_name [dict get $flag_names $lane]]]} { error "cannot name the flag flop of lane $lane" }
+  # Clip flag copy, in the flag group: loads the output's flag with the DAC load, and
+  # clears while stopped
+  set flag [take_spare sdfrtp $flag_site flag]
+  if {$eco(rename_flags) && ![$flag rename [odb_name [dict get $flag_names $lane]]]} {
+    error "cannot name the flag flop of lane $lane"
+  }
   lappend flags $flag
   set flag_net [new_net [odb_name "$lane_name.clip_flag"]]
   wire $flag Q $flag_net
-  set select [take_spare $group mux2_1]
+  set select [take_spare mux2 [centre $flag] flag]
   set loaded [new_net "${eco(prefix)}_${group}_flag_loaded"]
   wire $select A0 $flag_net
-  wire $select A1 [nearest_copy [q_net u_output.nuller_clip] $site]
-  wire $select S [nearest_copy [q_net u_output.dac_load] $site]
+  wire $select A1 [nearest_copy [q_net u_output.nuller_clip] [centre $select]]
+  wire $select S [nearest_copy [q_net u_output.dac_load] [centre $select]]
   wire $select X $loaded
-  set gate [take_spare $group nand2_1]
+  set gate [take_spare nand2 [centre $flag] flag]
   set cleared [new_net "${eco(prefix)}_${group}_flag_cleared"]
-  wire $gate A [nearest_copy [q_net u_regs.run] $site]
+  wire $gate A [nearest_copy [q_net u_regs.run] [centre $gate]]
   wire $gate B $loaded
   wire $gate Y $cleared
-  set invert [take_spare $group inv_1]
+  set invert [take_spare inv [centre $flag] flag]
   set next [new_net "${eco(prefix)}_${group}_flag_next"]
   wire $invert A $cleared
   wire $invert Y $next
@@ -298,20 +301,30 @@ foreach lane $lanes {
     }
   }
 
-  # Reset from the nearest state register of the lane's integrator
+  # Reset from the nearest register on the same reset tree as the lane's integrator state
+  set root {}
+  dict for {name inst} $registers {
+    if {[string first "$lane_name.u_integrator.gen_channel" $name] == 0 && [string match {*value_*} $name]} {
+      set root [reset_root [[$inst findITerm RESET_B] getNet]]
+      break
+    }
+  }
+  if {$root eq {}} { error "no reset of the lane $lane integrator" }
   set nearest {}
   dict for {name inst} $registers {
-    if {[string first "$lane_name.u_integrator.gen_channel" $name] != 0 || ![string match {*value_*} $name]} continue
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [string match "$spares(prefix)_*" [$inst getName]]} continue
+    if {[reset_root [$pin getNet]] ne $root} continue
     set gap [distance [centre $inst] [centre $flag]]
     if {$nearest eq {} || $gap < [lindex $nearest 0]} { set nearest [list $gap $inst] }
   }
   wire $flag RESET_B [[[lindex $nearest 1] findITerm RESET_B] getNet]
 
-  # Scan: the flop goes into the link of a chain that ends at the nearest scan flop of the
-  # lane, on the same clock leaf where there is one, so that the shift path sees no skew.
+  # Scan: the flop goes into the link of a chain that ends at the nearest scan flop, on the
+  # same clock leaf where there is one, so that the shift path sees no skew.
   set link {}
   dict for {name inst} $registers {
-    if {[string first "$lane_name." $name] != 0 || $inst eq $flag} continue
+    if {[lsearch -exact $flags $inst] >= 0 || [string match "$spares(prefix)_*" [$inst getName]]} continue
     set scan_in [$inst findITerm SCD]
     if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL" || [string match "$spares(prefix)_*" [[$scan_in getNet] getName]]} continue
     set gap [distance [centre $inst] [centre $flag]]
@@ -320,7 +333,6 @@ foreach lane $lanes {
   }
   set follower [lindex $link 1]
   wire $flag SCD [[$follower findITerm SCD] getNet]
-  # The enable comes from the nearest branch of the scan_en tree with room for one more pin.
   set branch {}
   foreach net [$block getNets] {
     if {![string match scan_enable_* [$net getName]]} continue
@@ -337,83 +349,74 @@ foreach lane $lanes {
   # component at zero or has its sign. A zero error leaves the component as it is,
   # so the error's sign alone serves, and it is the product's top bit.
   foreach side {i q} {
-    set zero_inputs {}
-    for {set group_index 0} {$group_index < 6} {incr group_index} {
-      set cell [new_cell $eco(zero_first) "${eco(prefix)}_${group}_nor_${side}_$group_index" $site]
-      foreach pin {A B C D} offset {0 1 2 3} {
-        set bit [expr {4 * $group_index + $offset}]
-        wire $cell $pin [q_net "$lane_name.u_integrator.current_$side\[$bit\]"]
-      }
-      set net [new_net "${eco(prefix)}_${group}_zero_${side}_$group_index"]
-      wire $cell Y $net
-      lappend zero_inputs $net
+    set bits {}
+    for {set bit 0} {$bit < 24} {incr bit} { lappend bits [register "$lane_name.u_integrator.current_$side\[$bit\]"] }
+    set side_centre [centre_of $bits]
+    # A four-input nor beside each cluster of four registers (flow/change_map.tcl)
+    set nors {}
+    foreach cluster [zero_clusters $bits] {
+      set nor [take_spare nor4 [centre_of $cluster]]
+      foreach pin {A B C D} register $cluster { wire $nor $pin [[$register findITerm Q] getNet] }
+      lappend nors $nor
     }
+    # Each nor drives a buffer beside it, which drives the wire to the nand.
+    set zero_inputs {}
+    foreach nor $nors {
+      set index [llength $zero_inputs]
+      set local [new_net "${eco(prefix)}_${group}_zero_${side}_${index}_local"]
+      wire $nor Y $local
+      set buffer [take_spare buf [centre $nor]]
+      set net [new_net "${eco(prefix)}_${group}_zero_${side}_$index"]
+      wire $buffer A $local
+      wire $buffer X $net
+      lappend zero_inputs [list [lindex [centre $nor] 0] $net $nor]
+    }
+    # Two three-input nands over the nors in x order, and a nor of both
     set halves {}
+    set zero_inputs [lsort -integer -index 0 $zero_inputs]
     foreach half {0 1} {
-      set cell [new_cell $eco(zero_second) "${eco(prefix)}_${group}_nand_${side}_$half" $site]
-      foreach pin {A B C} net [lrange $zero_inputs [expr {3 * $half}] [expr {3 * $half + 2}]] { wire $cell $pin $net }
+      set members [lrange $zero_inputs [expr {3 * $half}] [expr {3 * $half + 2}]]
+      set cell [take_spare nand3 [centre_of [lmap item $members { lindex $item 2 }]] $group]
+      foreach pin {A B C} item $members { wire $cell $pin [lindex $item 1] }
       set net [new_net "${eco(prefix)}_${group}_zero_${side}_half_$half"]
       wire $cell Y $net
-      lappend halves $net
+      lappend halves $net $cell
     }
-    set gate [take_spare $group nor2_1]
+    set gate [take_spare nor2 [centre_of [list [lindex $halves 1] [lindex $halves 3]]] $group]
     set zero [new_net "${eco(prefix)}_${group}_zero_$side"]
     wire $gate A [lindex $halves 0]
-    wire $gate B [lindex $halves 1]
+    wire $gate B [lindex $halves 2]
     wire $gate Y $zero
 
-    set gate [take_spare $group xnor2_1]
+    set product [register "$lane_name.u_demod.product_$side\[29\]"]
+    set gate [take_spare xnor2 [centre $product]]
     set same_sign [new_net "${eco(prefix)}_${group}_same_sign_$side"]
     wire $gate A [q_net "$lane_name.u_integrator.current_$side\[23\]"]
     wire $gate B [q_net "$lane_name.u_demod.product_$side\[29\]"]
     wire $gate Y $same_sign
 
-    set gate [take_spare $group o21ai_1]
+    set term_site [centre [register $lane_name.u_integrator.current_enable]]
+    set gate [take_spare o21ai $term_site]
     set step [new_net "${eco(prefix)}_${group}_step_$side"]
     wire $gate A1 $same_sign
     wire $gate A2 $zero
     wire $gate B1 $flag_net
     wire $gate Y $step
 
-    set gate [take_spare $group and2_1]
+    set gate [take_spare and2 $term_site]
     set enable($side) [new_net "${eco(prefix)}_${group}_enable_$side"]
     wire $gate A $enable_net
     wire $gate B $step
     wire $gate X $enable($side)
   }
 
-  # Fan-out of the old hold term. Walking forward from current_enable, a gate whose
-  # cone reaches one side moves to that side's new enable. A gate that reaches both
-  # keeps the I side and a clone takes the Q side. One that also reaches scan or other
-  # loads stays on current_enable and gets a clone for each side. Below a gate that
-  # is split, its loads are sorted the same way. Polarity through inverters is kept,
-  # because a clone is the same cell with the same other inputs.
+  # The fan-out of the old hold term moves to the new ones (flow/change_map.tcl); the
+  # clones of split gates are spares of the same function nearest to the gate.
+  set skip {}
+  foreach inst $eco_cells { dict set skip $inst 1 }
+  set plan [hold_term_plan $enable_net $skip]
   set copies [dict create "[$enable_net getName],i" $enable(i) "[$enable_net getName],q" $enable(q) \
     "[$enable_net getName],keep" $enable_net]
-  set plan {}
-  set split {}
-  set todo [list $enable_net]
-  while {[llength $todo]} {
-    set todo [lassign $todo net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [lsearch -exact $eco_cells [$iterm getInst]] >= 0} continue
-      set inst [$iterm getInst]
-      if {[is_register $inst]} continue
-      set reached [sides [output_net $inst]]
-      set components [lsearch -all -inline -regexp $reached {^[iq]$}]
-      set rest [lsearch -all -inline -regexp $reached {^(scan|other)$}]
-      if {![llength $components]} continue
-      if {[llength $reached] == 1} {
-        lappend plan [list move $iterm $net $components]
-        continue
-      }
-      if {[dict exists $split $inst]} { error "[plain_name [$inst getName]] takes the hold term on two pins" }
-      dict set split $inst 1
-      set owner [expr {[llength $rest] ? "keep" : "i"}]
-      lappend plan [list split $iterm $net $owner $components]
-      lappend todo [output_net $inst]
-    }
-  }
   set moved 0
   set clones 0
   foreach step $plan {
@@ -424,8 +427,7 @@ foreach lane $lanes {
       if {![dict exists $copies "$key,$side"]} { error "no $side copy of [plain_name $key]" }
       set target [dict get $copies "$key,$side"]
       if {$target ne $net} {
-        $iterm disconnect
-        $iterm connect $target
+        move_load $iterm $target
         incr moved
       }
       continue
@@ -435,18 +437,16 @@ foreach lane $lanes {
     set output [output_net $inst]
     if {![dict exists $copies "$key,$owner"]} { error "no $owner copy of [plain_name $key]" }
     set target [dict get $copies "$key,$owner"]
-    if {$target ne $net} {
-      $iterm disconnect
-      $iterm connect $target
-    }
+    if {$target ne $net} { move_load $iterm $target }
     dict set copies "[$output getName],$owner" $output
     foreach side $components {
       if {$side eq $owner} continue
-      set clone [new_cell [[$inst getMaster] getName] "${eco(prefix)}_${group}_${side}_[$inst getName]" [centre $inst]]
+      set clone [take_spare [cell_function [[$inst getMaster] getName]] [centre $inst]]
       set clone_net [new_net "${eco(prefix)}_${group}_${side}_[$output getName]"]
       foreach pin [$inst getITerms] {
         if {[$pin getNet] eq "NULL" || [[$pin getNet] getSigType] in {POWER GROUND}} continue
         set name [[$pin getMTerm] getName]
+        if {[$clone findITerm $name] eq "NULL"} { error "the clone [$clone getName] has no pin $name" }
         if {$pin eq $iterm} {
           wire $clone $name [dict get $copies "$key,$side"]
         } elseif {[$pin isOutputSignal]} {
@@ -459,45 +459,31 @@ foreach lane $lanes {
       incr clones
     }
   }
-  puts "ECO: lane $lane hold term, [llength $plan] loads traced, $moved moved to the new enables, $clones gates cloned"
+  puts "ECO: lane $lane hold term, [llength $plan] loads traced, $moved moved to the new terms, $clones gates cloned from spares"
 }
 
-# Every register of the patched netlist must stand in the database under its own name.
+# Every register of the patched netlist must stand in the database, under its own name
+# or, for the clip flags, as the spare flop that holds it.
 set missing {}
 set channel [open $eco(synth)]
 while {[gets $channel line] >= 0} {
   if {![regexp {^\s*sky130_fd_sc_hd__(\w+)\s+\\?(\S+)\s*\(} $line -> master name]} continue
   if {![regexp {^(sr)?(s|e|se)?d(f|l[^y])} $master]} continue
+  if {[string match {gen_lane*.u_lane.clip_flag*} $name] && !$eco(rename_flags)} continue
   if {[$block findInst [odb_name $name]] eq "NULL"} { lappend missing $name }
 }
 close $channel
 if {[llength $missing]} { error "[llength $missing] registers of the patched netlist are not in the ECO, such as [lrange $missing 0 4]" }
 
-# Each new cell starts at the mean of the cells that it connects to.
-for {set pass 0} {$pass < 4} {incr pass} {
-  foreach inst $new_cells {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      foreach other [$net getITerms] {
-        if {[$other getInst] eq $inst} continue
-        lassign [centre [$other getInst]] x y
-        incr sum_x $x
-        incr sum_y $y
-        incr count
-      }
-    }
-    if {$count} { $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}] }
-  }
-}
-# A net that carries met4 in the base keeps its wiring, and each pin that it gains is
-# reached by a branch of its own on met1 to met3 (flow/eco_route.tcl). A far pin would
-# hang a long branch on the old wiring: at 110 to 130 um, three flop outputs broke the
-# slew limit at the slow corner. Such a pin is driven instead by a buffer beside the
-# net's driver, whose short branch is all that the net gains.
+# Buffering from spares. The change adds loads to nets of the base and makes new nets.
+# A net of the base keeps its loads as they are: a load that it gains is driven instead by
+# a spare buffer beside the nearest old pin when it lies farther than the reach from every
+# old pin, so that the net's own wiring and timing change little (a load 150 um away took
+# a register's output from under 0.5 to 1.02 ns of slew). A net that carries met4 keeps
+# its wiring, and each pin that it gains is reached by a branch of its own on met1 to met3
+# from the nearest old pin (flow/eco_route.tcl). New nets whose loads lie
+# farther from the driver than the wire length that the edit allows get spare buffers on
+# the way, until every load is in reach: a long net gets a chain of repeaters.
 set itr [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 proc carries_upper {net} {
@@ -513,100 +499,211 @@ proc carries_upper {net} {
   }
   return 0
 }
-lassign $before cells_before nets_before
-set reach [expr {round($eco(branch_reach) * [$block getDbUnitsPerMicron])}]
-set buffered 0
-foreach net [$block getNets] {
-  if {![dict exists $nets_before [$net getId]] || [$net getSigType] in {POWER GROUND CLOCK}} continue
-  set old [dict get $nets_before [$net getId]]
-  if {$old eq [connections $net] || ![carries_upper $net]} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set far {}
-  foreach iterm [$net getITerms] {
-    if {[list [[$iterm getInst] getId] [[$iterm getMTerm] getName]] in $old || ![$iterm isInputSignal]} continue
-    if {[distance [centre [$iterm getInst]] [centre [$driver getInst]]] > $reach} { lappend far $iterm }
-  }
-  if {![llength $far]} continue
-  set buffer [new_cell $eco(branch_buffer) "${eco(prefix)}_branch_buffer_$buffered" [centre [$driver getInst]]]
-  set out [new_net "${eco(prefix)}_branch_buffered_$buffered"]
-  incr buffered
+proc micron {value} { expr {round($value * $::dbu)} }
+set buffers_used 0
+proc insert_buffer {net loads point label} {
+  set buffer [take_spare buf $point]
+  set out [new_net "${::eco(prefix)}_buffered_$::buffers_used"]
+  incr ::buffers_used
   wire $buffer A $net
   wire $buffer X $out
-  foreach iterm $far {
-    set held [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $out
-    $net setDoNotTouch $held
-  }
-  puts "ECO: [llength $far] far pins of [plain_name [$net getName]], which carries met4, behind [$buffer getName]"
+  foreach iterm $loads { move_load $iterm $out }
+  puts [format "ECO: %s, %d loads of %s behind %s, %.0f um from its aim" $label [llength $loads] \
+    [plain_name [$net getName]] [$buffer getName] [expr {[distance [centre $buffer] $point] / double($::dbu)}]]
+  return $buffer
 }
-puts "ECO: $buffered buffers for far pins of nets that carry met4"
+proc net_driver {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+  return NULL
+}
 
-global_connect
-
-# The new cells go to sites clear of held met1 before the repair, which then sees the
-# wires that they will drive: placed after it, cells moved up to 40 rows left 29 pins
-# above the slew limit on the routed wires.
-legalize_changed $before
-lassign [changed_cells $before] added
-set shifted [place_clear_of_wiring [lmap name $added { $block findInst $name }]]
-puts "ECO: [llength $shifted] new cells moved to sites that no held met1 crosses"
-
-# Local repair. Everything outside the change is held, so that the repair sizes and
-# buffers only the nets and cells of the edit. The spares that the edit used stand in the
-# start's placement, which is frozen, so they keep their size and place too: a larger
-# spare no longer fitted its site and moved, with its neighbours.
-set free {}
 lassign $before cells_before nets_before
-foreach inst $eco_cells {
-  if {![dict exists $cells_before [$inst getId]]} { dict set free $inst 1 }
-}
-# A changed net that carries met4 keeps its wiring, so the repair buffers none of them.
-foreach net [$block getNets] {
-  if {![dict exists $nets_before [$net getId]] || [dict get $nets_before [$net getId]] ne [connections $net]} {
-    if {[dict exists $nets_before [$net getId]] && [carries_upper $net]} continue
-    dict set free $net 1
-  }
-}
-# Rounds of repair, each followed by the legal placement of its buffers clear of held met1,
-# until a round adds no cell: a buffer moved clear of the wiring lengthens its wires.
-for {set round 1} {$round <= $eco(repair_rounds)} {incr round} {
-  set held {}
-  foreach object [concat [$block getInsts] [$block getNets]] {
-    if {![dict exists $free $object] && ![$object isDoNotTouch]} {
-      $object setDoNotTouch 1
-      lappend held $object
+set reach [micron $eco(branch_reach)]
+set length [micron $eco(max_wire_length)]
+# The loads that a net of the base gained, each with the old pin nearest to it
+proc gained_loads {net} {
+  set old [dict get $::nets_before [$net getId]]
+  set old_insts {}
+  set gained {}
+  foreach iterm [$net getITerms] {
+    if {[list [[$iterm getInst] getId] [[$iterm getMTerm] getName]] in $old} {
+      lappend old_insts [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend gained $iterm
     }
   }
-  set count_before [llength [$block getInsts]]
-  estimate_parasitics -placement
-  repair_design -slew_margin $eco(repair_slew_margin) -cap_margin $route(repair_cap_margin) \
-    -max_wire_length $eco(max_wire_length)
-  foreach object $held { $object setDoNotTouch 0 }
-  set placed_before_repair $added
-  legalize_changed $before
-  lassign [changed_cells $before] added
-  set shifted [place_clear_of_wiring [lmap name $added { if {$name in $placed_before_repair} continue; $block findInst $name }]]
-  foreach name $added { if {$name ni $placed_before_repair} { dict set free [$block findInst $name] 1 } }
-  foreach net [$block getNets] {
-    if {![dict exists $nets_before [$net getId]]} { dict set free $net 1 }
+  set found {}
+  foreach iterm $gained {
+    set best {}
+    foreach inst $old_insts {
+      set gap [distance [centre $inst] [centre [$iterm getInst]]]
+      if {$best eq {} || $gap < [lindex $best 0]} { set best [list $gap $inst] }
+    }
+    if {$best ne {}} { lappend found [list $iterm {*}$best] }
   }
-  puts "ECO: repair round $round added [expr {[llength [$block getInsts]] - $count_before}] cells, [llength $shifted] moved clear of held met1"
-  if {[llength [$block getInsts]] == $count_before} break
+  return $found
 }
+proc base_net_changed {net} {
+  expr {[dict exists $::nets_before [$net getId]] && [dict get $::nets_before [$net getId]] ne [connections $net]
+        && [$net getSigType] ni {POWER GROUND CLOCK} && ![$net isDoNotTouch]}
+}
+# A net of the base whose routed slew leaves little room has each load that it gains
+# behind a spare buffer however near: such loads doubled the slew of two register outputs
+# (0.66 to 1.09 ns, 0.44 to 1.12 ns) once routed.
+foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
+  if {![base_net_changed $net]} continue
+  set limit $reach
+  set tight [expr {[dict exists $base_slew [$net getId]] && [dict get $base_slew [$net getId]] > $eco(isolate_slew)}]
+  foreach item [gained_loads $net] {
+    lassign $item iterm gap anchor
+    if {$gap <= $limit && !$tight} continue
+    insert_buffer $net [list $iterm] [centre $anchor] [expr {$tight ? "load of a net of the base with little slew to spare" : "far load of a net of the base"}]
+  }
+}
+
+for {set round 1} {$round <= $eco(repair_rounds) * 10} {incr round} {
+  set inserted 0
+  foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [changed_nets $before]] {
+    if {[dict exists $nets_before [$net getId]] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set from [centre [$driver getInst]]
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [distance [centre [$iterm getInst]] $from] > $length} {
+        lappend far [list [distance [centre [$iterm getInst]] $from] $iterm]
+      }
+    }
+    if {![llength $far]} continue
+    # The farthest load and the far loads within half the length of it
+    set far [lsort -real -decreasing -index 0 $far]
+    set head [lindex $far 0 1]
+    set cluster {}
+    foreach item $far {
+      set iterm [lindex $item 1]
+      if {[distance [centre [$iterm getInst]] [centre [$head getInst]]] <= $length / 2} { lappend cluster $iterm }
+    }
+    set aim [centre_of [lmap iterm $cluster { $iterm getInst }]]
+    set gap [distance $aim $from]
+    # A buffer a step short of the cluster, towards the driver
+    set step [expr {min($gap, 0.6 * $length)}]
+    set fraction [expr {($gap - $step) / double($gap)}]
+    set point [list [expr {round([lindex $from 0] + ([lindex $aim 0] - [lindex $from 0]) * $fraction)}] \
+                    [expr {round([lindex $from 1] + ([lindex $aim 1] - [lindex $from 1]) * $fraction)}]]
+    insert_buffer $net $cluster $point "repeater"
+    incr inserted
+  }
+  if {!$inserted} break
+}
+if {$inserted} { error "the edit's buffering did not end" }
+
+# Design rules with the placement's wires. A new net over the slew or capacitance limit
+# less the edit's margin gets a spare buffer for its farther half of loads. Nets of the
+# base over the limit itself are reported; the estimate reads them lower than their routes.
+proc violating_nets {margin} {
+  set file $::reports/design_rules_edit.rpt
+  set_max_transition [expr {$::eco(max_slew) * (1.0 - $margin / 100.0)}] [current_design]
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set_max_transition $::eco(max_slew) [current_design]
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set found {}
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} continue
+    set object [get_pins -quiet [lindex $line 0]]
+    if {$object eq ""} continue
+    set net [get_nets -quiet -of_objects $object]
+    if {$net eq ""} continue
+    dict set found [plain_name [get_full_name $net]] 1
+  }
+  dict keys $found
+}
+for {set round 1} {$round <= $eco(repair_rounds)} {incr round} {
+  estimate_parasitics -placement
+  set changed {}
+  foreach net [changed_nets $before] { dict set changed [plain_name [$net getName]] $net }
+  set fixed 0
+  foreach name [violating_nets $eco(repair_slew_margin)] {
+    if {![dict exists $changed $name]} continue
+    set net [dict get $changed $name]
+    if {[$net isDoNotTouch] || [dict exists $nets_before [$net getId]]} continue
+    set driver [[net_driver $net] getInst]
+    set from [centre $driver]
+    set loads [lsort -real -index 0 [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      list [distance [centre [$iterm getInst]] $from] $iterm }]]
+    if {![is_buffer $driver]} {
+      # A gate drives a buffer beside it, which drives the net.
+      insert_buffer $net [lmap item $loads { lindex $item 1 }] $from "design rules of a new net, at its driver"
+    } else {
+      set half [lmap item [lrange $loads [expr {[llength $loads] / 2}] end] { lindex $item 1 }]
+      insert_buffer $net $half [centre_of [lmap iterm $half { $iterm getInst }]] "design rules of a new net"
+    }
+    incr fixed
+  }
+  if {!$fixed} break
+}
+set rules [violating_nets 0]
+puts "ECO: [llength $rules] nets over the design rules on the placement's wires: [lrange $rules 0 9]"
+
+proc hold_slack {pin} {
+  set path [find_timing_paths -path_delay min -corner fast -to $pin -group_path_count 1]
+  expr {[llength $path] ? [get_property $path slack] : 1e9}
+}
+set hold_cells 0
+for {set round 1} {$round <= $eco(repair_rounds)} {incr round} {
+  estimate_parasitics -placement
+  set pins {}
+  foreach inst $flags {
+    lappend pins [$inst findITerm D] [$inst findITerm SCD]
+    set q [[$inst findITerm Q] getNet]
+    foreach iterm [$q getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} { lappend pins $iterm }
+    }
+  }
+  set fixed 0
+  foreach mode {func shift} {
+    set_case_analysis [expr {$mode eq "shift"}] [get_ports {scan_en test_mode}]
+    foreach iterm $pins {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set slack [hold_slack [get_pins $name]]
+      if {$slack >= $eco(hold_margin)} continue
+      set cell [take_spare dlygate4sd3 [centre [$iterm getInst]]]
+      set out [new_net "${eco(prefix)}_hold_$hold_cells"]
+      incr hold_cells
+      wire $cell A [$iterm getNet]
+      wire $cell X $out
+      move_load $iterm $out
+      puts [format "ECO: hold %.3f ns at %s in %s mode, %s in front" $slack [plain_name $name] $mode [$cell getName]]
+      incr fixed
+    }
+  }
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  if {!$fixed} break
+}
+
+global_connect
 check_placement -verbose
 
 lassign [changed_cells $before] added moved resized
-puts "ECO: [llength $added] cells added, [llength $moved] moved, [llength $resized] resized, $spares_used spares used,\
-  [llength $flags] of them renamed as the flag flops"
+set by_kind {}
+foreach inst $eco_cells {
+  dict incr by_kind "[spare_group $inst] [cell_function [[$inst getMaster] getName]]"
+}
+set channel [open $reports/spares_used.txt w]
+foreach key [lsort [dict keys $by_kind]] { puts $channel "$key [dict get $by_kind $key]" }
+close $channel
+puts "ECO: [llength $added] cells added, [llength $moved] moved, [llength $resized] resized,\
+  [llength $eco_cells] of $pool_count spares used ($buffers_used buffers, $hold_cells delay cells)"
+if {[llength $added] || [llength $moved] || [llength $resized]} { error "the edit changed the base's cells" }
 set rerouted [lmap net [changed_nets $before] { $net getName }]
 puts "ECO: [llength $rerouted] nets to route"
 
 set channel [open $reports/changes.txt w]
-set renamed [lmap inst $flags { $inst getName }]
-foreach {kind names} [list added $added renamed $renamed moved $moved resized $resized rerouted $rerouted] {
+set renamed [expr {$eco(rename_flags) ? [lmap inst $flags { $inst getName }] : {}}]
+foreach {kind names} [list added $added renamed $renamed moved $moved resized $resized rerouted $rerouted \
+                        used [lmap inst $eco_cells { $inst getName }]] {
   foreach name $names { puts $channel "$kind [plain_name $name]" }
 }
 close $channel
@@ -635,8 +732,8 @@ foreach name $rerouted {
 }
 close $channel
 
-# Changed nets whose wiring the repair took away: the routing passes start them from the
-# base's wiring, as they start the other changed nets
+# Changed nets without wiring: the routing passes start them from the base's wiring, as
+# they start the other changed nets
 set channel [open $reports/restore.nets w]
 foreach name $rerouted {
   set net [$block findNet $name]

@@ -62,5 +62,5 @@ foreach corner {slow fast} {
 # Hold on the shift paths, the new scan links among them, with scan_en and test_mode high
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 report_checks -path_delay min -corner fast -format slack_only
-report_checks -path_delay min -corner fast -through [get_pins {*u_lane.clip_flag*/Q}] -group_path_count 8 > $reports/flag_shift_hold.rpt
+report_checks -path_delay min -corner fast -through [get_nets {*u_lane.clip_flag}] -group_path_count 8 > $reports/flag_shift_hold.rpt
 set_case_analysis 0 [get_ports {scan_en test_mode}]

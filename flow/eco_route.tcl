@@ -177,6 +177,77 @@ proc branch_spacing_faults {report branch_names} {
   lsort -unique $found
 }
 
+# Held nets with wiring on met1 or met2, or a via between li1 and met2, within a micron of
+# the pins named (INSTANCE/PIN), that carry no met4 and are no clock, supply or branch's
+# net: each is taken off the held wiring and joins the nets that the pass routes.
+proc release_near {pins} {
+  set margin [expr {round(1.0 * [$::block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach name $pins {
+    regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL"} continue
+    set box [$iterm getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  set parents [lmap pair $::branches { lindex $pair 1 }]
+  set released {}
+  foreach net $::held {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getName] in $parents} continue
+    set near 0
+    set upper 0
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$sbox getTechLayer] getName]]
+        }
+        if {[llength [lsearch -all -inline -exact $layers met4]] || [llength [lsearch -all -inline -exact $layers met5]]} { set upper 1 }
+        if {![llength [lsearch -all -inline -regexp $layers {^(li1|met1|met2)$}]]} continue
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {[$sbox xMax] >= $x0 && [$sbox xMin] <= $x1 && [$sbox yMax] >= $y0 && [$sbox yMin] <= $y1} { set near 1 }
+        }
+      }
+    }
+    if {!$near || $upper} continue
+    lappend released $net
+  }
+  release_nets $released
+}
+
+# Held nets taken off the held wiring, to be routed with the change, but for those that
+# carry met4 or are clock, supply or branches' nets
+proc release_nets {nets} {
+  set parents [lmap pair $::branches { lindex $pair 1 }]
+  set released {}
+  foreach net $nets {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getName] in $parents} continue
+    set upper 0
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          if {[[[$sbox getTechVia] getTopLayer] getName] in $::eco(held_layers)} { set upper 1 }
+        } elseif {[[$sbox getTechLayer] getName] in $::eco(held_layers)} {
+          set upper 1
+        }
+      }
+    }
+    if {$upper} continue
+    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    $net clearSpecial
+    lappend released $net
+  }
+  foreach net $released {
+    set ::held [lsearch -all -inline -not -exact $::held $net]
+    lappend ::routed $net
+  }
+  return $released
+}
+
 proc centre {box} { list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] }
 
 # Nets of the plan by how they are routed
@@ -346,7 +417,18 @@ if {$pass eq "trim"} {
       lset items $index $item
       set found 1
     }
-    if {!$found} { error "the router found no way into [lindex $blocked 0], which is no branch's old pin" }
+    if {!$found} {
+      # A pin of a spare that the change uses, which the held wiring of its neighbours
+      # leaves no way into: those nets are routed again with the change.
+      set released [release_near $blocked]
+      if {![llength $released]} { error "the router found no way into [lindex $blocked 0], and no held net beside it can be routed again" }
+      puts "ECO route: try $tries found no way into [join [lmap pin $blocked { plain_name $pin }] {, }]; [join [lmap net $released { plain_name [$net getName] }] {, }] beside it routed again"
+      foreach net $routed {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      }
+      if {$tries > $eco(branch_tries)} { error "no set of branch pins found in $tries tries" }
+      continue
+    }
     puts "ECO route: try $tries found no way into [join [lmap pin $blocked { plain_name $pin }] {, }]; the next old pins are tried"
     if {$tries > $eco(branch_tries)} { error "no set of branch pins found in $tries tries" }
   }
@@ -376,51 +458,69 @@ if {[llength $routed] && $pass eq "trim"} {
   foreach pair $gained_off { [lindex $pair 0] connect [lindex $pair 1] }
 }
 
-# Long new nets on met2 and met3 can break the antenna rules. Bridges on the routed nets,
-# below the top layer of the pass, cure them without cells; held nets are left as they are.
-if {[llength $routed] && [check_antennas] > 0} {
-  set bridged [repair_antennas $route(diode) -jumper_only -ratio_margin $route(antenna_margin)]
-  detailed_route -output_drc $reports/route_drc_$pass.rpt -droute_end_iter $route(end_iteration) \
-    -droute_time_limit $route(time_limit) -top_routing_layer [expr {$pass eq "trim" ? "met4" : "met3"}] -verbose 1
-  puts "ECO route: pass $pass, antenna bridges laid and the routed nets routed again"
-}
-# A branch meets its held net where it joins it, which the router takes for a short or a
-# spacing fault between two nets, or for a piece of the branch alone; once spliced they
-# are one net. Every other violation counts. The finish checks the spliced layout in full.
-set violations [detailed_route_num_drvs]
-set parent_of {}
-foreach pair $branches { dict set parent_of [lindex $pair 0] [lindex $pair 1] }
-set joins 0
-set counted 0
-if {$violations} {
-  set channel [open $reports/route_drc_$pass.rpt]
-  set type ""
-  while {[gets $channel line] >= 0} {
-    if {[regexp {violation type:\s*(.*)$} $line -> type]} continue
-    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
-    set names {}
-    foreach source [split [string trim $sources] " "] { lappend names [regsub {^net:} $source {}] }
-    set join 0
-    if {[llength $names] == 2} {
-      lassign $names a b
-      foreach {x y} [list $a $b $b $a] {
-        if {[dict exists $parent_of $x] && [dict get $parent_of $x] eq $y} { set join 1 }
-      }
-    }
-    # A branch's own piece where it joins its net, such as a small patch of met1, or the
-    # held net's piece there, which lent the branch its via and met1 onto the old pin
-    # (a spacing fault of a branch alone is no join: it stays once spliced)
-    set parents [dict values $parent_of]
-    if {[llength $names] == 1 && ([dict exists $parent_of [lindex $names 0]] || [lindex $names 0] in $parents)} {
-      set join [expr {!([string match "*Spacing*" $type] && [dict exists $parent_of [lindex $names 0]])}]
-    }
-    if {$join} { incr joins } else { incr counted }
+# A violation between a routed net and a held one that the router could not clear: the
+# held net, where it carries no met4 and is no clock, supply or branch's net, is routed
+# again with the change, and the pass routes once more.
+for {set clean_try 1} {1} {incr clean_try} {
+  # Long new nets on met2 and met3 can break the antenna rules. Bridges on the routed nets,
+  # below the top layer of the pass, cure them without cells; held nets are left as they are.
+  if {[llength $routed] && [check_antennas] > 0} {
+    set bridged [repair_antennas $route(diode) -jumper_only -ratio_margin $route(antenna_margin)]
+    detailed_route -output_drc $reports/route_drc_$pass.rpt -droute_end_iter $route(end_iteration) \
+      -droute_time_limit $route(time_limit) -top_routing_layer [expr {$pass eq "trim" ? "met4" : "met3"}] -verbose 1
+    puts "ECO route: pass $pass, antenna bridges laid and the routed nets routed again"
   }
-  close $channel
-  if {$joins + $counted != $violations} { error "read $joins joins and $counted other violations of the $violations reported" }
+  # A branch meets its held net where it joins it, which the router takes for a short or a
+  # spacing fault between two nets, or for a piece of the branch alone; once spliced they
+  # are one net. Every other violation counts. The finish checks the spliced layout in full.
+  set violations [detailed_route_num_drvs]
+  set parent_of {}
+  foreach pair $branches { dict set parent_of [lindex $pair 0] [lindex $pair 1] }
+  set joins 0
+  set counted 0
+  set counted_sources {}
+  if {$violations} {
+    set channel [open $reports/route_drc_$pass.rpt]
+    set type ""
+    while {[gets $channel line] >= 0} {
+      if {[regexp {violation type:\s*(.*)$} $line -> type]} continue
+      if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+      set names {}
+      foreach source [split [string trim $sources] " "] { lappend names [regsub {^net:} $source {}] }
+      set join 0
+      if {[llength $names] == 2} {
+        lassign $names a b
+        foreach {x y} [list $a $b $b $a] {
+          if {[dict exists $parent_of $x] && [dict get $parent_of $x] eq $y} { set join 1 }
+        }
+      }
+      # A branch's own piece where it joins its net, such as a small patch of met1, or the
+      # held net's piece there, which lent the branch its via and met1 onto the old pin
+      # (a spacing fault of a branch alone is no join: it stays once spliced)
+      set parents [dict values $parent_of]
+      if {[llength $names] == 1 && ([dict exists $parent_of [lindex $names 0]] || [lindex $names 0] in $parents)} {
+        set join [expr {!([string match "*Spacing*" $type] && [dict exists $parent_of [lindex $names 0]])}]
+      }
+      if {$join} { incr joins } else { incr counted; lappend counted_sources $names }
+    }
+    close $channel
+    if {$joins + $counted != $violations} { error "read $joins joins and $counted other violations of the $violations reported" }
+  }
+  puts "ECO route: pass $pass, $violations violations, $joins of them where a branch joins its net"
+  if {!$counted} break
+  set released {}
+  if {$clean_try <= 3 && $pass eq "route"} {
+    set names [lsort -unique [concat {*}$counted_sources]]
+    set candidates [lmap net $held { if {[plain_name [$net getName]] in [lmap name $names { plain_name $name }]} { set net } else continue }]
+    set released [release_nets $candidates]
+  }
+  if {![llength $released]} { error "pass $pass of the ECO route is not clean" }
+  puts "ECO route: pass $pass, [join [lmap net $released { plain_name [$net getName] }] {, }] routed again for $counted violations"
+  foreach net $routed {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  route_nets [expr {$pass eq "trim" ? "met4" : "met3"}]
 }
-puts "ECO route: pass $pass, $violations violations, $joins of them where a branch joins its net"
-if {$counted} { error "pass $pass of the ECO route is not clean" }
 # The held nets whose pins a branch took read as open here, so antennas are judged on
 # the spliced layout by the finish, and only reported here.
 set antennas [check_antennas -report_file $reports/antenna_$pass.rpt]

@@ -7,20 +7,17 @@ synth = "build/eco/synth/synth.v"
 def = "build/eco/12_eco.def"
 gds = "build/eco/witney_dan.gds"
 
-# The ECO against the base's routed layout, copied by the ECO flow from its start. The ECO
-# routes only the nets that it creates or whose pins it changes, on met1 to met3, and holds
-# every other net's wiring, so met4, met5 and their vias stay as the base has them. Cells
-# stay in place, the macros among them. The supply wiring on met1 to met3 and the clock
-# nets' wiring are compared by the project's own check (make eco-held-wiring).
+# The ECO against the base's routed layout, copied by the ECO flow from its start. The
+# revision is a metal-only change: every cell of the change is a spare of the base, so the
+# base's cells stand in the same places, fill too (base_layers), and the masks below met1
+# are the base's. The ECO routes only the nets that it creates or whose pins it changes,
+# on met1 to met3, and holds every other net's wiring, so met4, met5 and their vias stay
+# as the base has them. The supply wiring on met1 to met3 and the clock nets' wiring are
+# compared by the project's own check (make eco-held-wiring).
 [frozen]
 start = "build/eco/11_start.def"
-keep = ["clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
+keep = ["clock_tree", "placement", "base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["via3", "met4", "via4", "met5"]
-# The clip flag copies are spare scan flops of the base renamed to the patched RTL's
-# registers, so the clock tree sees them as new sinks and the spares as gone sinks, in the
-# same places on the same leaves, and placement sees the spares' names as removed.
-except = ["gen_lane*.u_lane.clip_flag*", "spare_lane*_sdfrtp_*"]
-reason = "the lane clip flag copies are the lanes' spare scan flops renamed to the patched RTL's registers, in the spares' places and on the clock leaves that the base tree gave them"
 
 # The SRAMs have a typical view only, which every corner takes as it is
 [[corner]]
