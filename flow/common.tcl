@@ -120,9 +120,9 @@ proc odb_name {name} { string map {[ \\[ ] \\]} $name }
 # Keep-outs on met1 and met2 over each spare's outputs (the specification's Spare cells
 # section), on one shape of each output pin, the one farthest from the inputs, so that an
 # ECO can reach them: the inputs are reached by their tie wiring, but an open output by
-# nothing. The ECO lifts those of the spares that it uses. The shape is taken in the master
-# and turned as the cell is placed. They are made before detailed routing, once the spares
-# stand where they stay; the design has no other obstructions.
+# nothing. The shape is taken in the master and turned as the cell is placed. They are made
+# before detailed routing, once the spares stand where they stay, and removed before the
+# final views (flow/finish.tcl); the design has no other obstructions.
 proc placed_box {inst box} {
   set master [$inst getMaster]
   set width [$master getWidth]
@@ -192,4 +192,13 @@ proc spare_keepouts {} {
     }
   }
   puts "Spares: $keepouts output keep-outs on met1 and met2"
+}
+
+proc remove_spare_keepouts {} {
+  set count 0
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+    incr count
+  }
+  puts "Spares: $count keep-outs removed"
 }

@@ -76,64 +76,6 @@ proc nearest_copy {net point} {
   return $best
 }
 
-# Whether the router can reach every signal pin of a cell past the routed design's met1:
-# some height along each pin must be free of met1, within a contact pad and a spacing
-# beside the pin. The spare's own tie wiring comes off with the change.
-proc met1_by_row {} {
-  lassign [row_grid] origin height
-  set found {}
-  set itr [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  foreach net [$::block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    $itr begin $wire
-    while {[$itr next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL" || "met1" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
-      } elseif {[[$shape getTechLayer] getName] ne "met1"} {
-        continue
-      }
-      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$net getId]]
-      for {set row [expr {([$shape yMin] - $origin) / $height}]} {$origin + $row * $height < [$shape yMax]} {incr row} {
-        dict lappend found $row $box
-      }
-    }
-  }
-  return $found
-}
-
-proc pins_reachable {inst} {
-  if {![info exists ::met1_rows]} { set ::met1_rows [met1_by_row] }
-  lassign [row_grid] origin height
-  set clear [expr {$::eco(pin_pad) + $::eco(pin_spacing)}]
-  set own {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} { lappend own [[$iterm getNet] getId] }
-  }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    set pin [$iterm getBBox]
-    set row [expr {([$pin yMin] - $origin) / $height}]
-    set blocked {}
-    foreach box [expr {[dict exists $::met1_rows $row] ? [dict get $::met1_rows $row] : {}}] {
-      lassign $box x0 y0 x1 y1 id
-      if {$id in $own} continue
-      if {$x1 <= [$pin xMin] - $clear || $x0 >= [$pin xMax] + $clear} continue
-      lappend blocked [list [expr {$y0 - $clear}] [expr {$y1 + $clear}]]
-    }
-    set y [$pin yMin]
-    foreach span [lsort -integer -index 0 $blocked] {
-      lassign $span low high
-      if {$low > $y} break
-      set y [expr {max($y, $high)}]
-    }
-    if {$y > [$pin yMax]} { return 0 }
-  }
-  return 1
-}
-
 # The free spares: cells of the spare plan, other than the tie cells, whose inputs are all
 # tied and whose outputs drive nothing, by function
 set pool {}
@@ -161,25 +103,11 @@ proc spare_group {inst} {
   return $group
 }
 
-# The spares' keep-outs on their outputs, by spare
-set keepouts {}
-set spare_boxes {}
-dict for {function insts} $pool {
-  foreach inst $insts { lappend spare_boxes $inst [$inst getBBox] }
-}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  foreach {inst cell} $spare_boxes {
-    if {[$box xMin] >= [$cell xMin] && [$box xMax] <= [$cell xMax] && [$box yMin] >= [$cell yMin] && [$box yMax] <= [$cell yMax]} {
-      dict lappend keepouts [$inst getId] $obstruction
-      break
-    }
-  }
-}
-
 # Takes the free spare of a function nearest to a point, among a group's spares first
-# where a group is named, whose pins the router can reach. Buffers and inverters of the
-# clock kinds stand in for the plain ones and the other way round.
+# where a group is named. Buffers and inverters of the clock kinds stand in for the plain
+# ones and the other way round. The router reaches every spare's pins: its inputs over its
+# tie wiring, which comes off with the change, and its outputs, over which keep-outs held
+# met1 and met2 clear while the base was routed (the specification's Spare cells).
 set eco_cells {}
 set used {}
 proc take_spare {function point {group ""}} {
@@ -195,24 +123,14 @@ proc take_spare {function point {group ""}} {
     if {$group ne "" && [spare_group $inst] ne $group} { set cost [expr {$cost + 1e12}] }
     lappend ranked [list $cost [$inst getName] $inst]
   }
-  foreach item [lsort -real -index 0 [lsort -index 1 $ranked]] {
-    set inst [lindex $item 2]
-    # A spare of the plan has its inputs reached by its tie wiring, which comes off with the
-    # change, and its outputs kept clear of met1 and met2 by its keep-outs. Other cells'
-    # pins are checked against the held met1.
-    if {![dict exists $::keepouts [$inst getId]] && ![pins_reachable $inst]} {
-      puts "ECO: spare [$inst getName] passed over, held met1 covers a pin"
-      continue
-    }
-    dict set ::used $inst 1
-    $inst setDoNotTouch 0
-    if {[dict exists $::keepouts [$inst getId]]} {
-      foreach obstruction [dict get $::keepouts [$inst getId]] { odb::dbObstruction_destroy $obstruction }
-    }
-    lappend ::eco_cells $inst
-    return $inst
+  if {![llength $ranked]} {
+    error "no free $function spare [expr {$group ne "" ? "in or beyond group $group" : ""}]"
   }
-  error "no free $function spare [expr {$group ne "" ? "in or beyond group $group" : ""}] that the router can reach"
+  set inst [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+  dict set ::used $inst 1
+  $inst setDoNotTouch 0
+  lappend ::eco_cells $inst
+  return $inst
 }
 
 proc new_net {name} {

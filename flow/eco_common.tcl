@@ -11,10 +11,6 @@ set eco(rename_flags) 0
 set eco(max_slew) 1.0
 # Hold margin at the fast corner on the placement's wires, that of the clock tree stage
 set eco(hold_margin) $cts(hold_margin)
-# A spare's pin is in reach if some height along it stands this far, half a contact's
-# met1 pad and the met1 spacing, from every held met1 shape beside it.
-set eco(pin_pad) 170
-set eco(pin_spacing) 140
 # Layers whose wiring the ECO holds on every net: the routed nets stay below them.
 set eco(held_layers) {met4 met5}
 # Pins that a net of the base gains farther than this from its old pins, in microns, are
@@ -137,11 +133,4 @@ proc report_step {file} {
   foreach {kind corner} {max slow min fast} {
     report_checks -path_delay $kind -corner $corner -to $pins -group_path_count 4 -endpoint_path_count 1 >> $file
   }
-}
-
-# The lowest row's y and the row height, in database units
-proc row_grid {} {
-  set rows [[ord::get_db_block] getRows]
-  set origin [tcl::mathfunc::min {*}[lmap row $rows { lindex [$row getOrigin] 1 }]]
-  list $origin [[[lindex $rows 0] getSite] getHeight]
 }

@@ -11,6 +11,10 @@ set block [ord::get_db_block]
 set reports $build/reports/finish
 file mkdir $reports
 
+# The spares' keep-outs kept the router off their outputs; they make no layout, so they
+# leave before the final views and the GDS.
+remove_spare_keepouts
+
 # Fill
 filler_placement $finish(fillers)
 global_connect
