@@ -117,3 +117,11 @@ cell-growth: $(FINAL_DB) scripts/stage_cells.tcl scripts/cell_growth.py
 	done
 	python3 scripts/cell_growth.py $(SYNTH_V) $(foreach stage,$(CELL_STAGES),$(stage) $(BUILD)/reports/cells/$(stage).tsv) > $(CELL_GROWTH)
 	column -t -s "$$(printf '\t')" $(CELL_GROWTH)
+
+# Power over the workload's measuring window, with the engine running, for each revision,
+# by sign-off's power check under configurations of their own (analysis/), each in its own
+# folder of build/signoff; the sign-off's figure takes the whole workload.
+.PHONY: running-power
+running-power:
+	signoff run analysis/running_base.toml --only power -v
+	signoff run analysis/running_eco.toml --only power -v

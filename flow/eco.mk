@@ -96,6 +96,18 @@ eco-worst-paths: $(ECO_DB) scripts/worst_paths.tcl
 	$(PNR_RUN) -log $(ECO_BUILD)/reports/worst_paths/worst_paths.log scripts/worst_paths.tcl > /dev/null
 	grep "^Parasitics:\|^Worst paths:" $(ECO_BUILD)/reports/worst_paths/worst_paths.log
 
+# Slack of the change's paths in the revision, with its own sign-off extraction, committed
+# under runs/ with this target as its generator
+ECO_CHANGE_PATHS := runs/change_paths_eco.txt
+
+.PHONY: eco-change-paths
+eco-change-paths: $(ECO_DB) scripts/change_paths.tcl
+	mkdir -p $(ECO_BUILD)/reports/worst_paths
+	$(ECO_ENV) PATHS_DB=$(ECO_DB) PATHS_FILE=$(ECO_CHANGE_PATHS) PATHS_SIGNOFF_DIR=$(ECO_SIGNOFF_PARASITICS) \
+	PATHS_FLOW_SPEF=$(ECO_BUILD)/12_eco PATHS_LABEL="$(ECO_DB)$(if $(RUN_NAME), of $(RUN_NAME))" \
+	$(PNR_RUN) -log $(ECO_BUILD)/reports/worst_paths/change_paths.log scripts/change_paths.tcl > /dev/null
+	cat $(ECO_CHANGE_PATHS)
+
 eco-scan-shift: $(ECO_V)
 	SCAN_JOBS=$(THREADS) scripts/scan_shift.sh $(ECO_V)
 
