@@ -106,12 +106,57 @@ Revisions
 Two revisions are delivered. The base revision clamps each integrator only at
 its own limit. The anti-windup revision also holds a channel's integrator
 when the previous nuller DAC word clipped and the error would grow its I or
-Q magnitude. It is made by an ECO on the base's routed database, with the
-macros, every cell's place, the clock trees' cells and wiring and the power
-grid unchanged. The ECO routes only the nets that it creates or whose pins it
-changes, on met1 to met3, so met4 and met5 and their vias are the base's, and
-every other net keeps the base's wiring. The anti-windup rule still
-awaits approval after the cryogenic tests.
+Q magnitude. The anti-windup rule still awaits approval after the cryogenic
+tests.
+
+The anti-windup revision is a metal-only change of the base. Every gate,
+flop and buffer of the change is a spare cell of the base (the
+specification's Spare cells section): no cell is added, removed, moved or
+resized, and fill, the macros, the clock trees' cells and wiring and the
+power grid are the base's. The ECO routes only the nets that it creates or
+whose pins it changes, on met1 to met3, so met4 and met5 and their vias are
+the base's too.
+
+Masks that the revision changes, from a layer-by-layer XOR of the two
+revisions' GDS in run 20 (``make eco-masks``; runs/masks_run20.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - GDS layer/datatype
+     - Differing shapes
+   * - mcon (contact from li1 to met1)
+     - 67/44
+     - 954
+   * - met1
+     - 68/20
+     - 2,597
+   * - via (met1 to met2)
+     - 68/44
+     - 3,125
+   * - met2
+     - 69/20
+     - 2,175
+   * - via2 (met2 to met3)
+     - 69/44
+     - 1,175
+   * - met3
+     - 70/20
+     - 580
+
+Every other layer and datatype of the 52 in the two files is the same: the
+wells, diffusion, tap, poly, the implants, licon1, li1, their pin and label
+shapes, via3, met4, via4 and met5. The comparison fails on any difference
+below the contact to met1, and it was seen to fail on a copy of the
+revision's GDS with one cell moved by a site.
+
+The chip therefore takes either revision by its metal masks alone: the base
+layers (wells, diffusion, implants, poly, licon1 and li1) are made once for
+both, and the masks mcon, met1, via, met2, via2 and met3 are those of the
+revision chosen; via3 and everything above are common. Each revision's GDS
+is complete, so a chip-level merge takes one or the other whole, and their
+DRC and LVS were run on each.
 
 The ports, pins and pin order are the same in both revisions, so the chip
 can take either one without changing its own floorplan or routing. The
@@ -122,9 +167,9 @@ in edge, layer or position fails the hand-off.
 Figures of the two revisions
 ----------------------------
 
-Every figure below comes from run 18, one ``make signoff`` on a clean
-checkout that built both revisions (runs/runs.rst, `Release 1.2`). It gave
-SIGNOFF PASS on both, and is release 1.2. Latency is taken from the clock port to
+Every figure below comes from run 20, one ``make signoff`` on a clean
+checkout that built both revisions (runs/runs.rst, `Release 1.3`). It gave
+SIGNOFF PASS on both, and is release 1.3. Latency is taken from the clock port to
 each register's clock pin, midway between early and late, and skew is the
 spread over all registers of the clock (the project's clock report, on the
 flow's extraction). Power and IR drop are sign-off's own.
@@ -136,29 +181,40 @@ flow's extraction). Power and IR drop are sign-off's own.
      - Base revision
      - Anti-windup revision
    * - ``clk_core`` latency (skew), ss_100C_1v60
-     - 3.951 to 4.342 ns (390 ps)
-     - 3.953 to 4.341 ns (388 ps)
+     - 3.270 to 3.687 ns (417 ps)
+     - 3.270 to 3.687 ns (417 ps)
    * - ``clk_core`` latency (skew), tt_025C_1v80
-     - 2.166 to 2.359 ns (193 ps)
-     - 2.168 to 2.359 ns (191 ps)
+     - 1.809 to 2.009 ns (200 ps)
+     - 1.809 to 2.009 ns (200 ps)
    * - ``clk_core`` latency (skew), ff_n40C_1v95
-     - 1.415 to 1.538 ns (122 ps)
-     - 1.415 to 1.538 ns (122 ps)
+     - 1.190 to 1.320 ns (130 ps)
+     - 1.190 to 1.320 ns (131 ps)
    * - ``clk_core`` port registers, farthest from the mean, ss / tt / ff
-     - -116 / -47 / -30 ps
-     - -118 / -47 / -31 ps
+     - -181 / -68 / -44 ps
+     - -183 / -70 / -44 ps
    * - SRAM clock pins, from the register mean at ss
-     - -221 to +110 ps
-     - -224 to +107 ps
+     - -230 to +110 ps
+     - -232 to +108 ps
    * - ``clk_cfg`` latency (skew), ss / tt / ff
-     - 1.018 ns (8 ps) / 0.561 ns (4 ps) / 0.375 ns (3 ps)
-     - 1.018 ns (8 ps) / 0.561 ns (4 ps) / 0.375 ns (3 ps)
-   * - Power, sustained workload
-     - 79.8 mW (estimate, 36.9 mW of it the SRAMs' stated power)
-     - 79.9 mW (estimate, 36.9 mW of it the SRAMs' stated power)
+     - 1.025 ns (10 ps) / 0.564 ns (7 ps) / 0.378 ns (5 ps)
+     - 1.025 ns (10 ps) / 0.564 ns (7 ps) / 0.378 ns (5 ps)
+   * - Power, whole workload
+     - 80.7 mW (estimate, 36.9 mW of it the SRAMs' stated power)
+     - 81.0 mW (estimate, 36.9 mW of it the SRAMs' stated power)
+   * - Power with the engine running (the workload's measuring window,
+       100 to 210 us)
+     - 92.8 mW (estimate, 42.0 mW of it the SRAMs')
+     - 93.1 mW (estimate, 42.0 mW of it the SRAMs')
    * - Static IR drop, worst rail
      - 0.13% (2.1 mV, estimate)
      - 0.13% (2.1 mV, estimate)
+
+The chip's power budget should take the running figure: the whole-workload
+figure includes the table and channel set-up over the register port, when
+the engine is stopped and the tables' ports rest. The running figure is
+sign-off's power check on the same builds with the window set in
+configurations of their own (``make running-power``; runs/runs.rst, Release
+1.3, Running power).
 
 The ECO adds no clock buffer and leaves the tree's cells and wiring as they
 were: its four clip flag flops are spare flops of the base, on the leaves that

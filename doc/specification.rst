@@ -436,6 +436,93 @@ the base revision.
 
 The latency, the schedule and every other rule are unchanged.
 
+Spare cells
+-----------
+
+The anti-windup revision is a metal-only change of the base: the chip's
+layers below the contact to met1 are made once, and the revision goes in or
+out by the masks from that contact up to met3. Every gate, flop and buffer of
+the change, with its buffering and hold repair, is therefore a spare cell of
+the base, and the base carries a general set for a later fix of a few tens of
+gates.
+
+The plan follows the change's mapping onto the base's netlist, which the
+layout flow counts on the placed netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Where
+     - Cells in each
+     - Basis
+   * - Zero test, 12 a lane
+     - centre of each cluster of four current registers of one component
+     - nor4, 2 buffers
+     - one four-input nor for each four bits of the 24-bit value; a nor4's
+       single p-channel stack of four needs a buffer for its wire to the nand,
+       and the second buffer parts the change's loads from a register's net
+   * - Sign test, 2 a lane
+     - beside each component's product register
+     - xnor2, buffer
+     - the sign test reads the product's top bit
+   * - Hold term, 1 a lane
+     - beside the hold term's register
+     - 3 o21ai, 3 and2, 2 buffers
+     - one o21ai and one and2 for each component's new term, and one spare
+   * - Lane, 1 a lane
+     - centre of the lane's current registers
+     - 5 nand3, 3 nor2, nor4, xnor2, 2 nand2, 2 inv, a21oi, or2, mux2,
+       6 buffers, 2 delay cells, a scan flop with and one without reset, and
+       the clones
+     - two nand3 and a nor2 for each zero test; the gates of the hold term's
+       fan-out that the change splits are cloned, and are counted on the
+       netlist (1 to 3 a lane)
+   * - Clip flag, 1
+     - centre of the output's clip flag, the DAC load and the run bit
+     - 5 scan flops with reset, 5 mux2, 5 nand2, 5 inv, 6 buffers, 2 delay
+       cells
+     - each lane's flag copy is a flop with a mux, a nand and an inverter in
+       front; its long net to the lane starts here
+   * - General, 13
+     - beside the register port's and configuration front's registers, the
+       frame stream, each lane's decimator and phase generator, and the cells
+       on the ADC and DAC ports
+     - 2 nand2, 2 nor2, and2, or2, xnor2, a21oi, o21ai, 2 inv, mux2, 2
+       buffers, delay cell, a scan flop with and one without reset
+     - a fix that nobody foresaw
+   * - Repeater sites, 121
+     - centre of the cells of each 120 um square of the core that holds 60
+       cells or more
+     - 2 buffers, delay cell, inverter
+     - a long new net, such as a lane's clip flag from the output sums, finds a
+       buffer every pitch on its way, and a hold repair a delay cell nearby
+
+In all 1,041 spares in 199 groups, with a tie cell for each group: 413
+buffers, 164 inverters, 144 delay cells, 39 flops and 281 other gates, 7,665
+um2 of cells, 1.5% of the standard cell area. The change itself takes about
+290 of them (the revision's record in the run table gives the count by kind
+and group).
+
+Each spare's inputs are tied by its group's tie cell and its outputs are
+open. Spare flops take clk_core from the port and the clock tree gives each a
+leaf beside its group; they stay off the scan chains while unused, and the
+change links a flop that it uses into the chain of its nearest scan flop on the
+same leaf. Spare gates are held from sizing and buffering. While the base is
+routed, each spare output has a keep-out on met1 and met2 over one of its
+shapes, so that a later change can reach it: an open output has no wiring of
+its own to keep its place, and the inputs are reached over their tie wiring,
+which comes off with the change. The keep-outs are removed before the final
+views, so the layout holds none.
+
+The change keeps the spares' names, the clip flag flops among them, and adds,
+removes, moves and resizes no cell. Its buffering, design-rule and hold repair
+take spares too: a load that a net of the base gains more than 60 um from the
+net's old pins, or on a net whose routed slew exceeds 0.5 ns, is driven by a
+spare buffer beside the nearest old pin; a new net gets a spare buffer at its
+driver where it is over the slew or capacitance limit less 30%, and repeaters
+every 120 um or so where a load lies more than 200 um from its driver.
+
 Floorplan
 ---------
 

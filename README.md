@@ -12,7 +12,7 @@ through a 32-bit frame stream, and a four-phase register port on a separate
 
 ![Routed layout: tables and frame buffers in two alternating rows, lanes in the band between](doc/layout.png)
 
-The picture is the routed layout of the base revision in run 18, made by
+The picture is the routed layout of the base revision in run 20, made by
 `make readme-picture` from the final DEF. It
 shows the eight macros, the standard-cell rows in two shades (N and FS) and the
 signal wires on met2 (blue), met3 (green) and met4 (orange). The power grid is
@@ -21,74 +21,67 @@ left out because it would cover every wire at this scale.
 ## Targets and results
 
 Two revisions are delivered: the base (`witney_dan`) and the anti-windup
-revision (`witney_dan_eco`), made by a scripted ECO on the base's routed
-database. Setup is at ss_100C_1v60 and hold at ff_n40C_1v95, with 5% OCV (10%
-on the SRAMs, which have a typical view only, so every SRAM path, and the
-SRAMs' power, are estimates) and the specification's clock uncertainties.
-Every figure below is from run 18 (runs/runs.rst), one `make signoff` on a
-clean checkout of commit 8c6c87c, which gave SIGNOFF PASS on both revisions;
-it is release 1.2. Release 1.1's figures (run 13, and run 14 rebuilt them) are
-in runs/runs.rst beside them.
+revision (`witney_dan_eco`), a metal-only change of the base made by a
+scripted ECO on its routed database from the base's spare cells. Setup is at
+ss_100C_1v60 and hold at ff_n40C_1v95, with 5% OCV (10% on the SRAMs, which
+have a typical view only, so every SRAM path, and the SRAMs' power, are
+estimates) and the specification's clock uncertainties. Every figure below is
+from run 20 (runs/runs.rst), one `make signoff` on a clean checkout of commit
+35058ab, which gave SIGNOFF PASS on both revisions; it is release 1.3.
+Release 1.2's figures (run 18) are in runs/runs.rst beside them.
 
 | Target | Limit | Base | Anti-windup |
 |---|---|---|---|
-| Power on the workload at ss_100C_1v60 | at most 89.0 mW (release 1.1: 99.0 and 99.2) | 79.8 mW | 79.9 mW |
-| Setup, func and shift, three corners | slack not negative at 12.5 ns | +0.304 ns | +0.310 ns |
-| Hold, func and shift, three corners | slack not negative | +0.126 ns | +0.126 ns |
+| Power on the workload at ss_100C_1v60 | at most 89.0 mW | 80.7 mW (release 1.2: 79.8) | 81.0 mW (79.9) |
+| Power with the engine running (the workload's measuring window), reported beside it | - | 92.8 mW | 93.1 mW |
+| Setup, func and shift, three corners | slack not negative at 12.5 ns | +0.386 ns | +0.384 ns |
+| Hold, func and shift, three corners | slack not negative | +0.136 ns | +0.136 ns |
 | Latency, ADC pin to DAC pin | at most 13 cycles | 11 cycles | 11 cycles |
 | Cycles per sample | at most 4.0 | 4.0 (9,596 cycles for 2,399 DAC words) | 4.0 (9,596 for 2,399) |
 | Static IR drop, each rail | at most 2% | 0.13% (2.1 mV) | 0.13% (2.1 mV) |
 | Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | all met | all met |
-| Clocks at port registers | sign-off's bound | passed, port skew 103 ps | passed, port skew 103 ps |
+| Clocks at port registers | sign-off's bound | passed, port skew 115 ps | passed, port skew 117 ps |
 | DRC, LVS, antennas, routing | clean | clean | clean |
-| Cells | about 35,000 planned | 36,157 after synthesis, 45,296 placed | 36,312 after synthesis of the patched RTL; the ECO used 45 spares and added 127 new cells (45,423 placed) |
-| ECO disturbance | at most 250 cells added or moved | - | 131 (131 added, 0 moved) |
-| ECO wiring | the specification freezes the macros, the clock tree and the power grid | - | 408 nets rerouted, the changed nets alone, new wiring on met1 to met3; every other net's wiring, the grid and the clock wiring as the base has them |
+| Cells | about 35,000 planned | 36,157 after synthesis, 45,711 placed, 1,041 of them spares (and 199 tie cells) | 36,312 after synthesis of the patched RTL; the ECO used 292 spares and added no cell (45,711 placed) |
+| ECO disturbance | at most 250 cells added or moved | - | 0 (0 added, removed, moved or resized) |
+| ECO wiring and masks | the specification freezes the macros, the clock tree and the power grid; the revision changes metal only | - | 642 nets rerouted (sign-off's count), new wiring on met1 to met3; masks that differ: mcon, met1, via, met2, via2, met3 |
 | Outline | 4.97 to 4.99 mm2; width 1.5 times height, height an odd multiple of 27.2 um | 2,733.6 x 1,822.4 um (4.982 mm2, 67 x 27.2 um) | the same, frozen |
 | Starting utilization | 45% | 46.3% at floorplan | - |
 | Signals on met1 to met4 | no signal above met4 | met1 to met4 only | met1 to met4 only |
 
-The clock report of the same run gives a `clk_core` insertion delay of 3.95
-to 4.34 ns at the slow corner (skew 390 ps), 2.17 to 2.36 ns at typical (193
-ps) and 1.42 to 1.54 ns at fast (122 ps) in the base, against 3.42 to 3.68 ns
-(258 ps), 1.89 to 2.00 ns (107 ps) and 1.25 to 1.32 ns (69 ps) in release 1.1:
-the clock gates of the SRAM ports and idle banks split the sinks into more
-gated groups, and the tree took a level more. The anti-windup revision's
-clock wiring is the base's (runs/runs.rst). doc/integration.rst gives both
-revisions' clock, power and IR figures side by side.
+The clock report of the same run gives a `clk_core` insertion delay of 3.27
+to 3.69 ns at the slow corner (skew 417 ps), 1.81 to 2.01 ns at typical (200
+ps) and 1.19 to 1.32 ns at fast (130 ps) in the base, against 3.95 to 4.34 ns
+(390 ps), 2.17 to 2.36 ns (193 ps) and 1.42 to 1.54 ns (122 ps) in release
+1.2. The anti-windup revision's clock tree and its wiring are the base's.
+doc/integration.rst gives both revisions' clock, power and IR figures side by
+side, and the masks that the revision changes.
 
-Power fell from 99.0 to 79.8 mW (base) and from 99.2 to 79.9 mW (revision).
-Sign-off's power report of release 1.1 put 30.0 mW on the SRAMs' clock pins,
-whose views state one energy for every clock edge, selected or not, while all
-sixteen ports were clocked in every cycle. Each port now has a clock gate
-enabled by its select, which took the frame buffers from 12.3 to 0.2 mW and
-the tables from 17.7 to 12.7 mW (they rest while the engine is stopped); the
-clock tree (10.5 to 9.3 mW) and repair buffers (6.5 to 5.7 mW), with less
-buffering and sizing by placement and repair on paths that met, and gates on
-register banks that load a few times per window, gave most of the rest. The
-specification's fixed 24.0 mW for the SRAMs is unchanged.
-`make power-units` gives the power by unit and `make cell-growth` the cells
-that each layout stage adds; runs/runs.rst has both tables for release 1.1 and
-runs 16 and 18.
+The spare plan (the specification's Spare cells section) puts every gate,
+flop and buffer that the anti-windup change maps to into the base, where the
+change's nets need them: a four-input nor with two buffers beside each cluster
+of four current registers, an xnor2 beside each product register, the new
+hold terms' gates beside the hold term's register, the nands, nor2s and the
+clones of split gates at each lane's centre, a clip flag group with a flop, a
+mux, a nand and an inverter for each lane, 13 general groups beside the
+register port, frame stream, decimators, phase generators and ADC and DAC
+ports, and a 120 um grid of 121 repeater sites with buffers, a delay cell and
+an inverter each. It costs the base 1,240 cells with the tie cells, 8,412
+um2 of cells (1.6%), 2.5 uW of leakage, and about 1.0 mW of power, nearly all
+of it clock power (the tree also reaches the spare flops at the ports);
+setup and hold moved by +0.08 and +0.01 ns with the new placement. While the
+base is routed, keep-outs on met1 and met2 over one shape of each spare output
+keep its outputs reachable; they are removed before the final views.
 
-Placement, the clock tree and repair add 9,139 cells to the 36,157 of
-synthesis (9,693 to 36,681 in release 1.1): 5,488 repair buffers for slew,
-load and setup (7,394), 1,314 clock tree buffers (1,395), 775 hold delay
-cells (187), 367 buffers of the scan enable tree and scan inputs, 166 port
-buffers, 145 spares, 152 antenna buffers and 117 antenna diodes, and 615 other
-cells (inverters and gates that repair adds, less buffers of synthesis that it
-takes out). The hold cells rose because the new gated banks are clocked later than
-their scan neighbours, so shift paths into them need delay. The scan swap
-(49,016 um2) and these cells take the standard cell area from 378,049 um2
-after synthesis to 505,086 um2.
-
-Sign-off counts 131 cells added and 4 removed: the ECO's 127 new
-cells, and the 4 spare flops renamed as the clip flag flops, each counted once
-as removed and once as added. The 41 other spares that it used were already
-placed. Of the new cells, 72 are the patch, 6 are buffers beside the drivers
-of nets that carry met4 for gained pins more than 60 um away, 46 are the
-edit's repair buffers, which split every new net each 200 um of wire, and 3
-are gates whose free spares had pins that held met1 covers.
+The ECO takes each cell of the change from the nearest free spare of its
+function: the patch's 112 gates and flops, a buffer after each of the 48
+nor4s, 8 clones of gates that the hold term's fan-out splits, and 124 buffers
+for loads that nets of the base gain, for long new nets (the clip flag runs
+from the output sums to each lane through repeater sites) and for the new
+nets' design rules; no hold delay cell was needed. The clip flag flops keep
+their spare names, which both equivalence checks pair with the patched RTL's
+registers. The change's paths keep wide margins: at least +3.57 ns of setup
+and +0.34 ns of hold (runs/change_paths_eco.txt).
 
 The ECO routes only the nets that it creates or whose pins it changes, in
 scratch sessions where every other net is held as special wiring, and splices
@@ -96,43 +89,46 @@ their wiring into the patched DEF. New nets and changed nets without met4 are
 routed on met1 to met3. Changed nets with met4 that lost pins are cut back by
 the router, and the splice puts back the met4 and via3 that it took, with the
 old wiring that joins them to the net; the nets with met4 that gained pins keep
-their wiring, their new pins joined by branches on met1 to met3. Sign-off
-freezes placement, via3, met4, via4 and met5 beside the clock tree, ports,
-pins, pin order and outline, and `make eco-held-wiring` holds the supply
-wiring on every layer and every clock net's wiring to the base.
+their wiring, their new pins joined by branches on met1 to met3. Where the
+router finds no way into a spare's pin among held wiring, or leaves a fault
+between a routed net and a held one, those held neighbours without met4 are
+routed again with the change (35 nets in run 20). Sign-off freezes placement,
+the base layers (the same cells in the same places, fill too), via3, met4,
+via4 and met5 beside the clock tree, ports, pins, pin order and outline; `make
+eco-held-wiring` holds the supply wiring on every layer and every clock net's
+wiring to the base, and `make eco-masks` lists the masks that differ and fails
+on any below the contact to met1.
+
+Placement, the clock tree and repair add 9,554 cells to the 36,157 of
+synthesis (9,139 in release 1.2): 5,510 repair buffers for slew, load and
+setup, 1,549 clock tree buffers (1,314), 471 hold delay cells (775), 367
+buffers of the scan enable tree and scan inputs, 166 port buffers, 1,240
+spares and tie cells (145), 149 antenna buffers and 142 antenna diodes, and
+the rest inverters and gates that repair adds, less buffers of synthesis that
+it takes out (runs/cell_growth_run20.tsv). The standard cell area is 510,318
+um2 (505,086).
 
 ## Status
 
-Release 1.2 is commit fd14096 (run 18): both revisions are signed off at
-the power goal of at most 89.0 mW, 79.8 mW (base) and 79.9 mW (anti-windup
-revision), against 99.0 and 99.2 mW in release 1.1.
+Release 1.3 is run 20: the anti-windup revision is a
+metal-only change of the base, built from the base's spares, and both
+revisions are signed off at the power goal, 80.7 mW (base) and 81.0 mW
+(anti-windup revision).
 
-Run 18 (`make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean checkout of
-commit 8c6c87c, beside the locked limits) gave SIGNOFF PASS on the base, 29
-checks, and on the anti-windup revision, 30 checks. The revision's equiv check
-proved all 7,853 registers' next states, which run 16 could not: since commit
-ba76253 synthesis builds the lane's synthesis unit once for all lanes, so the
-patch no longer moves the form of lane 3's carrier products (runs/runs.rst,
-Release 1.2). The project's own checks passed on both: the scan shift
+Run 20 (`make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean checkout
+of commit 35058ab, beside the locked limits) gave SIGNOFF PASS on the base,
+29 checks, and on the anti-windup revision, 30 checks. The revision's frozen
+check passed all eleven items, base_layers among them, with 0 cells added,
+removed, moved or resized, and its equiv check passed. The project's own checks passed on both: the scan shift
 simulation through every chain of each final netlist, the four-state reset
-check, the floorplan and scan targets on each final layout, the clock reports,
-and on the revision the held wiring check, which found the supply wiring on
-every layer and every clock net's wiring equal to the base's and failed on its
-two bad copies. Sign-off's frozen check passed all its items on the revision,
-placement and the layers via3, met4, via4 and met5 among them.
+check, the floorplan and scan targets on each final layout, the clock
+reports, and on the revision the held wiring check and the mask list, each
+of which failed on its bad copies.
 
 Sign-off's rtl check compares each final netlist with its RTL register by
 register: some compare points of each revision (the first that it names are
 bits of the demodulators' products) rest on 20,000 random cycles rather than a
-proof, as its note in runs/signoff_run18.txt says.
-
-The hand-off was made on run 18's build after the release runs, by `make
-handoff-revision` for each revision (the two steps of `make handoff`), with the
-layout's files marked as not to be remade (`make -o`): by file dates make would
-have remade the ECO, whose inputs the mistaken rebuild had written again. It wrote both revisions' views in under 3
-minutes, and its checks passed on each: 16 views,
-LEF pins equal to the netlist ports and the pin list to the floorplan's, and
-both delivered SDCs read alone without a warning.
+proof, as its note in runs/signoff_run20.txt says.
 
 Releases:
 
@@ -141,13 +137,15 @@ Releases:
 | 1.0 | both revisions signed off | run 11, on commit 100cce3; release runs from a checkout of commit ca7973f (runs/release_1.0.txt) | 18be01f |
 | 1.1 | the anti-windup ECO routes its changed nets alone and holds met4, via3, placement, the supply and the clock wiring | run 13, on commit 621e7b1; release runs from a checkout of commit 55039e2 (runs/release_1.1.txt) | 54d2b0e |
 | 1.2 | power recovery to 79.8 and 79.9 mW: clock gates on the SRAM ports and idle register banks, less buffering by layout, the lane's synthesis unit built once | run 18, on commit 8c6c87c; release runs from a checkout of commit 161ee9b (runs/release_1.2.txt) | fd14096 |
+| 1.3 | the anti-windup revision as a metal-only change: a spare plan of 1,041 cells in the base, the ECO built from spares alone (masks mcon to met3), the mask list, running power | run 20, on commit 35058ab; release runs from a checkout of the commit that records run 20 (runs/release_1.3.txt, once made) | named once the release runs pass |
 
 For each release, `signoff run signoff/witney_dan.toml --release` and
 `signoff run signoff/witney_dan_eco.toml --release` gave SIGNOFF PASS on the
 run's build, from a checkout of the named commit beside the locked limits,
 with that run's figures committed (the lock and record checks passed on both).
-The base revision is the same in releases 1.0 and 1.1; release 1.2 changes
-it. Release 1.1's build still rebuilds from its commit (run 14 rebuilt it on
+The base revision is the same in releases 1.0 and 1.1; releases 1.2 and 1.3
+change it (1.3 adds the spares, so a chip that takes release 1.3's base
+layers takes release 1.3's base or anti-windup metal). Release 1.1's build still rebuilds from its commit (run 14 rebuilt it on
 this machine with the same figures), but its limits files are older than the
 lock, which now carries the power goal, so its lock check fails against
 today's lock. Release 1.2's base release run was made twice, because a
@@ -161,20 +159,36 @@ Open:
   between a branch and the held net that it joins, and those whose only source
   is that held net or a branch (but for spacing faults of a branch), which are
   one net once spliced; the spliced layout is judged by the finish's design
-  rule check and by sign-off's DRC, both clean in run 18. Its antenna count is only reported, since held nets whose pins a
+  rule check and by sign-off's DRC, both clean in run 20. Its antenna count is only reported, since held nets whose pins a
   branch took read as open there; the finish's antenna check on the spliced
   layout found none.
 - The splice keeps the old met1 over a lost pin where the old met4 joins its
   net only through it. The pin's new net may then find no way in, and the route
   pass stops; at a placement density of 0.55 that happened, so the base stays
   at 0.40, which costs about 1.7 mW.
-- The power changes and the kept synthesis unit cost setup slack and clock
-  quality: setup +0.304 ns (+0.883 in release 1.1), its worst paths now inside
-  the lane's synthesis unit, and the clock tree one level deeper, its
-  slow-corner skew 390 ps (258), inside their bounds.
 - The ECO's route pass moves a branch to its next old pin when the router
-  reports a spacing fault on that branch alone (run 18 needed one such move).
-  A base on which no old pin of a net serves stops the route pass.
+  reports a spacing fault on that branch alone. A base on which no old pin of
+  a net serves stops the route pass. It routes again held neighbours of a
+  spare pin that it finds no way into, or of a fault that it cannot clear,
+  only where they carry no met4 and are no clock, supply or branch's net;
+  with such a neighbour it stops.
+- The spare plan follows this change's mapping; a later fix of a few tens of
+  gates has the general groups and repeater sites, whose kinds are the common
+  gates, buffers, delay cells and inverters. The plan's spare flops at the
+  ADC and DAC ports take clock tree branches out to the die's edges, part of
+  the plan's 1.07 mW of clock power.
+- Release 1.2's review asked for the lane's synthesis unit to be given the
+  flat design's placed times at its ports. Synthesis takes a kept unit's port
+  times only from a record that its own earlier run wrote, so this was not
+  done. The path read again lies inside the unit, register to register, where
+  port times do not bound it; in run 20 the unit's worst setup path has
+  +0.558 ns and the design's worst lie outside it (+0.386 ns at sign-off).
+- The hold delay cells of the gated banks' shift paths were not addressed:
+  the chains are still ordered by place and the tree does not balance the
+  gated groups against their scan neighbours. Run 20 has 471 (775 in run 18,
+  187 in release 1.1).
+- The clock tree is shallower than release 1.2's but its slow-corner skew is
+  417 ps (390), inside its bound.
 - The held wiring check compares wiring statement by statement. A tool that
   wrote the same wires in other statements would fail it, which has not
   happened: the held nets' entries are copied from the start's DEF text.
@@ -192,15 +206,15 @@ the freeze of a63ba9e was reopened once for power. Synthesis changed once more
 at commit ba76253 (the lane's synthesis unit built once), with the RTL as it
 was: 36,157 cells and 378,049 um2 of standard cells after synthesis, and a die of 2,733.6 x 1,822.4 um (4.982
 mm2), unchanged. Coverage is in CI from freeze on, and met sign-off's bar of
-90% of lines and of branches in run 18.
+90% of lines and of branches in run 20.
 
-Mutants: sign-off's bars are met in run 18 on both revisions (29 of 30 caught
-on each; in control logic 19 of 20 on the base and 18 of 20 on the revision,
-against a bar of 14). The report lists two survivors, 21 and 93, the
-same changes as in release 1.1. It
-also sets mutant 107 aside by its own rule (a change only of a RAM's idle pins,
-unused reads or order of words, or of scan mode) and draws another control
-mutant in its place.
+Mutants: sign-off's bars are met in run 20 on both revisions (29 of 30 caught
+on each; in control logic 18 of 20 on the base and 19 of 20 on the revision,
+against a bar of 14). The reports list survivors 21 and 93 on both, the same
+changes as in releases 1.1 and 1.2, and on the base also 107, which the
+revision's run sets aside by its own rule (a change only of a RAM's idle pins,
+unused reads or order of words, or of scan mode) and redraws, as both
+revisions' runs did in release 1.2.
 
 Run 7 also left the register port's core acknowledge without its reset
 alive (mutant 13). With that mutant a core reset leaves the acknowledge up
@@ -228,7 +242,8 @@ can tell them from the design:
   least 4.
 
 They are listed here as known weaknesses of the mutant set, not as caught.
-Mutant 107, set aside by sign-off, was also read against the RTL: lane 1's
+Mutant 107, a survivor on the base in run 20 and set aside by sign-off on the
+revision, was also read against the RTL: lane 1's
 `amplitude_valid` stuck at 1, which only enables the decimator's sums. They
 then also load before the first integrator result after a start, and while
 stopped. The first sample's results reach the decimator in cycles a + 8 to
@@ -264,9 +279,10 @@ and the clock report (skew and insertion delay). It then does the same for the
 anti-windup revision: the patched RTL and bench, the ECO on the routed base
 (`make eco`, which also runs the ECO netlist's scan shift and its equivalence
 with the patched RTL), and that revision's whole sign-off and own checks, the
-held wiring check among them. It runs outside CI and took 62 minutes at 8
-threads in run 16 and 51 minutes in run 18, about 20 minutes of each
-sign-off in DRC.
+held wiring check and the mask list among them. It runs outside CI and took 62 minutes at 8
+threads in run 16, 51 minutes in run 18 and 80 minutes in run 20, about 20
+minutes of each sign-off in DRC and, since release 1.3, about 25 minutes in
+the two mask comparisons.
 
 `make handoff` writes the hand-off views of both revisions, each into a
 `handoff` folder of its own: GDS, abstract LEF, SPEF for each corner, a
@@ -287,6 +303,18 @@ runs/worst_paths_eco.txt.
 every layer and the wiring of every clock net with the base's, and `make
 eco-held-wiring-self-test` sees it fail on copies with one met4 strap and one
 clock wire moved; `make signoff` runs both.
+
+`make eco-masks` compares the two revisions' GDS layer by layer (a KLayout
+XOR, scripts/mask_diff.py), lists every layer and datatype with its count of
+differing shapes, and fails if any layer below the contact to met1 differs;
+`make eco-masks-self-test` sees it fail on a copy of the revision's GDS with
+one cell moved by a site. `make signoff` runs both (about 12 minutes each).
+
+`make eco-change-paths` writes runs/change_paths_eco.txt, the slack of the
+anti-windup change's paths in the revision, and `make running-power` runs
+sign-off's power check on each revision over the workload's measuring window,
+with the engine running, under the configurations in analysis/, each in a
+folder of its own under build/signoff.
 
 Other targets: `make placed`, `make picture`, `make readme-picture`,
 `make scan-shift` (the scan
@@ -316,3 +344,4 @@ README's picture needs KLayout's Python module (`klayout`) in `python3`.
 | signoff/ | sign-off configuration and the locked limits |
 | tools/ | tool command lines, synthesis script, versions |
 | runs/ | run table and run records |
+| analysis/ | sign-off configurations of extra analyses (power with the engine running), outside the sign-off |
