@@ -283,12 +283,12 @@ mode that needs nothing else:
   only counts with the built clock trees.
 
 The register is chosen again for every revision and every build, so its name
-may differ between them. On run 18's build the base chose
-``gen_lane[0].u_lane.u_decimator.gen_channel[1].value_q[35]`` for ``clk_core``
-(4.174 ns at ss, against a mean of 4.176 ns) and the anti-windup revision
-``gen_lane[0].u_lane.u_decimator.gen_channel[1].value_q[14]`` (4.177 ns,
-mean 4.178 ns); both chose ``u_cfg_front.hold_wdata[17]`` for ``clk_cfg``
-(1.018 ns). The driving cells stay in the delivered
+may differ between them. On run 20's build the base chose
+``gen_lane[1].u_lane.u_integrator.amplitude_i[2]`` for ``clk_core``
+(3.549 ns at ss, the registers' mean) and the anti-windup revision
+``gen_lane[1].u_lane.u_table.nuller_sin[9]`` (3.551 ns, the mean); both chose
+``u_cfg_reset.stages[1]`` for ``clk_cfg`` (1.026 ns, against a mean of
+1.025 ns). The driving cells stay in the delivered
 SDC.
 
 ``make handoff`` reads each delivered SDC alone in OpenSTA, from inside the

@@ -110,7 +110,7 @@ um2 (505,086).
 
 ## Status
 
-Release 1.3 is run 20: the anti-windup revision is a
+Release 1.3 is commit 6e76637 (run 20): the anti-windup revision is a
 metal-only change of the base, built from the base's spares, and both
 revisions are signed off at the power goal, 80.7 mW (base) and 81.0 mW
 (anti-windup revision).
@@ -125,6 +125,15 @@ check, the floorplan and scan targets on each final layout, the clock
 reports, and on the revision the held wiring check and the mask list, each
 of which failed on its bad copies.
 
+With run 20's figures committed, `signoff run signoff/NAME.toml --release`
+on run 20's build, from a checkout of commit 6e76637, gave SIGNOFF PASS on
+both revisions, the lock and record checks passing (runs/release_1.3.txt).
+The hand-off was then made on the same build by `make handoff-revision` for
+each revision, with the layout's files marked as not to be remade (`make
+-o`): both wrote 16 views, their checks passed (LEF pins equal to the netlist
+ports, the pin list to the floorplan's), and both delivered SDCs read alone
+without a warning.
+
 Sign-off's rtl check compares each final netlist with its RTL register by
 register: some compare points of each revision (the first that it names are
 bits of the demodulators' products) rest on 20,000 random cycles rather than a
@@ -137,7 +146,7 @@ Releases:
 | 1.0 | both revisions signed off | run 11, on commit 100cce3; release runs from a checkout of commit ca7973f (runs/release_1.0.txt) | 18be01f |
 | 1.1 | the anti-windup ECO routes its changed nets alone and holds met4, via3, placement, the supply and the clock wiring | run 13, on commit 621e7b1; release runs from a checkout of commit 55039e2 (runs/release_1.1.txt) | 54d2b0e |
 | 1.2 | power recovery to 79.8 and 79.9 mW: clock gates on the SRAM ports and idle register banks, less buffering by layout, the lane's synthesis unit built once | run 18, on commit 8c6c87c; release runs from a checkout of commit 161ee9b (runs/release_1.2.txt) | fd14096 |
-| 1.3 | the anti-windup revision as a metal-only change: a spare plan of 1,041 cells in the base, the ECO built from spares alone (masks mcon to met3), the mask list, running power | run 20, on commit 35058ab; release runs from a checkout of the commit that records run 20 (runs/release_1.3.txt, once made) | named once the release runs pass |
+| 1.3 | the anti-windup revision as a metal-only change: a spare plan of 1,041 cells in the base, the ECO built from spares alone (masks mcon to met3), the mask list, running power | run 20, on commit 35058ab; release runs from a checkout of commit 6e76637 (runs/release_1.3.txt) | 6e76637 |
 
 For each release, `signoff run signoff/witney_dan.toml --release` and
 `signoff run signoff/witney_dan_eco.toml --release` gave SIGNOFF PASS on the
@@ -269,8 +278,8 @@ placement with the floorplan and scan checks (the floorplan check is also
 seen to fail on a copy with one macro turned), equivalence of the placed
 netlist with the RTL, sign-off's early checks on the placed design, and the
 four-state reset check. It closes with a line counting passed and failed
-steps. On a clean checkout of commit b543957, with an empty HOME, it passed
-all six steps in 7 minutes 6 seconds at 8 threads.
+steps. On a clean checkout of commit 6e76637, with an empty HOME, it passed
+all six steps in 8 minutes 25 seconds at 8 threads.
 
 `make signoff` rebuilds the design to GDS and runs the whole sign-off, then
 the project's own checks: the scan shift simulation of the final netlist, the
