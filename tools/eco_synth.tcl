@@ -38,7 +38,7 @@ if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
 if {[info exists ::env(SYNTH_BORDERS)] && $::env(SYNTH_BORDERS) ne ""} {
   lappend like -borders $::env(SYNTH_BORDERS)
 }
-synthesize -stages $out/stages {*}$like
+synthesize -effort high -stages $out/stages {*}$like
 report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt
 report_checks -path_count 20 > $out/paths.rpt

@@ -1,7 +1,7 @@
 # Four-state simulation: no control output unknown after reset (make xcheck)
 
 SIM4_TOOL := poppy
-XCHECK_DIR ?= build/xcheck
+XCHECK_DIR ?= build/xcheck$(GRADE_FOLDER)
 XCHECK_SEED ?= 1
 XCHECK_KIT ?= $(PDK_ROOT)/sky130A/libs.ref
 XCHECK_RTL ?= $(if $(RTL_FILES),$(RTL_FILES),$(wildcard rtl/*.sv))
@@ -18,7 +18,7 @@ xcheck:
 	  $(XCHECK_RTL) $(XCHECK_BENCH) > $(XCHECK_DIR)/files.f
 	$(SIM4_TOOL) sim -f $(XCHECK_DIR)/files.f --top witney_dan_tb --seed $(XCHECK_SEED) \
 	  --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --threads 4 \
-	  +test=xcheck +seed=$(XCHECK_SEED) +period_ns=12.5 > $(XCHECK_DIR)/xcheck.log 2>&1
+	  +test=xcheck +seed=$(XCHECK_SEED) +period_ns=$(CORE_PERIOD_NS) > $(XCHECK_DIR)/xcheck.log 2>&1
 	grep -E '^(SUMMARY|ERROR|BENCH)' $(XCHECK_DIR)/xcheck.log
 	tail -n 5 $(XCHECK_DIR)/xcheck.log | grep -q '^BENCH PASS'
 

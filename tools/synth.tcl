@@ -29,7 +29,7 @@ foreach setting $::env(SYNTH_PARAMS) { lappend params -parameter $setting }
 read_rtl -top $::env(SYNTH_TOP) {*}$params {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt
 report_checks -path_count 20 > $out/paths.rpt
