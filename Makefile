@@ -2,7 +2,25 @@
 
 TOP := witney_dan
 LANES ?= 4
-BUILD ?= build/flow
+
+# Speed grade: clk_core at 80 MHz (the default) or at 100 MHz, each built in its own
+# folders from the same RTL, with its own constraints and sign-off configurations
+GRADE ?= 80
+ifeq ($(GRADE),80)
+GRADE_SUFFIX :=
+GRADE_FOLDER :=
+CORE_PERIOD_NS := 12.5
+else ifeq ($(GRADE),100)
+GRADE_SUFFIX := _100
+GRADE_FOLDER := 100
+CORE_PERIOD_NS := 10
+else
+$(error GRADE must be 80 or 100)
+endif
+BUILD ?= build/flow$(GRADE_FOLDER)
+ECO_BUILD ?= build/eco$(GRADE_FOLDER)
+SIGNOFF_BASE := signoff/$(TOP)$(GRADE_SUFFIX).toml
+SIGNOFF_ECO := signoff/$(TOP)_eco$(GRADE_SUFFIX).toml
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 
@@ -24,8 +42,8 @@ SRAM_LEFS := $(addprefix $(KIT)/sky130_sram_macros/lef/,$(addsuffix .lef,$(SRAMS
 
 # Design
 RTL_FILES ?= $(shell python3 scripts/rtl_files.py design.json rtl)
-FUNC_SDC := constraints/witney_dan_func.sdc
-SHIFT_SDC := constraints/witney_dan_shift.sdc
+FUNC_SDC := constraints/witney_dan$(GRADE_SUFFIX)_func.sdc
+SHIFT_SDC := constraints/witney_dan$(GRADE_SUFFIX)_shift.sdc
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/witney_dan_io.sdc
 
 export TOP LANES BUILD THREADS PLATFORM SLOW_LIB FAST_LIB TECH_LEF CELL_LEF SRAM_LIBS SRAM_LEFS FUNC_SDC SHIFT_SDC
@@ -110,24 +128,32 @@ equiv: $(PLACED_DEF)
 
 # Sign-off's early checks on the placed design
 early: $(PLACED_DEF)
-	signoff run signoff/witney_dan.toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_BASE) --early $(PLACED_DEF)
 
 ci-flow: $(PLACED_DEF) check-floorplan check-floorplan-fails
 
 # Sign-off's function checks on the RTL: the lock, the design description, every
 # testbench run, coverage (from RTL freeze on) and the mutants
 function:
-	signoff run signoff/witney_dan.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_BASE) --only lock,design,bench,coverage,mutants --out build/signoff/function$(GRADE_SUFFIX)
 
 # Scan shift through every chain of the placed netlist, and the same check seen to fail
 scan-shift: $(PLACED_DEF)
-	scripts/scan_shift.sh $(BUILD)/6_placed.v
+	SCAN_BUILD=$(BUILD)/scan scripts/scan_shift.sh $(BUILD)/6_placed.v
 
 scan-self-test: $(PLACED_DEF)
-	scripts/scan_shift.sh --self-test $(BUILD)/6_placed.v
+	SCAN_BUILD=$(BUILD)/scan scripts/scan_shift.sh --self-test $(BUILD)/6_placed.v
 
 # Continuous integration, in the order of .ci/run
-CI_STEPS := function eco-function ci-flow equiv early xcheck
+# The 100 MHz grade's flow through placement and its early checks, from their own folders
+.PHONY: ci-flow-100 early-100
+ci-flow-100:
+	$(MAKE) ci-flow GRADE=100
+
+early-100:
+	$(MAKE) early GRADE=100
+
+CI_STEPS := function eco-function ci-flow equiv early xcheck ci-flow-100 early-100
 
 ci: $(CI_STEPS)
 
@@ -147,8 +173,8 @@ include flow/backend.mk
 .PHONY: signoff
 signoff: $(FINAL_GDS) $(CLOCK_REPORT)
 	status=0; \
-	signoff run signoff/witney_dan.toml $(SIGNOFF_FLAGS) || status=1; \
-	scripts/scan_shift.sh $(FINAL_V) || status=1; \
+	signoff run $(SIGNOFF_BASE) $(SIGNOFF_FLAGS) || status=1; \
+	SCAN_BUILD=$(BUILD)/scan scripts/scan_shift.sh $(FINAL_V) || status=1; \
 	$(MAKE) xcheck || status=1; \
 	CHECK_DEF=$(FINAL_DEF) $(PNR_RUN) -log $(LOGS)/check_floorplan_final.log scripts/check_floorplan.tcl > /dev/null || status=1; \
 	cat $(CLOCK_REPORT); \
@@ -163,7 +189,7 @@ signoff: $(FINAL_GDS) $(CLOCK_REPORT)
 signoff-eco:
 	status=0; \
 	$(MAKE) eco eco-rtl eco-bench || exit 1; \
-	signoff run signoff/witney_dan_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_ECO) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) xcheck XCHECK_DIR=$(ECO_BUILD)/xcheck XCHECK_RTL="$(ECO_RTL_FILES)" XCHECK_BENCH="$(ECO_TB)/witney_dan_model.sv $(ECO_TB)/witney_dan_tb.sv" || status=1; \
 	CHECK_DEF=$(ECO_DEF) BUILD=$(ECO_START) $(PNR_RUN) -log $(ECO_LOGS)/check_floorplan_final.log scripts/check_floorplan.tcl > /dev/null || status=1; \
 	$(MAKE) eco-held-wiring || status=1; \

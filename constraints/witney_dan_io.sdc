@@ -1,4 +1,6 @@
-# Witney-DAN ports, derates and crossings, common to every mode
+# Witney-DAN ports, derates and crossings, common to every mode and to both speed grades.
+# The mode file that sources this one sets crossing_bound_ns, one clk_core period of the
+# grade's functional mode. The port budgets below are in ns and the same in both grades.
 
 # Drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
@@ -54,11 +56,11 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[7]}]
 
 # The clocks are asynchronous. Every crossing goes through a two-flop synchronizer or is held
 # stable by the handshake while it is sampled, so its wire and logic delay is bound to one
-# clk_core period, the specification's limit for a crossing.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+# functional clk_core period, the specification's limit for a crossing.
+set_max_delay $crossing_bound_ns -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 
 # The acknowledge and the held read data go back to clk_cfg under the same bound.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay $crossing_bound_ns -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
 # Hold between unrelated edges has no meaning, and the synchronizers take care of metastability.
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
@@ -68,7 +70,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
 # The resets are asserted asynchronously and released through their own synchronizers
 # (straight to the flops in test_mode), so they get the same bound as a crossing.
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+set_max_delay $crossing_bound_ns -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 
 # A reset input has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]

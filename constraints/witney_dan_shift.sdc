@@ -16,4 +16,7 @@ set_case_analysis 1 [get_ports scan_en]
 # The reset pins drive the flops directly in test mode.
 set_case_analysis 1 [get_ports test_mode]
 
+# Crossings and the reset release: one functional clk_core period of the 80 MHz grade
+set crossing_bound_ns 12.5
+
 source constraints/witney_dan_io.sdc

@@ -1,10 +1,10 @@
 # Anti-windup revision: the testbench and model patched in a copy, and the revision's function checks
 
-ECO_SRC ?= build/eco/src
+ECO_SRC ?= $(ECO_BUILD)/src
 ECO_TB := $(ECO_SRC)/tb
 ECO_BENCH_PATCH := eco/bench.patch
 ECO_BENCH_FILES := $(ECO_TB)/witney_dan_model.sv $(ECO_TB)/witney_dan_tb.sv
-ECO_LAG_DIR := build/eco_bench
+ECO_LAG_DIR := build/eco_bench$(GRADE_FOLDER)
 
 .PHONY: eco-bench eco-function eco-lag-fails
 
@@ -21,12 +21,12 @@ eco-bench:
 # Sign-off's function checks of the revision: lock, design description, every bench run,
 # coverage and mutants, all on the patched RTL
 eco-function: eco-rtl eco-bench
-	signoff run signoff/witney_dan_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	  --out build/signoff/eco_function
+	signoff run $(SIGNOFF_ECO) --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out build/signoff/eco_function$(GRADE_SUFFIX)
 
 # The flag must come from DAC word m - 3. A model built with a lag of 2 or 4 words has to
 # fail the slot run against the patched RTL, on a DAC word, while the lag of 3 passes it.
-ECO_LAG_RUN := +test=clip_slots +seed=13 +period_ns=12.5
+ECO_LAG_RUN := +test=clip_slots +seed=13 +period_ns=$(CORE_PERIOD_NS)
 
 eco-lag-fails: eco-rtl eco-bench
 	$(call SIM_BENCH,$(ECO_LAG_DIR)/lag3,$(ECO_RTL_FILES) $(ECO_BENCH_FILES),,$(ECO_LAG_RUN))

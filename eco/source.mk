@@ -2,7 +2,7 @@
 
 ECO_BUILD ?= build/eco
 # The routed base that the ECO starts from (also set in flow/eco.mk)
-ECO_START ?= build/flow
+ECO_START ?= $(BUILD)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_LOGS := $(ECO_BUILD)/logs
 ECO_PATCH := eco/rtl.patch

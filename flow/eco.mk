@@ -1,7 +1,7 @@
 # Anti-windup ECO on the routed base database: logic edit, routing, finish, GDS, clock
 # report, scan shift and equivalence with the patched RTL
 
-ECO_START ?= build/flow
+ECO_START ?= $(BUILD)
 ECO_BUILD ?= build/eco
 ECO_LOGS ?= $(ECO_BUILD)/logs
 ECO_SYNTH_V ?= $(ECO_BUILD)/synth/synth.v
@@ -85,8 +85,8 @@ $(ECO_CLOCK_REPORT): $(ECO_DB) scripts/clock_report.tcl
 
 # Worst paths of the ECO database with the revision's own sign-off extraction, committed
 # under runs/ with this target as its generator (the base's are made by worst-paths)
-ECO_WORST_PATHS := runs/worst_paths_eco.txt
-ECO_SIGNOFF_PARASITICS := build/signoff/$(TOP)_eco/parasitics
+ECO_WORST_PATHS := runs/worst_paths_eco$(GRADE_SUFFIX).txt
+ECO_SIGNOFF_PARASITICS := build/signoff/$(TOP)_eco$(GRADE_SUFFIX)/parasitics
 
 eco-worst-paths: $(ECO_DB) scripts/worst_paths.tcl
 	mkdir -p $(ECO_BUILD)/reports/worst_paths
@@ -98,7 +98,7 @@ eco-worst-paths: $(ECO_DB) scripts/worst_paths.tcl
 
 # Slack of the change's paths in the revision, with its own sign-off extraction, committed
 # under runs/ with this target as its generator
-ECO_CHANGE_PATHS := runs/change_paths_eco.txt
+ECO_CHANGE_PATHS := runs/change_paths_eco$(GRADE_SUFFIX).txt
 
 .PHONY: eco-change-paths
 eco-change-paths: $(ECO_DB) scripts/change_paths.tcl
@@ -109,7 +109,7 @@ eco-change-paths: $(ECO_DB) scripts/change_paths.tcl
 	cat $(ECO_CHANGE_PATHS)
 
 eco-scan-shift: $(ECO_V)
-	SCAN_JOBS=$(THREADS) scripts/scan_shift.sh $(ECO_V)
+	SCAN_JOBS=$(THREADS) SCAN_BUILD=$(ECO_BUILD)/scan scripts/scan_shift.sh $(ECO_V)
 
 # eco-equiv proves ECO_NETLIST, which is the routed netlist unless given otherwise.
 eco: $(ECO_GDS) $(ECO_CLOCK_REPORT) eco-scan-shift eco-equiv

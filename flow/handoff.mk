@@ -7,7 +7,7 @@ HANDOFF_DB ?= $(FINAL_DB)
 HANDOFF_NETLIST ?= $(FINAL_V)
 HANDOFF_POWER_NETLIST ?= $(BUILD)/11_final_pg.v
 HANDOFF_GDS ?= $(FINAL_GDS)
-HANDOFF_ECO_BUILD ?= build/eco
+HANDOFF_ECO_BUILD ?= $(ECO_BUILD)
 HANDOFF_ECO = HANDOFF_BUILD=$(HANDOFF_ECO_BUILD) HANDOFF_DB=$(HANDOFF_ECO_BUILD)/12_eco.odb \
   HANDOFF_NETLIST=$(HANDOFF_ECO_BUILD)/12_eco.v HANDOFF_POWER_NETLIST=$(HANDOFF_ECO_BUILD)/12_eco_pg.v \
   HANDOFF_GDS=$(HANDOFF_ECO_BUILD)/$(TOP).gds
@@ -62,8 +62,8 @@ $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_DB) flow/handoff_spef.tcl $(SRAM_ANTENNA_LEF
 
 # Delivered constraints of each mode, with the port budgets' reference register found on
 # this layout at all three corners
-$(HANDOFF)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc constraints/witney_dan_io.sdc flow/handoff_sdc.tcl $(HANDOFF_DB) $(HANDOFF_SPEF) $(SRAM_LIBS) | $(HANDOFF)
-	MODE_SDC=$< IO_SDC=constraints/witney_dan_io.sdc CELL_LIB_DIR=$(CELL_LIB_DIR) HANDOFF_DIR=$(HANDOFF) \
+$(HANDOFF)/$(TOP)_%.sdc: constraints/$(TOP)$(GRADE_SUFFIX)_%.sdc constraints/witney_dan_io.sdc flow/handoff_sdc.tcl $(HANDOFF_DB) $(HANDOFF_SPEF) $(SRAM_LIBS) | $(HANDOFF)
+	MODE_SDC=$< SDC_OUT=$@ IO_SDC=constraints/witney_dan_io.sdc CELL_LIB_DIR=$(CELL_LIB_DIR) HANDOFF_DIR=$(HANDOFF) \
 	HANDOFF_DB=$(HANDOFF_DB) SRAM_LEFS="$(SRAM_ANTENNA_LEFS)" \
 	$(PNR_RUN) -log $(HANDOFF_LOGS)/handoff_sdc_$*.log flow/handoff_sdc.tcl > /dev/null
 	python3 scripts/check_flow_log.py $(HANDOFF_LOGS)/handoff_sdc_$*.log

@@ -70,6 +70,6 @@ foreach leftover {{^\s*source\M} {at_mean_arrival} {mean_clock_arrival}} {
   if {[regexp -line -- $leftover $mode_text line]} { error "the stand-alone copy still holds '$line'" }
 }
 
-set channel [open $handoff/[file tail $mode_sdc] w]
+set channel [open $::env(SDC_OUT) w]
 puts -nonewline $channel $mode_text
 close $channel

@@ -21,7 +21,7 @@ done
 [[ -f $1 ]] || { echo "SCAN FAIL: no netlist $1"; exit 1; }
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/scan
+build=$(realpath -m "${SCAN_BUILD:-$root/build/scan}")
 [[ $self_test -eq 1 ]] && build=$build/self_test
 [[ $four_state -eq 1 ]] && build=$build/four_state
 kit=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref

@@ -1,0 +1,22 @@
+# Witney-DAN functional mode, 100 MHz speed grade
+
+# clk_core
+create_clock -name clk_core -period 10.0 [get_ports clk_core]
+set_clock_uncertainty -setup 0.375 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# clk_cfg
+create_clock -name clk_cfg -period 40.0 [get_ports clk_cfg]
+set_clock_uncertainty -setup 1.2 [get_clocks clk_cfg]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_cfg]
+
+# Scan shifting is off in this mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# The reset synchronizers are in use in this mode.
+set_case_analysis 0 [get_ports test_mode]
+
+# Crossings and the reset release: one functional clk_core period of the 100 MHz grade
+set crossing_bound_ns 10.0
+
+source constraints/witney_dan_io.sdc
