@@ -53,12 +53,6 @@ module witney_dan_stream #(
   logic [1:0]  queue_tail;
   logic [2:0]  queue_count;
   logic        queue_empty;
-  logic        out_free;
-  logic        out_load;
-  logic        bypass;
-  logic        push;
-  logic        pop;
-  logic        sent_last;
 
   assign wr_slot = write_ptr[4:0];
   assign frame_pending = fetch_ptr != write_ptr;
@@ -121,14 +115,51 @@ module witney_dan_stream #(
     end
   end
 
-  // Queue and output register control
+  // Queue and output register control. frame_ready leaves little of the cycle inside the
+  // block, so every register that it steers gets its next value for both levels of
+  // frame_ready (gen_ready[0] low, gen_ready[1] high), and frame_ready picks one last.
   assign queue_empty = queue_count == 3'd0;
-  assign out_free = ~frame_valid | frame_ready;
-  assign out_load = out_free & (arrive | ~queue_empty);
-  assign bypass = out_free & arrive & queue_empty;
-  assign push = arrive & ~bypass;
-  assign pop = out_free & ~queue_empty;
-  assign sent_last = frame_valid & frame_ready & frame_last;
+
+  logic [1:0][2:0]  credit_next;
+  logic [1:0][2:0]  count_next;
+  logic [1:0][1:0]  head_next;
+  logic [1:0][1:0]  tail_next;
+  logic [1:0][5:0]  waiting_next;
+  logic [1:0]       valid_next;
+  logic [1:0]       last_next;
+  logic [1:0][31:0] data_next;
+  logic [31:0]      data_head;
+  logic             last_head;
+
+  // The word that the output register takes when it loads
+  assign data_head = queue_empty ? arrive_data : queue_data[queue_head];
+  assign last_head = queue_empty ? arrive_last : queue_last[queue_head];
+
+  for (genvar level = 0; level < 2; level++) begin : gen_ready
+    logic out_free;
+    logic out_load;
+    logic bypass;
+    logic push;
+    logic pop;
+    logic sent_last;
+
+    assign out_free = ~frame_valid | 1'(level);
+    assign out_load = out_free & (arrive | ~queue_empty);
+    assign bypass = out_free & arrive & queue_empty;
+    assign push = arrive & ~bypass;
+    assign pop = out_free & ~queue_empty;
+    assign sent_last = frame_valid & 1'(level) & frame_last;
+
+    assign credit_next[level] = credit_used + 3'(issue) - 3'(out_load);
+    assign count_next[level] = queue_count + 3'(push) - 3'(pop);
+    assign tail_next[level] = push ? queue_tail + 2'd1 : queue_tail;
+    assign head_next[level] = pop ? queue_head + 2'd1 : queue_head;
+    assign waiting_next[level] = (frame_commit == sent_last) ? frames_waiting
+                               : frame_commit ? frames_waiting + 6'd1 : frames_waiting - 6'd1;
+    assign valid_next[level] = out_free ? arrive | ~queue_empty : frame_valid;
+    assign data_next[level] = out_load ? data_head : frame_data;
+    assign last_next[level] = out_load ? last_head : frame_last;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -141,37 +172,26 @@ module witney_dan_stream #(
       frame_last <= 1'b0;
       frame_data <= 32'h0;
     end else begin
-      credit_used <= credit_used + 3'(issue) - 3'(out_load);
-      queue_count <= queue_count + 3'(push) - 3'(pop);
-
-      if (push) begin
-        queue_tail <= queue_tail + 2'd1;
-      end
-      if (pop) begin
-        queue_head <= queue_head + 2'd1;
-      end
-
-      if (frame_commit != sent_last) begin
-        frames_waiting <= frame_commit ? frames_waiting + 6'd1 : frames_waiting - 6'd1;
-      end
-
-      if (out_free) begin
-        frame_valid <= arrive | ~queue_empty;
-      end
-      if (out_load) begin
-        frame_data <= queue_empty ? arrive_data : queue_data[queue_head];
-        frame_last <= queue_empty ? arrive_last : queue_last[queue_head];
-      end
+      credit_used <= credit_next[frame_ready];
+      queue_count <= count_next[frame_ready];
+      queue_tail <= tail_next[frame_ready];
+      queue_head <= head_next[frame_ready];
+      frames_waiting <= waiting_next[frame_ready];
+      frame_valid <= valid_next[frame_ready];
+      frame_data <= data_next[frame_ready];
+      frame_last <= last_next[frame_ready];
     end
   end
 
-  // Queue storage, each entry clocked only when a word is pushed into it
+  // Queue storage. Every arriving word is written into the tail entry, which credits keep
+  // free, and the tail moves on only for a word that stays. The entry clock gates then
+  // do not wait for frame_ready, which has a short budget inside the block.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
     logic entry_clk;
 
     witney_dan_clock_gate u_entry_gate (
       .clk     (clk),
-      .enable  (push & (queue_tail == 2'(entry))),
+      .enable  (arrive & (queue_tail == 2'(entry))),
       .scan_en (scan_en),
       .gclk    (entry_clk)
     );
@@ -183,6 +203,10 @@ module witney_dan_stream #(
   end
 
   // The datapath drops a frame rather than commit a 33rd
+  logic sent_last;
+
+  assign sent_last = frame_valid & frame_ready & frame_last;
+
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n)
     frame_commit && !sent_last |-> frames_waiting != 6'd32);
