@@ -50,6 +50,10 @@ foreach bterm [$block getBTerms] {
       [$buffer findITerm X] connect $net
     }
     incr added
+  } elseif {[$buffer getMaster] ne $port_master} {
+    # Synthesis's input buffers are the smallest, and dont_touch would keep them so. A
+    # buf_1 on frame_ready took 0.21 ns of the 2.8 ns that the stream has inside the block.
+    $buffer swapMaster $port_master
   }
   set pin [$bterm getBBox]
   set master [$buffer getMaster]

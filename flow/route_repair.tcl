@@ -62,6 +62,12 @@ for {set round 1} {1} {incr round} {
   foreach object [enable_tree] { $object setDoNotTouch 1 }
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+  # Setup misses that detailed routing leaves are mended on the extracted wires, in the
+  # first round only, so that later rounds only clean up after it.
+  if {$round == 1} {
+    repair_setup $route(repair_setup_margin)
+  }
+
   # Only new and resized cells move in legalization.
   set held {}
   set changed_cells 0

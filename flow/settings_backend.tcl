@@ -176,6 +176,9 @@ set route(time_limit) 7200
 # wires (1.24 against 1.14 ns) and loads up to 3% above, so the repair keeps 15% and 10% in hand.
 set route(repair_slew_margin) 15
 set route(repair_cap_margin) 10
+# Setup repair on the routed wires aims this far above zero, because the flow's extraction
+# read 0.15 ns below sign-off's on the worst path of run 20 (+0.23 against +0.386 ns).
+set route(repair_setup_margin) 0.05
 # Nets that a round adds can be led round the south pin channel again. Four rounds
 # cleared the last of them, and two more are kept in reserve.
 set route(repair_rounds) 6
