@@ -41,39 +41,138 @@ proc feeds_logic {inst} {
   return 0
 }
 
-# clk_core flops go into columns west to east, one chain per column. Each chain runs up
-# the west half of its column and back down the east half, so it starts and ends near the south pins.
-proc order_column {flops} {
-  set centres [lmap inst $flops { lindex [centre $inst] 0 }]
-  set middle [lindex [lsort -integer $centres] [expr {[llength $centres] / 2}]]
-  set up {}
-  set down {}
-  foreach inst $flops {
-    lassign [centre $inst] x y
-    if {$x < $middle} { lappend up [list $y $inst] } else { lappend down [list $y $inst] }
+# Clock group of a flop: the clock gate or clock port that drives its clock pin through buffers
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set cell [$driver getInst]
+    if {[$cell findITerm GCLK] ne "NULL" || [$cell findITerm A] eq "NULL"} { return [$cell getName] }
+    set net [[$cell findITerm A] getNet]
   }
-  concat [lmap pair [lsort -integer -index 0 $up] { lindex $pair 1 }] \
-         [lmap pair [lsort -integer -decreasing -index 0 $down] { lindex $pair 1 }]
+  return [[lindex [$net getBTerms] 0] getName]
 }
-proc end_on_logic {chain} {
-  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-    set inst [lindex $chain $index]
-    if {[feeds_logic $inst]} {
-      return [concat [lreplace $chain $index $index] [list $inst]]
-    }
+proc pin_centre {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc gap_to {inst point} {
+  lassign [centre $inst] x y
+  expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}
+}
+proc nearest_flop {flops point} {
+  set best {}
+  foreach inst $flops {
+    set gap [gap_to $inst $point]
+    if {$best eq {} || $gap < [lindex $best 0]} { set best [list $gap $inst] }
   }
-  error "no flop of the chain feeds logic"
+  if {$best eq {}} { error "no flop is left to stand near the scan pins" }
+  return [lindex $best 1]
+}
+proc without {flops inst} { lsearch -all -inline -exact -not $flops $inst }
+
+# Flops at the scan pins. Each chain starts on a flop next to its scan_in and ends on one next
+# to its scan_out, so the long way out to its column lies between two flops and not in the port
+# budgets. A chain starts on an ungated flop, the earliest clock, to give scan_in its hold margin.
+set dbu [$block getDbUnitsPerMicron]
+set free_core [lmap inst $core_flops { if {[clock_group $inst] eq "clk_core"} { set inst } else continue }]
+set firsts {}
+set lasts {}
+for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+  set pool [expr {$chain == $scan(cfg_chain) ? $cfg_flops : $core_flops}]
+  set first [nearest_flop [expr {$chain == $scan(cfg_chain) ? $pool : $free_core}] [pin_centre "scan_in\[$chain\]"]]
+  set pool [without $pool $first]
+  set free_core [without $free_core $first]
+  set last [nearest_flop [lmap inst $pool { if {[feeds_logic $inst]} { set inst } else continue }] [pin_centre "scan_out\[$chain\]"]]
+  set pool [without $pool $last]
+  set free_core [without $free_core $last]
+  if {$chain == $scan(cfg_chain)} { set cfg_flops $pool } else { set core_flops $pool }
+  lappend firsts $first
+  lappend lasts $last
 }
 
+# Inside a column the chain runs up the west half and back down the east half, and this path
+# is cut into bands. In each band the flops go by clock group, groups in order of place, so
+# that a stitch joins two flops of one clock gate wherever it can. Flops behind different
+# gates, or a gate and the free clock, see the tree's skew between them, and those stitches
+# took most of the hold delay cells. A band starts with the group that ended the band before
+# it, and the ungated flops go last, so that they run on into the next band.
+# Every other group runs back down its band, so the chain does not jump back to the bottom
+# of the band at each group. In the bottom band those jumps added nets to the crowded south channel.
+proc order_column {flops} {
+  set band [expr {round($::scan(band) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set centres [lmap inst $flops { lindex [centre $inst] 0 }]
+  set middle [lindex [lsort -integer $centres] [expr {[llength $centres] / 2}]]
+  set top [tcl::mathfunc::max {*}[lmap inst $flops { lindex [centre $inst] 1 }]]
+  set bands [dict create]
+  foreach inst $flops {
+    lassign [centre $inst] x y
+    set along [expr {$x < $middle ? $y : 2 * $top - $y}]
+    dict lappend bands [expr {$along / $band}] [list $along $inst [clock_group $inst]]
+  }
+  set order {}
+  set previous {}
+  set reverse 0
+  foreach index [lsort -integer [dict keys $bands]] {
+    set groups [dict create]
+    foreach flop [lsort -integer -index 0 [dict get $bands $index]] { dict lappend groups [lindex $flop 2] $flop }
+    set places {}
+    dict for {group members} $groups {
+      set mean [expr {[tcl::mathop::+ {*}[lmap flop $members { lindex $flop 0 }]] / [llength $members]}]
+      if {$group eq $previous} {
+        set rank 0
+      } elseif {[string match clk_* $group]} {
+        set rank 2
+      } else {
+        set rank 1
+      }
+      lappend places [list $rank $mean $group]
+    }
+    foreach place [lsort -integer -index 0 [lsort -integer -index 1 $places]] {
+      set group [lindex $place 2]
+      set members [lmap flop [dict get $groups $group] { lindex $flop 1 }]
+      if {$reverse} { set members [lreverse $members] }
+      lappend order {*}$members
+      set reverse [expr {!$reverse}]
+      set previous $group
+    }
+  }
+  return $order
+}
+
+# clk_core flops go into columns west to east, one chain per column
 set core_chains [expr {$scan(chains) - 1}]
 set by_x [lsort -integer -index 0 [lmap inst $core_flops { list [lindex [centre $inst] 0] $inst }]]
 set per_chain [expr {int(ceil([llength $by_x] / double($core_chains)))}]
 set chains {}
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set column [lmap pair [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] { lindex $pair 1 }]
-  lappend chains [end_on_logic [order_column $column]]
+for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+  if {$chain == $scan(cfg_chain)} {
+    set middle $cfg_flops
+  } else {
+    set column [expr {$chain < $scan(cfg_chain) ? $chain : $chain - 1}]
+    set middle [lmap pair [lrange $by_x [expr {$column * $per_chain}] [expr {($column + 1) * $per_chain - 1}]] { lindex $pair 1 }]
+  }
+  lappend chains [concat [list [lindex $firsts $chain]] [order_column $middle] [list [lindex $lasts $chain]]]
 }
-set chains [linsert $chains $scan(cfg_chain) [end_on_logic [order_column $cfg_flops]]]
+
+# Stitch length and clock group changes along each chain
+for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+  set flops [lindex $chains $chain]
+  set length 0
+  set changes 0
+  set point [pin_centre "scan_in\[$chain\]"]
+  set group {}
+  foreach inst $flops {
+    set length [expr {$length + [gap_to $inst $point]}]
+    set point [centre $inst]
+    set next [clock_group $inst]
+    if {$group ne {} && $next ne $group} { incr changes }
+    set group $next
+  }
+  puts [format "Scan: chain %d runs %.0f um of stitches, %d clock group changes, %.1f um from scan_in to the first flop, %.1f um from the last flop to scan_out" \
+    $chain [expr {double($length) / $dbu}] $changes \
+    [expr {double([gap_to [lindex $flops 0] [pin_centre "scan_in\[$chain\]"]]) / $dbu}] \
+    [expr {double([gap_to [lindex $flops end] [pin_centre "scan_out\[$chain\]"]]) / $dbu}]]
+}
 
 # Stitching: scan_in to the first flop, each flop to the next, the last to the scan_out buffer
 proc port_net {name} {

@@ -69,6 +69,9 @@ set place(max_layer) met4
 set scan(chains) 8
 # Chain 7 holds the clk_cfg flops, chains 0 to 6 the clk_core flops.
 set scan(cfg_chain) 7
+# Bands of the path through a column, in um, inside which flops are grouped by clock gate.
+# About half a column wide, so a group's stitches stay within a square of that size.
+set scan(band) 200.0
 # Each scan_in port gets one buffer, as every other input has from synthesis.
 set scan(port_buffer) sky130_fd_sc_hd__buf_2
 # scan_en reaches every flop, so it gets a tree of buffers with this fanout at most.
