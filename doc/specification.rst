@@ -55,6 +55,63 @@ load a few times per window or only on register writes sit behind gates of
 their own too: the frame buffer's read register, the table's write data and
 the four entries of the frame stream's queue.
 
+Speed grades
+------------
+
+The engine comes in two speed grades from one RTL and one testbench. The
+80 MHz grade is the one described above. The 100 MHz grade runs ``clk_core``
+at 10 ns for an ADC at 25 MSPS, still one sample every fourth cycle, so every
+figure counted in cycles stays the same (latency at most 13 cycles, four
+cycles per sample). Each grade is its own implementation, with its own
+constraints, layout, anti-windup revision and hand-off views, and either one
+drops into the same place on the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 80 MHz grade
+     - 100 MHz grade
+   * - ``clk_core`` period
+     - 12.5 ns
+     - 10.0 ns
+   * - Uncertainty, setup and hold
+     - 375 ps and 50 ps
+     - 375 ps and 50 ps
+   * - ADC, DAC and frame stream budgets outside the block
+     - 4.4 ns, 5.0 ns and 6.8 ns
+     - 4.4 ns, 5.0 ns and 6.8 ns
+   * - Time left inside the block on the frame stream
+     - about 5.3 ns
+     - about 2.8 ns
+   * - Crossings and reset release
+     - 12.5 ns
+     - 10.0 ns
+   * - Table and frame buffer power for the drop analysis
+     - 5 mW and 1 mW
+     - 6.25 mW and 1.25 mW
+   * - Power on the workload, slow corner
+     - at most 89.0 mW
+     - at most 111.0 mW
+   * - Latency, ADC pin to DAC pin
+     - at most 13 cycles (162.5 ns)
+     - at most 13 cycles (130 ns)
+
+The external budgets stay in ns because they are set by the neighbours'
+clock-to-output times and by the wires across the chip, and neither gets
+faster with our clock. The frame stream therefore loses the whole 2.5 ns of
+the shorter period inside the block. The SRAMs spend a fixed energy per
+clocked edge, so their power and the drop that it causes scale with the
+clock, as does the power goal. ``clk_cfg`` and scan shift keep 40 ns and
+20 MHz in both grades.
+
+Both grades keep the outline, the ports, the pin order and the met5 strap
+pitch and offset, so the chip sees the same block. Macros may move inside the
+outline in one grade only where a timing report gives the reason. A change
+that the 100 MHz grade needs in the RTL goes into both grades, and both are
+built and signed off again from the same commit. The build selects the grade
+with ``GRADE=80`` (the default) or ``GRADE=100``.
+
 Sample timing
 -------------
 
@@ -655,3 +712,15 @@ lane's carrier products came out in another form than the routed base's, which
 sign-off's equivalence of the revision could not decide. The netlist is still
 written flat, under the same names. From the same RTL, synthesis now gives
 36,157 cells (7,833 flops) and 378,049 um2 of standard cells.
+
+The freeze was reopened for the 100 MHz grade, in the frame stream alone. The
+first trial of that grade (synthesis at 10 ns, placed, routed) missed by
+1.13 ns from the ``frame_ready`` pin to the clock gate enables of the
+stream's queue entries, through the output register's free flag and the
+bypass, and frame_ready has only about 2.8 ns inside the block at that clock.
+Commit 056da61 writes every arriving word into the tail entry, which the
+credits keep free, so the entry gates no longer wait for ``frame_ready``, and
+builds the next state of each register that ``frame_ready`` steers for both
+of its levels, so that it selects last. Function, interface, latency, cycles
+per sample and the outline are unchanged, and the 80 MHz grade takes the same
+RTL. Synthesis also builds at high effort from then on, in both grades.
