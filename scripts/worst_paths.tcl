@@ -58,8 +58,8 @@ set structures {
   {u_output\.carry_} {u_output\.(dac_|nuller_clip|carrier_clip)} "output sums: the four carried lane sums and the rounding half, then saturation into the DAC register"
   {} {u_decimator\.gen_channel.*value_} "decimator sum: the window-start select of the rounding half or the running sum, then the 40-bit add"
   {u_synth\.(carrier|nuller)_sum} {u_output\.carry_} "lane sum carried to the east edge, wire and buffers only"
-  {u_cfg_front\.} {} "register port crossing from the clk_cfg front into the core (12.5 ns bound)"
-  {u_cfg_core\.} {u_cfg_front\.} "acknowledge and held read data back to the clk_cfg front (12.5 ns bound)"
+  {u_cfg_front\.} {} "register port crossing from the clk_cfg front into the core (one clk_core period bound)"
+  {u_cfg_core\.} {u_cfg_front\.} "acknowledge and held read data back to the clk_cfg front (one clk_core period bound)"
 }
 set units {
   u_timebase "timebase" u_window "window sequencer" u_regs "register file" u_stream "frame stream"
@@ -165,6 +165,20 @@ section $channel "Setup, integrator step (each lane's u_integrator amplitude and
   -path_delay max -scenes func_slow -to [get_cells {*u_integrator.amplitude_* *u_integrator.gen_channel*value_*}]
 section $channel "Setup, output sums (u_output DAC and nuller clip registers), slow corner" 1 \
   -path_delay max -scenes func_slow -to [get_cells {*u_output.dac_nuller* *u_output.dac_carrier* *u_output.nuller_clip*}]
+section $channel "Setup, decimator sums (each lane's u_decimator channel sum registers), slow corner" 1 \
+  -path_delay max -scenes func_slow -to [get_cells {*u_decimator.gen_channel*value_*}]
+section $channel "Setup, frame stream ready (from the frame_ready pin), slow corner" 1 \
+  -path_delay max -scenes func_slow -from [get_ports frame_ready]
+section $channel "Setup, lane synthesis unit (each lane's u_synth registers), slow corner" 1 \
+  -path_delay max -scenes func_slow -to [get_cells {*u_synth.*}]
+section $channel "Setup, table read (each lane's u_table sine and cosine registers), slow corner" 1 \
+  -path_delay max -scenes func_slow -to [get_cells {*u_table.carrier_cos* *u_table.carrier_sin* *u_table.nuller_cos* *u_table.nuller_sin*}]
+section $channel "Setup, table values into the demodulator (from each lane's u_table sine and cosine registers), slow corner" 1 \
+  -path_delay max -scenes func_slow -from [get_cells {*u_table.carrier_cos* *u_table.carrier_sin* *u_table.nuller_cos* *u_table.nuller_sin*}]
+section $channel "Setup, ADC input (from the adc pins), slow corner" 1 \
+  -path_delay max -scenes func_slow -from [get_ports {adc_data[*] adc_valid}]
+section $channel "Setup, outputs to the frame stream, DAC and scan pins, slow corner" 1 \
+  -path_delay max -scenes func_slow -to [get_ports {frame_data[*] frame_valid frame_last dac_* scan_out[*]}]
 close $channel
 
 # Full reports of the same searches
