@@ -605,6 +605,17 @@ with pins keeps a routing channel. The ADC input sits at the west end of the
 band, the output sums and DAC registers at the east end, and the register
 port and frame stream in the south channel.
 
+The 100 MHz grade keeps this floorplan, macro order included. Its paths were
+read by class on the trial layouts before anything moved. The frame stream's
+registers already stand in the row strip below the south macros, within
+about 500 um of the frame pins, and their paths lose their time to the clock
+tree's derates rather than to wire (runs/runs.rst, Release 1.4). Holding them
+in a box over the frame pins made the stream ready path 0.08 ns worse after
+the clock tree, so that box was left out. The ADC input registers and the DAC
+registers keep more than 0.6 ns at 100 MHz where they stand, and the table
+read and the table values into the demodulator keep more than 0.4 ns, so no
+timing report asks for a macro to move.
+
 Channels and south pins
 ~~~~~~~~~~~~~~~~~~~~~~~
 
