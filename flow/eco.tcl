@@ -110,7 +110,7 @@ proc spare_group {inst} {
 # met1 and met2 clear while the base was routed (the specification's Spare cells).
 set eco_cells {}
 set used {}
-proc take_spare {function point {group ""}} {
+proc take_spare {function point {group ""} {span {}}} {
   set function [string map {clkbuf buf clkinv inv} $function]
   set candidates {}
   foreach kind [list $function clk$function] {
@@ -121,9 +121,18 @@ proc take_spare {function point {group ""}} {
     if {[dict exists $::used $inst] || ![is_free $inst]} continue
     set cost [distance [centre $inst] $point]
     if {$group ne "" && [spare_group $inst] ne $group} { set cost [expr {$cost + 1e12}] }
+    # A repeater goes to the spare whose longer wire, to the driver or to the loads, is the
+    # shortest, and only where that wire is shorter than the one that it splits.
+    if {[llength $span]} {
+      lassign $span from aim
+      set longer [expr {max([distance [centre $inst] $from], [distance [centre $inst] $aim])}]
+      if {$longer >= [distance $from $aim]} continue
+      set cost [expr {1e3 * $longer + $cost}]
+    }
     lappend ranked [list $cost [$inst getName] $inst]
   }
   if {![llength $ranked]} {
+    if {[llength $span]} { return "" }
     error "no free $function spare [expr {$group ne "" ? "in or beyond group $group" : ""}]"
   }
   set inst [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
@@ -419,8 +428,9 @@ proc carries_upper {net} {
 }
 proc micron {value} { expr {round($value * $::dbu)} }
 set buffers_used 0
-proc insert_buffer {net loads point label} {
-  set buffer [take_spare buf $point]
+proc insert_buffer {net loads point label {span {}}} {
+  set buffer [take_spare buf $point "" $span]
+  if {$buffer eq ""} { return "" }
   set out [new_net "${::eco(prefix)}_buffered_$::buffers_used"]
   incr ::buffers_used
   wire $buffer A $net
@@ -479,10 +489,12 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
   }
 }
 
+set unsplit {}
 for {set round 1} {$round <= $eco(repair_rounds) * 10} {incr round} {
   set inserted 0
   foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [changed_nets $before]] {
     if {[dict exists $nets_before [$net getId]] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[dict exists $unsplit [$net getId]]} continue
     set driver [net_driver $net]
     if {$driver eq "NULL"} continue
     set from [centre [$driver getInst]]
@@ -508,7 +520,13 @@ for {set round 1} {$round <= $eco(repair_rounds) * 10} {incr round} {
     set fraction [expr {($gap - $step) / double($gap)}]
     set point [list [expr {round([lindex $from 0] + ([lindex $aim 0] - [lindex $from 0]) * $fraction)}] \
                     [expr {round([lindex $from 1] + ([lindex $aim 1] - [lindex $from 1]) * $fraction)}]]
-    insert_buffer $net $cluster $point "repeater"
+    if {[insert_buffer $net $cluster $point "repeater" [list $from $aim]] eq ""} {
+      # No free spare shortens it: the design-rule pass below judges the net as it is.
+      puts [format "ECO: repeater, no free spare shortens %s (%.0f um to its far loads)" \
+        [plain_name [$net getName]] [expr {$gap / double($::dbu)}]]
+      dict set unsplit [$net getId] 1
+      continue
+    }
     incr inserted
   }
   if {!$inserted} break
