@@ -162,6 +162,34 @@ proc wire {inst pin net} {
   $iterm connect $net
   foreach object $held { $object setDoNotTouch 1 }
 }
+# A pin whose centre lies under met1 of its old net, where that net carries met4, is not
+# handed to another net: the splice keeps such met1 where the old met4 joins the net only
+# through it, and the pin's new net would find no way in.
+proc covered_pin {iterm net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  set upper 0
+  set over 0
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      if {[[[$shape getTechVia] getTopLayer] getName] in $::eco(held_layers)} { set upper 1 }
+      continue
+    }
+    set layer [[$shape getTechLayer] getName]
+    if {$layer in $::eco(held_layers)} { set upper 1 }
+    if {$layer eq "met1" && [$shape xMin] <= $x && [$shape xMax] >= $x && [$shape yMin] <= $y && [$shape yMax] >= $y} {
+      set over 1
+    }
+  }
+  expr {$upper && $over}
+}
+
 proc move_load {iterm net} {
   set old [$iterm getNet]
   set held {}
@@ -353,6 +381,36 @@ foreach lane $lanes {
       set side [lindex $step 3]
       if {![dict exists $copies "$key,$side"]} { error "no $side copy of [plain_name $key]" }
       set target [dict get $copies "$key,$side"]
+      # A logic gate whose input lies under its old net's met1 stays as it is, loads and all,
+      # and a clone on the new term takes over its loads, where a spare of its function is
+      # free. Buffers and inverters are left to move, because the repeaters need the spare
+      # buffers, and the route pass tries their neighbours.
+      set function [cell_function [[[$iterm getInst] getMaster] getName]]
+      if {$target ne $net && $function ni {buf inv clkbuf clkinv} && [covered_pin $iterm $net]
+          && ![catch {take_spare $function [centre [$iterm getInst]]} clone]} {
+        set inst [$iterm getInst]
+        set output [output_net $inst]
+        set clone_net [new_net "${eco(prefix)}_${group}_moved_[$output getName]"]
+        foreach pin [$inst getITerms] {
+          if {[$pin getNet] eq "NULL" || [[$pin getNet] getSigType] in {POWER GROUND}} continue
+          set name [[$pin getMTerm] getName]
+          if {[$clone findITerm $name] eq "NULL"} { error "the clone [$clone getName] has no pin $name" }
+          if {$pin eq $iterm} {
+            wire $clone $name $target
+          } elseif {[$pin isOutputSignal]} {
+            wire $clone $name $clone_net
+          } else {
+            wire $clone $name [$pin getNet]
+          }
+        }
+        foreach load [$output getITerms] {
+          if {[$load isInputSignal]} { move_load $load $clone_net }
+        }
+        puts "ECO: lane $lane hold term, [plain_name [$inst getName]]/[[$iterm getMTerm] getName] lies under\
+          met1 of [plain_name [$net getName]], so a clone takes its loads"
+        incr clones
+        continue
+      }
       if {$target ne $net} {
         move_load $iterm $target
         incr moved
@@ -364,10 +422,19 @@ foreach lane $lanes {
     set output [output_net $inst]
     if {![dict exists $copies "$key,$owner"]} { error "no $owner copy of [plain_name $key]" }
     set target [dict get $copies "$key,$owner"]
-    if {$target ne $net} { move_load $iterm $target }
+    # A gate whose input lies under its old net's met1 keeps it, and its own side takes a
+    # clone too.
+    set clone_owner [expr {$target ne $net && [covered_pin $iterm $net]}]
+    if {$clone_owner} {
+      puts "ECO: lane $lane hold term, [plain_name [$inst getName]]/[[$iterm getMTerm] getName] lies under\
+        met1 of [plain_name [$net getName]], so its $owner side is a clone"
+      if {$owner ni $components} { lappend components $owner }
+    } elseif {$target ne $net} {
+      move_load $iterm $target
+    }
     dict set copies "[$output getName],$owner" $output
     foreach side $components {
-      if {$side eq $owner} continue
+      if {$side eq $owner && !$clone_owner} continue
       set clone [take_spare [cell_function [[$inst getMaster] getName]] [centre $inst]]
       set clone_net [new_net "${eco(prefix)}_${group}_${side}_[$output getName]"]
       foreach pin [$inst getITerms] {

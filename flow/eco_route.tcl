@@ -344,6 +344,7 @@ if {$pass eq "trim"} {
     lappend branches [list [$branch_net getName] [[dict get $item net] getName]]
   }
   set tries 0
+  set reopened {}
   while 1 {
     # Anchors of the present try, and the held nets with their pins freed
     foreach item $items {
@@ -412,7 +413,23 @@ if {$pass eq "trim"} {
       $anchor connect [dict get $item net]
       dict incr item try
       if {[dict get $item try] >= [llength [dict get $item anchors]]} {
-        error "no old pin of [[dict get $item net] getName] can be reached for its branch"
+        # Every old pin was blocked: the held neighbours without met4 of all of them are
+        # routed again with the change, and the branch starts over from its nearest old pin.
+        if {[dict exists $reopened [[dict get $item net] getName]]} {
+          error "no old pin of [[dict get $item net] getName] can be reached for its branch"
+        }
+        dict set reopened [[dict get $item net] getName] 1
+        set anchor_pins [lmap old [dict get $item anchors] { string cat [[$old getInst] getName] / [[$old getMTerm] getName] }]
+        set released [release_near $anchor_pins]
+        if {![llength $released]} {
+          error "no old pin of [[dict get $item net] getName] can be reached for its branch, and no held net beside them can be routed again"
+        }
+        puts "ECO route: no old pin of [plain_name [[dict get $item net] getName]] could be reached;\
+          [join [lmap net $released { plain_name [$net getName] }] {, }] beside them routed again"
+        dict set item try 0
+        foreach net $routed {
+          if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
       }
       lset items $index $item
       set found 1
