@@ -80,6 +80,81 @@ and chain 7 on ``clk_cfg``. In shift mode ``scan_en`` and ``test_mode`` are
 1 and both clocks run at 20 MHz. ``test_mode`` bypasses the reset
 synchronizers, so the reset pins act on the flops directly.
 
+Speed grades
+------------
+
+The engine comes in two speed grades, with ``clk_core`` at 80 MHz (12.5 ns)
+or at 100 MHz (10 ns, for an ADC at 25 MSPS). Both are built from the same
+RTL and have the same outline, ports, pin order, pin positions and met5
+straps, so the chip's floorplan, routing and power grid take either one
+unchanged. Each grade has its own layout, netlist, timing views and SDC, and
+each comes in both revisions, so the chip chooses one of four deliveries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Revision
+     - Sign-off level
+     - Hand-off folder
+   * - 80 MHz
+     - base
+     - ``witney_dan``
+     - ``build/flow/handoff``
+   * - 80 MHz
+     - anti-windup
+     - ``witney_dan_eco``
+     - ``build/eco/handoff``
+   * - 100 MHz
+     - base
+     - ``witney_dan_100``
+     - ``build/flow100/handoff``
+   * - 100 MHz
+     - anti-windup
+     - ``witney_dan_eco_100``
+     - ``build/eco100/handoff``
+
+The file names inside each folder are the same (``witney_dan.gds``,
+``witney_dan_func.sdc`` and so on), and the top module is ``witney_dan`` in
+all four. The chip takes the grade by its views and the revision by its
+metal masks, as under `Revisions`_: the two revisions of one grade share
+every layer below the contact to met1, but the two grades share none, since
+each grade has its own placement. ``make handoff GRADE=100`` writes the
+100 MHz grade's views, and ``make handoff`` the 80 MHz grade's.
+
+The port budgets outside the engine are the same in ns in both grades (see
+`Timing at the ports`_), because they are the neighbours' and the chip's
+wires. At 100 MHz the frame stream keeps about 2.8 ns inside the engine in
+each direction, so the chip must meet the 6.8 ns budget at the frame stream's
+neighbour exactly as at 80 MHz. The crossings and the reset release are
+bounded by one ``clk_core`` period, 10 ns in the 100 MHz grade. The 100 MHz
+grade draws more power, about in proportion to the clock, so the chip's
+power budget and grid should take that grade's figures where it may be
+used.
+
+The base revision of each grade was signed off from one commit in runs 30
+and 31 (runs/runs.rst, Release 1.4). Its figures, from sign-off and the
+project's clock report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 80 MHz base, run 30
+     - 100 MHz base, run 31
+   * - ``clk_core`` latency (skew), ss_100C_1v60
+     - 3.351 to 3.622 ns (271 ps)
+     - 3.200 to 3.610 ns (409 ps)
+   * - Power, whole workload
+     - 79.8 mW (estimate)
+     - 100.4 mW (estimate)
+   * - Static IR drop, worst rail
+     - 0.13% (2.1 mV, estimate)
+     - 0.16% (2.6 mV, estimate)
+
+The anti-windup revisions of this RTL are not yet signed off in either grade,
+so release 1.3's figures below remain those of a delivered pair.
+
 Timing at the ports
 -------------------
 

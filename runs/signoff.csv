@@ -2,20 +2,20 @@ name,figure,value
 witney_dan,bench_cycles,9596
 witney_dan,bench_dac_words,2399
 witney_dan,bench_latency_cycles,11
-witney_dan,cell_area_um2,510318
+witney_dan,cell_area_um2,505093
 witney_dan,core_area_um2,4.93146e+06
 witney_dan,cycles_per_sample,4
 witney_dan,die_area_um2,4.98171e+06
-witney_dan,excepted_endpoints,12136
+witney_dan,excepted_endpoints,12138
 witney_dan,exceptions,10
-witney_dan,hold_slack_ns,0.136012
+witney_dan,hold_slack_ns,0.1356
 witney_dan,max_delays_ns,12.5
 witney_dan,period_ns,12.5
-witney_dan,power_mw,80.7473
-witney_dan,setup_slack_ns,0.386465
-witney_dan,synth_cells,36157
-witney_dan,timed_endpoints,35022
-witney_dan,wire_length_um,3.41431e+06
+witney_dan,power_mw,79.8362
+witney_dan,setup_slack_ns,0.719494
+witney_dan,synth_cells,35051
+witney_dan,timed_endpoints,35023
+witney_dan,wire_length_um,3.37504e+06
 witney_dan_eco,bench_cycles,9596
 witney_dan_eco,bench_dac_words,2399
 witney_dan_eco,bench_latency_cycles,11
@@ -34,3 +34,20 @@ witney_dan_eco,setup_slack_ns,0.384012
 witney_dan_eco,synth_cells,36312
 witney_dan_eco,timed_endpoints,35046
 witney_dan_eco,wire_length_um,3.43525e+06
+witney_dan_100,bench_cycles,9596
+witney_dan_100,bench_dac_words,2399
+witney_dan_100,bench_latency_cycles,11
+witney_dan_100,cell_area_um2,522058
+witney_dan_100,core_area_um2,4.93146e+06
+witney_dan_100,cycles_per_sample,4
+witney_dan_100,die_area_um2,4.98171e+06
+witney_dan_100,excepted_endpoints,12144
+witney_dan_100,exceptions,10
+witney_dan_100,hold_slack_ns,0.129156
+witney_dan_100,max_delays_ns,10
+witney_dan_100,period_ns,10
+witney_dan_100,power_mw,100.443
+witney_dan_100,setup_slack_ns,0.055548
+witney_dan_100,synth_cells,38232
+witney_dan_100,timed_endpoints,35026
+witney_dan_100,wire_length_um,3.45412e+06

@@ -2,23 +2,58 @@
 
 Witney-DAN is the digital active nulling engine for one SQUID of a
 frequency-multiplexed bolometer readout chip, in sky130 (sky130_fd_sc_hd). It
-takes one 14-bit ADC sample every fourth cycle of an 80 MHz clock, demodulates
+takes one 14-bit ADC sample every fourth cycle of its core clock, demodulates
 it at each of 16 channel carriers (four lanes of four channels), integrates
 the error into a nuller amplitude per channel, and sends two 16-bit DAC words
 per sample: the carrier comb and the nuller comb. Decimated amplitudes leave
 through a 32-bit frame stream, and a four-phase register port on a separate
 25 MHz clock configures the engine. The block is closed flat with eight SRAMs
-(a sine table and a frame buffer per lane).
+(a sine table and a frame buffer per lane). It comes in two speed grades from
+one RTL, with the core clock at 80 MHz (20 MSPS) or at 100 MHz (25 MSPS), in
+the same outline with the same pins (the specification's Speed grades
+section).
 
-![Routed layout: tables and frame buffers in two alternating rows, lanes in the band between](doc/layout.png)
+![Routed layout of the 80 MHz grade: tables and frame buffers in two alternating rows, lanes in the band between](doc/layout.png)
 
-The picture is the routed layout of the base revision in run 20, made by
-`make readme-picture` from the final DEF. It
-shows the eight macros, the standard-cell rows in two shades (N and FS) and the
-signal wires on met2 (blue), met3 (green) and met4 (orange). The power grid is
-left out because it would cover every wire at this scale.
+![Routed layout of the 100 MHz grade, in the same outline and floorplan](doc/layout_100.png)
+
+The pictures are the routed layouts of the base revision of the 80 MHz grade
+in run 30 and of the 100 MHz grade in run 31, made by `make readme-picture`
+and `make readme-picture GRADE=100` from the final DEFs. They show the eight
+macros, the standard-cell rows in two shades (N and FS) and the signal wires on
+met2 (blue), met3 (green) and met4 (orange). The power grid is left out
+because it would cover every wire at this scale.
 
 ## Targets and results
+
+Release 1.3 (run 20, below) is the signed-off release of both revisions at
+80 MHz. This tree adds the 100 MHz grade and changes the frame stream's RTL
+for it, which both grades take. From commit 3fcfbcc, runs 30 and 31 signed off
+the base revision of each grade. The anti-windup revision of neither grade is
+signed off on this RTL, so release 1.4 is not made (see Status).
+
+| Target | Limit, 80 MHz / 100 MHz | 80 MHz base, run 30 | 100 MHz base, run 31 |
+|---|---|---|---|
+| Setup, func and shift, three corners | slack not negative at 12.5 / 10 ns | +0.719 ns | +0.056 ns |
+| Hold, func and shift, three corners | slack not negative | +0.136 ns | +0.129 ns |
+| Power on the workload at ss_100C_1v60 | at most 89.0 / 111.0 mW | 79.8 mW | 100.4 mW |
+| Power with the engine running (the measuring window), reported beside it | - | 91.7 mW | 116.9 mW |
+| Latency, ADC pin to DAC pin | at most 13 cycles | 11 cycles (137.5 ns) | 11 cycles (110 ns) |
+| Cycles per sample | at most 4.0 | 4.0 | 4.0 |
+| Static IR drop, each rail | at most 2% (tables at 5 / 6.25 mW) | 0.13% (2.1 mV) | 0.16% (2.6 mV) |
+| Slew, capacitance, fanout, port buffers, clocks at port registers | sign-off's limits | all met | all met |
+| DRC, LVS, antennas, routing | clean | clean | clean |
+| Cells after synthesis, standard cell area | about 35,000 planned | 35,051, 505,093 um2 | 38,232, 522,060 um2 |
+| Hold delay cells | - | 161 | 246 |
+| `clk_core` insertion at ss (skew) | - | 3.35 to 3.62 ns (271 ps) | 3.20 to 3.61 ns (409 ps) |
+| Outline | 4.97 to 4.99 mm2 | 2,733.6 x 1,822.4 um | the same |
+
+The 100 MHz grade's worst path runs from the `frame_ready` pin to the stream's
+data register, which has about 2.8 ns inside the block at that clock.
+runs/runs.rst (Release 1.4) gives the trial, each path class before and
+after, and each change that closed it.
+
+### Release 1.3, 80 MHz
 
 Two revisions are delivered: the base (`witney_dan`) and the anti-windup
 revision (`witney_dan_eco`), a metal-only change of the base made by a
@@ -110,6 +145,33 @@ um2 (505,086).
 
 ## Status
 
+Release 1.4, a 100 MHz speed grade of both revisions beside the 80 MHz grade,
+is not made. Release 1.3 (commit 6e76637) stays the signed-off release, and
+its commit still builds and signs off as it did.
+
+On this tree, both grades build from one RTL and one bench, chosen by `GRADE`
+(`make signoff GRADE=100` runs the 100 MHz grade alone, in build/flow100 and
+build/eco100, against signoff/witney_dan_100.toml and
+signoff/witney_dan_eco_100.toml). Runs 30 and 31 (`make signoff
+SIGNOFF_FLAGS=--record THREADS=7` for each grade, side by side, each on a
+clean checkout of commit 3fcfbcc) gave SIGNOFF PASS on the base of each grade,
+`witney_dan` (29 checks) and `witney_dan_100` (29 checks), with the project's
+own checks passing on both. The 100 MHz base meets 10 ns with +0.056 ns of
+setup slack at sign-off. In both runs the anti-windup ECO's edit then stopped
+with no free buffer spare, so `witney_dan_eco` and `witney_dan_eco_100` have
+no sign-off on this RTL. The ECO scripts have been changed since (runs 32 to
+34 in runs/runs.rst): on run 31's build the 100 MHz revision's ECO now runs
+through routing, finish, scan shift and equivalence, and on run 30's build the
+80 MHz revision's finish stops on one antenna violation of a trimmed net. No
+run has yet built both revisions of both grades from one commit, and no
+release run was made.
+
+The hold delay cells are down to 161 (80 MHz) and 246 (100 MHz) from 471 in
+run 20, with the scan chains ordered by clock-gate group. `make handoff-revision`
+wrote the base revision's views of each grade from runs 30 and 31's builds.
+
+The sections below describe release 1.3.
+
 Release 1.3 is commit 6e76637 (run 20): the anti-windup revision is a
 metal-only change of the base, built from the base's spares, and both
 revisions are signed off at the power goal, 80.7 mW (base) and 81.0 mW
@@ -148,6 +210,8 @@ Releases:
 | 1.2 | power recovery to 79.8 and 79.9 mW: clock gates on the SRAM ports and idle register banks, less buffering by layout, the lane's synthesis unit built once | run 18, on commit 8c6c87c; release runs from a checkout of commit 161ee9b (runs/release_1.2.txt) | fd14096 |
 | 1.3 | the anti-windup revision as a metal-only change: a spare plan of 1,041 cells in the base, the ECO built from spares alone (masks mcon to met3), the mask list, running power | run 20, on commit 35058ab; release runs from a checkout of commit 6e76637 (runs/release_1.3.txt) | 6e76637 |
 
+Release 1.4 (the 100 MHz grade) is not in the table, because it is not made.
+
 For each release, `signoff run signoff/witney_dan.toml --release` and
 `signoff run signoff/witney_dan_eco.toml --release` gave SIGNOFF PASS on the
 run's build, from a checkout of the named commit beside the locked limits,
@@ -164,6 +228,23 @@ was reading it (the rebuilt final DEF was byte for byte the same); both passed
 
 Open:
 
+- The anti-windup revision of both grades on this RTL (release 1.4's
+  `witney_dan_eco` and `witney_dan_eco_100`). The lanes' logic lies farther
+  apart on the new layouts, and the ECO meets the splice weakness below on
+  more nets: a net with met4 that loses a pin under its own met1, which the
+  splice keeps where the old met4 joins the net only through it. The edit now
+  clones such gates from spares where it can, and picks repeaters that shorten
+  their nets, but the 80 MHz revision's finish stops on an antenna violation
+  of a trimmed net, both finishes flag slew on long new nets that no free
+  spare could split, and a spare plan with twice the repeater buffers broke
+  the 100 MHz base's routing (runs/runs.rst, Release 1.4). Both revisions of
+  both grades must then be built and signed off from one commit, with the
+  release runs, the running-window power of all four and their hand-off.
+- The 100 MHz grade closes with +0.056 ns of setup slack at sign-off, on the
+  path from `frame_ready` to the stream's data register. Of that path's
+  budget, about 0.4 ns goes to the derates on the clock's 3.4 ns of
+  insertion between the port budgets' reference register and the capture
+  register, which a shallower tree would return.
 - The ECO's route pass lets through the faults that its router reports
   between a branch and the held net that it joins, and those whose only source
   is that held net or a branch (but for spacing faults of a branch), which are
@@ -192,10 +273,6 @@ Open:
   done. The path read again lies inside the unit, register to register, where
   port times do not bound it; in run 20 the unit's worst setup path has
   +0.558 ns and the design's worst lie outside it (+0.386 ns at sign-off).
-- The hold delay cells of the gated banks' shift paths were not addressed:
-  the chains are still ordered by place and the tree does not balance the
-  gated groups against their scan neighbours. Run 20 has 471 (775 in run 18,
-  187 in release 1.1).
 - The clock tree is shallower than release 1.2's but its slow-corner skew is
   417 ps (390), inside its bound.
 - The held wiring check compares wiring statement by statement. A tool that
@@ -214,10 +291,14 @@ The RTL is frozen at commit cbfdd26 (see the specification, RTL freeze), after
 the freeze of a63ba9e was reopened once for power. Synthesis changed once more
 at commit ba76253 (the lane's synthesis unit built once), with the RTL as it
 was: 36,157 cells and 378,049 um2 of standard cells after synthesis, and a die of 2,733.6 x 1,822.4 um (4.982
-mm2), unchanged. Coverage is in CI from freeze on, and met sign-off's bar of
+mm2), unchanged. The freeze was reopened for the 100 MHz grade in the frame
+stream alone (commit 056da61), which both grades take, and synthesis now runs
+at high effort: 35,051 cells at 80 MHz and 38,232 at 100 MHz after synthesis.
+Coverage is in CI from freeze on, and met sign-off's bar of
 90% of lines and of branches in run 20.
 
-Mutants: sign-off's bars are met in run 20 on both revisions (29 of 30 caught
+Mutants: in runs 30 and 31 the bases of both grades catch 29 of 30 (19 of 20 in
+control logic), with survivors 21 and 93. Sign-off's bars are met in run 20 on both revisions (29 of 30 caught
 on each; in control logic 18 of 20 on the base and 19 of 20 on the revision,
 against a bar of 14). The reports list survivors 21 and 93 on both, the same
 changes as in releases 1.1 and 1.2, and on the base also 107, which the
@@ -276,10 +357,16 @@ revision (lock, design description, every testbench run, coverage and the
 mutants; the anti-windup revision's on the patched copy), the flow through
 placement with the floorplan and scan checks (the floorplan check is also
 seen to fail on a copy with one macro turned), equivalence of the placed
-netlist with the RTL, sign-off's early checks on the placed design, and the
-four-state reset check. It closes with a line counting passed and failed
-steps. On a clean checkout of commit 6e76637, with an empty HOME, it passed
-all six steps in 8 minutes 25 seconds at 8 threads.
+netlist with the RTL, sign-off's early checks on the placed design, the
+four-state reset check, and the 100 MHz grade's flow through placement with
+its floorplan and scan checks and its early checks. It closes with a line
+counting passed and failed steps. On a clean checkout of commit a11da3a, with
+an empty HOME, it passed all eight steps in 9 minutes 46 seconds at 8
+threads.
+
+Every target takes `GRADE=100` for the 100 MHz grade, which builds in
+build/flow100 and build/eco100 and writes its run records with a `_100`
+suffix; `GRADE=80` is the default.
 
 `make signoff` rebuilds the design to GDS and runs the whole sign-off, then
 the project's own checks: the scan shift simulation of the final netlist, the
