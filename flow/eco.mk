@@ -42,8 +42,9 @@ eco-clock-report: $(ECO_CLOCK_REPORT)
 
 # The sign-off configuration compares the ECO with this copy of the start.
 $(ECO_START_DEF): $(ECO_START)/11_final.def
-	mkdir -p $(@D)
+	mkdir -p $(@D) $(ECO_PLAN_DIR)
 	cp $< $@
+	rm -f $(ECO_PLAN_DIR)/blocked_pins.txt
 
 # The edit also writes its DEF, the routing plan and the nets whose wiring its repair took away.
 $(ECO_EDIT_DB) $(ECO_EDIT_DEF) &: $(ECO_START)/11_final.odb $(ECO_SYNTH_V) $(ECO_START_DEF) flow/eco.tcl $(ECO_SCRIPTS) | $(ECO_LOGS)
@@ -68,8 +69,25 @@ endef
 $(ECO_TRIM_DEF): $(ECO_RESTORED_DEF) flow/eco_route.tcl scripts/splice_routes.py $(ECO_SCRIPTS)
 	$(call run_route_pass,trim,$(ECO_RESTORED_DEF),$@)
 
+# The route pass lists the pins that it found no way into, with no held net beside them to
+# route again; the edit then replaces their gates by clones, and the ECO tries again, while
+# each attempt adds pins to the list.
+ECO_ATTEMPTS := 8
+ECO_BLOCKED := $(ECO_PLAN_DIR)/blocked_pins.txt
+
 $(ECO_ROUTE_DEF): $(ECO_TRIM_DEF) flow/eco_route.tcl scripts/splice_routes.py $(ECO_SCRIPTS)
-	$(call run_route_pass,route,$(ECO_TRIM_DEF),$@)
+	last=$$(cat $(ECO_BLOCKED) 2>/dev/null | sort -u | wc -l); \
+	for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
+	  if [ $$attempt -gt 1 ]; then $(MAKE) --no-print-directory -W flow/eco.tcl $(ECO_TRIM_DEF) || exit 1; fi; \
+	  if $(MAKE) --no-print-directory eco-route-pass; then exit 0; fi; \
+	  count=$$(cat $(ECO_BLOCKED) 2>/dev/null | sort -u | wc -l); \
+	  if [ $$count -le $$last ]; then echo "ECO attempt $$attempt: the route pass failed, and no pin was added to $(ECO_BLOCKED)"; exit 1; fi; \
+	  echo "ECO attempt $$attempt: $$count pins without a way in, so the edit runs again"; last=$$count; \
+	done; echo "ECO: no route after $(ECO_ATTEMPTS) attempts"; exit 1
+
+.PHONY: eco-route-pass
+eco-route-pass:
+	$(call run_route_pass,route,$(ECO_TRIM_DEF),$(ECO_ROUTE_DEF))
 
 $(ECO_DB) $(ECO_DEF) $(ECO_V) &: $(ECO_ROUTE_DEF) flow/eco_finish.tcl flow/reports.tcl $(ECO_SCRIPTS)
 	$(call run_eco_stage,eco_finish)

@@ -25,6 +25,7 @@ set block [ord::get_db_block]
 
 # The edit's plan: kind of each net, and the pins it gained and lost
 set kind {}
+set forced {}
 set added {}
 set removed {}
 set channel [open $reports/route_plan.txt]
@@ -33,6 +34,7 @@ while {[gets $channel line] >= 0} {
     net { dict set kind [lindex $line 1] [lindex $line 2] }
     added { dict lappend added [lindex $line 1] [lrange $line 2 3] }
     removed { dict lappend removed [lindex $line 1] [lrange $line 2 3] }
+    anchor { dict set forced [lindex $line 1] [lrange $line 2 3] [lrange $line 4 5] }
     default { error "unread line in the routing plan: $line" }
   }
 }
@@ -252,6 +254,7 @@ proc centre {box} { list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box 
 
 # Nets of the plan by how they are routed
 set trim {}
+set whole {}
 set branch {}
 set lower {}
 dict for {name how} $kind {
@@ -264,7 +267,14 @@ dict for {name how} $kind {
     lappend lower $net
   } elseif {[llength $lost]} {
     lappend trim $net
-    if {[llength $gained]} { lappend branch $net }
+    # A net that would keep fewer than two pins without its gained ones (one whose driver
+    # moved to a clone, with a single old load left) is routed whole in the trim pass,
+    # since the router would otherwise take all its wiring away, and takes no branch.
+    if {[llength $gained] && [llength [$net getITerms]] - [llength $gained] < 2} {
+      dict set whole $name 1
+    } elseif {[llength $gained]} {
+      lappend branch $net
+    }
   } elseif {[llength $gained]} {
     lappend branch $net
   } else {
@@ -301,7 +311,12 @@ if {$pass eq "trim"} {
   foreach net $branch {
     set name [$net getName]
     dict set shapes_of $name [odb_shapes $net]
-    set gained [dict get $added $name]
+    # A net whose plan ties a gained pin to an old pin (a spare diode for the gate that a
+    # clone replaced) has its branch start from that old pin, which is tried first.
+    set first {}
+    if {[dict exists $forced $name]} { set first [lindex [dict values [dict get $forced $name]] 0] }
+    set groups [dict create $first [dict get $added $name]]
+    dict for {first gained} $groups {
     set iterms {}
     set sum_x 0
     set sum_y 0
@@ -316,14 +331,21 @@ if {$pass eq "trim"} {
     set x [expr {$sum_x / [llength $iterms]}]
     set y [expr {$sum_y / [llength $iterms]}]
     set old {}
+    set all_gained [dict get $added $name]
     foreach other [$net getITerms] {
       set other_pin [list [[$other getInst] getName] [[$other getMTerm] getName]]
-      if {$other_pin in $gained || [[[$other getInst] getMaster] isBlock]} continue
+      if {$other_pin in $all_gained || [[[$other getInst] getMaster] isBlock]} continue
       lassign [centre [$other getBBox]] ox oy
-      lappend old [list [expr {abs($ox - $x) + abs($oy - $y)}] $other]
+      set gap [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$other_pin eq $first} { set gap -1 }
+      lappend old [list $gap $other]
     }
     if {![llength $old]} { error "$name has no old pin to branch from" }
+    if {[llength $first] && [lindex [lsort -integer -index 0 $old] 0 0] != -1} {
+      error "$name has no old pin [join $first /] for its branch"
+    }
     lappend items [dict create net $net iterms $iterms anchors [lmap pair [lsort -integer -index 0 $old] { lindex $pair 1 }] try 0]
+    }
   }
   foreach net [$block getNets] {
     if {[$net isSpecial] || $net in $lower} continue
@@ -354,13 +376,29 @@ if {$pass eq "trim"} {
         $anchor connect [dict get $item branch]
       }
     }
+    # A net with several branches frees the shapes at each branch's anchor at once.
     set freed 0
+    set anchors_of {}
     foreach item $items {
       set anchor [lindex [dict get $item anchors] [dict get $item try]]
       set box [$anchor getBBox]
-      set name [[dict get $item net] getName]
-      incr freed [hold_shapes [dict get $item net] [dict get $shapes_of $name] \
-        [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] [dict get $item branch]]
+      dict lappend anchors_of [[dict get $item net] getName] \
+        [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [dict get $item branch]]
+    }
+    dict for {name pairs} $anchors_of {
+      set net [$block findNet $name]
+      if {[llength $pairs] == 1} {
+        incr freed [hold_shapes $net [dict get $shapes_of $name] [list [lindex $pairs 0 0]] [lindex $pairs 0 1]]
+        continue
+      }
+      # Each branch takes the shapes at its own anchor: the held net is laid once with
+      # every anchor freed, and each branch once with its own.
+      hold_shapes $net [dict get $shapes_of $name] [lmap pair $pairs { lindex $pair 0 }]
+      foreach pair $pairs {
+        set mine [hold_shapes $net [dict get $shapes_of $name] [list [lindex $pair 0]] [lindex $pair 1]]
+        incr freed $mine
+      }
+      hold_shapes $net [dict get $shapes_of $name] [lmap pair $pairs { lindex $pair 0 }]
     }
     incr tries
     # No capacity on met4 for global routing, and no layer above met3 in detail
@@ -438,7 +476,13 @@ if {$pass eq "trim"} {
       # A pin of a spare that the change uses, which the held wiring of its neighbours
       # leaves no way into: those nets are routed again with the change.
       set released [release_near $blocked]
-      if {![llength $released]} { error "the router found no way into [lindex $blocked 0], and no held net beside it can be routed again" }
+      if {![llength $released]} {
+        # The edit's next attempt replaces the gates of such pins by clones (flow/eco.tcl).
+        set channel [open $reports/blocked_pins.txt a]
+        foreach pin $blocked { puts $channel $pin }
+        close $channel
+        error "the router found no way into [lindex $blocked 0], and no held net beside it can be routed again"
+      }
       puts "ECO route: try $tries found no way into [join [lmap pin $blocked { plain_name $pin }] {, }]; [join [lmap net $released { plain_name [$net getName] }] {, }] beside it routed again"
       foreach net $routed {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -465,6 +509,10 @@ if {[llength $routed] && $pass eq "trim"} {
   set gained_off {}
   foreach net $trim {
     if {![dict exists $added [$net getName]]} continue
+    if {[dict exists $whole [$net getName]]} {
+      puts "ECO route: [plain_name [$net getName]] keeps its gained pins in the trim pass"
+      continue
+    }
     foreach pin [dict get $added [$net getName]] {
       set iterm [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]
       $iterm disconnect
