@@ -139,6 +139,20 @@ proc centre_of {insts} {
   list [expr {round($sum_x / [llength $insts])}] [expr {round($sum_y / [llength $insts])}]
 }
 
+# The hold site of a lane: the centre of the registers that its hold term steers, the
+# state and amplitude registers of both components, where the new terms' gates and the
+# clones of the hold term's fan-out stand near their loads
+proc hold_site {registers lane} {
+  set steered {}
+  dict for {name inst} $registers {
+    if {[regexp "^gen_lane\\\[$lane\\\]\\.u_lane\\.u_integrator\\.(amplitude|gen_channel\\\[\\d+\\\]\\.value)_\[iq\]\\\[" $name]} {
+      lappend steered $inst
+    }
+  }
+  if {![llength $steered]} { error "lane $lane has no registers that its hold term steers" }
+  centre_of $steered
+}
+
 # The zero test of one component: its 24 current registers in six clusters of four, by
 # place (two columns of twelve by x, each in three rows of four by y), for a four-input
 # nor each. The spare plan puts a nor beside each cluster and the ECO wires it to them.

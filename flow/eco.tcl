@@ -10,6 +10,7 @@ read_eco_stage $eco(start)/11_final.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+proc micron {value} { expr {round($value * $::dbu)} }
 set reports $build/reports/eco
 file mkdir $reports
 
@@ -110,7 +111,7 @@ proc spare_group {inst} {
 # met1 and met2 clear while the base was routed (the specification's Spare cells).
 set eco_cells {}
 set used {}
-proc take_spare {function point {group ""} {span {}}} {
+proc take_spare {function point {group ""} {span {}} {reach ""}} {
   set function [string map {clkbuf buf clkinv inv} $function]
   set candidates {}
   foreach kind [list $function clk$function] {
@@ -120,6 +121,7 @@ proc take_spare {function point {group ""} {span {}}} {
   foreach inst $candidates {
     if {[dict exists $::used $inst] || ![is_free $inst]} continue
     set cost [distance [centre $inst] $point]
+    if {$reach ne "" && $cost > $reach} continue
     if {$group ne "" && [spare_group $inst] ne $group} { set cost [expr {$cost + 1e12}] }
     # A repeater goes to the spare whose longer wire, to the driver or to the loads, is the
     # shortest, and only where that wire is shorter than the one that it splits.
@@ -132,7 +134,7 @@ proc take_spare {function point {group ""} {span {}}} {
     lappend ranked [list $cost [$inst getName] $inst]
   }
   if {![llength $ranked]} {
-    if {[llength $span]} { return "" }
+    if {[llength $span] || $reach ne ""} { return "" }
     error "no free $function spare [expr {$group ne "" ? "in or beyond group $group" : ""}]"
   }
   set inst [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
@@ -140,6 +142,19 @@ proc take_spare {function point {group ""} {span {}}} {
   $inst setDoNotTouch 0
   lappend ::eco_cells $inst
   return $inst
+}
+
+# Distance from a point to the nearest free spare of a function
+proc nearest_free {function point} {
+  set best 1e18
+  foreach kind [list $function clk$function] {
+    if {![dict exists $::pool $kind]} continue
+    foreach inst [dict get $::pool $kind] {
+      if {[dict exists $::used $inst] || ![is_free $inst]} continue
+      set best [expr {min($best, [distance [centre $inst] $point])}]
+    }
+  }
+  return $best
 }
 
 proc new_net {name} {
@@ -162,32 +177,18 @@ proc wire {inst pin net} {
   $iterm connect $net
   foreach object $held { $object setDoNotTouch 1 }
 }
-# A pin whose centre lies under met1 of its old net, where that net carries met4, is not
-# handed to another net: the splice keeps such met1 where the old met4 joins the net only
-# through it, and the pin's new net would find no way in.
-proc covered_pin {iterm net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return 0 }
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set shapes [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  set upper 0
-  set over 0
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      if {[[[$shape getTechVia] getTopLayer] getName] in $::eco(held_layers)} { set upper 1 }
-      continue
-    }
-    set layer [[$shape getTechLayer] getName]
-    if {$layer in $::eco(held_layers)} { set upper 1 }
-    if {$layer eq "met1" && [$shape xMin] <= $x && [$shape xMax] >= $x && [$shape yMin] <= $y && [$shape yMax] >= $y} {
-      set over 1
-    }
-  }
-  expr {$upper && $over}
+
+# Pins that an earlier attempt's route pass found no way into (flow/eco.mk), whose gates
+# clones replace
+set blocked_pins {}
+if {[file exists $reports/blocked_pins.txt]} {
+  set channel [open $reports/blocked_pins.txt]
+  foreach line [split [read $channel] \n] { if {$line ne ""} { dict set blocked_pins $line 1 } }
+  close $channel
+  puts "ECO: [dict size $blocked_pins] pins that earlier attempts could not route"
+}
+proc blocked_pin {iterm} {
+  dict exists $::blocked_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 proc move_load {iterm net} {
@@ -199,6 +200,59 @@ proc move_load {iterm net} {
   $iterm disconnect
   $iterm connect $net
   foreach object $held { $object setDoNotTouch 1 }
+}
+
+# A clone takes a gate's place: its inputs on the gate's nets but for one, given with the
+# net that it takes instead, and its output on the gate's output net. The gate's output is
+# left open, and the gate keeps its inputs.
+proc replace_gate {inst clone change output} {
+  lassign $change changed target
+  set pins {}
+  foreach pin [$inst getITerms] {
+    if {[$pin getNet] eq "NULL" || [[$pin getNet] getSigType] in {POWER GROUND}} continue
+    lappend pins [list $pin [[$pin getMTerm] getName] [$pin getNet] [$pin isOutputSignal]]
+  }
+  foreach item $pins {
+    lassign $item pin name net is_output
+    if {[$clone findITerm $name] eq "NULL"} { error "the clone [$clone getName] has no pin $name" }
+    if {$pin eq $changed} {
+      wire $clone $name $target
+    } elseif {$is_output} {
+      set held [expr {[$net isDoNotTouch]}]
+      if {$held} { $net setDoNotTouch 0 }
+      $pin disconnect
+      wire $clone $name $net
+      if {$held} { $net setDoNotTouch 1 }
+    } else {
+      wire $clone $name $net
+      dict set ::unbuffered "[$clone getName]/$name" 1
+    }
+  }
+}
+
+# The replaced gate's input stays on its old net, which loses the other loads near it; its
+# wiring there, held for the met4 that it joins, then broke the antenna rule on met3 at
+# that input alone (a side-area ratio of 450 against 400). A spare diode joins the net by a
+# branch from that input, or where none is free, the input of a spare buffer nearby, whose
+# gate area shares the charge.
+set anchors {}
+set unbuffered {}
+proc protect_pin {iterm net} {
+  set pin DIODE
+  if {[catch {take_spare diode [centre [$iterm getInst]]} guard]} {
+    set guard [take_spare buf [centre [$iterm getInst]] "" {} [micron $::eco(branch_reach)]]
+    if {$guard eq ""} {
+      puts "ECO: no spare diode or buffer near [plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+      return
+    }
+    set pin A
+  }
+  wire $guard $pin $net
+  dict set ::unbuffered "[$guard getName]/$pin" 1
+  lappend ::anchors [list [$net getName] [$guard getName] $pin [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  puts [format "ECO: %s guards %s/%s on %s, %.0f um away" [$guard getName] [plain_name [[$iterm getInst] getName]] \
+    [[$iterm getMTerm] getName] [plain_name [$net getName]] \
+    [expr {[distance [centre $guard] [centre [$iterm getInst]]] / double($::dbu)}]]
 }
 
 # The reset tree's root above a net, through buffers
@@ -213,35 +267,36 @@ proc reset_root {net} {
 set flags {}
 set before [snapshot]
 set global_net [[$block findBTerm clk_core] getNet]
-proc group_centre {group} { centre [$::block findInst "$::spares(prefix)_${group}_tie"] }
-set flag_site [group_centre flag]
 
 foreach lane $lanes {
   set group lane$lane
   set lane_name "gen_lane\[$lane\].u_lane"
   set enable_net [q_net $lane_name.u_integrator.current_enable]
 
-  # Clip flag copy, in the flag group: loads the output's flag with the DAC load, and
-  # clears while stopped
-  set flag [take_spare sdfrtp $flag_site flag]
+  # Clip flag, in the lane's group at its hold site, as the RTL has it in the lane: loads
+  # the output's flag with the DAC load, and clears while stopped. The long wires from the
+  # output's registers then end on the flag's own input, which has the cycle to itself,
+  # and not on the hold terms: at 100 MHz, lane 0's flag, taken at the output, reached its
+  # hold term through eleven repeaters and missed by 1.02 ns.
+  set flag [take_spare sdfrtp [hold_site $registers $lane] $group]
   if {$eco(rename_flags) && ![$flag rename [odb_name [dict get $flag_names $lane]]]} {
     error "cannot name the flag flop of lane $lane"
   }
   lappend flags $flag
   set flag_net [new_net [odb_name "$lane_name.clip_flag"]]
   wire $flag Q $flag_net
-  set select [take_spare mux2 [centre $flag] flag]
+  set select [take_spare mux2 [centre $flag] $group]
   set loaded [new_net "${eco(prefix)}_${group}_flag_loaded"]
   wire $select A0 $flag_net
   wire $select A1 [nearest_copy [q_net u_output.nuller_clip] [centre $select]]
   wire $select S [nearest_copy [q_net u_output.dac_load] [centre $select]]
   wire $select X $loaded
-  set gate [take_spare nand2 [centre $flag] flag]
+  set gate [take_spare nand2 [centre $flag] $group]
   set cleared [new_net "${eco(prefix)}_${group}_flag_cleared"]
   wire $gate A [nearest_copy [q_net u_regs.run] [centre $gate]]
   wire $gate B $loaded
   wire $gate Y $cleared
-  set invert [take_spare inv [centre $flag] flag]
+  set invert [take_spare inv [centre $flag] $group]
   set next [new_net "${eco(prefix)}_${group}_flag_next"]
   wire $invert A $cleared
   wire $invert Y $next
@@ -311,7 +366,10 @@ foreach lane $lanes {
     set nors {}
     foreach cluster [zero_clusters $bits] {
       set nor [take_spare nor4 [centre_of $cluster]]
-      foreach pin {A B C D} register $cluster { wire $nor $pin [[$register findITerm Q] getNet] }
+      # Each register's copy nearest to the nor: where a buffer of the base repeats the
+      # register's output, its net has slew to spare that the register's own may not have
+      # (a lane's sign bit rose from under 1.0 to 1.55 ns once the change's wires hung on it).
+      foreach pin {A B C D} register $cluster { wire $nor $pin [nearest_copy [[$register findITerm Q] getNet] [centre $nor]] }
       lappend nors $nor
     }
     # Each nor drives a buffer beside it, which drives the wire to the nand.
@@ -346,19 +404,25 @@ foreach lane $lanes {
     set product [register "$lane_name.u_demod.product_$side\[29\]"]
     set gate [take_spare xnor2 [centre $product]]
     set same_sign [new_net "${eco(prefix)}_${group}_same_sign_$side"]
-    wire $gate A [q_net "$lane_name.u_integrator.current_$side\[23\]"]
-    wire $gate B [q_net "$lane_name.u_demod.product_$side\[29\]"]
-    wire $gate Y $same_sign
+    wire $gate A [nearest_copy [q_net "$lane_name.u_integrator.current_$side\[23\]"] [centre $gate]]
+    wire $gate B [nearest_copy [q_net "$lane_name.u_demod.product_$side\[29\]"] [centre $gate]]
+    # The xnor2_1 drives a buffer beside it, which drives the wire to the term, as each nor4
+    # does: alone, its output reached 1.1 ns of slew on that wire.
+    set sign_local [new_net "${eco(prefix)}_${group}_same_sign_${side}_local"]
+    wire $gate Y $sign_local
+    set buffer [take_spare buf [centre $gate]]
+    wire $buffer A $sign_local
+    wire $buffer X $same_sign
 
-    set term_site [centre [register $lane_name.u_integrator.current_enable]]
-    set gate [take_spare o21ai $term_site]
+    set term_site [hold_site $registers $lane]
+    set gate [take_spare o21ai $term_site ${group}term]
     set step [new_net "${eco(prefix)}_${group}_step_$side"]
     wire $gate A1 $same_sign
     wire $gate A2 $zero
     wire $gate B1 $flag_net
     wire $gate Y $step
 
-    set gate [take_spare and2 $term_site]
+    set gate [take_spare and2 $term_site ${group}term]
     set enable($side) [new_net "${eco(prefix)}_${group}_enable_$side"]
     wire $gate A $enable_net
     wire $gate B $step
@@ -381,33 +445,26 @@ foreach lane $lanes {
       set side [lindex $step 3]
       if {![dict exists $copies "$key,$side"]} { error "no $side copy of [plain_name $key]" }
       set target [dict get $copies "$key,$side"]
-      # A logic gate whose input lies under its old net's met1 stays as it is, loads and all,
-      # and a clone on the new term takes over its loads, where a spare of its function is
-      # free. Buffers and inverters are left to move, because the repeaters need the spare
-      # buffers, and the route pass tries their neighbours.
+      # A gate whose input the route pass of an earlier attempt found no way into (under
+      # the met1 that its old net keeps for its met4, or hemmed in by held wiring) keeps
+      # that input, and a clone on the new term takes over its output net, where a spare
+      # of its function is free; the gate's output is left open. Its output net keeps its
+      # loads and wiring, and only its driver moves (a clone that took the loads onto a
+      # net of its own left the old output net with no load, and with met4 that no routing
+      # could hold). Other gates move their input, and keep their drive strength: a nor2_1
+      # clone that replaced, from the start, every gate whose input lay under its old
+      # net's met1 cost an integrator step 0.97 ns at 100 MHz.
       set function [cell_function [[[$iterm getInst] getMaster] getName]]
-      if {$target ne $net && $function ni {buf inv clkbuf clkinv} && [covered_pin $iterm $net]
-          && ![catch {take_spare $function [centre [$iterm getInst]]} clone]} {
+      set clone ""
+      if {$target ne $net && [blocked_pin $iterm]} {
+        if {[catch {take_spare $function [centre [$iterm getInst]]} found]} { set clone "" } else { set clone $found }
+      }
+      if {$clone ne ""} {
         set inst [$iterm getInst]
-        set output [output_net $inst]
-        set clone_net [new_net "${eco(prefix)}_${group}_moved_[$output getName]"]
-        foreach pin [$inst getITerms] {
-          if {[$pin getNet] eq "NULL" || [[$pin getNet] getSigType] in {POWER GROUND}} continue
-          set name [[$pin getMTerm] getName]
-          if {[$clone findITerm $name] eq "NULL"} { error "the clone [$clone getName] has no pin $name" }
-          if {$pin eq $iterm} {
-            wire $clone $name $target
-          } elseif {[$pin isOutputSignal]} {
-            wire $clone $name $clone_net
-          } else {
-            wire $clone $name [$pin getNet]
-          }
-        }
-        foreach load [$output getITerms] {
-          if {[$load isInputSignal]} { move_load $load $clone_net }
-        }
-        puts "ECO: lane $lane hold term, [plain_name [$inst getName]]/[[$iterm getMTerm] getName] lies under\
-          met1 of [plain_name [$net getName]], so a clone takes its loads"
+        replace_gate $inst $clone [list $iterm $target] [output_net $inst]
+        protect_pin $iterm $net
+        puts "ECO: lane $lane hold term, [plain_name [$inst getName]]/[[$iterm getMTerm] getName] had no way in,\
+          so a clone takes over its output"
         incr clones
         continue
       }
@@ -422,24 +479,28 @@ foreach lane $lanes {
     set output [output_net $inst]
     if {![dict exists $copies "$key,$owner"]} { error "no $owner copy of [plain_name $key]" }
     set target [dict get $copies "$key,$owner"]
-    # A gate whose input lies under its old net's met1 keeps it, and its own side takes a
-    # clone too.
-    set clone_owner [expr {$target ne $net && [covered_pin $iterm $net]}]
+    # A gate whose input had no way in keeps it, and a clone on its own side takes over its
+    # output net, as above.
+    set clone_owner [expr {$target ne $net && [blocked_pin $iterm]}]
     if {$clone_owner} {
-      puts "ECO: lane $lane hold term, [plain_name [$inst getName]]/[[$iterm getMTerm] getName] lies under\
-        met1 of [plain_name [$net getName]], so its $owner side is a clone"
-      if {$owner ni $components} { lappend components $owner }
+      puts "ECO: lane $lane hold term, [plain_name [$inst getName]]/[[$iterm getMTerm] getName] had no way in,\
+        so a clone on its $owner side takes over its output"
+      replace_gate $inst [take_spare [cell_function [[$inst getMaster] getName]] [centre $inst]] \
+        [list $iterm $target] $output
+      protect_pin $iterm $net
+      incr clones
     } elseif {$target ne $net} {
       move_load $iterm $target
     }
     dict set copies "[$output getName],$owner" $output
     foreach side $components {
-      if {$side eq $owner && !$clone_owner} continue
+      if {$side eq $owner} continue
       set clone [take_spare [cell_function [[$inst getMaster] getName]] [centre $inst]]
       set clone_net [new_net "${eco(prefix)}_${group}_${side}_[$output getName]"]
+      # The gate's output may be open already, where a clone took it over.
       foreach pin [$inst getITerms] {
-        if {[$pin getNet] eq "NULL" || [[$pin getNet] getSigType] in {POWER GROUND}} continue
         set name [[$pin getMTerm] getName]
+        if {![$pin isOutputSignal] && ([$pin getNet] eq "NULL" || [[$pin getNet] getSigType] in {POWER GROUND})} continue
         if {[$clone findITerm $name] eq "NULL"} { error "the clone [$clone getName] has no pin $name" }
         if {$pin eq $iterm} {
           wire $clone $name [dict get $copies "$key,$side"]
@@ -493,11 +554,16 @@ proc carries_upper {net} {
   }
   return 0
 }
-proc micron {value} { expr {round($value * $::dbu)} }
 set buffers_used 0
-proc insert_buffer {net loads point label {span {}}} {
-  set buffer [take_spare buf $point "" $span]
-  if {$buffer eq ""} { return "" }
+proc insert_buffer {net loads point label {span {}} {reach ""}} {
+  set buffer [take_spare buf $point "" $span $reach]
+  if {$buffer eq ""} {
+    if {$reach ne ""} {
+      puts [format "ECO: %s, no free buffer within %.0f um for %d loads of %s" $label \
+        [expr {$reach / double($::dbu)}] [llength $loads] [plain_name [$net getName]]]
+    }
+    return ""
+  }
   set out [new_net "${::eco(prefix)}_buffered_$::buffers_used"]
   incr ::buffers_used
   wire $buffer A $net
@@ -515,6 +581,8 @@ proc net_driver {net} {
 lassign $before cells_before nets_before
 set reach [micron $eco(branch_reach)]
 set length [micron $eco(max_wire_length)]
+set buffer_reach [micron $eco(buffer_reach)]
+set farthest {}
 # The loads that a net of the base gained, each with the old pin nearest to it
 proc gained_loads {net} {
   set old [dict get $::nets_before [$net getId]]
@@ -523,7 +591,8 @@ proc gained_loads {net} {
   foreach iterm [$net getITerms] {
     if {[list [[$iterm getInst] getId] [[$iterm getMTerm] getName]] in $old} {
       lappend old_insts [$iterm getInst]
-    } elseif {[$iterm isInputSignal]} {
+    } elseif {[$iterm isInputSignal] && [cell_function [[[$iterm getInst] getMaster] getName]] ne "diode"
+              && ![dict exists $::unbuffered "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} {
       lappend gained $iterm
     }
   }
@@ -542,18 +611,52 @@ proc base_net_changed {net} {
   expr {[dict exists $::nets_before [$net getId]] && [dict get $::nets_before [$net getId]] ne [connections $net]
         && [$net getSigType] ni {POWER GROUND CLOCK} && ![$net isDoNotTouch]}
 }
-# A net of the base whose routed slew leaves little room has each load that it gains
+# A net of the base whose routed slew leaves little room has the loads that it gains
 # behind a spare buffer however near: such loads doubled the slew of two register outputs
 # (0.66 to 1.09 ns, 0.44 to 1.12 ns) once routed.
 foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
   if {![base_net_changed $net]} continue
   set limit $reach
   set tight [expr {[dict exists $base_slew [$net getId]] && [dict get $base_slew [$net getId]] > $eco(isolate_slew)}]
+  # The gained loads by the old pin nearest to each, and the farthest of each group
+  set groups {}
   foreach item [gained_loads $net] {
     lassign $item iterm gap anchor
-    if {$gap <= $limit && !$tight} continue
-    insert_buffer $net [list $iterm] [centre $anchor] [expr {$tight ? "load of a net of the base with little slew to spare" : "far load of a net of the base"}]
+    dict lappend groups $anchor $iterm
+    if {![dict exists $farthest $anchor] || $gap > [dict get $farthest $anchor]} { dict set farthest $anchor $gap }
   }
+  # A net of the base that gains loads farther than the reach from its old pins, or at
+  # more than one old pin, or that has little slew to spare, gains one buffer in all, the
+  # free one nearest to its driver, which carries every gained load; its new net is
+  # carried on by the repeaters below. Four far loads of one net, each behind a buffer
+  # of its own, took the free spares ever farther from the old pin (76 to 137 um), and
+  # their stubs took a net of the base to 1.77 ns of slew; a lane's sign bit, with a
+  # buffer at each of two old pins, rose to 1.53 ns, and with one buffer beside a load
+  # whose pin the router could not reach, its branch ran 215 um from the register and it
+  # rose to 1.49. The driver's own pin is the branch's nearest old pin.
+  set driver [net_driver $net]
+  if {![dict size $groups]} { set farthest {}; continue }
+  set far_most [tcl::mathfunc::max {*}[dict values $farthest]]
+  # Where the free buffer nearest to the driver of a tight net lies farther from it than
+  # the gained loads that all stand near old pins, the loads join the net as they are: a
+  # buffer 100 um away left a lane's product sign bit at 1.14 ns, where its xnor2 stood
+  # beside the register.
+  set spread [expr {$far_most > $limit || [dict size $groups] > 1}]
+  if {$tight && !$spread && $driver ne "NULL"} {
+    set from [centre [$driver getInst]]
+    set reach_loads [tcl::mathfunc::max {*}[lmap iterm [concat {*}[dict values $groups]] { distance [centre [$iterm getInst]] $from }]]
+    if {[nearest_free buf $from] > $reach_loads} {
+      puts "ECO: loads of a net of the base with little slew to spare, [plain_name [$net getName]] keeps its gained loads,\
+        which lie nearer to its driver than any free buffer"
+      set farthest {}
+      continue
+    }
+  }
+  if {($tight || $spread) && $driver ne "NULL"} {
+    insert_buffer $net [concat {*}[dict values $groups]] [centre [$driver getInst]] \
+      [expr {$tight ? "loads of a net of the base with little slew to spare, at its driver" : "loads of a net of the base, at its driver"}]
+  }
+  set farthest {}
 }
 
 set unsplit {}
@@ -622,12 +725,32 @@ proc violating_nets {margin} {
   }
   dict keys $found
 }
+# New nets that a gate of the weakest drives carries farther than the weak reach: their
+# routed slew came out above the placement's estimate (1.14 and 1.23 ns from an xnor2_1
+# and a nor2_1 of the change), so they take a buffer at the driver as the design rules do.
+proc weak_long_nets {} {
+  set found {}
+  foreach net [changed_nets $::before] {
+    if {[dict exists $::nets_before [$net getId]] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [is_buffer [$driver getInst]]} continue
+    if {![regexp {_[01]$} [[[$driver getInst] getMaster] getName]]} continue
+    set from [centre [$driver getInst]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [distance [centre [$iterm getInst]] $from] > [micron $::eco(weak_reach)]} {
+        lappend found [plain_name [$net getName]]
+        break
+      }
+    }
+  }
+  return $found
+}
 for {set round 1} {$round <= $eco(repair_rounds)} {incr round} {
   estimate_parasitics -placement
   set changed {}
   foreach net [changed_nets $before] { dict set changed [plain_name [$net getName]] $net }
   set fixed 0
-  foreach name [violating_nets $eco(repair_slew_margin)] {
+  foreach name [lsort -unique [concat [violating_nets $eco(repair_slew_margin)] [weak_long_nets]]] {
     if {![dict exists $changed $name]} continue
     set net [dict get $changed $name]
     if {[$net isDoNotTouch] || [dict exists $nets_before [$net getId]]} continue
@@ -638,12 +761,12 @@ for {set round 1} {$round <= $eco(repair_rounds)} {incr round} {
       list [distance [centre [$iterm getInst]] $from] $iterm }]]
     if {![is_buffer $driver]} {
       # A gate drives a buffer beside it, which drives the net.
-      insert_buffer $net [lmap item $loads { lindex $item 1 }] $from "design rules of a new net, at its driver"
+      set buffer [insert_buffer $net [lmap item $loads { lindex $item 1 }] $from "design rules of a new net, at its driver" {} [micron $eco(driver_reach)]]
     } else {
       set half [lmap item [lrange $loads [expr {[llength $loads] / 2}] end] { lindex $item 1 }]
-      insert_buffer $net $half [centre_of [lmap iterm $half { $iterm getInst }]] "design rules of a new net"
+      set buffer [insert_buffer $net $half [centre_of [lmap iterm $half { $iterm getInst }]] "design rules of a new net" {} $buffer_reach]
     }
-    incr fixed
+    if {$buffer ne ""} { incr fixed }
   }
   if {!$fixed} break
 }
@@ -733,6 +856,8 @@ foreach name $rerouted {
     if {$pair ni $now} { puts $channel [list removed $name [dict get $by_id [lindex $pair 0]] [lindex $pair 1]] }
   }
 }
+# Gained pins whose branch starts at a given old pin: the diodes at the replaced gates
+foreach item $anchors { puts $channel [list anchor {*}$item] }
 close $channel
 
 # Changed nets without wiring: the routing passes start them from the base's wiring, as

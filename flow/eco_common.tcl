@@ -13,12 +13,24 @@ set eco(max_slew) 1.0
 set eco(hold_margin) $cts(hold_margin)
 # Layers whose wiring the ECO holds on every net: the routed nets stay below them.
 set eco(held_layers) {met4 met5}
-# Pins that a net of the base gains farther than this from its old pins, in microns, are
-# driven by a spare buffer near the nearest old pin (flow/eco.tcl).
+# Pins that a net of the base gains farther than this from its old pins, in microns, go
+# behind a spare buffer near the net's driver (flow/eco.tcl).
 set eco(branch_reach) 60.0
-# A net of the base with more routed slew than this, in ns, has each load that it gains
-# behind a spare buffer.
-set eco(isolate_slew) 0.5
+# A design-rule buffer for the farther half of a new net's loads is a spare within this
+# many microns of their centre, or none: at 100 MHz a design-rule buffer taken 330 um from
+# the nor2 that drove a zero test made that nor2's wire 330 um longer.
+set eco(buffer_reach) 80.0
+# A buffer that the design rules put at a new net's driver stands within this many
+# microns of it, or none does: one 60 to 80 um from an xnor2_1 left 1.11 ns at its output.
+set eco(driver_reach) 50.0
+# A new net that a gate of drive 1 or less carries farther than this, in microns, takes a
+# buffer at its driver (flow/eco.tcl).
+set eco(weak_reach) 80.0
+# A net of the base with more routed slew than this, in ns, has the loads that it gains
+# behind a spare buffer. A load within the branch reach adds up to about 0.3 ns against
+# the limit of 1.0; at 0.5 the parting buffers took the spares that the change's weak
+# gates needed at their outputs.
+set eco(isolate_slew) 0.7
 # The new nets stay on met1 to met3, where no jumper to a higher layer can break a long
 # run: nets that cross lanes broke the antenna side-area rule on met3 by up to 15 times.
 # The edit's repair buffers a new net's wire every this many microns.
