@@ -539,8 +539,10 @@ layout flow counts on the placed netlist:
      - centre of the output's clip flag, the DAC load and the run bit
      - 5 scan flops with reset, 5 mux2, 5 nand2, 5 inv, 6 buffers, 2 delay
        cells
-     - each lane's flag copy is a flop with a mux, a nand and an inverter in
-       front; its long net to the lane starts here
+     - planned for each lane's flag copy, a flop with a mux, a nand and an
+       inverter in front. The change now takes each lane's flag from the
+       lane's own group (below), and this group's buffers start the long nets
+       from those registers to the lanes
    * - General, 13
      - beside the register port's and configuration front's registers, the
        frame stream, each lane's decimator and phase generator, and the cells
@@ -573,12 +575,36 @@ which comes off with the change. The keep-outs are removed before the final
 views, so the layout holds none.
 
 The change keeps the spares' names, the clip flag flops among them, and adds,
-removes, moves and resizes no cell. Its buffering, design-rule and hold repair
-take spares too: a load that a net of the base gains more than 60 um from the
-net's old pins, or on a net whose routed slew exceeds 0.5 ns, is driven by a
-spare buffer beside the nearest old pin; a new net gets a spare buffer at its
-driver where it is over the slew or capacitance limit less 30%, and repeaters
-every 120 um or so where a load lies more than 200 um from its driver.
+removes, moves and resizes no cell. Each lane's clip flag is the scan flop of
+the lane's group with that group's mux, nand and inverter, as the RTL has the
+flag in the lane: the long nets from the output's registers then end on the
+flag's input, which has the cycle to itself, and not on the hold terms, where
+at 100 MHz they missed the integrator step by 1.02 ns. The new terms' o21ai
+and and2 are the hold term group's spares nearest the lane's hold site, the
+centre of the registers that the hold term steers. The zero and sign tests
+read each register's copy nearest to their gate, through the base's buffers,
+and each nor4 and xnor2 drives a buffer beside it.
+
+Its buffering, design-rule and hold repair take spares too:
+
+- a net of the base that gains loads more than 60 um from its old pins, or
+  beside more than one old pin, or whose routed slew exceeds 0.7 ns, has every
+  load that it gains behind one spare buffer, the free one nearest to the
+  net's driver, unless the net's slew alone asks for it and that buffer lies
+  farther from the driver than the loads;
+- a new net gets a spare buffer within 50 um of its driver where it is over the
+  slew or capacitance limit less 30%, or where a gate of drive 1 or less
+  carries it farther than 80 um, and repeaters every 120 um or so where a load
+  lies more than 200 um from its driver.
+
+Where the router finds no way into an input that the change moves to a new
+term (one under the met1 that its old net keeps for its met4, or hemmed in by
+held wiring), the ECO replaces that gate by a spare of its function that takes
+over its output net, and runs again, up to eight times. The replaced gate keeps
+its inputs, its output is left open, and a spare diode, or the input of a
+spare buffer where no diode is free, joins its input's net by a branch from
+that input, so that the input keeps a share of gate area or a diode on that
+net's held wiring.
 
 Floorplan
 ---------
