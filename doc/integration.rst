@@ -132,28 +132,50 @@ grade draws more power, about in proportion to the clock, so the chip's
 power budget and grid should take that grade's figures where it may be
 used.
 
-The base revision of each grade was signed off from one commit in runs 30
-and 31 (runs/runs.rst, Release 1.4). Its figures, from sign-off and the
-project's clock report:
+All four levels were signed off from one commit in runs 39 and 40
+(runs/runs.rst, Release 1.4). Their figures, from sign-off and the project's
+clock report:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 80 MHz base, run 30
-     - 100 MHz base, run 31
+     - 80 MHz base
+     - 80 MHz anti-windup
+     - 100 MHz base
+     - 100 MHz anti-windup
    * - ``clk_core`` latency (skew), ss_100C_1v60
      - 3.351 to 3.622 ns (271 ps)
+     - 3.352 to 3.631 ns (278 ps)
      - 3.200 to 3.610 ns (409 ps)
+     - 3.201 to 3.612 ns (411 ps)
+   * - Setup, hold slack
+     - +0.719, +0.136 ns
+     - +0.705, +0.134 ns
+     - +0.056, +0.129 ns
+     - +0.052, +0.129 ns
    * - Power, whole workload
      - 79.8 mW (estimate)
+     - 80.1 mW (estimate)
      - 100.4 mW (estimate)
+     - 100.8 mW (estimate)
+   * - Power, running window
+     - 91.7 mW (estimate)
+     - 92.0 mW (estimate)
+     - 116.9 mW (estimate)
+     - 117.3 mW (estimate)
    * - Static IR drop, worst rail
      - 0.13% (2.1 mV, estimate)
+     - 0.13% (estimate)
      - 0.16% (2.6 mV, estimate)
+     - 0.16% (estimate)
 
-The anti-windup revisions of this RTL are not yet signed off in either grade,
-so release 1.3's figures below remain those of a delivered pair.
+Within a grade, the chip takes either revision by the masks from mcon to met3
+alone: the revision's cells, fill, macros, clock tree and power grid are its
+base's, and so are met4, met5 and their vias. Across grades nothing is shared
+below the pins, so a chip that may take either grade keeps the grade's GDS
+whole. Release 1.3's figures below remain those of the earlier delivered
+pair, at 80 MHz.
 
 Timing at the ports
 -------------------

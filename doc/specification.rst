@@ -602,9 +602,10 @@ term (one under the met1 that its old net keeps for its met4, or hemmed in by
 held wiring), the ECO replaces that gate by a spare of its function that takes
 over its output net, and runs again, up to eight times. The replaced gate keeps
 its inputs, its output is left open, and a spare diode, or the input of a
-spare buffer where no diode is free, joins its input's net by a branch from
-that input, so that the input keeps a share of gate area or a diode on that
-net's held wiring.
+spare buffer where no diode is free, joins its input's net by a branch that
+starts at that input where the router reaches it, so that the input keeps a
+share of gate area or a diode on that net's held wiring; where the router
+does not reach it, the branch starts at the next old pin.
 
 Floorplan
 ---------

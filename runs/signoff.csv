@@ -19,21 +19,21 @@ witney_dan,wire_length_um,3.37504e+06
 witney_dan_eco,bench_cycles,9596
 witney_dan_eco,bench_dac_words,2399
 witney_dan_eco,bench_latency_cycles,11
-witney_dan_eco,cell_area_um2,510318
+witney_dan_eco,cell_area_um2,505093
 witney_dan_eco,core_area_um2,4.93146e+06
 witney_dan_eco,cycles_per_sample,4
 witney_dan_eco,die_area_um2,4.98171e+06
 witney_dan_eco,eco_disturbance,0
-witney_dan_eco,excepted_endpoints,12144
+witney_dan_eco,excepted_endpoints,12146
 witney_dan_eco,exceptions,10
-witney_dan_eco,hold_slack_ns,0.135962
+witney_dan_eco,hold_slack_ns,0.133837
 witney_dan_eco,max_delays_ns,12.5
 witney_dan_eco,period_ns,12.5
-witney_dan_eco,power_mw,80.9971
-witney_dan_eco,setup_slack_ns,0.384012
-witney_dan_eco,synth_cells,36312
-witney_dan_eco,timed_endpoints,35046
-witney_dan_eco,wire_length_um,3.43525e+06
+witney_dan_eco,power_mw,80.0766
+witney_dan_eco,setup_slack_ns,0.705438
+witney_dan_eco,synth_cells,35245
+witney_dan_eco,timed_endpoints,35047
+witney_dan_eco,wire_length_um,3.3985e+06
 witney_dan_100,bench_cycles,9596
 witney_dan_100,bench_dac_words,2399
 witney_dan_100,bench_latency_cycles,11
@@ -51,3 +51,21 @@ witney_dan_100,setup_slack_ns,0.055548
 witney_dan_100,synth_cells,38232
 witney_dan_100,timed_endpoints,35026
 witney_dan_100,wire_length_um,3.45412e+06
+witney_dan_eco_100,bench_cycles,9596
+witney_dan_eco_100,bench_dac_words,2399
+witney_dan_eco_100,bench_latency_cycles,11
+witney_dan_eco_100,cell_area_um2,522058
+witney_dan_eco_100,core_area_um2,4.93146e+06
+witney_dan_eco_100,cycles_per_sample,4
+witney_dan_eco_100,die_area_um2,4.98171e+06
+witney_dan_eco_100,eco_disturbance,0
+witney_dan_eco_100,excepted_endpoints,12152
+witney_dan_eco_100,exceptions,10
+witney_dan_eco_100,hold_slack_ns,0.129484
+witney_dan_eco_100,max_delays_ns,10
+witney_dan_eco_100,period_ns,10
+witney_dan_eco_100,power_mw,100.758
+witney_dan_eco_100,setup_slack_ns,0.052049
+witney_dan_eco_100,synth_cells,38409
+witney_dan_eco_100,timed_endpoints,35050
+witney_dan_eco_100,wire_length_um,3.48072e+06

@@ -26,32 +26,36 @@ because it would cover every wire at this scale.
 
 ## Targets and results
 
-Release 1.3 (run 20, below) is the signed-off release of both revisions at
-80 MHz. This tree adds the 100 MHz grade and changes the frame stream's RTL
-for it, which both grades take. From commit 3fcfbcc, runs 30 and 31 signed off
-the base revision of each grade. The anti-windup revision of neither grade is
-signed off on this RTL, so release 1.4 is not made (see Status).
+Both speed grades are signed off in both revisions from one commit. Runs 39
+and 40 (`make signoff SIGNOFF_FLAGS=--record THREADS=7` and the same with
+`GRADE=100`, side by side, each on a clean checkout of commit 9c2bdbd in its
+own clone and build folder) gave SIGNOFF PASS on all four levels:
+`witney_dan` and `witney_dan_100` (29 checks each), `witney_dan_eco` and
+`witney_dan_eco_100` (30 checks each, the frozen check among them). The
+project's own checks passed on all four. The bases are byte for byte those of
+runs 30 and 31, which the pictures above show.
 
-| Target | Limit, 80 MHz / 100 MHz | 80 MHz base, run 30 | 100 MHz base, run 31 |
-|---|---|---|---|
-| Setup, func and shift, three corners | slack not negative at 12.5 / 10 ns | +0.719 ns | +0.056 ns |
-| Hold, func and shift, three corners | slack not negative | +0.136 ns | +0.129 ns |
-| Power on the workload at ss_100C_1v60 | at most 89.0 / 111.0 mW | 79.8 mW | 100.4 mW |
-| Power with the engine running (the measuring window), reported beside it | - | 91.7 mW | 116.9 mW |
-| Latency, ADC pin to DAC pin | at most 13 cycles | 11 cycles (137.5 ns) | 11 cycles (110 ns) |
-| Cycles per sample | at most 4.0 | 4.0 | 4.0 |
-| Static IR drop, each rail | at most 2% (tables at 5 / 6.25 mW) | 0.13% (2.1 mV) | 0.16% (2.6 mV) |
-| Slew, capacitance, fanout, port buffers, clocks at port registers | sign-off's limits | all met | all met |
-| DRC, LVS, antennas, routing | clean | clean | clean |
-| Cells after synthesis, standard cell area | about 35,000 planned | 35,051, 505,093 um2 | 38,232, 522,060 um2 |
-| Hold delay cells | - | 161 | 246 |
-| `clk_core` insertion at ss (skew) | - | 3.35 to 3.62 ns (271 ps) | 3.20 to 3.61 ns (409 ps) |
-| Outline | 4.97 to 4.99 mm2 | 2,733.6 x 1,822.4 um | the same |
+| Target | Limit, 80 MHz / 100 MHz | 80 MHz base | 80 MHz anti-windup | 100 MHz base | 100 MHz anti-windup |
+|---|---|---|---|---|---|
+| Setup, func and shift, three corners | slack not negative at 12.5 / 10 ns | +0.719 ns | +0.705 ns | +0.056 ns | +0.052 ns |
+| Hold, func and shift, three corners | slack not negative | +0.136 ns | +0.134 ns | +0.129 ns | +0.129 ns |
+| Power on the workload at ss_100C_1v60 | at most 89.0 / 111.0 mW | 79.8 mW | 80.1 mW | 100.4 mW | 100.8 mW |
+| Power with the engine running (the measuring window), reported beside it | - | 91.7 mW | 92.0 mW | 116.9 mW | 117.3 mW |
+| Latency, ADC pin to DAC pin | at most 13 cycles | 11 cycles (137.5 ns) | 11 cycles | 11 cycles (110 ns) | 11 cycles |
+| Cycles per sample | at most 4.0 | 4.0 | 4.0 | 4.0 | 4.0 |
+| Static IR drop, each rail | at most 2% (tables at 5 / 6.25 mW) | 0.13% (2.1 mV) | 0.13% | 0.16% (2.6 mV) | 0.16% |
+| Slew, capacitance, fanout, port buffers, clocks at port registers | sign-off's limits | all met | all met | all met | all met |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean | clean |
+| Cells after synthesis, standard cell area | about 35,000 planned | 35,051, 505,093 um2 | 35,245 of the patched RTL; the base's cells | 38,232, 522,058 um2 | 38,409 of the patched RTL; the base's cells |
+| ECO disturbance | at most 250 cells added or moved | - | 0 added, removed, moved or resized; 266 spares used; 644 nets rerouted | - | 0 added, removed, moved or resized; 286 spares used; 648 nets rerouted |
+| Hold delay cells | - | 161 | the base's | 246 | the base's |
+| `clk_core` insertion at ss (skew) | - | 3.35 to 3.62 ns (271 ps) | 3.35 to 3.63 ns (278 ps) | 3.20 to 3.61 ns (409 ps) | 3.20 to 3.61 ns (411 ps) |
+| Outline | 4.97 to 4.99 mm2 | 2,733.6 x 1,822.4 um | the same, frozen | the same | the same, frozen |
 
 The 100 MHz grade's worst path runs from the `frame_ready` pin to the stream's
 data register, which has about 2.8 ns inside the block at that clock.
 runs/runs.rst (Release 1.4) gives the trial, each path class before and
-after, and each change that closed it.
+after, each change that closed it, and the anti-windup ECO's runs.
 
 ### Release 1.3, 80 MHz
 
@@ -145,30 +149,29 @@ um2 (505,086).
 
 ## Status
 
-Release 1.4, a 100 MHz speed grade of both revisions beside the 80 MHz grade,
-is not made. Release 1.3 (commit 6e76637) stays the signed-off release, and
-its commit still builds and signs off as it did.
-
-On this tree, both grades build from one RTL and one bench, chosen by `GRADE`
-(`make signoff GRADE=100` runs the 100 MHz grade alone, in build/flow100 and
+Release 1.4 adds a 100 MHz speed grade of both revisions beside the 80 MHz
+grade, from one RTL in one outline with the same pins. All four levels were
+signed off from commit 9c2bdbd in runs 39 and 40 (above; runs/runs.rst,
+Release 1.4). Each grade builds alone: `make signoff` runs the 80 MHz grade
+and `make signoff GRADE=100` the 100 MHz grade, in build/flow100 and
 build/eco100, against signoff/witney_dan_100.toml and
-signoff/witney_dan_eco_100.toml). Runs 30 and 31 (`make signoff
-SIGNOFF_FLAGS=--record THREADS=7` for each grade, side by side, each on a
-clean checkout of commit 3fcfbcc) gave SIGNOFF PASS on the base of each grade,
-`witney_dan` (29 checks) and `witney_dan_100` (29 checks), with the project's
-own checks passing on both. The 100 MHz base meets 10 ns with +0.056 ns of
-setup slack at sign-off. In both runs the anti-windup ECO's edit then stopped
-with no free buffer spare, so `witney_dan_eco` and `witney_dan_eco_100` have
-no sign-off on this RTL. The ECO scripts have been changed since (runs 32 to
-34 in runs/runs.rst): on run 31's build the 100 MHz revision's ECO now runs
-through routing, finish, scan shift and equivalence, and on run 30's build the
-80 MHz revision's finish stops on one antenna violation of a trimmed net. No
-run has yet built both revisions of both grades from one commit, and no
-release run was made.
+signoff/witney_dan_eco_100.toml.
+
+The anti-windup revision of each grade is a metal-only ECO on that grade's
+routed base, built from the base's own spares by the same method. The ECO
+changed this release (runs 36 to 38): each lane's clip flag now comes from
+the lane's own spares, the loads that a net of the base gains go behind one
+buffer at its driver, and where the router finds no way into a gate's input
+the ECO replaces that gate by a clone that takes over its output and runs
+again (once in each grade). Neither revision adds, removes, moves or resizes
+a cell, and both differ from their base only in the masks from mcon to met3
+(runs/masks_run39.txt, runs/masks_run40.txt). At 10 ns the change's paths keep
+at least +0.627 ns of setup and +0.324 ns of hold on sign-off's extraction
+(runs/change_paths_eco_100.txt), and at 12.5 ns +2.875 and +0.243 ns
+(runs/change_paths_eco.txt).
 
 The hold delay cells are down to 161 (80 MHz) and 246 (100 MHz) from 471 in
-run 20, with the scan chains ordered by clock-gate group. `make handoff-revision`
-wrote the base revision's views of each grade from runs 30 and 31's builds.
+run 20, with the scan chains ordered by clock-gate group.
 
 The sections below describe release 1.3.
 
@@ -228,20 +231,19 @@ was reading it (the rebuilt final DEF was byte for byte the same); both passed
 
 Open:
 
-- The anti-windup revision of both grades on this RTL (release 1.4's
-  `witney_dan_eco` and `witney_dan_eco_100`). The lanes' logic lies farther
-  apart on the new layouts, and the ECO meets the splice weakness below on
-  more nets: a net with met4 that loses a pin under its own met1, which the
-  splice keeps where the old met4 joins the net only through it. The edit now
-  clones such gates from spares where it can, and picks repeaters that shorten
-  their nets, but the 80 MHz revision's finish stops on an antenna violation
-  of a trimmed net, both finishes flag slew on long new nets that no free
-  spare could split, and a spare plan with twice the repeater buffers broke
-  the 100 MHz base's routing (runs/runs.rst, Release 1.4). Both revisions of
-  both grades must then be built and signed off from one commit, with the
-  release runs, the running-window power of all four and their hand-off.
-- The 100 MHz grade closes with +0.056 ns of setup slack at sign-off, on the
-  path from `frame_ready` to the stream's data register. Of that path's
+- The ECO replaces a gate whose input its router cannot reach by a clone,
+  and leaves the gate in place with its inputs on their nets and its output
+  open (one gate in each grade's revision: `_23598_` at 80 MHz, `_26823_` at
+  100 MHz). A spare diode, or where none is near, the input of a spare buffer,
+  joins that input's net against the antenna rule. The spare plan has no
+  diode, so both revisions took spare buffers, and in both the router found
+  no way into the replaced input, so the branch to that buffer starts at
+  another old pin of the net and guards it elsewhere. Sign-off's antenna check
+  passed on both; on another layout such an input could still break the rule.
+- The 100 MHz grade closes with +0.056 ns of setup slack at sign-off (+0.052
+  ns in its revision), on the path from `frame_ready` to the stream's data
+  register. A change of the spare plan moved this path by up to 0.3 ns on the
+  flow's extraction (run 36), so the plan stays as release 1.3's. Of that path's
   budget, about 0.4 ns goes to the derates on the clock's 3.4 ns of
   insertion between the port budgets' reference register and the capture
   register, which a shallower tree would return.
