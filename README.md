@@ -149,8 +149,8 @@ um2 (505,086).
 
 ## Status
 
-Release 1.4 adds a 100 MHz speed grade of both revisions beside the 80 MHz
-grade, from one RTL in one outline with the same pins. All four levels were
+Release 1.4 is commit d7bdcc6: a 100 MHz speed grade of both revisions
+beside the 80 MHz grade, from one RTL in one outline with the same pins. All four levels were
 signed off from commit 9c2bdbd in runs 39 and 40 (above; runs/runs.rst,
 Release 1.4). Each grade builds alone: `make signoff` runs the 80 MHz grade
 and `make signoff GRADE=100` the 100 MHz grade, in build/flow100 and
@@ -212,13 +212,16 @@ Releases:
 | 1.1 | the anti-windup ECO routes its changed nets alone and holds met4, via3, placement, the supply and the clock wiring | run 13, on commit 621e7b1; release runs from a checkout of commit 55039e2 (runs/release_1.1.txt) | 54d2b0e |
 | 1.2 | power recovery to 79.8 and 79.9 mW: clock gates on the SRAM ports and idle register banks, less buffering by layout, the lane's synthesis unit built once | run 18, on commit 8c6c87c; release runs from a checkout of commit 161ee9b (runs/release_1.2.txt) | fd14096 |
 | 1.3 | the anti-windup revision as a metal-only change: a spare plan of 1,041 cells in the base, the ECO built from spares alone (masks mcon to met3), the mask list, running power | run 20, on commit 35058ab; release runs from a checkout of commit 6e76637 (runs/release_1.3.txt) | 6e76637 |
-
-Release 1.4 (the 100 MHz grade) is not in the table, because it is not made.
+| 1.4 | a 100 MHz speed grade of both revisions beside the 80 MHz grade, in the same outline and pin order; the frame stream's RTL for 2.8 ns at its pins; scan chains by clock-gate group; the ECO's clip flag in the lane and its clones for unreachable inputs | runs 39 (80 MHz) and 40 (100 MHz), on commit 9c2bdbd; release runs of all four levels from a checkout of commit d7bdcc6 (runs/release_1.4.txt) | d7bdcc6 |
 
 For each release, `signoff run signoff/witney_dan.toml --release` and
 `signoff run signoff/witney_dan_eco.toml --release` gave SIGNOFF PASS on the
 run's build, from a checkout of the named commit beside the locked limits,
-with that run's figures committed (the lock and record checks passed on both).
+with that run's figures committed (the lock and record checks passed on both);
+for release 1.4 also `signoff/witney_dan_100.toml` and
+`signoff/witney_dan_eco_100.toml`, on run 40's build. Release 1.4's hand-off
+(`make handoff-revision` on each of the four levels, on runs 39 and 40's
+builds) wrote 16 views for each, and its checks passed.
 The base revision is the same in releases 1.0 and 1.1; releases 1.2 and 1.3
 change it (1.3 adds the spares, so a chip that takes release 1.3's base
 layers takes release 1.3's base or anti-windup metal). Release 1.1's build still rebuilds from its commit (run 14 rebuilt it on
