@@ -1,7 +1,7 @@
 # Four-state simulation: no control output unknown after reset (make xcheck)
 
 SIM4_TOOL := poppy
-XCHECK_DIR ?= build/xcheck$(GRADE_FOLDER)
+XCHECK_DIR ?= build/xcheck$(LEVEL_FOLDER)
 XCHECK_SEED ?= 1
 XCHECK_KIT ?= $(PDK_ROOT)/sky130A/libs.ref
 XCHECK_RTL ?= $(if $(RTL_FILES),$(RTL_FILES),$(wildcard rtl/*.sv))
@@ -17,7 +17,7 @@ xcheck:
 	  $(XCHECK_KIT)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
 	  $(XCHECK_RTL) $(XCHECK_BENCH) > $(XCHECK_DIR)/files.f
 	$(SIM4_TOOL) sim -f $(XCHECK_DIR)/files.f --top witney_dan_tb --seed $(XCHECK_SEED) \
-	  --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --threads 4 \
+	  --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -DWITNEY_DAN_LANES=$(LANES) --threads 4 \
 	  +test=xcheck +seed=$(XCHECK_SEED) +period_ns=$(CORE_PERIOD_NS) > $(XCHECK_DIR)/xcheck.log 2>&1
 	grep -E '^(SUMMARY|ERROR|BENCH)' $(XCHECK_DIR)/xcheck.log
 	tail -n 5 $(XCHECK_DIR)/xcheck.log | grep -q '^BENCH PASS'
@@ -31,5 +31,5 @@ SIM_BENCH = mkdir -p $(1) && printf '%s\n' \
 	  $(XCHECK_KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
 	  $(XCHECK_KIT)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
 	  $(2) > $(1)/files.f && \
-	{ $(SIM4_TOOL) sim -f $(1)/files.f --top witney_dan_tb --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+	{ $(SIM4_TOOL) sim -f $(1)/files.f --top witney_dan_tb --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -DWITNEY_DAN_LANES=$(LANES) \
 	  $(addprefix -D,$(3)) --threads $(THREADS) $(4) > $(1)/sim.log 2>&1 || true; }
