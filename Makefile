@@ -1,26 +1,36 @@
 # Witney-DAN implementation flow
 
 TOP := witney_dan
-LANES ?= 4
 
-# Speed grade: clk_core at 80 MHz (the default) or at 100 MHz, each built in its own
-# folders from the same RTL, with its own constraints and sign-off configurations
+# Level: the four-lane engine at 80 MHz (the default) or at 100 MHz (GRADE=100), or the
+# three-lane derivative at 80 MHz (LEVEL=witney_dan_lanes3). Each level is built in its own
+# folders from the same RTL, and its design description sets the lane count, the clock
+# and the constraints.
 GRADE ?= 80
 ifeq ($(GRADE),80)
-GRADE_SUFFIX :=
-GRADE_FOLDER :=
-CORE_PERIOD_NS := 12.5
+LEVEL ?= $(TOP)
 else ifeq ($(GRADE),100)
-GRADE_SUFFIX := _100
-GRADE_FOLDER := 100
-CORE_PERIOD_NS := 10
+LEVEL ?= $(TOP)_100
 else
 $(error GRADE must be 80 or 100)
 endif
-BUILD ?= build/flow$(GRADE_FOLDER)
-ECO_BUILD ?= build/eco$(GRADE_FOLDER)
-SIGNOFF_BASE := signoff/$(TOP)$(GRADE_SUFFIX).toml
-SIGNOFF_ECO := signoff/$(TOP)_eco$(GRADE_SUFFIX).toml
+ifeq ($(LEVEL),$(TOP))
+LEVEL_FOLDER :=
+else ifeq ($(LEVEL),$(TOP)_100)
+LEVEL_FOLDER := 100
+else ifeq ($(LEVEL),$(TOP)_lanes3)
+LEVEL_FOLDER := _lanes3
+else
+$(error LEVEL must be $(TOP), $(TOP)_100 or $(TOP)_lanes3)
+endif
+LEVEL_SUFFIX := $(patsubst $(TOP)%,%,$(LEVEL))
+DESIGN_JSON := design$(LEVEL_SUFFIX).json
+LANES := $(shell python3 scripts/design_level.py $(DESIGN_JSON) lanes)
+CORE_PERIOD_NS := $(shell python3 scripts/design_level.py $(DESIGN_JSON) period)
+BUILD := build/flow$(LEVEL_FOLDER)
+ECO_BUILD := build/eco$(LEVEL_FOLDER)
+SIGNOFF_BASE := signoff/$(LEVEL).toml
+SIGNOFF_ECO := signoff/$(TOP)_eco$(LEVEL_SUFFIX).toml
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 
@@ -41,12 +51,13 @@ SRAM_LIBS := $(addprefix $(BUILD)/lib/,$(SRAM_LIB_NAMES))
 SRAM_LEFS := $(addprefix $(KIT)/sky130_sram_macros/lef/,$(addsuffix .lef,$(SRAMS)))
 
 # Design
-RTL_FILES ?= $(shell python3 scripts/rtl_files.py design.json rtl)
-FUNC_SDC := constraints/witney_dan$(GRADE_SUFFIX)_func.sdc
-SHIFT_SDC := constraints/witney_dan$(GRADE_SUFFIX)_shift.sdc
+RTL_FILES ?= $(shell python3 scripts/rtl_files.py $(DESIGN_JSON) rtl)
+FUNC_SDC := $(shell python3 scripts/design_level.py $(DESIGN_JSON) sdc func)
+SHIFT_SDC := $(shell python3 scripts/design_level.py $(DESIGN_JSON) sdc shift)
+SDC_STEM := $(patsubst %_func.sdc,%,$(FUNC_SDC))
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/witney_dan_io.sdc
 
-export TOP LANES BUILD THREADS PLATFORM SLOW_LIB FAST_LIB TECH_LEF CELL_LEF SRAM_LIBS SRAM_LEFS FUNC_SDC SHIFT_SDC
+export TOP LEVEL LANES BUILD THREADS PLATFORM SLOW_LIB FAST_LIB TECH_LEF CELL_LEF SRAM_LIBS SRAM_LEFS FUNC_SDC SHIFT_SDC
 
 # Stage databases
 SYNTH_V := $(BUILD)/synth/synth.v
@@ -135,7 +146,7 @@ ci-flow: $(PLACED_DEF) check-floorplan check-floorplan-fails
 # Sign-off's function checks on the RTL: the lock, the design description, every
 # testbench run, coverage (from RTL freeze on) and the mutants
 function:
-	signoff run $(SIGNOFF_BASE) --only lock,design,bench,coverage,mutants --out build/signoff/function$(GRADE_SUFFIX)
+	signoff run $(SIGNOFF_BASE) --only lock,design,bench,coverage,mutants --out build/signoff/function$(LEVEL_SUFFIX)
 
 # Scan shift through every chain of the placed netlist, and the same check seen to fail
 scan-shift: $(PLACED_DEF)
@@ -148,12 +159,19 @@ scan-self-test: $(PLACED_DEF)
 # The 100 MHz grade's flow through placement and its early checks, from their own folders
 .PHONY: ci-flow-100 early-100
 ci-flow-100:
-	$(MAKE) ci-flow GRADE=100
+	$(MAKE) ci-flow LEVEL=$(TOP)_100
 
 early-100:
-	$(MAKE) early GRADE=100
+	$(MAKE) early LEVEL=$(TOP)_100
 
-CI_STEPS := function eco-function ci-flow equiv early xcheck ci-flow-100 early-100
+# The three-lane derivative's function checks, its flow through placement with the floorplan
+# and scan targets, its proof of equivalence and its early checks, from its own folders
+.PHONY: function-lanes3 ci-flow-lanes3 equiv-lanes3 early-lanes3
+function-lanes3 ci-flow-lanes3 equiv-lanes3 early-lanes3:
+	$(MAKE) $(patsubst %-lanes3,%,$@) LEVEL=$(TOP)_lanes3
+
+CI_STEPS := function eco-function ci-flow equiv early xcheck ci-flow-100 early-100 \
+  function-lanes3 ci-flow-lanes3 equiv-lanes3 early-lanes3
 
 ci: $(CI_STEPS)
 

@@ -4,7 +4,7 @@ ECO_SRC ?= $(ECO_BUILD)/src
 ECO_TB := $(ECO_SRC)/tb
 ECO_BENCH_PATCH := eco/bench.patch
 ECO_BENCH_FILES := $(ECO_TB)/witney_dan_model.sv $(ECO_TB)/witney_dan_tb.sv
-ECO_LAG_DIR := build/eco_bench$(GRADE_FOLDER)
+ECO_LAG_DIR := build/eco_bench$(LEVEL_FOLDER)
 
 .PHONY: eco-bench eco-function eco-lag-fails
 
@@ -22,7 +22,7 @@ eco-bench:
 # coverage and mutants, all on the patched RTL
 eco-function: eco-rtl eco-bench
 	signoff run $(SIGNOFF_ECO) --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	  --out build/signoff/eco_function$(GRADE_SUFFIX)
+	  --out build/signoff/eco_function$(LEVEL_SUFFIX)
 
 # The flag must come from DAC word m - 3. A model built with a lag of 2 or 4 words has to
 # fail the slot run against the patched RTL, on a DAC word, while the lag of 3 passes it.

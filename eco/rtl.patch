@@ -1,7 +1,7 @@
 diff -ru a/rtl/witney_dan.sv b/rtl/witney_dan.sv
---- a/rtl/witney_dan.sv	2026-12-23 09:08:15.599344648 +0000
-+++ b/rtl/witney_dan.sv	2026-12-23 09:08:37.342398711 +0000
-@@ -67,6 +67,8 @@
+--- a/rtl/witney_dan.sv	2026-12-25 07:07:45.870036206 +0000
++++ b/rtl/witney_dan.sv	2026-12-25 07:07:45.878134651 +0000
+@@ -72,6 +72,8 @@
    logic [LANES*32-1:0]    frame_read_data;
    logic [LANES-1:0][33:0] lane_nuller;
    logic [LANES-1:0][32:0] lane_carrier;
@@ -10,7 +10,7 @@ diff -ru a/rtl/witney_dan.sv b/rtl/witney_dan.sv
    logic                   nuller_clip_event;
    logic                   carrier_clip_event;
  
-@@ -217,6 +219,8 @@
+@@ -222,6 +224,8 @@
        .frame_read_enable  (frame_read_enable[lane]),
        .frame_read_address (frame_read_address),
        .frame_read_data    (frame_read_data[32*lane +: 32]),
@@ -19,7 +19,7 @@ diff -ru a/rtl/witney_dan.sv b/rtl/witney_dan.sv
        .nuller_sum         (lane_nuller[lane]),
        .carrier_sum        (lane_carrier[lane])
      );
-@@ -235,6 +239,8 @@
+@@ -240,6 +244,8 @@
      .dac_nuller         (dac_nuller),
      .dac_carrier        (dac_carrier),
      .dac_strobe         (dac_strobe),
@@ -29,8 +29,8 @@ diff -ru a/rtl/witney_dan.sv b/rtl/witney_dan.sv
      .carrier_clip_event (carrier_clip_event)
    );
 diff -ru a/rtl/witney_dan_integrator.sv b/rtl/witney_dan_integrator.sv
---- a/rtl/witney_dan_integrator.sv	2026-12-23 09:08:15.599683123 +0000
-+++ b/rtl/witney_dan_integrator.sv	2026-12-23 09:08:49.524626325 +0000
+--- a/rtl/witney_dan_integrator.sv	2026-12-25 07:07:45.870469047 +0000
++++ b/rtl/witney_dan_integrator.sv	2026-12-25 07:07:45.878522298 +0000
 @@ -3,7 +3,8 @@
  // because that channel was last written four cycles earlier. The update itself
  // (gain shift, accumulate, clamp) takes exactly one cycle and writes both the
@@ -77,8 +77,8 @@ diff -ru a/rtl/witney_dan_integrator.sv b/rtl/witney_dan_integrator.sv
    assign next_i = hold_i ? current_i : clamped_i;
    assign next_q = hold_q ? current_q : clamped_q;
 diff -ru a/rtl/witney_dan_lane.sv b/rtl/witney_dan_lane.sv
---- a/rtl/witney_dan_lane.sv	2026-12-23 09:08:15.599720032 +0000
-+++ b/rtl/witney_dan_lane.sv	2026-12-23 09:08:49.525224086 +0000
+--- a/rtl/witney_dan_lane.sv	2026-12-25 07:07:45.870514562 +0000
++++ b/rtl/witney_dan_lane.sv	2026-12-25 07:07:45.878751117 +0000
 @@ -30,6 +30,8 @@
    input  logic               frame_read_enable,
    input  logic [7:0]         frame_read_address,
@@ -125,8 +125,8 @@ diff -ru a/rtl/witney_dan_lane.sv b/rtl/witney_dan_lane.sv
      .amplitude_q (amplitude_q),
      .state_i     (state_i),
 diff -ru a/rtl/witney_dan_output.sv b/rtl/witney_dan_output.sv
---- a/rtl/witney_dan_output.sv	2026-12-23 09:08:15.599764515 +0000
-+++ b/rtl/witney_dan_output.sv	2026-12-23 09:08:37.342150466 +0000
+--- a/rtl/witney_dan_output.sv	2026-12-25 07:07:45.870570427 +0000
++++ b/rtl/witney_dan_output.sv	2026-12-25 07:07:45.879045329 +0000
 @@ -1,7 +1,7 @@
  // Output sums. Each lane's accumulator is carried to the east edge in a
  // register of its own, then the lanes are summed, rounded and saturated into

@@ -72,8 +72,8 @@ $(CLOCK_REPORT): $(FINAL_DB) scripts/clock_report.tcl
 
 # Worst paths of the final database, committed under runs/ with this target as its generator.
 # RUN_NAME, when given, names the run in the excerpt's first line.
-WORST_PATHS := runs/worst_paths$(GRADE_SUFFIX).txt
-SIGNOFF_PARASITICS := build/signoff/$(TOP)$(GRADE_SUFFIX)/parasitics
+WORST_PATHS := runs/worst_paths$(LEVEL_SUFFIX).txt
+SIGNOFF_PARASITICS := build/signoff/$(TOP)$(LEVEL_SUFFIX)/parasitics
 RUN_NAME ?=
 
 worst-paths: $(FINAL_DB) scripts/worst_paths.tcl
@@ -90,13 +90,13 @@ early function: $(SRAM_ANTENNA_LEFS)
 # generator. At 2.6 um a pixel the rows, the wires and the macros stay apart in about 100 KB.
 readme-picture: $(FINAL_DEF) scripts/layout_picture.py
 	python3 scripts/layout_picture.py --def $(FINAL_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_ANTENNA_LEFS) \
-	  --resolution 2.6 --out doc/layout$(GRADE_SUFFIX).png
-	test $$(stat -c %s doc/layout$(GRADE_SUFFIX).png) -le 204800
+	  --resolution 2.6 --out doc/layout$(LEVEL_SUFFIX).png
+	test $$(stat -c %s doc/layout$(LEVEL_SUFFIX).png) -le 204800
 
 # Power by unit: sign-off's power by instance, with each synthesized gate given to the
 # units whose registers, clock gates or SRAMs it feeds (the netlist is flat)
 POWER_UNITS := $(BUILD)/reports/power_units.tsv
-SIGNOFF_POWER := build/signoff/$(TOP)$(GRADE_SUFFIX)/power/instances.tsv
+SIGNOFF_POWER := build/signoff/$(TOP)$(LEVEL_SUFFIX)/power/instances.tsv
 
 .PHONY: power-units cell-growth
 power-units: scripts/power_units.py
@@ -123,5 +123,5 @@ cell-growth: $(FINAL_DB) scripts/stage_cells.tcl scripts/cell_growth.py
 # folder of build/signoff; the sign-off's figure takes the whole workload.
 .PHONY: running-power
 running-power:
-	signoff run analysis/running_base$(GRADE_SUFFIX).toml --only power -v
-	signoff run analysis/running_eco$(GRADE_SUFFIX).toml --only power -v
+	signoff run analysis/running_base$(LEVEL_SUFFIX).toml --only power -v
+	signoff run analysis/running_eco$(LEVEL_SUFFIX).toml --only power -v

@@ -103,8 +103,8 @@ $(ECO_CLOCK_REPORT): $(ECO_DB) scripts/clock_report.tcl
 
 # Worst paths of the ECO database with the revision's own sign-off extraction, committed
 # under runs/ with this target as its generator (the base's are made by worst-paths)
-ECO_WORST_PATHS := runs/worst_paths_eco$(GRADE_SUFFIX).txt
-ECO_SIGNOFF_PARASITICS := build/signoff/$(TOP)_eco$(GRADE_SUFFIX)/parasitics
+ECO_WORST_PATHS := runs/worst_paths_eco$(LEVEL_SUFFIX).txt
+ECO_SIGNOFF_PARASITICS := build/signoff/$(TOP)_eco$(LEVEL_SUFFIX)/parasitics
 
 eco-worst-paths: $(ECO_DB) scripts/worst_paths.tcl
 	mkdir -p $(ECO_BUILD)/reports/worst_paths
@@ -116,7 +116,7 @@ eco-worst-paths: $(ECO_DB) scripts/worst_paths.tcl
 
 # Slack of the change's paths in the revision, with its own sign-off extraction, committed
 # under runs/ with this target as its generator
-ECO_CHANGE_PATHS := runs/change_paths_eco$(GRADE_SUFFIX).txt
+ECO_CHANGE_PATHS := runs/change_paths_eco$(LEVEL_SUFFIX).txt
 
 .PHONY: eco-change-paths
 eco-change-paths: $(ECO_DB) scripts/change_paths.tcl

@@ -1,7 +1,12 @@
 // Witney-DAN active nulling engine for one SQUID
 
+// Lane count, set by each level's design description
+`ifndef WITNEY_DAN_LANES
+`define WITNEY_DAN_LANES 4
+`endif
+
 module witney_dan #(
-  parameter int LANES = 4
+  parameter int LANES = `WITNEY_DAN_LANES
 ) (
   input  logic        clk_core,
   input  logic        clk_cfg,
