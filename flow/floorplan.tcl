@@ -125,30 +125,46 @@ foreach inst $north {
   set x [expr {$x + $width + $channel}]
 }
 
-# The south row is mirrored so port 0 faces the band. Every channel of the row has the
-# least width except the one above the south pins, which takes the rest of the row. The
-# macros west of it are placed from the west end and the others from the east end.
+# The south row is mirrored so port 0 faces the band. With one kind of macro in each row
+# (three lanes) every south macro is centred under its lane's north macro. With four lanes
+# the rows are too full for that: every channel of the south row then has the least width
+# except the one above the south pins, which takes the rest of the row, and the macros
+# west of it are placed from the west end and the others from the east end.
 proc snap_up {value grid} { expr {ceil($value / $grid - 1e-9) * $grid} }
 proc snap_down {value grid} { expr {floor($value / $grid + 1e-9) * $grid} }
 set pin_channel_index [expr {$lanes / 2}]
 set places {}
-set x $core_left
-for {set index 0} {$index < $pin_channel_index} {incr index} {
-  set x [snap_up [expr {$x + $floorplan(min_channel)}] 0.46]
-  lappend places $x
-  set x [expr {$x + [lindex [size_of [lindex $south $index]] 0]}]
+if {$lanes <= 3} {
+  foreach inst $south centre $centres {
+    lappend places [snap [expr {$centre - [lindex [size_of $inst] 0] / 2}] 0.46]
+  }
+  set edges [list $core_left]
+  foreach inst $south x $places { lappend edges $x [expr {$x + [lindex [size_of $inst] 0]}] }
+  lappend edges $core_right
+  foreach {west east} $edges {
+    if {$east - $west < $floorplan(min_channel)} { error "a south channel of [expr {$east - $west}] um is under $floorplan(min_channel) um" }
+  }
+  set pin_channel_west [lindex $edges [expr {2 * $pin_channel_index}]]
+  set pin_channel_east [lindex $edges [expr {2 * $pin_channel_index + 1}]]
+} else {
+  set x $core_left
+  for {set index 0} {$index < $pin_channel_index} {incr index} {
+    set x [snap_up [expr {$x + $floorplan(min_channel)}] 0.46]
+    lappend places $x
+    set x [expr {$x + [lindex [size_of [lindex $south $index]] 0]}]
+  }
+  set pin_channel_west $x
+  set east_places {}
+  set x $core_right
+  for {set index [expr {$lanes - 1}]} {$index >= $pin_channel_index} {incr index -1} {
+    set x [snap_down [expr {$x - $floorplan(min_channel) - [lindex [size_of [lindex $south $index]] 0]}] 0.46]
+    set east_places [linsert $east_places 0 $x]
+  }
+  set pin_channel_east [lindex $east_places 0]
+  lappend places {*}$east_places
 }
-set pin_channel_west $x
-set east_places {}
-set x $core_right
-for {set index [expr {$lanes - 1}]} {$index >= $pin_channel_index} {incr index -1} {
-  set x [snap_down [expr {$x - $floorplan(min_channel) - [lindex [size_of [lindex $south $index]] 0]}] 0.46]
-  set east_places [linsert $east_places 0 $x]
-}
-set pin_channel_east [lindex $east_places 0]
-lappend places {*}$east_places
 set pin_channel [expr {$pin_channel_east - $pin_channel_west}]
-puts [format "Floorplan: south row channels of %.1f um, %.1f um above the south pins" $floorplan(min_channel) $pin_channel]
+puts [format "Floorplan: south row places %s, %.1f um above the south pins" [lmap x $places { format %.2f $x }] $pin_channel]
 if {$pin_channel < $floorplan(min_pin_channel)} { error "the south pin channel of $pin_channel um is under $floorplan(min_pin_channel) um" }
 foreach inst $south x $places {
   place_macro -macro_name [$inst getName] -location [list $x [snap $floorplan(south_channel) 0.005]] -orientation MX -exact

@@ -8,9 +8,10 @@ set floorplan(aspect) 1.5
 # The chip's met5 pattern repeats every 54.4 um, so an odd multiple of half of it
 # reflects the pattern onto itself across the north edge.
 set floorplan(height_unit) 27.2
-# The outline frozen with the RTL: 67 units (1,822.4 um) gave 46.3% at freeze, against 43.7%
-# at 69 units. Empty lets the floorplan derive the height again.
-set floorplan(frozen_height_units) 67
+# The outline frozen with the RTL, by lane count: with four lanes 67 units (1,822.4 um)
+# gave 46.3% at freeze, against 43.7% at 69 units. Empty lets the floorplan derive the
+# height again.
+set floorplan(frozen_height_units) [dict get {4 67 3 59} $::env(LANES)]
 # Core margins of two rows top and bottom and 12 sites at the sides keep the rails
 # clear of the pins and put the core on the row and site grid.
 set floorplan(margin_y) 5.44

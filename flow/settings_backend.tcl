@@ -47,20 +47,32 @@ set spares(lane_flops) {
   sky130_fd_sc_hd__sdfrtp_1 1
   sky130_fd_sc_hd__sdfxtp_1 1
 }
+# The three-lane derivative's change groups each hold a spare antenna diode too. The
+# ECO joins it to the input net of a gate that it replaces, where the router cannot reach
+# that input, and a spare buffer's input stood in for it in the four-lane revisions. The
+# released levels keep the plan that they were built with.
+set spares(change_diode) [dict get {witney_dan {} witney_dan_100 {} witney_dan_lanes3 sky130_fd_sc_hd__diode_2} $::env(LEVEL)]
+# The hold term group stands beside the hold term's register in the released levels. In
+# the derivative that register lay up to 200 um from the registers that the new terms
+# steer, and lane 2's o21ai_1 drove 217 um to them with 1.48 ns of slew, so there the group
+# stands at the centre of the steered registers, where the ECO looks for its term gates.
+set spares(term_site) [dict get {witney_dan enable witney_dan_100 enable witney_dan_lanes3 steered} $::env(LEVEL)]
 # The clip flag group, at the centre of the three registers that each lane's clip flag
 # copy reads (the output's clip flag and DAC load, the register port's run bit): a flop
 # with a mux, a nand and an inverter in front for each lane, one spare set more, and
 # buffers to start the flag's long nets to the lanes
+set spares(flag_lane_cells) {
+  sky130_fd_sc_hd__mux2_1 1
+  sky130_fd_sc_hd__nand2_1 1
+  sky130_fd_sc_hd__inv_1 1
+}
 set spares(flag_cells) {
-  sky130_fd_sc_hd__mux2_1 5
-  sky130_fd_sc_hd__nand2_1 5
-  sky130_fd_sc_hd__inv_1 5
   sky130_fd_sc_hd__buf_4 4
   sky130_fd_sc_hd__buf_2 2
   sky130_fd_sc_hd__dlygate4sd3_1 2
 }
-set spares(flag_flops) {
-  sky130_fd_sc_hd__sdfrtp_1 5
+set spares(flag_lane_flops) {
+  sky130_fd_sc_hd__sdfrtp_1 1
 }
 # General groups for fixes that nobody foresaw, a few tens of gates in all, beside the
 # register port, the frame stream, each lane's decimator and phase generator, and the
@@ -83,19 +95,16 @@ set spares(general_flops) {
   sky130_fd_sc_hd__sdfrtp_1 1
   sky130_fd_sc_hd__sdfxtp_1 1
 }
-# Registers (RTL names, glob) whose centre places each general group
+# Registers (RTL names, glob) whose centre places each general group, then the groups
+# of every lane, by the registers' names inside the lane
 set spares(general_groups) {
   regs {u_regs.* u_cfg_core.*}
   cfg {u_cfg_front.*}
   stream {u_stream.*}
-  dec0 {{gen_lane\[0\].u_lane.u_decimator.*}}
-  dec1 {{gen_lane\[1\].u_lane.u_decimator.*}}
-  dec2 {{gen_lane\[2\].u_lane.u_decimator.*}}
-  dec3 {{gen_lane\[3\].u_lane.u_decimator.*}}
-  phase0 {{gen_lane\[0\].u_lane.u_phase.*}}
-  phase1 {{gen_lane\[1\].u_lane.u_phase.*}}
-  phase2 {{gen_lane\[2\].u_lane.u_phase.*}}
-  phase3 {{gen_lane\[3\].u_lane.u_phase.*}}
+}
+set spares(lane_general_groups) {
+  dec u_decimator.*
+  phase u_phase.*
 }
 # Groups beside the cells that the ADC inputs drive and that drive the DAC outputs
 set spares(port_groups) {

@@ -32,6 +32,11 @@ proc add_cells {list master number} {
   dict set cells $master $number
 }
 
+proc with_diode {cells} {
+  if {$::spares(change_diode) ne ""} { add_cells cells $::spares(change_diode) 1 }
+  return $cells
+}
+
 # Groups: name, centre and cells (master and count)
 set groups {}
 
@@ -53,8 +58,9 @@ foreach lane $lanes {
   set cells $spares(lane_cells)
   foreach master $clones { add_cells cells $master 1 }
   dict for {master number} $spares(lane_flops) { add_cells cells $master $number }
-  dict set groups lane$lane [list [centre_of $current] $cells]
-  dict set groups lane${lane}term [list [centre $enable_register] $spares(term_cells)]
+  dict set groups lane$lane [list [centre_of $current] [with_diode $cells]]
+  set term_centre [expr {$spares(term_site) eq "steered" ? [hold_site $registers $lane] : [centre $enable_register]}]
+  dict set groups lane${lane}term [list $term_centre [with_diode $spares(term_cells)]]
   foreach side {i q} {
     set side_registers {}
     for {set bit 0} {$bit < 24} {incr bit} {
@@ -62,25 +68,32 @@ foreach lane $lanes {
     }
     set index 0
     foreach cluster [zero_clusters $side_registers] {
-      dict set groups lane${lane}zero$side$index [list [centre_of $cluster] $spares(zero_cells)]
+      dict set groups lane${lane}zero$side$index [list [centre_of $cluster] [with_diode $spares(zero_cells)]]
       incr index
     }
     set product [dict get $registers "$lane_name.u_demod.product_$side\[29\]"]
-    dict set groups lane${lane}sign$side [list [centre $product] $spares(sign_cells)]
+    dict set groups lane${lane}sign$side [list [centre $product] [with_diode $spares(sign_cells)]]
   }
   lappend mapping [format "lane %d: %d loads of the hold term traced, %d gates to clone (%s)" $lane \
     [llength $plan] [llength $clones] [join [lsort [lmap master $clones { cell_function $master }]] " "]]
 }
 set flag_registers [registers_matching {u_output.nuller_clip u_output.dac_load u_regs.run}]
 if {[llength $flag_registers] != 3} { error "the clip flag's source registers are not all in the netlist" }
-set cells $spares(flag_cells)
-dict for {master number} $spares(flag_flops) { add_cells cells $master $number }
-dict set groups flag [list [centre_of $flag_registers] $cells]
+# One flag copy for each lane and one more
+set cells {}
+dict for {master number} $spares(flag_lane_cells) { add_cells cells $master [expr {$number * ([llength $lanes] + 1)}] }
+dict for {master number} $spares(flag_cells) { add_cells cells $master $number }
+dict for {master number} $spares(flag_lane_flops) { add_cells cells $master [expr {$number * ([llength $lanes] + 1)}] }
+dict set groups flag [list [centre_of $flag_registers] [with_diode $cells]]
 
 # General groups
 set general $spares(general_cells)
 dict for {master number} $spares(general_flops) { add_cells general $master $number }
-foreach {group patterns} $spares(general_groups) {
+set general_groups $spares(general_groups)
+foreach {group pattern} $spares(lane_general_groups) {
+  foreach lane $lanes { lappend general_groups $group$lane [list "gen_lane\\\[$lane\\\].u_lane.$pattern"] }
+}
+foreach {group patterns} $general_groups {
   set members [registers_matching $patterns]
   if {![llength $members]} { error "no registers for the spare group $group ($patterns)" }
   dict set groups $group [list [centre_of $members] $general]
@@ -131,7 +144,7 @@ set row_height [$site getHeight]
 set gap [expr {2 * $spares(padding) * [$site getWidth]}]
 set block_width [expr {round($spares(block_width) * $dbu)}]
 set created {}
-set flop_masters [concat [dict keys $spares(lane_flops)] [dict keys $spares(flag_flops)] [dict keys $spares(general_flops)]]
+set flop_masters [concat [dict keys $spares(lane_flops)] [dict keys $spares(flag_lane_flops)] [dict keys $spares(general_flops)]]
 set plan_file [open $build/reports/spare_plan.txt w]
 
 dict for {group item} $groups {
