@@ -1,5 +1,5 @@
 # Witney-DAN timing model of one corner and one mode
-set top $::env(TOP)
+set cell $::env(HANDOFF_CELL)
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
 set handoff $::env(HANDOFF_DIR)
@@ -13,7 +13,7 @@ read_liberty $::env(CORNER_LIB)
 foreach lib $::env(SRAM_LIBS) { read_liberty $lib }
 read_db $::env(HANDOFF_DB)
 remove_fillers
-read_spef $handoff/${top}_$corner.spef
+read_spef $handoff/${cell}_$corner.spef
 
 # The delivered constraints without driving cells, because the model would count the driver
 # into every arc and the chip adds its own
@@ -21,4 +21,4 @@ read_sdc $::env(MODEL_SDC)
 report_checks -path_delay max -format slack_only
 report_checks -path_delay min -format slack_only
 
-write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $handoff/${top}_${mode}_$corner.lib
+write_timing_model -library_name ${cell}_${mode}_$corner -cell_name $cell $handoff/${cell}_${mode}_$corner.lib

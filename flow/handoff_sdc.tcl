@@ -1,5 +1,5 @@
 # Witney-DAN constraints of one mode for the chip, standing alone on this layout
-set top $::env(TOP)
+set cell $::env(HANDOFF_CELL)
 set handoff $::env(HANDOFF_DIR)
 set mode_sdc $::env(MODE_SDC)
 set io_sdc $::env(IO_SDC)
@@ -18,7 +18,7 @@ set ::clock_tree_built 1
 read_db $::env(HANDOFF_DB)
 remove_fillers
 foreach corner $corners {
-  read_spef -corner $corner $handoff/${top}_$corner.spef
+  read_spef -corner $corner $handoff/${cell}_$corner.spef
 }
 read_sdc $mode_sdc
 set_propagated_clock [all_clocks]

@@ -1,5 +1,5 @@
 # Witney-DAN hand-off parasitics of one corner
-set top $::env(TOP)
+set cell $::env(HANDOFF_CELL)
 set corner $::env(HANDOFF_CORNER)
 set handoff $::env(HANDOFF_DIR)
 
@@ -15,4 +15,4 @@ set rules [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner
 set rules_file $::env(RC_RULES_DIR)/rules.openrcx.sky130A.$rules.calibre
 define_process_corner -ext_model_index 0 $rules_file
 extract_parasitics -ext_model_file $rules_file
-write_spef $handoff/${top}_$corner.spef
+write_spef $handoff/${cell}_$corner.spef

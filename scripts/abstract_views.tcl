@@ -1,6 +1,6 @@
 # Abstract LEF and pin list of a routed revision
 set handoff $::env(HANDOFF_DIR)
-set top $::env(TOP)
+set cell $::env(HANDOFF_CELL)
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
@@ -34,7 +34,7 @@ foreach bterm [$block getBTerms] {
     [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   dict lappend edges $edge [list $along $line]
 }
-set pin_file [open $handoff/$top.pins w]
+set pin_file [open $handoff/$cell.pins w]
 puts $pin_file "# edge port layer x y"
 dict for {edge pins} $edges {
   foreach pin [lsort -integer -index 0 $pins] { puts $pin_file [lindex $pin 1] }
@@ -90,4 +90,4 @@ foreach net [$block getNets] {
 if {[llength $outside]} { error "[llength $outside] met5 shapes lie outside the supply pins, such as [lrange $outside 0 2]" }
 puts "Abstract: $removed met5 shapes inside the supply pins left out of the obstructions"
 
-write_abstract_lef -bloat_occupied_layers $handoff/$top.lef
+write_abstract_lef -bloat_occupied_layers $handoff/$cell.lef

@@ -81,6 +81,7 @@ parser.add_argument("--netlist", required=True)
 parser.add_argument("--power-netlist", required=True)
 parser.add_argument("--pins", required=True, help="pin list written from the layout")
 parser.add_argument("--floorplan-pins", required=True, help="pin list written by the floorplan")
+parser.add_argument("--cell", required=True, help="the block's cell name in every view")
 parser.add_argument("views", nargs="*")
 args = parser.parse_args()
 
@@ -99,9 +100,37 @@ problems += compare(signal_pins, netlist_ports(args.netlist), args.netlist)
 problems += compare(pins, netlist_ports(args.power_netlist), args.power_netlist)
 problems += compare_pin_lists(pin_list(args.pins), pin_list(args.floorplan_pins), args.pins)
 
+
+def cell_names(path):
+    """The cell names that a view gives the block."""
+    if path.endswith(".gds"):
+        import klayout.db as db
+
+        layout = db.Layout()
+        layout.read(path)
+        return [cell.name for cell in layout.top_cells()]
+    text = pathlib.Path(path).read_text()
+    if path.endswith(".lef"):
+        return re.findall(r"^MACRO (\S+)$", text, re.M)
+    if path.endswith(".v"):
+        return re.findall(r"^module (\S+?)\s*\(", text, re.M)
+    if path.endswith(".lib"):
+        return re.findall(r'^\s*cell \("?([^")]+)"?\)', text, re.M)
+    if path.endswith(".spef"):
+        return re.findall(r'^\*DESIGN "([^"]+)"$', text, re.M)
+    return None
+
+
+for view in views:
+    if not pathlib.Path(view).is_file():
+        continue
+    names = cell_names(view)
+    if names is not None and names != [args.cell]:
+        problems.append(f"FAIL {view}: names the block {names}, not {args.cell}")
+
 for line in problems:
     print(line)
 if problems:
     sys.exit(1)
-print(f"Hand-off: {len(views)} views written, LEF pins equal to the netlist ports "
+print(f"Hand-off: {len(views)} views written for cell {args.cell}, LEF pins equal to the netlist ports "
       f"({len(signal_pins)} signal, {len(pins) - len(signal_pins)} supply), pin list equal to the floorplan's")
