@@ -1,8 +1,9 @@
 --- tb/witney_dan_model.sv
 +++ tb/witney_dan_model.sv
-@@ -1,4 +1,11 @@
- // Witney-DAN reference model, one call per sample
-+
+@@ -5,6 +5,12 @@
+ `define WITNEY_DAN_LANES 4
+ `endif
+ 
 +// DAC words between a nuller clip and the sample that it holds. Only the
 +// bench's own check that a wrong lag fails sets it to anything but 3.
 +`ifndef WITNEY_DAN_FLAG_LAG
@@ -11,8 +12,8 @@
 +
  package witney_dan_model_pkg;
  
-   localparam int MAX_CHANNELS = 16;
-@@ -6,6 +13,8 @@
+   localparam int MAX_LANES = `WITNEY_DAN_LANES;
+@@ -12,6 +18,8 @@
    localparam int TABLE_WORDS = 512;
    localparam int FRAMES_PER_BUFFER = 32;
    localparam int INTEGRATOR_LIMIT = 8388607;
@@ -21,7 +22,7 @@
  
    // register map
    localparam logic [11:0] ADDR_CTRL = 12'h000;
-@@ -97,6 +106,17 @@
+@@ -103,6 +111,17 @@
      return int'(value);
    endfunction
  
@@ -39,7 +40,7 @@
    // dac rounding and saturation
    function automatic void dac_word(input longint sum, output logic [15:0] word, output bit clipped);
      longint scaled;
-@@ -139,6 +159,15 @@
+@@ -145,6 +164,15 @@
      logic [31:0] frame_words[2 * MAX_CHANNELS];
      int integrator_i[MAX_CHANNELS];
      int integrator_q[MAX_CHANNELS];
@@ -55,7 +56,7 @@
    } sample_result_t;
  
    class witney_dan_model;
-@@ -166,6 +195,7 @@
+@@ -172,6 +200,7 @@
      int window_fill;
      int window_index;
      int sample_index;
@@ -63,7 +64,7 @@
  
      // a read of a table entry that was never loaded
      int unloaded_reads;
-@@ -210,6 +240,8 @@
+@@ -216,6 +245,8 @@
        window_fill = 0;
        window_index = 0;
        sample_index = 0;
@@ -72,7 +73,7 @@
      endfunction
  
      // start and stop
-@@ -323,24 +355,43 @@
+@@ -329,24 +360,43 @@
        longint error_q;
        logic [15:0] nuller_phase;
        int lane;
@@ -118,7 +119,7 @@
          end
  
          // synthesis
-@@ -359,6 +410,7 @@
+@@ -365,6 +415,7 @@
  
        dac_word(nuller_sum, result.nuller, result.nuller_clip);
        dac_word(carrier_sum, result.carrier, result.carrier_clip);
@@ -128,7 +129,7 @@
        for (int channel = 0; channel < channels; channel++) begin
 --- tb/witney_dan_tb.sv
 +++ tb/witney_dan_tb.sv
-@@ -84,6 +84,7 @@
+@@ -89,6 +89,7 @@
  
    // run settings
    string test_name = "";
@@ -136,7 +137,7 @@
    int seed = 1;
    real core_period_ns = 12.5;
    real cfg_period_ns = 40.0;
-@@ -547,6 +548,7 @@
+@@ -555,6 +556,7 @@
      expect_entry.carrier = result.carrier;
      dac_queue.push_back(expect_entry);
      record_amplitudes(sample_cycle, result);
@@ -144,7 +145,7 @@
      if (!valid)
        add_status_event(STATUS_ADC_MISSING, sample_cycle, sample_cycle + 4, certain);
      if (result.nuller_clip)
-@@ -586,6 +588,7 @@
+@@ -594,6 +596,7 @@
      current_nuller = '0;
      current_carrier = '0;
      last_sample = 0;
@@ -152,7 +153,7 @@
      clear_amplitudes(cycle);
      if (window_check)
        start_window_check(cycle);
-@@ -1290,6 +1293,218 @@
+@@ -1298,6 +1301,218 @@
    endfunction
  
    // -------------------------------------------------------------------------
@@ -371,7 +372,7 @@
    // core reset seen at the pins
  
    function automatic void flush_core_state();
-@@ -3017,8 +3232,139 @@
+@@ -3116,8 +3331,139 @@
    endtask
  
    // -------------------------------------------------------------------------
@@ -511,9 +512,9 @@
    initial begin
      real cfg_phase_ns;
      real watchdog_ns;
-@@ -3041,11 +3387,26 @@
-     note($sformatf("test %s, seed %0d, clk_core %0.3f ns, clk_cfg phase %0.2f ns", test_name,
-                    seed, core_period_ns, cfg_phase_ns));
+@@ -3140,11 +3486,26 @@
+     note($sformatf("test %s, seed %0d, %0d lanes, clk_core %0.3f ns, clk_cfg phase %0.2f ns",
+                    test_name, seed, LANES, core_period_ns, cfg_phase_ns));
  
 -    case (test_name)
 -      "fullscale": watchdog_ns = 6.0e6;
@@ -543,7 +544,7 @@
      fork
        begin
          #(watchdog_ns);
-@@ -3065,32 +3426,22 @@
+@@ -3164,32 +3525,22 @@
      rst_cfg_n = 1;
      @(negedge clk_cfg);
  

@@ -1,8 +1,14 @@
 // Witney-DAN reference model, one call per sample
+
+// Lane count, set by each level's design description
+`ifndef WITNEY_DAN_LANES
+`define WITNEY_DAN_LANES 4
+`endif
+
 package witney_dan_model_pkg;
 
-  localparam int MAX_CHANNELS = 16;
-  localparam int MAX_LANES = 4;
+  localparam int MAX_LANES = `WITNEY_DAN_LANES;
+  localparam int MAX_CHANNELS = 4 * MAX_LANES;
   localparam int TABLE_WORDS = 512;
   localparam int FRAMES_PER_BUFFER = 32;
   localparam int INTEGRATOR_LIMIT = 8388607;

@@ -1,10 +1,15 @@
 // Witney-DAN top-level testbench
 `timescale 1ns/1ps
 
+// Lane count, set by each level's design description
+`ifndef WITNEY_DAN_LANES
+`define WITNEY_DAN_LANES 4
+`endif
+
 module witney_dan_tb;
   import witney_dan_model_pkg::*;
 
-  localparam int LANES = 4;
+  localparam int LANES = `WITNEY_DAN_LANES;
   localparam int CHANNELS = 4 * LANES;
   localparam int FRAME_WORDS = 8 * LANES;
   localparam int HISTORY = 1024;
@@ -400,7 +405,10 @@ module witney_dan_tb;
   int first_strobe_cycle = -1;
   int strobe_count = 0;
   int last_strobe_cycle = -1;
-  amplitude_entry_t amplitude_history[CHANNELS][$];
+  // Sized for all 16 channel addresses. The simulator mis-indexes an array of
+  // queues whose size is not a power of two, and with 12 channels it pushed
+  // every channel's entry onto the queues of the channels above it.
+  amplitude_entry_t amplitude_history[16][$];
 
   // frames
   frame_expect_t frame_queue[$];
@@ -1778,6 +1786,14 @@ module witney_dan_tb;
     end
   endtask
 
+  // Channels past the last lane get settings that would show in both combs, the
+  // amplitudes and every frame if any of their writes were kept.
+  task automatic configure_missing_channels();
+    for (int channel = CHANNELS; channel < 16; channel++)
+      configure_channel(channel, 32'(channel + 1) << 25, 16'(3 * (channel + 1)) << 9,
+                        16'(4000 + 1000 * channel), 1, channel % 4);
+  endtask
+
   task automatic start_quiet(int delay_cycles = 5);
     int first;
     adc_mode = ADC_OFF;
@@ -1868,6 +1884,8 @@ module witney_dan_tb;
     int measured_words;
     load_table_sparse();
     configure_distinct();
+    if (LANES < 4)
+      configure_missing_channels();
     reg_write(ADDR_DECIM, 32'd6);
     ready_mode = READY_RANDOM;
     ready_percent = 90;
@@ -1907,9 +1925,13 @@ module witney_dan_tb;
       reg_check(channel_address(channel, OFFSET_AMP_I));
       reg_check(channel_address(channel, OFFSET_AMP_Q));
     end
-    note($sformatf("amplitudes after the window: channel 0 (%0d, %0d), channel 15 (%0d, %0d)",
-                   model.integrator_i[0], model.integrator_q[0], model.integrator_i[15],
-                   model.integrator_q[15]));
+    for (int channel = CHANNELS; channel < 16; channel++) begin
+      reg_check(channel_address(channel, OFFSET_AMP_I));
+      reg_check(channel_address(channel, OFFSET_AMP_Q));
+    end
+    note($sformatf("amplitudes after the window: channel 0 (%0d, %0d), channel %0d (%0d, %0d)",
+                   model.integrator_i[0], model.integrator_q[0], CHANNELS - 1,
+                   model.integrator_i[CHANNELS - 1], model.integrator_q[CHANNELS - 1]));
     reg_check(ADDR_STATUS);
     drain_frames();
   endtask
@@ -1958,6 +1980,75 @@ module witney_dan_tb;
     end
     $display("FIGURE latency_cycles %0d", worst);
     drain_frames();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // addresses of the lanes that are not built
+
+  // entry 0, the entries with one address bit set, and the last
+  int bit_entries[] = '{0, 1, 2, 4, 8, 16, 32, 64, 128, 256, 511};
+
+  // Channels past the last lane read zero and ignore writes, and nothing wraps
+  // onto the channels that exist, whose random words were written just before.
+  task automatic check_missing_channels();
+    logic [31:0] value;
+    read_value(ADDR_INFO, value);
+    check_count++;
+    if (LANES == 3 && value !== 32'h2043)
+      fail($sformatf("INFO reads 0x%08h with three lanes, expected 0x00002043", value));
+    note($sformatf("INFO reads 0x%04h, %0d lanes, %0d channels, %0d words a frame", value, LANES,
+                   CHANNELS, FRAME_WORDS));
+
+    for (int channel = CHANNELS; channel < 16; channel++)
+      for (int offset = 0; offset < 16; offset++)
+        reg_write(channel_address(channel, offset), random_word() | 32'h1);
+    for (int channel = CHANNELS; channel < 16; channel++)
+      for (int offset = 0; offset < 16; offset++)
+        reg_check(channel_address(channel, offset));
+    for (int channel = 0; channel < CHANNELS; channel++)
+      for (int offset = 0; offset < 8; offset++)
+        reg_check(channel_address(channel, offset));
+    reg_check(ADDR_CTRL);
+    reg_check(ADDR_DECIM);
+    reg_check(ADDR_STATUS, 0);
+  endtask
+
+  // The range of the tables that are not built reads zero and ignores writes,
+  // and no word of the tables that exist changes.
+  task automatic check_missing_tables();
+    foreach (bit_entries[index])
+      for (int lane = 0; lane < LANES; lane++)
+        reg_write(table_address(lane, bit_entries[index]), random_word());
+    foreach (bit_entries[index])
+      for (int lane = LANES; lane < 4; lane++) begin
+        reg_write(table_address(lane, bit_entries[index]), random_word() | 32'h1);
+        reg_check(table_address(lane, bit_entries[index]));
+      end
+    foreach (bit_entries[index])
+      for (int lane = 0; lane < LANES; lane++)
+        reg_check(table_address(lane, bit_entries[index]));
+  endtask
+
+  // While running, a request to that range addresses no table, so it leaves
+  // TABLE_BUSY clear, and the last word of the last table sets it.
+  task automatic check_missing_tables_running();
+    logic [31:0] value;
+    int request_cycle;
+    int ack_cycle;
+    reg_write(ADDR_STATUS, 32'h1 << STATUS_TABLE_BUSY);
+    reg_write(table_address(LANES, 0), random_word() | 32'h1);
+    reg_read(table_address(3, 511), value, request_cycle, ack_cycle);
+    check_count++;
+    if (value !== 32'h0)
+      fail($sformatf("read of 0x%03h while running returned 0x%08h", table_address(3, 511), value));
+    reg_check(ADDR_STATUS, 0);
+
+    reg_read(table_address(LANES - 1, 511), value, request_cycle, ack_cycle);
+    check_count++;
+    if (value !== 32'h0)
+      fail($sformatf("table read while running returned 0x%08h", value));
+    reg_check(ADDR_STATUS, 0);
+    reg_write(ADDR_STATUS, 32'h1 << STATUS_TABLE_BUSY);
   endtask
 
   // -------------------------------------------------------------------------
@@ -2017,6 +2108,8 @@ module witney_dan_tb;
     for (int channel = 0; channel < CHANNELS; channel++)
       for (int offset = 0; offset < 4; offset++)
         reg_check(channel_address(channel, offset));
+    if (LANES < 4)
+      check_missing_channels();
 
     // tables while stopped
     for (int lane = 0; lane < LANES; lane++) begin
@@ -2029,6 +2122,8 @@ module witney_dan_tb;
       reg_check(table_address(lane, 511));
       reg_check(table_address(lane, 256 + lane));
     end
+    if (LANES < 4)
+      check_missing_tables();
 
     // events: two full-scale channels clip both combs
     for (int channel = 0; channel < CHANNELS; channel++)
@@ -2057,6 +2152,8 @@ module witney_dan_tb;
     adc_extra_cycle = next_adc_cycle(core_cycle + 4) + 2;
     adc_drop_cycle = next_adc_cycle(core_cycle + 20);
     wait_core(40);
+    if (LANES < 4)
+      check_missing_tables_running();
 
     // table access while running: acknowledged, ignored, zero
     reg_write(table_address(0, 0), 32'h1234_5678);
@@ -2097,6 +2194,8 @@ module witney_dan_tb;
     reg_check(ADDR_STATUS, 0);
     reg_check(table_address(0, 0));
     reg_check(table_address(1, 0));
+    if (LANES < 4)
+      reg_check(table_address(LANES - 1, 0));
     for (int channel = 0; channel < CHANNELS; channel++)
       reg_check(channel_address(channel, OFFSET_AMP_I));
     drain_frames();
@@ -3038,8 +3137,8 @@ module witney_dan_tb;
 
     cfg_phase_ns = real'(random_range(0, 3999)) / 100.0;
     run_clocks(cfg_phase_ns);
-    note($sformatf("test %s, seed %0d, clk_core %0.3f ns, clk_cfg phase %0.2f ns", test_name,
-                   seed, core_period_ns, cfg_phase_ns));
+    note($sformatf("test %s, seed %0d, %0d lanes, clk_core %0.3f ns, clk_cfg phase %0.2f ns",
+                   test_name, seed, LANES, core_period_ns, cfg_phase_ns));
 
     case (test_name)
       "fullscale": watchdog_ns = 6.0e6;
