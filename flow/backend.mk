@@ -125,3 +125,17 @@ cell-growth: $(FINAL_DB) scripts/stage_cells.tcl scripts/cell_growth.py
 running-power:
 	signoff run analysis/running_base$(LEVEL_SUFFIX).toml --only power -v
 	signoff run analysis/running_eco$(LEVEL_SUFFIX).toml --only power -v
+
+# Lengths of the loop's long nets: the net-length models on the floorplan's macros and pins
+# against the routed wire, committed under runs/ with this target as its generator
+NET_LENGTHS := runs/net_lengths$(LEVEL_SUFFIX).txt
+
+.PHONY: net-lengths
+net-lengths: $(PLACED_DEF) $(FINAL_DEF) scripts/net_lengths.py
+	{ echo "# make net-lengths LEVEL=$(LEVEL)$(if $(RUN_NAME), ($(RUN_NAME)))"; \
+	  echo "# estimates from the macros and pins of $(PLACED_DEF), mean over each class's nets"; \
+	  python3 scripts/net_lengths.py estimate --def $(PLACED_DEF) --lef $(SRAM_LEFS) || exit 1; \
+	  echo; echo "# routed wire of $(FINAL_DEF), each net followed through its buffers"; \
+	  python3 scripts/net_lengths.py routed --def $(FINAL_DEF) || exit 1; } > $(NET_LENGTHS).new
+	mv $(NET_LENGTHS).new $(NET_LENGTHS)
+	column -t -s "$$(printf '\t')" $(NET_LENGTHS)

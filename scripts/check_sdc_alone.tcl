@@ -4,7 +4,7 @@ set sdc $::env(CHECK_SDC)
 read_liberty $::env(CHECK_LIB)
 foreach lib $::env(SRAM_LIBS) { read_liberty $lib }
 read_verilog $::env(CHECK_NETLIST)
-link_design $::env(TOP)
+link_design $::env(HANDOFF_CELL)
 
 # Every message while reading counts, since the chip reads the file without our folders
 with_output_to_variable messages { set ::failed [catch {read_sdc $::sdc} ::error] }
