@@ -231,8 +231,30 @@ ignore writes.
      - tables, 512 words for lane ``l`` at ``0x800 + 512l``
 
 With the four lanes built, every channel address and every table address is
-mapped. A build with three lanes leaves channels 12 to 15 (0x1C0 to 0x1FF)
-and the fourth table's range (0xE00 to 0xFFF) unmapped.
+mapped. The three-lane derivative has no channels 12 to 15 and no fourth
+table, so 0x1C0 to 0x1FF and 0xE00 to 0xFFF are unmapped there. Requests to
+them are served like any unmapped address, and nothing wraps onto the lanes
+that exist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request, three lanes
+     - Outcome
+   * - Write to 0x1C0 to 0x1FF (channels 12 to 15)
+     - Acknowledged and ignored. No register of channels 0 to 11 changes.
+   * - Read of 0x1C0 to 0x1FF
+     - Acknowledged, returns zero.
+   * - Write to 0xE00 to 0xFFF (the fourth table's range)
+     - Acknowledged and ignored. No word of tables 0 to 2 changes.
+   * - Read of 0xE00 to 0xFFF
+     - Acknowledged, returns zero.
+   * - Write or read of 0xE00 to 0xFFF while ``CTRL.RUN`` is 1
+     - As while stopped. ``STATUS.TABLE_BUSY`` keeps its value (it is not
+       set), because no table is addressed.
+
+``INFO`` tells the two apart: it reads 0x2044 with four lanes and 0x2043 with
+three.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -277,7 +299,7 @@ Global registers
      - ``INFO``
      - 3:0 lanes, 7:4 channels per lane, 15:8 frames per buffer
      - read only
-     - 4, 4, 32
+     - 4 (3 in the three-lane derivative), 4, 32
      - the engine's size
    * - 0x005
      - ``FRAMES_WAITING``

@@ -112,6 +112,70 @@ that the 100 MHz grade needs in the RTL goes into both grades, and both are
 built and signed off again from the same commit. The build selects the grade
 with ``GRADE=80`` (the default) or ``GRADE=100``.
 
+Three-lane derivative
+---------------------
+
+The chip reads 12 bolometers per SQUID, so it also takes a derivative with
+three lanes: 12 channels, three tables and three frame buffers, with
+``clk_core`` at 80 MHz, in an outline of its own. It is built from the same
+RTL, testbench, model and flow. Each level's design description sets the lane
+count as the define ``WITNEY_DAN_LANES``, which the top's ``LANES``
+parameter, the testbench and the model read (4 when it is not set), so no
+source is kept twice. The build selects the derivative with
+``LEVEL=witney_dan_lanes3``. Its anti-windup revision is built from its own
+spares like the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 80 MHz grade
+     - Three-lane derivative
+   * - Channels, tables and frame buffers
+     - 16, 4 and 4
+     - 12, 3 and 3
+   * - Frame length
+     - 32 words
+     - 24 words
+   * - ``INFO``
+     - 0x2044
+     - 0x2043
+   * - Unmapped channel and table ranges
+     - none
+     - 0x1C0 to 0x1FF and 0xE00 to 0xFFF
+   * - Latency, ADC pin to DAC pin
+     - 11 cycles
+     - 11 cycles (137.5 ns)
+   * - Outline
+     - 2,733.6 um by 1,822.4 um (67 units)
+     - 2,407.2 um by 1,604.8 um (59 units)
+   * - Power on the workload, slow corner
+     - at most 89.0 mW
+     - at most 67.0 mW
+   * - Cell name of the hand-off views
+     - ``witney_dan``
+     - ``witney_dan_lanes3``
+
+Everything else is the 80 MHz grade's: the clocks and their uncertainties,
+the modes, the port budgets, the ports, the pin order and pin spacing, the
+met5 strap pitch and offset, the abutment rule, the drop limit with each table
+at 5 mW and each frame buffer at 1 mW, and four cycles per sample. The power
+goal is the four-lane goal scaled by the lane count.
+
+A frame has 24 words, in the same order: word ``2c`` is channel ``c``'s ``I``
+and word ``2c + 1`` its ``Q`` for ``c`` from 0 to 11, so lane ``l`` fills
+words ``8l`` to ``8l + 7`` and ``frame_last`` marks word 23. The output sums
+add 12 channels with the same scale, rounding and saturation (`Output
+sums`_). Each lane still serves its four channels in four cycles and the
+cross-lane sum adds three lane sums in one cycle instead of four, so the
+latency stays 11 cycles. Register requests to the missing channels and table
+are acknowledged and have no effect, as the interface specification gives
+them (Witney-DAN interface, Address map).
+
+The derivative's hand-off views (GDS, LEF, Liberty and netlist) name the
+block ``witney_dan_lanes3``, so that one chip library can hold both outlines.
+Inside the flow the top module stays ``witney_dan``.
+
 Sample timing
 -------------
 
@@ -319,7 +383,7 @@ Output sums
 ~~~~~~~~~~~
 
 ``SN`` and ``SC`` are the sums of ``TN`` and ``TC`` over all channels (37 bits
-are enough for 16 channels). The DAC words are
+are enough for 16 channels, and so for 12). The DAC words are
 
 ``dac_nuller = sat16((SN + 2^14) >>> 15)`` and
 ``dac_carrier = sat16((SC + 2^14) >>> 15)``,
@@ -352,8 +416,8 @@ For example, a channel held at ``I = 1000`` over 16 samples gives
 
 Frame ``w`` holds window ``w``'s words for every channel, ordered as word
 ``2c`` for channel ``c``'s ``I`` and word ``2c + 1`` for its ``Q``. A frame
-has ``8 * LANES`` words (32 with four lanes), sent in word order with
-``frame_last`` on the final word.
+has ``8 * LANES`` words (32 with four lanes, 24 with three), sent in word
+order with ``frame_last`` on the final word.
 
 Each lane's frame buffer holds 32 frames of its 8 words. A frame is waiting
 from the moment its last word is written until its last word is accepted on
@@ -607,6 +671,14 @@ starts at that input where the router reaches it, so that the input keeps a
 share of gate area or a diode on that net's held wiring; where the router
 does not reach it, the branch starts at the next old pin.
 
+The three-lane derivative plans its spares by the same method on its own
+placed netlist, so it has three of each lane group, four flag copies in the
+clip flag group (one for each lane and one more), and repeater sites where its
+own cells stand. Each of its change groups (lane, hold term, zero and sign
+tests, clip flag) also holds a spare antenna diode. A diode, and not a
+buffer's input, then guards the input net of a gate that the ECO replaces.
+The released four-lane levels keep the plans that they were built with.
+
 Floorplan
 ---------
 
@@ -643,13 +715,33 @@ registers keep more than 0.6 ns at 100 MHz where they stand, and the table
 read and the table values into the demodulator keep more than 0.4 ns, so no
 timing report asks for a macro to move.
 
+Three-lane floorplan
+~~~~~~~~~~~~~~~~~~~~
+
+With three lanes each row holds one kind of macro, as the plan first had it.
+The three tables stand along the north, unrotated, with port 0 facing the band
+and their north faces 40 um from the die edge. The three frame buffers stand
+along the south, mirrored, each centred under its lane's table. The lanes run
+from west to east in the band between the rows, which is 711 um high.
+
+The north row holds 2,048.9 um of tables in a core 2,396.2 um wide, so its
+four channels are 86.7 um each. The south row holds 1,439.3 um of frame
+buffers. Centred under their tables, they leave 188 um at each end and 290 um
+between neighbours, all above the 60 um that a macro face with pins needs.
+The pin channel is the one between lanes 0 and 1, 290.3 um wide, against the
+least pin channel of 130 um derived below for the same 151 crossing nets. The
+136 south pins keep their spacing and are centred under it. The side pins are
+centred on the band, as in the four-lane floorplan. The floorplan script
+serves both lane counts and finds every macro by its master and lane, and the
+four-lane floorplans come out unchanged.
+
 Channels and south pins
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Every channel between macros, and between a macro and the core edge, is at
 least 60 um wide, because a macro's side faces carry its address and control
-pins (up to nine per face on met3). In the south row all channels have that
-width except one, the channel above the south pins, which takes the rest of
+pins (up to nine per face on met3). In the four-lane south row all channels
+have that width except one, the channel above the south pins, which takes the rest of
 the row. With four lanes the row holds 2,325.8 um of macros in a core
 2,722.6 um wide, so four channels of 60 um leave 156.8 um for the pin channel
 (155.5 um after the macros are put on the site grid).
@@ -692,10 +784,10 @@ met3 tracks, because the cells in it use met1, and at 4.6 um spacing 59 pin
 nets had to run along it on one side of a 79 um channel. Global routing
 overflowed exactly there, at the south-east corner of the lane 1 table.
 
-The south row is therefore no longer centred on the north row. Each lane's
-table and frame buffer are still in the same order from west to east, and the
-largest shift against the partner across the band is 140 um, small against the
-band's height of about 900 um.
+The four-lane south row is therefore no longer centred on the north row. Each
+lane's table and frame buffer are still in the same order from west to east,
+and the largest shift against the partner across the band is 140 um, small
+against that band's height of about 900 um.
 
 Signals use met1 to met4. The grid has met1 rails, met4 straps running north
 to south in the standard-cell area, and met5 straps running east to west at
@@ -717,6 +809,13 @@ against a target of about 35,000. The first synthesis of the full RTL, with
 registers kept as written, gave 28,267 cells with three lanes and 36,950 with
 four (5,992 and 7,833 flops). Four lanes come nearer the target (1,950 over,
 against 6,733 under), so ``LANES`` is 4.
+
+The three-lane derivative's first synthesis (release 1.5, 80 MHz, with the
+lane's synthesis unit kept) gave 26,705 cells (5,992 flops) and 284,354 um2 of
+standard cells. With its six macros (1,425,753 um2) the core needs 3.80 mm2
+at 45%. The odd multiples of 27.2 um nearest that are 59 units (44.8%), 57
+units (48.0%) and 61 units (41.9%), so its outline is 2,407.2 um by
+1,604.8 um, a die area of 3.863 mm2, and the floorplan keeps 59 units for it.
 
 RTL freeze
 ~~~~~~~~~~
