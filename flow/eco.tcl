@@ -104,6 +104,40 @@ proc spare_group {inst} {
   return $group
 }
 
+set itr [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+proc carries_upper {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  $::itr begin $wire
+  while {[$::itr next $::shape]} {
+    if {[$::shape isVia]} {
+      if {[[[$::shape getTechVia] getTopLayer] getName] in $::eco(held_layers)} { return 1 }
+    } elseif {[[$::shape getTechLayer] getName] in $::eco(held_layers)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Tie nets that the base's antenna repair took up to met4. Taking a spare off one makes the
+# trim pass cut that net back among its held met4, where in run 43 the router laid met4 of
+# its own, so such spares are taken last.
+set tied_high {}
+foreach net [$block getNets] {
+  if {[string match "$spares(prefix)_*_low" [$net getName]] || [string match "$spares(prefix)_*_high" [$net getName]]} {
+    if {[carries_upper $net]} { dict set tied_high [$net getName] 1 }
+  }
+}
+puts "ECO: [dict size $tied_high] tie nets of spares carry met4, their spares taken last: [dict keys $tied_high]"
+proc tied_over_upper {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $::tied_high [$net getName]]} { return 1 }
+  }
+  return 0
+}
+
 # Takes the free spare of a function nearest to a point, among a group's spares first
 # where a group is named. Buffers and inverters of the clock kinds stand in for the plain
 # ones and the other way round. The router reaches every spare's pins: its inputs over its
@@ -123,6 +157,7 @@ proc take_spare {function point {group ""} {span {}} {reach ""}} {
     set cost [distance [centre $inst] $point]
     if {$reach ne "" && $cost > $reach} continue
     if {$group ne "" && [spare_group $inst] ne $group} { set cost [expr {$cost + 1e12}] }
+    if {[tied_over_upper $inst]} { set cost [expr {$cost + 1e9}] }
     # A repeater goes to the spare whose longer wire, to the driver or to the loads, is the
     # shortest, and only where that wire is shorter than the one that it splits.
     if {[llength $span]} {
@@ -539,21 +574,6 @@ if {[llength $missing]} { error "[llength $missing] registers of the patched net
 # from the nearest old pin (flow/eco_route.tcl). New nets whose loads lie
 # farther from the driver than the wire length that the edit allows get spare buffers on
 # the way, until every load is in reach: a long net gets a chain of repeaters.
-set itr [odb::dbWireShapeItr]
-set shape [odb::dbShape]
-proc carries_upper {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return 0 }
-  $::itr begin $wire
-  while {[$::itr next $::shape]} {
-    if {[$::shape isVia]} {
-      if {[[[$::shape getTechVia] getTopLayer] getName] in $::eco(held_layers)} { return 1 }
-    } elseif {[[$::shape getTechLayer] getName] in $::eco(held_layers)} {
-      return 1
-    }
-  }
-  return 0
-}
 set buffers_used 0
 proc insert_buffer {net loads point label {span {}} {reach ""}} {
   set buffer [take_spare buf $point "" $span $reach]

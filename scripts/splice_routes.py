@@ -165,6 +165,10 @@ def keep_old_wiring(name, old, routed, boxes):
     # met4 and above that the router laid itself gives way to the old
     routed = [statement for statement in routed if not is_upper(statement) or statement in old]
     missing = list((collections.Counter(old) - collections.Counter(routed)).elements())
+    # Old wire that lies on a routed wire of its layer stays out: the two would close a
+    # loop of metal, which extraction can cut at the wrong place (run 43 left a scan load
+    # of a hold term's enable net off the driver's tree that way).
+    missing = [statement for statement in missing if not covered(statement, routed)]
     wiring = list(routed) + missing
     touching = joins(wiring)
     upper = {i for i in range(len(wiring)) if is_upper(wiring[i])}
@@ -233,7 +237,28 @@ def keep_old_wiring(name, old, routed, boxes):
     if collections.Counter(s for s in list(routed) + back if is_upper(s)) != \
             collections.Counter(s for s in old if is_upper(s)):
         sys.exit(f"net {name}: its met4 and above differ from the old wiring after the splice")
-    return back
+    return routed, back
+
+
+def covered(statement, routed):
+    """Whether a plain wire statement lies on routed wires of its layer."""
+    layer, segments, rects, vias = geometry(statement)
+    if rects or vias:
+        return False
+    lines = [segment for other in routed for other_layer, found, other_rects, other_vias in [geometry(other)]
+             if other_layer == layer for segment in found]
+    for (x1, y1), (x2, y2) in segments:
+        if not any(on_line((x1, y1), (x2, y2), a, b) for a, b in lines):
+            return False
+    return True
+
+
+def on_line(first, second, a, b):
+    if first[0] == second[0] == a[0] == b[0]:
+        return min(a[1], b[1]) <= min(first[1], second[1]) and max(first[1], second[1]) <= max(a[1], b[1])
+    if first[1] == second[1] == a[1] == b[1]:
+        return min(a[0], b[0]) <= min(first[0], second[0]) and max(first[0], second[0]) <= max(a[0], b[0])
+    return False
 
 
 def main():
@@ -282,8 +307,17 @@ def main():
         new_text[name] = routed_lines[start:end + 1]
         if name in kept:
             old = routing(lines, entries[name], name)
-            back = keep_old_wiring(name, old, routing(routed_lines, routed_entries[name], name), kept[name])
+            wiring = routing(routed_lines, routed_entries[name], name)
+            routed, back = keep_old_wiring(name, old, wiring, kept[name])
             body = list(new_text[name])
+            if routed != wiring:
+                # The router's own met4 leaves the entry, which is written again from its head.
+                first = next((index for index, line in enumerate(body) if line.lstrip().startswith("+ ROUTED ")), None)
+                if first is None or len(body) - first != len(wiring):
+                    sys.exit(f"net {name}: its routed entry is not one statement a line")
+                body = body[:first] + [f"      + ROUTED {routed[0]}"] + [f"      NEW {statement}" for statement in routed[1:]]
+                body[-1] += " ;"
+                print(f"net {name}: {len(wiring) - len(routed)} pieces of met4 that the router laid itself left out")
             body[-1] = body[-1].rstrip()
             if not body[-1].endswith(";"):
                 sys.exit(f"net {name}: its routed entry does not end with ';'")
