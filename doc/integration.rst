@@ -177,6 +177,63 @@ below the pins, so a chip that may take either grade keeps the grade's GDS
 whole. Release 1.3's figures below remain those of the earlier delivered
 pair, at 80 MHz.
 
+Three-lane derivative
+---------------------
+
+For a chip that reads 12 bolometers per SQUID, the derivative
+``witney_dan_lanes3`` has three lanes (12 channels) in a smaller outline. Its
+ports, pin order, pin spacing, pin layers, clocks, modes and port budgets are
+the engine's at 80 MHz, so the chip's wiring to it is the same. Every
+hand-off view names the block ``witney_dan_lanes3`` (the GDS top cell, the LEF
+macro, the Liberty cell, the netlist module and the SPEF design), so one chip
+library can hold both blocks. Their GDS files share 513 structure names, the
+kit's cells and the SRAMs' among them, each with the same contents in both.
+``make handoff LEVEL=witney_dan_lanes3`` writes the views of both revisions
+into ``build/flow_lanes3/handoff`` and ``build/eco_lanes3/handoff``, with the
+file names taken from the cell name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``witney_dan``, 80 MHz
+     - ``witney_dan_lanes3``
+   * - Outline
+     - 2,733.6 um by 1,822.4 um (67 units of 27.2 um)
+     - 2,407.2 um by 1,604.8 um (59 units)
+   * - West pins (``adc_*``), pin centres
+     - y = 878.22 to 944.86 um
+     - y = 759.90 to 826.54 um
+   * - East pins (``dac_*``)
+     - y = 835.38 to 987.70 um
+     - y = 717.06 to 869.38 um
+   * - South pins, 136 at 0.92 um
+     - x = 1,304.79 to 1,428.99 um
+     - x = 756.47 to 880.67 um
+   * - met5 straps
+     - 33 across the die
+     - 29 across the die
+   * - Power, whole workload / running window (base)
+     - 79.8 / 91.7 mW
+     - 61.3 / 69.1 mW
+   * - Static IR drop, worst rail (base)
+     - 0.13% (2.1 mV)
+     - 0.11% (1.8 mV)
+
+The side pins are centred on the band between the macro rows and the south
+pins under the pin channel between lanes 0 and 1, so their positions along
+the edges follow the outline. The met5 straps keep the chip's pitch and
+offset: ``VPWR`` and ``VGND`` alternate 54.4 um apart, 3.2 um wide, with the
+first ``VPWR`` centred 27.2 um above the south edge. With 59 units the line on
+the north edge is the chip's ``VGND`` line, as it is for the engine, so
+derivatives abut north edge to north edge with one copy mirrored, and a
+derivative may face an engine across that edge as well. The grid, the supply
+pins on met5 and the 2% drop limit are those of the engine, with each table
+at 5 mW and each frame buffer at 1 mW. The figures above are sign-off's
+estimates from run 46 (runs/runs.rst, Release 1.5); the anti-windup revision
+draws 61.5 mW over the whole workload and 69.4 mW with the engine running,
+with the same drop.
+
 Timing at the ports
 -------------------
 
@@ -354,7 +411,8 @@ final outputs, and the two folders hold the same file names.
    * - ``witney_dan.pins``
      - placed pin list (edge, port, layer, position)
 
-CORNER is ``ss_100C_1v60``, ``tt_025C_1v80`` or ``ff_n40C_1v95``. Each
+The derivative's files carry its cell name instead (``witney_dan_lanes3.gds``
+and so on). CORNER is ``ss_100C_1v60``, ``tt_025C_1v80`` or ``ff_n40C_1v95``. Each
 SPEF, each timing model and each mode's SDC is written in a session of its
 own.
 

@@ -18,7 +18,8 @@ four-phase register port on a separate 25 MHz clock (``clk_cfg``). Decimated
 amplitudes leave through a 32-bit valid/ready frame stream.
 
 ``LANES`` is 4, chosen from the cell count of the first synthesis (see
-`Size`_), so the engine has 16 channels, four tables and four frame buffers. Channel ``c`` belongs to lane ``c / 4`` and slot ``c % 4``.
+`Size`_), so the engine has 16 channels, four tables and four frame buffers.
+The three-lane derivative (`Three-lane derivative`_) has 12 channels. Channel ``c`` belongs to lane ``c / 4`` and slot ``c % 4``.
 
 The ports and registers, and the outcome wherever two requests meet, are
 given in the interface specification (Witney-DAN interface). This document
@@ -670,6 +671,12 @@ spare buffer where no diode is free, joins its input's net by a branch that
 starts at that input where the router reaches it, so that the input keeps a
 share of gate area or a diode on that net's held wiring; where the router
 does not reach it, the branch starts at the next old pin.
+
+A spare whose tie net the base's antenna repair took up to met4 is taken
+last, because freeing it makes the ECO cut that net back among its held met4.
+Where the ECO cuts back a net of the base, old wire that lies on the new
+route's wire of the same layer is not put back, so that no loop of metal is
+left for extraction to cut.
 
 The three-lane derivative plans its spares by the same method on its own
 placed netlist, so it has three of each lane group, four flag copies in the

@@ -11,46 +11,61 @@ through a 32-bit frame stream, and a four-phase register port on a separate
 (a sine table and a frame buffer per lane). It comes in two speed grades from
 one RTL, with the core clock at 80 MHz (20 MSPS) or at 100 MHz (25 MSPS), in
 the same outline with the same pins (the specification's Speed grades
+section). A three-lane derivative (`witney_dan_lanes3`: 12 channels, six
+SRAMs, 80 MHz) comes from the same RTL in an outline of its own, for a chip
+that reads 12 bolometers per SQUID (the specification's Three-lane derivative
 section).
 
 ![Routed layout of the 80 MHz grade: tables and frame buffers in two alternating rows, lanes in the band between](doc/layout.png)
 
 ![Routed layout of the 100 MHz grade, in the same outline and floorplan](doc/layout_100.png)
 
+![Routed layout of the three-lane derivative: tables along the north, each frame buffer centred under its table](doc/layout_lanes3.png)
+
 The pictures are the routed layouts of the base revision of the 80 MHz grade
-in run 30 and of the 100 MHz grade in run 31, made by `make readme-picture`
-and `make readme-picture GRADE=100` from the final DEFs. They show the eight
-macros, the standard-cell rows in two shades (N and FS) and the signal wires on
+in run 30, of the 100 MHz grade in run 31 and of the derivative in run 43
+(runs 47, 48 and 46 built the same bases byte for byte), made by `make
+readme-picture`, `make readme-picture GRADE=100` and `make readme-picture
+LEVEL=witney_dan_lanes3` from the final DEFs. They show the macros, the standard-cell rows in two shades (N and FS) and the signal wires on
 met2 (blue), met3 (green) and met4 (orange). The power grid is left out
 because it would cover every wire at this scale.
 
 ## Targets and results
 
-Both speed grades are signed off in both revisions from one commit. Runs 39
-and 40 (`make signoff SIGNOFF_FLAGS=--record THREADS=7` and the same with
-`GRADE=100`, side by side, each on a clean checkout of commit 9c2bdbd in its
-own clone and build folder) gave SIGNOFF PASS on all four levels:
-`witney_dan` and `witney_dan_100` (29 checks each), `witney_dan_eco` and
-`witney_dan_eco_100` (30 checks each, the frozen check among them). The
-project's own checks passed on all four. The bases are byte for byte those of
-runs 30 and 31, which the pictures above show.
+All six levels are signed off from one commit. Runs 46 to 48 (`make signoff
+LEVEL=witney_dan_lanes3 SIGNOFF_FLAGS=--record THREADS=8`, `make signoff
+SIGNOFF_FLAGS=--record THREADS=7` and the same with `GRADE=100`, side by
+side, each on a clean checkout of commit 9fd12e0 in its own clone and build
+folder) gave SIGNOFF PASS on `witney_dan_lanes3`, `witney_dan` and
+`witney_dan_100` (29 checks each) and on `witney_dan_eco_lanes3`,
+`witney_dan_eco` and `witney_dan_eco_100` (30 checks each, the frozen check
+among them). The project's own checks passed on all six. The four-lane bases
+are byte for byte those of runs 39 and 40 (and of runs 30 and 31), and the
+derivative's base that of run 43.
 
-| Target | Limit, 80 MHz / 100 MHz | 80 MHz base | 80 MHz anti-windup | 100 MHz base | 100 MHz anti-windup |
-|---|---|---|---|---|---|
-| Setup, func and shift, three corners | slack not negative at 12.5 / 10 ns | +0.719 ns | +0.705 ns | +0.056 ns | +0.052 ns |
-| Hold, func and shift, three corners | slack not negative | +0.136 ns | +0.134 ns | +0.129 ns | +0.129 ns |
-| Power on the workload at ss_100C_1v60 | at most 89.0 / 111.0 mW | 79.8 mW | 80.1 mW | 100.4 mW | 100.8 mW |
-| Power with the engine running (the measuring window), reported beside it | - | 91.7 mW | 92.0 mW | 116.9 mW | 117.3 mW |
-| Latency, ADC pin to DAC pin | at most 13 cycles | 11 cycles (137.5 ns) | 11 cycles | 11 cycles (110 ns) | 11 cycles |
-| Cycles per sample | at most 4.0 | 4.0 | 4.0 | 4.0 | 4.0 |
-| Static IR drop, each rail | at most 2% (tables at 5 / 6.25 mW) | 0.13% (2.1 mV) | 0.13% | 0.16% (2.6 mV) | 0.16% |
-| Slew, capacitance, fanout, port buffers, clocks at port registers | sign-off's limits | all met | all met | all met | all met |
-| DRC, LVS, antennas, routing | clean | clean | clean | clean | clean |
-| Cells after synthesis, standard cell area | about 35,000 planned | 35,051, 505,093 um2 | 35,245 of the patched RTL; the base's cells | 38,232, 522,058 um2 | 38,409 of the patched RTL; the base's cells |
-| ECO disturbance | at most 250 cells added or moved | - | 0 added, removed, moved or resized; 266 spares used; 644 nets rerouted | - | 0 added, removed, moved or resized; 286 spares used; 648 nets rerouted |
-| Hold delay cells | - | 161 | the base's | 246 | the base's |
-| `clk_core` insertion at ss (skew) | - | 3.35 to 3.62 ns (271 ps) | 3.35 to 3.63 ns (278 ps) | 3.20 to 3.61 ns (409 ps) | 3.20 to 3.61 ns (411 ps) |
-| Outline | 4.97 to 4.99 mm2 | 2,733.6 x 1,822.4 um | the same, frozen | the same | the same, frozen |
+| Target | Limit, 80 MHz / 100 MHz / three lanes | 80 MHz base | 80 MHz anti-windup | 100 MHz base | 100 MHz anti-windup | Three lanes, base | Three lanes, anti-windup |
+|---|---|---|---|---|---|---|---|
+| Setup, func and shift, three corners | slack not negative at 12.5 / 10 / 12.5 ns | +0.719 ns | +0.705 ns | +0.056 ns | +0.052 ns | +0.780 ns | +0.779 ns |
+| Hold, func and shift, three corners | slack not negative | +0.136 ns | +0.134 ns | +0.129 ns | +0.129 ns | +0.118 ns | +0.116 ns |
+| Power on the workload at ss_100C_1v60 | at most 89.0 / 111.0 / 67.0 mW | 79.8 mW | 80.1 mW | 100.4 mW | 100.8 mW | 61.3 mW | 61.5 mW |
+| Power with the engine running (the measuring window), reported beside it | - | 91.7 mW | 92.0 mW | 116.9 mW | 117.3 mW | 69.1 mW | 69.4 mW |
+| Latency, ADC pin to DAC pin | at most 13 cycles | 11 cycles (137.5 ns) | 11 cycles | 11 cycles (110 ns) | 11 cycles | 11 cycles (137.5 ns) | 11 cycles |
+| Cycles per sample | at most 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 |
+| Static IR drop, each rail | at most 2% (tables at 5 / 6.25 / 5 mW) | 0.13% (2.1 mV) | 0.13% | 0.16% (2.6 mV) | 0.16% | 0.11% (1.8 mV) | 0.11% |
+| Slew, capacitance, fanout, port buffers, clocks at port registers | sign-off's limits | all met | all met | all met | all met | all met | all met |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean | clean | clean | clean |
+| Cells after synthesis, standard cell area | about 35,000 planned; at most 70,000 / 70,000 / 54,000 | 35,051, 505,093 um2 | 35,245 of the patched RTL; the base's cells | 38,232, 522,058 um2 | 38,409 of the patched RTL; the base's cells | 26,699, 379,968 um2 | 26,966 of the patched RTL; the base's cells |
+| ECO disturbance | at most 250 cells added or moved | - | 0 added, removed, moved or resized; 266 spares used; 644 nets rerouted | - | 0 added, removed, moved or resized; 286 spares used; 648 nets rerouted | - | 0 added, removed, moved or resized; 173 spares used; 420 nets rerouted |
+| Hold delay cells | - | 161 | the base's | 246 | the base's | 135 | the base's |
+| `clk_core` insertion at ss (skew) | - | 3.35 to 3.62 ns (271 ps) | 3.35 to 3.63 ns (278 ps) | 3.20 to 3.61 ns (409 ps) | 3.20 to 3.61 ns (411 ps) | 3.01 to 3.33 ns (325 ps) | 3.01 to 3.34 ns (330 ps) |
+| Outline | 4.97 to 4.99 mm2 (four lanes), 3.855 to 3.871 mm2 (three) | 2,733.6 x 1,822.4 um | the same, frozen | the same | the same, frozen | 2,407.2 x 1,604.8 um (3.863 mm2) | the same, frozen |
+
+The derivative's cells after synthesis are sign-off's count (the flow's
+count, 26,705, includes the six macros). Its power limit is the four-lane
+goal of 89.0 mW scaled by the lane count; three quarters of 89.0 mW is 66.75
+mW, and both revisions stay below that too. runs/runs.rst (Release 1.5) gives
+the derivative's trial, floorplan, net lengths and both revisions' figures
+beside run 47's.
 
 The 100 MHz grade's worst path runs from the `frame_ready` pin to the stream's
 data register, which has about 2.8 ns inside the block at that clock.
@@ -149,6 +164,26 @@ um2 (505,086).
 
 ## Status
 
+Release 1.5 is the commit that records runs 46 to 48 (its release runs
+follow in runs/release_1.5.txt): the three-lane derivative of both revisions at
+80 MHz, `witney_dan_lanes3` (base) and `witney_dan_eco_lanes3` (anti-windup
+revision), beside the four released levels. `make signoff
+LEVEL=witney_dan_lanes3` builds it in build/flow_lanes3 and build/eco_lanes3
+against signoff/witney_dan_lanes3.toml and signoff/witney_dan_eco_lanes3.toml.
+Its design description (design_lanes3.json) sets the lane count for the RTL,
+the model and the bench, and no source file is kept twice. The outline
+follows the same rule: 59 units, 2,407.2 x 1,604.8 um, with the tables along
+the north and each frame buffer centred under its table. Its revision is a
+metal-only ECO from its own spares (0 cells added, moved or resized; masks
+mcon to met3, runs/masks_run46.txt), and the change's paths keep at least
++4.333 ns of setup and +0.262 ns of hold (runs/change_paths_eco_lanes3.txt).
+Runs 46 to 48 signed off all six levels from commit 9fd12e0; the released
+levels were built again from a clean checkout because their stage inputs
+changed (the level switch, the floorplan and spare scripts, and the ECO's
+spare choice and splice), and their bases came out byte for byte as before.
+The hand-off views of both derivative revisions name the cell
+`witney_dan_lanes3`.
+
 Release 1.4 is commit d7bdcc6: a 100 MHz speed grade of both revisions
 beside the 80 MHz grade, from one RTL in one outline with the same pins. All four levels were
 signed off from commit 9c2bdbd in runs 39 and 40 (above; runs/runs.rst,
@@ -221,7 +256,10 @@ with that run's figures committed (the lock and record checks passed on both);
 for release 1.4 also `signoff/witney_dan_100.toml` and
 `signoff/witney_dan_eco_100.toml`, on run 40's build. Release 1.4's hand-off
 (`make handoff-revision` on each of the four levels, on runs 39 and 40's
-builds) wrote 16 views for each, and its checks passed.
+builds) wrote 16 views for each, and its checks passed. For release 1.5 the
+same ran on all six levels on runs 46 to 48's builds, and the hand-off of both
+derivative revisions wrote 16 views each under the cell name
+`witney_dan_lanes3`.
 The base revision is the same in releases 1.0 and 1.1; releases 1.2 and 1.3
 change it (1.3 adds the spares, so a chip that takes release 1.3's base
 layers takes release 1.3's base or anti-windup metal). Release 1.1's build still rebuilds from its commit (run 14 rebuilt it on
@@ -238,11 +276,24 @@ Open:
   and leaves the gate in place with its inputs on their nets and its output
   open (one gate in each grade's revision: `_23598_` at 80 MHz, `_26823_` at
   100 MHz). A spare diode, or where none is near, the input of a spare buffer,
-  joins that input's net against the antenna rule. The spare plan has no
-  diode, so both revisions took spare buffers, and in both the router found
-  no way into the replaced input, so the branch to that buffer starts at
-  another old pin of the net and guards it elsewhere. Sign-off's antenna check
-  passed on both; on another layout such an input could still break the rule.
+  joins that input's net against the antenna rule. The released levels keep
+  their spare plans, which have no diode, so both four-lane revisions took
+  spare buffers, and in both the router found no way into the replaced input,
+  so the branch to that buffer starts at another old pin of the net and guards
+  it elsewhere. Sign-off's antenna check passed on both; on another layout
+  such an input could still break the rule. The derivative's change groups
+  hold a spare diode each. In its first layout (run 41) a diode guarded the
+  one replaced gate; in the signed-off run the router reached every pin, and
+  no gate was replaced.
+- In the derivative the output sums and DAC registers stand between x = 1,150
+  and 1,800 um, where the three lanes' sums meet, and not at the east end as
+  the plan draws them; the east 360 um of the band holds few cells. Timing
+  meets with +0.78 ns, so the placement was kept (design review, L1).
+- The derivative's power limit of 67.0 mW is the four-lane goal scaled by the
+  lane count and rounded up from 66.75 mW; both revisions stay below either.
+- The bench sizes its amplitude history for 16 channel addresses at every
+  lane count, because the simulator mis-indexes an array of queues whose size
+  is not a power of two.
 - The 100 MHz grade closes with +0.056 ns of setup slack at sign-off (+0.052
   ns in its revision), on the path from `frame_ready` to the stream's data
   register. A change of the spare plan moved this path by up to 0.3 ns on the
@@ -363,15 +414,21 @@ mutants; the anti-windup revision's on the patched copy), the flow through
 placement with the floorplan and scan checks (the floorplan check is also
 seen to fail on a copy with one macro turned), equivalence of the placed
 netlist with the RTL, sign-off's early checks on the placed design, the
-four-state reset check, and the 100 MHz grade's flow through placement with
-its floorplan and scan checks and its early checks. It closes with a line
-counting passed and failed steps. On a clean checkout of commit a11da3a, with
-an empty HOME, it passed all eight steps in 9 minutes 46 seconds at 8
-threads.
+four-state reset check, the 100 MHz grade's flow through placement with
+its floorplan and scan checks and its early checks, and for the three-lane
+derivative its function checks, its flow through placement with the
+floorplan and scan checks, its equivalence and its early checks. It closes
+with a line counting passed and failed steps. On a clean checkout of commit
+9fd12e0, with an empty HOME, it passed all twelve steps in 14 minutes at 8
+threads, beside three sign-off runs.
 
 Every target takes `GRADE=100` for the 100 MHz grade, which builds in
 build/flow100 and build/eco100 and writes its run records with a `_100`
-suffix; `GRADE=80` is the default.
+suffix, and `LEVEL=witney_dan_lanes3` for the three-lane derivative, which
+builds in build/flow_lanes3 and build/eco_lanes3 with a `_lanes3` suffix;
+`GRADE=80` is the default. `make net-lengths` writes
+runs/net_lengths_lanes3.txt (for the derivative), the net-length models'
+estimates of the loop's long nets on the floorplan against their routed wire.
 
 `make signoff` rebuilds the design to GDS and runs the whole sign-off, then
 the project's own checks: the scan shift simulation of the final netlist, the
