@@ -164,8 +164,7 @@ um2 (505,086).
 
 ## Status
 
-Release 1.5 is the commit that records runs 46 to 48 (its release runs
-follow in runs/release_1.5.txt): the three-lane derivative of both revisions at
+Release 1.5 is commit 74bdf30: the three-lane derivative of both revisions at
 80 MHz, `witney_dan_lanes3` (base) and `witney_dan_eco_lanes3` (anti-windup
 revision), beside the four released levels. `make signoff
 LEVEL=witney_dan_lanes3` builds it in build/flow_lanes3 and build/eco_lanes3
@@ -248,6 +247,7 @@ Releases:
 | 1.2 | power recovery to 79.8 and 79.9 mW: clock gates on the SRAM ports and idle register banks, less buffering by layout, the lane's synthesis unit built once | run 18, on commit 8c6c87c; release runs from a checkout of commit 161ee9b (runs/release_1.2.txt) | fd14096 |
 | 1.3 | the anti-windup revision as a metal-only change: a spare plan of 1,041 cells in the base, the ECO built from spares alone (masks mcon to met3), the mask list, running power | run 20, on commit 35058ab; release runs from a checkout of commit 6e76637 (runs/release_1.3.txt) | 6e76637 |
 | 1.4 | a 100 MHz speed grade of both revisions beside the 80 MHz grade, in the same outline and pin order; the frame stream's RTL for 2.8 ns at its pins; scan chains by clock-gate group; the ECO's clip flag in the lane and its clones for unreachable inputs | runs 39 (80 MHz) and 40 (100 MHz), on commit 9c2bdbd; release runs of all four levels from a checkout of commit d7bdcc6 (runs/release_1.4.txt) | d7bdcc6 |
+| 1.5 | the three-lane derivative (12 channels, six SRAMs) of both revisions at 80 MHz, in its own outline, from the same RTL and bench; the four released levels built again | runs 46 (three lanes), 47 (80 MHz) and 48 (100 MHz), on commit 9fd12e0; release runs of all six levels from a checkout of commit 74bdf30 (runs/release_1.5.txt) | 74bdf30 |
 
 For each release, `signoff run signoff/witney_dan.toml --release` and
 `signoff run signoff/witney_dan_eco.toml --release` gave SIGNOFF PASS on the
@@ -420,7 +420,8 @@ derivative its function checks, its flow through placement with the
 floorplan and scan checks, its equivalence and its early checks. It closes
 with a line counting passed and failed steps. On a clean checkout of commit
 9fd12e0, with an empty HOME, it passed all twelve steps in 14 minutes at 8
-threads, beside three sign-off runs.
+threads, beside three sign-off runs, and on one of commit 74bdf30 in 15
+minutes 30 seconds, beside the last release runs.
 
 Every target takes `GRADE=100` for the 100 MHz grade, which builds in
 build/flow100 and build/eco100 and writes its run records with a `_100`
