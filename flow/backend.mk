@@ -93,15 +93,16 @@ readme-picture: $(FINAL_DEF) scripts/layout_picture.py
 	  --resolution 2.6 --out doc/layout$(LEVEL_SUFFIX).png
 	test $$(stat -c %s doc/layout$(LEVEL_SUFFIX).png) -le 204800
 
-# Power by unit: sign-off's power by instance, with each synthesized gate given to the
-# units whose registers, clock gates or SRAMs it feeds (the netlist is flat)
+# Power by unit over sign-off's power window, with the engine running: sign-off's power by
+# instance, with each synthesized gate given to the units whose registers, clock gates or
+# SRAMs it feeds (the netlist is flat), and the SRAMs' figures of the specification apart
 POWER_UNITS := $(BUILD)/reports/power_units.tsv
-SIGNOFF_POWER := build/signoff/$(TOP)$(LEVEL_SUFFIX)/power/instances.tsv
+SIGNOFF_POWER := build/signoff/$(LEVEL)/power/instances.tsv
 
 .PHONY: power-units cell-growth
 power-units: scripts/power_units.py
 	test -s $(SIGNOFF_POWER) || { echo "no sign-off power report at $(SIGNOFF_POWER)"; exit 1; }
-	python3 scripts/power_units.py $(SIGNOFF_POWER) $(FINAL_V) > $(POWER_UNITS)
+	python3 scripts/power_units.py --limits signoff/$(LEVEL).limits.toml $(SIGNOFF_POWER) $(FINAL_V) > $(POWER_UNITS)
 	column -t -s "$$(printf '\t')" $(POWER_UNITS)
 
 # Cells and cell area that each stage adds to the synthesis netlist, by kind
@@ -117,14 +118,6 @@ cell-growth: $(FINAL_DB) scripts/stage_cells.tcl scripts/cell_growth.py
 	done
 	python3 scripts/cell_growth.py $(SYNTH_V) $(foreach stage,$(CELL_STAGES),$(stage) $(BUILD)/reports/cells/$(stage).tsv) > $(CELL_GROWTH)
 	column -t -s "$$(printf '\t')" $(CELL_GROWTH)
-
-# Power over the workload's measuring window, with the engine running, for each revision,
-# by sign-off's power check under configurations of their own (analysis/), each in its own
-# folder of build/signoff; the sign-off's figure takes the whole workload.
-.PHONY: running-power
-running-power:
-	signoff run analysis/running_base$(LEVEL_SUFFIX).toml --only power -v
-	signoff run analysis/running_eco$(LEVEL_SUFFIX).toml --only power -v
 
 # Lengths of the loop's long nets: the net-length models on the floorplan's macros and pins
 # against the routed wire, committed under runs/ with this target as its generator

@@ -1,8 +1,14 @@
 #!/usr/bin/env python3
-"""Power of each unit of the design, from sign-off's power by instance and the netlist."""
+"""Power of each unit of the design, from sign-off's power by instance and the netlist.
+
+With --limits, the SRAMs' figures of the specification ([power] macro_mw of the limits file,
+which sign-off adds to each instance) are shown apart from their Liberty energy, and the total
+with them is the figure that sign-off reports as power_mw.
+"""
 import collections
 import re
 import sys
+import tomllib
 
 # Output pins of the standard cells and the SRAMs; every other pin is an input.
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "COUT", "SUM", "HI", "LO"}
@@ -52,6 +58,9 @@ def unit_of_register(name):
     match = re.match(r"gen_lane\[(\d+)\]\.u_lane\.(\w+)", name)
     if match:
         lane, module = match.groups()
+        # The lane sums that the output stage takes are counted apart from the synthesis unit.
+        if re.match(r"gen_lane\[\d+\]\.u_lane\.u_synth\.(nuller|carrier)_sum\[", name):
+            return f"lane {lane} lane sums"
         return f"lane {lane} {LANE_UNITS.get(module, 'other')}"
     first = name.split(".")[0]
     if first in TOP_UNITS:
@@ -75,17 +84,25 @@ def read_netlist(path):
 
 
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: power_units.py INSTANCES.tsv NETLIST.v")
+    args = sys.argv[1:]
+    macro_mw = None
+    if len(args) == 4 and args[0] == "--limits":
+        with open(args[1], "rb") as limits:
+            macro_mw = tomllib.load(limits).get("power", {}).get("macro_mw")
+        if not macro_mw:
+            raise SystemExit(f"no [power] macro_mw in {args[1]}")
+        args = args[2:]
+    if len(args) != 2:
+        raise SystemExit("usage: power_units.py [--limits LIMITS.toml] INSTANCES.tsv NETLIST.v")
     power = {}
-    with open(sys.argv[1]) as tsv:
+    with open(args[0]) as tsv:
         header = tsv.readline().rstrip("\n").split("\t")
         if header[:6] != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
-            raise SystemExit(f"unexpected columns in {sys.argv[1]}: {header}")
+            raise SystemExit(f"unexpected columns in {args[0]}: {header}")
         for line in tsv:
             fields = line.rstrip("\n").split("\t")
             power[plain(fields[0])] = (fields[1], [float(v) for v in fields[2:6]])
-    cells = read_netlist(sys.argv[2])
+    cells = read_netlist(args[1])
 
     loads = collections.defaultdict(list)
     for name, (master, pins) in cells.items():
@@ -156,12 +173,12 @@ def main():
             for i in range(4):
                 row[i + 1] += share * values[i]
 
-    lane_sums = collections.defaultdict(lambda: [0.0, 0.0, 0.0, 0.0, 0.0])
+    lane_totals = collections.defaultdict(lambda: [0.0, 0.0, 0.0, 0.0, 0.0])
     for unit, row in table.items():
         match = re.match(r"lane (\d+) ", unit)
         if match:
             for i in range(5):
-                lane_sums[f"lane {match.group(1)} sum"][i] += row[i]
+                lane_totals[f"lane {match.group(1)} total"][i] += row[i]
     total = [sum(row[i] for row in table.values()) for i in range(5)]
 
     def line(label, row):
@@ -170,9 +187,20 @@ def main():
     print("unit\tcells\tinternal_mw\tswitching_mw\tleakage_mw\ttotal_mw")
     for unit in sorted(table):
         print(line(unit, table[unit]))
-    for unit in sorted(lane_sums):
-        print(line(unit, lane_sums[unit]))
-    print(line("all instances", total))
+    for unit in sorted(lane_totals):
+        print(line(unit, lane_totals[unit]))
+    print(line("all instances (Liberty)", total))
+    if macro_mw is not None:
+        # The specification's figure of each SRAM, added to every instance of it
+        added = 0.0
+        for master, figure in sorted(macro_mw.items()):
+            count = sum(1 for name, (cell, _) in power.items() if cell == master)
+            if not count:
+                raise SystemExit(f"no instance of {master} in {args[0]}")
+            label = "tables" if "2kbyte" in master else "frame buffers"
+            print(f"SRAM: {label}, specification's figure\t{count}\t\t\t\t{count * figure:.3f}")
+            added += count * figure / 1000
+        print(f"power with the specification's SRAM figures\t{total[0]:.0f}\t\t\t\t{1000 * (total[4] + added):.3f}")
     if unmatched:
         print(f"# {len(unmatched)} instances of the power report are not in the netlist, "
               f"such as {unmatched[0]}", file=sys.stderr)

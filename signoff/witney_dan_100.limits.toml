@@ -98,6 +98,11 @@ top_supply_layer = "met5"
 [power]
 mode = "func"
 corner = "ss_100C_1v60"
+# power with the engine running: 85 to 170 us of the workload, inside the bench's
+# measuring window of 9,600 clk_core cycles (96 us at this clock, ending about 174.7 us in), so that the
+# table and channel set-up over the register port, with the engine stopped, is not averaged in
+from_ns = 85000
+to_ns = 170000
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 6.25
 macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 1.25
 
@@ -118,7 +123,7 @@ figure = "die_area_um2"
 min = 4.97e6
 max = 4.99e6
 
-# the 80 MHz grade's 89.0 mW on the workload at the slow corner, scaled with the clock
+# the 80 MHz grade's 89.0 mW at the slow corner, scaled with the clock, with the engine running (the window above)
 [[goal]]
 figure = "power_mw"
 max = 111.0

@@ -94,6 +94,11 @@ top_supply_layer = "met5"
 [power]
 mode = "func"
 corner = "ss_100C_1v60"
+# power with the engine running: 100 to 210 us of the workload, inside the bench's
+# measuring window of 9,600 clk_core cycles (120 us, ending about 213.5 us in), so that the
+# table and channel set-up over the register port, with the engine stopped, is not averaged in
+from_ns = 100000
+to_ns = 210000
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
 macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 1.0
 
@@ -114,7 +119,8 @@ figure = "die_area_um2"
 min = 4.97e6
 max = 4.99e6
 
-# power recovery: 10% below the 99.0 mW of the workload at the slow corner in release 1.1
+# power budget: 10% below the 99.0 mW of the whole workload at the slow corner in release 1.1,
+# now held with the engine running (the window above)
 [[goal]]
 figure = "power_mw"
 max = 89.0

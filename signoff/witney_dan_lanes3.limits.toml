@@ -94,6 +94,11 @@ top_supply_layer = "met5"
 [power]
 mode = "func"
 corner = "ss_100C_1v60"
+# power with the engine running: 90 to 200 us of the workload, inside the bench's
+# measuring window of 9,600 clk_core cycles (120 us, ending about 203.2 us in), so that the
+# table and channel set-up over the register port, with the engine stopped, is not averaged in
+from_ns = 90000
+to_ns = 200000
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
 macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 1.0
 
@@ -114,7 +119,7 @@ figure = "die_area_um2"
 min = 3.855e6
 max = 3.871e6
 
-# the four-lane grade's 89.0 mW scaled with the lane count, on the workload at the slow corner
+# the four-lane grade's 89.0 mW scaled with the lane count, at the slow corner, with the engine running (the window above)
 [[goal]]
 figure = "power_mw"
 max = 67.0

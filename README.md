@@ -470,10 +470,10 @@ differing shapes, and fails if any layer below the contact to met1 differs;
 one cell moved by a site. `make signoff` runs both (about 12 minutes each).
 
 `make eco-change-paths` writes runs/change_paths_eco.txt, the slack of the
-anti-windup change's paths in the revision, and `make running-power` runs
-sign-off's power check on each revision over the workload's measuring window,
-with the engine running, under the configurations in analysis/, each in a
-folder of its own under build/signoff.
+anti-windup change's paths in the revision, and `make power-units` splits
+sign-off's power of the base, over the specification's window with the engine
+running, by unit and kind (scripts/power_units.py), with the SRAMs' figures of
+the specification apart from their Liberty energy.
 
 Other targets: `make placed`, `make picture`, `make readme-picture`,
 `make scan-shift` (the scan
@@ -503,4 +503,3 @@ README's picture needs KLayout's Python module (`klayout`) in `python3`.
 | signoff/ | sign-off configuration and the locked limits |
 | tools/ | tool command lines, synthesis script, versions |
 | runs/ | run table and run records |
-| analysis/ | sign-off configurations of extra analyses (power with the engine running), outside the sign-off |
