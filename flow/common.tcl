@@ -2,6 +2,7 @@
 
 set build $::env(BUILD)
 set top $::env(TOP)
+source tools/repair_scope.tcl
 
 proc read_views {} {
   read_lef $::env(TECH_LEF)
@@ -33,7 +34,7 @@ proc repair_setup {margin} {
     puts [format "Repair: setup left as it is, worst slack %.3f ns" $slack]
     return
   }
-  repair_timing -setup -setup_margin $margin
+  repair_timing -setup -setup_margin $margin {*}[setup_repair_options $::repair(setup_scope)]
 }
 
 proc sram_instances {} {

@@ -125,12 +125,19 @@ foreach clock {clk_core clk_cfg} {
 # and the first moves up a level.
 estimate_parasitics -placement
 proc clock_arrival {inst} { get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise }
+proc clock_of {inst} {
+  set clocks [get_property [get_pins "[$inst getName]/CLK"] clocks]
+  if {![llength $clocks]} { return "" }
+  return [get_name [lindex $clocks 0]]
+}
+# Leaves are kept by clock, so that a pin only ever joins its own clock's tree: with
+# larger leaf clusters, a frame buffer's write clock was once hung on the clk_cfg tree.
 set free_leaves {}
 foreach inst [$block getInsts] {
   if {![is_register $inst]} continue
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL" || [dict exists $free_leaves [$net getName]] || [gated $net]} continue
-  dict set free_leaves [$net getName] [list [[$net getFirstOutput] getInst] [clock_arrival $inst]]
+  dict set free_leaves [$net getName] [list [[$net getFirstOutput] getInst] [clock_arrival $inst] [clock_of $inst]]
 }
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round($cts(macro_reach) * $dbu)}]
@@ -162,13 +169,15 @@ foreach pair $macro_clocks {
   set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
   regsub -all {[^A-Za-z0-9]+} $pin_name _ label
   set target [expr {[tcl::mathop::+ {*}[lmap register $registers { clock_arrival $register }]] / [llength $registers]}]
+  set pin_clock [clock_of [lindex $registers 0]]
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set near {}
   set nearest {}
   dict for {name leaf} $free_leaves {
-    lassign $leaf driver latency
+    lassign $leaf driver latency leaf_clock
+    if {$leaf_clock ne $pin_clock} continue
     lassign [$driver getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$distance <= $reach} { lappend near [list [expr {abs($latency - $target)}] $name $distance] }
