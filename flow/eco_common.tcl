@@ -13,6 +13,16 @@ set eco(max_slew) 1.0
 set eco(hold_margin) $cts(hold_margin)
 # Layers whose wiring the ECO holds on every net: the routed nets stay below them.
 set eco(held_layers) {met4 met5}
+# A violation of the route pass between a routed net and a held net that cannot be routed
+# again lists the routed net's input pins within this many microns as pins without a way in.
+set eco(short_pin_reach) 3.0
+# Nets of the base with met4 that lose loads are checked for antennas in the edit, and
+# guarded by a spare diode where they break the rule. The 100 MHz grade keeps release
+# 1.5's revision, which needed none.
+set eco(guard_lost_loads) [dict get {witney_dan 1 witney_dan_100 0 witney_dan_lanes3 1} $::env(LEVEL)]
+# Nets of the base whose gates clones replaced take the repair of new nets, where they
+# carry no met4 (flow/eco.tcl); the 100 MHz grade keeps release 1.5's revision.
+set eco(buffer_clone_nets) [dict get {witney_dan 1 witney_dan_100 0 witney_dan_lanes3 1} $::env(LEVEL)]
 # Pins that a net of the base gains farther than this from its old pins, in microns, go
 # behind a spare buffer near the net's driver (flow/eco.tcl).
 set eco(branch_reach) 60.0
