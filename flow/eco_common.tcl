@@ -43,8 +43,10 @@ set eco(weak_reach) 80.0
 set eco(isolate_slew) 0.7
 # The new nets stay on met1 to met3, where no jumper to a higher layer can break a long
 # run: nets that cross lanes broke the antenna side-area rule on met3 by up to 15 times.
-# The edit's repair buffers a new net's wire every this many microns.
-set eco(max_wire_length) 200
+# The edit's repair buffers a new net's wire every this many microns. On the three-lane
+# base at a density of 0.50 two new nets of 200 um into a single buffer input still broke
+# that rule on met3 (3,177 against 2,778), so there the wire is cut every 150 um.
+set eco(max_wire_length) [dict get {witney_dan 200 witney_dan_100 200 witney_dan_lanes3 150} $::env(LEVEL)]
 # Most rounds of the edit's repair
 set eco(repair_rounds) 4
 # New nets go round held wiring on met1 to met3 alone: at the base's margin of 15% one of
