@@ -166,7 +166,7 @@ proc take_spare {function point {group ""} {span {}} {reach ""}} {
     set cost [distance [centre $inst] $point]
     if {$reach ne "" && $cost > $reach} continue
     if {$group ne "" && [spare_group $inst] ne $group} { set cost [expr {$cost + 1e12}] }
-    if {[tied_over_upper $inst]} { set cost [expr {$cost + 1e13}] }
+    if {[tied_over_upper $inst]} { set cost [expr {$cost + $::eco(tied_upper_cost)}] }
     # A repeater goes to the spare whose longer wire, to the driver or to the loads, is the
     # shortest, and only where that wire is shorter than the one that it splits.
     if {[llength $span]} {

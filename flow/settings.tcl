@@ -58,11 +58,12 @@ set pdn(met5_first_vpwr) 27.2
 # At 0.55 the registers lay closer (the clock tree took 1,206 buffers and 198 mm of wire
 # against 1,541 and 225 mm, for 1.7 mW less), but the anti-windup ECO could not route its
 # changed nets among the held wiring: pins of the loads that it moves and of its spares had
-# no way in past the denser met1. The 100 MHz grade stays at 0.40. With the engine running,
+# no way in past the denser met1. The 100 MHz grade and the three-lane derivative stay at
+# 0.40 (release 1.5's bases). With the engine running,
 # 0.50 took 0.8 mW off the 80 MHz grade (88.6 against 89.4 mW, with the repair scope and the
 # tree's skew bound below), and its ECO routes with the pins that have no way in replaced
 # by clones (flow/eco_route.tcl).
-set place(density) [dict get {witney_dan 0.50 witney_dan_100 0.40 witney_dan_lanes3 0.50} $::env(LEVEL)]
+set place(density) [dict get {witney_dan 0.50 witney_dan_100 0.40 witney_dan_lanes3 0.40} $::env(LEVEL)]
 # Cells are padded by one site on each side to leave room for repair buffers.
 set place(padding) 1
 # Signals stay on met1 to met4, with met5 left to the grid.
@@ -96,6 +97,7 @@ set repair(setup_guard) 0.25
 # power report of release 1.5 put 7.1 mW of the 80 MHz grade's 91.7 mW on the repair's
 # buffers and copies, after the repair had sized 11,685 cells and added 2,867 buffers to
 # mend 70 endpoints that missed by 0.31 ns. Changing only the cells of failing paths mends
-# them with 103 cells sized and none added, so the 80 MHz levels take that. At 100 MHz the
-# stream's paths from frame_ready miss by 1.35 ns after placement and need the whole repair.
-set repair(setup_scope) [dict get {witney_dan few witney_dan_100 full witney_dan_lanes3 few} $::env(LEVEL)]
+# them with 103 cells sized and none added, so the 80 MHz engine takes that. At 100 MHz the
+# stream's paths from frame_ready miss by 1.35 ns after placement and need the whole repair;
+# the three-lane derivative keeps release 1.5's base.
+set repair(setup_scope) [dict get {witney_dan few witney_dan_100 full witney_dan_lanes3 full} $::env(LEVEL)]
