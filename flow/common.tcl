@@ -28,8 +28,8 @@ proc read_stage {database} {
 # repair still resized and rebuffered thousands of cells on paths that met (release 1.1:
 # 5,408 cells resized after placement and 5,822 behind the clock tree, 1,302 buffers added
 # there, at a worst slack of +0.32 and +0.63 ns), which cost area and switching power.
-proc repair_setup {margin} {
-  set reserved [reserve_change_slack]
+proc repair_setup {margin {reserve 0}} {
+  set reserved [expr {$reserve ? [reserve_change_slack] : {}}]
   set slack [worst_slack -max]
   if {$slack >= $margin + $::repair(setup_guard)} {
     puts [format "Repair: setup left as it is, worst slack %.3f ns" $slack]
@@ -41,8 +41,10 @@ proc repair_setup {margin} {
 
 # The anti-windup change puts its clip flag and growth tests in series with the integrator
 # step, into the integrators' state and result registers. Where the level's settings ask
-# for it, the repairs keep that much more setup slack at those registers, by a larger
-# uncertainty at their clock pins while they run; the delivered SDC is not changed.
+# for it, the repair on the routed wires keeps that much more setup slack at those
+# registers, by a larger uncertainty at their clock pins while it runs, so that the
+# placement and routing before it, which the ECO's spare plan and routes follow, are as
+# without it; the delivered SDC is not changed.
 proc reserve_change_slack {} {
   if {$::repair(change_reserve) <= 0} { return {} }
   set pins {}

@@ -19,11 +19,11 @@ set eco(short_pin_reach) 3.0
 # Nets of the base with met4 that lose loads are checked for antennas in the edit, and
 # guarded by a spare diode where they break the rule. The 100 MHz grade and the three-lane
 # derivative keep release 1.5's revisions.
-set eco(guard_lost_loads) [dict get {witney_dan 0 witney_dan_100 0 witney_dan_lanes3 0} $::env(LEVEL)]
+set eco(guard_lost_loads) [dict get {witney_dan 1 witney_dan_100 0 witney_dan_lanes3 0} $::env(LEVEL)]
 # Nets of the base whose gates clones replaced take the repair of new nets, where they
 # carry no met4 (flow/eco.tcl); the 100 MHz grade and the three-lane derivative keep
 # release 1.5's revisions.
-set eco(buffer_clone_nets) [dict get {witney_dan 0 witney_dan_100 0 witney_dan_lanes3 0} $::env(LEVEL)]
+set eco(buffer_clone_nets) [dict get {witney_dan 1 witney_dan_100 0 witney_dan_lanes3 0} $::env(LEVEL)]
 # Pins that a net of the base gains farther than this from its old pins, in microns, go
 # behind a spare buffer near the net's driver (flow/eco.tcl).
 set eco(branch_reach) 60.0
