@@ -101,9 +101,11 @@ set repair(setup_guard) 0.25
 # stream's paths from frame_ready miss by 1.35 ns after placement and need the whole repair;
 # the three-lane derivative keeps release 1.5's base.
 # With the repair of failing paths alone, the 80 MHz revision missed the integrator step by
-# 0.11 ns (current_gain to an integrator state register), so that base's repair on the
-# routed wires keeps 0.6 ns more in hand there (flow/common.tcl) on top of the SDC's setup
-# uncertainty of 0.375 ns.
-set repair(change_reserve) [dict get {witney_dan 0.6 witney_dan_100 0 witney_dan_lanes3 0} $::env(LEVEL)]
+# 0.11 ns (current_gain to an integrator state register), and with 0.6 ns kept in hand by
+# 0.13 ns, through a clone of a hold-term gate whose input the router could not reach and
+# the buffer at the clone (0.8 ns). That base's repair on the routed wires therefore keeps
+# 1.0 ns more in hand there (flow/common.tcl) on top of the SDC's setup uncertainty of
+# 0.375 ns.
+set repair(change_reserve) [dict get {witney_dan 1.0 witney_dan_100 0 witney_dan_lanes3 0} $::env(LEVEL)]
 set repair(setup_uncertainty) 0.375
 set repair(setup_scope) [dict get {witney_dan few witney_dan_100 full witney_dan_lanes3 full} $::env(LEVEL)]
