@@ -91,7 +91,7 @@ drops into the same place on the chip.
    * - Table and frame buffer power for the drop analysis
      - 5 mW and 1 mW
      - 6.25 mW and 1.25 mW
-   * - Power on the workload, slow corner
+   * - Power with the engine running (workload from 100 / 85 us to 210 / 170 us), slow corner
      - at most 89.0 mW
      - at most 111.0 mW
    * - Latency, ADC pin to DAC pin
@@ -150,7 +150,7 @@ spares like the others.
    * - Outline
      - 2,733.6 um by 1,822.4 um (67 units)
      - 2,407.2 um by 1,604.8 um (59 units)
-   * - Power on the workload, slow corner
+   * - Power with the engine running (workload from 100 / 90 us to 210 / 200 us), slow corner
      - at most 89.0 mW
      - at most 67.0 mW
    * - Cell name of the hand-off views

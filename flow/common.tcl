@@ -2,7 +2,6 @@
 
 set build $::env(BUILD)
 set top $::env(TOP)
-source tools/repair_scope.tcl
 
 proc read_views {} {
   read_lef $::env(TECH_LEF)
@@ -28,37 +27,13 @@ proc read_stage {database} {
 # repair still resized and rebuffered thousands of cells on paths that met (release 1.1:
 # 5,408 cells resized after placement and 5,822 behind the clock tree, 1,302 buffers added
 # there, at a worst slack of +0.32 and +0.63 ns), which cost area and switching power.
-proc repair_setup {margin {reserve 0}} {
-  set reserved [expr {$reserve ? [reserve_change_slack] : {}}]
+proc repair_setup {margin} {
   set slack [worst_slack -max]
   if {$slack >= $margin + $::repair(setup_guard)} {
     puts [format "Repair: setup left as it is, worst slack %.3f ns" $slack]
-  } else {
-    repair_timing -setup -setup_margin $margin {*}[setup_repair_options $::repair(setup_scope)]
+    return
   }
-  if {[llength $reserved]} { unset_clock_uncertainty -setup $reserved }
-}
-
-# The anti-windup change puts its clip flag and growth tests in series with the integrator
-# step, into the integrators' state and result registers. Where the level's settings ask
-# for it, the repair on the routed wires keeps that much more setup slack at those
-# registers, by a larger uncertainty at their clock pins while it runs, so that the
-# placement and routing before it, which the ECO's spare plan and routes follow, are as
-# without it; the delivered SDC is not changed.
-proc reserve_change_slack {} {
-  if {$::repair(change_reserve) <= 0} { return {} }
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[string match {gen_lane*.u_lane.u_integrator.gen_channel*.value_*} $name] ||
-        [string match {gen_lane*.u_lane.u_integrator.amplitude_*} $name]} {
-      lappend pins [get_pins "$name/CLK"]
-    }
-  }
-  if {![llength $pins]} { error "no integrator state or result register found" }
-  set_clock_uncertainty -setup [expr {$::repair(setup_uncertainty) + $::repair(change_reserve)}] $pins
-  puts [format "Repair: %.2f ns of setup slack kept in hand at %d integrator registers" $::repair(change_reserve) [llength $pins]]
-  return $pins
+  repair_timing -setup -setup_margin $margin
 }
 
 proc sram_instances {} {

@@ -13,17 +13,6 @@ set eco(max_slew) 1.0
 set eco(hold_margin) $cts(hold_margin)
 # Layers whose wiring the ECO holds on every net: the routed nets stay below them.
 set eco(held_layers) {met4 met5}
-# A violation of the route pass between a routed net and a held net that cannot be routed
-# again lists the routed net's input pins within this many microns as pins without a way in.
-set eco(short_pin_reach) 3.0
-# Nets of the base with met4 that lose loads are checked for antennas in the edit, and
-# guarded by a spare diode where they break the rule. The 100 MHz grade and the three-lane
-# derivative keep release 1.5's revisions.
-set eco(guard_lost_loads) [dict get {witney_dan 1 witney_dan_100 0 witney_dan_lanes3 0} $::env(LEVEL)]
-# Nets of the base whose gates clones replaced take the repair of new nets, where they
-# carry no met4 (flow/eco.tcl); the 100 MHz grade and the three-lane derivative keep
-# release 1.5's revisions.
-set eco(buffer_clone_nets) [dict get {witney_dan 1 witney_dan_100 0 witney_dan_lanes3 0} $::env(LEVEL)]
 # Pins that a net of the base gains farther than this from its old pins, in microns, go
 # behind a spare buffer near the net's driver (flow/eco.tcl).
 set eco(branch_reach) 60.0
@@ -46,10 +35,6 @@ set eco(isolate_slew) 0.7
 # run: nets that cross lanes broke the antenna side-area rule on met3 by up to 15 times.
 # The edit's repair buffers a new net's wire every this many microns.
 set eco(max_wire_length) 200
-# A spare whose tie net carries met4 costs this much more than one at the same distance.
-# Above a group's own bonus (1e12) it is taken after every other spare; the three-lane
-# derivative keeps release 1.5's revision, where it came after the other spares of its group.
-set eco(tied_upper_cost) [dict get {witney_dan 1e13 witney_dan_100 1e13 witney_dan_lanes3 1e9} $::env(LEVEL)]
 # Most rounds of the edit's repair
 set eco(repair_rounds) 4
 # New nets go round held wiring on met1 to met3 alone: at the base's margin of 15% one of

@@ -65,7 +65,7 @@ for {set round 1} {1} {incr round} {
   # Setup misses that detailed routing leaves are mended on the extracted wires, in the
   # first round only, so that later rounds only clean up after it.
   if {$round == 1} {
-    repair_setup $route(repair_setup_margin) 1
+    repair_setup $route(repair_setup_margin)
   }
 
   # Only new and resized cells move in legalization.

@@ -58,12 +58,8 @@ set pdn(met5_first_vpwr) 27.2
 # At 0.55 the registers lay closer (the clock tree took 1,206 buffers and 198 mm of wire
 # against 1,541 and 225 mm, for 1.7 mW less), but the anti-windup ECO could not route its
 # changed nets among the held wiring: pins of the loads that it moves and of its spares had
-# no way in past the denser met1. The 100 MHz grade and the three-lane derivative stay at
-# 0.40 (release 1.5's bases). With the engine running,
-# 0.50 took 0.8 mW off the 80 MHz grade (88.6 against 89.4 mW, with the repair scope and the
-# tree's skew bound below), and its ECO routes with the pins that have no way in replaced
-# by clones (flow/eco_route.tcl).
-set place(density) [dict get {witney_dan 0.50 witney_dan_100 0.40 witney_dan_lanes3 0.40} $::env(LEVEL)]
+# no way in past the denser met1. 0.40 stays.
+set place(density) 0.40
 # Cells are padded by one site on each side to leave room for repair buffers.
 set place(padding) 1
 # Signals stay on met1 to met4, with met5 left to the grid.
@@ -93,19 +89,3 @@ set repair(port_buffer) sky130_fd_sc_hd__buf_4
 # the clk_core period, the amount by which the estimate after the clock tree fell short of
 # sign-off's slack in release 1.1 (+0.63 against +0.88 ns).
 set repair(setup_guard) 0.25
-# Scope of the setup repair (tools/repair_scope.tcl). With the engine running, sign-off's
-# power report of release 1.5 put 7.1 mW of the 80 MHz grade's 91.7 mW on the repair's
-# buffers and copies, after the repair had sized 11,685 cells and added 2,867 buffers to
-# mend 70 endpoints that missed by 0.31 ns. Changing only the cells of failing paths mends
-# them with 103 cells sized and none added, so the 80 MHz engine takes that. At 100 MHz the
-# stream's paths from frame_ready miss by 1.35 ns after placement and need the whole repair;
-# the three-lane derivative keeps release 1.5's base.
-# With the repair of failing paths alone, the 80 MHz revision missed the integrator step by
-# 0.11 ns (current_gain to an integrator state register), and with 0.6 ns kept in hand by
-# 0.13 ns, through a clone of a hold-term gate whose input the router could not reach and
-# the buffer at the clone (0.8 ns). That base's repair on the routed wires therefore keeps
-# 1.0 ns more in hand there (flow/common.tcl) on top of the SDC's setup uncertainty of
-# 0.375 ns.
-set repair(change_reserve) [dict get {witney_dan 1.0 witney_dan_100 0 witney_dan_lanes3 0} $::env(LEVEL)]
-set repair(setup_uncertainty) 0.375
-set repair(setup_scope) [dict get {witney_dan few witney_dan_100 full witney_dan_lanes3 full} $::env(LEVEL)]

@@ -47,22 +47,11 @@ set spares(lane_flops) {
   sky130_fd_sc_hd__sdfrtp_1 1
   sky130_fd_sc_hd__sdfxtp_1 1
 }
-# Each change group holds a spare antenna diode. The ECO joins it to the input net of a
-# gate that it replaces, where the router cannot reach that input; without it a spare
-# buffer's input on a branch from another old pin stood in, as in the four-lane revisions
-# of release 1.5. The 100 MHz grade keeps release 1.5's base and its plan.
-set spares(change_diode) [dict get {witney_dan sky130_fd_sc_hd__diode_2 witney_dan_100 {} witney_dan_lanes3 sky130_fd_sc_hd__diode_2} $::env(LEVEL)]
-# Drive strength of the registers whose outputs the change reads: the integrators' current
-# state and enable and the demodulators' product signs. At a placement density of 0.50 the
-# branches and buffers that the change adds to their nets took the slew at drive-1 flops to
-# 1.08 ns, over the limit of 1.0 (three-lane trial); drive 2 keeps room. The 100 MHz grade
-# and the three-lane derivative keep release 1.5's bases.
-# Each lane group also holds a spare of each function of the gates whose inputs move to
-# the new hold terms, for the clones of those whose inputs the router cannot reach. On the
-# 80 MHz base at a density of 0.50 two such inputs (an a221oi and an o22a) had no spare
-# of their function. The 100 MHz grade and the three-lane derivative keep release 1.5's bases.
-set spares(moved_clones) [dict get {witney_dan 1 witney_dan_100 0 witney_dan_lanes3 0} $::env(LEVEL)]
-set spares(read_drive) [dict get {witney_dan 2 witney_dan_100 1 witney_dan_lanes3 1} $::env(LEVEL)]
+# The three-lane derivative's change groups each hold a spare antenna diode too. The
+# ECO joins it to the input net of a gate that it replaces, where the router cannot reach
+# that input, and a spare buffer's input stood in for it in the four-lane revisions. The
+# released levels keep the plan that they were built with.
+set spares(change_diode) [dict get {witney_dan {} witney_dan_100 {} witney_dan_lanes3 sky130_fd_sc_hd__diode_2} $::env(LEVEL)]
 # The hold term group stands beside the hold term's register in the released levels. In
 # the derivative that register lay up to 200 um from the registers that the new terms
 # steer, and lane 2's o21ai_1 drove 217 um to them with 1.48 ns of slew, so there the group
@@ -144,21 +133,15 @@ set spares(block_width) 40.0
 set spares(padding) 3
 
 # Clock tree
-# Registers on port paths must lie within 2% of the period (250 ps on clk_core) of the
-# mean arrival. A bound of 150 ps on the tree left room for routing, but balanced every
-# gated branch to it: with the engine running the tree took 9.4 to 10.5 mW at 80 MHz, at
-# 10 to 13 levels. A bound of 250 ps took about 1 mW off and left the port registers within
-# 156 ps (trial on the 80 MHz grade). The 100 MHz grade and the three-lane derivative keep
-# release 1.5's bases.
-set cts(max_skew) [dict get {witney_dan 0.25 witney_dan_100 0.15 witney_dan_lanes3 0.15} $::env(LEVEL)]
+# Registers on port paths must lie within 2% of the period (250 ps on clk_core) of
+# the mean arrival. A bound of 150 ps on the tree leaves room for routing.
+set cts(max_skew) 0.15
 set cts(root_buffer) sky130_fd_sc_hd__clkbuf_16
 set cts(buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 # Clock pins may see 150 ps of slew at the typical corner, and slews at the slow corner
 # run about 1.6 times larger. An aim of 250 ps at the slow corner gave 151 ps at the
 # typical one, so we aim at 200 ps.
-# The 80 MHz engine aims at 220 ps, which took 0.3 mW off the tree (fewer, fuller leaves)
-# and keeps the typical slew under 150 ps.
-set cts(max_slew) [dict get {witney_dan 0.22 witney_dan_100 0.20 witney_dan_lanes3 0.20} $::env(LEVEL)]
+set cts(max_slew) 0.20
 # The placement spreads the registers thinly, so a leaf cluster 60 um across held
 # only three of them and the tree took 2,100 buffers. At 120 um it takes 1,240.
 set cts(cluster_size) 30

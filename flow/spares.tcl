@@ -44,7 +44,6 @@ set groups {}
 # mapping on this netlist; the ECO takes a spare of the same function where the base's
 # later repair has resized a gate.
 set mapping {}
-set read_registers {}
 foreach lane $lanes {
   set lane_name "gen_lane\[$lane\].u_lane"
   set current {}
@@ -53,27 +52,11 @@ foreach lane $lanes {
   }
   if {[llength $current] != 48} { error "lane $lane has [llength $current] current registers, not 48" }
   set enable_register [dict get $registers "$lane_name.u_integrator.current_enable"]
-  lappend read_registers {*}$current $enable_register \
-    [dict get $registers "$lane_name.u_demod.product_i\[29\]"] [dict get $registers "$lane_name.u_demod.product_q\[29\]"]
   set enable_net [[$enable_register findITerm Q] getNet]
   set plan [hold_term_plan $enable_net {}]
   set clones [plan_clones $plan]
   set cells $spares(lane_cells)
   foreach master $clones { add_cells cells $master 1 }
-  # A gate whose input the ECO's router finds no way into is replaced by a clone on the new
-  # term (flow/eco.tcl), which needs a free spare of its function: one of each function of
-  # the gates that the hold term's loads move onto the new terms
-  if {$spares(moved_clones)} {
-    set functions {}
-    foreach step $plan {
-      if {[lindex $step 0] ne "move"} continue
-      set master [[[[lindex $step 1] getInst] getMaster] getName]
-      set function [cell_function $master]
-      if {[dict exists $functions $function]} continue
-      dict set functions $function $master
-    }
-    dict for {function master} $functions { add_cells cells $master 1 }
-  }
   dict for {master number} $spares(lane_flops) { add_cells cells $master $number }
   dict set groups lane$lane [list [centre_of $current] [with_diode $cells]]
   set term_centre [expr {$spares(term_site) eq "steered" ? [hold_site $registers $lane] : [centre $enable_register]}]
@@ -94,20 +77,6 @@ foreach lane $lanes {
   lappend mapping [format "lane %d: %d loads of the hold term traced, %d gates to clone (%s)" $lane \
     [llength $plan] [llength $clones] [join [lsort [lmap master $clones { cell_function $master }]] " "]]
 }
-# The registers whose outputs the change reads take the drive strength that the level's
-# settings give them, so that the branches and buffers that the change adds to their nets
-# keep the slew limit
-set upsized 0
-if {$spares(read_drive) > 1} {
-  foreach inst $read_registers {
-    if {![regexp {^(.*)_1$} [[$inst getMaster] getName] -> stem]} continue
-    set stronger [$db findMaster ${stem}_$spares(read_drive)]
-    if {$stronger eq "NULL"} { error "no master ${stem}_$spares(read_drive) for [$inst getName]" }
-    $inst swapMaster $stronger
-    incr upsized
-  }
-}
-puts "Spares: $upsized of [llength $read_registers] registers that the change reads take drive $spares(read_drive)"
 set flag_registers [registers_matching {u_output.nuller_clip u_output.dac_load u_regs.run}]
 if {[llength $flag_registers] != 3} { error "the clip flag's source registers are not all in the netlist" }
 # One flag copy for each lane and one more
