@@ -159,16 +159,16 @@ clock report:
      - 80.1 mW (estimate)
      - 100.4 mW (estimate)
      - 100.8 mW (estimate)
-   * - Power, running window
+   * - Power with the engine running (sign-off's window; goals 89.0 and 111.0 mW, not met)
      - 91.7 mW (estimate)
      - 92.0 mW (estimate)
      - 116.9 mW (estimate)
      - 117.3 mW (estimate)
-   * - Static IR drop, worst rail
-     - 0.13% (2.1 mV, estimate)
-     - 0.13% (estimate)
-     - 0.16% (2.6 mV, estimate)
-     - 0.16% (estimate)
+   * - Static IR drop, worst rail, at the running power
+     - 0.15% (2.4 mV) (estimate)
+     - 0.15% (2.4 mV) (estimate)
+     - 0.19% (3.0 mV, estimate)
+     - 0.19% (3.0 mV) (estimate)
 
 Within a grade, the chip takes either revision by the masks from mcon to met3
 alone: the revision's cells, fill, macros, clock tree and power grid are its
@@ -216,9 +216,9 @@ file names taken from the cell name.
    * - Power, whole workload / running window (base)
      - 79.8 / 91.7 mW
      - 61.3 / 69.1 mW
-   * - Static IR drop, worst rail (base)
+   * - Static IR drop, worst rail, at the running power (base)
+     - 0.15% (2.4 mV)
      - 0.13% (2.1 mV)
-     - 0.11% (1.8 mV)
 
 The side pins are centred on the band between the macro rows and the south
 pins under the pin channel between lanes 0 and 1, so their positions along
@@ -230,9 +230,9 @@ derivatives abut north edge to north edge with one copy mirrored, and a
 derivative may face an engine across that edge as well. The grid, the supply
 pins on met5 and the 2% drop limit are those of the engine, with each table
 at 5 mW and each frame buffer at 1 mW. The figures above are sign-off's
-estimates from run 46 (runs/runs.rst, Release 1.5); the anti-windup revision
-draws 61.5 mW over the whole workload and 69.4 mW with the engine running,
-with the same drop.
+estimates from run 46 (runs/runs.rst, Release 1.5), the drop at the running
+power from run 51 (runs/runs.rst, Running power after release 1.5); the anti-windup revision draws 61.5 mW over
+the whole workload and 69.4 mW with the engine running, with the same drop.
 
 Timing at the ports
 -------------------
@@ -365,10 +365,10 @@ flow's extraction). Power and IR drop are sign-off's own.
 
 The chip's power budget should take the running figure: the whole-workload
 figure includes the table and channel set-up over the register port, when
-the engine is stopped and the tables' ports rest. The running figure is
-sign-off's power check on the same builds with the window set in
-configurations of their own (``make running-power``; runs/runs.rst, Release
-1.3, Running power).
+the engine is stopped and the tables' ports rest. Since release 1.5 the
+locked limits set sign-off's window with the engine running, so the running
+figure is sign-off's own power figure and the static IR drop is taken at it
+(runs/runs.rst, Running power after release 1.5). The figures in this table are release 1.3's.
 
 The ECO adds no clock buffer and leaves the tree's cells and wiring as they
 were: its four clip flag flops are spare flops of the base, on the leaves that

@@ -11,7 +11,7 @@ witney_dan,exceptions,10
 witney_dan,hold_slack_ns,0.1356
 witney_dan,max_delays_ns,12.5
 witney_dan,period_ns,12.5
-witney_dan,power_mw,79.8362
+witney_dan,power_mw,91.6673
 witney_dan,setup_slack_ns,0.719494
 witney_dan,synth_cells,35051
 witney_dan,timed_endpoints,35023
@@ -28,7 +28,7 @@ witney_dan_100,exceptions,10
 witney_dan_100,hold_slack_ns,0.129156
 witney_dan_100,max_delays_ns,10
 witney_dan_100,period_ns,10
-witney_dan_100,power_mw,100.443
+witney_dan_100,power_mw,116.886
 witney_dan_100,setup_slack_ns,0.055548
 witney_dan_100,synth_cells,38232
 witney_dan_100,timed_endpoints,35026
@@ -46,7 +46,7 @@ witney_dan_eco,exceptions,10
 witney_dan_eco,hold_slack_ns,0.133837
 witney_dan_eco,max_delays_ns,12.5
 witney_dan_eco,period_ns,12.5
-witney_dan_eco,power_mw,80.0765
+witney_dan_eco,power_mw,91.986
 witney_dan_eco,setup_slack_ns,0.705438
 witney_dan_eco,synth_cells,35245
 witney_dan_eco,timed_endpoints,35047
@@ -64,7 +64,7 @@ witney_dan_eco_100,exceptions,10
 witney_dan_eco_100,hold_slack_ns,0.129484
 witney_dan_eco_100,max_delays_ns,10
 witney_dan_eco_100,period_ns,10
-witney_dan_eco_100,power_mw,100.758
+witney_dan_eco_100,power_mw,117.316
 witney_dan_eco_100,setup_slack_ns,0.052049
 witney_dan_eco_100,synth_cells,38409
 witney_dan_eco_100,timed_endpoints,35050
@@ -82,7 +82,7 @@ witney_dan_eco_lanes3,exceptions,10
 witney_dan_eco_lanes3,hold_slack_ns,0.116143
 witney_dan_eco_lanes3,max_delays_ns,12.5
 witney_dan_eco_lanes3,period_ns,12.5
-witney_dan_eco_lanes3,power_mw,61.5151
+witney_dan_eco_lanes3,power_mw,69.3674
 witney_dan_eco_lanes3,setup_slack_ns,0.779228
 witney_dan_eco_lanes3,synth_cells,26966
 witney_dan_eco_lanes3,timed_endpoints,26930
@@ -99,7 +99,7 @@ witney_dan_lanes3,exceptions,10
 witney_dan_lanes3,hold_slack_ns,0.117511
 witney_dan_lanes3,max_delays_ns,12.5
 witney_dan_lanes3,period_ns,12.5
-witney_dan_lanes3,power_mw,61.3459
+witney_dan_lanes3,power_mw,69.1491
 witney_dan_lanes3,setup_slack_ns,0.77982
 witney_dan_lanes3,synth_cells,26699
 witney_dan_lanes3,timed_endpoints,26912

@@ -32,7 +32,20 @@ because it would cover every wire at this scale.
 
 ## Targets and results
 
-All six levels are signed off from one commit. Runs 46 to 48 (`make signoff
+The locked limits measure power with the engine running: sign-off's power
+window is 100 to 210 us of the workload at 80 MHz, 85 to 170 us at 100 MHz and
+90 to 200 us with three lanes, inside the bench's measuring window, and the
+static IR drop takes that power. The goals keep their values (89.0, 111.0 and
+67.0 mW). No level reaches its goal over that window with both revisions signed
+off (runs/runs.rst, Running power after release 1.5): all six levels keep release 1.5's layouts,
+byte for byte, and release 1.5 stays their signed-off release, against the
+whole-workload limits that it was signed off under. Against the present
+limits each level gives SIGNOFF OPEN, open only on its power goal, which
+signoff/pending lists with its figure (runs 50, 51 and 56). A base of the 80
+MHz grade at 88.2 mW passed sign-off (run 49), but its anti-windup revision
+could not be made from spares within the integrator step's timing.
+
+Release 1.5: runs 46 to 48 (`make signoff
 LEVEL=witney_dan_lanes3 SIGNOFF_FLAGS=--record THREADS=8`, `make signoff
 SIGNOFF_FLAGS=--record THREADS=7` and the same with `GRADE=100`, side by
 side, each on a clean checkout of commit 9fd12e0 in its own clone and build
@@ -41,17 +54,18 @@ folder) gave SIGNOFF PASS on `witney_dan_lanes3`, `witney_dan` and
 `witney_dan_eco` and `witney_dan_eco_100` (30 checks each, the frozen check
 among them). The project's own checks passed on all six. The four-lane bases
 are byte for byte those of runs 39 and 40 (and of runs 30 and 31), and the
-derivative's base that of run 43.
+derivative's base that of run 43. The power and IR rows below are over the
+new window (runs 50, 51 and 56); the other figures are release 1.5's.
 
 | Target | Limit, 80 MHz / 100 MHz / three lanes | 80 MHz base | 80 MHz anti-windup | 100 MHz base | 100 MHz anti-windup | Three lanes, base | Three lanes, anti-windup |
 |---|---|---|---|---|---|---|---|
 | Setup, func and shift, three corners | slack not negative at 12.5 / 10 / 12.5 ns | +0.719 ns | +0.705 ns | +0.056 ns | +0.052 ns | +0.780 ns | +0.779 ns |
 | Hold, func and shift, three corners | slack not negative | +0.136 ns | +0.134 ns | +0.129 ns | +0.129 ns | +0.118 ns | +0.116 ns |
-| Power on the workload at ss_100C_1v60 | at most 89.0 / 111.0 / 67.0 mW | 79.8 mW | 80.1 mW | 100.4 mW | 100.8 mW | 61.3 mW | 61.5 mW |
-| Power with the engine running (the measuring window), reported beside it | - | 91.7 mW | 92.0 mW | 116.9 mW | 117.3 mW | 69.1 mW | 69.4 mW |
+| Power with the engine running at ss_100C_1v60 (the locked window) | at most 89.0 / 111.0 / 67.0 mW | 91.7 mW, not met | 92.0 mW, not met | 116.9 mW, not met | 117.3 mW, not met | 69.1 mW, not met | 69.4 mW, not met |
+| Power over the whole workload, release 1.5's target (runs 46 to 48) | - | 79.8 mW | 80.1 mW | 100.4 mW | 100.8 mW | 61.3 mW | 61.5 mW |
 | Latency, ADC pin to DAC pin | at most 13 cycles | 11 cycles (137.5 ns) | 11 cycles | 11 cycles (110 ns) | 11 cycles | 11 cycles (137.5 ns) | 11 cycles |
 | Cycles per sample | at most 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 |
-| Static IR drop, each rail | at most 2% (tables at 5 / 6.25 / 5 mW) | 0.13% (2.1 mV) | 0.13% | 0.16% (2.6 mV) | 0.16% | 0.11% (1.8 mV) | 0.11% |
+| Static IR drop, each rail, at the running power | at most 2% (tables at 5 / 6.25 / 5 mW) | 0.15% (2.4 mV) | 0.15% (2.4 mV) | 0.19% (3.0 mV) | 0.19% (3.0 mV) | 0.13% (2.1 mV) | 0.13% (2.1 mV) |
 | Slew, capacitance, fanout, port buffers, clocks at port registers | sign-off's limits | all met | all met | all met | all met | all met | all met |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean | clean | clean | clean |
 | Cells after synthesis, standard cell area | about 35,000 planned; at most 70,000 / 70,000 / 54,000 | 35,051, 505,093 um2 | 35,245 of the patched RTL; the base's cells | 38,232, 522,058 um2 | 38,409 of the patched RTL; the base's cells | 26,699, 379,968 um2 | 26,966 of the patched RTL; the base's cells |
@@ -164,6 +178,27 @@ um2 (505,086).
 
 ## Status
 
+Power with the engine running is not met at any level. The locked limits
+now set sign-off's power window with the engine running, and every level is
+above its goal there: 91.7 / 92.0 mW against 89.0 at 80 MHz, 116.9 / 117.3 mW
+against 111.0 at 100 MHz and 69.1 / 69.4 mW against 67.0 with three lanes
+(base / anti-windup revision). runs/power_units_run46.tsv to run48.tsv split
+that power by unit: the SRAMs take 42.0, 52.2 and 31.5 mW of it (24.0, 30.0
+and 18.0 mW the specification's figures), the clock tree 9.4, 11.6 and 6.8
+mW, and the repair's buffers 7.1, 10.4 and 5.7 mW. On the 80 MHz grade, setup
+repair of the failing paths' cells alone, a clock tree balanced only to the
+port registers' 250 ps with a slew aim of 220 ps, and placement at 0.50 gave a
+base of 88.2 mW that passed sign-off (run 49), but the anti-windup revision
+on that base missed the integrator step by 0.11 ns, and with more slack kept
+in hand by 0.13 to 1.7 ns, as its ECO took other spares on each base. The
+derivative's base reached 66.5 mW the same way, and its revision's new nets
+broke the met3 antenna rule. The 100 MHz grade's stream paths need the whole
+repair, and no attempt came below 116 mW with timing met. So the flow is back
+on release 1.5's settings, all six levels keep release 1.5's layouts byte for
+byte (runs 50, 51 and 56), release 1.5 stays their signed-off release, and
+signoff/pending lists the six power goals (runs/runs.rst, Running power after release 1.5). The
+power and IR figures over the new window are in the table above.
+
 Release 1.5 is commit 74bdf30: the three-lane derivative of both revisions at
 80 MHz, `witney_dan_lanes3` (base) and `witney_dan_eco_lanes3` (anti-windup
 revision), beside the four released levels. `make signoff
@@ -272,6 +307,17 @@ was reading it (the rebuilt final DEF was byte for byte the same); both passed
 
 Open:
 
+- Power with the engine running exceeds the goal at all six levels (above,
+  and signoff/pending). The measures that took the 80 MHz base to 88.2 mW and
+  the derivative's to 66.5 mW need an anti-windup ECO that closes on such a
+  base: the integrator step needs slack kept for the change's growth test,
+  kept so that the spares and routes that the ECO follows stay put, and the
+  derivative's long new nets need a cure for the met3 antenna rule.
+- The ECO's outcome moves with every change of its base: on the trial bases
+  of this work it met clones far from the gates that they replaced, shorts
+  with held nets at pins under their met1, spare pins without a way in, open
+  nets after the splice and antenna faults on long new nets, each on some
+  bases and not others.
 - The ECO replaces a gate whose input its router cannot reach by a clone,
   and leaves the gate in place with its inputs on their nets and its output
   open (one gate in each grade's revision: `_23598_` at 80 MHz, `_26823_` at
@@ -290,7 +336,7 @@ Open:
   the plan draws them; the east 360 um of the band holds few cells. Timing
   meets with +0.78 ns, so the placement was kept (design review, L1).
 - The derivative's power limit of 67.0 mW is the four-lane goal scaled by the
-  lane count and rounded up from 66.75 mW; both revisions stay below either.
+  lane count and rounded up from 66.75 mW.
 - The bench sizes its amplitude history for 16 channel addresses at every
   lane count, because the simulator mis-indexes an array of queues whose size
   is not a power of two.
