@@ -258,9 +258,11 @@ Revisions
 ---------
 
 Two revisions are delivered. The base revision clamps each integrator only at
-its own limit. The anti-windup revision also holds a channel's integrator
-when the previous nuller DAC word clipped and the error would grow its I or
-Q magnitude. The anti-windup rule still awaits approval after the cryogenic
+its own limit. The anti-windup revision also holds each component of a
+channel's integrator when the previous nuller DAC word clipped, unless the
+step brings the component toward zero without crossing it, so no step taken
+then grows its I or Q magnitude (the specification's Anti-windup revision
+section). The anti-windup rule still awaits approval after the cryogenic
 tests.
 
 The anti-windup revision is a metal-only change of the base. Every gate,

@@ -502,7 +502,8 @@ Anti-windup revision
 
 The anti-windup change is delivered as a second revision on top of the
 frozen base design. When the nuller DAC word clipped, an integrator component
-holds rather than take a step that would move it away from zero.
+takes only a step that brings it toward zero without crossing zero, so that
+no error it takes grows its magnitude.
 
 The flag is taken by number. Sample ``m`` uses the nuller clip flag of DAC
 word ``m - 3`` (0 for ``m <= 3``), copied into every lane at the edge that
@@ -511,21 +512,22 @@ same word. Word ``m - 2`` is not usable, because its flag is first held in
 cycle ``a + 4m + 3``, the cycle in which the slot-0 update of sample ``m`` is
 computed.
 
-When the flag is set, component ``I`` of a channel holds if ``eI`` is not
-zero and either ``I`` is zero or ``eI`` has the sign of ``I``. ``Q`` follows
-the same rule. A step against the sign of the current value is taken. It can
-cross zero and end with a larger magnitude when ``|eI| > 2|I|``. The rule accepts
-this, because an exact magnitude comparison per component does not fit the
-change's budget of 250 cells, and such a step can only follow a sign change
-of the error.
+When the flag is set, component ``I`` of a channel takes its step only when
+the step brings ``I`` toward zero without crossing it, and holds otherwise.
+The rule reads three sign bits, with zero counted as positive: the step is
+taken when the sign of ``eI`` differs from the sign of ``I`` and the sum
+``I + eI``, before the clamp, has the sign of ``I``. For ``I >= 0`` that is
+``eI < 0`` and ``I + eI >= 0``, and for ``I < 0`` it is ``eI >= 0`` and
+``I + eI < 0``. ``Q`` follows the same rule with ``eQ``.
 
-A step grows a component's magnitude when it moves the component away from
-zero. At zero every nonzero step grows it, so a component at zero holds for
-either sign of the error. At the clamp limit a step beyond the limit grows the
-unclamped sum only, and the component holds where the base revision's clamp
-would have left it. A zero error leaves the component unchanged whether it
-holds or steps, so the ``eI`` test can be left out of an implementation.
-Examples for a set flag, with ``eI`` in the same units as ``I``:
+No step taken with the flag set grows ``|I|``. A component at zero holds for
+every error. A step that would end on the far side of zero is held, also
+where it would end with a smaller magnitude, because an exact comparison of
+the magnitudes needs a second carry chain per component, which neither the
+integrator step's timing at 100 MHz nor the change's budget of 250 cells
+leaves room for. A zero error leaves the component unchanged whether it
+holds or steps. Examples for a set flag, with ``eI`` in the same units as
+``I``:
 
 .. list-table::
    :header-rows: 1
@@ -539,18 +541,33 @@ Examples for a set flag, with ``eI`` in the same units as ``I``:
    * - 1,000
      - -40
      - 960
+   * - 40
+     - -40
+     - 0
    * - -1,000
      - -40
      - -1,000 (held)
+   * - -1,000
+     - 40
+     - -960
    * - 0
      - -40
      - 0 (held)
    * - 30
      - -100
-     - -70
+     - 30 (held, the step crosses zero)
+   * - 255
+     - -1,048,544
+     - 255 (held, the step crosses zero)
+   * - -40
+     - 40
+     - -40 (held, the sum is zero and so counts as positive)
    * - 8,388,607
      - 5
      - 8,388,607 (held)
+   * - 8,388,607
+     - -1,048,544
+     - 7,340,063
 
 The flag is cleared while the engine is stopped, so the first three samples
 after a start are never held by it. A channel that is disabled holds as in

@@ -1,6 +1,6 @@
 diff -ru a/rtl/witney_dan.sv b/rtl/witney_dan.sv
---- a/rtl/witney_dan.sv	2026-12-25 07:07:45.870036206 +0000
-+++ b/rtl/witney_dan.sv	2026-12-25 07:07:45.878134651 +0000
+--- a/rtl/witney_dan.sv
++++ b/rtl/witney_dan.sv
 @@ -72,6 +72,8 @@
    logic [LANES*32-1:0]    frame_read_data;
    logic [LANES-1:0][33:0] lane_nuller;
@@ -29,15 +29,15 @@ diff -ru a/rtl/witney_dan.sv b/rtl/witney_dan.sv
      .carrier_clip_event (carrier_clip_event)
    );
 diff -ru a/rtl/witney_dan_integrator.sv b/rtl/witney_dan_integrator.sv
---- a/rtl/witney_dan_integrator.sv	2026-12-25 07:07:45.870469047 +0000
-+++ b/rtl/witney_dan_integrator.sv	2026-12-25 07:07:45.878522298 +0000
+--- a/rtl/witney_dan_integrator.sv
++++ b/rtl/witney_dan_integrator.sv
 @@ -3,7 +3,8 @@
  // because that channel was last written four cycles earlier. The update itself
  // (gain shift, accumulate, clamp) takes exactly one cycle and writes both the
  // channel's state and the lane result registers that feed synthesis and
 -// decimation.
-+// decimation. While the lane's clip flag is set, a component holds instead of
-+// taking a step that would move it away from zero.
++// decimation. While the lane's clip flag is set, a component takes only a step
++// that brings it toward zero without crossing zero, and holds otherwise.
  
  module witney_dan_integrator (
    input  logic               clk,
@@ -49,36 +49,36 @@ diff -ru a/rtl/witney_dan_integrator.sv b/rtl/witney_dan_integrator.sv
    output logic signed [23:0] amplitude_i,
    output logic signed [23:0] amplitude_q,
    output logic [3:0][23:0]   state_i,
-@@ -38,6 +40,8 @@
-   logic signed [24:0] sum_q;
+@@ -42,6 +44,8 @@
+   logic signed [24:0] signed_sum_q;
    logic signed [23:0] clamped_i;
    logic signed [23:0] clamped_q;
-+  logic               grow_i;
-+  logic               grow_q;
++  logic               toward_i;
++  logic               toward_q;
    logic               hold_i;
    logic               hold_q;
    logic signed [23:0] next_i;
-@@ -79,9 +83,15 @@
+@@ -90,9 +94,15 @@
      end
    end
  
-+  // Steps away from zero, which the clip flag holds
-+  assign grow_i = (error_i != 22'sd0)
-+                & ((current_i == 24'sd0) | ((error_i < 0) == (current_i < 0)));
-+  assign grow_q = (error_q != 22'sd0)
-+                & ((current_q == 24'sd0) | ((error_q < 0) == (current_q < 0)));
++  // Steps toward zero that keep the component's sign, the only ones taken while
++  // clipped. The sign bits alone decide, so no step taken can grow the magnitude,
++  // and a step that would cross zero is held even where it would shrink it.
++  assign toward_i = (error_i[21] != current_i[23]) & (sum_sign_i == current_i[23]);
++  assign toward_q = (error_q[21] != current_q[23]) & (sum_sign_q == current_q[23]);
 +
    // Hold selects, one per component
 -  assign hold_i = ~current_enable;
 -  assign hold_q = ~current_enable;
-+  assign hold_i = ~current_enable | (clip_flag & grow_i);
-+  assign hold_q = ~current_enable | (clip_flag & grow_q);
++  assign hold_i = ~current_enable | (clip_flag & ~toward_i);
++  assign hold_q = ~current_enable | (clip_flag & ~toward_q);
  
    assign next_i = hold_i ? current_i : clamped_i;
    assign next_q = hold_q ? current_q : clamped_q;
 diff -ru a/rtl/witney_dan_lane.sv b/rtl/witney_dan_lane.sv
---- a/rtl/witney_dan_lane.sv	2026-12-25 07:07:45.870514562 +0000
-+++ b/rtl/witney_dan_lane.sv	2026-12-25 07:07:45.878751117 +0000
+--- a/rtl/witney_dan_lane.sv
++++ b/rtl/witney_dan_lane.sv
 @@ -30,6 +30,8 @@
    input  logic               frame_read_enable,
    input  logic [7:0]         frame_read_address,
@@ -125,8 +125,8 @@ diff -ru a/rtl/witney_dan_lane.sv b/rtl/witney_dan_lane.sv
      .amplitude_q (amplitude_q),
      .state_i     (state_i),
 diff -ru a/rtl/witney_dan_output.sv b/rtl/witney_dan_output.sv
---- a/rtl/witney_dan_output.sv	2026-12-25 07:07:45.870570427 +0000
-+++ b/rtl/witney_dan_output.sv	2026-12-25 07:07:45.879045329 +0000
+--- a/rtl/witney_dan_output.sv
++++ b/rtl/witney_dan_output.sv
 @@ -1,7 +1,7 @@
  // Output sums. Each lane's accumulator is carried to the east edge in a
  // register of its own, then the lanes are summed, rounded and saturated into

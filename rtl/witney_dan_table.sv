@@ -54,11 +54,13 @@ module witney_dan_table #(
     p1_addr <= clear ? 9'd0 : nuller_index[8:0];
   end
 
-  // Write data loads only with a table write, so the held register-port word
-  // is taken while the synchronized request selects it. Its clock runs only then.
+  // Write data takes the held word in every cycle in which the address
+  // register takes the held address. Only p0_en and p0_write then depend on the
+  // request, whose flop the core reset clears asynchronously, so a reset at the
+  // write's edge stores the held word at the held address or nothing.
   witney_dan_clock_gate u_wdata_gate (
     .clk     (clk),
-    .enable  (table_hit & bus_write),
+    .enable  (~clear & ~run),
     .scan_en (scan_en),
     .gclk    (wdata_clk)
   );
