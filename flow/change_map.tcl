@@ -152,18 +152,3 @@ proc hold_site {registers lane} {
   if {![llength $steered]} { error "lane $lane has no registers that its hold term steers" }
   centre_of $steered
 }
-
-# The zero test of one component: its 24 current registers in six clusters of four, by
-# place (two columns of twelve by x, each in three rows of four by y), for a four-input
-# nor each. The spare plan puts a nor beside each cluster and the ECO wires it to them.
-proc zero_clusters {registers} {
-  set by_x [lsort -integer -index 1 [lmap inst $registers { list $inst {*}[centre $inst] [$inst getName] }]]
-  set clusters {}
-  foreach column [list [lrange $by_x 0 11] [lrange $by_x 12 23]] {
-    set by_y [lsort -integer -index 2 [lsort -index 3 $column]]
-    foreach row {0 1 2} {
-      lappend clusters [lmap item [lrange $by_y [expr {4 * $row}] [expr {4 * $row + 3}]] { lindex $item 0 }]
-    }
-  }
-  return $clusters
-}

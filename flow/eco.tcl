@@ -390,59 +390,31 @@ foreach lane $lanes {
   wire $follower SCD $flag_net
   puts "ECO: lane $lane clip flag [plain_name [$flag getName]] on [$clock_net getName], scan link into [plain_name [$follower getName]]"
 
-  # Hold terms, one per component: the flag set, and a step that leaves the
-  # component at zero or has its sign. A zero error leaves the component as it is,
-  # so the error's sign alone serves, and it is the product's top bit.
+  # Hold terms, one per component: the flag set, unless the step brings the component
+  # toward zero without crossing it. The error's sign is the product's top bit, and the
+  # sum's sign is the base's kept net beside the accumulator.
   foreach side {i q} {
-    set bits {}
-    for {set bit 0} {$bit < 24} {incr bit} { lappend bits [register "$lane_name.u_integrator.current_$side\[$bit\]"] }
-    set side_centre [centre_of $bits]
-    # A four-input nor beside each cluster of four registers (flow/change_map.tcl)
-    set nors {}
-    foreach cluster [zero_clusters $bits] {
-      set nor [take_spare nor4 [centre_of $cluster]]
-      # Each register's copy nearest to the nor: where a buffer of the base repeats the
-      # register's output, its net has slew to spare that the register's own may not have
-      # (a lane's sign bit rose from under 1.0 to 1.55 ns once the change's wires hung on it).
-      foreach pin {A B C D} register $cluster { wire $nor $pin [nearest_copy [[$register findITerm Q] getNet] [centre $nor]] }
-      lappend nors $nor
-    }
-    # Each nor drives a buffer beside it, which drives the wire to the nand.
-    set zero_inputs {}
-    foreach nor $nors {
-      set index [llength $zero_inputs]
-      set local [new_net "${eco(prefix)}_${group}_zero_${side}_${index}_local"]
-      wire $nor Y $local
-      set buffer [take_spare buf [centre $nor]]
-      set net [new_net "${eco(prefix)}_${group}_zero_${side}_$index"]
-      wire $buffer A $local
-      wire $buffer X $net
-      lappend zero_inputs [list [lindex [centre $nor] 0] $net $nor]
-    }
-    # Two three-input nands over the nors in x order, and a nor of both
-    set halves {}
-    set zero_inputs [lsort -integer -index 0 $zero_inputs]
-    foreach half {0 1} {
-      set members [lrange $zero_inputs [expr {3 * $half}] [expr {3 * $half + 2}]]
-      set cell [take_spare nand3 [centre_of [lmap item $members { lindex $item 2 }]] $group]
-      foreach pin {A B C} item $members { wire $cell $pin [lindex $item 1] }
-      set net [new_net "${eco(prefix)}_${group}_zero_${side}_half_$half"]
-      wire $cell Y $net
-      lappend halves $net $cell
-    }
-    set gate [take_spare nor2 [centre_of [list [lindex $halves 1] [lindex $halves 3]]] $group]
-    set zero [new_net "${eco(prefix)}_${group}_zero_$side"]
-    wire $gate A [lindex $halves 0]
-    wire $gate B [lindex $halves 2]
-    wire $gate Y $zero
+    set sum_net [$block findNet [odb_name "$lane_name.u_integrator.sum_sign_$side"]]
+    if {$sum_net eq "NULL"} { error "no sum sign net in lane $lane for $side" }
+    set sum_driver [[$sum_net getFirstOutput] getInst]
+    set gate [take_spare xor2 [centre $sum_driver]]
+    set crossed [new_net "${eco(prefix)}_${group}_crossed_$side"]
+    wire $gate A [nearest_copy $sum_net [centre $gate]]
+    wire $gate B [nearest_copy [q_net "$lane_name.u_integrator.current_$side\[23\]"] [centre $gate]]
+    # The xor2_1 drives a buffer beside it, which drives the wire to the term.
+    set crossed_local [new_net "${eco(prefix)}_${group}_crossed_${side}_local"]
+    wire $gate X $crossed_local
+    set buffer [take_spare buf [centre $gate]]
+    wire $buffer A $crossed_local
+    wire $buffer X $crossed
 
     set product [register "$lane_name.u_demod.product_$side\[29\]"]
     set gate [take_spare xnor2 [centre $product]]
     set same_sign [new_net "${eco(prefix)}_${group}_same_sign_$side"]
     wire $gate A [nearest_copy [q_net "$lane_name.u_integrator.current_$side\[23\]"] [centre $gate]]
     wire $gate B [nearest_copy [q_net "$lane_name.u_demod.product_$side\[29\]"] [centre $gate]]
-    # The xnor2_1 drives a buffer beside it, which drives the wire to the term, as each nor4
-    # does: alone, its output reached 1.1 ns of slew on that wire.
+    # The xnor2_1 drives a buffer beside it, which drives the wire to the term: alone, its
+    # output reached 1.1 ns of slew on that wire.
     set sign_local [new_net "${eco(prefix)}_${group}_same_sign_${side}_local"]
     wire $gate Y $sign_local
     set buffer [take_spare buf [centre $gate]]
@@ -453,7 +425,7 @@ foreach lane $lanes {
     set gate [take_spare o21ai $term_site ${group}term]
     set step [new_net "${eco(prefix)}_${group}_step_$side"]
     wire $gate A1 $same_sign
-    wire $gate A2 $zero
+    wire $gate A2 $crossed
     wire $gate B1 $flag_net
     wire $gate Y $step
 

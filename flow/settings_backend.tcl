@@ -7,18 +7,17 @@
 # inputs are tied, outputs open, flops on clk_core and outside the scan chains.
 #
 # Change groups, from the mapping of the change onto each lane (flow/change_map.tcl):
-# - a four-input nor beside each cluster of four current registers, twelve to a lane, for
-#   the two zero tests, with a buffer for its output, whose single p-channel stack of four
-#   broke the slew limit on 100 um to the nand once routed, and a buffer that can part
-#   the change's loads from a register's net;
+# - an xor2 beside the driver of each component's kept sum sign, for the crossing test,
+#   with a buffer for its wire to the term;
 # - an xnor2 beside each component's product register, whose top bit the sign test reads;
-# - beside the hold term's register, an o21ai and an and2 for each component's new term;
-# - at the centre of the lane's current registers, the two three-input nands and the nor2
-#   of each zero test, the clones of the gates that the hold term's fan-out splits
-#   (counted here and added), one more of each kind, buffers and delay cells.
-set spares(zero_cells) {
-  sky130_fd_sc_hd__nor4_2 1
-  sky130_fd_sc_hd__buf_2 2
+# - at the centre of the registers that the hold term steers, an o21ai and an and2 for
+#   each component's new term;
+# - at the centre of the lane's current registers, the clones of the gates that the hold
+#   term's fan-out splits (counted here and added), one more of each kind of the change,
+#   buffers and delay cells.
+set spares(cross_cells) {
+  sky130_fd_sc_hd__xor2_1 1
+  sky130_fd_sc_hd__buf_2 1
 }
 set spares(sign_cells) {
   sky130_fd_sc_hd__xnor2_1 1
@@ -30,9 +29,9 @@ set spares(term_cells) {
   sky130_fd_sc_hd__buf_4 2
 }
 set spares(lane_cells) {
-  sky130_fd_sc_hd__nor4_2 1
-  sky130_fd_sc_hd__nand3_1 5
-  sky130_fd_sc_hd__nor2_1 3
+  sky130_fd_sc_hd__nand3_1 1
+  sky130_fd_sc_hd__nor2_1 1
+  sky130_fd_sc_hd__xor2_1 1
   sky130_fd_sc_hd__xnor2_1 1
   sky130_fd_sc_hd__nand2_1 2
   sky130_fd_sc_hd__inv_1 2
@@ -47,16 +46,9 @@ set spares(lane_flops) {
   sky130_fd_sc_hd__sdfrtp_1 1
   sky130_fd_sc_hd__sdfxtp_1 1
 }
-# The three-lane derivative's change groups each hold a spare antenna diode too. The
-# ECO joins it to the input net of a gate that it replaces, where the router cannot reach
-# that input, and a spare buffer's input stood in for it in the four-lane revisions. The
-# released levels keep the plan that they were built with.
-set spares(change_diode) [dict get {witney_dan {} witney_dan_100 {} witney_dan_lanes3 sky130_fd_sc_hd__diode_2} $::env(LEVEL)]
-# The hold term group stands beside the hold term's register in the released levels. In
-# the derivative that register lay up to 200 um from the registers that the new terms
-# steer, and lane 2's o21ai_1 drove 217 um to them with 1.48 ns of slew, so there the group
-# stands at the centre of the steered registers, where the ECO looks for its term gates.
-set spares(term_site) [dict get {witney_dan enable witney_dan_100 enable witney_dan_lanes3 steered} $::env(LEVEL)]
+# Each change group holds a spare antenna diode too. The ECO joins it to the input net
+# of a gate that it replaces, where the router cannot reach that input.
+set spares(change_diode) sky130_fd_sc_hd__diode_2
 # The clip flag group, at the centre of the three registers that each lane's clip flag
 # copy reads (the output's clip flag and DAC load, the register port's run bit): a flop
 # with a mux, a nand and an inverter in front for each lane, one spare set more, and

@@ -59,18 +59,11 @@ foreach lane $lanes {
   foreach master $clones { add_cells cells $master 1 }
   dict for {master number} $spares(lane_flops) { add_cells cells $master $number }
   dict set groups lane$lane [list [centre_of $current] [with_diode $cells]]
-  set term_centre [expr {$spares(term_site) eq "steered" ? [hold_site $registers $lane] : [centre $enable_register]}]
-  dict set groups lane${lane}term [list $term_centre [with_diode $spares(term_cells)]]
+  dict set groups lane${lane}term [list [hold_site $registers $lane] [with_diode $spares(term_cells)]]
   foreach side {i q} {
-    set side_registers {}
-    for {set bit 0} {$bit < 24} {incr bit} {
-      lappend side_registers [dict get $registers "$lane_name.u_integrator.current_$side\[$bit\]"]
-    }
-    set index 0
-    foreach cluster [zero_clusters $side_registers] {
-      dict set groups lane${lane}zero$side$index [list [centre_of $cluster] [with_diode $spares(zero_cells)]]
-      incr index
-    }
+    set sum_net [$block findNet [odb_name "$lane_name.u_integrator.sum_sign_$side"]]
+    if {$sum_net eq "NULL" || [$sum_net getFirstOutput] eq "NULL"} { error "lane $lane has no driven sum sign net for $side" }
+    dict set groups lane${lane}cross$side [list [centre [[$sum_net getFirstOutput] getInst]] [with_diode $spares(cross_cells)]]
     set product [dict get $registers "$lane_name.u_demod.product_$side\[29\]"]
     dict set groups lane${lane}sign$side [list [centre $product] [with_diode $spares(sign_cells)]]
   }

@@ -1,5 +1,5 @@
 # Slack of the anti-windup change's paths in the routed revision, with sign-off's
-# extraction: into and out of the clip flag copies, through the zero and sign tests and
+# extraction: into and out of the clip flag copies, through the crossing and sign tests and
 # the new hold terms, and the scan links through the flags in shift mode
 set build $::env(BUILD)
 set database $::env(PATHS_DB)
@@ -53,16 +53,16 @@ define_scene shift_fast -mode shift -liberty $fast_libs -spef fast
 
 set flag_nets [get_nets {*u_lane.clip_flag}]
 set flag_d [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects $flag_nets -filter "direction == output"]] -filter "lib_pin_name == D"]
-set zero_nets [get_nets {eco_lane*_zero_?}]
+set crossed_nets [get_nets {eco_lane*_crossed_?}]
 set sign_nets [get_nets {eco_lane*_same_sign_?}]
 set enable_nets [get_nets {eco_lane*_enable_?}]
-foreach {name objects} [list flags $flag_nets "flag D pins" $flag_d zero $zero_nets sign $sign_nets enable $enable_nets] {
+foreach {name objects} [list flags $flag_nets "flag D pins" $flag_d crossing $crossed_nets sign $sign_nets enable $enable_nets] {
   if {[llength $objects] == 0} { error "no $name of the change in the design" }
 }
 set groups [list \
   "into the clip flag copies (the output's clip flag, DAC load and run bit)" [list -to $flag_d] \
   "from the clip flag copies (to the integrator state and their scan links)" [list -through $flag_nets] \
-  "through the zero tests to the integrator state" [list -through $zero_nets] \
+  "through the crossing tests to the integrator state" [list -through $crossed_nets] \
   "through the sign tests to the integrator state" [list -through $sign_nets] \
   "through the new hold terms to the integrator state" [list -through $enable_nets]]
 set channel [open $excerpt_file w]
