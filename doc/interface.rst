@@ -176,6 +176,11 @@ The register port is a four-phase handshake on ``clk_cfg``:
 The inputs must stay stable from the request until ``cfg_ack`` rises. An
 access takes about eight ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``,
 because the request and the acknowledge each cross a two-flop synchronizer.
+``cfg_ack`` rises at most 8 ``clk_cfg`` cycles after ``cfg_req`` rises, and
+falls at the first ``clk_cfg`` edge after ``cfg_req`` falls. Every access
+lands in the core at one ``clk_core`` edge between the rise of ``cfg_req`` and
+the rise of ``cfg_ack``, and a read returns the register's value at that
+edge.
 A requester that keeps ``cfg_req`` high after ``cfg_ack`` never causes a
 second access. ``cfg_ack`` then stays high until ``cfg_req`` falls.
 
@@ -187,29 +192,34 @@ Requests across a reset
 
    * - Case
      - Outcome
-   * - ``rst_core_n`` asserted before the front has seen the core's
-       acknowledge of a request
-     - The request is held unacknowledged. It is performed after the core
-       leaves reset, on the core's state after the reset, and acknowledged
-       once. A read returns the value after the reset. If the core had
-       already performed it before the reset, it is performed a second time,
-       which leaves the same result because the reset cleared the first
-       one's effect on every register, and a table write stores the same
-       word again.
-   * - ``rst_core_n`` asserted after the front has seen the acknowledge
-     - The front completes the request with the value read before the
-       reset, and it is not performed again.
+   * - ``rst_core_n`` asserted while ``cfg_ack`` of a request rises
+     - A request whose ``cfg_ack`` rises while ``rst_core_n`` is low
+       completes with the value read before the reset and is not performed
+       again.
+   * - Any other request caught by ``rst_core_n``
+     - Every other request caught by ``rst_core_n`` is held unacknowledged
+       and performed after the reset. It is performed on the core's state
+       after the reset and acknowledged once, and a read returns the value
+       after the reset. If the core had already performed it before the
+       reset, it is performed a second time, which leaves the same result
+       because the reset cleared the first one's effect on every register,
+       and a table write stores the same word again. A table access that was
+       refused because the engine ran is performed after the reset as with
+       the engine stopped.
    * - ``rst_cfg_n`` asserted during a request
      - The request is performed once with its own address and data, or not at
-       all. It is never acknowledged. The address, data and direction held
-       for the core are never changed by a reset.
+       all. If it is performed, it lands in the core within 4 ``clk_core``
+       cycles after ``rst_cfg_n`` falls. It is never acknowledged. The
+       address, data and direction held for the core are never changed by a
+       reset.
    * - ``cfg_req`` held high through ``rst_cfg_n``
      - The requester must drop ``cfg_req`` while ``rst_cfg_n`` is low and
        keep it low until the reset ends. A request that is still high when
        the reset ends is ignored until ``cfg_req`` has been low for a cycle,
        so it is never performed a second time.
-   * - A request in the first ``clk_cfg`` cycle after either reset ends
-     - It is served normally.
+   * - A request after either reset ends
+     - A request raised in the ``clk_cfg`` cycle in which the reset pin
+       rises, or later, is served normally.
 
 Address map
 -----------
@@ -329,6 +339,12 @@ Global registers
    * - ``FRAME_DROP``
      - a frame was dropped
 
+Each bit is set at most 3 ``clk_core`` cycles after its event's cycle at the
+pins (the ``adc_valid`` cycle, or the ``dac_strobe`` cycle of a clipped word).
+``TABLE_BUSY`` is set before its access is acknowledged, and ``FRAME_DROP`` 2
+cycles after the drop decision. A clipped word that a stop abandons never
+reaches the pins and sets nothing.
+
 Per-channel registers
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -417,7 +433,10 @@ Where requests meet
        either the old or the new value, never a mix of bits, and every
        sample after the first that uses the new value uses it too. The
        sample at which it first acts depends on the crossing and is not
-       fixed relative to the request. Writes that must act together are
+       fixed relative to the request. No sample whose pin cycle is more than
+       8 ``clk_core`` cycles before ``cfg_req`` rises uses the new value, and
+       every stage of every sample whose pin cycle is more than 16 cycles
+       after ``cfg_ack`` rises uses it. Writes that must act together are
        made while stopped.
    * - Write to ``DECIM`` while running
      - Acts from the next window.

@@ -315,7 +315,9 @@ The limit matters at the ends of the quarter. Without it, ``C_0``, ``C_1``,
 ``S_510`` and ``S_511`` would round to 32768, which reads as -1.0, and the
 combs would flip sign near every peak. With it no half is ever +1.0 or -1.0,
 so negation never overflows. The host loads the tables through the register
-port while the engine is stopped. The engine uses whatever is loaded.
+port while the engine is stopped. The engine uses whatever is loaded. A half
+must not be 0x8000, because the folding negates in 16 bits and -(-1.0) reads
+as -1.0.
 
 A table index is 11 bits: a quadrant ``q`` (bits 10:9) and an entry ``k``
 (bits 8:0). The carrier index is ``P[31:21]`` and the nuller index is
@@ -424,7 +426,10 @@ Each lane's frame buffer holds 32 frames of its 8 words. A frame is waiting
 from the moment its last word is written until its last word is accepted on
 the stream. When a window ends while 32 frames are waiting, that window's
 frame is dropped whole: none of its words is sent, ``FRAME_DROPS`` counts it
-and ``STATUS.FRAME_DROP`` is set. The stream reads only finished frames, so
+and ``STATUS.FRAME_DROP`` is set. With ``n`` the pin cycle of a window's last
+sample, its frame is dropped if 32 frames are waiting in cycle ``n + 4``, and
+otherwise it is waiting from cycle ``n + 15``. The stream reads only finished
+frames, so
 the two ports of a frame buffer never meet on one address in a cycle.
 
 The stream sends one word per cycle while ``frame_ready`` is high, back to
@@ -441,7 +446,9 @@ Writing 0 stops the engine at once: the pipeline is abandoned, every phase,
 integrator, decimator sum and sample count is cleared, ``dac_strobe`` stays
 low and both DAC words are zero until the first DAC word after the next
 start. A stop does not touch the frame buffers or the stream: waiting frames
-are still sent, and the window in progress is discarded.
+are still sent, and the window in progress is discarded. A window's frame is
+discarded by a stop that lands in the core by cycle ``n + 12``, where ``n`` is
+the pin cycle of its last sample, and is waiting if the stop lands later.
 
 Between the start and the first DAC word (cycle ``a + 15``), and while
 stopped, both DAC words are zero and ``dac_strobe`` is low.
@@ -469,12 +476,19 @@ The outcomes for requests caught by either reset are given in the interface
 specification.
 
 Every macro input is driven from a flop without reset, so its value changes
-only at a clock edge. The flops that decide a table access (its enable,
-write enable, address and data) are cleared by a copy of the core reset that
-is synchronized to ``clk_core`` on assertion as well as release. An
-asynchronous reset therefore never changes a macro input between clock edges,
-and a table write in progress when ``rst_core_n`` falls completes with its
-own address and data.
+only at a clock edge. Those flops are cleared by a copy of the core reset
+that is synchronized to ``clk_core`` on assertion as well as release, so an
+asynchronous reset never changes a macro input between clock edges. A
+register request still reaches a table write through the core's request
+flop, which the reset clears at once, and the flops that the request reaches
+can see its fall at different times. While the engine is stopped, the table's
+address and write data registers therefore take the held address and word in
+every cycle, and only the enable and the write enable depend on the request.
+A table write that ``rst_core_n`` catches at its edge stores its own word at
+its own address or nothing, and no other entry changes. A frame buffer's
+write address and data load together behind one clock gate, so a frame write
+that the reset catches can at most store the previous word again at its
+address, and the reset discards the waiting frames in any case.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -595,28 +609,25 @@ layout flow counts on the placed netlist:
      - Where
      - Cells in each
      - Basis
-   * - Zero test, 12 a lane
-     - centre of each cluster of four current registers of one component
-     - nor4, 2 buffers
-     - one four-input nor for each four bits of the 24-bit value; a nor4's
-       single p-channel stack of four needs a buffer for its wire to the nand,
-       and the second buffer parts the change's loads from a register's net
+   * - Crossing test, 2 a lane
+     - beside the driver of each component's kept sum sign
+     - xor2, buffer
+     - the crossing test compares the sum's sign with the component's
    * - Sign test, 2 a lane
      - beside each component's product register
      - xnor2, buffer
-     - the sign test reads the product's top bit
+     - the sign test compares the product's top bit with the component's sign
    * - Hold term, 1 a lane
-     - beside the hold term's register
+     - centre of the registers that the hold term steers
      - 3 o21ai, 3 and2, 2 buffers
      - one o21ai and one and2 for each component's new term, and one spare
    * - Lane, 1 a lane
      - centre of the lane's current registers
-     - 5 nand3, 3 nor2, nor4, xnor2, 2 nand2, 2 inv, a21oi, or2, mux2,
-       6 buffers, 2 delay cells, a scan flop with and one without reset, and
-       the clones
-     - two nand3 and a nor2 for each zero test; the gates of the hold term's
-       fan-out that the change splits are cloned, and are counted on the
-       netlist (1 to 3 a lane)
+     - nand3, nor2, xor2, xnor2, 2 nand2, 2 inv, a21oi, or2, mux2, 6 buffers,
+       2 delay cells, a scan flop with and one without reset, and the clones
+     - the gates of the hold term's fan-out that the change splits are
+       cloned, and are counted on the netlist (1 to 3 a lane); one more of
+       each gate of the change
    * - Clip flag, 1
      - centre of the output's clip flag, the DAC load and the run bit
      - 5 scan flops with reset, 5 mux2, 5 nand2, 5 inv, 6 buffers, 2 delay
@@ -663,9 +674,15 @@ flag in the lane: the long nets from the output's registers then end on the
 flag's input, which has the cycle to itself, and not on the hold terms, where
 at 100 MHz they missed the integrator step by 1.02 ns. The new terms' o21ai
 and and2 are the hold term group's spares nearest the lane's hold site, the
-centre of the registers that the hold term steers. The zero and sign tests
-read each register's copy nearest to their gate, through the base's buffers,
-and each nor4 and xnor2 drives a buffer beside it.
+centre of the registers that the hold term steers. The crossing and sign
+tests read each signal's copy nearest to their gate, through the base's
+buffers, and each xor2 and xnor2 drives a buffer beside it.
+
+The crossing test needs the sign of each component's sum before the clamp,
+which the base's netlist would otherwise carry only inside the adder and the
+clamp. The base therefore keeps that sign as a named net
+(``sum_sign_i`` and ``sum_sign_q`` of each lane's integrator), which its clamp
+reads, so that the change can tap it.
 
 Its buffering, design-rule and hold repair take spares too:
 
@@ -695,13 +712,12 @@ Where the ECO cuts back a net of the base, old wire that lies on the new
 route's wire of the same layer is not put back, so that no loop of metal is
 left for extraction to cut.
 
-The three-lane derivative plans its spares by the same method on its own
-placed netlist, so it has three of each lane group, four flag copies in the
-clip flag group (one for each lane and one more), and repeater sites where its
-own cells stand. Each of its change groups (lane, hold term, zero and sign
-tests, clip flag) also holds a spare antenna diode. A diode, and not a
-buffer's input, then guards the input net of a gate that the ECO replaces.
-The released four-lane levels keep the plans that they were built with.
+Each change group (lane, hold term, crossing and sign tests, clip flag) also
+holds a spare antenna diode, which guards the input net of a gate that the ECO
+replaces. The three-lane derivative plans its spares by the same method on its
+own placed netlist, so it has three of each lane group, four flag copies in
+the clip flag group (one for each lane and one more), and repeater sites where
+its own cells stand.
 
 Floorplan
 ---------
