@@ -6,7 +6,7 @@ ECO_BENCH_PATCH := eco/bench.patch
 ECO_BENCH_FILES := $(ECO_TB)/witney_dan_model.sv $(ECO_TB)/witney_dan_tb.sv
 ECO_LAG_DIR := build/eco_bench$(LEVEL_FOLDER)
 
-.PHONY: eco-bench eco-function eco-lag-fails
+.PHONY: eco-bench eco-function eco-lag-fails eco-crossing-fails
 
 # Fresh copy of tb/ with the revision's model and runs, refused on any reject, offset or fuzz
 eco-bench:
@@ -39,3 +39,43 @@ eco-lag-fails: eco-rtl eco-bench
 	  ! grep -q '^BENCH PASS' $(ECO_LAG_DIR)/lag$$lag/sim.log || exit 1; \
 	  echo "lag of $$lag words: the slot run fails, as it must"; \
 	done
+
+# A step across zero while clipped is held. The revision's first hold rule took it, and
+# with that rule in the patched RTL the crossing run has to fail on channel 3's AMP_I,
+# while the present rule passes it. With the first rule in the model too, the model
+# agrees with the RTL, and the bench's own checks (no step taken while clipped grows
+# its magnitude, the literal AMP_I of the case) have to fail instead.
+ECO_CROSSING_DIR := build/eco_crossing$(LEVEL_FOLDER)
+ECO_OLD_SRC := $(ECO_CROSSING_DIR)/src
+ECO_OLD_RULE := tests/cases/witney_dan_integrator_old_rule.patch
+ECO_OLD_MODEL := tests/cases/witney_dan_model_old_rule.patch
+ECO_OLD_RTL_FILES := $(patsubst $(ECO_SRC)/%,$(ECO_OLD_SRC)/%,$(ECO_RTL_FILES))
+ECO_OLD_BENCH_FILES := $(patsubst $(ECO_SRC)/%,$(ECO_OLD_SRC)/%,$(ECO_BENCH_FILES))
+ECO_CROSSING_RUN := +test=clip_crossing +seed=13 +period_ns=$(CORE_PERIOD_NS)
+
+eco-crossing-fails: eco-rtl eco-bench
+	rm -rf $(ECO_OLD_SRC)
+	mkdir -p $(ECO_OLD_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_TB) $(ECO_OLD_SRC)
+	for change in $(ECO_OLD_RULE) $(ECO_OLD_MODEL); do \
+	  (cd $(ECO_OLD_SRC) && patch -p0 --forward --no-backup-if-mismatch --fuzz=0 < $(CURDIR)/$$change) \
+	    > $(ECO_OLD_SRC)/$$(basename $$change).log || { cat $(ECO_OLD_SRC)/$$(basename $$change).log; exit 1; }; \
+	  ! grep -E 'Hunk|FAILED|reject|Reversed' $(ECO_OLD_SRC)/$$(basename $$change).log || exit 1; \
+	done
+	test -z "$$(find $(ECO_OLD_SRC) -name '*.rej' -o -name '*.orig')"
+
+	$(call SIM_BENCH,$(ECO_CROSSING_DIR)/present_rule,$(ECO_RTL_FILES) $(ECO_BENCH_FILES),,$(ECO_CROSSING_RUN))
+	grep -q '^BENCH PASS' $(ECO_CROSSING_DIR)/present_rule/sim.log
+	! grep -q '^BENCH FAIL' $(ECO_CROSSING_DIR)/present_rule/sim.log
+
+	$(call SIM_BENCH,$(ECO_CROSSING_DIR)/first_rule,$(ECO_OLD_RTL_FILES) $(ECO_BENCH_FILES),,$(ECO_CROSSING_RUN))
+	grep -m 1 '^ERROR .*AMP_I of channel 3 ' $(ECO_CROSSING_DIR)/first_rule/sim.log
+	grep -q '^BENCH FAIL' $(ECO_CROSSING_DIR)/first_rule/sim.log
+	! grep -q '^BENCH PASS' $(ECO_CROSSING_DIR)/first_rule/sim.log
+
+	$(call SIM_BENCH,$(ECO_CROSSING_DIR)/first_rule_model,$(ECO_OLD_RTL_FILES) $(ECO_OLD_BENCH_FILES),,$(ECO_CROSSING_RUN))
+	! grep -q 'expected .* (or a value held during the access)' $(ECO_CROSSING_DIR)/first_rule_model/sim.log
+	grep -m 1 '^ERROR .*while clipped, which grows its magnitude' $(ECO_CROSSING_DIR)/first_rule_model/sim.log
+	grep -m 1 '^ERROR .*AMP_I of channel 3 reads 0xfff0011f, the case gives 0x000000ff' $(ECO_CROSSING_DIR)/first_rule_model/sim.log
+	grep -q '^BENCH FAIL' $(ECO_CROSSING_DIR)/first_rule_model/sim.log
+	! grep -q '^BENCH PASS' $(ECO_CROSSING_DIR)/first_rule_model/sim.log

@@ -22,25 +22,24 @@
  
    // register map
    localparam logic [11:0] ADDR_CTRL = 12'h000;
-@@ -103,6 +111,17 @@
+@@ -103,6 +111,16 @@
      return int'(value);
    endfunction
  
-+  // A step grows a component when it moves it away from zero. At zero every
-+  // nonzero step grows it, and at the limit a step beyond it grows the
-+  // unclamped sum, so the clamped value stays where it is.
-+  function automatic bit step_grows(int value, longint error);
-+    if (error == 0)
-+      return 0;
-+    if (value == 0)
-+      return 1;
-+    return (value > 0) == (error > 0);
++  // With the clip flag set, a component takes its step only toward zero and
++  // only when the sum before the clamp keeps the component's sign, zero counting
++  // as positive. A step that would end across zero is held even where it would
++  // shrink the magnitude.
++  function automatic bit clip_holds(int value, longint error);
++    bit negative;
++    negative = value < 0;
++    return (error < 0) == negative || (longint'(value) + error < 0) != negative;
 +  endfunction
 +
    // dac rounding and saturation
    function automatic void dac_word(input longint sum, output logic [15:0] word, output bit clipped);
      longint scaled;
-@@ -145,6 +164,15 @@
+@@ -145,6 +163,15 @@
      logic [31:0] frame_words[2 * MAX_CHANNELS];
      int integrator_i[MAX_CHANNELS];
      int integrator_q[MAX_CHANNELS];
@@ -56,7 +55,7 @@
    } sample_result_t;
  
    class witney_dan_model;
-@@ -172,6 +200,7 @@
+@@ -172,6 +199,7 @@
      int window_fill;
      int window_index;
      int sample_index;
@@ -64,7 +63,7 @@
  
      // a read of a table entry that was never loaded
      int unloaded_reads;
-@@ -216,6 +245,8 @@
+@@ -216,6 +244,8 @@
        window_fill = 0;
        window_index = 0;
        sample_index = 0;
@@ -73,7 +72,7 @@
      endfunction
  
      // start and stop
-@@ -329,24 +360,43 @@
+@@ -329,24 +359,43 @@
        longint error_q;
        logic [15:0] nuller_phase;
        int lane;
@@ -110,8 +109,8 @@
 -          integrator_q[channel] = clamp_integrator(longint'(integrator_q[channel]) + error_q);
 +          result.error_i[channel] = error_i;
 +          result.error_q[channel] = error_q;
-+          result.held_i[channel] = hold_flag && step_grows(integrator_i[channel], error_i);
-+          result.held_q[channel] = hold_flag && step_grows(integrator_q[channel], error_q);
++          result.held_i[channel] = hold_flag && clip_holds(integrator_i[channel], error_i);
++          result.held_q[channel] = hold_flag && clip_holds(integrator_q[channel], error_q);
 +          if (!result.held_i[channel])
 +            integrator_i[channel] = clamp_integrator(longint'(integrator_i[channel]) + error_i);
 +          if (!result.held_q[channel])
@@ -119,7 +118,7 @@
          end
  
          // synthesis
-@@ -365,6 +415,7 @@
+@@ -365,6 +414,7 @@
  
        dac_word(nuller_sum, result.nuller, result.nuller_clip);
        dac_word(carrier_sum, result.carrier, result.carrier_clip);
@@ -137,7 +136,37 @@
    int seed = 1;
    real core_period_ns = 12.5;
    real cfg_period_ns = 40.0;
-@@ -555,6 +556,7 @@
+@@ -181,6 +182,7 @@
+   localparam int DATA_CONSTANT = 1;
+   localparam int DATA_PLANT = 2;
+   localparam int DATA_IMPULSE = 3;
++  localparam int DATA_BURST = 4;
+ 
+   int adc_mode = ADC_OFF;
+   int adc_phase = 0;
+@@ -188,6 +190,9 @@
+   logic [13:0] adc_constant = '0;
+   int adc_impulse_cycle = -1;
+   logic [13:0] adc_impulse_word = '0;
++  int adc_burst_first = -1;
++  int adc_burst_samples = 0;
++  logic [13:0] adc_burst_word = '0;
+   int adc_extra_cycle = -1;
+   int adc_drop_cycle = -1;
+   int adc_first_valid_after = -1;
+@@ -224,6 +229,11 @@
+       DATA_CONSTANT: return adc_constant;
+       DATA_PLANT: return plant_word();
+       DATA_IMPULSE: return (core_cycle == adc_impulse_cycle) ? adc_impulse_word : 14'd0;
++      DATA_BURST: begin
++        if (core_cycle < adc_burst_first)
++          return adc_constant;
++        return (core_cycle < adc_burst_first + 4 * adc_burst_samples) ? adc_burst_word : 14'd0;
++      end
+       default: return 14'(random_word());
+     endcase
+   endfunction
+@@ -555,6 +565,7 @@
      expect_entry.carrier = result.carrier;
      dac_queue.push_back(expect_entry);
      record_amplitudes(sample_cycle, result);
@@ -145,7 +174,7 @@
      if (!valid)
        add_status_event(STATUS_ADC_MISSING, sample_cycle, sample_cycle + 4, certain);
      if (result.nuller_clip)
-@@ -594,6 +596,7 @@
+@@ -594,6 +605,7 @@
      current_nuller = '0;
      current_carrier = '0;
      last_sample = 0;
@@ -153,7 +182,19 @@
      clear_amplitudes(cycle);
      if (window_check)
        start_window_check(cycle);
-@@ -1298,6 +1301,218 @@
+@@ -1131,8 +1143,10 @@
+     survivor = branches[0];
+     model = survivor.model;
+     dac_queue = survivor.dac_queue;
+-    foreach (survivor.results[index])
++    foreach (survivor.results[index]) begin
+       record_amplitudes(survivor.result_cycles[index], survivor.results[index]);
++      check_clipped_steps((survivor.result_cycles[index] - alignment) / 4, survivor.results[index]);
++    end
+     if (survivor.switched && switch_request != NEVER) begin
+       switch_writes++;
+       if (survivor.switch_last == survivor.switch_cycle) begin
+@@ -1298,6 +1312,281 @@
    endfunction
  
    // -------------------------------------------------------------------------
@@ -167,10 +208,11 @@
 +  localparam int CASE_I_HELD_Q_STEPPED = 8;
 +  localparam int CASE_Q_HELD_I_STEPPED = 9;
 +  localparam int CASE_SHRINK = 10;
-+  localparam int CASE_CROSSING = 11;
-+  localparam int CASE_ZERO = 12;
-+  localparam int CASE_CLAMP = 13;
-+  localparam int CASES = 14;
++  localparam int CASE_CROSSING_GROWS = 11;
++  localparam int CASE_CROSSING_SHRINKS = 12;
++  localparam int CASE_ZERO = 13;
++  localparam int CASE_CLAMP = 14;
++  localparam int CASES = 15;
 +
 +  typedef struct {
 +    int kind;
@@ -192,8 +234,9 @@
 +                               "release in slot 0", "release in slot 1", "release in slot 2",
 +                               "release in slot 3", "I held while Q steps",
 +                               "Q held while I steps", "shrinking step while clipped",
-+                               "step across zero while clipped", "held at zero",
-+                               "held at the clamp"};
++                               "step across zero held, it would grow the magnitude",
++                               "step across zero held, it would shrink the magnitude",
++                               "held at zero", "held at the clamp"};
 +  bit case_wanted[CASES] = '{default: 0};
 +  int case_count[CASES] = '{default: 0};
 +  bit capture_pending = 0;
@@ -205,6 +248,24 @@
 +  int flagged_samples = 0;
 +  int held_updates_before = 0;
 +  bit latest_nuller_clip = 0;
++  int clipped_steps = 0;
++  int clipped_steps_before = 0;
++
++  // one channel's I per sample, for the tests that follow a single step
++  typedef struct {
++    int sample;
++    logic [13:0] word;
++    bit hold_flag;
++    bit nuller_clip;
++    int start_value;
++    longint error;
++    bit held;
++    int end_value;
++  } trace_entry_t;
++
++  bit trace_on = 0;
++  int trace_channel = 0;
++  trace_entry_t trace[$];
 +
 +  function automatic longint magnitude(longint value);
 +    return (value < 0) ? -value : value;
@@ -215,6 +276,33 @@
 +    return held ? clamp_integrator(longint'(start_value) + error) : start_value;
 +  endfunction
 +
++  // steps taken while clipped, which must not grow the magnitude
++  function automatic void check_clipped_step(int sample, int channel, string component,
++                                             int start_value, int end_value, longint error, bit held);
++    if (held || error == 0)
++      return;
++    clipped_steps++;
++    if (magnitude(end_value) > magnitude(start_value))
++      fail($sformatf("sample %0d: channel %0d %s stepped from %0d to %0d with error %0d while clipped, which grows its magnitude",
++                     sample, channel, component, start_value, end_value, error));
++  endfunction
++
++  function automatic void check_clipped_steps(int sample, sample_result_t result);
++    if (!result.hold_flag)
++      return;
++    for (int channel = 0; channel < CHANNELS; channel++) begin
++      check_clipped_step(sample, channel, "I", result.before_i[channel], result.integrator_i[channel],
++                         result.error_i[channel], result.held_i[channel]);
++      check_clipped_step(sample, channel, "Q", result.before_q[channel], result.integrator_q[channel],
++                         result.error_q[channel], result.held_q[channel]);
++    end
++  endfunction
++
++  // zero counts as positive
++  function automatic bit crosses_zero(int start_value, int end_value);
++    return start_value != 0 && (end_value < 0) != (start_value < 0);
++  endfunction
++
 +  function automatic bit component_case(int kind, int start_value, longint error, int after, bit held,
 +                                        bit hold_flag);
 +    int other;
@@ -222,9 +310,12 @@
 +    case (kind)
 +      CASE_SHRINK:
 +        return hold_flag && !held && error != 0 && magnitude(after) < magnitude(start_value);
-+      CASE_CROSSING:
-+        return hold_flag && !held && start_value != 0 && error != 0 && (after < 0) != (start_value < 0)
-+               && after != 0 && magnitude(after) > magnitude(start_value);
++      CASE_CROSSING_GROWS:
++        return hold_flag && held && crosses_zero(start_value, other)
++               && magnitude(other) > magnitude(start_value);
++      CASE_CROSSING_SHRINKS:
++        return hold_flag && held && crosses_zero(start_value, other)
++               && magnitude(other) < magnitude(start_value);
 +      CASE_ZERO:
 +        return hold_flag && held && start_value == 0;
 +      CASE_CLAMP:
@@ -239,20 +330,20 @@
 +    int other_q;
 +    bit visible_i;
 +    bit visible_q;
-+    bit grows_i;
-+    bit grows_q;
++    bit holds_i;
++    bit holds_q;
 +    other_i = other_outcome(result.before_i[channel], result.error_i[channel], result.held_i[channel]);
 +    other_q = other_outcome(result.before_q[channel], result.error_q[channel], result.held_q[channel]);
 +    visible_i = other_i != result.integrator_i[channel];
 +    visible_q = other_q != result.integrator_q[channel];
-+    grows_i = step_grows(result.before_i[channel], result.error_i[channel]);
-+    grows_q = step_grows(result.before_q[channel], result.error_q[channel]);
++    holds_i = clip_holds(result.before_i[channel], result.error_i[channel]);
++    holds_q = clip_holds(result.before_q[channel], result.error_q[channel]);
 +    if (kind < CASE_RELEASE)
 +      return channel % 4 == kind - CASE_ONSET && result.hold_flag && !previous_hold_flag
 +             && ((result.held_i[channel] && visible_i) || (result.held_q[channel] && visible_q));
 +    if (kind < CASE_I_HELD_Q_STEPPED)
 +      return channel % 4 == kind - CASE_RELEASE && !result.hold_flag && previous_hold_flag
-+             && ((grows_i && visible_i) || (grows_q && visible_q));
++             && ((holds_i && visible_i) || (holds_q && visible_q));
 +    if (kind == CASE_I_HELD_Q_STEPPED)
 +      return result.hold_flag && result.held_i[channel] && visible_i && !result.held_q[channel]
 +             && visible_q;
@@ -268,9 +359,22 @@
 +
 +  function automatic void hold_sample(int sample_cycle, int sample, bit valid,
 +                                      sample_result_t result);
++    trace_entry_t entry;
 +    if (result.hold_flag)
 +      flagged_samples++;
 +    latest_nuller_clip = result.nuller_clip;
++    check_clipped_steps(sample, result);
++    if (trace_on) begin
++      entry.sample = sample;
++      entry.word = valid ? history_data[sample_cycle % HISTORY] : 14'd0;
++      entry.hold_flag = result.hold_flag;
++      entry.nuller_clip = result.nuller_clip;
++      entry.start_value = result.before_i[trace_channel];
++      entry.error = result.error_i[trace_channel];
++      entry.held = result.held_i[trace_channel];
++      entry.end_value = result.integrator_i[trace_channel];
++      trace.push_back(entry);
++    end
 +    for (int channel = 0; channel < CHANNELS; channel++) begin
 +      held_updates_i += result.held_i[channel];
 +      held_updates_q += result.held_q[channel];
@@ -361,9 +465,9 @@
 +
 +  // holds counted since the test began, so that a test of a longer run stands alone
 +  function automatic void report_holds();
-+    note($sformatf("held updates %0d in this test, %0d in the run (I %0d, Q %0d) in %0d flagged samples",
++    note($sformatf("held updates %0d in this test, %0d in the run (I %0d, Q %0d) in %0d flagged samples, %0d steps taken while clipped in this test",
 +                   held_updates - held_updates_before, held_updates, held_updates_i,
-+                   held_updates_q, flagged_samples));
++                   held_updates_q, flagged_samples, clipped_steps - clipped_steps_before));
 +    if (held_updates == held_updates_before)
 +      fail("no update was held, so the test did not exercise the anti-windup rule");
 +  endfunction
@@ -372,7 +476,7 @@
    // core reset seen at the pins
  
    function automatic void flush_core_state();
-@@ -3116,8 +3331,139 @@
+@@ -3116,8 +3405,265 @@
    endtask
  
    // -------------------------------------------------------------------------
@@ -434,7 +538,7 @@
 +    catch_cases(CASE_SHRINK, CASE_SHRINK, 20);
 +
 +    adc_data_kind = DATA_RANDOM;
-+    catch_cases(CASE_I_HELD_Q_STEPPED, CASE_CROSSING, 2000);
++    catch_cases(CASE_I_HELD_Q_STEPPED, CASE_CROSSING_SHRINKS, 2000);
 +    report_holds();
 +    reg_check(ADDR_STATUS);
 +
@@ -454,6 +558,130 @@
 +    wait_core(16);
 +    read_all_amplitudes();
 +    adc_mode = ADC_PERIODIC;
++    drain_frames();
++  endtask
++
++  // -------------------------------------------------------------------------
++  // test: a step across zero while clipped
++
++  // With FREQ at zero every channel demodulates with c = 32767. Channels 0 to 2
++  // and 4 wind up at gain 6 on words of +8191 until the nuller comb clips, with
++  // channel 4's nuller phase in antiphase. Channel 3 at gain 0 reaches the clamp
++  // at sample 9, and its nuller phase is turned 90 degrees, so that its I adds
++  // almost nothing to the comb. Turning channel 4 back while running leaves the
++  // comb clipped about twice over. Nine words of -8192 then step channel 3's I
++  // down by 1,048,544 each. Eight steps end at 255, and the ninth would cross zero.
++  localparam int CROSSING_CHANNEL = 3;
++  localparam int CROSSING_CLAMP_SAMPLE = 9;
++  localparam int CROSSING_WINDUP_SAMPLES = 300;
++  localparam int CROSSING_WORDS = 9;
++  localparam logic [13:0] CROSSING_WORD = 14'h2000;
++  localparam longint CROSSING_ERROR = -1048544;
++
++  // AMP_I of the crossing channel, against the model and against the value that the case gives
++  task automatic check_crossing_amplitude(logic [31:0] literal);
++    logic [31:0] value;
++    int request_cycle;
++    int ack_cycle;
++    reg_read(channel_address(CROSSING_CHANNEL, OFFSET_AMP_I), value, request_cycle, ack_cycle);
++    register_checks++;
++    check_count += 2;
++    check_amplitude(CROSSING_CHANNEL, 0, value, request_cycle, ack_cycle);
++    if (value !== literal)
++      fail($sformatf("AMP_I of channel %0d reads 0x%08h, the case gives 0x%08h", CROSSING_CHANNEL,
++                     value, literal));
++  endtask
++
++  task automatic test_clip_crossing();
++    int clamp_sample;
++    int clip_sample;
++    int write_sample;
++    int words;
++    int taken;
++    trace_entry_t last;
++    load_table_full();
++    for (int channel = 0; channel <= 4; channel++)
++      configure_channel(channel, 32'h0, (channel == 3) ? 16'h4000 : (channel == 4) ? 16'h8000 : 16'h0,
++                        16'h0, 1, (channel == 3) ? 0 : 6);
++    ready_mode = READY_HIGH;
++    adc_data_kind = DATA_CONSTANT;
++    adc_constant = 14'd8191;
++    trace.delete();
++    trace_channel = CROSSING_CHANNEL;
++    trace_on = 1;
++    start_quiet(5);
++    wait_first_word();
++    while (model.sample_index < CROSSING_WINDUP_SAMPLES)
++      @(negedge clk_core);
++
++    // the clamp and the first clipped word, as the model gives them
++    clamp_sample = -1;
++    clip_sample = -1;
++    foreach (trace[index]) begin
++      if (clamp_sample < 0 && trace[index].end_value == INTEGRATOR_LIMIT)
++        clamp_sample = trace[index].sample;
++      if (clip_sample < 0 && trace[index].nuller_clip)
++        clip_sample = trace[index].sample;
++    end
++    check_count += 2;
++    if (clamp_sample != CROSSING_CLAMP_SAMPLE)
++      fail($sformatf("channel %0d reaches the clamp at sample %0d, the case gives sample %0d",
++                     CROSSING_CHANNEL, clamp_sample, CROSSING_CLAMP_SAMPLE));
++    if (clip_sample < 0)
++      fail($sformatf("the nuller comb did not clip in %0d samples", CROSSING_WINDUP_SAMPLES));
++    else
++      note($sformatf("channel %0d at the clamp from sample %0d, nuller comb clipped from DAC word %0d",
++                     CROSSING_CHANNEL, clamp_sample, clip_sample));
++    check_crossing_amplitude(32'h007f_ffff);
++
++    // channel 4 out of antiphase
++    write_sample = model.sample_index;
++    switch_write(channel_address(4, OFFSET_CAL), 32'h0);
++    while (model.sample_index < write_sample + 20)
++      @(negedge clk_core);
++    check_count++;
++    if (!latest_nuller_clip)
++      fail("the nuller comb is not clipped before the negative words");
++
++    @(negedge clk_core);
++    adc_burst_first = next_adc_cycle(core_cycle + 4);
++    adc_burst_samples = CROSSING_WORDS;
++    adc_burst_word = CROSSING_WORD;
++    adc_data_kind = DATA_BURST;
++    while (core_cycle < adc_burst_first + 4 * (CROSSING_WORDS + 6))
++      @(negedge clk_core);
++    trace_on = 0;
++
++    // every negative word steps with the flag set, and only the last one is held
++    words = 0;
++    taken = 0;
++    foreach (trace[index])
++      if (trace[index].word === CROSSING_WORD) begin
++        words++;
++        taken += !trace[index].held;
++        last = trace[index];
++        check_count++;
++        if (!trace[index].hold_flag || trace[index].error != CROSSING_ERROR)
++          fail($sformatf("sample %0d: channel %0d has flag %0d and error %0d, the case gives a set flag and %0d",
++                         trace[index].sample, CROSSING_CHANNEL, trace[index].hold_flag,
++                         trace[index].error, CROSSING_ERROR));
++      end
++    check_count++;
++    if (words != CROSSING_WORDS || taken != CROSSING_WORDS - 1 || !last.held || last.start_value != 255)
++      fail($sformatf("channel %0d took %0d of %0d negative words and ends at %0d, the case gives %0d steps to 255 and the last one held",
++                     CROSSING_CHANNEL, taken, words, last.end_value, CROSSING_WORDS - 1));
++    else
++      note($sformatf("channel %0d: %0d steps of %0d to %0d, the step across zero to %0d held",
++                     CROSSING_CHANNEL, taken, CROSSING_ERROR, last.start_value,
++                     clamp_integrator(longint'(last.start_value) + last.error)));
++    check_crossing_amplitude(32'h0000_00ff);
++
++    for (int channel = 0; channel <= 4; channel++) begin
++      reg_check(channel_address(channel, OFFSET_AMP_I));
++      reg_check(channel_address(channel, OFFSET_AMP_Q));
++    end
++    report_holds();
++    reg_check(ADDR_STATUS);
 +    drain_frames();
 +  endtask
 +
@@ -489,6 +717,7 @@
 +
 +  task automatic run_test(string name);
 +    held_updates_before = held_updates;
++    clipped_steps_before = clipped_steps;
 +    case (name)
 +      "workload": test_workload();
 +      "latency": test_latency();
@@ -505,6 +734,7 @@
 +      "channel_writes": test_channel_writes();
 +      "clip_slots": test_clip_slots();
 +      "clip_rules": test_clip_rules();
++      "clip_crossing": test_clip_crossing();
 +      default: fail($sformatf("unknown test '%s'", name));
 +    endcase
 +  endtask
@@ -512,7 +742,7 @@
    initial begin
      real cfg_phase_ns;
      real watchdog_ns;
-@@ -3140,11 +3486,26 @@
+@@ -3140,11 +3686,26 @@
      note($sformatf("test %s, seed %0d, %0d lanes, clk_core %0.3f ns, clk_cfg phase %0.2f ns",
                     test_name, seed, LANES, core_period_ns, cfg_phase_ns));
  
@@ -538,13 +768,13 @@
 +    foreach (test_names[index])
 +      case (test_names[index])
 +        "fullscale": watchdog_ns += 6.0e6;
-+        "table": watchdog_ns += 3.0e6;
++        "table", "clip_crossing": watchdog_ns += 3.0e6;
 +        default: watchdog_ns += 1.5e6;
 +      endcase
      fork
        begin
          #(watchdog_ns);
-@@ -3164,32 +3525,22 @@
+@@ -3164,32 +3725,22 @@
      rst_cfg_n = 1;
      @(negedge clk_cfg);
  
@@ -576,12 +806,12 @@
      if (check_count == 0)
        fail("no check ran");
 -    $display("SUMMARY test %s: %0d checks, %0d DAC words, %0d frames (%0d words, first word at most %0d cycles after the last sample), %0d drops, %0d register reads, %0d accesses (%0.1f clk_cfg cycles each), %0d errors",
-+    $display("SUMMARY test %s: %0d checks, %0d DAC words, %0d frames (%0d words, first word at most %0d cycles after the last sample), %0d drops, %0d register reads, %0d accesses (%0.1f clk_cfg cycles each), %0d held updates, %0d errors",
++    $display("SUMMARY test %s: %0d checks, %0d DAC words, %0d frames (%0d words, first word at most %0d cycles after the last sample), %0d drops, %0d register reads, %0d accesses (%0.1f clk_cfg cycles each), %0d held updates, %0d steps taken while clipped, %0d errors",
               test_name, check_count, dac_words_checked, frames_checked, frame_words_checked,
               worst_first_word, frames_dropped, register_checks, access_count,
 -             access_count > 0 ? real'(access_cycles_total) / real'(access_count) : 0.0, error_count);
 +             access_count > 0 ? real'(access_cycles_total) / real'(access_count) : 0.0,
-+             held_updates, error_count);
++             held_updates, clipped_steps, error_count);
      if (error_count == 0)
        $display("BENCH PASS");
      else
