@@ -145,6 +145,15 @@ proc tied_over_upper {inst} {
 # met1 and met2 clear while the base was routed (the specification's Spare cells).
 set eco_cells {}
 set used {}
+# A spare with a pin that the route pass of an earlier attempt found no way into, or left
+# in a fault with a net that it could not route again, is not taken again.
+proc spare_pins_blocked {inst} {
+  if {![info exists ::blocked_pins]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {[dict exists $::blocked_pins "[$inst getName]/[[$iterm getMTerm] getName]"]} { return 1 }
+  }
+  return 0
+}
 proc take_spare {function point {group ""} {span {}} {reach ""}} {
   set function [string map {clkbuf buf clkinv inv} $function]
   set candidates {}
@@ -153,11 +162,11 @@ proc take_spare {function point {group ""} {span {}} {reach ""}} {
   }
   set ranked {}
   foreach inst $candidates {
-    if {[dict exists $::used $inst] || ![is_free $inst]} continue
+    if {[dict exists $::used $inst] || ![is_free $inst] || [spare_pins_blocked $inst]} continue
     set cost [distance [centre $inst] $point]
     if {$reach ne "" && $cost > $reach} continue
     if {$group ne "" && [spare_group $inst] ne $group} { set cost [expr {$cost + 1e12}] }
-    if {[tied_over_upper $inst]} { set cost [expr {$cost + 1e9}] }
+    if {[tied_over_upper $inst]} { set cost [expr {$cost + $::eco(tied_upper_cost)}] }
     # A repeater goes to the spare whose longer wire, to the driver or to the loads, is the
     # shortest, and only where that wire is shorter than the one that it splits.
     if {[llength $span]} {
@@ -720,10 +729,19 @@ proc violating_nets {margin} {
 # New nets that a gate of the weakest drives carries farther than the weak reach: their
 # routed slew came out above the placement's estimate (1.14 and 1.23 ns from an xnor2_1
 # and a nor2_1 of the change), so they take a buffer at the driver as the design rules do.
+# A net of the base whose gate a clone replaced is driven from the clone's place, and is
+# repaired as a new net where the level's settings ask for it and it carries no met4: a
+# clone 200 um from the gate that it replaced left 1.69 ns of slew on such a net.
+proc repairable_net {net} {
+  if {![dict exists $::nets_before [$net getId]]} { return 1 }
+  if {!$::eco(buffer_clone_nets) || [carries_upper $net]} { return 0 }
+  set driver [net_driver $net]
+  expr {$driver ne "NULL" && [string match "$::spares(prefix)_*" [[$driver getInst] getName]]}
+}
 proc weak_long_nets {} {
   set found {}
   foreach net [changed_nets $::before] {
-    if {[dict exists $::nets_before [$net getId]] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {![repairable_net $net] || [$net getSigType] in {POWER GROUND CLOCK}} continue
     set driver [net_driver $net]
     if {$driver eq "NULL" || [is_buffer [$driver getInst]]} continue
     if {![regexp {_[01]$} [[[$driver getInst] getMaster] getName]]} continue
@@ -745,7 +763,7 @@ for {set round 1} {$round <= $eco(repair_rounds)} {incr round} {
   foreach name [lsort -unique [concat [violating_nets $eco(repair_slew_margin)] [weak_long_nets]]] {
     if {![dict exists $changed $name]} continue
     set net [dict get $changed $name]
-    if {[$net isDoNotTouch] || [dict exists $nets_before [$net getId]]} continue
+    if {[$net isDoNotTouch] || ![repairable_net $net]} continue
     set driver [[net_driver $net] getInst]
     set from [centre $driver]
     set loads [lsort -real -index 0 [lmap iterm [$net getITerms] {
@@ -825,6 +843,43 @@ foreach {kind names} [list added $added renamed $renamed moved $moved resized $r
   foreach name $names { puts $channel "$kind [plain_name $name]" }
 }
 close $channel
+
+# A net of the base that loses loads keeps its wiring over less gate area. Where its held
+# met4 then breaks the antenna rule at a load that stays (three-lane trial at a density of
+# 0.50: side-area ratios of 643 against 400 on met4), a spare diode joins it by a branch
+# from that load, as at the replaced gates.
+if {$eco(guard_lost_loads)} {
+  set lost_nets {}
+  foreach net [$block getNets] {
+    if {![base_net_changed $net] || ![carries_upper $net]} continue
+    set now [connections $net]
+    foreach pair [dict get $nets_before [$net getId]] {
+      if {$pair ni $now} { dict set lost_nets [$net getName] $net; break }
+    }
+  }
+  set guarded 0
+  if {[dict size $lost_nets]} {
+    check_antennas -report_file $reports/antenna_edit.rpt
+    set channel [open $reports/antenna_edit.rpt]
+    set net_name ""
+    set pin_name ""
+    set done {}
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^Net:\s+(\S+)} $line -> net_name]} { set pin_name ""; continue }
+      if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin_name]} continue
+      if {![string match "*VIOLATED*" $line] || $pin_name eq "" || ![dict exists $lost_nets $net_name]} continue
+      if {[dict exists $done $net_name]} continue
+      dict set done $net_name 1
+      if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} { error "unread pin $pin_name in $reports/antenna_edit.rpt" }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [set iterm [$inst findITerm $term_name]] eq "NULL"} { error "no pin $pin_name on $net_name" }
+      protect_pin $iterm [dict get $lost_nets $net_name]
+      incr guarded
+    }
+    close $channel
+  }
+  puts "ECO: [dict size $lost_nets] nets of the base with met4 lose loads, $guarded of them guarded by a spare"
+}
 
 # The routing plan: each net to route, new or changed, with the pins that it gained and
 # lost against the base, by instance and pin name as the database holds them

@@ -13,6 +13,15 @@ set eco(max_slew) 1.0
 set eco(hold_margin) $cts(hold_margin)
 # Layers whose wiring the ECO holds on every net: the routed nets stay below them.
 set eco(held_layers) {met4 met5}
+# A violation of the route pass between a routed net and a held net that cannot be routed
+# again lists the routed net's input pins within this many microns as pins without a way in.
+set eco(short_pin_reach) 3.0
+# Nets of the base with met4 that lose loads are checked for antennas in the edit, and
+# guarded by a spare diode where they break the rule.
+set eco(guard_lost_loads) 1
+# Nets of the base whose gates clones replaced take the repair of new nets, where they
+# carry no met4 (flow/eco.tcl).
+set eco(buffer_clone_nets) 1
 # Pins that a net of the base gains farther than this from its old pins, in microns, go
 # behind a spare buffer near the net's driver (flow/eco.tcl).
 set eco(branch_reach) 60.0
@@ -35,6 +44,9 @@ set eco(isolate_slew) 0.7
 # run: nets that cross lanes broke the antenna side-area rule on met3 by up to 15 times.
 # The edit's repair buffers a new net's wire every this many microns.
 set eco(max_wire_length) 200
+# A spare whose tie net carries met4 costs this much more than one at the same distance.
+# Above a group's own bonus (1e12) it is taken after every other spare.
+set eco(tied_upper_cost) 1e13
 # Most rounds of the edit's repair
 set eco(repair_rounds) 4
 # New nets go round held wiring on met1 to met3 alone: at the base's margin of 15% one of

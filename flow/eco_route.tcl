@@ -166,6 +166,8 @@ proc route_nets {top_layer} {
 proc branch_spacing_faults {report branch_names} {
   set found {}
   set type ""
+  set parent_of {}
+  foreach pair $::branches { dict set parent_of [lindex $pair 0] [lindex $pair 1] }
   set channel [open $report]
   while {[gets $channel line] >= 0} {
     if {[regexp {violation type:\s*(.*)$} $line -> type]} continue
@@ -174,9 +176,38 @@ proc branch_spacing_faults {report branch_names} {
     if {[string match "*Spacing*" $type] && [llength $names] == 1 && [lindex $names 0] in $branch_names} {
       lappend found [lindex $names 0]
     }
+    # A branch that meets, at its old pin, a held net other than its own that cannot be
+    # routed again (one with met4, a branch's net, a clock or a supply) takes its next
+    # old pin too: the fault would stay once spliced.
+    if {[llength $names] == 2} {
+      foreach {branch other} [list {*}$names [lindex $names 1] [lindex $names 0]] {
+        if {$branch ni $branch_names || ([dict exists $parent_of $branch] && [dict get $parent_of $branch] eq $other)} continue
+        if {$other in $branch_names || [held_for_good $other]} { lappend found $branch }
+      }
+    }
   }
   close $channel
   lsort -unique $found
+}
+
+# A held net that the pass may not route again: a supply, a clock, a branch's net, or one
+# with wiring on a held layer
+proc held_for_good {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} { set net [$::block findNet [string map {\\ {}} $name]] }
+  if {$net eq "NULL" || $net ni $::held} { return 0 }
+  if {[$net getSigType] in {POWER GROUND CLOCK}} { return 1 }
+  if {[$net getName] in [lmap pair $::branches { lindex $pair 1 }]} { return 1 }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        if {[[[$sbox getTechVia] getTopLayer] getName] in $::eco(held_layers)} { return 1 }
+      } elseif {[[$sbox getTechLayer] getName] in $::eco(held_layers)} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 # Held nets with wiring on met1 or met2, or a via between li1 and met2, within a micron of
@@ -544,12 +575,19 @@ for {set clean_try 1} {1} {incr clean_try} {
   set joins 0
   set counted 0
   set counted_sources {}
+  set counted_boxes {}
   if {$violations} {
     set channel [open $reports/route_drc_$pass.rpt]
     set type ""
     while {[gets $channel line] >= 0} {
       if {[regexp {violation type:\s*(.*)$} $line -> type]} continue
       if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+      # The box is on the next line of the report
+      if {[gets $channel box_line] < 0 || ![regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\)} $box_line -> bx0 by0 bx1 by1]} {
+        error "no box after the sources '$sources' in $reports/route_drc_$pass.rpt"
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      set box [lmap v [list $bx0 $by0 $bx1 $by1] { expr {round($v * $dbu)} }]
       set names {}
       foreach source [split [string trim $sources] " "] { lappend names [regsub {^net:} $source {}] }
       set join 0
@@ -566,7 +604,7 @@ for {set clean_try 1} {1} {incr clean_try} {
       if {[llength $names] == 1 && ([dict exists $parent_of [lindex $names 0]] || [lindex $names 0] in $parents)} {
         set join [expr {!([string match "*Spacing*" $type] && [dict exists $parent_of [lindex $names 0]])}]
       }
-      if {$join} { incr joins } else { incr counted; lappend counted_sources $names }
+      if {$join} { incr joins } else { incr counted; lappend counted_sources $names; lappend counted_boxes [concat [list $names] $box] }
     }
     close $channel
     if {$joins + $counted != $violations} { error "read $joins joins and $counted other violations of the $violations reported" }
@@ -579,7 +617,39 @@ for {set clean_try 1} {1} {incr clean_try} {
     set candidates [lmap net $held { if {[plain_name [$net getName]] in [lmap name $names { plain_name $name }]} { set net } else continue }]
     set released [release_nets $candidates]
   }
-  if {![llength $released]} { error "pass $pass of the ECO route is not clean" }
+  if {![llength $released]} {
+    # A routed net that touches a held net which cannot be routed again (a branch's net, or
+    # one with met4) meets it at a pin of the change that lies under that net's wiring. The
+    # pins of the routed nets within reach of such a violation are listed as pins without a
+    # way in, so that the edit's next attempt replaces their gates by clones (flow/eco.tcl).
+    if {$pass eq "route"} {
+      set reach [expr {round($eco(short_pin_reach) * [$block getDbUnitsPerMicron])}]
+      set routed_names [lmap net $routed { plain_name [$net getName] }]
+      set pins {}
+      foreach box $counted_boxes {
+        lassign $box names x0 y0 x1 y1
+        foreach name $names {
+          if {[plain_name $name] ni $routed_names} continue
+          set net [$block findNet [plain_name $name]]
+          if {$net eq "NULL"} { set net [$block findNet $name] }
+          if {$net eq "NULL"} continue
+          foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set pin [$iterm getBBox]
+            if {[$pin xMax] < $x0 - $reach || [$pin xMin] > $x1 + $reach || [$pin yMax] < $y0 - $reach || [$pin yMin] > $y1 + $reach} continue
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+          }
+        }
+      }
+      if {[llength $pins]} {
+        set channel [open $reports/blocked_pins.txt a]
+        foreach pin [lsort -unique $pins] { puts $channel $pin }
+        close $channel
+        puts "ECO route: pass $pass, [join [lmap pin [lsort -unique $pins] { plain_name $pin }] {, }] listed as pins without a way in"
+      }
+    }
+    error "pass $pass of the ECO route is not clean"
+  }
   puts "ECO route: pass $pass, [join [lmap net $released { plain_name [$net getName] }] {, }] routed again for $counted violations"
   foreach net $routed {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
