@@ -170,7 +170,8 @@ early-100:
 function-lanes3 ci-flow-lanes3 equiv-lanes3 early-lanes3:
 	$(MAKE) $(patsubst %-lanes3,%,$@) LEVEL=$(TOP)_lanes3
 
-CI_STEPS := function eco-function ci-flow equiv early xcheck ci-flow-100 early-100 \
+CI_STEPS := function eco-function table-reset table-reset-fails eco-crossing-fails ci-flow equiv early xcheck \
+  ci-flow-100 early-100 \
   function-lanes3 ci-flow-lanes3 equiv-lanes3 early-lanes3
 
 ci: $(CI_STEPS)
