@@ -2,6 +2,7 @@
 source flow/settings.tcl
 source flow/settings_backend.tcl
 source flow/common.tcl
+source tools/repair_price.tcl
 source flow/reports.tcl
 
 set ::clock_tree_built 1
@@ -65,6 +66,7 @@ for {set round 1} {1} {incr round} {
   # Setup misses that detailed routing leaves are mended on the extracted wires, in the
   # first round only, so that later rounds only clean up after it.
   if {$round == 1} {
+    set_repair_price $route(repair_period_price)
     repair_setup $route(repair_setup_margin)
   }
 

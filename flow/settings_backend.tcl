@@ -180,6 +180,11 @@ set route(repair_cap_margin) 10
 # Setup repair on the routed wires aims this far above zero, because the flow's extraction
 # read 0.15 ns below sign-off's on the worst path of run 20 (+0.23 against +0.386 ns).
 set route(repair_setup_margin) 0.05
+# The repair weighs period against cell area. At its default price it stopped the 100 MHz
+# grade's stream paths from frame_ready at -0.23 ns on the routed wires, reporting that
+# further steps gained less than they cost, with 394% of the cell area still free in the
+# core. Cell area counts for little here, so 1% of the period is worth 20% of area.
+set route(repair_period_price) 20
 # Nets that a round adds can be led round the south pin channel again. Four rounds
 # cleared the last of them, and two more are kept in reserve.
 set route(repair_rounds) 6

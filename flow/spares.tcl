@@ -57,6 +57,18 @@ foreach lane $lanes {
   set clones [plan_clones $plan]
   set cells $spares(lane_cells)
   foreach master $clones { add_cells cells $master 1 }
+  # A gate whose input the ECO's router finds no way into is replaced by a clone on the new
+  # term (flow/eco.tcl), which needs a free spare of its function: one of each function of
+  # the gates that the hold term's loads move onto the new terms
+  set functions {}
+  foreach step $plan {
+    if {[lindex $step 0] ne "move"} continue
+    set master [[[[lindex $step 1] getInst] getMaster] getName]
+    set function [cell_function $master]
+    if {[dict exists $functions $function]} continue
+    dict set functions $function $master
+  }
+  dict for {function master} $functions { add_cells cells $master 1 }
   dict for {master number} $spares(lane_flops) { add_cells cells $master $number }
   dict set groups lane$lane [list [centre_of $current] [with_diode $cells]]
   dict set groups lane${lane}term [list [hold_site $registers $lane] [with_diode $spares(term_cells)]]
