@@ -617,17 +617,20 @@ layout flow counts on the placed netlist:
      - beside each component's product register
      - xnor2, buffer
      - the sign test compares the product's top bit with the component's sign
-   * - Hold term, 1 a lane
-     - centre of the registers that the hold term steers
-     - 3 o21ai, 3 and2, 2 buffers
-     - one o21ai and one and2 for each component's new term, and one spare
+   * - Hold, 2 a lane
+     - centre of the gates that compute a component's 24 step values
+     - 2 o21a, 3 buffers
+     - the o21a of the component's hold, a buffer for each half of its bits,
+       and one spare of each
+   * - Step mux, 4 a lane
+     - centre of the gates of 12 step values, the bits of one half by place
+     - 13 mux2
+     - a mux for each bit and one spare
    * - Lane, 1 a lane
      - centre of the lane's current registers
-     - nand3, nor2, xor2, xnor2, 2 nand2, 2 inv, a21oi, or2, mux2, 6 buffers,
-       2 delay cells, a scan flop with and one without reset, and the clones
-     - the gates of the hold term's fan-out that the change splits are
-       cloned, and are counted on the netlist (1 to 3 a lane); one more of
-       each gate of the change
+     - nand3, nor2, xor2, xnor2, o21a, 2 nand2, 2 inv, a21oi, or2, mux2, 6
+       buffers, 2 delay cells, a scan flop with and one without reset
+     - one more of each gate of the change
    * - Clip flag, 1
      - centre of the output's clip flag, the DAC load and the run bit
      - 5 scan flops with reset, 5 mux2, 5 nand2, 5 inv, 6 buffers, 2 delay
@@ -672,11 +675,23 @@ removes, moves and resizes no cell. Each lane's clip flag is the scan flop of
 the lane's group with that group's mux, nand and inverter, as the RTL has the
 flag in the lane: the long nets from the output's registers then end on the
 flag's input, which has the cycle to itself, and not on the hold terms, where
-at 100 MHz they missed the integrator step by 1.02 ns. The new terms' o21ai
-and and2 are the hold term group's spares nearest the lane's hold site, the
-centre of the registers that the hold term steers. The crossing and sign
+at 100 MHz they missed the integrator step by 1.02 ns. The crossing and sign
 tests read each signal's copy nearest to their gate, through the base's
-buffers, and each xor2 and xnor2 drives a buffer beside it.
+buffers, and each xor2 and xnor2 drives a buffer beside it. Each component's
+hold is an o21a (the flag, and the sign test or the crossing test) in its
+hold group, with a buffer for each half of its bits.
+
+The hold does not go through the base's hold term. The sum's sign comes at
+the end of the carry chain, and the base built the hold term's fan-out for a
+register's early output: through it, the hold missed the integrator step by
+2.35 ns on the derivative's base. The change instead puts a mux after the gate
+that computes each bit's step value, between that gate and all its loads (the
+amplitude register and the run gating of the four channel state registers),
+and the mux keeps the bit's current value where the component holds. The
+flow finds each step value at the amplitude register's D pin, back through
+buffers and delay cells. Where the amplitude register takes the value through
+an inverter whose input also feeds the run gating, that gating takes the
+mux's output through a spare inverter.
 
 The crossing test needs the sign of each component's sum before the clamp,
 which the base's netlist would otherwise carry only inside the adder and the
@@ -696,15 +711,13 @@ Its buffering, design-rule and hold repair take spares too:
   carries it farther than 80 um, and repeaters every 120 um or so where a load
   lies more than 200 um from its driver.
 
-Where the router finds no way into an input that the change moves to a new
-term (one under the met1 that its old net keeps for its met4, or hemmed in by
-held wiring), the ECO replaces that gate by a spare of its function that takes
-over its output net, and runs again, up to eight times. The replaced gate keeps
-its inputs, its output is left open, and a spare diode, or the input of a
-spare buffer where no diode is free, joins its input's net by a branch that
-starts at that input where the router reaches it, so that the input keeps a
-share of gate area or a diode on that net's held wiring; where the router
-does not reach it, the branch starts at the next old pin.
+Where the router finds no way into a spare's pin, or leaves a fault between
+a routed net and a held one that it may not route again, the pins of the
+routed net beside it are listed, and the ECO runs again with other spares, up
+to eight times. A net of the base that loses its other loads near a pin, and
+whose held wiring then breaks the antenna rule at that pin, takes a spare
+diode, or the input of a spare buffer where no diode is free, on a branch
+from that pin.
 
 A spare whose tie net the base's antenna repair took up to met4 is taken
 last, because freeing it makes the ECO cut that net back among its held met4.
@@ -712,9 +725,8 @@ Where the ECO cuts back a net of the base, old wire that lies on the new
 route's wire of the same layer is not put back, so that no loop of metal is
 left for extraction to cut.
 
-Each change group (lane, hold term, crossing and sign tests, clip flag) also
-holds a spare antenna diode, which guards the input net of a gate that the ECO
-replaces. The three-lane derivative plans its spares by the same method on its
+Each change group (lane, hold, step mux, crossing and sign tests, clip flag)
+also holds a spare antenna diode for those guards. The three-lane derivative plans its spares by the same method on its
 own placed netlist, so it has three of each lane group, four flag copies in
 the clip flag group (one for each lane and one more), and repeater sites where
 its own cells stand.

@@ -73,51 +73,47 @@ proc sides {net} {
   lsort [dict keys $found]
 }
 
-# The fan-out of a lane's hold term (current_enable), which the change splits into one
-# term for each component. Walking forward from the term, a gate whose cone reaches one
-# side moves to that side's new term. A gate that reaches both keeps the I side and a
-# clone takes the Q side. One that also reaches scan or other loads stays on the old term
-# and gets a clone for each side. Below a gate that is split, its loads are sorted the
-# same way. Each step: {move iterm net sides} or {split iterm net owner sides}.
-proc hold_term_plan {enable_net skip} {
-  set plan {}
-  set split {}
-  set todo [list $enable_net]
-  while {[llength $todo]} {
-    set todo [lassign $todo net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [dict exists $skip [$iterm getInst]]} continue
-      set inst [$iterm getInst]
-      if {[is_register $inst]} continue
-      set reached [sides [output_net $inst]]
-      set components [lsearch -all -inline -regexp $reached {^[iq]$}]
-      set rest [lsearch -all -inline -regexp $reached {^(scan|other)$}]
-      if {![llength $components]} continue
-      if {[llength $reached] == 1} {
-        lappend plan [list move $iterm $net $components]
-        continue
-      }
-      if {[dict exists $split $inst]} { error "[plain_name [$inst getName]] takes the hold term on two pins" }
-      dict set split $inst 1
-      set owner [expr {[llength $rest] ? "keep" : "i"}]
-      lappend plan [list split $iterm $net $owner $components]
-      lappend todo [output_net $inst]
+# The step value of each bit of one component: the net at its amplitude register's D pin,
+# traced back through buffers and delay cells to the gate that computes it, which also
+# feeds the run gating of the channel state registers. The change puts a mux between that
+# gate and all its loads. Where the amplitude register takes the value through an
+# inverter, whose input net also feeds the run gating, that input net is the value's
+# complement, and its other loads move behind an inverter of the mux's output. Each net's
+# bit and complement are kept in step_bits and step_complements.
+proc step_nets {registers lane side} {
+  set nets {}
+  for {set bit 0} {$bit < 24} {incr bit} {
+    set register [dict get $registers "gen_lane\[$lane\].u_lane.u_integrator.amplitude_$side\[$bit\]"]
+    set net [[$register findITerm D] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+      set cell [$driver getInst]
+      if {![regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[$cell getMaster] getName]]} break
+      set net [[$cell findITerm A] getNet]
     }
+    if {[$net getFirstOutput] eq "NULL"} { error "the step value of lane $lane $side bit $bit has no driver" }
+    set complement ""
+    set driver [[$net getFirstOutput] getInst]
+    if {[is_inverter $driver]} {
+      set complement [[$driver findITerm A] getNet]
+      if {[$complement getFirstOutput] eq "NULL" || [is_buffer [[$complement getFirstOutput] getInst]]} {
+        error "the step value of lane $lane $side bit $bit comes through more than one inverter"
+      }
+    }
+    foreach reached [list $net $complement] {
+      if {$reached ne "" && [sides $reached] ne $side} { error "the step value of lane $lane $side bit $bit reaches [sides $reached]" }
+    }
+    dict set ::step_bits [$net getName] $bit
+    dict set ::step_complements [$net getName] $complement
+    lappend nets $net
   }
-  return $plan
+  return $nets
 }
 
-# The masters that a plan clones
-proc plan_clones {plan} {
-  set masters {}
-  foreach step $plan {
-    if {[lindex $step 0] ne "split"} continue
-    lassign $step action iterm net owner components
-    foreach side $components {
-      if {$side ne $owner} { lappend masters [[[$iterm getInst] getMaster] getName] }
-    }
-  }
-  return $masters
+# The step values of one component in two halves of twelve, by the place of their gates
+proc step_halves {nets} {
+  set sorted [lsort -integer -index 0 [lmap net $nets { list [lindex [centre [[$net getFirstOutput] getInst]] 0] $net }]]
+  set ordered [lmap item $sorted { lindex $item 1 }]
+  list [lrange $ordered 0 11] [lrange $ordered 12 end]
 }
 
 # Centre of a cell, in database units
@@ -139,9 +135,8 @@ proc centre_of {insts} {
   list [expr {round($sum_x / [llength $insts])}] [expr {round($sum_y / [llength $insts])}]
 }
 
-# The hold site of a lane: the centre of the registers that its hold term steers, the
-# state and amplitude registers of both components, where the new terms' gates and the
-# clones of the hold term's fan-out stand near their loads
+# The hold site of a lane: the centre of the state and amplitude registers of both
+# components, where the lane's clip flag stands
 proc hold_site {registers lane} {
   set steered {}
   dict for {name inst} $registers {

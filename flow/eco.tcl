@@ -222,17 +222,14 @@ proc wire {inst pin net} {
   foreach object $held { $object setDoNotTouch 1 }
 }
 
-# Pins that an earlier attempt's route pass found no way into (flow/eco.mk), whose gates
-# clones replace
+# Pins that an earlier attempt's route pass found no way into (flow/eco.mk); a spare with
+# such a pin is not taken again
 set blocked_pins {}
 if {[file exists $reports/blocked_pins.txt]} {
   set channel [open $reports/blocked_pins.txt]
   foreach line [split [read $channel] \n] { if {$line ne ""} { dict set blocked_pins $line 1 } }
   close $channel
   puts "ECO: [dict size $blocked_pins] pins that earlier attempts could not route"
-}
-proc blocked_pin {iterm} {
-  dict exists $::blocked_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 proc move_load {iterm net} {
@@ -246,39 +243,11 @@ proc move_load {iterm net} {
   foreach object $held { $object setDoNotTouch 1 }
 }
 
-# A clone takes a gate's place: its inputs on the gate's nets but for one, given with the
-# net that it takes instead, and its output on the gate's output net. The gate's output is
-# left open, and the gate keeps its inputs.
-proc replace_gate {inst clone change output} {
-  lassign $change changed target
-  set pins {}
-  foreach pin [$inst getITerms] {
-    if {[$pin getNet] eq "NULL" || [[$pin getNet] getSigType] in {POWER GROUND}} continue
-    lappend pins [list $pin [[$pin getMTerm] getName] [$pin getNet] [$pin isOutputSignal]]
-  }
-  foreach item $pins {
-    lassign $item pin name net is_output
-    if {[$clone findITerm $name] eq "NULL"} { error "the clone [$clone getName] has no pin $name" }
-    if {$pin eq $changed} {
-      wire $clone $name $target
-    } elseif {$is_output} {
-      set held [expr {[$net isDoNotTouch]}]
-      if {$held} { $net setDoNotTouch 0 }
-      $pin disconnect
-      wire $clone $name $net
-      if {$held} { $net setDoNotTouch 1 }
-    } else {
-      wire $clone $name $net
-      dict set ::unbuffered "[$clone getName]/$name" 1
-    }
-  }
-}
-
-# The replaced gate's input stays on its old net, which loses the other loads near it; its
-# wiring there, held for the met4 that it joins, then broke the antenna rule on met3 at
-# that input alone (a side-area ratio of 450 against 400). A spare diode joins the net by a
-# branch from that input, or where none is free, the input of a spare buffer nearby, whose
-# gate area shares the charge.
+# A pin left on a net that loses its other loads nearby keeps that net's wiring, held for
+# the met4 that it joins, which then broke the antenna rule on met3 at that input alone (a
+# side-area ratio of 450 against 400). A spare diode joins the net by a branch from that
+# input, or where none is free, the input of a spare buffer nearby, whose gate area shares
+# the charge.
 set anchors {}
 set unbuffered {}
 proc protect_pin {iterm net} {
@@ -399,9 +368,12 @@ foreach lane $lanes {
   wire $follower SCD $flag_net
   puts "ECO: lane $lane clip flag [plain_name [$flag getName]] on [$clock_net getName], scan link into [plain_name [$follower getName]]"
 
-  # Hold terms, one per component: the flag set, unless the step brings the component
-  # toward zero without crossing it. The error's sign is the product's top bit, and the
-  # sum's sign is the base's kept net beside the accumulator.
+  # Holds, one per component: the flag set, unless the step brings the component toward
+  # zero without crossing it. The error's sign is the product's top bit, and the sum's
+  # sign is the base's kept net beside the accumulator. The sum's sign comes at the end of
+  # the carry chain, so the hold does not go through the base's hold term, whose tree was
+  # built for a register's early output (on the three-lane base that path missed the step
+  # by 2.35 ns): a mux after each bit's step value keeps the component's current value.
   foreach side {i q} {
     set sum_net [$block findNet [odb_name "$lane_name.u_integrator.sum_sign_$side"]]
     if {$sum_net eq "NULL"} { error "no sum sign net in lane $lane for $side" }
@@ -410,7 +382,7 @@ foreach lane $lanes {
     set crossed [new_net "${eco(prefix)}_${group}_crossed_$side"]
     wire $gate A [nearest_copy $sum_net [centre $gate]]
     wire $gate B [nearest_copy [q_net "$lane_name.u_integrator.current_$side\[23\]"] [centre $gate]]
-    # The xor2_1 drives a buffer beside it, which drives the wire to the term.
+    # The xor2_1 drives a buffer beside it, which drives the wire to the hold gate.
     set crossed_local [new_net "${eco(prefix)}_${group}_crossed_${side}_local"]
     wire $gate X $crossed_local
     set buffer [take_spare buf [centre $gate]]
@@ -422,115 +394,68 @@ foreach lane $lanes {
     set same_sign [new_net "${eco(prefix)}_${group}_same_sign_$side"]
     wire $gate A [nearest_copy [q_net "$lane_name.u_integrator.current_$side\[23\]"] [centre $gate]]
     wire $gate B [nearest_copy [q_net "$lane_name.u_demod.product_$side\[29\]"] [centre $gate]]
-    # The xnor2_1 drives a buffer beside it, which drives the wire to the term: alone, its
-    # output reached 1.1 ns of slew on that wire.
+    # The xnor2_1 drives a buffer beside it, which drives the wire to the hold gate: alone,
+    # its output reached 1.1 ns of slew on that wire.
     set sign_local [new_net "${eco(prefix)}_${group}_same_sign_${side}_local"]
     wire $gate Y $sign_local
     set buffer [take_spare buf [centre $gate]]
     wire $buffer A $sign_local
     wire $buffer X $same_sign
 
-    set term_site [hold_site $registers $lane]
-    set gate [take_spare o21ai $term_site ${group}term]
-    set step [new_net "${eco(prefix)}_${group}_step_$side"]
+    set steps [step_nets $registers $lane $side]
+    set drivers [lmap net $steps { [$net getFirstOutput] getInst }]
+    set gate [take_spare o21a [centre_of $drivers] ${group}hold$side]
+    set hold [new_net "${eco(prefix)}_${group}_hold_$side"]
     wire $gate A1 $same_sign
     wire $gate A2 $crossed
     wire $gate B1 $flag_net
-    wire $gate Y $step
+    wire $gate X $hold
 
-    set gate [take_spare and2 $term_site ${group}term]
-    set enable($side) [new_net "${eco(prefix)}_${group}_enable_$side"]
-    wire $gate A $enable_net
-    wire $gate B $step
-    wire $gate X $enable($side)
-  }
+    # One buffer of the hold for each half of the bits, by place
+    set halves [step_halves $steps]
+    set half_holds {}
+    foreach half $halves {
+      set half_drivers [lmap net $half { [$net getFirstOutput] getInst }]
+      set buffer [take_spare buf [centre_of $half_drivers] ${group}hold$side]
+      set net [new_net "${eco(prefix)}_${group}_hold_${side}_[llength $half_holds]"]
+      wire $buffer A $hold
+      wire $buffer X $net
+      lappend half_holds $net
+    }
 
-  # The fan-out of the old hold term moves to the new ones (flow/change_map.tcl); the
-  # clones of split gates are spares of the same function nearest to the gate.
-  set skip {}
-  foreach inst $eco_cells { dict set skip $inst 1 }
-  set plan [hold_term_plan $enable_net $skip]
-  set copies [dict create "[$enable_net getName],i" $enable(i) "[$enable_net getName],q" $enable(q) \
-    "[$enable_net getName],keep" $enable_net]
-  set moved 0
-  set clones 0
-  foreach step $plan {
-    lassign $step action iterm net
-    set key "[$net getName]"
-    if {$action eq "move"} {
-      set side [lindex $step 3]
-      if {![dict exists $copies "$key,$side"]} { error "no $side copy of [plain_name $key]" }
-      set target [dict get $copies "$key,$side"]
-      # A gate whose input the route pass of an earlier attempt found no way into (under
-      # the met1 that its old net keeps for its met4, or hemmed in by held wiring) keeps
-      # that input, and a clone on the new term takes over its output net, where a spare
-      # of its function is free; the gate's output is left open. Its output net keeps its
-      # loads and wiring, and only its driver moves (a clone that took the loads onto a
-      # net of its own left the old output net with no load, and with met4 that no routing
-      # could hold). Other gates move their input, and keep their drive strength: a nor2_1
-      # clone that replaced, from the start, every gate whose input lay under its old
-      # net's met1 cost an integrator step 0.97 ns at 100 MHz.
-      set function [cell_function [[[$iterm getInst] getMaster] getName]]
-      set clone ""
-      if {$target ne $net && [blocked_pin $iterm]} {
-        if {[catch {take_spare $function [centre [$iterm getInst]]} found]} { set clone "" } else { set clone $found }
-      }
-      if {$clone ne ""} {
-        set inst [$iterm getInst]
-        replace_gate $inst $clone [list $iterm $target] [output_net $inst]
-        protect_pin $iterm $net
-        puts "ECO: lane $lane hold term, [plain_name [$inst getName]]/[[$iterm getMTerm] getName] had no way in,\
-          so a clone takes over its output"
-        incr clones
-        continue
-      }
-      if {$target ne $net} {
-        move_load $iterm $target
-        incr moved
-      }
-      continue
-    }
-    lassign $step action iterm net owner components
-    set inst [$iterm getInst]
-    set output [output_net $inst]
-    if {![dict exists $copies "$key,$owner"]} { error "no $owner copy of [plain_name $key]" }
-    set target [dict get $copies "$key,$owner"]
-    # A gate whose input had no way in keeps it, and a clone on its own side takes over its
-    # output net, as above.
-    set clone_owner [expr {$target ne $net && [blocked_pin $iterm]}]
-    if {$clone_owner} {
-      puts "ECO: lane $lane hold term, [plain_name [$inst getName]]/[[$iterm getMTerm] getName] had no way in,\
-        so a clone on its $owner side takes over its output"
-      replace_gate $inst [take_spare [cell_function [[$inst getMaster] getName]] [centre $inst]] \
-        [list $iterm $target] $output
-      protect_pin $iterm $net
-      incr clones
-    } elseif {$target ne $net} {
-      move_load $iterm $target
-    }
-    dict set copies "[$output getName],$owner" $output
-    foreach side $components {
-      if {$side eq $owner} continue
-      set clone [take_spare [cell_function [[$inst getMaster] getName]] [centre $inst]]
-      set clone_net [new_net "${eco(prefix)}_${group}_${side}_[$output getName]"]
-      # The gate's output may be open already, where a clone took it over.
-      foreach pin [$inst getITerms] {
-        set name [[$pin getMTerm] getName]
-        if {![$pin isOutputSignal] && ([$pin getNet] eq "NULL" || [[$pin getNet] getSigType] in {POWER GROUND})} continue
-        if {[$clone findITerm $name] eq "NULL"} { error "the clone [$clone getName] has no pin $name" }
-        if {$pin eq $iterm} {
-          wire $clone $name [dict get $copies "$key,$side"]
-        } elseif {[$pin isOutputSignal]} {
-          wire $clone $name $clone_net
-        } else {
-          wire $clone $name [$pin getNet]
+    # A mux between each bit's step value and its loads: the amplitude register and the
+    # run gating of the four channel state registers
+    set muxes 0
+    foreach half $halves half_hold $half_holds {
+      foreach net $half {
+        set bit [dict get $::step_bits [$net getName]]
+        set driver [[$net getFirstOutput] getInst]
+        set mux [take_spare mux2 [centre $driver]]
+        set held [new_net "${eco(prefix)}_${group}_step_${side}_$bit"]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} { move_load $iterm $held }
+        }
+        wire $mux A0 $net
+        dict set ::unbuffered "[$mux getName]/A0" 1
+        wire $mux A1 [nearest_copy [q_net "$lane_name.u_integrator.current_$side\[$bit\]"] [centre $mux]]
+        wire $mux S $half_hold
+        wire $mux X $held
+        incr muxes
+        set complement [dict get $::step_complements [$net getName]]
+        if {$complement ne ""} {
+          set invert [take_spare inv [centre $mux]]
+          set held_complement [new_net "${eco(prefix)}_${group}_step_${side}_${bit}_complement"]
+          foreach iterm [$complement getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getInst] ne $driver} { move_load $iterm $held_complement }
+          }
+          wire $invert A $held
+          wire $invert Y $held_complement
+          puts "ECO: lane $lane $side bit $bit, the run gating takes the complement of the mux behind [plain_name [$invert getName]]"
         }
       }
-      dict set copies "[$output getName],$side" $clone_net
-      incr clones
     }
+    puts "ECO: lane $lane $side hold, [llength $steps] step values behind $muxes muxes"
   }
-  puts "ECO: lane $lane hold term, [llength $plan] loads traced, $moved moved to the new terms, $clones gates cloned from spares"
 }
 
 # Every register of the patched netlist must stand in the database, under its own name

@@ -569,7 +569,8 @@ for {set clean_try 1} {1} {incr clean_try} {
   # A branch meets its held net where it joins it, which the router takes for a short or a
   # spacing fault between two nets, or for a piece of the branch alone; once spliced they
   # are one net. Every other violation counts. The finish checks the spliced layout in full.
-  set violations [detailed_route_num_drvs]
+  # A pass with no net to route (a trim pass where no net with met4 loses pins) ran no router.
+  set violations [expr {[llength $routed] ? [detailed_route_num_drvs] : 0}]
   set parent_of {}
   foreach pair $branches { dict set parent_of [lindex $pair 0] [lindex $pair 1] }
   set joins 0

@@ -8,12 +8,14 @@
 #
 # Change groups, from the mapping of the change onto each lane (flow/change_map.tcl):
 # - an xor2 beside the driver of each component's kept sum sign, for the crossing test,
-#   with a buffer for its wire to the term;
-# - an xnor2 beside each component's product register, whose top bit the sign test reads;
-# - at the centre of the registers that the hold term steers, an o21ai and an and2 for
-#   each component's new term;
-# - at the centre of the lane's current registers, the clones of the gates that the hold
-#   term's fan-out splits (counted here and added), one more of each kind of the change,
+#   with a buffer for its wire to the hold gate;
+# - an xnor2 beside each component's product register, whose top bit the sign test reads,
+#   with a buffer;
+# - at the centre of the gates of each component's 24 step values, the o21a of its hold
+#   and a buffer for each half of the bits, with one spare more of each;
+# - at the centre of each half's gates, a mux for each of its 12 bits and one more, which
+#   keeps the current value where the component holds;
+# - at the centre of the lane's current registers, one more of each gate of the change,
 #   buffers and delay cells.
 set spares(cross_cells) {
   sky130_fd_sc_hd__xor2_1 1
@@ -23,16 +25,19 @@ set spares(sign_cells) {
   sky130_fd_sc_hd__xnor2_1 1
   sky130_fd_sc_hd__buf_2 1
 }
-set spares(term_cells) {
-  sky130_fd_sc_hd__o21ai_1 3
-  sky130_fd_sc_hd__and2_2 3
-  sky130_fd_sc_hd__buf_4 2
+set spares(hold_cells) {
+  sky130_fd_sc_hd__o21a_2 2
+  sky130_fd_sc_hd__buf_4 3
+}
+set spares(step_cells) {
+  sky130_fd_sc_hd__mux2_2 13
 }
 set spares(lane_cells) {
   sky130_fd_sc_hd__nand3_1 1
   sky130_fd_sc_hd__nor2_1 1
   sky130_fd_sc_hd__xor2_1 1
   sky130_fd_sc_hd__xnor2_1 1
+  sky130_fd_sc_hd__o21a_1 1
   sky130_fd_sc_hd__nand2_1 2
   sky130_fd_sc_hd__inv_1 2
   sky130_fd_sc_hd__a21oi_1 1
@@ -46,8 +51,9 @@ set spares(lane_flops) {
   sky130_fd_sc_hd__sdfrtp_1 1
   sky130_fd_sc_hd__sdfxtp_1 1
 }
-# Each change group holds a spare antenna diode too. The ECO joins it to the input net
-# of a gate that it replaces, where the router cannot reach that input.
+# Each change group holds a spare antenna diode too. The ECO joins it to a net of the base
+# that loses its other loads near a pin, where that pin's held wiring alone breaks the
+# antenna rule.
 set spares(change_diode) sky130_fd_sc_hd__diode_2
 # The clip flag group, at the centre of the three registers that each lane's clip flag
 # copy reads (the output's clip flag and DAC load, the register port's run bit): a flop

@@ -40,9 +40,7 @@ proc with_diode {cells} {
 # Groups: name, centre and cells (master and count)
 set groups {}
 
-# Change groups. The clones that the split of each lane's hold term takes come from the
-# mapping on this netlist; the ECO takes a spare of the same function where the base's
-# later repair has resized a gate.
+# Change groups, from the mapping of the change onto this netlist (flow/change_map.tcl)
 set mapping {}
 foreach lane $lanes {
   set lane_name "gen_lane\[$lane\].u_lane"
@@ -51,36 +49,26 @@ foreach lane $lanes {
     if {[regexp "^gen_lane\\\[$lane\\\]\\.u_lane\\.u_integrator\\.current_\[iq\]\\\[" $name]} { lappend current $inst }
   }
   if {[llength $current] != 48} { error "lane $lane has [llength $current] current registers, not 48" }
-  set enable_register [dict get $registers "$lane_name.u_integrator.current_enable"]
-  set enable_net [[$enable_register findITerm Q] getNet]
-  set plan [hold_term_plan $enable_net {}]
-  set clones [plan_clones $plan]
   set cells $spares(lane_cells)
-  foreach master $clones { add_cells cells $master 1 }
-  # A gate whose input the ECO's router finds no way into is replaced by a clone on the new
-  # term (flow/eco.tcl), which needs a free spare of its function: one of each function of
-  # the gates that the hold term's loads move onto the new terms
-  set functions {}
-  foreach step $plan {
-    if {[lindex $step 0] ne "move"} continue
-    set master [[[[lindex $step 1] getInst] getMaster] getName]
-    set function [cell_function $master]
-    if {[dict exists $functions $function]} continue
-    dict set functions $function $master
-  }
-  dict for {function master} $functions { add_cells cells $master 1 }
   dict for {master number} $spares(lane_flops) { add_cells cells $master $number }
   dict set groups lane$lane [list [centre_of $current] [with_diode $cells]]
-  dict set groups lane${lane}term [list [hold_site $registers $lane] [with_diode $spares(term_cells)]]
   foreach side {i q} {
     set sum_net [$block findNet [odb_name "$lane_name.u_integrator.sum_sign_$side"]]
     if {$sum_net eq "NULL" || [$sum_net getFirstOutput] eq "NULL"} { error "lane $lane has no driven sum sign net for $side" }
     dict set groups lane${lane}cross$side [list [centre [[$sum_net getFirstOutput] getInst]] [with_diode $spares(cross_cells)]]
     set product [dict get $registers "$lane_name.u_demod.product_$side\[29\]"]
     dict set groups lane${lane}sign$side [list [centre $product] [with_diode $spares(sign_cells)]]
+    set steps [step_nets $registers $lane $side]
+    dict set groups lane${lane}hold$side [list [centre_of [lmap net $steps { [$net getFirstOutput] getInst }]] \
+      [with_diode $spares(hold_cells)]]
+    set index 0
+    foreach half [step_halves $steps] {
+      dict set groups lane${lane}step$side$index [list [centre_of [lmap net $half { [$net getFirstOutput] getInst }]] \
+        [with_diode $spares(step_cells)]]
+      incr index
+    }
   }
-  lappend mapping [format "lane %d: %d loads of the hold term traced, %d gates to clone (%s)" $lane \
-    [llength $plan] [llength $clones] [join [lsort [lmap master $clones { cell_function $master }]] " "]]
+  lappend mapping [format "lane %d: the step values of I and Q traced to their 48 gates" $lane]
 }
 set flag_registers [registers_matching {u_output.nuller_clip u_output.dac_load u_regs.run}]
 if {[llength $flag_registers] != 3} { error "the clip flag's source registers are not all in the netlist" }
