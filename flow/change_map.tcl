@@ -116,6 +116,19 @@ proc step_halves {nets} {
   list [lrange $ordered 0 11] [lrange $ordered 12 end]
 }
 
+# The gates of one component's step values in six clusters of four, by place (each half
+# in three rows of four by y), for a group of spare gates beside each
+proc step_clusters {nets} {
+  set clusters {}
+  foreach half [step_halves $nets] {
+    set by_y [lsort -integer -index 0 [lmap net $half { list [lindex [centre [[$net getFirstOutput] getInst]] 1] [$net getFirstOutput] }]]
+    foreach row {0 1 2} {
+      lappend clusters [lmap item [lrange $by_y [expr {4 * $row}] [expr {4 * $row + 3}]] { [lindex $item 1] getInst }]
+    }
+  }
+  return $clusters
+}
+
 # Centre of a cell, in database units
 proc centre {inst} {
   set box [$inst getBBox]

@@ -28,12 +28,33 @@ proc read_stage {database} {
 # 5,408 cells resized after placement and 5,822 behind the clock tree, 1,302 buffers added
 # there, at a worst slack of +0.32 and +0.63 ns), which cost area and switching power.
 proc repair_setup {margin} {
+  set reserved [reserve_change_slack]
   set slack [worst_slack -max]
   if {$slack >= $margin + $::repair(setup_guard)} {
     puts [format "Repair: setup left as it is, worst slack %.3f ns" $slack]
-    return
+  } else {
+    repair_timing -setup -setup_margin $margin
   }
-  repair_timing -setup -setup_margin $margin
+  unset_clock_uncertainty -setup $reserved
+}
+
+# The anti-windup change puts a gate after each bit's step value, in series with the
+# integrator step, into the integrators' state and result registers. The repairs keep that
+# gate's delay in hand at those registers, by a larger uncertainty at their clock pins
+# while they run; the delivered SDC is not changed.
+proc reserve_change_slack {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match {gen_lane*.u_lane.u_integrator.gen_channel*.value_*} $name] ||
+        [string match {gen_lane*.u_lane.u_integrator.amplitude_*} $name]} {
+      lappend pins [get_pins "$name/CLK"]
+    }
+  }
+  if {![llength $pins]} { error "no integrator state or result register found" }
+  set_clock_uncertainty -setup [expr {$::repair(setup_uncertainty) + $::repair(change_reserve)}] $pins
+  puts [format "Repair: %.2f ns of setup slack kept in hand at %d integrator registers" $::repair(change_reserve) [llength $pins]]
+  return $pins
 }
 
 proc sram_instances {} {

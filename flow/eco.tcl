@@ -373,7 +373,7 @@ foreach lane $lanes {
   # sign is the base's kept net beside the accumulator. The sum's sign comes at the end of
   # the carry chain, so the hold does not go through the base's hold term, whose tree was
   # built for a register's early output (on the three-lane base that path missed the step
-  # by 2.35 ns): a mux after each bit's step value keeps the component's current value.
+  # by 2.35 ns): an a22o after each bit's step value keeps the component's current value.
   foreach side {i q} {
     set sum_net [$block findNet [odb_name "$lane_name.u_integrator.sum_sign_$side"]]
     if {$sum_net eq "NULL"} { error "no sum sign net in lane $lane for $side" }
@@ -404,42 +404,55 @@ foreach lane $lanes {
 
     set steps [step_nets $registers $lane $side]
     set drivers [lmap net $steps { [$net getFirstOutput] getInst }]
-    set gate [take_spare o21a [centre_of $drivers] ${group}hold$side]
-    set hold [new_net "${eco(prefix)}_${group}_hold_$side"]
+    set gate [take_spare o21ai [centre_of $drivers] ${group}hold$side]
+    set pass_net [new_net "${eco(prefix)}_${group}_pass_$side"]
     wire $gate A1 $same_sign
     wire $gate A2 $crossed
     wire $gate B1 $flag_net
-    wire $gate X $hold
+    wire $gate Y $pass_net
+    set invert [take_spare inv [centre_of $drivers] ${group}hold$side]
+    set hold [new_net "${eco(prefix)}_${group}_hold_$side"]
+    wire $invert A $pass_net
+    wire $invert Y $hold
 
-    # One buffer of the hold for each half of the bits, by place
+    # A buffer of each for each half of the bits, by place
     set halves [step_halves $steps]
-    set half_holds {}
+    set half_nets {}
     foreach half $halves {
       set half_drivers [lmap net $half { [$net getFirstOutput] getInst }]
-      set buffer [take_spare buf [centre_of $half_drivers] ${group}hold$side]
-      set net [new_net "${eco(prefix)}_${group}_hold_${side}_[llength $half_holds]"]
-      wire $buffer A $hold
-      wire $buffer X $net
-      lappend half_holds $net
+      set copies {}
+      foreach {label net} [list pass $pass_net hold $hold] {
+        set buffer [take_spare buf [centre_of $half_drivers] ${group}hold$side]
+        set copy [new_net "${eco(prefix)}_${group}_${label}_${side}_[llength $half_nets]"]
+        wire $buffer A $net
+        wire $buffer X $copy
+        lappend copies $copy
+      }
+      lappend half_nets $copies
     }
 
-    # A mux between each bit's step value and its loads: the amplitude register and the
-    # run gating of the four channel state registers
+    # Each bit's gate moves its output to a new net into an a22o beside it, which passes
+    # the step value, or the current value where the component holds, to the step value's
+    # net. That net keeps its loads (the amplitude register and the run gating of the four
+    # channel state registers) and its wiring: a step net that carried met4 and lost all its
+    # loads was left open by the splice on the derivative's base. An a22o, not a mux, because
+    # the step value comes last and the a22o takes it through one stage.
     set muxes 0
-    foreach half $halves half_hold $half_holds {
+    foreach half $halves copies $half_nets {
+      lassign $copies half_pass half_hold
       foreach net $half {
         set bit [dict get $::step_bits [$net getName]]
-        set driver [[$net getFirstOutput] getInst]
-        set mux [take_spare mux2 [centre $driver]]
-        set held [new_net "${eco(prefix)}_${group}_step_${side}_$bit"]
-        foreach iterm [$net getITerms] {
-          if {[$iterm isInputSignal]} { move_load $iterm $held }
-        }
-        wire $mux A0 $net
-        dict set ::unbuffered "[$mux getName]/A0" 1
-        wire $mux A1 [nearest_copy [q_net "$lane_name.u_integrator.current_$side\[$bit\]"] [centre $mux]]
-        wire $mux S $half_hold
-        wire $mux X $held
+        set driver_pin [$net getFirstOutput]
+        set driver [$driver_pin getInst]
+        set mux [take_spare a22o [centre $driver]]
+        set raw [new_net "${eco(prefix)}_${group}_step_${side}_$bit"]
+        wire $driver [[$driver_pin getMTerm] getName] $raw
+        wire $mux A1 $raw
+        wire $mux A2 $half_pass
+        wire $mux B1 [nearest_copy [q_net "$lane_name.u_integrator.current_$side\[$bit\]"] [centre $mux]]
+        wire $mux B2 $half_hold
+        wire $mux X $net
+        set held $net
         incr muxes
         set complement [dict get $::step_complements [$net getName]]
         if {$complement ne ""} {
@@ -450,11 +463,11 @@ foreach lane $lanes {
           }
           wire $invert A $held
           wire $invert Y $held_complement
-          puts "ECO: lane $lane $side bit $bit, the run gating takes the complement of the mux behind [plain_name [$invert getName]]"
+          puts "ECO: lane $lane $side bit $bit, the run gating takes the complement of the a22o behind [plain_name [$invert getName]]"
         }
       }
     }
-    puts "ECO: lane $lane $side hold, [llength $steps] step values behind $muxes muxes"
+    puts "ECO: lane $lane $side hold, [llength $steps] step values behind $muxes a22o gates"
   }
 }
 

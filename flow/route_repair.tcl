@@ -23,6 +23,32 @@ proc connections {net} {
   lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 }
 
+# Hold repair, on the estimates before detailed routing, put some of its buffers on paths
+# that the routed wires leave short of setup, where their ends have hold slack to spare
+# (on the 100 MHz grade a clkbuf_4 of 0.38 ns in the fan-out of frame_ready, on the
+# stream's worst path). Each such buffer goes where every path through it keeps the hold
+# margin without its delay at the fast corner.
+proc remove_late_hold_buffers {setup_margin hold_margin} {
+  set late {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      if {[string match hold* [get_full_name $cell]]} { dict set late [get_full_name $cell] 1 }
+    }
+  }
+  set removed {}
+  foreach name [lsort [dict keys $late]] {
+    set output [get_pins $name/X]
+    set input [get_pins $name/A]
+    set delay [expr {[get_property $output arrival_min] - [get_property $input arrival_min]}]
+    if {[get_property $output slack_min] - $delay >= $hold_margin} { lappend removed $name }
+  }
+  puts "Route repair: [llength $removed] of [dict size $late] hold buffers on paths short of setup removed: $removed"
+  if {[llength $removed]} { remove_buffers [get_cells $removed] }
+}
+
 # Rounds of extraction and repair. Detailed routing leads some nets of the south pin
 # channel far round its congestion, past what the repair on global routes allowed for,
 # and a net that a round adds can be led round it again. The rounds end when the repair
@@ -66,6 +92,7 @@ for {set round 1} {1} {incr round} {
   # Setup misses that detailed routing leaves are mended on the extracted wires, in the
   # first round only, so that later rounds only clean up after it.
   if {$round == 1} {
+    remove_late_hold_buffers $route(repair_setup_margin) $cts(hold_margin)
     set_repair_price $route(repair_period_price)
     repair_setup $route(repair_setup_margin)
   }
@@ -82,6 +109,9 @@ for {set round 1} {1} {incr round} {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend held $inst
+  }
+  foreach name [dict keys $cells_before] {
+    if {[$block findInst $name] eq "NULL"} { incr changed_cells }
   }
   if {$changed_cells == 0} {
     foreach inst $held { $inst setPlacementStatus PLACED }
@@ -110,7 +140,7 @@ for {set round 1} {1} {incr round} {
       incr touched
     }
   }
-  puts "Route repair: round $round, $changed_cells cells added or resized, $touched more nets to route again"
+  puts "Route repair: round $round, $changed_cells cells added, removed or resized, $touched more nets to route again"
   global_route -end_incremental
   detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route(end_iteration) \
     -droute_time_limit $route(time_limit) -verbose 1

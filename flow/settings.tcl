@@ -89,3 +89,10 @@ set repair(port_buffer) sky130_fd_sc_hd__buf_4
 # the clk_core period, the amount by which the estimate after the clock tree fell short of
 # sign-off's slack in release 1.1 (+0.63 against +0.88 ns).
 set repair(setup_guard) 0.25
+# The anti-windup revision adds an a22o after each step value of the integrators, about
+# 0.5 ns with its wires at the slow corner, so the repairs keep that much more in hand at
+# the integrators' registers (flow/common.tcl), on top of the SDC's setup uncertainty. On
+# the 80 MHz base without it the revision missed the integrator step by 0.67 ns with a mux
+# in that place.
+set repair(change_reserve) 0.5
+set repair(setup_uncertainty) 0.375

@@ -11,10 +11,11 @@
 #   with a buffer for its wire to the hold gate;
 # - an xnor2 beside each component's product register, whose top bit the sign test reads,
 #   with a buffer;
-# - at the centre of the gates of each component's 24 step values, the o21a of its hold
-#   and a buffer for each half of the bits, with one spare more of each;
-# - at the centre of each half's gates, a mux for each of its 12 bits and one more, which
-#   keeps the current value where the component holds;
+# - at the centre of the gates of each component's 24 step values, the o21ai of its hold,
+#   an inverter for the hold's complement, and a buffer of each for each half of the bits,
+#   with one spare more of each;
+# - beside each cluster of four of those gates, an a22o for each bit, which passes the
+#   step value or, where the component holds, its current value, and one more;
 # - at the centre of the lane's current registers, one more of each gate of the change,
 #   buffers and delay cells.
 set spares(cross_cells) {
@@ -26,18 +27,20 @@ set spares(sign_cells) {
   sky130_fd_sc_hd__buf_2 1
 }
 set spares(hold_cells) {
-  sky130_fd_sc_hd__o21a_2 2
-  sky130_fd_sc_hd__buf_4 3
+  sky130_fd_sc_hd__o21ai_2 2
+  sky130_fd_sc_hd__inv_2 2
+  sky130_fd_sc_hd__buf_4 5
 }
 set spares(step_cells) {
-  sky130_fd_sc_hd__mux2_2 13
+  sky130_fd_sc_hd__a22o_2 5
 }
 set spares(lane_cells) {
   sky130_fd_sc_hd__nand3_1 1
   sky130_fd_sc_hd__nor2_1 1
   sky130_fd_sc_hd__xor2_1 1
   sky130_fd_sc_hd__xnor2_1 1
-  sky130_fd_sc_hd__o21a_1 1
+  sky130_fd_sc_hd__o21ai_1 1
+  sky130_fd_sc_hd__a22o_1 1
   sky130_fd_sc_hd__nand2_1 2
   sky130_fd_sc_hd__inv_1 2
   sky130_fd_sc_hd__a21oi_1 1

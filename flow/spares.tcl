@@ -62,9 +62,8 @@ foreach lane $lanes {
     dict set groups lane${lane}hold$side [list [centre_of [lmap net $steps { [$net getFirstOutput] getInst }]] \
       [with_diode $spares(hold_cells)]]
     set index 0
-    foreach half [step_halves $steps] {
-      dict set groups lane${lane}step$side$index [list [centre_of [lmap net $half { [$net getFirstOutput] getInst }]] \
-        [with_diode $spares(step_cells)]]
+    foreach cluster [step_clusters $steps] {
+      dict set groups lane${lane}step$side$index [list [centre_of $cluster] [with_diode $spares(step_cells)]]
       incr index
     }
   }
