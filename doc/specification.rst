@@ -619,17 +619,17 @@ layout flow counts on the placed netlist:
      - the sign test compares the product's top bit with the component's sign
    * - Hold, 2 a lane
      - centre of the gates that compute a component's 24 step values
-     - 2 o21a, 3 buffers
-     - the o21a of the component's hold, a buffer for each half of its bits,
-       and one spare of each
-   * - Step mux, 4 a lane
-     - centre of the gates of 12 step values, the bits of one half by place
-     - 13 mux2
-     - a mux for each bit and one spare
+     - 2 o21ai, 2 inv, 5 buffers
+     - the o21ai and inverter of the component's hold and its complement, a
+       buffer of each for each half of its bits, and one spare of each
+   * - Step gate, 12 a lane
+     - beside each cluster of four gates of one component's step values
+     - 5 a22o
+     - an a22o for each bit and one spare
    * - Lane, 1 a lane
      - centre of the lane's current registers
-     - nand3, nor2, xor2, xnor2, o21a, 2 nand2, 2 inv, a21oi, or2, mux2, 6
-       buffers, 2 delay cells, a scan flop with and one without reset
+     - nand3, nor2, xor2, xnor2, o21ai, a22o, 2 nand2, 2 inv, a21oi, or2,
+       mux2, 6 buffers, 2 delay cells, a scan flop with and one without reset
      - one more of each gate of the change
    * - Clip flag, 1
      - centre of the output's clip flag, the DAC load and the run bit
@@ -678,20 +678,25 @@ flag's input, which has the cycle to itself, and not on the hold terms, where
 at 100 MHz they missed the integrator step by 1.02 ns. The crossing and sign
 tests read each signal's copy nearest to their gate, through the base's
 buffers, and each xor2 and xnor2 drives a buffer beside it. Each component's
-hold is an o21a (the flag, and the sign test or the crossing test) in its
-hold group, with a buffer for each half of its bits.
+step is passed by an o21ai (not the flag, or the sign and crossing tests both
+clear) in its hold group, whose inverter gives the hold, with a buffer of each
+for each half of its bits.
 
 The hold does not go through the base's hold term. The sum's sign comes at
 the end of the carry chain, and the base built the hold term's fan-out for a
 register's early output: through it, the hold missed the integrator step by
-2.35 ns on the derivative's base. The change instead puts a mux after the gate
-that computes each bit's step value, between that gate and all its loads (the
-amplitude register and the run gating of the four channel state registers),
-and the mux keeps the bit's current value where the component holds. The
-flow finds each step value at the amplitude register's D pin, back through
-buffers and delay cells. Where the amplitude register takes the value through
-an inverter whose input also feeds the run gating, that gating takes the
-mux's output through a spare inverter.
+2.35 ns on the derivative's base. The change instead puts an a22o after the
+gate that computes each bit's step value. The gate's output moves to a new
+net into the a22o, and the a22o drives the step value's net, which keeps its
+loads (the amplitude register and the run gating of the four channel state
+registers) and its wiring. The a22o passes the step value, or the bit's
+current value where the component holds, and takes the late step value
+through one stage: a mux in its place cost the 80 MHz revision 0.67 ns. The
+base's repairs keep 0.5 ns of setup slack in hand at the integrators'
+registers for it. The flow finds each step value at the amplitude register's
+D pin, back through buffers and delay cells. Where the amplitude register
+takes the value through an inverter whose input also feeds the run gating,
+that gating takes the a22o's output through a spare inverter.
 
 The crossing test needs the sign of each component's sum before the clamp,
 which the base's netlist would otherwise carry only inside the adder and the
@@ -725,7 +730,7 @@ Where the ECO cuts back a net of the base, old wire that lies on the new
 route's wire of the same layer is not put back, so that no loop of metal is
 left for extraction to cut.
 
-Each change group (lane, hold, step mux, crossing and sign tests, clip flag)
+Each change group (lane, hold, step gate, crossing and sign tests, clip flag)
 also holds a spare antenna diode for those guards. The three-lane derivative plans its spares by the same method on its
 own placed netlist, so it has three of each lane group, four flag copies in
 the clip flag group (one for each lane and one more), and repeater sites where

@@ -10,6 +10,18 @@ read_sdc $::env(FUNC_SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The integrators' kept sum signs, which the anti-windup revision taps, stay as they are:
+# timing repair on the 100 MHz placement rebuilt the clamp's logic and left one of them
+# without a driver.
+set sum_signs 0
+foreach net [$block getNets] {
+  if {[string match {gen_lane*.u_lane.u_integrator.sum_sign_[iq]} [$net getName]]} {
+    $net setDoNotTouch 1
+    incr sum_signs
+  }
+}
+if {$sum_signs != 2 * $::env(LANES)} { error "$sum_signs kept sum sign nets, not [expr {2 * $::env(LANES)}]" }
+
 # Areas from the netlist
 set cell_area 0.0
 set macro_area 0.0
