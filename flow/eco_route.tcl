@@ -473,6 +473,15 @@ if {$pass eq "trim"} {
       }
     }
     if {![llength $blocked]} { error "the router found no way into a pin, and its log does not say which" }
+    # Spare pins without a way in are listed at once, so that the edit's next attempt takes
+    # other spares if this pass fails on another pin (on the 80 MHz base every a22o of one
+    # group had a pin without a way in, while a branch ran out of old pins).
+    set spare_pins [lsearch -all -inline -glob $blocked "$spares(prefix)_*"]
+    if {[llength $spare_pins]} {
+      set channel [open $reports/blocked_pins.txt a]
+      foreach pin $spare_pins { puts $channel $pin }
+      close $channel
+    }
     set found 0
     foreach index [lsearch -all $items *] {
       set item [lindex $items $index]
@@ -502,6 +511,17 @@ if {$pass eq "trim"} {
       }
       lset items $index $item
       set found 1
+    }
+    # Spare pins blocked beside the old pins: their held neighbours are routed again too.
+    if {$found && [llength $spare_pins]} {
+      set released [release_near $spare_pins]
+      if {[llength $released]} {
+        puts "ECO route: try $tries found no way into [join [lmap pin $spare_pins { plain_name $pin }] {, }];\
+          [join [lmap net $released { plain_name [$net getName] }] {, }] beside them routed again"
+        foreach net $routed {
+          if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+      }
     }
     if {!$found} {
       # A pin of a spare that the change uses, which the held wiring of its neighbours
