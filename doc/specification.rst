@@ -619,9 +619,10 @@ layout flow counts on the placed netlist:
      - the sign test compares the product's top bit with the component's sign
    * - Hold, 2 a lane
      - centre of the gates that compute a component's 24 step values
-     - 2 o21ai, 2 inv, 5 buffers
-     - the o21ai and inverter of the component's hold and its complement, a
-       buffer of each for each half of its bits, and one spare of each
+     - 2 o21ai, 2 o21a, inv, 5 buffers
+     - the o21ai and o21a of the component's pass and hold, a buffer of each
+       for each half of its bits, one spare of each, and an inverter for a
+       step value that the amplitude register takes inverted
    * - Step gate, 12 a lane
      - beside each cluster of four gates of one component's step values
      - 5 a22o
@@ -679,8 +680,8 @@ at 100 MHz they missed the integrator step by 1.02 ns. The crossing and sign
 tests read each signal's copy nearest to their gate, through the base's
 buffers, and each xor2 and xnor2 drives a buffer beside it. Each component's
 step is passed by an o21ai (not the flag, or the sign and crossing tests both
-clear) in its hold group, whose inverter gives the hold, with a buffer of each
-for each half of its bits.
+clear) in its hold group, and held by an o21a on the same inputs beside it,
+with a buffer of each for each half of its bits.
 
 The hold does not go through the base's hold term. The sum's sign comes at
 the end of the carry chain, and the base built the hold term's fan-out for a

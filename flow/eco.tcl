@@ -410,10 +410,14 @@ foreach lane $lanes {
     wire $gate A2 $crossed
     wire $gate B1 $flag_net
     wire $gate Y $pass_net
-    set invert [take_spare inv [centre_of $drivers] ${group}hold$side]
+    # The hold from an o21a on the same inputs, beside the o21ai: an inverter after the
+    # o21ai cost the 100 MHz revision 0.19 ns on the integrator step.
+    set gate [take_spare o21a [centre_of $drivers] ${group}hold$side]
     set hold [new_net "${eco(prefix)}_${group}_hold_$side"]
-    wire $invert A $pass_net
-    wire $invert Y $hold
+    wire $gate A1 $same_sign
+    wire $gate A2 $crossed
+    wire $gate B1 $flag_net
+    wire $gate X $hold
 
     # A buffer of each for each half of the bits, by place
     set halves [step_halves $steps]
@@ -799,8 +803,15 @@ if {$eco(guard_lost_loads)} {
   foreach net [$block getNets] {
     if {![base_net_changed $net] || ![carries_upper $net]} continue
     set now [connections $net]
+    # Only lost loads count: a step net whose driver moved behind an a22o is driven again
+    # once that gate's branch is routed (a diode that guarded such a net 107 um from its
+    # pin left the derivative's branch with no old pin in reach).
     foreach pair [dict get $nets_before [$net getId]] {
-      if {$pair ni $now} { dict set lost_nets [$net getName] $net; break }
+      if {$pair in $now} continue
+      set inst [odb::dbInst_getInst $block [lindex $pair 0]]
+      if {$inst ne "NULL" && [[$inst findITerm [lindex $pair 1]] isOutputSignal]} continue
+      dict set lost_nets [$net getName] $net
+      break
     }
   }
   set guarded 0

@@ -11,9 +11,9 @@
 #   with a buffer for its wire to the hold gate;
 # - an xnor2 beside each component's product register, whose top bit the sign test reads,
 #   with a buffer;
-# - at the centre of the gates of each component's 24 step values, the o21ai of its hold,
-#   an inverter for the hold's complement, and a buffer of each for each half of the bits,
-#   with one spare more of each;
+# - at the centre of the gates of each component's 24 step values, the o21ai and o21a of
+#   its pass and hold, a buffer of each for each half of the bits, one spare more of each,
+#   and an inverter for a step value that its amplitude register takes inverted;
 # - beside each cluster of four of those gates, an a22o for each bit, which passes the
 #   step value or, where the component holds, its current value, and one more;
 # - at the centre of the lane's state and amplitude registers, a22o gates for step values
@@ -31,7 +31,8 @@ set spares(sign_cells) {
 }
 set spares(hold_cells) {
   sky130_fd_sc_hd__o21ai_2 2
-  sky130_fd_sc_hd__inv_2 2
+  sky130_fd_sc_hd__o21a_2 2
+  sky130_fd_sc_hd__inv_2 1
   sky130_fd_sc_hd__buf_4 5
 }
 set spares(step_cells) {
