@@ -352,6 +352,9 @@ foreach lane $lanes {
     if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL" || [string match "$spares(prefix)_*" [[$scan_in getNet] getName]]} continue
     set gap [distance [centre $inst] [centre $flag]]
     if {[[$inst findITerm CLK] getNet] ne $clock_net} { set gap [expr {$gap + 1e9}] }
+    # A scan input net that carries met4 takes its new pin by a branch, which found no old
+    # pin in reach on the derivative's base: such a link comes after the others.
+    if {[carries_upper [$scan_in getNet]]} { set gap [expr {$gap + 1e8}] }
     if {$link eq {} || $gap < [lindex $link 0]} { set link [list $gap $inst] }
   }
   set follower [lindex $link 1]

@@ -210,11 +210,12 @@ proc held_for_good {name} {
   return 0
 }
 
-# Held nets with wiring on met1 or met2, or a via between li1 and met2, within a micron of
-# the pins named (INSTANCE/PIN), that carry no met4 and are no clock, supply or branch's
-# net: each is taken off the held wiring and joins the nets that the pass routes.
-proc release_near {pins} {
-  set margin [expr {round(1.0 * [$::block getDbUnitsPerMicron])}]
+# Held nets with wiring on met1 or met2, or a via between li1 and met2, within a margin
+# (one micron unless given) of the pins named (INSTANCE/PIN), that carry no met4 and are
+# no clock, supply or branch's net: each is taken off the held wiring and joins the nets
+# that the pass routes.
+proc release_near {pins {reach 1.0}} {
+  set margin [expr {round($reach * [$::block getDbUnitsPerMicron])}]
   set boxes {}
   foreach name $pins {
     regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
@@ -493,12 +494,16 @@ if {$pass eq "trim"} {
       if {[dict get $item try] >= [llength [dict get $item anchors]]} {
         # Every old pin was blocked: the held neighbours without met4 of all of them are
         # routed again with the change, and the branch starts over from its nearest old pin.
-        if {[dict exists $reopened [[dict get $item net] getName]]} {
+        # Each time this comes round again for a net, the neighbours within a wider margin
+        # go too (1, 3 and 6 um): on the derivative's denser base a step net's old pins stayed
+        # out of reach after their neighbours within a micron were routed again.
+        set rounds [expr {[dict exists $reopened [[dict get $item net] getName]] ? [dict get $reopened [[dict get $item net] getName]] : 0}]
+        if {$rounds >= 3} {
           error "no old pin of [[dict get $item net] getName] can be reached for its branch"
         }
-        dict set reopened [[dict get $item net] getName] 1
+        dict set reopened [[dict get $item net] getName] [expr {$rounds + 1}]
         set anchor_pins [lmap old [dict get $item anchors] { string cat [[$old getInst] getName] / [[$old getMTerm] getName] }]
-        set released [release_near $anchor_pins]
+        set released [release_near $anchor_pins [lindex {1.0 3.0 6.0} $rounds]]
         if {![llength $released]} {
           error "no old pin of [[dict get $item net] getName] can be reached for its branch, and no held net beside them can be routed again"
         }
