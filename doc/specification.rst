@@ -611,18 +611,19 @@ layout flow counts on the placed netlist:
      - Basis
    * - Crossing test, 2 a lane
      - beside the driver of each component's kept sum sign
-     - xor2, buffer
-     - the crossing test compares the sum's sign with the component's
+     - xor2 of drive 4
+     - the crossing test compares the sum's sign with the component's, and
+       drives the hold gates itself
    * - Sign test, 2 a lane
      - beside each component's product register
      - xnor2, buffer
      - the sign test compares the product's top bit with the component's sign
-   * - Hold, 2 a lane
-     - centre of the gates that compute a component's 24 step values
-     - 2 o21ai, 2 o21a, inv, 5 buffers
-     - the o21ai and o21a of the component's pass and hold, a buffer of each
-       for each half of its bits, one spare of each, and an inverter for a
-       step value that the amplitude register takes inverted
+   * - Hold, 4 a lane
+     - centre of the gates that compute the step values of one half of a
+       component's bits, by place
+     - o21ai and o21a of drive 4, inv, buffer
+     - the gates that pass and hold the half's twelve bits, and an inverter
+       for a step value that the amplitude register takes inverted
    * - Step gate, 12 a lane
      - beside each cluster of four gates of one component's step values
      - 5 a22o
@@ -678,10 +679,11 @@ flag in the lane: the long nets from the output's registers then end on the
 flag's input, which has the cycle to itself, and not on the hold terms, where
 at 100 MHz they missed the integrator step by 1.02 ns. The crossing and sign
 tests read each signal's copy nearest to their gate, through the base's
-buffers, and each xor2 and xnor2 drives a buffer beside it. Each component's
-step is passed by an o21ai (not the flag, or the sign and crossing tests both
+buffers. The xnor2 drives a buffer beside it, and the xor2, which takes the
+late sum sign, drives the hold gates itself. Each half of a component's bits
+is passed by an o21ai (not the flag, or the sign and crossing tests both
 clear) in its hold group, and held by an o21a on the same inputs beside it,
-with a buffer of each for each half of its bits.
+each driving the half's twelve a22o gates.
 
 The hold does not go through the base's hold term. The sum's sign comes at
 the end of the carry chain, and the base built the hold term's fan-out for a

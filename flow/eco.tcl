@@ -381,16 +381,13 @@ foreach lane $lanes {
     set sum_net [$block findNet [odb_name "$lane_name.u_integrator.sum_sign_$side"]]
     if {$sum_net eq "NULL"} { error "no sum sign net in lane $lane for $side" }
     set sum_driver [[$sum_net getFirstOutput] getInst]
+    # The sum's sign comes last, so a strong xor2 drives the hold gates straight away: a
+    # buffer after an xor2_1 there cost the 100 MHz revision 0.36 ns.
     set gate [take_spare xor2 [centre $sum_driver]]
     set crossed [new_net "${eco(prefix)}_${group}_crossed_$side"]
     wire $gate A [nearest_copy $sum_net [centre $gate]]
     wire $gate B [nearest_copy [q_net "$lane_name.u_integrator.current_$side\[23\]"] [centre $gate]]
-    # The xor2_1 drives a buffer beside it, which drives the wire to the hold gate.
-    set crossed_local [new_net "${eco(prefix)}_${group}_crossed_${side}_local"]
-    wire $gate X $crossed_local
-    set buffer [take_spare buf [centre $gate]]
-    wire $buffer A $crossed_local
-    wire $buffer X $crossed
+    wire $gate X $crossed
 
     set product [register "$lane_name.u_demod.product_$side\[29\]"]
     set gate [take_spare xnor2 [centre $product]]
@@ -406,33 +403,23 @@ foreach lane $lanes {
     wire $buffer X $same_sign
 
     set steps [step_nets $registers $lane $side]
-    set drivers [lmap net $steps { [$net getFirstOutput] getInst }]
-    set gate [take_spare o21ai [centre_of $drivers] ${group}hold$side]
-    set pass_net [new_net "${eco(prefix)}_${group}_pass_$side"]
-    wire $gate A1 $same_sign
-    wire $gate A2 $crossed
-    wire $gate B1 $flag_net
-    wire $gate Y $pass_net
-    # The hold from an o21a on the same inputs, beside the o21ai: an inverter after the
-    # o21ai cost the 100 MHz revision 0.19 ns on the integrator step.
-    set gate [take_spare o21a [centre_of $drivers] ${group}hold$side]
-    set hold [new_net "${eco(prefix)}_${group}_hold_$side"]
-    wire $gate A1 $same_sign
-    wire $gate A2 $crossed
-    wire $gate B1 $flag_net
-    wire $gate X $hold
 
-    # A buffer of each for each half of the bits, by place
+    # For each half of the bits, by place, an o21ai that passes the step (not the flag, or
+    # both tests clear) and an o21a on the same inputs that holds it, each driving its
+    # half's twelve a22o gates itself: a buffer there, and an inverter for the hold, cost the
+    # 100 MHz revision 0.42 and 0.19 ns.
     set halves [step_halves $steps]
     set half_nets {}
     foreach half $halves {
-      set half_drivers [lmap net $half { [$net getFirstOutput] getInst }]
+      set point [centre_of [lmap net $half { [$net getFirstOutput] getInst }]]
       set copies {}
-      foreach {label net} [list pass $pass_net hold $hold] {
-        set buffer [take_spare buf [centre_of $half_drivers] ${group}hold$side]
+      foreach {label function pin} {pass o21ai Y hold o21a X} {
+        set gate [take_spare $function $point ${group}hold$side[llength $half_nets]]
         set copy [new_net "${eco(prefix)}_${group}_${label}_${side}_[llength $half_nets]"]
-        wire $buffer A $net
-        wire $buffer X $copy
+        wire $gate A1 $same_sign
+        wire $gate A2 $crossed
+        wire $gate B1 $flag_net
+        wire $gate $pin $copy
         lappend copies $copy
       }
       lappend half_nets $copies

@@ -7,13 +7,13 @@
 # inputs are tied, outputs open, flops on clk_core and outside the scan chains.
 #
 # Change groups, from the mapping of the change onto each lane (flow/change_map.tcl):
-# - an xor2 beside the driver of each component's kept sum sign, for the crossing test,
-#   with a buffer for its wire to the hold gate;
+# - an xor2 of drive 4 beside the driver of each component's kept sum sign, for the
+#   crossing test, which drives the hold gates itself;
 # - an xnor2 beside each component's product register, whose top bit the sign test reads,
 #   with a buffer;
-# - at the centre of the gates of each component's 24 step values, the o21ai and o21a of
-#   its pass and hold, a buffer of each for each half of the bits, one spare more of each,
-#   and an inverter for a step value that its amplitude register takes inverted;
+# - at the centre of the gates of each half of a component's 24 step values, by place, the
+#   o21ai and o21a of drive 4 that pass and hold the half's twelve bits, an inverter for a
+#   step value that its amplitude register takes inverted, and a buffer;
 # - beside each cluster of four of those gates, an a22o for each bit, which passes the
 #   step value or, where the component holds, its current value, and one more;
 # - at the centre of the lane's state and amplitude registers, a22o gates for step values
@@ -22,18 +22,17 @@
 # - at the centre of the lane's current registers, one more of each gate of the change,
 #   buffers and delay cells.
 set spares(cross_cells) {
-  sky130_fd_sc_hd__xor2_1 1
-  sky130_fd_sc_hd__buf_2 1
+  sky130_fd_sc_hd__xor2_4 1
 }
 set spares(sign_cells) {
   sky130_fd_sc_hd__xnor2_1 1
   sky130_fd_sc_hd__buf_2 1
 }
 set spares(hold_cells) {
-  sky130_fd_sc_hd__o21ai_2 2
-  sky130_fd_sc_hd__o21a_2 2
+  sky130_fd_sc_hd__o21ai_4 1
+  sky130_fd_sc_hd__o21a_4 1
   sky130_fd_sc_hd__inv_2 1
-  sky130_fd_sc_hd__buf_4 5
+  sky130_fd_sc_hd__buf_4 1
 }
 set spares(step_cells) {
   sky130_fd_sc_hd__a22o_2 5

@@ -60,8 +60,12 @@ foreach lane $lanes {
     set product [dict get $registers "$lane_name.u_demod.product_$side\[29\]"]
     dict set groups lane${lane}sign$side [list [centre $product] [with_diode $spares(sign_cells)]]
     set steps [step_nets $registers $lane $side]
-    dict set groups lane${lane}hold$side [list [centre_of [lmap net $steps { [$net getFirstOutput] getInst }]] \
-      [with_diode $spares(hold_cells)]]
+    set index 0
+    foreach half [step_halves $steps] {
+      dict set groups lane${lane}hold$side$index [list [centre_of [lmap net $half { [$net getFirstOutput] getInst }]] \
+        [with_diode $spares(hold_cells)]]
+      incr index
+    }
     set index 0
     foreach cluster [step_clusters $steps] {
       dict set groups lane${lane}step$side$index [list [centre_of $cluster] [with_diode $spares(step_cells)]]
