@@ -87,12 +87,18 @@ plusargs (``test=...``).
        clear address bits unevenly and write another entry, and an address
        that changes in the setup window can disturb two rows.
      - high
-     - Every macro input comes from a flop without reset, and the flops that
-       decide a table access are cleared by a reset copy that is synchronized
-       on assertion too.
-     - ``test=reset_core`` (table contents after a reset during a write).
-       Zero-delay simulation cannot show the original fault, so the
-       structure is also held by the crossing check of sign-off
+     - Every macro input comes from a flop without reset, and those flops
+       are cleared by a reset copy that is synchronized on assertion too.
+       The request flop, which the reset clears at once, still reaches the
+       flops of a table write: with the write data loaded only on the
+       request, a reset at the write's edge could let the enables take the
+       write while the data register kept the previous word. The write data
+       now loads the held word in every cycle in which the engine is stopped,
+       so only the enable and write enable depend on the request.
+     - ``test=reset_core`` (table contents after a reset during a write);
+       ``make table-reset``, which forces each flop that the request reaches
+       to either outcome at the write's edge, and ``make table-reset-fails``
+       on the table before the mend (both in CI)
    * - S2
      - The anti-windup flag, registered in each lane, arrives one cycle late
        for DAC word ``m - 2``, the newest word complete before the slot-0
@@ -283,3 +289,16 @@ table (runs/runs.rst).
      - Spares are not counted as added cells. The revision's record gives
        the count used.
      - run 46 (disturbance, spares used)
+   * - L22
+     - With the nuller clipped, a step against the sign of an integrator
+       component that exceeds twice its magnitude crosses zero and grows
+       it. The first hold rule took such steps, on the reasoning that they
+       follow only a sign change of the error, which a clipped nuller with
+       errors of one sign disproves (channel 3 of the crossing case ends at
+       -1,048,289 in place of +255).
+     - high
+     - While clipped, a component takes only a step that brings it toward
+       zero without crossing it, read from three sign bits.
+     - ``test=clip_crossing`` and the check in every run of the revision's
+       bench that no step taken while clipped grows a component; ``make
+       eco-crossing-fails`` on the first rule (CI)

@@ -52,7 +52,7 @@ $(GLOBAL_ROUTE_DB) $(ROUTE_DB) &: $(CTS_DB) flow/route.tcl flow/settings_backend
 	SRAM_LEFS="$(SRAM_ANTENNA_LEFS)" $(PNR_RUN) -log $(LOGS)/route.log flow/route.tcl > /dev/null
 	python3 scripts/check_flow_log.py $(LOGS)/route.log
 
-$(ROUTE_REPAIR_DB): $(ROUTE_DB) flow/route_repair.tcl tools/repair_price.tcl flow/settings_backend.tcl $(FLOW_COMMON)
+$(ROUTE_REPAIR_DB): $(ROUTE_DB) flow/route_repair.tcl flow/change_map.tcl tools/repair_price.tcl flow/settings_backend.tcl $(FLOW_COMMON)
 	SRAM_LEFS="$(SRAM_ANTENNA_LEFS)" $(PNR_RUN) -log $(LOGS)/route_repair.log flow/route_repair.tcl > /dev/null
 	python3 scripts/check_flow_log.py $(LOGS)/route_repair.log
 

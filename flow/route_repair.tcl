@@ -3,6 +3,7 @@ source flow/settings.tcl
 source flow/settings_backend.tcl
 source flow/common.tcl
 source tools/repair_price.tcl
+source flow/change_map.tcl
 source flow/reports.tcl
 
 set ::clock_tree_built 1
@@ -49,6 +50,43 @@ proc remove_late_hold_buffers {setup_margin hold_margin} {
   if {[llength $removed]} { remove_buffers [get_cells $removed] }
 }
 
+# Step values of the integrators whose nets the router took up to met4 get a buffer beside
+# their loads, so that the anti-windup revision's gate after each step value (flow/eco.tcl)
+# changes a short net below met4: on the derivative's base the ECO's route found no way
+# to the old pins of such a net from its new driver.
+proc tap_step_nets {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set registers [register_map]
+  set tapped 0
+  foreach lane [change_lanes $registers] {
+    foreach side {i q} {
+      foreach net [step_nets $registers $lane $side] {
+        if {![wire_on_layer $net met4]} continue
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        lassign [centre_of [lmap iterm $loads { $iterm getInst }]] x y
+        insert_buffer -load_pins [lmap iterm $loads { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }] \
+          -buffer_cell $::route(step_tap_buffer) -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name step_tap -net_name step_tap
+        incr tapped
+      }
+    }
+  }
+  puts "Route repair: $tapped step values on met4 take a buffer beside their loads"
+}
+
+proc wire_on_layer {net layer} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] eq $layer} { return 1 }
+  }
+  return 0
+}
+
 # Rounds of extraction and repair. Detailed routing leads some nets of the south pin
 # channel far round its congestion, past what the repair on global routes allowed for,
 # and a net that a round adds can be led round it again. The rounds end when the repair
@@ -92,6 +130,7 @@ for {set round 1} {1} {incr round} {
   # Setup misses that detailed routing leaves are mended on the extracted wires, in the
   # first round only, so that later rounds only clean up after it.
   if {$round == 1} {
+    tap_step_nets
     remove_late_hold_buffers $route(repair_setup_margin) $cts(hold_margin)
     set_repair_price $route(repair_period_price)
     repair_setup $route(repair_setup_margin)
