@@ -74,8 +74,7 @@ proc sides {net} {
 }
 
 # The step value of each bit of one component: the net at its amplitude register's D pin,
-# traced back through buffers and delay cells to the gate that computes it, or to a tap
-# buffer beside its loads where the base's router took it up to met4, which also
+# traced back through buffers and delay cells to the gate that computes it, which also
 # feeds the run gating of the channel state registers. The change puts a mux between that
 # gate and all its loads. Where the amplitude register takes the value through an
 # inverter, whose input net also feeds the run gating, that input net is the value's
@@ -89,7 +88,6 @@ proc step_nets {registers lane side} {
     while {[set driver [$net getFirstOutput]] ne "NULL"} {
       set cell [$driver getInst]
       if {![regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[$cell getMaster] getName]]} break
-      if {[string match step_tap* [$cell getName]]} break
       set net [[$cell findITerm A] getNet]
     }
     if {[$net getFirstOutput] eq "NULL"} { error "the step value of lane $lane $side bit $bit has no driver" }

@@ -50,31 +50,25 @@ proc remove_late_hold_buffers {setup_margin hold_margin} {
   if {[llength $removed]} { remove_buffers [get_cells $removed] }
 }
 
-# Step values of the integrators whose nets the router took up to met4 get a buffer beside
-# their loads, so that the anti-windup revision's gate after each step value (flow/eco.tcl)
-# changes a short net below met4: on the derivative's base the ECO's route found no way
-# to the old pins of such a net from its new driver.
-proc tap_step_nets {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+# Step values of the integrators whose nets the router took up to met4 are routed again
+# below it, so that the anti-windup revision's gate after each step value (flow/eco.tcl)
+# changes a net on met1 to met3 alone: the ECO route keeps met4 as it is, and on the
+# derivative's base it found no way from the new driver of such a net to its old pins.
+# Their loads can lie 250 um apart, so a buffer beside them did not shorten the net.
+proc step_nets_on_met4 {} {
   set registers [register_map]
-  set tapped 0
+  set found {}
   foreach lane [change_lanes $registers] {
     foreach side {i q} {
       foreach net [step_nets $registers $lane $side] {
-        if {![wire_on_layer $net met4]} continue
-        set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-        lassign [centre_of [lmap iterm $loads { $iterm getInst }]] x y
-        insert_buffer -load_pins [lmap iterm $loads { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }] \
-          -buffer_cell $::route(step_tap_buffer) -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-          -buffer_name step_tap -net_name step_tap
-        incr tapped
+        if {[wire_on_layer $net met4]} { lappend found $net }
       }
     }
   }
-  puts "Route repair: $tapped step values on met4 take a buffer beside their loads"
+  return $found
 }
 
+# Whether a net's wiring has a shape on a layer, or a via up to it
 proc wire_on_layer {net layer} {
   set wire [$net getWire]
   if {$wire eq "NULL"} { return 0 }
@@ -82,7 +76,11 @@ proc wire_on_layer {net layer} {
   set shape [odb::dbShape]
   $shapes begin $wire
   while {[$shapes next $shape]} {
-    if {![$shape isVia] && [[$shape getTechLayer] getName] eq $layer} { return 1 }
+    if {[$shape isVia]} {
+      if {[[[$shape getTechVia] getTopLayer] getName] eq $layer} { return 1 }
+    } elseif {[[$shape getTechLayer] getName] eq $layer} {
+      return 1
+    }
   }
   return 0
 }
@@ -130,7 +128,6 @@ for {set round 1} {1} {incr round} {
   # Setup misses that detailed routing leaves are mended on the extracted wires, in the
   # first round only, so that later rounds only clean up after it.
   if {$round == 1} {
-    tap_step_nets
     remove_late_hold_buffers $route(repair_setup_margin) $cts(hold_margin)
     set_repair_price $route(repair_period_price)
     repair_setup $route(repair_setup_margin)
@@ -184,6 +181,24 @@ for {set round 1} {1} {incr round} {
   detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route(end_iteration) \
     -droute_time_limit $route(time_limit) -verbose 1
   puts "Route repair: round $round, [detailed_route_num_drvs] violations after detailed route"
+}
+
+# Step values on met4 routed again below it: global routing gets no capacity on met4 for
+# them, and detailed routing follows its guides
+set lowered [step_nets_on_met4]
+if {[llength $lowered]} {
+  global_route -start_incremental
+  foreach net $lowered { odb::dbWire_destroy [$net getWire] }
+  set_global_routing_layer_adjustment met4 1.0
+  global_route -end_incremental
+  foreach {layer adjustment} $route(adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route(end_iteration) \
+    -droute_time_limit $route(time_limit) -verbose 1
+  set left [llength [step_nets_on_met4]]
+  puts "Route repair: [llength $lowered] step values on met4 routed again below it, $left still on met4,\
+    [detailed_route_num_drvs] violations after detailed route"
 }
 
 write_db $build/10_1_route_repair.odb

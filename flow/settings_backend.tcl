@@ -201,8 +201,6 @@ set route(repair_setup_margin) 0.05
 # further steps gained less than they cost, with 394% of the cell area still free in the
 # core. Cell area counts for little here, so 1% of the period is worth 20% of area.
 set route(repair_period_price) 20
-# Buffer beside the loads of a step value whose net the router took up to met4
-set route(step_tap_buffer) sky130_fd_sc_hd__buf_4
 # Nets that a round adds can be led round the south pin channel again. Four rounds
 # cleared the last of them, and two more are kept in reserve.
 set route(repair_rounds) 6
