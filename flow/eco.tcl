@@ -438,15 +438,7 @@ foreach lane $lanes {
         set bit [dict get $::step_bits [$net getName]]
         set driver_pin [$net getFirstOutput]
         set driver [$driver_pin getInst]
-        # A step net that carries met4 keeps it for a long way to its loads, and the branch
-        # from a gate beside its driver found no old pin in reach on the derivative's base;
-        # there the a22o stands beside the loads, and the new net from the gate goes the way.
-        set point [centre $driver]
-        if {[carries_upper $net]} {
-          set point [centre_of [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { $iterm getInst } else continue }]]
-          puts "ECO: lane $lane $side bit $bit, the step net carries met4, so its a22o stands beside its loads"
-        }
-        set mux [take_spare a22o $point]
+        set mux [take_spare a22o [centre $driver]]
         set raw [new_net "${eco(prefix)}_${group}_step_${side}_$bit"]
         wire $driver [[$driver_pin getMTerm] getName] $raw
         wire $mux A1 $raw

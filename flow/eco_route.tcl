@@ -302,7 +302,15 @@ dict for {name how} $kind {
     # A net that would keep fewer than two pins without its gained ones (one whose driver
     # moved to a clone, with a single old load left) is routed whole in the trim pass,
     # since the router would otherwise take all its wiring away, and takes no branch.
-    if {[llength $gained] && [llength [$net getITerms]] - [llength $gained] < 2} {
+    # So is a net whose driver moved behind a new gate (a step value of the integrators
+    # behind its a22o): the router joins the new driver to the old wiring of its own net
+    # near the old driver, where a branch to an old load found no way in.
+    set driver_moved 0
+    foreach pin $gained {
+      set iterm [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]
+      if {[$iterm isOutputSignal]} { set driver_moved 1 }
+    }
+    if {[llength $gained] && ([llength [$net getITerms]] - [llength $gained] < 2 || $driver_moved)} {
       dict set whole $name 1
     } elseif {[llength $gained]} {
       lappend branch $net

@@ -16,9 +16,6 @@
 #   step value that its amplitude register takes inverted, and a buffer;
 # - beside each cluster of four of those gates, an a22o for each bit, which passes the
 #   step value or, where the component holds, its current value, and one more;
-# - at the centre of the lane's state and amplitude registers, a22o gates for step values
-#   whose nets carry met4 for a long way to those registers, where the gate stands beside
-#   the loads, and buffers for the new net that goes the way;
 # - at the centre of the lane's current registers, one more of each gate of the change,
 #   buffers and delay cells.
 set spares(cross_cells) {
@@ -36,10 +33,6 @@ set spares(hold_cells) {
 }
 set spares(step_cells) {
   sky130_fd_sc_hd__a22o_2 5
-}
-set spares(state_cells) {
-  sky130_fd_sc_hd__a22o_2 4
-  sky130_fd_sc_hd__buf_4 2
 }
 set spares(lane_cells) {
   sky130_fd_sc_hd__nand3_1 1

@@ -52,7 +52,6 @@ foreach lane $lanes {
   set cells $spares(lane_cells)
   dict for {master number} $spares(lane_flops) { add_cells cells $master $number }
   dict set groups lane$lane [list [centre_of $current] [with_diode $cells]]
-  dict set groups lane${lane}state [list [hold_site $registers $lane] [with_diode $spares(state_cells)]]
   foreach side {i q} {
     set sum_net [$block findNet [odb_name "$lane_name.u_integrator.sum_sign_$side"]]
     if {$sum_net eq "NULL" || [$sum_net getFirstOutput] eq "NULL"} { error "lane $lane has no driven sum sign net for $side" }
