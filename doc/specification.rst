@@ -611,9 +611,10 @@ layout flow counts on the placed netlist:
      - Basis
    * - Crossing test, 2 a lane
      - beside the driver of each component's kept sum sign
-     - xor2 of drive 4
+     - xor2 of drive 4, its A input on the sum sign in the base
      - the crossing test compares the sum's sign with the component's, and
-       drives the hold gates itself
+       drives the hold gates itself; the base's repairs size the sum sign's
+       driver for its load
    * - Sign test, 2 a lane
      - beside each component's product register
      - xnor2, buffer
@@ -662,7 +663,8 @@ um2 of cells, 1.5% of the standard cell area. The change itself takes about
 and group).
 
 Each spare's inputs are tied by its group's tie cell and its outputs are
-open. Spare flops take clk_core from the port and the clock tree gives each a
+open, but for the crossing tests' xor2, whose A input takes the sum sign in
+the base. Spare flops take clk_core from the port and the clock tree gives each a
 leaf beside its group; they stay off the scan chains while unused, and the
 change links a flop that it uses into the chain of its nearest scan flop on the
 same leaf. Spare gates are held from sizing and buffering. While the base is

@@ -380,12 +380,15 @@ foreach lane $lanes {
   foreach side {i q} {
     set sum_net [$block findNet [odb_name "$lane_name.u_integrator.sum_sign_$side"]]
     if {$sum_net eq "NULL"} { error "no sum sign net in lane $lane for $side" }
-    set sum_driver [[$sum_net getFirstOutput] getInst]
     # The sum's sign comes last, so a strong xor2 drives the hold gates straight away: a
     # buffer after an xor2_1 there cost the 100 MHz revision 0.36 ns.
-    set gate [take_spare xor2 [centre $sum_driver]]
+    # The crossing group's xor2, whose A input the base already put on the sum sign
+    set gate [$block findInst "$spares(prefix)_${group}cross${side}_$spares(cross_kind)_0"]
+    if {$gate eq "NULL" || [[$gate findITerm A] getNet] ne $sum_net} { error "the crossing xor2 of lane $lane $side is not on its sum sign" }
+    dict set used $gate 1
+    $gate setDoNotTouch 0
+    lappend eco_cells $gate
     set crossed [new_net "${eco(prefix)}_${group}_crossed_$side"]
-    wire $gate A [nearest_copy $sum_net [centre $gate]]
     wire $gate B [nearest_copy [q_net "$lane_name.u_integrator.current_$side\[23\]"] [centre $gate]]
     wire $gate X $crossed
 

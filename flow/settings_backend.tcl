@@ -8,7 +8,8 @@
 #
 # Change groups, from the mapping of the change onto each lane (flow/change_map.tcl):
 # - an xor2 of drive 4 beside the driver of each component's kept sum sign, for the
-#   crossing test, which drives the hold gates itself;
+#   crossing test, which drives the hold gates itself; its A input takes the sum sign
+#   in the base already (flow/spares.tcl);
 # - an xnor2 beside each component's product register, whose top bit the sign test reads,
 #   with a buffer;
 # - at the centre of the gates of each half of a component's 24 step values, by place, the
@@ -21,6 +22,7 @@
 set spares(cross_cells) {
   sky130_fd_sc_hd__xor2_4 1
 }
+set spares(cross_kind) xor2_4
 set spares(sign_cells) {
   sky130_fd_sc_hd__xnor2_1 1
   sky130_fd_sc_hd__buf_2 1

@@ -193,6 +193,22 @@ dict for {group item} $groups {
 }
 foreach line $mapping { puts "Spares: change mapping, $line" }
 
+# Each crossing test's xor2 takes the kept sum sign on its A input in the base, so that the
+# repairs size the sum sign's driver for that load: added only by the ECO, it took that
+# net's slew to 1.0 ns and cost the 80 MHz revision 0.6 ns on the integrator step.
+foreach lane $lanes {
+  foreach side {i q} {
+    set xor [$block findInst "$spares(prefix)_lane${lane}cross${side}_$spares(cross_kind)_0"]
+    if {$xor eq "NULL"} { error "no crossing xor2 in lane $lane for $side" }
+    set net [$block findNet [odb_name "gen_lane\[$lane\].u_lane.u_integrator.sum_sign_$side"]]
+    set pin [$xor findITerm A]
+    $pin disconnect
+    $net setDoNotTouch 0
+    $pin connect $net
+    $net setDoNotTouch 1
+  }
+}
+
 # Legal places, with free sites kept beside every spare
 set_placement_padding -instances [lmap inst $created { $inst getName }] -left $spares(padding) -right $spares(padding)
 detailed_placement
