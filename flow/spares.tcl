@@ -202,10 +202,11 @@ foreach lane $lanes {
     if {$xor eq "NULL"} { error "no crossing xor2 in lane $lane for $side" }
     set net [$block findNet [odb_name "gen_lane\[$lane\].u_lane.u_integrator.sum_sign_$side"]]
     set pin [$xor findITerm A]
+    set tie [$pin getNet]
+    foreach object [list $xor $tie $net] { $object setDoNotTouch 0 }
     $pin disconnect
-    $net setDoNotTouch 0
     $pin connect $net
-    $net setDoNotTouch 1
+    foreach object [list $xor $tie $net] { $object setDoNotTouch 1 }
   }
 }
 
