@@ -40,7 +40,7 @@ reset: {rst_core_n: 0, rst_cfg_n: 0}
 reset_cycles: 4
 hints: ['in/stages']
 threads: $THREADS
-budget_wall_s: 1800
+budget_wall_s: 3600
 report_json: 'report.json'
 log_file: 'equiv.log'
 JOB
