@@ -77,6 +77,21 @@ proc nearest_copy {net point} {
   return $best
 }
 
+# Registers whose D pins a net reaches, through up to a given number of gates
+proc registers_reached {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      if {[[$iterm getMTerm] getName] eq "D"} { lappend found $inst }
+    } elseif {$depth > 0 && [output_net $inst] ne "NULL"} {
+      lappend found {*}[registers_reached [output_net $inst] [expr {$depth - 1}]]
+    }
+  }
+  lsort -unique $found
+}
+
 # The free spares: cells of the spare plan, other than the tie cells, whose inputs are all
 # tied and whose outputs drive nothing, by function
 set pool {}
@@ -435,10 +450,33 @@ foreach lane $lanes {
     # loads was left open by the splice on the derivative's base. An a22o, not a mux, because
     # the step value comes last and the a22o takes it through one stage.
     set muxes 0
+    set value_muxes 0
     foreach half $halves copies $half_nets {
       lassign $copies half_pass half_hold
+      set half_hold_run ""
       foreach net $half {
         set bit [dict get $::step_bits [$net getName]]
+        # State registers of the bit that the amplitude register's step net does not reach:
+        # synthesis can give them a gate of their own after the run gating (on the 80 MHz
+        # base ten bits of lane 2's I, held only at the amplitude, failed the bench).
+        set reached [registers_reached $net 4]
+        if {[dict get $::step_complements [$net getName]] ne ""} {
+          set reached [concat $reached [registers_reached [dict get $::step_complements [$net getName]] 4]]
+        }
+        set value_nets {}
+        for {set channel 0} {$channel < 4} {incr channel} {
+          set state [register "$lane_name.u_integrator.gen_channel\[$channel\].value_$side\[$bit\]"]
+          if {$state in $reached} continue
+          set value_net [[$state findITerm D] getNet]
+          while {[set value_driver [$value_net getFirstOutput]] ne "NULL" &&
+                 [regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[[$value_driver getInst] getMaster] getName]]} {
+            set value_net [[[$value_driver getInst] findITerm A] getNet]
+          }
+          if {[$value_net getFirstOutput] eq "NULL" || [is_inverter [[$value_net getFirstOutput] getInst]]} {
+            error "the state of lane $lane $side bit $bit comes through no gate of its own that the ECO can follow"
+          }
+          if {$value_net ni $value_nets} { lappend value_nets $value_net }
+        }
         set driver_pin [$net getFirstOutput]
         set driver [$driver_pin getInst]
         set mux [take_spare a22o [centre $driver]]
@@ -462,9 +500,32 @@ foreach lane $lanes {
           wire $invert Y $held_complement
           puts "ECO: lane $lane $side bit $bit, the run gating takes the complement of the a22o behind [plain_name [$invert getName]]"
         }
+        # Such a state value is the step value already gated by run, so its a22o holds only
+        # while running: its hold is the half's hold and run, which a stop clears at once,
+        # where the flag is cleared one edge later.
+        foreach value_net $value_nets {
+          if {$half_hold_run eq ""} {
+            set gate [take_spare and2 [centre $driver]]
+            set half_hold_run [new_net "${eco(prefix)}_${group}_hold_run_${side}_[lsearch $half_nets $copies]"]
+            wire $gate A $half_hold
+            wire $gate B [nearest_copy [q_net u_regs.run] [centre $gate]]
+            wire $gate X $half_hold_run
+          }
+          set value_pin [$value_net getFirstOutput]
+          set value_driver [$value_pin getInst]
+          set mux [take_spare a22o [centre $value_driver]]
+          set raw [new_net "${eco(prefix)}_${group}_state_${side}_${bit}_[incr value_muxes]"]
+          wire $value_driver [[$value_pin getMTerm] getName] $raw
+          wire $mux A1 $raw
+          wire $mux A2 $half_pass
+          wire $mux B1 [nearest_copy [q_net "$lane_name.u_integrator.current_$side\[$bit\]"] [centre $mux]]
+          wire $mux B2 $half_hold_run
+          wire $mux X $value_net
+          puts "ECO: lane $lane $side bit $bit, the state registers take a gate of their own, behind [plain_name [$mux getName]]"
+        }
       }
     }
-    puts "ECO: lane $lane $side hold, [llength $steps] step values behind $muxes a22o gates"
+    puts "ECO: lane $lane $side hold, [llength $steps] step values behind $muxes a22o gates, $value_muxes state values behind a22o gates of their own"
   }
 }
 
