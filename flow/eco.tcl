@@ -502,13 +502,15 @@ foreach lane $lanes {
         }
         # Such a state value is the step value already gated by run, so its a22o holds only
         # while running: its hold is the half's hold and run, which a stop clears at once,
-        # where the flag is cleared one edge later.
+        # where the flag is cleared one edge later. A spare a22o of the step groups, with its
+        # B inputs left tied low, forms that and: the nearest and2 spare stood 300 um away and
+        # cost 2.28 ns.
         foreach value_net $value_nets {
           if {$half_hold_run eq ""} {
-            set gate [take_spare and2 [centre $driver]]
+            set gate [take_spare a22o [centre [[$value_net getFirstOutput] getInst]]]
             set half_hold_run [new_net "${eco(prefix)}_${group}_hold_run_${side}_[lsearch $half_nets $copies]"]
-            wire $gate A $half_hold
-            wire $gate B [nearest_copy [q_net u_regs.run] [centre $gate]]
+            wire $gate A1 $half_hold
+            wire $gate A2 [nearest_copy [q_net u_regs.run] [centre $gate]]
             wire $gate X $half_hold_run
           }
           set value_pin [$value_net getFirstOutput]
