@@ -323,8 +323,13 @@ in edge, layer or position fails the hand-off.
 Figures of the two revisions
 ----------------------------
 
-Every figure below comes from run 20, one ``make signoff`` on a clean
-checkout that built both revisions (runs/runs.rst, `Release 1.3`). It gave
+The layouts of runs 63 to 65, with the present hold rule and the table
+write mend, are not a release: their bases meet every target but power, and
+two of their anti-windup revisions are not yet signed off (the README's
+Targets and results). Until they are, the chip takes release 1.5, whose
+revisions hold by the first rule. Every figure below comes from run 20, one
+``make signoff`` on a clean checkout that built both revisions (runs/runs.rst,
+`Release 1.3`). It gave
 SIGNOFF PASS on both, and is release 1.3. Latency is taken from the clock port to
 each register's clock pin, midway between early and late, and skew is the
 spread over all registers of the clock (the project's clock report, on the

@@ -656,11 +656,11 @@ layout flow counts on the placed netlist:
      - a long new net, such as a lane's clip flag from the output sums, finds a
        buffer every pitch on its way, and a hold repair a delay cell nearby
 
-In all 1,041 spares in 199 groups, with a tie cell for each group: 413
-buffers, 164 inverters, 144 delay cells, 39 flops and 281 other gates, 7,665
-um2 of cells, 1.5% of the standard cell area. The change itself takes about
-290 of them (the revision's record in the run table gives the count by kind
-and group).
+In all, at 80 MHz, 1,238 spares in 219 groups, with a tie cell for each
+group: 322 buffers, 176 inverters, 144 delay cells, 39 flops, 85 diodes and
+472 other gates (244 of them a22o), 9,763 um2 of cells, 1.9% of the standard
+cell area. The change itself takes about 350 of them (the revision's record
+in the run table gives the count by kind).
 
 Each spare's inputs are tied by its group's tie cell and its outputs are
 open, but for the crossing tests' xor2, whose A input takes the sum sign in

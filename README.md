@@ -23,14 +23,56 @@ section).
 ![Routed layout of the three-lane derivative: tables along the north, each frame buffer centred under its table](doc/layout_lanes3.png)
 
 The pictures are the routed layouts of the base revision of the 80 MHz grade
-in run 30, of the 100 MHz grade in run 31 and of the derivative in run 43
-(runs 47, 48 and 46 built the same bases byte for byte), made by `make
-readme-picture`, `make readme-picture GRADE=100` and `make readme-picture
-LEVEL=witney_dan_lanes3` from the final DEFs. They show the macros, the standard-cell rows in two shades (N and FS) and the signal wires on
-met2 (blue), met3 (green) and met4 (orange). The power grid is left out
+in run 63, of the 100 MHz grade in run 64 and of the derivative in run 65,
+made by `make readme-picture`, `make readme-picture GRADE=100` and `make
+readme-picture LEVEL=witney_dan_lanes3` from the final DEFs. They show the
+macros, the standard-cell rows in two shades (N and FS) and the signal wires
+on met2 (blue), met3 (green) and met4 (orange). The power grid is left out
 because it would cover every wire at this scale.
 
 ## Targets and results
+
+All six levels were laid out again from commit fb1a811 after two function
+faults that needed RTL changes: the anti-windup revision's hold rule let a
+clipped integrator grow across zero, and a chip reset at the edge of a table
+write could store the previous word (runs/runs.rst, Hold rule and table write
+at reset). Runs 63 to 65 were `make signoff SIGNOFF_FLAGS=--record
+THREADS=5`, with `GRADE=100` and with `LEVEL=witney_dan_lanes3`, side by side,
+each on a clean checkout of that commit in its own clone and build folder.
+
+| Target | Limit, 80 MHz / 100 MHz / three lanes | 80 MHz base | 100 MHz base | Three lanes, base |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | OPEN, on the power goal only | OPEN, on the power goal only | OPEN, on the power goal only |
+| Setup, func and shift, three corners | slack not negative at 12.5 / 10 / 12.5 ns | +0.580 ns | +0.132 ns | +0.644 ns |
+| Hold, func and shift, three corners | slack not negative | +0.124 ns | +0.125 ns | +0.103 ns |
+| Power with the engine running at ss_100C_1v60 (the locked window) | at most 89.0 / 111.0 / 67.0 mW | 92.4 mW, not met | 115.3 mW, not met | 69.4 mW, not met |
+| Latency, ADC pin to DAC pin | at most 13 cycles | 11 cycles | 11 cycles | 11 cycles |
+| Cycles per sample | at most 4.0 | 4.0 | 4.0 | 4.0 |
+| Static IR drop, each rail, at the running power | at most 2% | 0.15% (2.4 mV) | 0.19% (3.0 mV) | 0.13% (2.1 mV) |
+| Cells after synthesis, standard cell area | about 35,000 planned; at most 70,000 / 70,000 / 54,000 | 35,190, 515,533 um2 | 38,397, 516,640 um2 | 26,639, 383,311 um2 |
+| `clk_core` insertion at ss (skew) | - | 4.17 to 4.55 ns (380 ps) | 3.23 to 3.68 ns (448 ps) | 3.34 to 3.64 ns (301 ps) |
+| Spares | - | 1,238 in 219 groups | 1,230 in 217 groups | 958 in 167 groups |
+
+Every other check of the three bases passed, and so did the project's own
+checks on them. The anti-windup revisions on these bases are not signed off:
+
+- Three lanes: the revision passed every check but the power goal (69.8 mW)
+  in run 62, on a layout that run 65 builds again from the same inputs; 0
+  cells added, removed, moved or resized, 258 of 958 spares used.
+- 100 MHz (run 64): the revision was proved equal to the patched RTL and its
+  gate-level bench passed, but sign-off's electrical check failed on slew:
+  1.178 ns against 1.0 at ten pins of lane 1's `current_q[23]` net, which the
+  change loads with the crossing test's xor2_4 and its a22o gates.
+- 80 MHz (run 63): the revision does not hold the state of some bits in rare
+  holds. Its gate-level bench fails one run (test=channel_writes, one nuller
+  LSB at DAC sample 4082 of the identical build), its proof ends undecided,
+  and the ECO's own equivalence step stopped the run's revision before
+  sign-off. signoff/pending lists these items.
+
+Release 1.5 (commit 74bdf30) stays the signed-off release of all six levels,
+with the first hold rule; no release was made from this work.
+
+### Release 1.5's layouts against the running-power window
 
 The locked limits measure power with the engine running: sign-off's power
 window is 100 to 210 us of the workload at 80 MHz, 85 to 170 us at 100 MHz and
@@ -178,26 +220,16 @@ um2 (505,086).
 
 ## Status
 
-Power with the engine running is not met at any level. The locked limits
-now set sign-off's power window with the engine running, and every level is
-above its goal there: 91.7 / 92.0 mW against 89.0 at 80 MHz, 116.9 / 117.3 mW
-against 111.0 at 100 MHz and 69.1 / 69.4 mW against 67.0 with three lanes
-(base / anti-windup revision). runs/power_units_run46.tsv to run48.tsv split
-that power by unit: the SRAMs take 42.0, 52.2 and 31.5 mW of it (24.0, 30.0
-and 18.0 mW the specification's figures), the clock tree 9.4, 11.6 and 6.8
-mW, and the repair's buffers 7.1, 10.4 and 5.7 mW. On the 80 MHz grade, setup
-repair of the failing paths' cells alone, a clock tree balanced only to the
-port registers' 250 ps with a slew aim of 220 ps, and placement at 0.50 gave a
-base of 88.2 mW that passed sign-off (run 49), but the anti-windup revision
-on that base missed the integrator step by 0.11 ns, and with more slack kept
-in hand by 0.13 to 1.7 ns, as its ECO took other spares on each base. The
-derivative's base reached 66.5 mW the same way, and its revision's new nets
-broke the met3 antenna rule. The 100 MHz grade's stream paths need the whole
-repair, and no attempt came below 116 mW with timing met. So the flow is back
-on release 1.5's settings, all six levels keep release 1.5's layouts byte for
-byte (runs 50, 51 and 56), release 1.5 stays their signed-off release, and
-signoff/pending lists the six power goals (runs/runs.rst, Running power after release 1.5). The
-power and IR figures over the new window are in the table above.
+The hold rule of the anti-windup revision and the table write caught by a
+chip reset were mended in the RTL, and all six levels were laid out again
+(runs 63 to 65, above). The three bases meet every target but power with the
+engine running. The three-lane revision met every target but power in run 62
+on the same inputs; the 100 MHz revision misses the slew limit at one net
+that the change loads, and the 80 MHz revision does not yet hold the state of
+some bits in rare holds, so neither is signed off. signoff/pending lists each
+item, and release 1.5 stays the signed-off release of all six levels. The
+power goals with the engine running are still open at every level; their
+recovery is deferred (runs/runs.rst, Running power after release 1.5).
 
 Release 1.5 is commit 74bdf30: the three-lane derivative of both revisions at
 80 MHz, `witney_dan_lanes3` (base) and `witney_dan_eco_lanes3` (anti-windup
@@ -307,30 +339,23 @@ was reading it (the rebuilt final DEF was byte for byte the same); both passed
 
 Open:
 
-- Power with the engine running exceeds the goal at all six levels (above,
-  and signoff/pending). The measures that took the 80 MHz base to 88.2 mW and
-  the derivative's to 66.5 mW need an anti-windup ECO that closes on such a
-  base: the integrator step needs slack kept for the change's growth test,
-  kept so that the spares and routes that the ECO follows stay put, and the
-  derivative's long new nets need a cure for the met3 antenna rule.
-- The ECO's outcome moves with every change of its base: on the trial bases
-  of this work it met clones far from the gates that they replaced, shorts
-  with held nets at pins under their met1, spare pins without a way in, open
-  nets after the splice and antenna faults on long new nets, each on some
-  bases and not others.
-- The ECO replaces a gate whose input its router cannot reach by a clone,
-  and leaves the gate in place with its inputs on their nets and its output
-  open (one gate in each grade's revision: `_23598_` at 80 MHz, `_26823_` at
-  100 MHz). A spare diode, or where none is near, the input of a spare buffer,
-  joins that input's net against the antenna rule. The released levels keep
-  their spare plans, which have no diode, so both four-lane revisions took
-  spare buffers, and in both the router found no way into the replaced input,
-  so the branch to that buffer starts at another old pin of the net and guards
-  it elsewhere. Sign-off's antenna check passed on both; on another layout
-  such an input could still break the rule. The derivative's change groups
-  hold a spare diode each. In its first layout (run 41) a diode guarded the
-  one replaced gate; in the signed-off run the router reached every pin, and
-  no gate was replaced.
+- The 80 MHz anti-windup revision on run 63's base: in rare holds the state
+  gating of some bit takes the value without the hold (runs/runs.rst, Runs
+  63 to 65). Its gate-level bench fails one run and its proof ends
+  undecided; the cause is not yet found.
+- The 100 MHz anti-windup revision: slew of 1.178 ns against 1.0 at ten pins
+  of lane 1's `current_q[23]` net, which the change loads. The ECO's
+  design-rule repair works on the placement's wires and needs a pass on the
+  routed ones.
+- Power with the engine running exceeds the goal at all six levels
+  (signoff/pending); its recovery is deferred.
+- The ECO's outcome moves with every base: on this work's trial bases it met
+  shorts with held nets, spare pins without a way in, step nets on met4 whose
+  branch found no old pin, a far spare that cost 2.28 ns, and state gates of
+  their own; each is mended in the flow, and the next base may show another.
+- The table reset testbench works in zero delay at one timing point, a
+  write with both resets, and represents the write data's clock gate by the
+  register that it loads; the core reset alone is not covered there.
 - In the derivative the output sums and DAC registers stand between x = 1,150
   and 1,800 um, where the three lanes' sums meet, and not at the east end as
   the plan draws them; the east 360 um of the band holds few cells. Timing
@@ -340,10 +365,11 @@ Open:
 - The bench sizes its amplitude history for 16 channel addresses at every
   lane count, because the simulator mis-indexes an array of queues whose size
   is not a power of two.
-- The 100 MHz grade closes with +0.056 ns of setup slack at sign-off (+0.052
-  ns in its revision), on the path from `frame_ready` to the stream's data
-  register. A change of the spare plan moved this path by up to 0.3 ns on the
-  flow's extraction (run 36), so the plan stays as release 1.3's. Of that path's
+- The 100 MHz base closes with +0.132 ns of setup slack at sign-off (run 64),
+  the path from `frame_ready` to the stream's data register among the worst;
+  it needed the repair's price of period and the removal of late hold
+  buffers on the routed wires (run 59), and each change of the spare plan
+  moves it by a few tenths of a ns on the flow's extraction. Of that path's
   budget, about 0.4 ns goes to the derates on the clock's 3.4 ns of
   insertion between the port budgets' reference register and the capture
   register, which a shallower tree would return.
