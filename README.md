@@ -56,9 +56,10 @@ each on a clean checkout of that commit in its own clone and build folder.
 Every other check of the three bases passed, and so did the project's own
 checks on them. The anti-windup revisions on these bases are not signed off:
 
-- Three lanes: the revision passed every check but the power goal (69.8 mW)
-  in run 62, on a layout that run 65 builds again from the same inputs; 0
-  cells added, removed, moved or resized, 258 of 958 spares used.
+- Three lanes (run 65): the revision passed every check but the power goal
+  (69.8 mW): setup +0.517 ns, hold +0.103 ns, latency 11 cycles, 0 cells
+  added, removed, moved or resized, 258 of 958 spares used, 660 nets
+  rerouted.
 - 100 MHz (run 64): the revision was proved equal to the patched RTL and its
   gate-level bench passed, but sign-off's electrical check failed on slew:
   1.178 ns against 1.0 at ten pins of lane 1's `current_q[23]` net, which the
@@ -223,8 +224,8 @@ um2 (505,086).
 The hold rule of the anti-windup revision and the table write caught by a
 chip reset were mended in the RTL, and all six levels were laid out again
 (runs 63 to 65, above). The three bases meet every target but power with the
-engine running. The three-lane revision met every target but power in run 62
-on the same inputs; the 100 MHz revision misses the slew limit at one net
+engine running, and so does the three-lane revision (run 65); the 100 MHz
+revision misses the slew limit at one net
 that the change loads, and the 80 MHz revision does not yet hold the state of
 some bits in rare holds, so neither is signed off. signoff/pending lists each
 item, and release 1.5 stays the signed-off release of all six levels. The
