@@ -61,14 +61,15 @@ checks on them. The anti-windup revisions on these bases are not signed off:
   added, removed, moved or resized, 258 of 958 spares used, 660 nets
   rerouted.
 - 100 MHz (run 64): the revision was proved equal to the patched RTL and its
-  gate-level bench passed, but sign-off's electrical check failed on slew:
+  gate-level bench passed, but sign-off's electrical check failed on slew (its
+  DRC was still running when this work landed):
   1.178 ns against 1.0 at ten pins of lane 1's `current_q[23]` net, which the
   change loads with the crossing test's xor2_4 and its a22o gates.
 - 80 MHz (run 63): the revision does not hold the state of some bits in rare
   holds. Its gate-level bench fails one run (test=channel_writes, one nuller
   LSB at DAC sample 4082 of the identical build), its proof ends undecided,
-  and the ECO's own equivalence step stopped the run's revision before
-  sign-off. signoff/pending lists these items.
+  and the run's revision was still in the ECO's own equivalence step when
+  this work landed (on run 61's identical build that step ended undecided). signoff/pending lists these items.
 
 Release 1.5 (commit 74bdf30) stays the signed-off release of all six levels,
 with the first hold rule; no release was made from this work.
