@@ -44,7 +44,7 @@ eco-clock-report: $(ECO_CLOCK_REPORT)
 $(ECO_START_DEF): $(ECO_START)/11_final.def
 	mkdir -p $(@D) $(ECO_PLAN_DIR)
 	cp $< $@
-	rm -f $(ECO_PLAN_DIR)/blocked_pins.txt
+	rm -f $(ECO_PLAN_DIR)/blocked_pins.txt $(ECO_PLAN_DIR)/isolate_nets.txt
 
 # The edit also writes its DEF, the routing plan and the nets whose wiring its repair took away.
 $(ECO_EDIT_DB) $(ECO_EDIT_DEF) &: $(ECO_START)/11_final.odb $(ECO_SYNTH_V) $(ECO_START_DEF) flow/eco.tcl $(ECO_SCRIPTS) | $(ECO_LOGS)
@@ -89,7 +89,24 @@ $(ECO_ROUTE_DEF): $(ECO_TRIM_DEF) flow/eco_route.tcl scripts/splice_routes.py $(
 eco-route-pass:
 	$(call run_route_pass,route,$(ECO_TRIM_DEF),$(ECO_ROUTE_DEF))
 
+# The finish lists the nets of the base that the change loads over the slew limit on the
+# extracted wires; the edit then puts their gained loads behind buffers, and the ECO tries
+# again, while each attempt adds nets to the list.
+ECO_FINISH_ATTEMPTS := 3
+ECO_ISOLATED := $(ECO_PLAN_DIR)/isolate_nets.txt
+
 $(ECO_DB) $(ECO_DEF) $(ECO_V) &: $(ECO_ROUTE_DEF) flow/eco_finish.tcl flow/reports.tcl $(ECO_SCRIPTS)
+	last=$$(cat $(ECO_ISOLATED) 2>/dev/null | sort -u | wc -l); \
+	for attempt in $$(seq 1 $(ECO_FINISH_ATTEMPTS)); do \
+	  if [ $$attempt -gt 1 ]; then $(MAKE) --no-print-directory -W flow/eco.tcl $(ECO_ROUTE_DEF) || exit 1; fi; \
+	  if $(MAKE) --no-print-directory eco-finish-pass; then exit 0; fi; \
+	  count=$$(cat $(ECO_ISOLATED) 2>/dev/null | sort -u | wc -l); \
+	  if [ $$count -le $$last ]; then echo "ECO finish attempt $$attempt: the finish failed, and no net was added to $(ECO_ISOLATED)"; exit 1; fi; \
+	  echo "ECO finish attempt $$attempt: $$count nets of the base over the slew limit, so the edit runs again"; last=$$count; \
+	done; echo "ECO: nets of the base over the slew limit after $(ECO_FINISH_ATTEMPTS) attempts"; exit 1
+
+.PHONY: eco-finish-pass
+eco-finish-pass:
 	$(call run_eco_stage,eco_finish)
 
 $(ECO_GDS): $(ECO_DEF) scripts/merge_gds.py

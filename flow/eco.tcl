@@ -77,7 +77,24 @@ proc nearest_copy {net point} {
   return $best
 }
 
-# Registers whose D pins a net reaches, through up to a given number of gates
+# Whether a net is the run bit or a copy of it through buffers and inverters
+proc is_run_copy {net} {
+  set run [q_net u_regs.run]
+  for {set step 0} {$step < 12} {incr step} {
+    if {$net eq $run} { return 1 }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# Registers whose D pins a net reaches through up to a given number of gates whose other
+# inputs are all the run bit or copies of it: the run gating of the channel state. A gate
+# with any other input on the way leaves its register out. On the 80 MHz base, synthesis
+# put part of the clamp into an and3 after the amplitude's step net, beside the run
+# gating of lane 2's channel states (I, bit 8): a term that is redundant in the base, but
+# that clears the held state in a hold.
 proc registers_reached {net depth} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -86,7 +103,15 @@ proc registers_reached {net depth} {
     if {[is_register $inst]} {
       if {[[$iterm getMTerm] getName] eq "D"} { lappend found $inst }
     } elseif {$depth > 0 && [output_net $inst] ne "NULL"} {
-      lappend found {*}[registers_reached [output_net $inst] [expr {$depth - 1}]]
+      set gating_only 1
+      foreach other [$inst getITerms] {
+        if {$other eq $iterm || ![$other isInputSignal] || [$other getNet] eq "NULL"} continue
+        if {[$other getNet] eq $net || [is_run_copy [$other getNet]]} continue
+        set gating_only 0
+      }
+      if {$gating_only} {
+        lappend found {*}[registers_reached [output_net $inst] [expr {$depth - 1}]]
+      }
     }
   }
   lsort -unique $found
@@ -247,6 +272,17 @@ if {[file exists $reports/blocked_pins.txt]} {
   puts "ECO: [dict size $blocked_pins] pins that earlier attempts could not route"
 }
 
+# Nets of the base that an earlier attempt's finish found over the slew limit on the
+# extracted wires with the loads of the change (flow/eco_finish.tcl): their gained loads go
+# behind a buffer at the driver
+set isolated_nets {}
+if {[file exists $reports/isolate_nets.txt]} {
+  set channel [open $reports/isolate_nets.txt]
+  foreach line [split [read $channel] \n] { if {$line ne ""} { dict set isolated_nets $line 1 } }
+  close $channel
+  puts "ECO: [dict size $isolated_nets] nets of the base that earlier attempts left over the slew limit"
+}
+
 proc move_load {iterm net} {
   set old [$iterm getNet]
   set held {}
@@ -296,6 +332,7 @@ set flags {}
 set before [snapshot]
 set global_net [[$block findBTerm clk_core] getNet]
 
+set state_jobs {}
 foreach lane $lanes {
   set group lane$lane
   set lane_name "gen_lane\[$lane\].u_lane"
@@ -450,10 +487,8 @@ foreach lane $lanes {
     # loads was left open by the splice on the derivative's base. An a22o, not a mux, because
     # the step value comes last and the a22o takes it through one stage.
     set muxes 0
-    set value_muxes 0
     foreach half $halves copies $half_nets {
       lassign $copies half_pass half_hold
-      set half_hold_run ""
       foreach net $half {
         set bit [dict get $::step_bits [$net getName]]
         # State registers of the bit that the amplitude register's step net does not reach:
@@ -472,7 +507,9 @@ foreach lane $lanes {
                  [regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[[$value_driver getInst] getMaster] getName]]} {
             set value_net [[[$value_driver getInst] findITerm A] getNet]
           }
-          if {[$value_net getFirstOutput] eq "NULL" || [is_inverter [[$value_net getFirstOutput] getInst]]} {
+          # The gate may be an inverter: synthesis gave lane 2's I, bit 21, on the 80 MHz base an
+          # inverter after a nand2b of the step value and the run gating.
+          if {[$value_net getFirstOutput] eq "NULL"} {
             error "the state of lane $lane $side bit $bit comes through no gate of its own that the ECO can follow"
           }
           if {$value_net ni $value_nets} { lappend value_nets $value_net }
@@ -500,34 +537,55 @@ foreach lane $lanes {
           wire $invert Y $held_complement
           puts "ECO: lane $lane $side bit $bit, the run gating takes the complement of the a22o behind [plain_name [$invert getName]]"
         }
-        # Such a state value is the step value already gated by run, so its a22o holds only
-        # while running: its hold is the half's hold and run, which a stop clears at once,
-        # where the flag is cleared one edge later. A spare a22o of the step groups, with its
-        # B inputs left tied low, forms that and: the nearest and2 spare stood 300 um away and
-        # cost 2.28 ns.
-        foreach value_net $value_nets {
-          if {$half_hold_run eq ""} {
-            set gate [take_spare a22o [centre [[$value_net getFirstOutput] getInst]]]
-            set half_hold_run [new_net "${eco(prefix)}_${group}_hold_run_${side}_[lsearch $half_nets $copies]"]
-            wire $gate A1 $half_hold
-            wire $gate A2 [nearest_copy [q_net u_regs.run] [centre $gate]]
-            wire $gate X $half_hold_run
-          }
-          set value_pin [$value_net getFirstOutput]
-          set value_driver [$value_pin getInst]
-          set mux [take_spare a22o [centre $value_driver]]
-          set raw [new_net "${eco(prefix)}_${group}_state_${side}_${bit}_[incr value_muxes]"]
-          wire $value_driver [[$value_pin getMTerm] getName] $raw
-          wire $mux A1 $raw
-          wire $mux A2 $half_pass
-          wire $mux B1 [nearest_copy [q_net "$lane_name.u_integrator.current_$side\[$bit\]"] [centre $mux]]
-          wire $mux B2 $half_hold_run
-          wire $mux X $value_net
-          puts "ECO: lane $lane $side bit $bit, the state registers take a gate of their own, behind [plain_name [$mux getName]]"
+        if {[llength $value_nets]} {
+          lappend state_jobs [list $lane $side [lsearch $half_nets $copies] $half_hold $bit $value_nets]
         }
       }
     }
-    puts "ECO: lane $lane $side hold, [llength $steps] step values behind $muxes a22o gates, $value_muxes state values behind a22o gates of their own"
+    puts "ECO: lane $lane $side hold, [llength $steps] step values behind $muxes a22o gates, [llength [lsearch -all -exact [lmap job $state_jobs { lrange $job 0 1 }] [list $lane $side]]] bits whose state values take gates of their own"
+  }
+}
+
+# The state values with gates of their own, once the step gates of every lane have their
+# spares: on the 80 MHz base the twelve of lane 2's I took the a22o spares that its Q's
+# step gates and lane 3's stood beside. Such a state value is the step value already gated by
+# run, so its a22o holds only while running: its hold is the half's hold and run, which a
+# stop clears at once, where the flag is cleared one edge later. A spare a22o of the step
+# groups, with its B inputs left tied low, forms that and: the nearest and2 spare stood
+# 300 um away and cost 2.28 ns. Its pass is the inverse of that hold, from an inverter
+# beside it, since with run low the state gate's own value is zero: the half's pass net
+# with these gates added reached 0.14 pF and 1.54 ns of slew.
+set hold_runs {}
+set value_muxes 0
+foreach job $state_jobs {
+  lassign $job lane side half half_hold bit value_nets
+  set group lane$lane
+  set lane_name "gen_lane\[$lane\].u_lane"
+  foreach value_net $value_nets {
+    if {![dict exists $hold_runs $lane$side$half]} {
+      set gate [take_spare a22o [centre [[$value_net getFirstOutput] getInst]]]
+      set hold_run [new_net "${eco(prefix)}_${group}_hold_run_${side}_$half"]
+      wire $gate A1 $half_hold
+      wire $gate A2 [nearest_copy [q_net u_regs.run] [centre $gate]]
+      wire $gate X $hold_run
+      set invert [take_spare inv [centre $gate]]
+      set pass_run [new_net "${eco(prefix)}_${group}_pass_run_${side}_$half"]
+      wire $invert A $hold_run
+      wire $invert Y $pass_run
+      dict set hold_runs $lane$side$half [list $hold_run $pass_run]
+    }
+    lassign [dict get $hold_runs $lane$side$half] hold_run pass_run
+    set value_pin [$value_net getFirstOutput]
+    set value_driver [$value_pin getInst]
+    set mux [take_spare a22o [centre $value_driver]]
+    set raw [new_net "${eco(prefix)}_${group}_state_${side}_${bit}_[incr value_muxes]"]
+    wire $value_driver [[$value_pin getMTerm] getName] $raw
+    wire $mux A1 $raw
+    wire $mux A2 $pass_run
+    wire $mux B1 [nearest_copy [q_net "$lane_name.u_integrator.current_$side\[$bit\]"] [centre $mux]]
+    wire $mux B2 $hold_run
+    wire $mux X $value_net
+    puts "ECO: lane $lane $side bit $bit, the state registers take a gate of their own, behind [plain_name [$mux getName]]"
   }
 }
 
@@ -616,7 +674,8 @@ proc base_net_changed {net} {
 foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
   if {![base_net_changed $net]} continue
   set limit $reach
-  set tight [expr {[dict exists $base_slew [$net getId]] && [dict get $base_slew [$net getId]] > $eco(isolate_slew)}]
+  set isolated [dict exists $isolated_nets [plain_name [$net getName]]]
+  set tight [expr {$isolated || ([dict exists $base_slew [$net getId]] && [dict get $base_slew [$net getId]] > $eco(isolate_slew))}]
   # The gained loads by the old pin nearest to each, and the farthest of each group
   set groups {}
   foreach item [gained_loads $net] {
@@ -641,7 +700,7 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
   # buffer 100 um away left a lane's product sign bit at 1.14 ns, where its xnor2 stood
   # beside the register.
   set spread [expr {$far_most > $limit || [dict size $groups] > 1}]
-  if {$tight && !$spread && $driver ne "NULL"} {
+  if {$tight && !$isolated && !$spread && $driver ne "NULL"} {
     set from [centre [$driver getInst]]
     set reach_loads [tcl::mathfunc::max {*}[lmap iterm [concat {*}[dict values $groups]] { distance [centre [$iterm getInst]] $from }]]
     if {[nearest_free buf $from] > $reach_loads} {
@@ -653,7 +712,8 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
   }
   if {($tight || $spread) && $driver ne "NULL"} {
     insert_buffer $net [concat {*}[dict values $groups]] [centre [$driver getInst]] \
-      [expr {$tight ? "loads of a net of the base with little slew to spare, at its driver" : "loads of a net of the base, at its driver"}]
+      [expr {$isolated ? "loads of a net of the base over the slew limit in an earlier attempt, at its driver" :
+             $tight ? "loads of a net of the base with little slew to spare, at its driver" : "loads of a net of the base, at its driver"}]
   }
   set farthest {}
 }

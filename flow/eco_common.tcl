@@ -52,6 +52,9 @@ set eco(repair_rounds) 4
 # New nets go round held wiring on met1 to met3 alone: at the base's margin of 15% one of
 # them reached 1.04 ns of slew against the limit of 1.0 once routed.
 set eco(repair_slew_margin) 30
+# Margin under the slew limit that the finish asks of the nets of the base that the change
+# loads, on the extracted wires: sign-off's extraction read 1% above the flow's on such a net.
+set eco(routed_slew_margin) 3
 # Tries at finding old pins that the branches of held nets can reach
 set eco(branch_tries) 100
 

@@ -53,6 +53,37 @@ puts [format "ECO finish: %d slew, %d capacitance and %d fanout violations on th
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# Nets of the base that the change loads must keep within the slew limit on the extracted
+# wires. The edit judges them on the base's routed slew and the placement's wires, but the
+# router may take a new branch far round: on the 100 MHz base a register's sign bit, at
+# 0.47 ns with 0.031 pF, gained an xor2_4 input of 0.016 pF and 196 um of branch and rose
+# to 1.17 ns. Such a net is listed for the next attempt, in which the edit puts its gained
+# loads behind a buffer at its driver (flow/eco.mk).
+set over {}
+foreach inst [$block getInsts] {
+  if {![string match "$spares(prefix)_*" [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [string match "$eco(prefix)_*" [$net getName]]} continue
+    set driver ""
+    foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
+    if {$driver eq "" || [string match "$spares(prefix)_*" [$driver getName]]} continue
+    set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {$slew > $eco(max_slew) * (1.0 - $eco(routed_slew_margin) / 100.0)} {
+      dict set over [plain_name [$net getName]] $slew
+    }
+  }
+}
+if {[dict size $over]} {
+  set channel [open $reports/isolate_nets.txt a]
+  dict for {name slew} $over {
+    puts $channel $name
+    puts [format "ECO finish: %s, a net of the base that the change loads, has %.3f ns of slew" $name $slew]
+  }
+  close $channel
+  error "[dict size $over] nets of the base that the change loads are over the slew limit less $eco(routed_slew_margin)%"
+}
+
 # Worst slack by group at each corner
 foreach corner {slow fast} {
   report_checks -path_delay max -corner $corner -format slack_only
