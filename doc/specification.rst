@@ -703,6 +703,19 @@ D pin, back through buffers and delay cells. Where the amplitude register
 takes the value through an inverter whose input also feeds the run gating,
 that gating takes the a22o's output through a spare inverter.
 
+Each channel's state register takes the step value gated by run. The base
+keeps each bit's next value as a named net (``next_i`` and ``next_q`` of each
+lane's integrator), which both the result register and the state's run gating
+read, so that the one a22o holds both. Without it, synthesis gave some bits of
+the 80 MHz base's lane 2 a state gate of their own, or folded a clamp term into
+their run gating, which is redundant in the base but clears the held state in
+a hold. The flow counts a state register as served by the step value's net
+only where that net reaches its D pin through gates whose other inputs are all
+run or copies of it. Any other state value would take an a22o of its own after
+its gate, held by the half's hold and run and passed by the inverse of that
+from a spare inverter beside it, after every step gate of every lane has its
+spares.
+
 The crossing test needs the sign of each component's sum before the clamp,
 which the base's netlist would otherwise carry only inside the adder and the
 clamp. The base therefore keeps that sign as a named net
@@ -720,6 +733,13 @@ Its buffering, design-rule and hold repair take spares too:
   slew or capacitance limit less 30%, or where a gate of drive 1 or less
   carries it farther than 80 um, and repeaters every 120 um or so where a load
   lies more than 200 um from its driver.
+
+The ECO's finish reads the slew at each spare input that a net of the base
+drives, on the extracted wires. Where it exceeds the limit less 3%, the net is
+listed and the ECO runs again, up to three times, with the loads that each
+listed net gains behind one spare buffer at its driver: the router may take a
+branch far round, and on the 100 MHz base a register's sign bit rose from 0.47
+to 1.17 ns with the crossing test's xor2_4 input and a branch of 196 um.
 
 Where the router finds no way into a spare's pin, or leaves a fault between
 a routed net and a held one that it may not route again, the pins of the
