@@ -77,13 +77,14 @@ proc nearest_copy {net point} {
   return $best
 }
 
-# Whether a net is the run bit or a copy of it through buffers and inverters
+# Whether a net is the run bit or a copy of it through buffers, delay cells and inverters
+# (twelve of them stand between run and lane 2's state gating on the three-lane base)
 proc is_run_copy {net} {
   set run [q_net u_regs.run]
-  for {set step 0} {$step < 12} {incr step} {
+  for {set step 0} {$step < 64} {incr step} {
     if {$net eq $run} { return 1 }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} { return 0 }
+    if {$driver eq "NULL" || ![regexp {__(buf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[[$driver getInst] getMaster] getName]]} { return 0 }
     set net [[[$driver getInst] findITerm A] getNet]
   }
   return 0
