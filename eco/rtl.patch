@@ -57,7 +57,7 @@ diff -ru a/rtl/witney_dan_integrator.sv b/rtl/witney_dan_integrator.sv
 +  logic               toward_q;
    logic               hold_i;
    logic               hold_q;
-   (* keep *) logic signed [23:0] next_i;
+   logic signed [23:0] next_i;
 @@ -90,9 +94,15 @@
      end
    end
@@ -74,8 +74,8 @@ diff -ru a/rtl/witney_dan_integrator.sv b/rtl/witney_dan_integrator.sv
 +  assign hold_i = ~current_enable | (clip_flag & ~toward_i);
 +  assign hold_q = ~current_enable | (clip_flag & ~toward_q);
  
-   // Each next value stays a named net, which both the result registers and the
-   // channel state's run gating read, so that the anti-windup revision holds each
+   assign next_i = hold_i ? current_i : clamped_i;
+   assign next_q = hold_q ? current_q : clamped_q;
 diff -ru a/rtl/witney_dan_lane.sv b/rtl/witney_dan_lane.sv
 --- a/rtl/witney_dan_lane.sv
 +++ b/rtl/witney_dan_lane.sv

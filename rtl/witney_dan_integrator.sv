@@ -44,8 +44,8 @@ module witney_dan_integrator (
   logic signed [23:0] clamped_q;
   logic               hold_i;
   logic               hold_q;
-  (* keep *) logic signed [23:0] next_i;
-  (* keep *) logic signed [23:0] next_q;
+  logic signed [23:0] next_i;
+  logic signed [23:0] next_q;
 
   assign read_channel = slot + 2'd2;
   assign write_channel = slot + 2'd1;
@@ -94,9 +94,6 @@ module witney_dan_integrator (
   assign hold_i = ~current_enable;
   assign hold_q = ~current_enable;
 
-  // Each next value stays a named net, which both the result registers and the
-  // channel state's run gating read, so that the anti-windup revision holds each
-  // bit in one place
   assign next_i = hold_i ? current_i : clamped_i;
   assign next_q = hold_q ? current_q : clamped_q;
 
