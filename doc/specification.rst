@@ -679,7 +679,9 @@ removes, moves and resizes no cell. Each lane's clip flag is the scan flop of
 the lane's group with that group's mux, nand and inverter, as the RTL has the
 flag in the lane: the long nets from the output's registers then end on the
 flag's input, which has the cycle to itself, and not on the hold terms, where
-at 100 MHz they missed the integrator step by 1.02 ns. The crossing and sign
+at 100 MHz they missed the integrator step by 1.02 ns. The flag flop, of drive
+1, reaches the lane's eight hold gates through a buffer of its group beside
+it. The crossing and sign
 tests read each signal's copy nearest to their gate, through the base's
 buffers. The xnor2 drives a buffer beside it, and the xor2, which takes the
 late sum sign, drives the hold gates itself. Each half of a component's bits
@@ -703,18 +705,18 @@ D pin, back through buffers and delay cells. Where the amplitude register
 takes the value through an inverter whose input also feeds the run gating,
 that gating takes the a22o's output through a spare inverter.
 
-Each channel's state register takes the step value gated by run. The base
-keeps each bit's next value as a named net (``next_i`` and ``next_q`` of each
-lane's integrator), which both the result register and the state's run gating
-read, so that the one a22o holds both. Without it, synthesis gave some bits of
-the 80 MHz base's lane 2 a state gate of their own, or folded a clamp term into
-their run gating, which is redundant in the base but clears the held state in
-a hold. The flow counts a state register as served by the step value's net
-only where that net reaches its D pin through gates whose other inputs are all
-run or copies of it. Any other state value would take an a22o of its own after
-its gate, held by the half's hold and run and passed by the inverse of that
-from a spare inverter beside it, after every step gate of every lane has its
-spares.
+Each channel's state register takes the step value gated by run. The flow
+counts a state register as served by the step value's net only where that net
+reaches its D pin through gates whose other inputs are all run or copies of
+it. Synthesis may instead give the state registers a gate of their own, or
+fold other terms into their run gating: on the 80 MHz base, twelve bits of
+lane 2's I are such, two of them with a clamp term beside run, which is
+redundant in the base but would clear the held state in a hold. Each such
+state value takes an a22o of its own after its gate (which may be an
+inverter), held by the half's hold and run, and passed by the inverse of that
+from a spare inverter beside it. The spare plan counts these gates on the
+placed netlist and puts a group of spares beside them, and the ECO gives them
+their spares after every step gate of every lane has its own.
 
 The crossing test needs the sign of each component's sum before the clamp,
 which the base's netlist would otherwise carry only inside the adder and the

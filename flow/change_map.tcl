@@ -160,3 +160,74 @@ proc hold_site {registers lane} {
   if {![llength $steered]} { error "lane $lane has no registers that its hold term steers" }
   centre_of $steered
 }
+
+# Whether a net is the run bit or a copy of it through buffers, delay cells and inverters
+# (twelve of them stand between run and lane 2's state gating on the three-lane base)
+proc is_run_copy {net} {
+  set run [[[dict get $::registers u_regs.run] findITerm Q] getNet]
+  for {set step 0} {$step < 64} {incr step} {
+    if {$net eq $run} { return 1 }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {__(buf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[[$driver getInst] getMaster] getName]]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# Registers whose D pins a net reaches through up to a given number of gates whose other
+# inputs are all the run bit or copies of it: the run gating of the channel state. A gate
+# with any other input on the way leaves its register out. On the 80 MHz base, synthesis
+# put part of the clamp into an and3 after the amplitude's step net, beside the run
+# gating of lane 2's channel states (I, bit 8): a term that is redundant in the base, but
+# that clears the held state in a hold.
+proc registers_reached {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      if {[[$iterm getMTerm] getName] eq "D"} { lappend found $inst }
+    } elseif {$depth > 0 && [output_net $inst] ne "NULL"} {
+      set gating_only 1
+      foreach other [$inst getITerms] {
+        if {$other eq $iterm || ![$other isInputSignal] || [$other getNet] eq "NULL"} continue
+        if {[$other getNet] eq $net || [is_run_copy [$other getNet]]} continue
+        set gating_only 0
+      }
+      if {$gating_only} {
+        lappend found {*}[registers_reached [output_net $inst] [expr {$depth - 1}]]
+      }
+    }
+  }
+  lsort -unique $found
+}
+
+# The D nets, back through buffers and delay cells, of a bit's channel state registers that
+# the step value's net (or its complement) does not reach through run gating alone: each
+# such net takes a gate of its own in the ECO (flow/eco.tcl), which the spare plan counts
+# (flow/spares.tcl). On the 80 MHz base ten bits of lane 2's I had such gates of their
+# own, held only at the amplitude, and the revision failed the bench.
+proc state_value_nets {registers lane side net} {
+  set bit [dict get $::step_bits [$net getName]]
+  set reached [registers_reached $net 4]
+  if {[dict get $::step_complements [$net getName]] ne ""} {
+    set reached [concat $reached [registers_reached [dict get $::step_complements [$net getName]] 4]]
+  }
+  set value_nets {}
+  for {set channel 0} {$channel < 4} {incr channel} {
+    set state [dict get $registers "gen_lane\[$lane\].u_lane.u_integrator.gen_channel\[$channel\].value_$side\[$bit\]"]
+    if {$state in $reached} continue
+    set value_net [[$state findITerm D] getNet]
+    while {[set value_driver [$value_net getFirstOutput]] ne "NULL" &&
+           [regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[[$value_driver getInst] getMaster] getName]]} {
+      set value_net [[[$value_driver getInst] findITerm A] getNet]
+    }
+    # The gate may be an inverter: synthesis gave lane 2's I, bit 21, on the 80 MHz base an
+    # inverter after a nand2b of the step value and the run gating.
+    if {[$value_net getFirstOutput] eq "NULL"} {
+      error "the state of lane $lane $side bit $bit comes through no gate of its own that the ECO can follow"
+    }
+    if {$value_net ni $value_nets} { lappend value_nets $value_net }
+  }
+  return $value_nets
+}

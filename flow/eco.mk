@@ -103,7 +103,7 @@ $(ECO_DB) $(ECO_DEF) $(ECO_V) &: $(ECO_ROUTE_DEF) flow/eco_finish.tcl flow/repor
 	  count=$$(cat $(ECO_ISOLATED) 2>/dev/null | sort -u | wc -l); \
 	  if [ $$count -le $$last ]; then echo "ECO finish attempt $$attempt: the finish failed, and no net was added to $(ECO_ISOLATED)"; exit 1; fi; \
 	  echo "ECO finish attempt $$attempt: $$count nets of the base over the slew limit, so the edit runs again"; last=$$count; \
-	done; echo "ECO: nets of the base over the slew limit after $(ECO_FINISH_ATTEMPTS) attempts"; exit 1
+	done; echo "ECO: the finish failed after $(ECO_FINISH_ATTEMPTS) attempts"; exit 1
 
 .PHONY: eco-finish-pass
 eco-finish-pass:

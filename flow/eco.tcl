@@ -77,47 +77,6 @@ proc nearest_copy {net point} {
   return $best
 }
 
-# Whether a net is the run bit or a copy of it through buffers, delay cells and inverters
-# (twelve of them stand between run and lane 2's state gating on the three-lane base)
-proc is_run_copy {net} {
-  set run [q_net u_regs.run]
-  for {set step 0} {$step < 64} {incr step} {
-    if {$net eq $run} { return 1 }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {__(buf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[[$driver getInst] getMaster] getName]]} { return 0 }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return 0
-}
-
-# Registers whose D pins a net reaches through up to a given number of gates whose other
-# inputs are all the run bit or copies of it: the run gating of the channel state. A gate
-# with any other input on the way leaves its register out. On the 80 MHz base, synthesis
-# put part of the clamp into an and3 after the amplitude's step net, beside the run
-# gating of lane 2's channel states (I, bit 8): a term that is redundant in the base, but
-# that clears the held state in a hold.
-proc registers_reached {net depth} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[is_register $inst]} {
-      if {[[$iterm getMTerm] getName] eq "D"} { lappend found $inst }
-    } elseif {$depth > 0 && [output_net $inst] ne "NULL"} {
-      set gating_only 1
-      foreach other [$inst getITerms] {
-        if {$other eq $iterm || ![$other isInputSignal] || [$other getNet] eq "NULL"} continue
-        if {[$other getNet] eq $net || [is_run_copy [$other getNet]]} continue
-        set gating_only 0
-      }
-      if {$gating_only} {
-        lappend found {*}[registers_reached [output_net $inst] [expr {$depth - 1}]]
-      }
-    }
-  }
-  lsort -unique $found
-}
-
 # The free spares: cells of the spare plan, other than the tie cells, whose inputs are all
 # tied and whose outputs drive nothing, by function
 set pool {}
@@ -367,6 +326,13 @@ foreach lane $lanes {
   wire $invert A $cleared
   wire $invert Y $next
   wire $flag D $next
+  # The flop, of drive 1, reaches its lane's eight hold gates through a buffer of its group
+  # beside it, taken before the buffering of other nets: on the 100 MHz base that buffering
+  # had used up the lane's buffers, and lane 1's flag drove its ten loads at 1.50 ns.
+  set flag_buffer [take_spare buf [centre $flag] $group]
+  set flag_hold [new_net "${eco(prefix)}_${group}_flag_hold"]
+  wire $flag_buffer A $flag_net
+  wire $flag_buffer X $flag_hold
 
   # The flop keeps the clock leaf that the tree gave its spare, which must be a leaf of the
   # ungated clk_core tree: only clock buffers and inverters up to the port.
@@ -474,7 +440,7 @@ foreach lane $lanes {
         set copy [new_net "${eco(prefix)}_${group}_${label}_${side}_[llength $half_nets]"]
         wire $gate A1 $same_sign
         wire $gate A2 $crossed
-        wire $gate B1 $flag_net
+        wire $gate B1 $flag_hold
         wire $gate $pin $copy
         lappend copies $copy
       }
@@ -492,40 +458,18 @@ foreach lane $lanes {
       lassign $copies half_pass half_hold
       foreach net $half {
         set bit [dict get $::step_bits [$net getName]]
-        # State registers of the bit that the amplitude register's step net does not reach:
-        # synthesis can give them a gate of their own after the run gating (on the 80 MHz
-        # base ten bits of lane 2's I, held only at the amplitude, failed the bench).
-        set reached [registers_reached $net 4]
-        if {[dict get $::step_complements [$net getName]] ne ""} {
-          set reached [concat $reached [registers_reached [dict get $::step_complements [$net getName]] 4]]
-        }
-        set value_nets {}
-        for {set channel 0} {$channel < 4} {incr channel} {
-          set state [register "$lane_name.u_integrator.gen_channel\[$channel\].value_$side\[$bit\]"]
-          if {$state in $reached} continue
-          set value_net [[$state findITerm D] getNet]
-          while {[set value_driver [$value_net getFirstOutput]] ne "NULL" &&
-                 [regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[[$value_driver getInst] getMaster] getName]]} {
-            set value_net [[[$value_driver getInst] findITerm A] getNet]
-          }
-          # The gate may be an inverter: synthesis gave lane 2's I, bit 21, on the 80 MHz base an
-          # inverter after a nand2b of the step value and the run gating.
-          if {[$value_net getFirstOutput] eq "NULL"} {
-            error "the state of lane $lane $side bit $bit comes through no gate of its own that the ECO can follow"
-          }
-          if {$value_net ni $value_nets} { lappend value_nets $value_net }
-        }
+        set value_nets [state_value_nets $registers $lane $side $net]
         set driver_pin [$net getFirstOutput]
         set driver [$driver_pin getInst]
         set mux [take_spare a22o [centre $driver]]
         set raw [new_net "${eco(prefix)}_${group}_step_${side}_$bit"]
         wire $driver [[$driver_pin getMTerm] getName] $raw
         wire $mux A1 $raw
+        wire $mux X $net
+        set held $net
         wire $mux A2 $half_pass
         wire $mux B1 [nearest_copy [q_net "$lane_name.u_integrator.current_$side\[$bit\]"] [centre $mux]]
         wire $mux B2 $half_hold
-        wire $mux X $net
-        set held $net
         incr muxes
         set complement [dict get $::step_complements [$net getName]]
         if {$complement ne ""} {

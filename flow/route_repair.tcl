@@ -50,6 +50,53 @@ proc remove_late_hold_buffers {setup_margin hold_margin} {
   if {[llength $removed]} { remove_buffers [get_cells $removed] }
 }
 
+# Port buffers are dont_touch, since repair merged them into gates, so the repair does not
+# size them. An input port whose paths still miss setup after the repair takes the next
+# stronger buffer of the kit's, while that gains: at 100 MHz frame_ready's buf_4 drove
+# its nine loads in 0.35 ns on the stream's worst path, which then missed by 0.06 ns at
+# sign-off. A buffer keeps its place, and legalization beside its pin gives it room.
+proc strengthen_port_buffers {setup_margin} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set stronger {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [set net [$bterm getNet]] eq "NULL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set buffer [[lindex $iterms 0] getInst]
+    if {![string match *_port_buffer [$buffer getName]] && ![$buffer isDoNotTouch]} continue
+    if {![regexp {__buf_(\d+)$} [[$buffer getMaster] getName] -> current_size]} continue
+    set output [get_pins "[$buffer getName]/X"]
+    set best_slack [get_property $output slack_max]
+    if {$best_slack >= $setup_margin} continue
+    set best_master [$buffer getMaster]
+    set first_slack $best_slack
+    set first_name [$best_master getName]
+    foreach size $::route(port_buffer_sizes) {
+      set master [$db findMaster sky130_fd_sc_hd__buf_$size]
+      if {$master eq "NULL"} { error "no buffer sky130_fd_sc_hd__buf_$size in the kit" }
+      if {$size <= $current_size} continue
+      $buffer setDoNotTouch 0
+      $buffer swapMaster $master
+      $buffer setDoNotTouch 1
+      set slack [get_property $output slack_max]
+      if {$slack > $best_slack + 0.005} {
+        set best_slack $slack
+        set best_master $master
+      }
+    }
+    $buffer setDoNotTouch 0
+    $buffer swapMaster $best_master
+    $buffer setDoNotTouch 1
+    if {[$best_master getName] ne $first_name} {
+      lappend stronger [$bterm getName]
+      puts [format "Route repair: port %s's buffer from %s to %s, worst slack %.3f to %.3f ns" [$bterm getName] \
+        $first_name [$best_master getName] $first_slack $best_slack]
+    }
+  }
+  return $stronger
+}
+
 # Step values of the integrators whose nets the router took up to met4 are routed again
 # below it, so that the anti-windup revision's gate after each step value (flow/eco.tcl)
 # changes a net on met1 to met3 alone: the ECO route keeps met4 as it is, and on the
@@ -131,6 +178,7 @@ for {set round 1} {1} {incr round} {
     remove_late_hold_buffers $route(repair_setup_margin) $cts(hold_margin)
     set_repair_price $route(repair_period_price)
     repair_setup $route(repair_setup_margin)
+    strengthen_port_buffers $route(repair_setup_margin)
   }
 
   # Only new and resized cells move in legalization.

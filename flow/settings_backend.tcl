@@ -36,6 +36,14 @@ set spares(hold_cells) {
 set spares(step_cells) {
   sky130_fd_sc_hd__a22o_2 5
 }
+# Beside the gates of a component's state values that take gates of their own (the
+# specification's Spare cells section), an a22o for each such value and one for their hold
+# and run, and an inverter and buffers for that hold and its inverse
+set spares(state_value_cell) sky130_fd_sc_hd__a22o_2
+set spares(state_cells) {
+  sky130_fd_sc_hd__inv_2 1
+  sky130_fd_sc_hd__buf_4 2
+}
 set spares(lane_cells) {
   sky130_fd_sc_hd__nand3_1 1
   sky130_fd_sc_hd__nor2_1 1
@@ -196,6 +204,9 @@ set route(repair_setup_margin) 0.05
 # further steps gained less than they cost, with 394% of the cell area still free in the
 # core. Cell area counts for little here, so 1% of the period is worth 20% of area.
 set route(repair_period_price) 20
+# Drive strengths that an input port's buffer may take where its paths miss setup after
+# that repair (flow/route_repair.tcl)
+set route(port_buffer_sizes) {6 8 12 16}
 # Nets that a round adds can be led round the south pin channel again. Four rounds
 # cleared the last of them, and two more are kept in reserve.
 set route(repair_rounds) 6

@@ -70,6 +70,14 @@ foreach lane $lanes {
       dict set groups lane${lane}step$side$index [list [centre_of $cluster] [with_diode $spares(step_cells)]]
       incr index
     }
+    set value_nets {}
+    foreach net $steps { lappend value_nets {*}[state_value_nets $registers $lane $side $net] }
+    if {[llength $value_nets]} {
+      set cells $spares(state_cells)
+      add_cells cells $spares(state_value_cell) [expr {[llength $value_nets] + 1}]
+      dict set groups lane${lane}state$side [list [centre_of [lmap net $value_nets { [$net getFirstOutput] getInst }]] [with_diode $cells]]
+      lappend mapping [format "lane %d %s: %d state values with gates of their own" $lane $side [llength $value_nets]]
+    }
   }
   lappend mapping [format "lane %d: the step values of I and Q traced to their 48 gates" $lane]
 }
