@@ -679,9 +679,7 @@ removes, moves and resizes no cell. Each lane's clip flag is the scan flop of
 the lane's group with that group's mux, nand and inverter, as the RTL has the
 flag in the lane: the long nets from the output's registers then end on the
 flag's input, which has the cycle to itself, and not on the hold terms, where
-at 100 MHz they missed the integrator step by 1.02 ns. The flag flop, of drive
-1, reaches the lane's eight hold gates through a buffer of its group beside
-it. The crossing and sign
+at 100 MHz they missed the integrator step by 1.02 ns. The crossing and sign
 tests read each signal's copy nearest to their gate, through the base's
 buffers. The xnor2 drives a buffer beside it, and the xor2, which takes the
 late sum sign, drives the hold gates itself. Each half of a component's bits

@@ -326,13 +326,6 @@ foreach lane $lanes {
   wire $invert A $cleared
   wire $invert Y $next
   wire $flag D $next
-  # The flop, of drive 1, reaches its lane's eight hold gates through a buffer of its group
-  # beside it, taken before the buffering of other nets: on the 100 MHz base that buffering
-  # had used up the lane's buffers, and lane 1's flag drove its ten loads at 1.50 ns.
-  set flag_buffer [take_spare buf [centre $flag] $group]
-  set flag_hold [new_net "${eco(prefix)}_${group}_flag_hold"]
-  wire $flag_buffer A $flag_net
-  wire $flag_buffer X $flag_hold
 
   # The flop keeps the clock leaf that the tree gave its spare, which must be a leaf of the
   # ungated clk_core tree: only clock buffers and inverters up to the port.
@@ -440,7 +433,7 @@ foreach lane $lanes {
         set copy [new_net "${eco(prefix)}_${group}_${label}_${side}_[llength $half_nets]"]
         wire $gate A1 $same_sign
         wire $gate A2 $crossed
-        wire $gate B1 $flag_hold
+        wire $gate B1 $flag_net
         wire $gate $pin $copy
         lappend copies $copy
       }
