@@ -629,6 +629,11 @@ layout flow counts on the placed netlist:
      - beside each cluster of four gates of one component's step values
      - 5 a22o
      - an a22o for each bit and one spare
+   * - State gate, where a component has state values with gates of their
+       own (at 80 MHz, lane 2's I)
+     - centre of those gates
+     - an a22o for each such value and one more, inv, 2 buffers
+     - the a22o after each such gate, and the hold and run with its inverse
    * - Lane, 1 a lane
      - centre of the lane's current registers
      - nand3, nor2, xor2, xnor2, o21ai, a22o, 2 nand2, 2 inv, a21oi, or2,
@@ -656,9 +661,9 @@ layout flow counts on the placed netlist:
      - a long new net, such as a lane's clip flag from the output sums, finds a
        buffer every pitch on its way, and a hold repair a delay cell nearby
 
-In all, at 80 MHz, 1,238 spares in 219 groups, with a tie cell for each
-group: 322 buffers, 176 inverters, 144 delay cells, 39 flops, 85 diodes and
-472 other gates (244 of them a22o), 9,763 um2 of cells, 1.9% of the standard
+In all, at 80 MHz, 1,255 spares in 220 groups, with a tie cell for each
+group: 324 buffers, 177 inverters, 144 delay cells, 39 flops, 86 diodes and
+485 other gates (257 of them a22o), 9,915 um2 of cells, 1.9% of the standard
 cell area. The change itself takes about 350 of them (the revision's record
 in the run table gives the count by kind).
 
