@@ -274,32 +274,40 @@ whose pins it changes, on met1 to met3, so met4 and met5 and their vias are
 the base's too.
 
 Masks that the revision changes, from a layer-by-layer XOR of the two
-revisions' GDS in run 20 (``make eco-masks``; runs/masks_run20.txt):
+revisions' GDS in runs 73 and 75 (``make eco-masks``; runs/masks_run73.txt
+and runs/masks_run75.txt):
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
      - GDS layer/datatype
-     - Differing shapes
+     - Differing shapes, 100 MHz (run 73)
+     - Differing shapes, three lanes (run 75)
    * - mcon (contact from li1 to met1)
      - 67/44
-     - 954
+     - 1,388
+     - 979
    * - met1
      - 68/20
-     - 2,597
+     - 2,506
+     - 1,816
    * - via (met1 to met2)
      - 68/44
-     - 3,125
+     - 2,666
+     - 1,995
    * - met2
      - 69/20
-     - 2,175
+     - 1,879
+     - 1,432
    * - via2 (met2 to met3)
      - 69/44
-     - 1,175
+     - 883
+     - 798
    * - met3
      - 70/20
-     - 580
+     - 455
+     - 401
 
 Every other layer and datatype of the 52 in the two files is the same: the
 wells, diffusion, tap, poly, the implants, licon1, li1, their pin and label
@@ -323,59 +331,81 @@ in edge, layer or position fails the hand-off.
 Figures of the two revisions
 ----------------------------
 
-The layouts of runs 63 to 65, with the present hold rule and the table
-write mend, are not a release: their bases meet every target but power, and
-two of their anti-windup revisions are not yet signed off (the README's
-Targets and results). Until they are, the chip takes release 1.5, whose
-revisions hold by the first rule. Every figure below comes from run 20, one
-``make signoff`` on a clean checkout that built both revisions (runs/runs.rst,
-`Release 1.3`). It gave
-SIGNOFF PASS on both, and is release 1.3. Latency is taken from the clock port to
-each register's clock pin, midway between early and late, and skew is the
-spread over all registers of the clock (the project's clock report, on the
-flow's extraction). Power and IR drop are sign-off's own.
+The figures below come from the layouts of runs 72, 73 and 75, with the
+present hold rule and the table write mend (runs/runs.rst, Runs 69 to 75).
+They are not a release: their bases meet every target but power with the
+engine running, and the 100 MHz and three-lane anti-windup revisions meet every target but power too, while the 80 MHz revision is not built (the README's Targets and results). Until
+the revisions are signed off, the chip takes release 1.5, whose revisions hold
+by the first rule. Latency is taken from the clock port to each register's
+clock pin, midway between early and late, and skew is the spread over all
+registers of the clock (the project's clock report, on the flow's
+extraction). Power and IR drop are sign-off's own.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Base revision
-     - Anti-windup revision
+     - 80 MHz base (run 72)
+     - 100 MHz base (run 73)
+     - 100 MHz anti-windup revision (run 73)
+     - Three-lane base (run 75)
+     - Three-lane anti-windup revision (run 75)
    * - ``clk_core`` latency (skew), ss_100C_1v60
-     - 3.270 to 3.687 ns (417 ps)
-     - 3.270 to 3.687 ns (417 ps)
+     - 3.591 to 3.932 ns (341 ps)
+     - 3.232 to 3.681 ns (448 ps)
+     - 3.234 to 3.681 ns (448 ps)
+     - 3.336 to 3.637 ns (301 ps)
+     - 3.338 to 3.645 ns (307 ps)
    * - ``clk_core`` latency (skew), tt_025C_1v80
-     - 1.809 to 2.009 ns (200 ps)
-     - 1.809 to 2.009 ns (200 ps)
+     - 1.966 to 2.148 ns (182 ps)
+     - 1.774 to 2.015 ns (240 ps)
+     - 1.775 to 2.015 ns (240 ps)
+     - 1.839 to 1.989 ns (150 ps)
+     - 1.839 to 1.989 ns (150 ps)
    * - ``clk_core`` latency (skew), ff_n40C_1v95
-     - 1.190 to 1.320 ns (130 ps)
-     - 1.190 to 1.320 ns (131 ps)
+     - 1.303 to 1.421 ns (118 ps)
+     - 1.175 to 1.323 ns (147 ps)
+     - 1.176 to 1.323 ns (147 ps)
+     - 1.219 to 1.324 ns (104 ps)
+     - 1.220 to 1.324 ns (104 ps)
    * - ``clk_core`` port registers, farthest from the mean, ss / tt / ff
-     - -181 / -68 / -44 ps
-     - -183 / -70 / -44 ps
+     - +115 / +72 / +51 ps
+     - +127 / +80 / +46 ps
+     - +124 / +79 / +45 ps
+     - -146 / -54 / -30 ps
+     - -147 / -54 / -31 ps
    * - SRAM clock pins, from the register mean at ss
-     - -230 to +110 ps
-     - -232 to +108 ps
-   * - ``clk_cfg`` latency (skew), ss / tt / ff
-     - 1.025 ns (10 ps) / 0.564 ns (7 ps) / 0.378 ns (5 ps)
-     - 1.025 ns (10 ps) / 0.564 ns (7 ps) / 0.378 ns (5 ps)
-   * - Power, whole workload
-     - 80.7 mW (estimate, 36.9 mW of it the SRAMs' stated power)
-     - 81.0 mW (estimate, 36.9 mW of it the SRAMs' stated power)
-   * - Power with the engine running (the workload's measuring window,
-       100 to 210 us)
-     - 92.8 mW (estimate, 42.0 mW of it the SRAMs')
+     - -96 to +122 ps
+     - -108 to +170 ps
+     - -111 to +169 ps
+     - -86 to +159 ps
+     - -87 to +157 ps
+   * - ``clk_cfg`` mean latency (skew), ss / tt / ff
+     - 1.044 ns (7 ps) / 0.575 ns (6 ps) / 0.384 ns (4 ps)
+     - 0.983 ns (6 ps) / 0.543 ns (4 ps) / 0.366 ns (3 ps)
+     - 0.983 ns (6 ps) / 0.543 ns (4 ps) / 0.366 ns (3 ps)
+     - 0.942 ns (9 ps) / 0.523 ns (6 ps) / 0.355 ns (5 ps)
+     - 0.942 ns (9 ps) / 0.523 ns (6 ps) / 0.355 ns (5 ps)
+   * - Power with the engine running (the locked window)
      - 93.1 mW (estimate, 42.0 mW of it the SRAMs')
+     - 115.3 mW (estimate, 52.4 mW of it the SRAMs')
+     - 115.9 mW (estimate, 52.4 mW of it the SRAMs')
+     - 69.4 mW (estimate, 31.5 mW of it the SRAMs')
+     - 69.8 mW (estimate, 31.5 mW of it the SRAMs')
    * - Static IR drop, worst rail
+     - 0.15% (2.4 mV, estimate)
+     - 0.19% (3.0 mV, estimate)
+     - 0.19% (3.0 mV, estimate)
      - 0.13% (2.1 mV, estimate)
      - 0.13% (2.1 mV, estimate)
 
-The chip's power budget should take the running figure: the whole-workload
-figure includes the table and channel set-up over the register port, when
-the engine is stopped and the tables' ports rest. Since release 1.5 the
-locked limits set sign-off's window with the engine running, so the running
-figure is sign-off's own power figure and the static IR drop is taken at it
-(runs/runs.rst, Running power after release 1.5). The figures in this table are release 1.3's.
+The chip's power budget should take the running figure above, and not a
+figure over the whole workload, which includes the table and channel set-up
+over the register port, when the engine is stopped and the tables' ports
+rest. Since release 1.5 the locked limits set sign-off's window with the
+engine running, so the running figure is sign-off's own power figure and the
+static IR drop is taken at it (runs/runs.rst, Running power after release
+1.5).
 
 The ECO adds no clock buffer and leaves the tree's cells and wiring as they
 were: its four clip flag flops are spare flops of the base, on the leaves that
@@ -445,13 +475,22 @@ mode that needs nothing else:
   only counts with the built clock trees.
 
 The register is chosen again for every revision and every build, so its name
-may differ between them. On run 20's build the base chose
-``gen_lane[1].u_lane.u_integrator.amplitude_i[2]`` for ``clk_core``
-(3.549 ns at ss, the registers' mean) and the anti-windup revision
-``gen_lane[1].u_lane.u_table.nuller_sin[9]`` (3.551 ns, the mean); both chose
-``u_cfg_reset.stages[1]`` for ``clk_cfg`` (1.026 ns, against a mean of
-1.025 ns). The driving cells stay in the delivered
-SDC.
+may differ between them. On run 72's build the 80 MHz base chose
+``gen_lane[0].u_lane.u_integrator.gen_channel[1].value_i[18]`` for
+``clk_core`` (3.808 ns at ss, the registers' mean) and
+``u_cfg_front.hold_wdata[27]`` for ``clk_cfg`` (1.044 ns, the mean).
+On run 73's build the 100 MHz base chose
+``gen_lane[1].u_lane.u_decimator.gen_channel[1].value_i[13]`` (3.499 ns,
+against a mean of 3.497 ns) and its anti-windup revision
+``gen_lane[1].u_lane.u_decimator.gen_channel[1].value_i[18]`` (3.500 ns,
+against 3.501 ns), both ``u_cfg_front.hold_wdata[25]`` (0.983 ns, the mean).
+On run 75's build the three-lane base chose
+``gen_lane[1].u_lane.u_channel_regs.gen_channel[3].cal_value[3]`` (3.518
+ns, against 3.517 ns) and its revision
+``gen_lane[2].u_lane.u_synth.carrier_cos_delay[0][13]`` (3.518 ns, against
+3.519 ns), both ``u_cfg_front.cfg_rdata[9]`` (0.942 ns, the mean). Each
+hand-off wrote its 16 views, and its checks passed. The 80 MHz revision,
+which is not built, has no hand-off. The driving cells stay in the delivered SDC.
 
 ``make handoff`` reads each delivered SDC alone in OpenSTA, from inside the
 hand-off folder, against the delivered netlist, the kit's slow Liberty and

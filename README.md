@@ -23,7 +23,8 @@ section).
 ![Routed layout of the three-lane derivative: tables along the north, each frame buffer centred under its table](doc/layout_lanes3.png)
 
 The pictures are the routed layouts of the base revision of the 80 MHz grade
-in run 63, of the 100 MHz grade in run 64 and of the derivative in run 65,
+in run 72, of the 100 MHz grade in run 73 and of the derivative in run 75 (the
+last two byte for byte those of runs 64 and 65),
 made by `make readme-picture`, `make readme-picture GRADE=100` and `make
 readme-picture LEVEL=witney_dan_lanes3` from the final DEFs. They show the
 macros, the standard-cell rows in two shades (N and FS) and the signal wires
@@ -32,44 +33,43 @@ because it would cover every wire at this scale.
 
 ## Targets and results
 
-All six levels were laid out again from commit fb1a811 after two function
-faults that needed RTL changes: the anti-windup revision's hold rule let a
-clipped integrator grow across zero, and a chip reset at the edge of a table
-write could store the previous word (runs/runs.rst, Hold rule and table write
-at reset). Runs 63 to 65 were `make signoff SIGNOFF_FLAGS=--record
-THREADS=5`, with `GRADE=100` and with `LEVEL=witney_dan_lanes3`, side by side,
-each on a clean checkout of that commit in its own clone and build folder.
+All six levels were laid out again after two function faults that needed
+RTL changes: the anti-windup revision's hold rule let a clipped integrator
+grow across zero, and a chip reset at the edge of a table write could store
+the previous word (runs/runs.rst, Hold rule and table write at reset). The
+present figures come from `make signoff SIGNOFF_FLAGS=--record THREADS=5`,
+with `GRADE=100` and with `LEVEL=witney_dan_lanes3`, each on a clean checkout
+in its own clone and build folder: runs 72 (80 MHz) and 73 (100 MHz) from
+commit 2a50449, and run 75 (three lanes) from commit ffa51eb, which changes
+only the ECO's finish (runs/runs.rst, Runs 69 to 75).
 
-| Target | Limit, 80 MHz / 100 MHz / three lanes | 80 MHz base | 100 MHz base | Three lanes, base |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | OPEN, on the power goal only | OPEN, on the power goal only | OPEN, on the power goal only |
-| Setup, func and shift, three corners | slack not negative at 12.5 / 10 / 12.5 ns | +0.580 ns | +0.132 ns | +0.644 ns |
-| Hold, func and shift, three corners | slack not negative | +0.124 ns | +0.125 ns | +0.103 ns |
-| Power with the engine running at ss_100C_1v60 (the locked window) | at most 89.0 / 111.0 / 67.0 mW | 92.4 mW, not met | 115.3 mW, not met | 69.4 mW, not met |
-| Latency, ADC pin to DAC pin | at most 13 cycles | 11 cycles | 11 cycles | 11 cycles |
-| Cycles per sample | at most 4.0 | 4.0 | 4.0 | 4.0 |
-| Static IR drop, each rail, at the running power | at most 2% | 0.15% (2.4 mV) | 0.19% (3.0 mV) | 0.13% (2.1 mV) |
-| Cells after synthesis, standard cell area | about 35,000 planned; at most 70,000 / 70,000 / 54,000 | 35,190, 515,533 um2 | 38,397, 516,640 um2 | 26,639, 383,311 um2 |
-| `clk_core` insertion at ss (skew) | - | 4.17 to 4.55 ns (380 ps) | 3.23 to 3.68 ns (448 ps) | 3.34 to 3.64 ns (301 ps) |
-| Spares | - | 1,238 in 219 groups | 1,230 in 217 groups | 958 in 167 groups |
+| Target | Limit, 80 MHz / 100 MHz / three lanes | 80 MHz base | 80 MHz anti-windup | 100 MHz base | 100 MHz anti-windup | Three lanes, base | Three lanes, anti-windup |
+|---|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | OPEN, on the power goal only | not built (the ECO stops on an antenna fault) | OPEN, on the power goal only | OPEN, on the power goal only | OPEN, on the power goal only | OPEN, on the power goal only |
+| Setup, func and shift, three corners | slack not negative at 12.5 / 10 / 12.5 ns | +0.676 ns | - | +0.132 ns | +0.129 ns | +0.644 ns | +0.517 ns |
+| Hold, func and shift, three corners | slack not negative | +0.124 ns | - | +0.125 ns | +0.125 ns | +0.103 ns | +0.103 ns |
+| Power with the engine running at ss_100C_1v60 (the locked window) | at most 89.0 / 111.0 / 67.0 mW | 93.1 mW, not met | - | 115.3 mW, not met | 115.9 mW, not met | 69.4 mW, not met | 69.8 mW, not met |
+| Latency, ADC pin to DAC pin | at most 13 cycles | 11 cycles | - | 11 cycles | 11 cycles | 11 cycles | 11 cycles |
+| Cycles per sample | at most 4.0 | 4.0 | - | 4.0 | 4.0 | 4.0 | 4.0 |
+| Static IR drop, each rail, at the running power | at most 2% | 0.15% (2.4 mV) | - | 0.19% (3.0 mV) | 0.19% (3.0 mV) | 0.13% (2.1 mV) | 0.13% (2.1 mV) |
+| Cells after synthesis, standard cell area | about 35,000 planned; at most 70,000 / 70,000 / 54,000 | 35,190, 512,560 um2 | - | 38,397, 516,640 um2 | the base's cells | 26,639, 383,311 um2 | the base's cells |
+| ECO disturbance | at most 250 cells added or moved | - | - | - | 0 added, removed, moved or resized; 888 nets rerouted | - | 0 added, removed, moved or resized; 661 nets rerouted |
+| `clk_core` insertion at ss (skew) | - | 3.59 to 3.93 ns (341 ps) | - | 3.23 to 3.68 ns (448 ps) | 3.23 to 3.68 ns (448 ps) | 3.34 to 3.64 ns (301 ps) | 3.34 to 3.65 ns (307 ps) |
+| Spares | - | 1,255 in 220 groups | - | 1,230 in 217 groups | 349 of 1,230 used | 958 in 167 groups | 258 of 958 used |
+
+The 100 MHz and three-lane bases are byte for byte those of runs 64 and 65;
+the 80 MHz base adds a group of spares beside the twelve state values of lane
+2's I that take gates of their own in the revision.
 
 Every other check of the three bases passed, and so did the project's own
-checks on them. The anti-windup revisions on these bases are not signed off:
-
-- Three lanes (run 65): the revision passed every check but the power goal
-  (69.8 mW): setup +0.517 ns, hold +0.103 ns, latency 11 cycles, 0 cells
-  added, removed, moved or resized, 258 of 958 spares used, 660 nets
-  rerouted.
-- 100 MHz (run 64): the revision was proved equal to the patched RTL and its
-  gate-level bench passed, but sign-off's electrical check failed on slew (its
-  DRC was still running when this work landed):
-  1.178 ns against 1.0 at ten pins of lane 1's `current_q[23]` net, which the
-  change loads with the crossing test's xor2_4 and its a22o gates.
-- 80 MHz (run 63): the revision does not hold the state of some bits in rare
-  holds. Its gate-level bench fails one run (test=channel_writes, one nuller
-  LSB at DAC sample 4082 of the identical build), its proof ends undecided,
-  and the run's revision was still in the ECO's own equivalence step when
-  this work landed (on run 61's identical build that step ended undecided). signoff/pending lists these items.
+checks on them (the scan shift through every chain, the four-state reset
+check, the floorplan and scan targets). The three-lane revision passed every
+check but its power goal, and so did the 100 MHz revision (its sign-off run again on run 73's build from commit 9bb055c, whose pending list drops the slew row that no longer fails); on
+both, the project's checks of the revision passed too (the held supply and
+clock wiring, and the mask list: mcon to met3 differ, runs/masks_run73.txt and
+runs/masks_run75.txt). The 80 MHz revision is not built: the ECO stops in its
+finish on an antenna fault at the step value of lane 3's I, bit 23, which the
+base's router bridged up to met4. signoff/pending lists each item.
 
 Release 1.5 (commit 74bdf30) stays the signed-off release of all six levels,
 with the first hold rule; no release was made from this work.
@@ -224,14 +224,18 @@ um2 (505,086).
 
 The hold rule of the anti-windup revision and the table write caught by a
 chip reset were mended in the RTL, and all six levels were laid out again
-(runs 63 to 65, above). The three bases meet every target but power with the
-engine running, and so does the three-lane revision (run 65); the 100 MHz
-revision misses the slew limit at one net
-that the change loads, and the 80 MHz revision does not yet hold the state of
-some bits in rare holds, so neither is signed off. signoff/pending lists each
-item, and release 1.5 stays the signed-off release of all six levels. The
-power goals with the engine running are still open at every level; their
-recovery is deferred (runs/runs.rst, Running power after release 1.5).
+(runs 72, 73 and 75, above). The three bases meet every target but power with
+the engine running. The 100 MHz and three-lane anti-windup revisions meet every target but power too. The 80 MHz revision is not built: its ECO
+stops on an antenna fault at a step value that the base's router bridged up to
+met4. signoff/pending lists each item, and release 1.5 stays the signed-off
+release of all six levels. The power goals with the engine running are still
+open at every level; their recovery is deferred (runs/runs.rst, Running power
+after release 1.5).
+
+The ECO scripts and patches that the present layouts no longer take stay in
+the tree and run in the build where a base needs them: the state values'
+gates of their own (lane 2's I at 80 MHz), and the finish's second attempt for
+nets of the base over the slew limit (the 100 MHz and three-lane revisions).
 
 Release 1.5 is commit 74bdf30: the three-lane derivative of both revisions at
 80 MHz, `witney_dan_lanes3` (base) and `witney_dan_eco_lanes3` (anti-windup
@@ -341,20 +345,26 @@ was reading it (the rebuilt final DEF was byte for byte the same); both passed
 
 Open:
 
-- The 80 MHz anti-windup revision on run 63's base: in rare holds the state
-  gating of some bit takes the value without the hold (runs/runs.rst, Runs
-  63 to 65). Its gate-level bench fails one run and its proof ends
-  undecided; the cause is not yet found.
-- The 100 MHz anti-windup revision: slew of 1.178 ns against 1.0 at ten pins
-  of lane 1's `current_q[23]` net, which the change loads. The ECO's
-  design-rule repair works on the placement's wires and needs a pass on the
-  routed ones.
+- The 80 MHz anti-windup revision is not built. On its base (run 72) the
+  router's own antenna cure bridged the step value of lane 3's I, bit 23, up
+  to met4; the ECO moves that net's driver behind its a22o and keeps its met4,
+  and the spliced layout then breaks the antenna rule at one of its loads. A
+  spare diode at the load, the a22o beside the loads, the loads moved behind
+  the a22o, and three ways of routing such nets below met4 in the base did not
+  cure it in trials (runs/runs.rst, Runs 66 to 68). The same fault stopped the
+  three-lane revision of run 68.
 - Power with the engine running exceeds the goal at all six levels
   (signoff/pending); its recovery is deferred.
 - The ECO's outcome moves with every base: on this work's trial bases it met
   shorts with held nets, spare pins without a way in, step nets on met4 whose
-  branch found no old pin, a far spare that cost 2.28 ns, and state gates of
-  their own; each is mended in the flow, and the next base may show another.
+  branch found no old pin or that break the antenna rule once their driver
+  moves, far spares, state gates of their own, and nets of the base that the
+  change loads over the slew limit; each but the antenna fault is mended in
+  the flow, and the next base may show another.
+- The ECO's finish judges the nets of the base that the change loads on the
+  flow's extraction, which read 5% above sign-off's on two nets of the
+  three-lane revision (1.033 against 0.981 ns) and 1% below it on one of the
+  100 MHz revision (1.169 against 1.178 ns).
 - The table reset testbench works in zero delay at one timing point, a
   write with both resets, and represents the write data's clock gate by the
   register that it loads; the core reset alone is not covered there.
@@ -367,14 +377,16 @@ Open:
 - The bench sizes its amplitude history for 16 channel addresses at every
   lane count, because the simulator mis-indexes an array of queues whose size
   is not a power of two.
-- The 100 MHz base closes with +0.132 ns of setup slack at sign-off (run 64),
-  the path from `frame_ready` to the stream's data register among the worst;
-  it needed the repair's price of period and the removal of late hold
-  buffers on the routed wires (run 59), and each change of the spare plan
-  moves it by a few tenths of a ns on the flow's extraction. Of that path's
-  budget, about 0.4 ns goes to the derates on the clock's 3.4 ns of
-  insertion between the port budgets' reference register and the capture
-  register, which a shallower tree would return.
+- The 100 MHz base closes with +0.132 ns of setup slack at sign-off (run 73,
+  the same layout as run 64), the path from `frame_ready` to the stream's data
+  register among the worst. Each change of the base moves it by tenths of a
+  ns: with the integrators' next values kept (run 67) the clock tree came out
+  a level deeper and the path missed by 0.060 ns. The route repair now gives
+  an input port a stronger buffer where its paths still miss (buf_12 on
+  `frame_ready` gave +0.014 ns on that base). Of the path's budget, about
+  0.4 ns goes to the derates on the clock's insertion between the port
+  budgets' reference register and the capture register, which a shallower tree
+  would return.
 - The ECO's route pass lets through the faults that its router reports
   between a branch and the held net that it joins, and those whose only source
   is that held net or a branch (but for spacing faults of a branch), which are
