@@ -433,7 +433,8 @@ frames, so
 the two ports of a frame buffer never meet on one address in a cycle.
 
 The stream sends one word per cycle while ``frame_ready`` is high, back to
-back within and across frames. A waiting frame's first word is valid on the
+back within and across frames, except that a frame's first word is never valid
+before cycle ``n + 19``. A waiting frame's first word is valid on the
 pins within 8 cycles of the frame becoming waiting, when nothing else is being
 sent.
 
@@ -447,8 +448,9 @@ integrator, decimator sum and sample count is cleared, ``dac_strobe`` stays
 low and both DAC words are zero until the first DAC word after the next
 start. A stop does not touch the frame buffers or the stream: waiting frames
 are still sent, and the window in progress is discarded. A window's frame is
-discarded by a stop that lands in the core by cycle ``n + 12``, where ``n`` is
-the pin cycle of its last sample, and is waiting if the stop lands later.
+discarded by a stop that lands in the core at the edge that ends cycle
+``n + 12`` or at an earlier edge, where ``n`` is the pin cycle of its last
+sample, and is waiting if the stop lands later.
 
 Between the start and the first DAC word (cycle ``a + 15``), and while
 stopped, both DAC words are zero and ``dac_strobe`` is low.
