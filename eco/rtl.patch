@@ -36,8 +36,8 @@ diff -ru a/rtl/witney_dan_integrator.sv b/rtl/witney_dan_integrator.sv
  // (gain shift, accumulate, clamp) takes exactly one cycle and writes both the
  // channel's state and the lane result registers that feed synthesis and
 -// decimation.
-+// decimation. While the lane's clip flag is set, a component takes only a step
-+// that brings it toward zero without crossing zero, and holds otherwise.
++// decimation. While the lane's clip flag is set, a component holds instead of
++// taking a step that would grow its magnitude.
  
  module witney_dan_integrator (
    input  logic               clk,
@@ -49,30 +49,33 @@ diff -ru a/rtl/witney_dan_integrator.sv b/rtl/witney_dan_integrator.sv
    output logic signed [23:0] amplitude_i,
    output logic signed [23:0] amplitude_q,
    output logic [3:0][23:0]   state_i,
-@@ -42,6 +44,8 @@
-   logic signed [24:0] signed_sum_q;
+@@ -38,6 +40,10 @@
+   logic signed [24:0] sum_q;
    logic signed [23:0] clamped_i;
    logic signed [23:0] clamped_q;
-+  logic               toward_i;
-+  logic               toward_q;
++  logic signed [25:0] twice_sum_i;
++  logic signed [25:0] twice_sum_q;
++  logic               grow_i;
++  logic               grow_q;
    logic               hold_i;
    logic               hold_q;
    logic signed [23:0] next_i;
-@@ -90,9 +94,15 @@
+@@ -80,9 +86,16 @@
      end
    end
  
-+  // Steps toward zero that keep the component's sign, the only ones taken while
-+  // clipped. The sign bits alone decide, so no step taken can grow the magnitude,
-+  // and a step that would cross zero is held even where it would shrink it.
-+  assign toward_i = (error_i[21] != current_i[23]) & (sum_sign_i == current_i[23]);
-+  assign toward_q = (error_q[21] != current_q[23]) & (sum_sign_q == current_q[23]);
++  // Growth tests. |I + eI| > |I| exactly when eI and 2I + eI are nonzero and
++  // have the same sign, and 2I + eI does not wait for the sum.
++  assign twice_sum_i = 26'(current_i) + 26'(current_i) + 26'(error_i);
++  assign twice_sum_q = 26'(current_q) + 26'(current_q) + 26'(error_q);
++  assign grow_i = (error_i != 22'sd0) & (twice_sum_i != 26'sd0) & (twice_sum_i[25] == error_i[21]);
++  assign grow_q = (error_q != 22'sd0) & (twice_sum_q != 26'sd0) & (twice_sum_q[25] == error_q[21]);
 +
    // Hold selects, one per component
 -  assign hold_i = ~current_enable;
 -  assign hold_q = ~current_enable;
-+  assign hold_i = ~current_enable | (clip_flag & ~toward_i);
-+  assign hold_q = ~current_enable | (clip_flag & ~toward_q);
++  assign hold_i = ~current_enable | (clip_flag & grow_i);
++  assign hold_q = ~current_enable | (clip_flag & grow_q);
  
    assign next_i = hold_i ? current_i : clamped_i;
    assign next_q = hold_q ? current_q : clamped_q;

@@ -32,14 +32,10 @@ module witney_dan_integrator (
   logic               current_enable;
   logic signed [21:0] scaled_i;
   logic signed [21:0] scaled_q;
-  logic signed [21:0] error_i;
-  logic signed [21:0] error_q;
+  (* keep *) logic signed [21:0] error_i;
+  (* keep *) logic signed [21:0] error_q;
   logic signed [24:0] sum_i;
   logic signed [24:0] sum_q;
-  (* keep *) logic    sum_sign_i;
-  (* keep *) logic    sum_sign_q;
-  logic signed [24:0] signed_sum_i;
-  logic signed [24:0] signed_sum_q;
   logic signed [23:0] clamped_i;
   logic signed [23:0] clamped_q;
   logic               hold_i;
@@ -58,7 +54,8 @@ module witney_dan_integrator (
     current_enable <= enable[read_channel];
   end
 
-  // Gain shift
+  // Gain shift. The errors stay named nets, which the anti-windup revision's
+  // growth test taps.
   assign scaled_i = product_i[29:8];
   assign scaled_q = product_q[29:8];
   assign error_i = scaled_i >>> current_gain;
@@ -68,24 +65,17 @@ module witney_dan_integrator (
   assign sum_i = 25'(current_i) + 25'(error_i);
   assign sum_q = 25'(current_q) + 25'(error_q);
 
-  // Each sum's sign stays a named net, which the clamp reads and the
-  // anti-windup revision's hold terms tap
-  assign sum_sign_i = sum_i[24];
-  assign sum_sign_q = sum_q[24];
-  assign signed_sum_i = {sum_sign_i, sum_i[23:0]};
-  assign signed_sum_q = {sum_sign_q, sum_q[23:0]};
-
   always_comb begin
     clamped_i = sum_i[23:0];
-    if (signed_sum_i > LIMIT) begin
+    if (sum_i > LIMIT) begin
       clamped_i = LIMIT[23:0];
-    end else if (signed_sum_i < -LIMIT) begin
+    end else if (sum_i < -LIMIT) begin
       clamped_i = -LIMIT[23:0];
     end
     clamped_q = sum_q[23:0];
-    if (signed_sum_q > LIMIT) begin
+    if (sum_q > LIMIT) begin
       clamped_q = LIMIT[23:0];
-    end else if (signed_sum_q < -LIMIT) begin
+    end else if (sum_q < -LIMIT) begin
       clamped_q = -LIMIT[23:0];
     end
   end
