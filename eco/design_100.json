@@ -70,7 +70,7 @@
       "+test=reset_both +seed=10 +verilator+rand+reset+2 +verilator+seed+10 +period_ns=10",
       "+test=decim +seed=11 +period_ns=10",
       "+test=channel_writes +seed=12 +period_ns=10",
-      "+test=clip_slots,clip_rules,clip_crossing +seed=13 +period_ns=10"
+      "+test=clip_slots,clip_rules,clip_crossing,clip_crossing_shrinks +seed=13 +period_ns=10"
     ]
   },
   "spec": "doc/specification.rst",
