@@ -74,37 +74,49 @@ proc sides {net} {
 }
 
 # The step value of each bit of one component: the net at its amplitude register's D pin,
-# traced back through buffers and delay cells to the gate that computes it, which also
-# feeds the run gating of the channel state registers. The change puts a mux between that
-# gate and all its loads. Where the amplitude register takes the value through an
-# inverter, whose input net also feeds the run gating, that input net is the value's
-# complement, and its other loads move behind an inverter of the mux's output. Each net's
-# bit and complement are kept in step_bits and step_complements.
+# traced back through buffers, delay cells and inverter pairs to the gate that computes
+# it, which also feeds the run gating of the channel state registers. The change puts an
+# a22o between that gate and all its loads. Where the amplitude register takes the value
+# through one inverter, the step value is that inverter's output, and the nets between
+# the gate and the inverter carry the value's complement: their other loads move behind
+# an inverter of the a22o's output. Each net's bit, its complement nets and the cells of
+# that chain are kept in step_bits, step_complements and step_chains.
 proc step_nets {registers lane side} {
   set nets {}
   for {set bit 0} {$bit < 24} {incr bit} {
     set register [dict get $registers "gen_lane\[$lane\].u_lane.u_integrator.amplitude_$side\[$bit\]"]
     set net [[$register findITerm D] getNet]
+    set step $net
+    set inverters 0
+    set path [list $net]
+    set cells {}
     while {[set driver [$net getFirstOutput]] ne "NULL"} {
       set cell [$driver getInst]
-      if {![regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[$cell getMaster] getName]]} break
+      if {[is_inverter $cell]} {
+        incr inverters
+        if {$inverters == 1} { set step $net }
+      } elseif {![regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[$cell getMaster] getName]]} {
+        break
+      }
+      lappend cells $cell
       set net [[$cell findITerm A] getNet]
+      lappend path $net
     }
     if {[$net getFirstOutput] eq "NULL"} { error "the step value of lane $lane $side bit $bit has no driver" }
-    set complement ""
-    set driver [[$net getFirstOutput] getInst]
-    if {[is_inverter $driver]} {
-      set complement [[$driver findITerm A] getNet]
-      if {[$complement getFirstOutput] eq "NULL" || [is_buffer [[$complement getFirstOutput] getInst]]} {
-        error "the step value of lane $lane $side bit $bit comes through more than one inverter"
-      }
+    if {$inverters > 2} { error "the step value of lane $lane $side bit $bit comes through $inverters inverters" }
+    set complements {}
+    if {$inverters == 1} {
+      set complements [lrange $path [expr {[lsearch -exact $path $step] + 1}] end]
+    } else {
+      set step $net
     }
-    foreach reached [list $net $complement] {
-      if {$reached ne "" && [sides $reached] ne $side} { error "the step value of lane $lane $side bit $bit reaches [sides $reached]" }
+    foreach reached [list $step {*}$complements] {
+      if {[sides $reached] ne $side} { error "the step value of lane $lane $side bit $bit reaches [sides $reached]" }
     }
-    dict set ::step_bits [$net getName] $bit
-    dict set ::step_complements [$net getName] $complement
-    lappend nets $net
+    dict set ::step_bits [$step getName] $bit
+    dict set ::step_complements [$step getName] $complements
+    dict set ::step_chains [$step getName] $cells
+    lappend nets $step
   }
   return $nets
 }
@@ -210,8 +222,8 @@ proc registers_reached {net depth} {
 proc state_value_nets {registers lane side net} {
   set bit [dict get $::step_bits [$net getName]]
   set reached [registers_reached $net 4]
-  if {[dict get $::step_complements [$net getName]] ne ""} {
-    set reached [concat $reached [registers_reached [dict get $::step_complements [$net getName]] 4]]
+  foreach complement [dict get $::step_complements [$net getName]] {
+    set reached [concat $reached [registers_reached $complement 4]]
   }
   set value_nets {}
   for {set channel 0} {$channel < 4} {incr channel} {
@@ -230,4 +242,110 @@ proc state_value_nets {registers lane side net} {
     if {$value_net ni $value_nets} { lappend value_nets $value_net }
   }
   return $value_nets
+}
+
+# A component's error bit, a kept net of the base, which the change's growth test reads
+proc error_net {lane side bit} {
+  set net [[ord::get_db_block] findNet [odb_name "gen_lane\[$lane\].u_lane.u_integrator.error_$side\[$bit\]"]]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} { error "lane $lane has no driven error net $side bit $bit" }
+  return $net
+}
+
+# The growth test's site: the centre of the drivers of the error bits that it reads and of
+# the component's current registers
+proc compare_site {lane side} {
+  set insts {}
+  for {set bit 0} {$bit < 22} {incr bit} { lappend insts [[[error_net $lane $side $bit] getFirstOutput] getInst] }
+  dict for {name inst} [register_map] {
+    if {[regexp "^gen_lane\\\[$lane\\\]\\.u_lane\\.u_integrator\\.current_$side\\\[" $name]} { lappend insts $inst }
+  }
+  centre_of $insts
+}
+
+# The growth test of one component, as gates: name, function, inputs and output. An input
+# is the output name of another gate, or a signal of the change: I:k (the component's
+# current bit k), h:k (its error bit k + 1, so h = eI >>> 1), e0 (error bit 0), sign (the
+# product's top bit, the error's sign) or flag (the lane's clip flag). The spare plan
+# builds it from spares with those signals tied, and the ECO joins them.
+#   X = I + h, so 2I + eI = 2X + e0. For I >= 0 a step grows the magnitude when eI > 0 or
+# X < 0, and for I < 0 when eI < 0, X > 0, or X = 0 with e0 set. A half adder for each of
+# bits 0 to 19 gives each bit's generate and sum, and a prefix tree the carry out of bit
+# 19; above it h is its own sign, so I's bits 20 to 22 need only be all clear (I >= 0) or
+# all set (I < 0). X = 0 takes no carries: the low bits of I and h are equal, and each
+# higher pair's sum bit is set exactly when the pair below has a bit set.
+proc growth_test_gates {} {
+  set gates {}
+  set leaves {}
+  for {set bit 0} {$bit < 20} {incr bit} {
+    lappend gates [list ha$bit ha [list I:$bit h:$bit] [list g$bit t$bit]]
+    lappend leaves [list g$bit [expr {$bit ? "t$bit" : ""}]]
+  }
+  set trees {}
+  foreach {label first last} {low 0 15 high 16 19} {
+    set nodes [lrange $leaves $first $last]
+    set inverted 0
+    set level 0
+    while {[llength $nodes] > 1} {
+      incr level
+      set next {}
+      set index 0
+      foreach {low high} $nodes {
+        lassign $low low_generate low_propagate
+        lassign $high high_generate high_propagate
+        set tag "${label}${level}_$index"
+        lappend gates [list g$tag [expr {$inverted ? "o21ai" : "a21oi"}] [list $high_propagate $low_generate $high_generate] g$tag]
+        set propagate ""
+        if {$low_propagate ne ""} {
+          lappend gates [list p$tag [expr {$inverted ? "nor2" : "nand2"}] [list $high_propagate $low_propagate] p$tag]
+          set propagate p$tag
+        }
+        lappend next [list g$tag $propagate]
+        incr index
+      }
+      set nodes $next
+      set inverted [expr {!$inverted}]
+    }
+    if {$inverted} { error "the growth test's $label tree ends on inverted polarity" }
+    dict set trees $label [lindex $nodes 0]
+  }
+  lassign [dict get $trees low] low_generate
+  lassign [dict get $trees high] high_generate high_propagate
+  lappend gates [list carry_raw a21o [list $high_propagate $low_generate $high_generate] carry_raw]
+  lappend gates [list carry buf [list carry_raw] carry]
+
+  set mismatches [list t0]
+  for {set bit 1} {$bit < 20} {incr bit} {
+    set previous [expr {$bit - 1}]
+    lappend gates [list m$bit xor3 [list t$bit t$previous g$previous] m$bit]
+    lappend mismatches m$bit
+  }
+  set parts {}
+  foreach {a b c d} $mismatches {
+    set name mismatch_part[llength $parts]
+    lappend gates [list $name or4 [list $a $b $c $d] $name]
+    lappend parts $name
+  }
+  lappend gates [list mismatch_low or3 [lrange $parts 0 2] mismatch_low]
+  lappend gates [list mismatch_high or2 [lrange $parts 3 4] mismatch_high]
+  lappend gates [list nonzero or2 {mismatch_low mismatch_high} nonzero]
+
+  lappend gates [list upper_any or3 {I:20 I:21 I:22} upper_any]
+  lappend gates [list upper_all and3 {I:20 I:21 I:22} upper_all]
+  lappend gates [list error_positive inv {sign} error_positive]
+  lappend gates [list odd_or_nonzero or2 {e0 nonzero} odd_or_nonzero]
+  lappend gates [list negative_carry a21o {upper_all odd_or_nonzero sign} negative_carry]
+  lappend gates [list grow_carry mux2 {error_positive negative_carry I:23} grow_carry]
+  lappend gates [list positive_clear nand2 {sign upper_any} positive_clear]
+  lappend gates [list grow_clear mux2 {positive_clear sign I:23} grow_clear]
+  lappend gates [list hold_carry and2 {flag grow_carry} hold_carry]
+  lappend gates [list hold_clear and2 {flag grow_clear} hold_clear]
+  return $gates
+}
+
+# Pins of each function of the growth test, inputs in order, then outputs
+set growth_pins {
+  ha {{A B} {COUT SUM}} nand2 {{A B} Y} nor2 {{A B} Y} xor3 {{A B C} X} or4 {{A B C D} X}
+  or2 {{A B} X} or3 {{A B C} X} and2 {{A B} X} and3 {{A B C} X}
+  inv {{A} Y} buf {{A} X} o21ai {{A1 A2 B1} Y} a21oi {{A1 A2 B1} Y} a21o {{A1 A2 B1} X}
+  mux2 {{A0 A1 S} X}
 }

@@ -189,7 +189,7 @@ proc spare_keepouts {} {
       if {[$iterm isInputSignal]} { lappend inputs {*}[pin_boxes [$iterm getMTerm]] }
     }
     foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal]} continue
+      if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} continue
       set best {}
       foreach box [pin_boxes [$iterm getMTerm]] {
         set gap 1e9

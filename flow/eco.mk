@@ -44,7 +44,7 @@ eco-clock-report: $(ECO_CLOCK_REPORT)
 $(ECO_START_DEF): $(ECO_START)/11_final.def
 	mkdir -p $(@D) $(ECO_PLAN_DIR)
 	cp $< $@
-	rm -f $(ECO_PLAN_DIR)/blocked_pins.txt $(ECO_PLAN_DIR)/isolate_nets.txt
+	rm -f $(ECO_PLAN_DIR)/blocked_pins.txt $(ECO_PLAN_DIR)/isolate_nets.txt $(ECO_PLAN_DIR)/guard_pins.txt
 
 # The edit also writes its DEF, the routing plan and the nets whose wiring its repair took away.
 $(ECO_EDIT_DB) $(ECO_EDIT_DEF) &: $(ECO_START)/11_final.odb $(ECO_SYNTH_V) $(ECO_START_DEF) flow/eco.tcl $(ECO_SCRIPTS) | $(ECO_LOGS)
@@ -90,10 +90,11 @@ eco-route-pass:
 	$(call run_route_pass,route,$(ECO_TRIM_DEF),$(ECO_ROUTE_DEF))
 
 # The finish lists the nets of the base that the change loads over the slew limit on the
-# extracted wires; the edit then puts their gained loads behind buffers, and the ECO tries
-# again, while each attempt adds nets to the list.
+# extracted wires, and the pins of new nets that break the antenna rule; the edit then
+# puts the gained loads of the first behind buffers and a spare diode on each pin of the
+# second, and the ECO tries again, while each attempt adds to the lists.
 ECO_FINISH_ATTEMPTS := 3
-ECO_ISOLATED := $(ECO_PLAN_DIR)/isolate_nets.txt
+ECO_ISOLATED := $(ECO_PLAN_DIR)/isolate_nets.txt $(ECO_PLAN_DIR)/guard_pins.txt
 
 $(ECO_DB) $(ECO_DEF) $(ECO_V) &: $(ECO_ROUTE_DEF) flow/eco_finish.tcl flow/reports.tcl $(ECO_SCRIPTS)
 	last=$$(cat $(ECO_ISOLATED) 2>/dev/null | sort -u | wc -l); \
@@ -101,8 +102,8 @@ $(ECO_DB) $(ECO_DEF) $(ECO_V) &: $(ECO_ROUTE_DEF) flow/eco_finish.tcl flow/repor
 	  if [ $$attempt -gt 1 ]; then $(MAKE) --no-print-directory -W flow/eco.tcl $(ECO_ROUTE_DEF) || exit 1; fi; \
 	  if $(MAKE) --no-print-directory eco-finish-pass; then exit 0; fi; \
 	  count=$$(cat $(ECO_ISOLATED) 2>/dev/null | sort -u | wc -l); \
-	  if [ $$count -le $$last ]; then echo "ECO finish attempt $$attempt: the finish failed, and no net was added to $(ECO_ISOLATED)"; exit 1; fi; \
-	  echo "ECO finish attempt $$attempt: $$count nets of the base over the slew limit, so the edit runs again"; last=$$count; \
+	  if [ $$count -le $$last ]; then echo "ECO finish attempt $$attempt: the finish failed, and nothing was added to $(ECO_ISOLATED)"; exit 1; fi; \
+	  echo "ECO finish attempt $$attempt: $$count nets of the base over the slew limit or pins of new nets over the antenna rule, so the edit runs again"; last=$$count; \
 	done; echo "ECO: the finish failed after $(ECO_FINISH_ATTEMPTS) attempts"; exit 1
 
 .PHONY: eco-finish-pass

@@ -77,12 +77,13 @@ proc nearest_copy {net point} {
   return $best
 }
 
-# The free spares: cells of the spare plan, other than the tie cells, whose inputs are all
-# tied and whose outputs drive nothing, by function
+# The free spares: cells of the spare plan, other than the tie cells and the buffers that
+# hold the growth tests' tie nets, whose inputs are all tied and whose outputs drive
+# nothing, by function
 set pool {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match "$spares(prefix)_*" $name] || [string match "*_tie" $name]} continue
+  if {![string match "$spares(prefix)_*" $name] || [string match "*_tie" $name] || [string match "*_anchor_*" $name]} continue
   set function [cell_function [[$inst getMaster] getName]]
   dict lappend pool $function $inst
 }
@@ -165,7 +166,9 @@ proc take_spare {function point {group ""} {span {}} {reach ""}} {
     if {[dict exists $::used $inst] || ![is_free $inst] || [spare_pins_blocked $inst]} continue
     set cost [distance [centre $inst] $point]
     if {$reach ne "" && $cost > $reach} continue
-    if {$group ne "" && [spare_group $inst] ne $group} { set cost [expr {$cost + 1e12}] }
+    # A group's own spares come first, also where its tie net carries met4: the growth
+    # test's gates taken from other groups stood up to 300 um from their inputs.
+    if {$group ne "" && [spare_group $inst] ne $group} { set cost [expr {$cost + 1e14}] }
     if {[tied_over_upper $inst]} { set cost [expr {$cost + $::eco(tied_upper_cost)}] }
     # A repeater goes to the spare whose longer wire, to the driver or to the loads, is the
     # shortest, and only where that wire is shorter than the one that it splits.
@@ -288,6 +291,31 @@ proc reset_root {net} {
   }
 }
 
+# An a22o of a component's step groups for one step value: the free one nearest to a
+# point, with its hold and pass from the base
+proc take_step_gate {lane side point} {
+  set best {}
+  foreach inst [dict get $::pool a22o] {
+    if {[dict exists $::used $inst] || [spare_pins_blocked $inst]} continue
+    if {![string match "lane${lane}step$side*" [spare_group $inst]]} continue
+    if {[[$inst findITerm X] getNet] ne "NULL"} continue
+    set tied 1
+    foreach pin {A1 B1} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL" || ![string match "$::spares(prefix)_*_low" [$net getName]]} { set tied 0 }
+    }
+    if {!$tied} continue
+    set cost [distance [centre $inst] $point]
+    if {$best eq {} || $cost < [lindex $best 0]} { set best [list $cost $inst] }
+  }
+  if {$best eq {}} { error "no free a22o in the step groups of lane $lane $side" }
+  set inst [lindex $best 1]
+  dict set ::used $inst 1
+  $inst setDoNotTouch 0
+  lappend ::eco_cells $inst
+  return $inst
+}
+
 set flags {}
 set before [snapshot]
 set global_net [[$block findBTerm clk_core] getNet]
@@ -383,59 +411,73 @@ foreach lane $lanes {
   wire $follower SCD $flag_net
   puts "ECO: lane $lane clip flag [plain_name [$flag getName]] on [$clock_net getName], scan link into [plain_name [$follower getName]]"
 
-  # Holds, one per component: the flag set, unless the step brings the component toward
-  # zero without crossing it. The error's sign is the product's top bit, and the sum's
-  # sign is the base's kept net beside the accumulator. The sum's sign comes at the end of
-  # the carry chain, so the hold does not go through the base's hold term, whose tree was
-  # built for a register's early output (on the three-lane base that path missed the step
-  # by 2.35 ns): an a22o after each bit's step value keeps the component's current value.
+  # Holds, one per component: the flag set and the step growing the magnitude. The
+  # growth test stands in the base as a group of spares wired among themselves, with its
+  # signals tied (flow/change_map.tcl), and the change joins those signals: with its
+  # gates taken one by one, the router found no way into 22 to 40 of the groups' pins at
+  # each level. The test reads the errors beside the sum, not the sum itself, so the hold
+  # is ready before the step value that its a22o gates.
   foreach side {i q} {
-    set sum_net [$block findNet [odb_name "$lane_name.u_integrator.sum_sign_$side"]]
-    if {$sum_net eq "NULL"} { error "no sum sign net in lane $lane for $side" }
-    # The sum's sign comes last, so a strong xor2 drives the hold gates straight away: a
-    # buffer after an xor2_1 there cost the 100 MHz revision 0.36 ns.
-    # The crossing group's xor2, whose A input the base already put on the sum sign
-    set gate [$block findInst "$spares(prefix)_${group}cross${side}_$spares(cross_kind)_0"]
-    if {$gate eq "NULL" || [[$gate findITerm A] getNet] ne $sum_net} { error "the crossing xor2 of lane $lane $side is not on its sum sign" }
-    dict set used $gate 1
-    $gate setDoNotTouch 0
-    lappend eco_cells $gate
-    set crossed [new_net "${eco(prefix)}_${group}_crossed_$side"]
-    wire $gate B [nearest_copy [q_net "$lane_name.u_integrator.current_$side\[23\]"] [centre $gate]]
-    wire $gate X $crossed
-
-    set product [register "$lane_name.u_demod.product_$side\[29\]"]
-    set gate [take_spare xnor2 [centre $product]]
-    set same_sign [new_net "${eco(prefix)}_${group}_same_sign_$side"]
-    wire $gate A [nearest_copy [q_net "$lane_name.u_integrator.current_$side\[23\]"] [centre $gate]]
-    wire $gate B [nearest_copy [q_net "$lane_name.u_demod.product_$side\[29\]"] [centre $gate]]
-    # The xnor2_1 drives a buffer beside it, which drives the wire to the hold gate: alone,
-    # its output reached 1.1 ns of slew on that wire.
-    set sign_local [new_net "${eco(prefix)}_${group}_same_sign_${side}_local"]
-    wire $gate Y $sign_local
-    set buffer [take_spare buf [centre $gate]]
-    wire $buffer A $sign_local
-    wire $buffer X $same_sign
+    set cgroup ${group}cmp$side
+    set point [centre_of [lmap item [growth_test_gates] { $block findInst "$spares(prefix)_${cgroup}_[lindex $item 0]" }]]
+    set current {}
+    for {set bit 0} {$bit < 24} {incr bit} {
+      lappend current [nearest_copy [q_net "$lane_name.u_integrator.current_$side\[$bit\]"] $point]
+    }
+    set error {}
+    for {set bit 0} {$bit < 22} {incr bit} { lappend error [error_net $lane $side $bit] }
+    set product_sign [nearest_copy [q_net "$lane_name.u_demod.product_$side\[29\]"] $point]
+    set joined 0
+    foreach item [growth_test_gates] {
+      lassign $item name function inputs
+      set inst [$block findInst "$spares(prefix)_${cgroup}_$name"]
+      if {$inst eq "NULL"} { error "the growth test of lane $lane $side has no gate $name" }
+      dict set used $inst 1
+      $inst setDoNotTouch 0
+      lappend eco_cells $inst
+      foreach pin [lindex [dict get $growth_pins $function] 0] input $inputs {
+        if {[regexp {^I:(\d+)$} $input -> bit]} {
+          set net [lindex $current $bit]
+        } elseif {[regexp {^h:(\d+)$} $input -> bit]} {
+          set net [lindex $error [expr {$bit + 1}]]
+        } elseif {$input eq "e0"} {
+          set net [lindex $error 0]
+        } elseif {$input eq "sign"} {
+          set net $product_sign
+        } elseif {$input eq "flag"} {
+          set net $flag_net
+        } else {
+          continue
+        }
+        wire $inst $pin $net
+        incr joined
+      }
+    }
+    set outputs {}
+    foreach name {carry hold_carry hold_clear} {
+      set net [new_net "${eco(prefix)}_${cgroup}_$name"]
+      wire [$block findInst "$spares(prefix)_${cgroup}_$name"] X $net
+      dict set outputs $name $net
+    }
+    puts "ECO: lane $lane $side growth test, [llength [growth_test_gates]] gates, $joined signals joined"
 
     set steps [step_nets $registers $lane $side]
 
-    # For each half of the bits, by place, an o21ai that passes the step (not the flag, or
-    # both tests clear) and an o21a on the same inputs that holds it, each driving its
-    # half's twelve a22o gates itself: a buffer there, and an inverter for the hold, cost the
-    # 100 MHz revision 0.42 and 0.19 ns.
-    set halves [step_halves $steps]
+    # Each half of the bits has a mux2 that holds and a mux2i that passes, on the carry,
+    # which drive the a22o gates of the half's step groups in the base already
     set half_nets {}
-    foreach half $halves {
-      set point [centre_of [lmap net $half { [$net getFirstOutput] getInst }]]
+    foreach index {0 1} {
       set copies {}
-      foreach {label function pin} {pass o21ai Y hold o21a X} {
-        set gate [take_spare $function $point ${group}hold$side[llength $half_nets]]
-        set copy [new_net "${eco(prefix)}_${group}_${label}_${side}_[llength $half_nets]"]
-        wire $gate A1 $same_sign
-        wire $gate A2 $crossed
-        wire $gate B1 $flag_net
-        wire $gate $pin $copy
-        lappend copies $copy
+      foreach {kind label} {mux2i_4 pass mux2_4 hold} {
+        set gate [$block findInst "$spares(prefix)_${group}hold$side${index}_${kind}_0"]
+        if {$gate eq "NULL"} { error "lane $lane $side has no $label gate for half $index" }
+        dict set used $gate 1
+        $gate setDoNotTouch 0
+        lappend eco_cells $gate
+        wire $gate A0 [dict get $outputs hold_clear]
+        wire $gate A1 [dict get $outputs hold_carry]
+        wire $gate S [dict get $outputs carry]
+        lappend copies [[$gate findITerm [expr {$kind eq "mux2_4" ? "X" : "Y"}]] getNet]
       }
       lappend half_nets $copies
     }
@@ -447,37 +489,38 @@ foreach lane $lanes {
     # loads was left open by the splice on the derivative's base. An a22o, not a mux, because
     # the step value comes last and the a22o takes it through one stage.
     set muxes 0
-    foreach half $halves copies $half_nets {
-      lassign $copies half_pass half_hold
-      foreach net $half {
-        set bit [dict get $::step_bits [$net getName]]
-        set value_nets [state_value_nets $registers $lane $side $net]
-        set driver_pin [$net getFirstOutput]
-        set driver [$driver_pin getInst]
-        set mux [take_spare a22o [centre $driver]]
-        set raw [new_net "${eco(prefix)}_${group}_step_${side}_$bit"]
-        wire $driver [[$driver_pin getMTerm] getName] $raw
-        wire $mux A1 $raw
-        wire $mux X $net
-        set held $net
-        wire $mux A2 $half_pass
-        wire $mux B1 [nearest_copy [q_net "$lane_name.u_integrator.current_$side\[$bit\]"] [centre $mux]]
-        wire $mux B2 $half_hold
-        incr muxes
-        set complement [dict get $::step_complements [$net getName]]
-        if {$complement ne ""} {
-          set invert [take_spare inv [centre $mux]]
-          set held_complement [new_net "${eco(prefix)}_${group}_step_${side}_${bit}_complement"]
+    foreach net $steps {
+      set bit [dict get $::step_bits [$net getName]]
+      set value_nets [state_value_nets $registers $lane $side $net]
+      set driver_pin [$net getFirstOutput]
+      set driver [$driver_pin getInst]
+      set mux [take_step_gate $lane $side [centre $driver]]
+      set half_hold [[$mux findITerm B2] getNet]
+      set copies [lsearch -inline -index 1 $half_nets $half_hold]
+      if {$copies eq ""} { error "[$mux getName] holds on [$half_hold getName], which no half of lane $lane $side drives" }
+      set raw [new_net "${eco(prefix)}_${group}_step_${side}_$bit"]
+      wire $driver [[$driver_pin getMTerm] getName] $raw
+      wire $mux A1 $raw
+      wire $mux X $net
+      set held $net
+      wire $mux B1 [nearest_copy [q_net "$lane_name.u_integrator.current_$side\[$bit\]"] [centre $mux]]
+      incr muxes
+      set complements [dict get $::step_complements [$net getName]]
+      if {[llength $complements]} {
+        set invert [take_spare inv [centre $mux]]
+        set held_complement [new_net "${eco(prefix)}_${group}_step_${side}_${bit}_complement"]
+        set chain [dict get $::step_chains [$net getName]]
+        foreach complement $complements {
           foreach iterm [$complement getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getInst] ne $driver} { move_load $iterm $held_complement }
+            if {[$iterm isInputSignal] && [$iterm getInst] ni $chain} { move_load $iterm $held_complement }
           }
-          wire $invert A $held
-          wire $invert Y $held_complement
-          puts "ECO: lane $lane $side bit $bit, the run gating takes the complement of the a22o behind [plain_name [$invert getName]]"
         }
-        if {[llength $value_nets]} {
-          lappend state_jobs [list $lane $side [lsearch $half_nets $copies] $half_hold $bit $value_nets]
-        }
+        wire $invert A $held
+        wire $invert Y $held_complement
+        puts "ECO: lane $lane $side bit $bit, the run gating takes the complement of the a22o behind [plain_name [$invert getName]]"
+      }
+      if {[llength $value_nets]} {
+        lappend state_jobs [list $lane $side [lsearch $half_nets $copies] $half_hold $bit $value_nets]
       }
     }
     puts "ECO: lane $lane $side hold, [llength $steps] step values behind $muxes a22o gates, [llength [lsearch -all -exact [lmap job $state_jobs { lrange $job 0 1 }] [list $lane $side]]] bits whose state values take gates of their own"
@@ -539,6 +582,17 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 if {[llength $missing]} { error "[llength $missing] registers of the patched netlist are not in the ECO, such as [lrange $missing 0 4]" }
+
+# Pins of new nets that an earlier attempt's finish found over the antenna rule: a spare
+# diode joins each by a branch from that pin, once the nets are known by name
+if {[file exists $reports/guard_pins.txt]} {
+  set channel [open $reports/guard_pins.txt]
+  set guard_pins [lsort -unique [lmap line [split [read $channel] \n] { if {$line eq ""} continue; set line }]]
+  close $channel
+  set guard_lines $guard_pins
+} else {
+  set guard_lines {}
+}
 
 # Buffering from spares. The change adds loads to nets of the base and makes new nets.
 # A net of the base keeps its loads as they are: a load that it gains is driven instead by
@@ -616,9 +670,11 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
   set tight [expr {$isolated || ([dict exists $base_slew [$net getId]] && [dict get $base_slew [$net getId]] > $eco(isolate_slew))}]
   # The gained loads by the old pin nearest to each, and the farthest of each group
   set groups {}
+  set far_loads {}
   foreach item [gained_loads $net] {
     lassign $item iterm gap anchor
     dict lappend groups $anchor $iterm
+    if {$gap > $limit} { lappend far_loads $iterm }
     if {![dict exists $farthest $anchor] || $gap > [dict get $farthest $anchor]} { dict set farthest $anchor $gap }
   }
   # A net of the base that gains loads farther than the reach from its old pins, or at
@@ -648,8 +704,13 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
       continue
     }
   }
+  # Where the slew leaves room, only the loads beyond the reach go behind the buffer: a
+  # current bit gains its a22o beside an old pin and a growth test's half adder far off,
+  # and with both behind the buffer the router found no way into 30 to 60 a22o inputs.
+  set buffered [concat {*}[dict values $groups]]
+  if {!$tight && [llength $far_loads]} { set buffered $far_loads }
   if {($tight || $spread) && $driver ne "NULL"} {
-    insert_buffer $net [concat {*}[dict values $groups]] [centre [$driver getInst]] \
+    insert_buffer $net $buffered [centre [$driver getInst]] \
       [expr {$isolated ? "loads of a net of the base over the slew limit in an earlier attempt, at its driver" :
              $tight ? "loads of a net of the base with little slew to spare, at its driver" : "loads of a net of the base, at its driver"}]
   }
@@ -699,6 +760,27 @@ for {set round 1} {$round <= $eco(repair_rounds) * 10} {incr round} {
   if {!$inserted} break
 }
 if {$inserted} { error "the edit's buffering did not end" }
+
+# A repeater halfway between the driver and the pin halves the wire that charges the pin;
+# a spare diode at the pin raised the allowed ratio only to about 2,950, short of a flag
+# net's 3,760 at 80 MHz. A diode stands in where no buffer shortens the wire.
+foreach line $guard_lines {
+  lassign $line pin_name net_name
+  if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} { error "unread pin $pin_name in $reports/guard_pins.txt" }
+  # The pin's net of this attempt, whose name may differ from the listed one
+  set inst [$block findInst $inst_name]
+  set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $term_name] getNet]}]
+  if {$net eq "NULL" || ![string match "$eco(prefix)_*" [$net getName]] || [net_driver $net] eq "NULL"} {
+    puts "ECO: $pin_name is on no new net in this attempt, so it takes no guard"
+    continue
+  }
+  set from [centre [[net_driver $net] getInst]]
+  set aim [centre $inst]
+  set middle [list [expr {([lindex $from 0] + [lindex $aim 0]) / 2}] [expr {([lindex $from 1] + [lindex $aim 1]) / 2}]]
+  if {[insert_buffer $net [list [$inst findITerm $term_name]] $middle "antenna of a new net, halfway" [list $from $aim]] eq ""} {
+    protect_pin [$inst findITerm $term_name] $net
+  }
+}
 
 # Design rules with the placement's wires. A new net over the slew or capacitance limit
 # less the edit's margin gets a spare buffer for its farther half of loads. Nets of the

@@ -23,6 +23,29 @@ set markers [[$block findMarkerCategory DRC] getMarkerCount]
 set unplaced 0
 foreach inst [$block getInsts] { if {![$inst isPlaced]} { incr unplaced } }
 puts "ECO finish: $antennas antenna violations, $markers design rule markers, $unplaced cells unplaced"
+# A new net that breaks the antenna rule at a pin gets a spare diode there in the next
+# attempt (flow/eco.mk): on the three-lane revision two lanes' flag nets broke the met3
+# side-area rule at their mux inputs after three rounds of bridges.
+if {$antennas} {
+  set channel [open $reports/antenna.rpt]
+  set net_name ""
+  set pin_name ""
+  set guards {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Net:\s+(\S+)} $line -> net_name]} { set pin_name ""; continue }
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin_name]} continue
+    if {[string match "*VIOLATED*" $line] && $pin_name ne "" && [string match "$eco(prefix)_*" $net_name]} {
+      dict set guards "$pin_name $net_name" 1
+    }
+  }
+  close $channel
+  if {[dict size $guards]} {
+    set channel [open $reports/guard_pins.txt a]
+    foreach guard [dict keys $guards] { puts $channel $guard }
+    close $channel
+    puts "ECO finish: [dict size $guards] pins of new nets over the antenna rule listed for a spare diode"
+  }
+}
 if {$antennas || $markers || $unplaced} { error "the ECO layout fails its checks" }
 
 # Final views, written before extraction because it drops the router's patches

@@ -593,11 +593,14 @@ if {[llength $routed] && $pass eq "trim"} {
 for {set clean_try 1} {1} {incr clean_try} {
   # Long new nets on met2 and met3 can break the antenna rules. Bridges on the routed nets,
   # below the top layer of the pass, cure them without cells; held nets are left as they are.
-  if {[llength $routed] && [check_antennas] > 0} {
+  # A detour taken round the bridges can break the rule again: on the three-lane revision
+  # two flag nets still broke the met3 side-area rule after one round, so up to three are
+  # run.
+  for {set round 1} {$round <= 3 && [llength $routed] && [check_antennas] > 0} {incr round} {
     set bridged [repair_antennas $route(diode) -jumper_only -ratio_margin $route(antenna_margin)]
     detailed_route -output_drc $reports/route_drc_$pass.rpt -droute_end_iter $route(end_iteration) \
       -droute_time_limit $route(time_limit) -top_routing_layer [expr {$pass eq "trim" ? "met4" : "met3"}] -verbose 1
-    puts "ECO route: pass $pass, antenna bridges laid and the routed nets routed again"
+    puts "ECO route: pass $pass, antenna bridges laid and the routed nets routed again (round $round)"
   }
   # A branch meets its held net where it joins it, which the router takes for a short or a
   # spacing fault between two nets, or for a piece of the branch alone; once spliced they

@@ -10,17 +10,20 @@ read_sdc $::env(FUNC_SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The integrators' kept sum signs, which the anti-windup revision taps, stay as they are:
-# timing repair on the 100 MHz placement rebuilt the clamp's logic and left one of them
-# without a driver.
-set sum_signs 0
+# The integrators' kept errors, which the anti-windup revision's growth test taps, stay as
+# they are: timing repair on the 100 MHz placement once rebuilt the logic around a kept net
+# of the integrator and left it without a driver.
+set kept_errors 0
 foreach net [$block getNets] {
-  if {[string match {gen_lane*.u_lane.u_integrator.sum_sign_[iq]} [$net getName]]} {
+  if {[string match {gen_lane*.u_lane.u_integrator.error_[iq]*} [$net getName]]} {
+    incr kept_errors
+    # The sign bit is the product register's own output, which the scan swap replaces.
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {__(s?df|sedf|edf)} [[[$driver getInst] getMaster] getName]]} continue
     $net setDoNotTouch 1
-    incr sum_signs
   }
 }
-if {$sum_signs != 2 * $::env(LANES)} { error "$sum_signs kept sum sign nets, not [expr {2 * $::env(LANES)}]" }
+if {$kept_errors != 44 * $::env(LANES)} { error "$kept_errors kept error nets, not [expr {44 * $::env(LANES)}]" }
 
 # Areas from the netlist
 set cell_area 0.0

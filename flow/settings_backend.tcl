@@ -3,38 +3,43 @@
 # Spare cells (the specification's Spare cells section)
 # The anti-windup change is built from spares alone, so the base holds every gate, flop
 # and buffer that its mapping (flow/change_map.tcl, flow/eco.tcl) needs, with a margin,
-# and a general set for fixes that nobody foresaw. Each group has its own tie cell;
+# and a general set for fixes that nobody foresaw. Each group has tie cells of its own;
 # inputs are tied, outputs open, flops on clk_core and outside the scan chains.
 #
 # Change groups, from the mapping of the change onto each lane (flow/change_map.tcl):
-# - an xor2 of drive 4 beside the driver of each component's kept sum sign, for the
-#   crossing test, which drives the hold gates itself; its A input takes the sum sign
-#   in the base already (flow/spares.tcl);
-# - an xnor2 beside each component's product register, whose top bit the sign test reads,
-#   with a buffer;
+# - at the centre of each component's error drivers and current registers, the growth
+#   test (flow/change_map.tcl): its 91 gates wired among themselves, with the signals
+#   that the change joins tied, and a buffer on each of its tie cells;
 # - at the centre of the gates of each half of a component's 24 step values, by place, the
-#   o21ai and o21a of drive 4 that pass and hold the half's twelve bits, an inverter for a
-#   step value that its amplitude register takes inverted, and a buffer;
+#   mux2 and mux2i of drive 4 that hold and pass the half's twelve bits, an inverter for a
+#   step value that its amplitude register takes inverted, a buffer, and a buffer on the
+#   group's tie cell;
 # - beside each cluster of four of those gates, an a22o for each bit, which passes the
-#   step value or, where the component holds, its current value, and one more;
+#   step value or, where the component holds, its current value, and two more, with their
+#   hold and pass inputs on the half's mux2 and mux2i in the base already, and a buffer
+#   on the group's tie cell;
 # - at the centre of the lane's current registers, one more of each gate of the change,
 #   buffers and delay cells.
-set spares(cross_cells) {
-  sky130_fd_sc_hd__xor2_4 1
+set spares(growth_masters) {
+  ha sky130_fd_sc_hd__ha_1 a21oi sky130_fd_sc_hd__a21oi_1 o21ai sky130_fd_sc_hd__o21ai_1
+  nand2 sky130_fd_sc_hd__nand2_1 nor2 sky130_fd_sc_hd__nor2_1 a21o sky130_fd_sc_hd__a21o_1
+  xor3 sky130_fd_sc_hd__xor3_1 or4 sky130_fd_sc_hd__or4_1 or2 sky130_fd_sc_hd__or2_1 or3 sky130_fd_sc_hd__or3_1 and3 sky130_fd_sc_hd__and3_1
+  inv sky130_fd_sc_hd__inv_1 mux2 sky130_fd_sc_hd__mux2_1 and2 sky130_fd_sc_hd__and2_2
+  buf sky130_fd_sc_hd__buf_4
 }
-set spares(cross_kind) xor2_4
-set spares(sign_cells) {
-  sky130_fd_sc_hd__xnor2_1 1
-  sky130_fd_sc_hd__buf_2 1
-}
+set spares(compare_cells) {}
+set spares(compare_anchor) sky130_fd_sc_hd__buf_4
 set spares(hold_cells) {
-  sky130_fd_sc_hd__o21ai_4 1
-  sky130_fd_sc_hd__o21a_4 1
+  sky130_fd_sc_hd__mux2_4 1
+  sky130_fd_sc_hd__mux2i_4 1
   sky130_fd_sc_hd__inv_2 1
   sky130_fd_sc_hd__buf_4 1
 }
+# The a22o of drive 4 spreads its four inputs over 4 um, where drive 2 packs them into
+# 2.3 um: among the growth tests' new wiring the router found no way into 30 to 60 inputs
+# of the a22o_2 gates.
 set spares(step_cells) {
-  sky130_fd_sc_hd__a22o_2 5
+  sky130_fd_sc_hd__a22o_4 6
 }
 # Beside the gates of a component's state values that take gates of their own (the
 # specification's Spare cells section), an a22o for each such value and one for their hold
@@ -137,22 +142,43 @@ set spares(repeater_pitch) 120.0
 # A square holds logic if this many cells stand in it.
 set spares(repeater_min_cells) 60
 set spares(tie_cell) sky130_fd_sc_hd__conb_1
+# Tied pins on each tie cell, at most
+set spares(tie_pins) 12
 set spares(prefix) spare
 # Spares stand in a block this wide, in microns, before legalization.
 set spares(block_width) 40.0
 # Three free sites beside every spare keep room for legalization around it.
 set spares(padding) 3
+# The growth tests' groups stand in a wider block with more free sites beside each
+# spare: with three sites in a block 40 um wide, the ECO's router, on met1 to met3
+# among the base's wires, left 60 to 329 faults, most of them in those groups, at every
+# level, and with eight sites in a block 80 um wide it found no way into 22 to 40 pins.
+set spares(compare_padding) 10
+set spares(compare_block_width) 80.0
+# A growth test stands at the least crowded place within this distance of the centre of
+# its inputs (um), where each step of 20 um away counts as much as this many cells in its
+# square
+set spares(compare_search) 120.0
+set spares(compare_distance_cells) 8
+# The step gates' a22o spares stand beside the growth tests, among whose wiring the router
+# found no way into 25 to 49 of their inputs with three free sites beside each, so they
+# keep six.
+set spares(step_padding) 6
 
 # Clock tree
-# Registers on port paths must lie within 2% of the period (250 ps on clk_core) of
-# the mean arrival. A bound of 150 ps on the tree leaves room for routing.
-set cts(max_skew) 0.15
+# Registers on port paths must lie within 2% of the period (250 ps on clk_core) of the
+# mean arrival. A bound of 150 ps on the tree leaves room for routing, but balances every
+# gated branch to it. At 80 MHz a bound of 250 ps took about 1 mW off the tree with the
+# engine running and left the port registers within 156 ps (trial on the 80 MHz grade),
+# and the 100 MHz grade keeps 150 ps.
+set cts(max_skew) [dict get {witney_dan 0.25 witney_dan_100 0.15 witney_dan_lanes3 0.25} $::env(LEVEL)]
 set cts(root_buffer) sky130_fd_sc_hd__clkbuf_16
 set cts(buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 # Clock pins may see 150 ps of slew at the typical corner, and slews at the slow corner
 # run about 1.6 times larger. An aim of 250 ps at the slow corner gave 151 ps at the
-# typical one, so we aim at 200 ps.
-set cts(max_slew) 0.20
+# typical one, so we aim at 200 ps. The 80 MHz levels aim at 220 ps, which took 0.3 mW
+# off the tree (fewer, fuller leaves) and kept the typical slew under 150 ps.
+set cts(max_slew) [dict get {witney_dan 0.22 witney_dan_100 0.20 witney_dan_lanes3 0.22} $::env(LEVEL)]
 # The placement spreads the registers thinly, so a leaf cluster 60 um across held
 # only three of them and the tree took 2,100 buffers. At 120 um it takes 1,240.
 set cts(cluster_size) 30

@@ -37,6 +37,61 @@ proc with_diode {cells} {
   return $cells
 }
 
+# The least crowded place near a point for a growth test: the centre of the square of
+# the group's size, on a grid within the search distance, that holds the fewest cells and
+# no macro. At the centre of its inputs the test's group stood among the integrator's
+# adders and step gates, where the ECO's router found no way into 22 to 66 pins.
+set bin [expr {round(20.0 * $dbu)}]
+set cell_bins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [string match *tapvpwrvgnd* [$master getName]]} continue
+  lassign [centre $inst] x y
+  dict incr cell_bins [list [expr {$x / $bin}] [expr {$y / $bin}]]
+}
+proc quiet_site {point} {
+  lassign $point centre_x centre_y
+  set dbu $::dbu
+  set half [expr {round($::spares(compare_block_width) * $dbu / 2)}]
+  set reach [expr {round($::spares(compare_search) * $dbu)}]
+  set step [expr {round(20.0 * $dbu)}]
+  set core [$::block getCoreArea]
+  set macros [lmap inst [sram_instances] { $inst getBBox }]
+  set best {}
+  for {set dx -$reach} {$dx <= $reach} {incr dx $step} {
+    for {set dy -$reach} {$dy <= $reach} {incr dy $step} {
+      set x [expr {$centre_x + $dx}]
+      set y [expr {$centre_y + $dy}]
+      set box [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+      lassign $box x0 y0 x1 y1
+      if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} continue
+      set clear 1
+      foreach macro $macros {
+        if {$x0 < [$macro xMax] && $x1 > [$macro xMin] && $y0 < [$macro yMax] && $y1 > [$macro yMin]} { set clear 0; break }
+      }
+      if {!$clear} continue
+      set cells 0
+      for {set bx [expr {$x0 / $::bin}]} {$bx <= $x1 / $::bin} {incr bx} {
+        for {set by [expr {$y0 / $::bin}]} {$by <= $y1 / $::bin} {incr by} {
+          if {[dict exists $::cell_bins [list $bx $by]]} { incr cells [dict get $::cell_bins [list $bx $by]] }
+        }
+      }
+      # Distance counts too, since every wire of the test runs that far
+      set score [expr {$cells + $::spares(compare_distance_cells) * (abs($dx) + abs($dy)) / double($step)}]
+      if {$best eq {} || $score < [lindex $best 0]} { set best [list $score $x $y] }
+    }
+  }
+  if {$best eq {}} { error "no place without a macro near ([expr {$centre_x / $dbu}], [expr {$centre_y / $dbu}]) um for a growth test" }
+  # The test's own gates fill its square for the tests placed after it
+  lassign $best score x y
+  set bins {}
+  for {set bx [expr {($x - $half) / $::bin}]} {$bx <= ($x + $half) / $::bin} {incr bx} {
+    for {set by [expr {($y - $half) / $::bin}]} {$by <= ($y + $half) / $::bin} {incr by} { lappend bins [list $bx $by] }
+  }
+  foreach key $bins { dict incr ::cell_bins $key [expr {int(ceil([llength [growth_test_gates]] / double([llength $bins])))}] }
+  list $x $y
+}
+
 # Groups: name, centre and cells (master and count)
 set groups {}
 
@@ -53,11 +108,7 @@ foreach lane $lanes {
   dict for {master number} $spares(lane_flops) { add_cells cells $master $number }
   dict set groups lane$lane [list [centre_of $current] [with_diode $cells]]
   foreach side {i q} {
-    set sum_net [$block findNet [odb_name "$lane_name.u_integrator.sum_sign_$side"]]
-    if {$sum_net eq "NULL" || [$sum_net getFirstOutput] eq "NULL"} { error "lane $lane has no driven sum sign net for $side" }
-    dict set groups lane${lane}cross$side [list [centre [[$sum_net getFirstOutput] getInst]] [with_diode $spares(cross_cells)]]
-    set product [dict get $registers "$lane_name.u_demod.product_$side\[29\]"]
-    dict set groups lane${lane}sign$side [list [centre $product] [with_diode $spares(sign_cells)]]
+    dict set groups lane${lane}cmp$side [list [quiet_site [compare_site $lane $side]] [with_diode $spares(compare_cells)]]
     set steps [step_nets $registers $lane $side]
     set index 0
     foreach half [step_halves $steps] {
@@ -145,35 +196,151 @@ proc pin_role {iterm} {
 set clock_net [[$block findBTerm clk_core] getNet]
 set site [[lindex [$block getRows] 0] getSite]
 set row_height [$site getHeight]
-set gap [expr {2 * $spares(padding) * [$site getWidth]}]
-set block_width [expr {round($spares(block_width) * $dbu)}]
 set created {}
+set compare_spares {}
+set step_spares {}
 set flop_masters [concat [dict keys $spares(lane_flops)] [dict keys $spares(flag_lane_flops)] [dict keys $spares(general_flops)]]
 set plan_file [open $build/reports/spare_plan.txt w]
+
+# Tie cells, one for each run of spares with a few tied pins, so that no tie net spans a
+# large group: the tie net of a growth test's group, with 125 spares on one tie cell, was
+# routed on met4, and so were the tie nets of 16 spares with three inputs each, whose
+# pins the ECO's router then found no way into.
+# A net among a growth test's gates
+proc growth_net {group label} {
+  set name "$::spares(prefix)_${group}_$label"
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    lappend ::growth_nets $net
+  }
+  return $net
+}
+
+# The hold and pass of one half of a component's bits
+set half_nets {}
+proc half_net {lane side half label} {
+  set name "$::spares(prefix)_lane${lane}${side}half${half}_$label"
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    lappend ::half_nets $net
+  }
+  return $net
+}
+
+proc new_tie {group x y} {
+  set index [llength $::ties]
+  set tag [expr {$index ? "${group}_t$index" : $group}]
+  set tie [odb::dbInst_create $::block [$::db findMaster $::spares(tie_cell)] "$::spares(prefix)_${tag}_tie"]
+  set low [odb::dbNet_create $::block "$::spares(prefix)_${tag}_low"]
+  set high [odb::dbNet_create $::block "$::spares(prefix)_${tag}_high"]
+  [$tie findITerm LO] connect $low
+  [$tie findITerm HI] connect $high
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  lappend ::ties [list $tie $low $high]
+  return [list $low $high]
+}
 
 dict for {group item} $groups {
   lassign $item centre cells
   lassign $centre centre_x centre_y
 
-  # Tie cell
-  set tie [odb::dbInst_create $block [$db findMaster $spares(tie_cell)] "$spares(prefix)_${group}_tie"]
-  set low [odb::dbNet_create $block "$spares(prefix)_${group}_low"]
-  set high [odb::dbNet_create $block "$spares(prefix)_${group}_high"]
-  [$tie findITerm LO] connect $low
-  [$tie findITerm HI] connect $high
-  $tie setLocation $centre_x $centre_y
-  $tie setPlacementStatus PLACED
+  set ties {}
+  set growth_nets {}
+  set group_cells {}
+  lassign [new_tie $group $centre_x $centre_y] low high
+  set tied 0
+  set compare [string match "lane*cmp*" $group]
+  set step [string match "lane*step*" $group]
+  set padding [expr {$compare ? $spares(compare_padding) : $step ? $spares(step_padding) : $spares(padding)}]
+  set gap [expr {2 * $padding * [$site getWidth]}]
+  set block_width [expr {round(($compare ? $spares(compare_block_width) : $spares(block_width)) * $dbu)}]
 
   # Spares in rows of the block around the centre
   set x [expr {$centre_x - $block_width / 2}]
   set y [expr {$centre_y + $row_height}]
   set count 0
+  # A step or hold group's tie net keeps a buffer that the ECO never takes, since the
+  # change may take every other spare from it (a tie net with its driver alone had no
+  # wiring to hold the met4 of its base routing)
+  if {$step || [string match "lane*hold*" $group]} {
+    set anchor [odb::dbInst_create $block [$db findMaster $spares(compare_anchor)] "$spares(prefix)_${group}_anchor_0"]
+    [$anchor findITerm A] connect $low
+    $anchor setLocation $x $y
+    $anchor setPlacementStatus PLACED
+    $anchor setDoNotTouch 1
+    lappend created $anchor
+    puts $plan_file [format "%s %s 1" $group [cell_function $spares(compare_anchor)]]
+    incr count
+    incr tied
+    set x [expr {$x + [[$anchor getMaster] getWidth] + $gap}]
+  }
+  # A growth test's gates come first, wired among themselves. Each of their tie cells
+  # also ties a buffer that the ECO never takes, which keeps the tie net once the change
+  # has taken every signal from it: a tie net left with its driver alone had no wiring to
+  # hold the met4 that the base's router laid on it.
+  if {$compare} {
+    set anchors 0
+    foreach item [growth_test_gates] {
+      lassign $item name function inputs outputs
+      set signals [llength [lsearch -all -regexp $inputs {^(I:|h:|e0$|sign$|flag$)}]]
+      if {$tied == 0 || $tied + $signals > $spares(tie_pins)} {
+        if {$tied} { lassign [new_tie $group $x $y] low high }
+        set anchor [odb::dbInst_create $block [$db findMaster $spares(compare_anchor)] "$spares(prefix)_${group}_anchor_$anchors"]
+        [$anchor findITerm A] connect $low
+        $anchor setLocation $x $y
+        $anchor setPlacementStatus PLACED
+        $anchor setDoNotTouch 1
+        lappend created $anchor
+        lappend compare_spares $anchor
+        puts $plan_file [format "%s %s 1" $group [cell_function $spares(compare_anchor)]]
+        incr anchors
+        incr count
+        set x [expr {$x + [[$anchor getMaster] getWidth] + $gap}]
+        set tied 1
+      }
+      set master [$db findMaster [dict get $spares(growth_masters) $function]]
+      set inst [odb::dbInst_create $block $master "$spares(prefix)_${group}_$name"]
+      lassign [dict get $growth_pins $function] input_pins output_pins
+      incr tied $signals
+      foreach pin $input_pins input $inputs {
+        if {[regexp {^(I:|h:|e0$|sign$|flag$)} $input]} {
+          [$inst findITerm $pin] connect $low
+        } else {
+          [$inst findITerm $pin] connect [growth_net $group $input]
+        }
+      }
+      foreach pin $output_pins output $outputs {
+        if {$output ni {carry hold_carry hold_clear}} { [$inst findITerm $pin] connect [growth_net $group $output] }
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      $inst setDoNotTouch 1
+      lappend created $inst
+      lappend compare_spares $inst
+      incr count
+      set x [expr {$x + [$master getWidth] + $gap}]
+      if {$x > $centre_x + $block_width / 2} {
+        set x [expr {$centre_x - $block_width / 2}]
+        set y [expr {$y - $row_height}]
+      }
+      puts $plan_file [format "%s %s 1" $group $function]
+    }
+  }
   dict for {master_name number} $cells {
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} { error "no master $master_name" }
     regsub {^sky130_fd_sc_hd__} $master_name {} kind
     for {set index 0} {$index < $number} {incr index} {
       set inst [odb::dbInst_create $block $master "$spares(prefix)_${group}_${kind}_$index"]
+      set pins [llength [lsearch -all -inline -not [lmap iterm [$inst getITerms] { pin_role $iterm }] {[cos]*}]]
+      if {$tied && $tied + $pins > $spares(tie_pins)} {
+        lassign [new_tie $group $x $y] low high
+        set tied 0
+      }
+      incr tied $pins
       foreach iterm [$inst getITerms] {
         switch [pin_role $iterm] {
           low { $iterm connect $low }
@@ -186,6 +353,9 @@ dict for {group item} $groups {
       # dont_touch on a flop stops the tree builder, so only the gates get it.
       if {$master_name ni $flop_masters} { $inst setDoNotTouch 1 }
       lappend created $inst
+      lappend group_cells $inst
+      if {$compare} { lappend compare_spares $inst }
+      if {$step} { lappend step_spares $inst }
       incr count
       set x [expr {$x + [$master getWidth] + $gap}]
       if {$x > $centre_x + $block_width / 2} {
@@ -195,31 +365,44 @@ dict for {group item} $groups {
     }
     puts $plan_file [format "%s %s %d" $group [cell_function $master_name] $number]
   }
-  foreach object [list $tie $low $high] { $object setDoNotTouch 1 }
-  puts [format "Spares: %s has %d spares and a tie cell at (%.1f, %.1f) um" \
-    $group $count [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
-}
-foreach line $mapping { puts "Spares: change mapping, $line" }
 
-# Each crossing test's xor2 takes the kept sum sign on its A input in the base, so that the
-# repairs size the sum sign's driver for that load: added only by the ECO, it took that
-# net's slew to 1.0 ns and cost the 80 MHz revision 0.6 ns on the integrator step.
-foreach lane $lanes {
-  foreach side {i q} {
-    set xor [$block findInst "$spares(prefix)_lane${lane}cross${side}_$spares(cross_kind)_0"]
-    if {$xor eq "NULL"} { error "no crossing xor2 in lane $lane for $side" }
-    set net [$block findNet [odb_name "gen_lane\[$lane\].u_lane.u_integrator.sum_sign_$side"]]
-    set pin [$xor findITerm A]
-    set tie [$pin getNet]
-    foreach object [list $xor $tie $net] { $object setDoNotTouch 0 }
-    $pin disconnect
-    $pin connect $net
-    foreach object [list $xor $tie $net] { $object setDoNotTouch 1 }
+  # Each half's hold and pass gates drive the a22o gates of the half's step groups in the
+  # base already, with their inputs tied: joined by the ECO, those twelve-load nets
+  # through the integrators left the router no way into 25 to 49 of the a22o inputs.
+  if {[regexp {^lane(\d+)hold([iq])(\d)$} $group -> lane side half]} {
+    foreach {kind pin label} {mux2_4 X hold mux2i_4 Y pass} {
+      set inst [$block findInst "$spares(prefix)_${group}_${kind}_0"]
+      $inst setDoNotTouch 0
+      [$inst findITerm $pin] connect [half_net $lane $side $half $label]
+      $inst setDoNotTouch 1
+    }
   }
+  if {[regexp {^lane(\d+)step([iq])(\d)$} $group -> lane side cluster]} {
+    set half [expr {$cluster / 3}]
+    foreach inst $group_cells {
+      if {[cell_function [[$inst getMaster] getName]] ne "a22o"} continue
+      $inst setDoNotTouch 0
+      foreach {pin label} {A2 pass B2 hold} {
+        set iterm [$inst findITerm $pin]
+        $iterm disconnect
+        $iterm connect [half_net $lane $side $half $label]
+      }
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach object [concat {*}$ties $growth_nets] { $object setDoNotTouch 1 }
+  puts [format "Spares: %s has %d spares and %d tie cells at (%.1f, %.1f) um" \
+    $group $count [llength $ties] [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
 }
+foreach net $half_nets { $net setDoNotTouch 1 }
+foreach line $mapping { puts "Spares: change mapping, $line" }
 
 # Legal places, with free sites kept beside every spare
 set_placement_padding -instances [lmap inst $created { $inst getName }] -left $spares(padding) -right $spares(padding)
+set_placement_padding -instances [lmap inst $compare_spares { $inst getName }] \
+  -left $spares(compare_padding) -right $spares(compare_padding)
+set_placement_padding -instances [lmap inst $step_spares { $inst getName }] \
+  -left $spares(step_padding) -right $spares(step_padding)
 detailed_placement
 check_placement -verbose
 global_connect
