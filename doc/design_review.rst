@@ -297,8 +297,21 @@ table (runs/runs.rst).
        errors of one sign disproves (channel 3 of the crossing case ends at
        -1,048,289 in place of +255).
      - high
-     - While clipped, a component takes only a step that brings it toward
-       zero without crossing it, read from three sign bits.
+     - While clipped, a component holds exactly when its step would grow
+       its magnitude (L23).
      - ``test=clip_crossing`` and the check in every run of the revision's
        bench that no step taken while clipped grows a component; ``make
        eco-crossing-fails`` on the first rule (CI)
+   * - L23
+     - The second hold rule took only steps toward zero that keep the
+       component's sign, so it also held a crossing step that shrinks the
+       magnitude, and a step from a negative value to zero (channel 3 of
+       the shrinking crossing case stays at +524,527 in place of -524,017).
+     - high
+     - While clipped, a component holds exactly when ``eI`` and ``2I + eI``
+       are nonzero with the same sign. The ECO builds that test beside the
+       adder from a group of spares wired in the base.
+     - ``test=clip_crossing_shrinks``, and the check in every run of the
+       revision's bench that no step taken while clipped grows a component
+       and no step held would not grow it; ``make eco-toward-fails`` on the
+       second rule (CI)

@@ -258,11 +258,11 @@ Revisions
 ---------
 
 Two revisions are delivered. The base revision clamps each integrator only at
-its own limit. The anti-windup revision also holds each component of a
-channel's integrator when the previous nuller DAC word clipped, unless the
-step brings the component toward zero without crossing it, so no step taken
-then grows its I or Q magnitude (the specification's Anti-windup revision
-section). The anti-windup rule still awaits approval after the cryogenic
+its own limit. When the previous nuller DAC word clipped, the anti-windup
+revision also holds each component of a channel's integrator exactly when the
+step would grow its I or Q magnitude, and takes every other step, including
+one that crosses zero and ends with a magnitude no larger than before (the
+specification's Anti-windup revision section). The anti-windup rule still awaits approval after the cryogenic
 tests.
 
 The anti-windup revision is a metal-only change of the base. Every gate,

@@ -518,8 +518,7 @@ Anti-windup revision
 
 The anti-windup change is delivered as a second revision on top of the
 frozen base design. When the nuller DAC word clipped, an integrator component
-takes only a step that brings it toward zero without crossing zero, so that
-no error it takes grows its magnitude.
+holds instead of taking a step that would grow its magnitude.
 
 The flag is taken by number. Sample ``m`` uses the nuller clip flag of DAC
 word ``m - 3`` (0 for ``m <= 3``), copied into every lane at the edge that
@@ -528,20 +527,15 @@ same word. Word ``m - 2`` is not usable, because its flag is first held in
 cycle ``a + 4m + 3``, the cycle in which the slot-0 update of sample ``m`` is
 computed.
 
-When the flag is set, component ``I`` of a channel takes its step only when
-the step brings ``I`` toward zero without crossing it, and holds otherwise.
-The rule reads three sign bits, with zero counted as positive: the step is
-taken when the sign of ``eI`` differs from the sign of ``I`` and the sum
-``I + eI``, before the clamp, has the sign of ``I``. For ``I >= 0`` that is
-``eI < 0`` and ``I + eI >= 0``, and for ``I < 0`` it is ``eI >= 0`` and
-``I + eI < 0``. ``Q`` follows the same rule with ``eQ``.
-
-No step taken with the flag set grows ``|I|``. A component at zero holds for
-every error. A step that would end on the far side of zero is held, also
-where it would end with a smaller magnitude, because an exact comparison of
-the magnitudes needs a second carry chain per component, which neither the
-integrator step's timing at 100 MHz nor the change's budget of 250 cells
-leaves room for. A zero error leaves the component unchanged whether it
+When the flag is set, component ``I`` of a channel holds exactly when its
+step would grow its magnitude, ``|I + eI| > |I|`` with the sum taken before the
+clamp, and takes every other step. That is the case exactly when ``eI`` and
+``2I + eI`` are both nonzero and have the same sign. A step with the sign of
+``I``, and every nonzero step from zero, is held. A step against the sign of
+``I`` is taken when it ends on the same side of zero, at zero, or on the far
+side with a magnitude no larger than ``|I|``: for ``I > 0`` when
+``2I + eI >= 0``, and for ``I < 0`` when ``2I + eI <= 0``. ``Q`` follows the
+same rule with ``eQ``. A zero error leaves the component unchanged whether it
 holds or steps. Examples for a set flag, with ``eI`` in the same units as
 ``I``:
 
@@ -566,18 +560,24 @@ holds or steps. Examples for a set flag, with ``eI`` in the same units as
    * - -1,000
      - 40
      - -960
+   * - -40
+     - 40
+     - 0
    * - 0
      - -40
      - 0 (held)
    * - 30
      - -100
-     - 30 (held, the step crosses zero)
+     - 30 (held, -70 would grow the magnitude)
+   * - 30
+     - -60
+     - -30 (the same magnitude)
    * - 255
      - -1,048,544
-     - 255 (held, the step crosses zero)
-   * - -40
-     - 40
-     - -40 (held, the sum is zero and so counts as positive)
+     - 255 (held, -1,048,289 would grow the magnitude)
+   * - 524,527
+     - -1,048,544
+     - -524,017
    * - 8,388,607
      - 5
      - 8,388,607 (held)
@@ -611,26 +611,31 @@ layout flow counts on the placed netlist:
      - Where
      - Cells in each
      - Basis
-   * - Crossing test, 2 a lane
-     - beside the driver of each component's kept sum sign
-     - xor2 of drive 4, its A input on the sum sign in the base
-     - the crossing test compares the sum's sign with the component's, and
-       drives the hold gates itself; the base's repairs size the sum sign's
-       driver for its load
-   * - Sign test, 2 a lane
-     - beside each component's product register
-     - xnor2, buffer
-     - the sign test compares the product's top bit with the component's sign
+   * - Growth test, 2 a lane
+     - centre of the drivers of the component's error bits and of its current
+       registers
+     - the growth test's 91 gates (20 half adders, 12 a21oi, 11 nand2, 6
+       o21ai, 4 nor2, 19 xor3, 5 or4, 3 or2, 2 or3, 2 a21o, and3, inv, 2 mux2,
+       2 and2, buffer), wired among themselves, and a buffer on each of the
+       group's tie cells, which the change never takes, so that each tie net
+       keeps a load
+     - the test of ``2I + eI`` against ``eI`` for one component, which the
+       change joins to its signals
    * - Hold, 4 a lane
      - centre of the gates that compute the step values of one half of a
        component's bits, by place
-     - o21ai and o21a of drive 4, inv, buffer
-     - the gates that pass and hold the half's twelve bits, and an inverter
-       for a step value that the amplitude register takes inverted
+     - mux2 and mux2i of drive 4, inv, 2 buffers
+     - the gates that hold and pass the half's twelve bits, which drive the
+       hold and pass inputs of the a22o gates of the half's step groups in
+       the base already, an inverter for a step value that the amplitude
+       register takes inverted, a buffer, and a buffer that the change never
+       takes on the group's tie cell
    * - Step gate, 12 a lane
      - beside each cluster of four gates of one component's step values
-     - 5 a22o
-     - an a22o for each bit and one spare
+     - 6 a22o, buffer
+     - an a22o for each bit and two more, with their hold and pass inputs on
+       the half's hold gates in the base, and a buffer that the change never
+       takes on the group's tie cell, so that the tie net keeps a load
    * - State gate, where a component has state values with gates of their
        own (at 80 MHz, lane 2's I)
      - centre of those gates
@@ -663,15 +668,18 @@ layout flow counts on the placed netlist:
      - a long new net, such as a lane's clip flag from the output sums, finds a
        buffer every pitch on its way, and a hold repair a delay cell nearby
 
-In all, at 80 MHz, 1,255 spares in 220 groups, with a tie cell for each
-group: 324 buffers, 177 inverters, 144 delay cells, 39 flops, 86 diodes and
-485 other gates (257 of them a22o), 9,915 um2 of cells, 1.9% of the standard
-cell area. The change itself takes about 350 of them (the revision's record
-in the run table gives the count by kind).
+In all, at 80 MHz, 2,198 spares in 211 groups, with a tie cell for every 12
+tied pins of a group: 338 buffers, 192 inverters, 144 delay cells, 39 flops, 77
+diodes and 1,408 other gates (244 of them a22o and 160 xor3), 17,370 um2 of
+cells, 3.7% of the standard cell area. The change itself takes about 1,370 of
+them (the revision's record in the run table gives the count by kind).
 
-Each spare's inputs are tied by its group's tie cell and its outputs are
-open, but for the crossing tests' xor2, whose A input takes the sum sign in
-the base. Spare flops take clk_core from the port and the clock tree gives each a
+Each spare's inputs are tied by a tie cell of its group and its outputs are
+open, but for the growth tests' gates and the hold gates: the growth tests'
+gates are wired among themselves in the base, with the signals that the change
+joins tied and the three outputs that it takes open, and each half's mux2 and
+mux2i drive the hold and pass inputs of the a22o gates of the half's step
+groups, with their own inputs tied. Spare flops take clk_core from the port and the clock tree gives each a
 leaf beside its group; they stay off the scan chains while unused, and the
 change links a flop that it uses into the chain of its nearest scan flop on the
 same leaf. Spare gates are held from sizing and buffering. While the base is
@@ -686,18 +694,37 @@ removes, moves and resizes no cell. Each lane's clip flag is the scan flop of
 the lane's group with that group's mux, nand and inverter, as the RTL has the
 flag in the lane: the long nets from the output's registers then end on the
 flag's input, which has the cycle to itself, and not on the hold terms, where
-at 100 MHz they missed the integrator step by 1.02 ns. The crossing and sign
-tests read each signal's copy nearest to their gate, through the base's
-buffers. The xnor2 drives a buffer beside it, and the xor2, which takes the
-late sum sign, drives the hold gates itself. Each half of a component's bits
-is passed by an o21ai (not the flag, or the sign and crossing tests both
-clear) in its hold group, and held by an o21a on the same inputs beside it,
-each driving the half's twelve a22o gates.
+at 100 MHz they missed the integrator step by 1.02 ns.
 
-The hold does not go through the base's hold term. The sum's sign comes at
-the end of the carry chain, and the base built the hold term's fan-out for a
-register's early output: through it, the hold missed the integrator step by
-2.35 ns on the derivative's base. The change instead puts an a22o after the
+Each component's growth test reads its current register's bits and the
+error bits of the base, with ``h = eI >>> 1`` and ``X = I + h``, so that
+``2I + eI = 2X + e0``. For ``I >= 0`` a step grows the magnitude when ``eI``
+is positive, or when ``X < 0``. For ``I < 0`` it grows it when ``eI`` is
+negative, or when ``X > 0``, or when ``X = 0`` and ``e0`` is set. A half adder
+for each of bits 0 to 19 of ``I`` and ``h`` gives that bit's carry generate and
+sum, and the carry of ``X`` out of bit 19 comes from a prefix tree over them:
+balanced trees of a21oi and nand2 levels alternating with o21ai and nor2 levels
+over bits 0 to 15 and 16 to 19, and an a21o that joins them. Above bit 19,
+``h`` is its own sign, so bits 20 to 22 of ``I`` only need to be all clear
+(``I >= 0``) or all set (``I < 0``). ``X = 0`` is tested without carries: two
+numbers add to zero exactly when their lowest bits are equal and each higher
+pair's sum bit is set exactly when the pair below has a bit set, which an xor3
+of that sum bit with the lower pair's sum and generate tests for each bit. The
+base holds each growth test as a group of spares already wired among
+themselves, and the change joins only its 55 signals and its three outputs:
+with each gate taken from the spares and wired by the ECO on met1 to met3, the
+router found no way into 22 to 40 of the groups' pins at each level. Two and2
+gates form the hold for a set and a clear carry from the flag, the sign of
+``I`` and these tests, and the carry selects between them in a mux2 that holds
+and a mux2i that passes each half of the component's bits. These drive the
+a22o gates of the half's step groups, wired in the base, since joined by the
+ECO their twelve-load nets left the router no way into 25 to 49 a22o inputs.
+The test works beside the adder and does not wait for the sum, so the hold is
+ready before the step value that it gates.
+
+The hold does not go through the base's hold term, whose fan-out the base
+built for a register's early output: through it, the hold missed the
+integrator step by 2.35 ns on the derivative's base. The change instead puts an a22o after the
 gate that computes each bit's step value. The gate's output moves to a new
 net into the a22o, and the a22o drives the step value's net, which keeps its
 loads (the amplitude register and the run gating of the four channel state
@@ -723,11 +750,10 @@ from a spare inverter beside it. The spare plan counts these gates on the
 placed netlist and puts a group of spares beside them, and the ECO gives them
 their spares after every step gate of every lane has its own.
 
-The crossing test needs the sign of each component's sum before the clamp,
-which the base's netlist would otherwise carry only inside the adder and the
-clamp. The base therefore keeps that sign as a named net
-(``sum_sign_i`` and ``sum_sign_q`` of each lane's integrator), which its clamp
-reads, so that the change can tap it.
+The growth test needs each component's error after the gain shift, which the
+base's netlist would otherwise carry only inside the adder. The base therefore
+keeps the error bits as named nets (``error_i`` and ``error_q`` of each lane's
+integrator), which the adder reads, so that the change can tap them.
 
 Its buffering, design-rule and hold repair take spares too:
 
@@ -746,7 +772,7 @@ drives, on the extracted wires. Where it exceeds the limit less 3%, the net is
 listed and the ECO runs again, up to three times, with the loads that each
 listed net gains behind one spare buffer at its driver: the router may take a
 branch far round, and on the 100 MHz base a register's sign bit rose from 0.47
-to 1.17 ns with the crossing test's xor2_4 input and a branch of 196 um.
+to 1.17 ns with a new input and a branch of 196 um.
 
 Where the router finds no way into a spare's pin, or leaves a fault between
 a routed net and a held one that it may not route again, the pins of the
@@ -762,7 +788,7 @@ Where the ECO cuts back a net of the base, old wire that lies on the new
 route's wire of the same layer is not put back, so that no loop of metal is
 left for extraction to cut.
 
-Each change group (lane, hold, step gate, crossing and sign tests, clip flag)
+Each change group (lane, growth test, hold, step gate, clip flag)
 also holds a spare antenna diode for those guards. The three-lane derivative plans its spares by the same method on its
 own placed netlist, so it has three of each lane group, four flag copies in
 the clip flag group (one for each lane and one more), and repeater sites where
