@@ -45,7 +45,7 @@ set eco(isolate_slew) 0.7
 # The edit's repair buffers a new net's wire every this many microns.
 set eco(max_wire_length) 200
 # A spare whose tie net carries met4 costs this much more than one at the same distance.
-# Above a group's own bonus (1e12) it is taken after every other spare.
+# Below the cost of leaving a named group (1e14), it orders only the spares of one group.
 set eco(tied_upper_cost) 1e13
 # Most rounds of the edit's repair
 set eco(repair_rounds) 4
