@@ -291,31 +291,6 @@ proc reset_root {net} {
   }
 }
 
-# An a22o of a component's step groups for one step value: the free one nearest to a
-# point, with its hold and pass from the base
-proc take_step_gate {lane side point} {
-  set best {}
-  foreach inst [dict get $::pool a22o] {
-    if {[dict exists $::used $inst] || [spare_pins_blocked $inst]} continue
-    if {![string match "lane${lane}step$side*" [spare_group $inst]]} continue
-    if {[[$inst findITerm X] getNet] ne "NULL"} continue
-    set tied 1
-    foreach pin {A1 B1} {
-      set net [[$inst findITerm $pin] getNet]
-      if {$net eq "NULL" || ![string match "$::spares(prefix)_*_low" [$net getName]]} { set tied 0 }
-    }
-    if {!$tied} continue
-    set cost [distance [centre $inst] $point]
-    if {$best eq {} || $cost < [lindex $best 0]} { set best [list $cost $inst] }
-  }
-  if {$best eq {}} { error "no free a22o in the step groups of lane $lane $side" }
-  set inst [lindex $best 1]
-  dict set ::used $inst 1
-  $inst setDoNotTouch 0
-  lappend ::eco_cells $inst
-  return $inst
-}
-
 set flags {}
 set before [snapshot]
 set global_net [[$block findBTerm clk_core] getNet]
@@ -463,21 +438,25 @@ foreach lane $lanes {
 
     set steps [step_nets $registers $lane $side]
 
-    # Each half of the bits has a mux2 that holds and a mux2i that passes, on the carry,
-    # which drive the a22o gates of the half's step groups in the base already
+    # For each half of the bits, by place, the mux2 that holds and the mux2i that passes, on
+    # the carry, from the half's hold group, each driving the half's twelve a22o gates
+    set halves [step_halves $steps]
     set half_nets {}
-    foreach index {0 1} {
+    foreach half $halves {
+      set index [llength $half_nets]
       set copies {}
-      foreach {kind label} {mux2i_4 pass mux2_4 hold} {
+      foreach {label kind pin} {pass mux2i_4 Y hold mux2_4 X} {
         set gate [$block findInst "$spares(prefix)_${group}hold$side${index}_${kind}_0"]
-        if {$gate eq "NULL"} { error "lane $lane $side has no $label gate for half $index" }
+        if {$gate eq "NULL" || ![is_free $gate]} { set gate [take_spare [cell_function $kind] [centre_of [lmap net $half { [$net getFirstOutput] getInst }]] ${group}hold$side$index] }
         dict set used $gate 1
         $gate setDoNotTouch 0
-        lappend eco_cells $gate
+        if {[lsearch -exact $eco_cells $gate] < 0} { lappend eco_cells $gate }
+        set copy [new_net "${eco(prefix)}_${group}_${label}_${side}_$index"]
         wire $gate A0 [dict get $outputs hold_clear]
         wire $gate A1 [dict get $outputs hold_carry]
         wire $gate S [dict get $outputs carry]
-        lappend copies [[$gate findITerm [expr {$kind eq "mux2_4" ? "X" : "Y"}]] getNet]
+        wire $gate $pin $copy
+        lappend copies $copy
       }
       lappend half_nets $copies
     }
@@ -494,16 +473,17 @@ foreach lane $lanes {
       set value_nets [state_value_nets $registers $lane $side $net]
       set driver_pin [$net getFirstOutput]
       set driver [$driver_pin getInst]
-      set mux [take_step_gate $lane $side [centre $driver]]
-      set half_hold [[$mux findITerm B2] getNet]
-      set copies [lsearch -inline -index 1 $half_nets $half_hold]
-      if {$copies eq ""} { error "[$mux getName] holds on [$half_hold getName], which no half of lane $lane $side drives" }
+      set copies [lindex $half_nets [expr {[lsearch -exact [lindex $halves 0] $net] >= 0 ? 0 : 1}]]
+      lassign $copies half_pass half_hold
+      set mux [take_spare a22o [centre $driver]]
       set raw [new_net "${eco(prefix)}_${group}_step_${side}_$bit"]
       wire $driver [[$driver_pin getMTerm] getName] $raw
       wire $mux A1 $raw
       wire $mux X $net
       set held $net
+      wire $mux A2 $half_pass
       wire $mux B1 [nearest_copy [q_net "$lane_name.u_integrator.current_$side\[$bit\]"] [centre $mux]]
+      wire $mux B2 $half_hold
       incr muxes
       set complements [dict get $::step_complements [$net getName]]
       if {[llength $complements]} {

@@ -207,24 +207,14 @@ set plan_file [open $build/reports/spare_plan.txt w]
 # routed on met4, and so were the tie nets of 16 spares with three inputs each, whose
 # pins the ECO's router then found no way into.
 # A net among a growth test's gates
+# The net takes a name apart from the gate that drives it: with both named alike,
+# sign-off's parasitics lost 463 of these nets at 80 MHz.
 proc growth_net {group label} {
-  set name "$::spares(prefix)_${group}_$label"
+  set name "$::spares(prefix)_${group}_${label}_net"
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $::block $name]
     lappend ::growth_nets $net
-  }
-  return $net
-}
-
-# The hold and pass of one half of a component's bits
-set half_nets {}
-proc half_net {lane side half label} {
-  set name "$::spares(prefix)_lane${lane}${side}half${half}_$label"
-  set net [$::block findNet $name]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block $name]
-    lappend ::half_nets $net
   }
   return $net
 }
@@ -249,7 +239,6 @@ dict for {group item} $groups {
 
   set ties {}
   set growth_nets {}
-  set group_cells {}
   lassign [new_tie $group $centre_x $centre_y] low high
   set tied 0
   set compare [string match "lane*cmp*" $group]
@@ -353,7 +342,6 @@ dict for {group item} $groups {
       # dont_touch on a flop stops the tree builder, so only the gates get it.
       if {$master_name ni $flop_masters} { $inst setDoNotTouch 1 }
       lappend created $inst
-      lappend group_cells $inst
       if {$compare} { lappend compare_spares $inst }
       if {$step} { lappend step_spares $inst }
       incr count
@@ -366,35 +354,10 @@ dict for {group item} $groups {
     puts $plan_file [format "%s %s %d" $group [cell_function $master_name] $number]
   }
 
-  # Each half's hold and pass gates drive the a22o gates of the half's step groups in the
-  # base already, with their inputs tied: joined by the ECO, those twelve-load nets
-  # through the integrators left the router no way into 25 to 49 of the a22o inputs.
-  if {[regexp {^lane(\d+)hold([iq])(\d)$} $group -> lane side half]} {
-    foreach {kind pin label} {mux2_4 X hold mux2i_4 Y pass} {
-      set inst [$block findInst "$spares(prefix)_${group}_${kind}_0"]
-      $inst setDoNotTouch 0
-      [$inst findITerm $pin] connect [half_net $lane $side $half $label]
-      $inst setDoNotTouch 1
-    }
-  }
-  if {[regexp {^lane(\d+)step([iq])(\d)$} $group -> lane side cluster]} {
-    set half [expr {$cluster / 3}]
-    foreach inst $group_cells {
-      if {[cell_function [[$inst getMaster] getName]] ne "a22o"} continue
-      $inst setDoNotTouch 0
-      foreach {pin label} {A2 pass B2 hold} {
-        set iterm [$inst findITerm $pin]
-        $iterm disconnect
-        $iterm connect [half_net $lane $side $half $label]
-      }
-      $inst setDoNotTouch 1
-    }
-  }
   foreach object [concat {*}$ties $growth_nets] { $object setDoNotTouch 1 }
   puts [format "Spares: %s has %d spares and %d tie cells at (%.1f, %.1f) um" \
     $group $count [llength $ties] [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
 }
-foreach net $half_nets { $net setDoNotTouch 1 }
 foreach line $mapping { puts "Spares: change mapping, $line" }
 
 # Legal places, with free sites kept beside every spare
