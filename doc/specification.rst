@@ -625,16 +625,13 @@ layout flow counts on the placed netlist:
      - centre of the gates that compute the step values of one half of a
        component's bits, by place
      - mux2 and mux2i of drive 4, inv, 2 buffers
-     - the gates that hold and pass the half's twelve bits, which drive the
-       hold and pass inputs of the a22o gates of the half's step groups in
-       the base already, an inverter for a step value that the amplitude
-       register takes inverted, a buffer, and a buffer that the change never
-       takes on the group's tie cell
+     - the gates that hold and pass the half's twelve bits, an inverter for a
+       step value that the amplitude register takes inverted, a buffer, and a
+       buffer that the change never takes on the group's tie cell
    * - Step gate, 12 a lane
      - beside each cluster of four gates of one component's step values
      - 6 a22o, buffer
-     - an a22o for each bit and two more, with their hold and pass inputs on
-       the half's hold gates in the base, and a buffer that the change never
+     - an a22o for each bit and two more, and a buffer that the change never
        takes on the group's tie cell, so that the tie net keeps a load
    * - State gate, where a component has state values with gates of their
        own (at 80 MHz, lane 2's I)
@@ -675,11 +672,9 @@ cells, 3.7% of the standard cell area. The change itself takes about 1,370 of
 them (the revision's record in the run table gives the count by kind).
 
 Each spare's inputs are tied by a tie cell of its group and its outputs are
-open, but for the growth tests' gates and the hold gates: the growth tests'
-gates are wired among themselves in the base, with the signals that the change
-joins tied and the three outputs that it takes open, and each half's mux2 and
-mux2i drive the hold and pass inputs of the a22o gates of the half's step
-groups, with their own inputs tied. Spare flops take clk_core from the port and the clock tree gives each a
+open, but for the growth tests' gates, which are wired among themselves in the
+base, with the signals that the change joins tied and the three outputs that
+it takes open. Spare flops take clk_core from the port and the clock tree gives each a
 leaf beside its group; they stay off the scan chains while unused, and the
 change links a flop that it uses into the chain of its nearest scan flop on the
 same leaf. Spare gates are held from sizing and buffering. While the base is
@@ -716,11 +711,9 @@ with each gate taken from the spares and wired by the ECO on met1 to met3, the
 router found no way into 22 to 40 of the groups' pins at each level. Two and2
 gates form the hold for a set and a clear carry from the flag, the sign of
 ``I`` and these tests, and the carry selects between them in a mux2 that holds
-and a mux2i that passes each half of the component's bits. These drive the
-a22o gates of the half's step groups, wired in the base, since joined by the
-ECO their twelve-load nets left the router no way into 25 to 49 a22o inputs.
-The test works beside the adder and does not wait for the sum, so the hold is
-ready before the step value that it gates.
+and a mux2i that passes each half of the component's bits, each driving the
+half's twelve a22o gates. The test works beside the adder and does not wait
+for the sum, so the hold is ready before the step value that it gates.
 
 The hold does not go through the base's hold term, whose fan-out the base
 built for a register's early output: through it, the hold missed the

@@ -15,14 +15,15 @@
 #   step value that its amplitude register takes inverted, a buffer, and a buffer on the
 #   group's tie cell;
 # - beside each cluster of four of those gates, an a22o for each bit, which passes the
-#   step value or, where the component holds, its current value, and two more, with their
-#   hold and pass inputs on the half's mux2 and mux2i in the base already, and a buffer
+#   step value or, where the component holds, its current value, two more, and a buffer
 #   on the group's tie cell;
 # - at the centre of the lane's current registers, one more of each gate of the change,
 #   buffers and delay cells.
+# The tree's inverting gates are of drive 2: of drive 1, two or four of their outputs
+# reached 1.06 to 1.08 ns of slew across the group in the bases of runs 79 and 80.
 set spares(growth_masters) {
-  ha sky130_fd_sc_hd__ha_1 a21oi sky130_fd_sc_hd__a21oi_1 o21ai sky130_fd_sc_hd__o21ai_1
-  nand2 sky130_fd_sc_hd__nand2_1 nor2 sky130_fd_sc_hd__nor2_1 a21o sky130_fd_sc_hd__a21o_1
+  ha sky130_fd_sc_hd__ha_1 a21oi sky130_fd_sc_hd__a21oi_2 o21ai sky130_fd_sc_hd__o21ai_2
+  nand2 sky130_fd_sc_hd__nand2_2 nor2 sky130_fd_sc_hd__nor2_2 a21o sky130_fd_sc_hd__a21o_1
   xor3 sky130_fd_sc_hd__xor3_1 or4 sky130_fd_sc_hd__or4_1 or2 sky130_fd_sc_hd__or2_1 or3 sky130_fd_sc_hd__or3_1 and3 sky130_fd_sc_hd__and3_1
   inv sky130_fd_sc_hd__inv_1 mux2 sky130_fd_sc_hd__mux2_1 and2 sky130_fd_sc_hd__and2_2
   buf sky130_fd_sc_hd__buf_4
