@@ -273,47 +273,13 @@ power grid are the base's. The ECO routes only the nets that it creates or
 whose pins it changes, on met1 to met3, so met4 and met5 and their vias are
 the base's too.
 
-Masks that the revision changes, from a layer-by-layer XOR of the two
-revisions' GDS in runs 73 and 75 (``make eco-masks``; runs/masks_run73.txt
-and runs/masks_run75.txt):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Layer
-     - GDS layer/datatype
-     - Differing shapes, 100 MHz (run 73)
-     - Differing shapes, three lanes (run 75)
-   * - mcon (contact from li1 to met1)
-     - 67/44
-     - 1,388
-     - 979
-   * - met1
-     - 68/20
-     - 2,506
-     - 1,816
-   * - via (met1 to met2)
-     - 68/44
-     - 2,666
-     - 1,995
-   * - met2
-     - 69/20
-     - 1,879
-     - 1,432
-   * - via2 (met2 to met3)
-     - 69/44
-     - 883
-     - 798
-   * - met3
-     - 70/20
-     - 455
-     - 401
-
-Every other layer and datatype of the 52 in the two files is the same: the
-wells, diffusion, tap, poly, the implants, licon1, li1, their pin and label
-shapes, via3, met4, via4 and met5. The comparison fails on any difference
-below the contact to met1, and it was seen to fail on a copy of the
-revision's GDS with one cell moved by a site.
+The revision's masks are checked by a layer-by-layer XOR of the two
+revisions' GDS (``make eco-masks``), which fails on any difference below the
+contact to met1 and was seen to fail on a copy of the revision's GDS with one
+cell moved by a site. On the present bases no revision is built yet (the
+README's Targets and results), so there is no comparison of their masks;
+release 1.5's revisions differ from their bases in mcon, met1, via, met2, via2
+and met3 alone (runs/masks_run46.txt to runs/masks_run48.txt).
 
 The chip therefore takes either revision by its metal masks alone: the base
 layers (wells, diffusion, implants, poly, licon1 and li1) are made once for
@@ -331,72 +297,55 @@ in edge, layer or position fails the hand-off.
 Figures of the two revisions
 ----------------------------
 
-The figures below come from the layouts of runs 72, 73 and 75, with the
-present hold rule and the table write mend (runs/runs.rst, Runs 69 to 75).
-They are not a release: their bases meet every target but power with the
-engine running, and the 100 MHz and three-lane anti-windup revisions meet every target but power too, while the 80 MHz revision is not built (the README's Targets and results). Until
-the revisions are signed off, the chip takes release 1.5, whose revisions hold
-by the first rule. Latency is taken from the clock port to each register's
-clock pin, midway between early and late, and skew is the spread over all
-registers of the clock (the project's clock report, on the flow's
-extraction). Power and IR drop are sign-off's own.
+The figures below come from the bases of runs 82 to 84, laid out for the
+growth rule from commit f27e686 (runs/runs.rst, The growth rule). They are not
+a release: the 80 MHz and three-lane bases meet every target but power with
+the engine running, the 100 MHz base misses the slew limit at one pin too,
+and no anti-windup revision is built on them (the README's Targets and
+results). Until the revisions are signed off, the chip takes release 1.5,
+whose revisions hold by the first rule. Latency is taken from the clock port to
+each register's clock pin, midway between early and late, and skew is the
+spread over all registers of the clock (the project's clock report, on the
+flow's extraction). Power and IR drop are sign-off's own.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 80 MHz base (run 72)
-     - 100 MHz base (run 73)
-     - 100 MHz anti-windup revision (run 73)
-     - Three-lane base (run 75)
-     - Three-lane anti-windup revision (run 75)
+     - 80 MHz base (run 82)
+     - 100 MHz base (run 83)
+     - Three-lane base (run 84)
    * - ``clk_core`` latency (skew), ss_100C_1v60
-     - 3.591 to 3.932 ns (341 ps)
-     - 3.232 to 3.681 ns (448 ps)
-     - 3.234 to 3.681 ns (448 ps)
-     - 3.336 to 3.637 ns (301 ps)
-     - 3.338 to 3.645 ns (307 ps)
+     - 3.384 to 3.822 ns (438 ps)
+     - 3.173 to 3.574 ns (401 ps)
+     - 3.127 to 3.530 ns (404 ps)
    * - ``clk_core`` latency (skew), tt_025C_1v80
-     - 1.966 to 2.148 ns (182 ps)
-     - 1.774 to 2.015 ns (240 ps)
-     - 1.775 to 2.015 ns (240 ps)
-     - 1.839 to 1.989 ns (150 ps)
-     - 1.839 to 1.989 ns (150 ps)
+     - 1.857 to 2.062 ns (206 ps)
+     - 1.759 to 1.948 ns (190 ps)
+     - 1.706 to 1.904 ns (199 ps)
    * - ``clk_core`` latency (skew), ff_n40C_1v95
-     - 1.303 to 1.421 ns (118 ps)
-     - 1.175 to 1.323 ns (147 ps)
-     - 1.176 to 1.323 ns (147 ps)
-     - 1.219 to 1.324 ns (104 ps)
-     - 1.220 to 1.324 ns (104 ps)
+     - 1.220 to 1.359 ns (139 ps)
+     - 1.173 to 1.295 ns (122 ps)
+     - 1.123 to 1.250 ns (128 ps)
    * - ``clk_core`` port registers, farthest from the mean, ss / tt / ff
-     - +115 / +72 / +51 ps
-     - +127 / +80 / +46 ps
-     - +124 / +79 / +45 ps
-     - -146 / -54 / -30 ps
-     - -147 / -54 / -31 ps
+     - +113 / +74 / +55 ps
+     - +127 / +64 / +36 ps
+     - -233 / -118 / -74 ps
    * - SRAM clock pins, from the register mean at ss
-     - -96 to +122 ps
-     - -108 to +170 ps
-     - -111 to +169 ps
-     - -86 to +159 ps
-     - -87 to +157 ps
+     - -217 to +163 ps
+     - -79 to +150 ps
+     - -271 to +76 ps
    * - ``clk_cfg`` mean latency (skew), ss / tt / ff
-     - 1.044 ns (7 ps) / 0.575 ns (6 ps) / 0.384 ns (4 ps)
-     - 0.983 ns (6 ps) / 0.543 ns (4 ps) / 0.366 ns (3 ps)
-     - 0.983 ns (6 ps) / 0.543 ns (4 ps) / 0.366 ns (3 ps)
-     - 0.942 ns (9 ps) / 0.523 ns (6 ps) / 0.355 ns (5 ps)
-     - 0.942 ns (9 ps) / 0.523 ns (6 ps) / 0.355 ns (5 ps)
+     - 0.973 ns (10 ps) / 0.534 ns (5 ps) / 0.357 ns (4 ps)
+     - 1.138 ns (64 ps) / 0.631 ns (40 ps) / 0.424 ns (29 ps)
+     - 1.094 ns (21 ps) / 0.604 ns (15 ps) / 0.407 ns (12 ps)
    * - Power with the engine running (the locked window)
-     - 93.1 mW (estimate, 42.0 mW of it the SRAMs')
-     - 115.3 mW (estimate, 52.4 mW of it the SRAMs')
+     - 91.6 mW (estimate, 42.0 mW of it the SRAMs')
      - 115.9 mW (estimate, 52.4 mW of it the SRAMs')
-     - 69.4 mW (estimate, 31.5 mW of it the SRAMs')
-     - 69.8 mW (estimate, 31.5 mW of it the SRAMs')
+     - 68.2 mW (estimate, 31.5 mW of it the SRAMs')
    * - Static IR drop, worst rail
      - 0.15% (2.4 mV, estimate)
      - 0.19% (3.0 mV, estimate)
-     - 0.19% (3.0 mV, estimate)
-     - 0.13% (2.1 mV, estimate)
      - 0.13% (2.1 mV, estimate)
 
 The chip's power budget should take the running figure above, and not a
@@ -408,9 +357,8 @@ static IR drop is taken at it (runs/runs.rst, Running power after release
 1.5).
 
 The ECO adds no clock buffer and leaves the tree's cells and wiring as they
-were: its four clip flag flops are spare flops of the base, on the leaves that
-the base gave them. The latencies of the two revisions differ by a few ps,
-from the coupling of the ECO's new wires beside the clock wires in extraction.
+were: its clip flag flops are spare flops of the base, on the leaves that the
+base gave them.
 
 Every SRAM port's clock passes a clock gate of its own, enabled by the port's
 select, so a chip-level power analysis should take the SRAM clock pins as
@@ -475,22 +423,17 @@ mode that needs nothing else:
   only counts with the built clock trees.
 
 The register is chosen again for every revision and every build, so its name
-may differ between them. On run 72's build the 80 MHz base chose
-``gen_lane[0].u_lane.u_integrator.gen_channel[1].value_i[18]`` for
-``clk_core`` (3.808 ns at ss, the registers' mean) and
-``u_cfg_front.hold_wdata[27]`` for ``clk_cfg`` (1.044 ns, the mean).
-On run 73's build the 100 MHz base chose
-``gen_lane[1].u_lane.u_decimator.gen_channel[1].value_i[13]`` (3.499 ns,
-against a mean of 3.497 ns) and its anti-windup revision
-``gen_lane[1].u_lane.u_decimator.gen_channel[1].value_i[18]`` (3.500 ns,
-against 3.501 ns), both ``u_cfg_front.hold_wdata[25]`` (0.983 ns, the mean).
-On run 75's build the three-lane base chose
-``gen_lane[1].u_lane.u_channel_regs.gen_channel[3].cal_value[3]`` (3.518
-ns, against 3.517 ns) and its revision
-``gen_lane[2].u_lane.u_synth.carrier_cos_delay[0][13]`` (3.518 ns, against
-3.519 ns), both ``u_cfg_front.cfg_rdata[9]`` (0.942 ns, the mean). Each
-hand-off wrote its 16 views, and its checks passed. The 80 MHz revision,
-which is not built, has no hand-off. The driving cells stay in the delivered SDC.
+may differ between them. On run 82's build the 80 MHz base chose
+``gen_lane[1].u_lane.sample[6]`` for ``clk_core`` (3.625 ns at ss, against a
+mean of 3.626 ns) and ``u_cfg_front.cfg_rdata[25]`` for ``clk_cfg`` (0.973
+ns, the mean). On run 83's build the 100 MHz base chose
+``gen_lane[2].u_lane.u_decimator.gen_channel[1].value_i[20]`` (3.432 ns,
+against 3.434 ns) and ``u_cfg_front.cfg_rdata[10]`` (1.137 ns, against 1.138
+ns). On run 84's build the three-lane base chose
+``gen_lane[0].u_lane.u_decimator.gen_channel[1].value_i[27]`` (3.372 ns, the
+mean) and ``u_cfg_front.hold_wdata[9]`` (1.093 ns, against 1.094 ns). Each
+base's hand-off wrote its 16 views, and its checks passed. No revision of these
+bases is built, so none has a hand-off. The driving cells stay in the delivered SDC.
 
 ``make handoff`` reads each delivered SDC alone in OpenSTA, from inside the
 hand-off folder, against the delivered netlist, the kit's slow Liberty and

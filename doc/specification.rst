@@ -665,11 +665,12 @@ layout flow counts on the placed netlist:
      - a long new net, such as a lane's clip flag from the output sums, finds a
        buffer every pitch on its way, and a hold repair a delay cell nearby
 
-In all, at 80 MHz, 2,198 spares in 211 groups, with a tie cell for every 12
-tied pins of a group: 338 buffers, 192 inverters, 144 delay cells, 39 flops, 77
-diodes and 1,408 other gates (244 of them a22o and 160 xor3), 17,370 um2 of
-cells, 3.7% of the standard cell area. The change itself takes about 1,370 of
-them (the revision's record in the run table gives the count by kind).
+In all, at 80 MHz, 2,094 spares in 211 groups, with a tie cell for every 12
+tied pins of a group: 434 buffers, 184 inverters, 144 delay cells, 39 flops, 77
+diodes and 1,216 other gates (292 of them a22o, 160 half adders and 152 xor3),
+21,735 um2 of cells, 4.2% of the standard cell area (run 82). The ECO of run
+82 took 1,217 of the 1,982 that it may take (all but the 112 buffers that hold
+tie nets), the growth tests' 728 gates among them.
 
 Each spare's inputs are tied by a tie cell of its group and its outputs are
 open, but for the growth tests' gates, which are wired among themselves in the

@@ -23,8 +23,7 @@ section).
 ![Routed layout of the three-lane derivative: tables along the north, each frame buffer centred under its table](doc/layout_lanes3.png)
 
 The pictures are the routed layouts of the base revision of the 80 MHz grade
-in run 72, of the 100 MHz grade in run 73 and of the derivative in run 75 (the
-last two byte for byte those of runs 64 and 65),
+in run 82, of the 100 MHz grade in run 83 and of the derivative in run 84,
 made by `make readme-picture`, `make readme-picture GRADE=100` and `make
 readme-picture LEVEL=witney_dan_lanes3` from the final DEFs. They show the
 macros, the standard-cell rows in two shades (N and FS) and the signal wires
@@ -33,43 +32,39 @@ because it would cover every wire at this scale.
 
 ## Targets and results
 
-All six levels were laid out again after two function faults that needed
-RTL changes: the anti-windup revision's hold rule let a clipped integrator
-grow across zero, and a chip reset at the edge of a table write could store
-the previous word (runs/runs.rst, Hold rule and table write at reset). The
-present figures come from `make signoff SIGNOFF_FLAGS=--record THREADS=5`,
-with `GRADE=100` and with `LEVEL=witney_dan_lanes3`, each on a clean checkout
-in its own clone and build folder: runs 72 (80 MHz) and 73 (100 MHz) from
-commit 2a50449, and run 75 (three lanes) from commit ffa51eb, which changes
-only the ECO's finish (runs/runs.rst, Runs 69 to 75).
+All six levels were laid out again for a third hold rule of the anti-windup
+revision: while the nuller clips, a component holds exactly when its step
+would grow its magnitude (the specification's Anti-windup revision section;
+runs/runs.rst, The growth rule). The base keeps each integrator's error bits as
+named nets, and its spare plan holds each component's growth test, wired among
+itself. The present figures come from `make signoff SIGNOFF_FLAGS="--record -j
+4" THREADS=5`, with `GRADE=100` and with `LEVEL=witney_dan_lanes3`, each on a
+clean checkout of commit f27e686 in its own clone and build folder, the three
+side by side: runs 82 (80 MHz), 83 (100 MHz) and 84 (three lanes).
 
 | Target | Limit, 80 MHz / 100 MHz / three lanes | 80 MHz base | 80 MHz anti-windup | 100 MHz base | 100 MHz anti-windup | Three lanes, base | Three lanes, anti-windup |
 |---|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | OPEN, on the power goal only | not built (the ECO stops on an antenna fault) | OPEN, on the power goal only | OPEN, on the power goal only | OPEN, on the power goal only | OPEN, on the power goal only |
-| Setup, func and shift, three corners | slack not negative at 12.5 / 10 / 12.5 ns | +0.676 ns | - | +0.132 ns | +0.129 ns | +0.644 ns | +0.517 ns |
-| Hold, func and shift, three corners | slack not negative | +0.124 ns | - | +0.125 ns | +0.125 ns | +0.103 ns | +0.103 ns |
-| Power with the engine running at ss_100C_1v60 (the locked window) | at most 89.0 / 111.0 / 67.0 mW | 93.1 mW, not met | - | 115.3 mW, not met | 115.9 mW, not met | 69.4 mW, not met | 69.8 mW, not met |
-| Latency, ADC pin to DAC pin | at most 13 cycles | 11 cycles | - | 11 cycles | 11 cycles | 11 cycles | 11 cycles |
-| Cycles per sample | at most 4.0 | 4.0 | - | 4.0 | 4.0 | 4.0 | 4.0 |
-| Static IR drop, each rail, at the running power | at most 2% | 0.15% (2.4 mV) | - | 0.19% (3.0 mV) | 0.19% (3.0 mV) | 0.13% (2.1 mV) | 0.13% (2.1 mV) |
-| Cells after synthesis, standard cell area | about 35,000 planned; at most 70,000 / 70,000 / 54,000 | 35,190, 512,560 um2 | - | 38,397, 516,640 um2 | the base's cells | 26,639, 383,311 um2 | the base's cells |
-| ECO disturbance | at most 250 cells added or moved | - | - | - | 0 added, removed, moved or resized; 888 nets rerouted | - | 0 added, removed, moved or resized; 661 nets rerouted |
-| `clk_core` insertion at ss (skew) | - | 3.59 to 3.93 ns (341 ps) | - | 3.23 to 3.68 ns (448 ps) | 3.23 to 3.68 ns (448 ps) | 3.34 to 3.64 ns (301 ps) | 3.34 to 3.65 ns (307 ps) |
-| Spares | - | 1,255 in 220 groups | - | 1,230 in 217 groups | 349 of 1,230 used | 958 in 167 groups | 258 of 958 used |
+| Sign-off | SIGNOFF PASS | OPEN, on the power goal only | not built (the ECO's route finds no way into tens of a22o inputs) | FAIL, on one pin's slew (1.166 ns against 1.0), and open on the power goal | not built (the ECO's finish stops on four antenna faults of nets of the base) | OPEN, on the power goal only | not built (the ECO's finish stops on five new nets over the met3 antenna rule) |
+| Setup, func and shift, three corners | slack not negative at 12.5 / 10 / 12.5 ns | +0.272 ns | - | +0.031 ns | - | +0.545 ns | - |
+| Hold, func and shift, three corners | slack not negative | +0.120 ns | - | +0.132 ns | - | +0.128 ns | - |
+| Power with the engine running at ss_100C_1v60 (the locked window) | at most 89.0 / 111.0 / 67.0 mW | 91.6 mW, not met | - | 115.9 mW, not met | - | 68.2 mW, not met | - |
+| Latency, ADC pin to DAC pin | at most 13 cycles | 11 cycles | - | 11 cycles | - | 11 cycles | - |
+| Cycles per sample | at most 4.0 | 4.0 | - | 4.0 | - | 4.0 | - |
+| Static IR drop, each rail, at the running power | at most 2% | 0.15% (2.4 mV) | - | 0.19% (3.0 mV) | - | 0.13% (2.1 mV) | - |
+| Cells after synthesis, standard cell area | about 35,000 planned; at most 70,000 / 70,000 / 54,000 | 35,229, 515,560 um2 | - | 38,072, 532,650 um2 | - | 26,839, 388,890 um2 | - |
+| ECO disturbance | at most 250 cells added or moved | - | - | - | - | - | not built |
+| `clk_core` insertion at ss (skew) | - | 3.38 to 3.82 ns (438 ps) | - | 3.17 to 3.57 ns (401 ps) | - | 3.13 to 3.53 ns (404 ps) | - |
+| Spares | - | 2,094 in 211 groups | - | 2,107 in 213 groups | - | 1,592 in 159 groups | - |
 
-The 100 MHz and three-lane bases are byte for byte those of runs 64 and 65;
-the 80 MHz base adds a group of spares beside the twelve state values of lane
-2's I that take gates of their own in the revision.
-
-Every other check of the three bases passed, and so did the project's own
-checks on them (the scan shift through every chain, the four-state reset
-check, the floorplan and scan targets). The three-lane revision passed every
-check but its power goal, and so did the 100 MHz revision (its sign-off run again on run 73's build from commit 9bb055c, whose pending list drops the slew row that no longer fails); on
-both, the project's checks of the revision passed too (the held supply and
-clock wiring, and the mask list: mcon to met3 differ, runs/masks_run73.txt and
-runs/masks_run75.txt). The 80 MHz revision is not built: the ECO stops in its
-finish on an antenna fault at the step value of lane 3's I, bit 23, which the
-base's router bridged up to met4. signoff/pending lists each item.
+The 80 MHz and three-lane bases passed every check but their power goal, and
+the 100 MHz base every check but one pin's slew and its power goal. The
+project's own checks passed on the three bases (the scan shift through every
+chain, the four-state reset check, the floorplan and scan targets). Power
+with the engine running stays above each goal, whose recovery is deferred,
+but below the figures of release 1.5's layouts (91.7, 116.9 and 69.1 mW). No
+anti-windup revision is built: the ECO of the growth test meets too little
+routing room on met1 to met3 among the integrators (runs/runs.rst, The growth
+rule). signoff/pending lists each item.
 
 Release 1.5 (commit 74bdf30) stays the signed-off release of all six levels,
 with the first hold rule; no release was made from this work.
@@ -222,20 +217,22 @@ um2 (505,086).
 
 ## Status
 
-The hold rule of the anti-windup revision and the table write caught by a
-chip reset were mended in the RTL, and all six levels were laid out again
-(runs 72, 73 and 75, above). The three bases meet every target but power with
-the engine running. The 100 MHz and three-lane anti-windup revisions meet every target but power too. The 80 MHz revision is not built: its ECO
-stops on an antenna fault at a step value that the base's router bridged up to
-met4. signoff/pending lists each item, and release 1.5 stays the signed-off
-release of all six levels. The power goals with the engine running are still
-open at every level; their recovery is deferred (runs/runs.rst, Running power
-after release 1.5).
-
-The ECO scripts and patches that the present layouts no longer take stay in
-the tree and run in the build where a base needs them: the state values'
-gates of their own (lane 2's I at 80 MHz), and the finish's second attempt for
-nets of the base over the slew limit (the 100 MHz and three-lane revisions).
+The anti-windup revision's rule was made exact: while the nuller clips, a
+component holds exactly when its step would grow its magnitude, and every
+other step is taken. The patched RTL, the specification, the bench's model,
+a new run and a check in every run of the revision follow it, and all of them
+passed at four and three lanes. The three bases were laid out again for it
+(runs 82 to 84, above) and draw less power with the engine running than
+release 1.5's, with the clock tree at 80 MHz balanced to 250 ps. The 80 MHz
+and three-lane bases meet every target but power; the 100 MHz base also
+misses the slew limit at one pin. No anti-windup revision is built from
+these bases: the growth test needs about 90 gates for each component, and
+the ECO, confined to met1 to met3 among the integrators, finds no way into
+tens of spare inputs or breaks the met3 antenna rule on a few long new nets
+(runs/runs.rst, The growth rule). signoff/pending lists each item, and
+release 1.5 stays the signed-off release of all six levels. The power goals
+with the engine running are still open at every level; their recovery is
+deferred.
 
 Release 1.5 is commit 74bdf30: the three-lane derivative of both revisions at
 80 MHz, `witney_dan_lanes3` (base) and `witney_dan_eco_lanes3` (anti-windup
