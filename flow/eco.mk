@@ -44,15 +44,15 @@ eco-clock-report: $(ECO_CLOCK_REPORT)
 $(ECO_START_DEF): $(ECO_START)/11_final.def
 	mkdir -p $(@D) $(ECO_PLAN_DIR)
 	cp $< $@
-	rm -f $(ECO_PLAN_DIR)/blocked_pins.txt $(ECO_PLAN_DIR)/isolate_nets.txt $(ECO_PLAN_DIR)/guard_pins.txt
+	rm -f $(ECO_PLAN_DIR)/blocked_pins.txt $(ECO_PLAN_DIR)/blocked_pins_pass.txt $(ECO_PLAN_DIR)/isolate_nets.txt $(ECO_PLAN_DIR)/guard_pins.txt
 
 # The edit also writes its DEF, the routing plan and the nets whose wiring its repair took away.
 $(ECO_EDIT_DB) $(ECO_EDIT_DEF) &: $(ECO_START)/11_final.odb $(ECO_SYNTH_V) $(ECO_START_DEF) flow/eco.tcl $(ECO_SCRIPTS) | $(ECO_LOGS)
 	$(call run_eco_stage,eco)
 
 # Routing of the changed nets alone (flow/eco_route.tcl): the repaired nets get the base's
-# wiring back, the trim pass cuts back the nets with met4 that lost pins, and the route pass
-# routes the rest on met1 to met3. Each pass's wiring is spliced into the DEF before it.
+# wiring back, the trim pass cuts back the nets with held wiring that lost pins, and the
+# route pass routes the rest on met1 to met4. Each pass's wiring is spliced into the DEF before it.
 $(ECO_RESTORED_DEF): $(ECO_EDIT_DEF) $(ECO_START_DEF) scripts/splice_routes.py
 	python3 scripts/splice_routes.py --restore --in $(ECO_EDIT_DEF) --routed $(ECO_START_DEF) \
 	  --nets $(ECO_PLAN_DIR)/restore.nets --out $@
@@ -80,6 +80,7 @@ $(ECO_ROUTE_DEF): $(ECO_TRIM_DEF) flow/eco_route.tcl scripts/splice_routes.py $(
 	for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
 	  if [ $$attempt -gt 1 ]; then $(MAKE) --no-print-directory -W flow/eco.tcl $(ECO_TRIM_DEF) || exit 1; fi; \
 	  if $(MAKE) --no-print-directory eco-route-pass; then exit 0; fi; \
+	  cat $(ECO_PLAN_DIR)/blocked_pins_pass.txt >> $(ECO_BLOCKED) 2>/dev/null; \
 	  count=$$(cat $(ECO_BLOCKED) 2>/dev/null | sort -u | wc -l); \
 	  if [ $$count -le $$last ]; then echo "ECO attempt $$attempt: the route pass failed, and no pin was added to $(ECO_BLOCKED)"; exit 1; fi; \
 	  echo "ECO attempt $$attempt: $$count pins without a way in, so the edit runs again"; last=$$count; \
@@ -101,6 +102,7 @@ $(ECO_DB) $(ECO_DEF) $(ECO_V) &: $(ECO_ROUTE_DEF) flow/eco_finish.tcl flow/repor
 	for attempt in $$(seq 1 $(ECO_FINISH_ATTEMPTS)); do \
 	  if [ $$attempt -gt 1 ]; then $(MAKE) --no-print-directory -W flow/eco.tcl $(ECO_ROUTE_DEF) || exit 1; fi; \
 	  if $(MAKE) --no-print-directory eco-finish-pass; then exit 0; fi; \
+	  cp $(ECO_LOGS)/eco_finish.log $(ECO_LOGS)/eco_finish_$$attempt.log; \
 	  count=$$(cat $(ECO_ISOLATED) 2>/dev/null | sort -u | wc -l); \
 	  if [ $$count -le $$last ]; then echo "ECO finish attempt $$attempt: the finish failed, and nothing was added to $(ECO_ISOLATED)"; exit 1; fi; \
 	  echo "ECO finish attempt $$attempt: $$count nets of the base over the slew limit or pins of new nets over the antenna rule, so the edit runs again"; last=$$count; \
@@ -151,7 +153,7 @@ eco-scan-shift: $(ECO_V)
 eco: $(ECO_GDS) $(ECO_CLOCK_REPORT) eco-scan-shift eco-equiv
 
 # The supply wiring on every layer and the wiring of every clock net, held from the start
-# (the sign-off's [frozen] layers and clock_tree keys judge met4 and above, and the tree's
+# (the sign-off's [frozen] layers and clock_tree keys judge via4 and met5, and the tree's
 # cells, places and sinks), and the same check seen to fail on a copy with one met4 strap
 # of VPWR, and on one with one clock wire, moved by a site
 ECO_HELD_WIRING := $(ECO_BUILD)/reports/eco/held_wiring.txt
@@ -178,7 +180,7 @@ eco-held-wiring-self-test: $(ECO_DEF) $(ECO_START_DEF)
 # seen to fail on a copy of the revision's GDS with one cell moved by a site
 ECO_MASKS := $(ECO_BUILD)/reports/eco/masks.txt
 MASK_LAYER_NAMES := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
-MASK_METAL_ONLY := mcon met1 via met2 via2 met3
+MASK_METAL_ONLY := mcon met1 via met2 via2 met3 via3 met4
 MASK_DIFF = python3 scripts/mask_diff.py --top $(TOP) --may-differ $(MASK_METAL_ONLY) \
   --layer-names $(MASK_LAYER_NAMES) --threads $(THREADS)
 

@@ -121,16 +121,16 @@ proc carries_upper {net} {
   return 0
 }
 
-# Tie nets that the base's antenna repair took up to met4. Taking a spare off one makes the
-# trim pass cut that net back among its held met4, where in run 43 the router laid met4 of
-# its own, so such spares are taken last.
+# Tie nets with held wiring. Taking a spare off one makes the trim pass cut that net back
+# among its held wiring, where in run 43 the router laid some of its own, so such spares
+# are taken last.
 set tied_high {}
 foreach net [$block getNets] {
   if {[string match "$spares(prefix)_*_low" [$net getName]] || [string match "$spares(prefix)_*_high" [$net getName]]} {
     if {[carries_upper $net]} { dict set tied_high [$net getName] 1 }
   }
 }
-puts "ECO: [dict size $tied_high] tie nets of spares carry met4, their spares taken last: [dict keys $tied_high]"
+puts "ECO: [dict size $tied_high] tie nets of spares carry held wiring, their spares taken last: [dict keys $tied_high]"
 proc tied_over_upper {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -166,7 +166,7 @@ proc take_spare {function point {group ""} {span {}} {reach ""}} {
     if {[dict exists $::used $inst] || ![is_free $inst] || [spare_pins_blocked $inst]} continue
     set cost [distance [centre $inst] $point]
     if {$reach ne "" && $cost > $reach} continue
-    # A group's own spares come first, also where its tie net carries met4: the growth
+    # A group's own spares come first, also where its tie net carries held wiring: the growth
     # test's gates taken from other groups stood up to 300 um from their inputs.
     if {$group ne "" && [spare_group $inst] ne $group} { set cost [expr {$cost + 1e14}] }
     if {[tied_over_upper $inst]} { set cost [expr {$cost + $::eco(tied_upper_cost)}] }
@@ -257,8 +257,8 @@ proc move_load {iterm net} {
   foreach object $held { $object setDoNotTouch 1 }
 }
 
-# A pin left on a net that loses its other loads nearby keeps that net's wiring, held for
-# the met4 that it joins, which then broke the antenna rule on met3 at that input alone (a
+# A pin left on a net that loses its other loads nearby keeps that net's wiring where it
+# carries held wiring, which then broke the antenna rule on met3 at that input alone (a
 # side-area ratio of 450 against 400). A spare diode joins the net by a branch from that
 # input, or where none is free, the input of a spare buffer nearby, whose gate area shares
 # the charge.
@@ -367,7 +367,7 @@ foreach lane $lanes {
     if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL" || [string match "$spares(prefix)_*" [[$scan_in getNet] getName]]} continue
     set gap [distance [centre $inst] [centre $flag]]
     if {[[$inst findITerm CLK] getNet] ne $clock_net} { set gap [expr {$gap + 1e9}] }
-    # A scan input net that carries met4 takes its new pin by a branch, which found no old
+    # A scan input net with held wiring takes its new pin by a branch, which found no old
     # pin in reach on the derivative's base: such a link comes after the others.
     if {[carries_upper [$scan_in getNet]]} { set gap [expr {$gap + 1e8}] }
     if {$link eq {} || $gap < [lindex $link 0]} { set link [list $gap $inst] }
@@ -464,7 +464,7 @@ foreach lane $lanes {
     # Each bit's gate moves its output to a new net into an a22o beside it, which passes
     # the step value, or the current value where the component holds, to the step value's
     # net. That net keeps its loads (the amplitude register and the run gating of the four
-    # channel state registers) and its wiring: a step net that carried met4 and lost all its
+    # channel state registers) and its wiring: a step net that carried held wiring and lost all its
     # loads was left open by the splice on the derivative's base. An a22o, not a mux, because
     # the step value comes last and the a22o takes it through one stage.
     set muxes 0
@@ -578,9 +578,9 @@ if {[file exists $reports/guard_pins.txt]} {
 # A net of the base keeps its loads as they are: a load that it gains is driven instead by
 # a spare buffer beside the nearest old pin when it lies farther than the reach from every
 # old pin, so that the net's own wiring and timing change little (a load 150 um away took
-# a register's output from under 0.5 to 1.02 ns of slew). A net that carries met4 keeps
-# its wiring, and each pin that it gains is reached by a branch of its own on met1 to met3
-# from the nearest old pin (flow/eco_route.tcl). New nets whose loads lie
+# a register's output from under 0.5 to 1.02 ns of slew). A net with held wiring keeps
+# it, and each pin that it gains is reached by a branch of its own from the nearest old pin
+# (flow/eco_route.tcl). New nets whose loads lie
 # farther from the driver than the wire length that the edit allows get spare buffers on
 # the way, until every load is in reach: a long net gets a chain of repeaters.
 set buffers_used 0
@@ -750,6 +750,12 @@ foreach line $guard_lines {
   # The pin's net of this attempt, whose name may differ from the listed one
   set inst [$block findInst $inst_name]
   set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $term_name] getNet]}]
+  # A net of the base that the route pass routed again beside a pin of the change takes a
+  # spare diode at the pin, on a branch that leaves its wiring as the base has it.
+  if {$net ne "NULL" && ![string match "$eco(prefix)_*" [$net getName]] && [net_driver $net] ne "NULL"} {
+    protect_pin [$inst findITerm $term_name] $net
+    continue
+  }
   if {$net eq "NULL" || ![string match "$eco(prefix)_*" [$net getName]] || [net_driver $net] eq "NULL"} {
     puts "ECO: $pin_name is on no new net in this attempt, so it takes no guard"
     continue
@@ -788,7 +794,7 @@ proc violating_nets {margin} {
 # routed slew came out above the placement's estimate (1.14 and 1.23 ns from an xnor2_1
 # and a nor2_1 of the change), so they take a buffer at the driver as the design rules do.
 # A net of the base whose gate a clone replaced is driven from the clone's place, and is
-# repaired as a new net where the level's settings ask for it and it carries no met4: a
+# repaired as a new net where the level's settings ask for it and it carries no held wiring: a
 # clone 200 um from the gate that it replaced left 1.69 ns of slew on such a net.
 proc repairable_net {net} {
   if {![dict exists $::nets_before [$net getId]]} { return 1 }
@@ -903,7 +909,7 @@ foreach {kind names} [list added $added renamed $renamed moved $moved resized $r
 close $channel
 
 # A net of the base that loses loads keeps its wiring over less gate area. Where its held
-# met4 then breaks the antenna rule at a load that stays (three-lane trial at a density of
+# wiring then breaks the antenna rule at a load that stays (three-lane trial at a density of
 # 0.50: side-area ratios of 643 against 400 on met4), a spare diode joins it by a branch
 # from that load, as at the replaced gates.
 if {$eco(guard_lost_loads)} {
@@ -943,7 +949,7 @@ if {$eco(guard_lost_loads)} {
     }
     close $channel
   }
-  puts "ECO: [dict size $lost_nets] nets of the base with met4 lose loads, $guarded of them guarded by a spare"
+  puts "ECO: [dict size $lost_nets] nets of the base with held wiring lose loads, $guarded of them guarded by a spare"
 }
 
 # The routing plan: each net to route, new or changed, with the pins that it gained and

@@ -11,16 +11,20 @@ set eco(rename_flags) 0
 set eco(max_slew) 1.0
 # Hold margin at the fast corner on the placement's wires, that of the clock tree stage
 set eco(hold_margin) $cts(hold_margin)
-# Layers whose wiring the ECO holds on every net: the routed nets stay below them.
-set eco(held_layers) {met4 met5}
+# Layers whose wiring the ECO holds on every net, and the top layer of the nets that it
+# routes. met4 is open to the change: on met1 to met3 alone the router found no way into
+# 23 to 107 inputs of the step gates at 80 MHz, and long new nets broke the met3 antenna
+# rule at 100 MHz and with three lanes (runs 82 to 84).
+set eco(held_layers) {met5}
+set eco(top_layer) met4
 # A violation of the route pass between a routed net and a held net that cannot be routed
 # again lists the routed net's input pins within this many microns as pins without a way in.
 set eco(short_pin_reach) 3.0
-# Nets of the base with met4 that lose loads are checked for antennas in the edit, and
-# guarded by a spare diode where they break the rule.
+# Nets of the base with held wiring that lose loads are checked for antennas in the edit,
+# and guarded by a spare diode where they break the rule.
 set eco(guard_lost_loads) 1
 # Nets of the base whose gates clones replaced take the repair of new nets, where they
-# carry no met4 (flow/eco.tcl).
+# carry no held wiring (flow/eco.tcl).
 set eco(buffer_clone_nets) 1
 # Pins that a net of the base gains farther than this from its old pins, in microns, go
 # behind a spare buffer near the net's driver (flow/eco.tcl).
@@ -40,17 +44,17 @@ set eco(weak_reach) 80.0
 # the limit of 1.0; at 0.5 the parting buffers took the spares that the change's weak
 # gates needed at their outputs.
 set eco(isolate_slew) 0.7
-# The new nets stay on met1 to met3, where no jumper to a higher layer can break a long
-# run: nets that cross lanes broke the antenna side-area rule on met3 by up to 15 times.
-# The edit's repair buffers a new net's wire every this many microns.
+# Nets that cross lanes broke the antenna side-area rule on met3 by up to 15 times, so the
+# edit's repair buffers a new net's wire every this many microns.
 set eco(max_wire_length) 200
-# A spare whose tie net carries met4 costs this much more than one at the same distance.
+# A spare whose tie net carries held wiring costs this much more than one at the same
+# distance.
 # Below the cost of leaving a named group (1e14), it orders only the spares of one group.
 set eco(tied_upper_cost) 1e13
 # Most rounds of the edit's repair
 set eco(repair_rounds) 4
-# New nets go round held wiring on met1 to met3 alone: at the base's margin of 15% one of
-# them reached 1.04 ns of slew against the limit of 1.0 once routed.
+# New nets go round held wiring: at the base's margin of 15% one of them reached 1.04 ns of
+# slew against the limit of 1.0 once routed on met1 to met3.
 set eco(repair_slew_margin) 30
 # Margin under the slew limit that the finish asks of the nets of the base that the change
 # loads, on the extracted wires: sign-off's extraction read 1% above the flow's on such a net.

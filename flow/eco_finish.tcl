@@ -27,6 +27,13 @@ puts "ECO finish: $antennas antenna violations, $markers design rule markers, $u
 # attempt (flow/eco.mk): on the three-lane revision two lanes' flag nets broke the met3
 # side-area rule at their mux inputs after three rounds of bridges.
 if {$antennas} {
+  # Nets of the base that the route pass routed again count as new nets here.
+  set rerouted {}
+  set channel [open $build/scratch/route.def.nets]
+  while {[gets $channel line] >= 0} {
+    if {[lindex $line 0] eq "route"} { dict set rerouted [plain_name [lindex $line 1]] 1 }
+  }
+  close $channel
   set channel [open $reports/antenna.rpt]
   set net_name ""
   set pin_name ""
@@ -34,7 +41,8 @@ if {$antennas} {
   while {[gets $channel line] >= 0} {
     if {[regexp {^Net:\s+(\S+)} $line -> net_name]} { set pin_name ""; continue }
     if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin_name]} continue
-    if {[string match "*VIOLATED*" $line] && $pin_name ne "" && [string match "$eco(prefix)_*" $net_name]} {
+    if {[string match "*VIOLATED*" $line] && $pin_name ne ""
+        && ([string match "$eco(prefix)_*" $net_name] || [dict exists $rerouted [plain_name $net_name]])} {
       dict set guards "$pin_name $net_name" 1
     }
   }

@@ -6,16 +6,20 @@ source flow/eco_common.tcl
 
 # Every other net is held as special wiring, which the router neither moves nor rips up,
 # and the routed nets' wiring is spliced back into the edit's DEF (scripts/splice_routes.py).
-# Pass "trim" cuts back the changed nets that carry met4 and lost pins; their met4 and via3
-# must come out as they went in. Pass "route" routes the new nets and the changed nets
-# without met4 on met1 to met3. A changed net with met4 that only gained pins stays as it
-# is, and its gained pins are joined to the nearest old pin that the router can reach by a
-# branch of their own on met1 to met3.
+# Pass "trim" cuts back the changed nets that carry held wiring (eco(held_layers)) and lost
+# pins; their held wiring must come out as it went in. Pass "route" routes the new nets and
+# the changed nets without held wiring up to eco(top_layer). A changed net with held wiring
+# that only gained pins stays as it is, and its gained pins are joined to the nearest old
+# pin that the router can reach by a branch of their own. Signals of the base use met1 to
+# met4 and the held layer is met5, so every changed net is routed whole: with branches
+# from old pins, the 80 MHz revision's router found no way into 21 old pins a try, over
+# 13 tries.
 set pass $::env(ECO_ROUTE_PASS)
 if {$pass ni {trim route}} { error "unknown routing pass $pass" }
 set out $::env(ECO_ROUTE_OUT)
 set reports $build/reports/eco
 file mkdir $reports
+file delete $reports/blocked_pins_pass.txt
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
@@ -61,7 +65,7 @@ proc wire_shapes {net} {
   lsort $found
 }
 
-# met4 and above, and the vias onto them
+# Held wiring, and the vias onto it
 proc upper_shapes {net} {
   set found {}
   foreach item [wire_shapes $net] {
@@ -152,12 +156,13 @@ proc hold {net} {
   lappend ::held $net
 }
 
-# Global and detailed route of the nets that are not held, up to a top layer
+# Global and detailed route of the nets that are not held, up to a top layer. The
+# router's own antenna cure takes bridges alone, since its diodes would add cells.
 proc route_nets {top_layer} {
   set_routing_layers -signal $::place(min_layer)-$top_layer
   global_route -verbose
   detailed_route -output_drc $::reports/route_drc_$::pass.rpt -droute_end_iter $::route(end_iteration) \
-    -droute_time_limit $::route(time_limit) -top_routing_layer $top_layer -verbose 1
+    -droute_time_limit $::route(time_limit) -top_routing_layer $top_layer -bridge_antennas -verbose 1
 }
 
 # Branches that the router's report names alone in a spacing fault: the branch's own new
@@ -177,7 +182,7 @@ proc branch_spacing_faults {report branch_names} {
       lappend found [lindex $names 0]
     }
     # A branch that meets, at its old pin, a held net other than its own that cannot be
-    # routed again (one with met4, a branch's net, a clock or a supply) takes its next
+    # routed again (one with held wiring, a branch's net, a clock or a supply) takes its next
     # old pin too: the fault would stay once spliced.
     if {[llength $names] == 2} {
       foreach {branch other} [list {*}$names [lindex $names 1] [lindex $names 0]] {
@@ -211,7 +216,7 @@ proc held_for_good {name} {
 }
 
 # Held nets with wiring on met1 or met2, or a via between li1 and met2, within a margin
-# (one micron unless given) of the pins named (INSTANCE/PIN), that carry no met4 and are
+# (one micron unless given) of the pins named (INSTANCE/PIN), that carry no held wiring and are
 # no clock, supply or branch's net: each is taken off the held wiring and joins the nets
 # that the pass routes.
 proc release_near {pins {reach 1.0}} {
@@ -239,7 +244,7 @@ proc release_near {pins {reach 1.0}} {
         } else {
           set layers [list [[$sbox getTechLayer] getName]]
         }
-        if {[llength [lsearch -all -inline -exact $layers met4]] || [llength [lsearch -all -inline -exact $layers met5]]} { set upper 1 }
+        foreach layer $layers { if {$layer in $::eco(held_layers)} { set upper 1 } }
         if {![llength [lsearch -all -inline -regexp $layers {^(li1|met1|met2)$}]]} continue
         foreach box $boxes {
           lassign $box x0 y0 x1 y1
@@ -254,7 +259,7 @@ proc release_near {pins {reach 1.0}} {
 }
 
 # Held nets taken off the held wiring, to be routed with the change, but for those that
-# carry met4 or are clock, supply or branches' nets
+# carry held wiring or are clock, supply or branches' nets
 proc release_nets {nets} {
   set parents [lmap pair $::branches { lindex $pair 1 }]
   set released {}
@@ -282,6 +287,51 @@ proc release_nets {nets} {
   return $released
 }
 
+# Every cell by name: master, place, orientation and source
+proc cell_places {} {
+  set places {}
+  foreach inst [$::block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getSourceType]]
+  }
+  return $places
+}
+
+# A metal-only change adds no cell: any cell that the antenna repair adds goes, and the
+# fill that it took comes back. Their nets are
+# routed again, and the finish lists those that still break the rule for a spare diode.
+proc undo_cell_changes {places} {
+  set nets {}
+  set removed 0
+  foreach inst [$::block getInsts] {
+    if {[dict exists $places [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  set restored 0
+  dict for {name place} $places {
+    if {[$::block findInst $name] ne "NULL"} continue
+    lassign $place master_name x y orient source
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setSourceType $source
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+  set nets [lsort -unique $nets]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  if {$removed || $restored} {
+    puts "ECO route: the antenna repair's $removed cells removed and $restored cells of fill put back;\
+      [join [lmap net $nets { plain_name [$net getName] }] {, }] routed again"
+  }
+}
+
 proc centre {box} { list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] }
 
 # Nets of the plan by how they are routed
@@ -295,6 +345,10 @@ dict for {name how} $kind {
   set upper [upper_shapes $net]
   set lost [expr {[dict exists $removed $name] ? [dict get $removed $name] : {}}]
   set gained [expr {[dict exists $added $name] ? [dict get $added $name] : {}}]
+  set driven 0
+  foreach pin $gained {
+    if {[[[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]] isOutputSignal]} { set driven 1 }
+  }
   if {![llength $upper]} {
     lappend lower $net
   } elseif {[llength $lost]} {
@@ -305,12 +359,7 @@ dict for {name how} $kind {
     # So is a net whose driver moved behind a new gate (a step value of the integrators
     # behind its a22o): the router joins the new driver to the old wiring of its own net
     # near the old driver, where a branch to an old load found no way in.
-    set driver_moved 0
-    foreach pin $gained {
-      set iterm [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]
-      if {[$iterm isOutputSignal]} { set driver_moved 1 }
-    }
-    if {[llength $gained] && ([llength [$net getITerms]] - [llength $gained] < 2 || $driver_moved)} {
+    if {[llength $gained] && ([llength [$net getITerms]] - [llength $gained] < 2 || $driven)} {
       dict set whole $name 1
     } elseif {[llength $gained]} {
       lappend branch $net
@@ -318,15 +367,15 @@ dict for {name how} $kind {
   } elseif {[llength $gained]} {
     lappend branch $net
   } else {
-    error "$name carries met4 and keeps its pins, but a cell on it moved or changed"
+    error "$name carries held wiring and keeps its pins, but a cell on it moved or changed"
   }
 }
-puts "ECO route: [llength $lower] nets without met4, [llength $trim] with met4 to cut back, [llength $branch] with met4 to branch"
+puts "ECO route: [llength $lower] nets routed whole, [llength $trim] with held wiring to cut back, [llength $branch] to branch"
 
 set held {}
 set routed {}
 set branches {}
-# met4 and above of the nets to route, before routing; branch nets start with no wiring
+# Held wiring of the nets to route, before routing; branch nets start with no wiring
 set upper_before {}
 foreach net [concat $lower $trim] { dict set upper_before [$net getName] [upper_shapes $net] }
 if {$pass eq "trim"} {
@@ -441,12 +490,10 @@ if {$pass eq "trim"} {
       hold_shapes $net [dict get $shapes_of $name] [lmap pair $pairs { lindex $pair 0 }]
     }
     incr tries
-    # No capacity on met4 for global routing, and no layer above met3 in detail
-    set_global_routing_layer_adjustment met4 1.0
     # The router names the pins that it found no way into in its messages (DRT-0074 and
     # DRT-0073). They are kept here, and logged in full for the try that routes.
     utl::redirectStringBegin
-    set failed [catch {route_nets met3} message]
+    set failed [catch {route_nets $eco(top_layer)} message]
     set text [utl::redirectStringEnd]
     if {!$failed} {
       puts -nonewline $text
@@ -484,10 +531,12 @@ if {$pass eq "trim"} {
     if {![llength $blocked]} { error "the router found no way into a pin, and its log does not say which" }
     # Spare pins without a way in are listed at once, so that the edit's next attempt takes
     # other spares if this pass fails on another pin (on the 80 MHz base every a22o of one
-    # group had a pin without a way in, while a branch ran out of old pins).
+    # group had a pin without a way in, while a branch ran out of old pins). The list joins
+    # the edit's (flow/eco.mk) only where the pass fails, since a later try of a pass that
+    # routes reaches most of those pins once their neighbours are routed again.
     set spare_pins [lsearch -all -inline -glob $blocked "$spares(prefix)_*"]
     if {[llength $spare_pins]} {
-      set channel [open $reports/blocked_pins.txt a]
+      set channel [open $reports/blocked_pins_pass.txt a]
       foreach pin $spare_pins { puts $channel $pin }
       close $channel
     }
@@ -500,7 +549,7 @@ if {$pass eq "trim"} {
       $anchor connect [dict get $item net]
       dict incr item try
       if {[dict get $item try] >= [llength [dict get $item anchors]]} {
-        # Every old pin was blocked: the held neighbours without met4 of all of them are
+        # Every old pin was blocked: the held neighbours without held wiring of all of them are
         # routed again with the change, and the branch starts over from its nearest old pin.
         # Each time this comes round again for a net, the neighbours within a wider margin
         # go too (1, 3 and 6 um): on the derivative's denser base a step net's old pins stayed
@@ -542,7 +591,7 @@ if {$pass eq "trim"} {
       set released [release_near $blocked]
       if {![llength $released]} {
         # The edit's next attempt replaces the gates of such pins by clones (flow/eco.tcl).
-        set channel [open $reports/blocked_pins.txt a]
+        set channel [open $reports/blocked_pins_pass.txt a]
         foreach pin $blocked { puts $channel $pin }
         close $channel
         error "the router found no way into [lindex $blocked 0], and no held net beside it can be routed again"
@@ -569,7 +618,7 @@ puts "ECO route: pass $pass routes [llength $routed] nets and holds [llength $he
 
 if {[llength $routed] && $pass eq "trim"} {
   # The router only cuts back here: pins that a net gained are taken off it for this
-  # route and joined by branches in the route pass, so that it lays no met4 towards them.
+  # route and joined by branches in the route pass, so that it lays no held wiring towards them.
   set gained_off {}
   foreach net $trim {
     if {![dict exists $added [$net getName]]} continue
@@ -583,29 +632,31 @@ if {[llength $routed] && $pass eq "trim"} {
       lappend gained_off [list $iterm $net]
     }
   }
-  route_nets met4
+  route_nets $eco(top_layer)
   foreach pair $gained_off { [lindex $pair 0] connect [lindex $pair 1] }
 }
 
 # A violation between a routed net and a held one that the router could not clear: the
-# held net, where it carries no met4 and is no clock, supply or branch's net, is routed
+# held net, where it carries no held wiring and is no clock, supply or branch's net, is routed
 # again with the change, and the pass routes once more.
 for {set clean_try 1} {1} {incr clean_try} {
-  # Long new nets on met2 and met3 can break the antenna rules. Bridges on the routed nets,
+  # Long new nets can break the antenna rules. Bridges on the routed nets,
   # below the top layer of the pass, cure them without cells; held nets are left as they are.
   # A detour taken round the bridges can break the rule again: on the three-lane revision
   # two flag nets still broke the met3 side-area rule after one round, so up to three are
   # run.
   for {set round 1} {$round <= 3 && [llength $routed] && [check_antennas] > 0} {incr round} {
+    set places [cell_places]
     set bridged [repair_antennas $route(diode) -jumper_only -ratio_margin $route(antenna_margin)]
+    undo_cell_changes $places
     detailed_route -output_drc $reports/route_drc_$pass.rpt -droute_end_iter $route(end_iteration) \
-      -droute_time_limit $route(time_limit) -top_routing_layer [expr {$pass eq "trim" ? "met4" : "met3"}] -verbose 1
+      -droute_time_limit $route(time_limit) -top_routing_layer $eco(top_layer) -bridge_antennas -verbose 1
     puts "ECO route: pass $pass, antenna bridges laid and the routed nets routed again (round $round)"
   }
   # A branch meets its held net where it joins it, which the router takes for a short or a
   # spacing fault between two nets, or for a piece of the branch alone; once spliced they
   # are one net. Every other violation counts. The finish checks the spliced layout in full.
-  # A pass with no net to route (a trim pass where no net with met4 loses pins) ran no router.
+  # A pass with no net to route (a trim pass where no net with held wiring loses pins) ran no router.
   set violations [expr {[llength $routed] ? [detailed_route_num_drvs] : 0}]
   set parent_of {}
   foreach pair $branches { dict set parent_of [lindex $pair 0] [lindex $pair 1] }
@@ -656,7 +707,7 @@ for {set clean_try 1} {1} {incr clean_try} {
   }
   if {![llength $released]} {
     # A routed net that touches a held net which cannot be routed again (a branch's net, or
-    # one with met4) meets it at a pin of the change that lies under that net's wiring. The
+    # one with held wiring) meets it at a pin of the change that lies under that net's wiring. The
     # pins of the routed nets within reach of such a violation are listed as pins without a
     # way in, so that the edit's next attempt replaces their gates by clones (flow/eco.tcl).
     if {$pass eq "route"} {
@@ -679,7 +730,7 @@ for {set clean_try 1} {1} {incr clean_try} {
         }
       }
       if {[llength $pins]} {
-        set channel [open $reports/blocked_pins.txt a]
+        set channel [open $reports/blocked_pins_pass.txt a]
         foreach pin [lsort -unique $pins] { puts $channel $pin }
         close $channel
         puts "ECO route: pass $pass, [join [lmap pin [lsort -unique $pins] { plain_name $pin }] {, }] listed as pins without a way in"
@@ -691,18 +742,18 @@ for {set clean_try 1} {1} {incr clean_try} {
   foreach net $routed {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  route_nets [expr {$pass eq "trim" ? "met4" : "met3"}]
+  route_nets $eco(top_layer)
 }
 # The held nets whose pins a branch took read as open here, so antennas are judged on
 # the spliced layout by the finish, and only reported here.
 set antennas [check_antennas -report_file $reports/antenna_$pass.rpt]
 puts "ECO route: pass $pass, $antennas antenna violations in this session"
 
-# The pass must leave met4 and above of its nets as they were, and add no cell. Where the
-# trim pass's router cut back met4 or via3 that led only to pins that the net lost, or laid
-# met4 of its own, the splice drops the router's met4 and puts the net's old met4 and via3
-# back with the old wiring that joins them, but for the contacts onto the lost pins, whose
-# boxes go with the net's name; met4 and above then come out as they went in.
+# The pass must leave the held wiring of its nets as it was, and add no cell. Where the
+# trim pass's router cut back held wiring that led only to pins that the net lost, or laid
+# some of its own, the splice drops the router's and puts the net's old held wiring back
+# with the old wiring that joins it, but for the contacts onto the lost pins, whose boxes
+# go with the net's name; the held wiring then comes out as it went in.
 set kept {}
 foreach net $routed {
   set name [$net getName]
@@ -710,7 +761,7 @@ foreach net $routed {
   set after [upper_shapes $net]
   if {$after eq $before} continue
   if {$pass ne "trim" || ![dict exists $removed $name]} {
-    error "pass $pass changed met4 or via3 of $name"
+    error "pass $pass changed held wiring of $name"
   }
   set boxes {}
   foreach pin [dict get $removed $name] {
@@ -723,7 +774,7 @@ foreach net $routed {
     lappend boxes [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
   dict set kept $name $boxes
-  puts "ECO route: pass $pass cut back [expr {[llength $before] - [llength $after]}] shapes of met4 and via3 of $name, which the splice puts back"
+  puts "ECO route: pass $pass cut back [expr {[llength $before] - [llength $after]}] shapes of held wiring of $name, which the splice puts back"
 }
 
 # Layers of the routed wiring

@@ -98,10 +98,9 @@ proc strengthen_port_buffers {setup_margin} {
 }
 
 # Step values of the integrators whose nets the router took up to met4 are routed again
-# below it, so that the anti-windup revision's gate after each step value (flow/eco.tcl)
-# changes a net on met1 to met3 alone: the ECO route keeps met4 as it is, and on the
-# derivative's base it found no way from the new driver of such a net to its old pins.
-# Their loads can lie 250 um apart, so a buffer beside them did not shorten the net.
+# below it, which leaves met4 beside the integrators to the anti-windup revision's new
+# nets (flow/eco.tcl). Their loads can lie 250 um apart, so a buffer beside them did not
+# shorten the net.
 proc step_nets_on_met4 {} {
   set registers [register_map]
   set found {}
@@ -132,12 +131,43 @@ proc wire_on_layer {net layer} {
   return 0
 }
 
+# Nets routed far round congestion (route(detour_ratio)), routed again alone
+proc reroute_detours {round} {
+  set found {}
+  set dbu [$::block getDbUnitsPerMicron]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [set wire [$net getWire]] eq "NULL"} continue
+    set length [expr {[$wire getLength] / double($dbu)}]
+    if {$length < $::route(detour_length)} continue
+    set boxes [concat [lmap iterm [$net getITerms] { $iterm getBBox }] [lmap bterm [$net getBTerms] { $bterm getBBox }]]
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+    set span [expr {($x1 - $x0 + $y1 - $y0) / double($dbu)}]
+    if {$length > $::route(detour_ratio) * ($span + 20)} { lappend found [list $net $length $span] }
+  }
+  if {![llength $found]} return
+  global_route -start_incremental
+  foreach item $found { odb::dbWire_destroy [[lindex $item 0] getWire] }
+  global_route -end_incremental
+  detailed_route -output_drc $::reports/route_drc.rpt -droute_end_iter $::route(end_iteration) \
+    -droute_time_limit $::route(time_limit) -verbose 1
+  foreach item $found {
+    lassign $item net length span
+    puts [format "Route repair: round %d, %s routed again alone, %.0f um of wire for pins %.0f um apart, now %.0f um" \
+      $round [$net getName] $length $span [expr {[[$net getWire] getLength] / double($dbu)}]]
+  }
+  puts "Route repair: round $round, [detailed_route_num_drvs] violations after detailed route"
+}
+
 # Rounds of extraction and repair. Detailed routing leads some nets of the south pin
 # channel far round its congestion, past what the repair on global routes allowed for,
 # and a net that a round adds can be led round it again. The rounds end when the repair
 # finds nothing more to change. The scan_en tree is opened to the counts and the repair as
 # in the route stage, because under the case analysis its drivers show no slew at all.
 for {set round 1} {1} {incr round} {
+  reroute_detours $round
   foreach {corner rules} {slow max fast min} {
     define_process_corner -ext_model_index 0 $::env(RC_RULES_DIR)/rules.openrcx.sky130A.$rules.calibre
     extract_parasitics -ext_model_file $::env(RC_RULES_DIR)/rules.openrcx.sky130A.$rules.calibre

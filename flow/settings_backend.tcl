@@ -165,6 +165,12 @@ set spares(compare_distance_cells) 8
 # found no way into 25 to 49 of their inputs with three free sites beside each, so they
 # keep six.
 set spares(step_padding) 6
+# Drive strength of the gates and registers that drive the nets which the change loads
+# (each integrator's current and error bits). At drive 1 their nets reached 1.0 to 1.6 ns
+# of slew once the revision's growth tests and step gates joined them, where the base
+# read 0.1 to 0.6 ns, and the spare buffers that could part the loads stood up to 350 um
+# away (three-lane trial on run 84's base).
+set spares(tap_drive) 4
 
 # Clock tree
 # Registers on port paths must lie within 2% of the period (250 ps on clk_core) of the
@@ -237,6 +243,13 @@ set route(port_buffer_sizes) {6 8 12 16}
 # Nets that a round adds can be led round the south pin channel again. Four rounds
 # cleared the last of them, and two more are kept in reserve.
 set route(repair_rounds) 6
+# A net whose routed wire is longer than this many times its pins' span, plus 20 um, and
+# longer than this many microns is routed again alone before a round's extraction. On the
+# 100 MHz grade (run 83) detailed routing led six nets 1.5 to 2.4 mm round the south pin
+# channel, where their pins lie 215 to 418 um apart, and one of them kept 1.17 ns of slew
+# that the repair could not mend. Routed again alone they took 240 to 450 um.
+set route(detour_ratio) 3.0
+set route(detour_length) 1000
 
 # Finish
 # Fill cells only, because decap cells added after routing can break spacing to the wires.

@@ -360,6 +360,28 @@ dict for {group item} $groups {
 }
 foreach line $mapping { puts "Spares: change mapping, $line" }
 
+# Drivers of the nets that the change loads, at the drive of spares(tap_drive) where the
+# kit has it
+set resized 0
+foreach lane $lanes {
+  foreach side {i q} {
+    set drivers {}
+    dict for {name inst} $registers {
+      if {[regexp "^gen_lane\\\[$lane\\\]\\.u_lane\\.u_integrator\\.current_$side\\\[" $name]} { lappend drivers $inst }
+    }
+    for {set bit 0} {$bit < 22} {incr bit} { lappend drivers [[[error_net $lane $side $bit] getFirstOutput] getInst] }
+    foreach inst [lsort -unique $drivers] {
+      set name [[$inst getMaster] getName]
+      if {![regexp {^(.*)_(\d+)$} $name -> stem drive] || $drive >= $spares(tap_drive)} continue
+      set master [$db findMaster ${stem}_$spares(tap_drive)]
+      if {$master eq "NULL"} continue
+      $inst swapMaster $master
+      incr resized
+    }
+  }
+}
+puts "Spares: $resized drivers of the nets that the change loads taken to drive $spares(tap_drive)"
+
 # Legal places, with free sites kept beside every spare
 set_placement_padding -instances [lmap inst $created { $inst getName }] -left $spares(padding) -right $spares(padding)
 set_placement_padding -instances [lmap inst $compare_spares { $inst getName }] \

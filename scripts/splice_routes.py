@@ -62,7 +62,7 @@ def routing(lines, span, name):
 
 VIA_LAYERS = {"L1M1": ("li1", "met1"), "M1M2": ("met1", "met2"), "M2M3": ("met2", "met3"),
               "M3M4": ("met3", "met4"), "M4M5": ("met4", "met5")}
-UPPER = ("met4", "met5")
+UPPER = ("met5",)
 # A contact onto a lost pin stands within this distance of the pin's box, and met1 within
 # the second keeps the pin's new net from reaching it.
 PIN_MARGIN = 50
@@ -273,7 +273,8 @@ def main():
 
     lines, entries, components = sections(args.source)
     routed_lines, routed_entries, routed_components = sections(args.routed)
-    if not args.restore and components != routed_components:
+    # Cells that the pass removed and put back come later in its COMPONENTS.
+    if not args.restore and sorted(components) != sorted(routed_components):
         sys.exit("the routing pass changed the cells: its COMPONENTS differ from the input's")
 
     # The nets file has "route NET" (the routed entry replaces the input's), "keep NET BOXES"

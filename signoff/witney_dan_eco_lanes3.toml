@@ -11,13 +11,13 @@ gds = "build/eco_lanes3/witney_dan.gds"
 # revision is a metal-only change: every cell of the change is a spare of the base, so the
 # base's cells stand in the same places, fill too (base_layers), and the masks below met1
 # are the base's. The ECO routes only the nets that it creates or whose pins it changes,
-# on met1 to met3, and holds every other net's wiring, so met4, met5 and their vias stay
-# as the base has them. The supply wiring on met1 to met3 and the clock nets' wiring are
-# compared by the project's own check (make eco-held-wiring).
+# on met1 to met4, and holds every other net's wiring, so met5 and via4 stay as the base
+# has them. The supply wiring on met1 to met4 and the clock nets' wiring are compared by
+# the project's own check (make eco-held-wiring).
 [frozen]
 start = "build/eco_lanes3/11_start.def"
 keep = ["clock_tree", "placement", "base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["via3", "met4", "via4", "met5"]
+layers = ["via4", "met5"]
 
 # The SRAMs have a typical view only, which every corner takes as it is
 [[corner]]
