@@ -704,6 +704,22 @@ for {set clean_try 1} {1} {incr clean_try} {
     set names [lsort -unique [concat {*}$counted_sources]]
     set candidates [lmap net $held { if {[plain_name [$net getName]] in [lmap name $names { plain_name $name }]} { set net } else continue }]
     set released [release_nets $candidates]
+    # A fault between routed nets alone (two growth-test inputs at adjacent pins of one
+    # gate on the three-lane revision): those nets lose their wiring and are routed
+    # again in the wiring of the rest.
+    set routed_names [lmap net $routed { plain_name [$net getName] }]
+    set own [lmap name $names { if {[plain_name $name] in $routed_names} { set name } else continue }]
+    if {![llength $released] && [llength $own] == [llength $names]} {
+      foreach name $own {
+        set net [$block findNet [plain_name $name]]
+        if {$net eq "NULL"} { set net [$block findNet $name] }
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      }
+      puts "ECO route: pass $pass, [join [lmap name $own { plain_name $name }] {, }] routed again for $counted violations between routed nets"
+      detailed_route -output_drc $reports/route_drc_$pass.rpt -droute_end_iter $route(end_iteration) \
+        -droute_time_limit $route(time_limit) -top_routing_layer $eco(top_layer) -bridge_antennas -verbose 1
+      continue
+    }
   }
   if {![llength $released]} {
     # A routed net that touches a held net which cannot be routed again (a branch's net, or
