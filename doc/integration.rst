@@ -170,9 +170,9 @@ clock report:
      - 0.19% (3.0 mV, estimate)
      - 0.19% (3.0 mV) (estimate)
 
-Within a grade, the chip takes either revision by the masks from mcon to met3
+Within a grade, the chip takes either revision by the masks from mcon to met4
 alone: the revision's cells, fill, macros, clock tree and power grid are its
-base's, and so are met4, met5 and their vias. Across grades nothing is shared
+base's, and so are via4 and met5. Across grades nothing is shared
 below the pins, so a chip that may take either grade keeps the grade's GDS
 whole. Release 1.3's figures below remain those of the earlier delivered
 pair, at 80 MHz.
@@ -270,8 +270,7 @@ flop and buffer of the change is a spare cell of the base (the
 specification's Spare cells section): no cell is added, removed, moved or
 resized, and fill, the macros, the clock trees' cells and wiring and the
 power grid are the base's. The ECO routes only the nets that it creates or
-whose pins it changes, on met1 to met3, so met4 and met5 and their vias are
-the base's too.
+whose pins it changes, on met1 to met4, so via4 and met5 are the base's too.
 
 The revision's masks are checked by a layer-by-layer XOR of the two
 revisions' GDS (``make eco-masks``), which fails on any difference below the

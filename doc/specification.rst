@@ -708,8 +708,8 @@ pair's sum bit is set exactly when the pair below has a bit set, which an xor3
 of that sum bit with the lower pair's sum and generate tests for each bit. The
 base holds each growth test as a group of spares already wired among
 themselves, and the change joins only its 55 signals and its three outputs:
-with each gate taken from the spares and wired by the ECO on met1 to met3, the
-router found no way into 22 to 40 of the groups' pins at each level. Two and2
+with each gate taken from the spares and wired by the ECO, the router found
+no way into 22 to 40 of the groups' pins at each level. Two and2
 gates form the hold for a set and a clear carry from the flag, the sign of
 ``I`` and these tests, and the carry selects between them in a mux2 that holds
 and a mux2i that passes each half of the component's bits, each driving the
@@ -747,7 +747,12 @@ their spares after every step gate of every lane has its own.
 The growth test needs each component's error after the gain shift, which the
 base's netlist would otherwise carry only inside the adder. The base therefore
 keeps the error bits as named nets (``error_i`` and ``error_q`` of each lane's
-integrator), which the adder reads, so that the change can tap them.
+integrator), which the adder reads, so that the change can tap them. The
+gates and registers that drive each component's current bits and error bits
+0 to 21 are of drive 4 in the base, because the growth test and the step gates
+load those nets. At drive 1 the revision's loads took them from 0.1 to 0.6 ns
+of slew to 1.0 to 1.6 ns, and the spare buffers that could have parted the
+loads stood up to 350 um away.
 
 Its buffering, design-rule and hold repair take spares too:
 
@@ -768,19 +773,14 @@ listed net gains behind one spare buffer at its driver: the router may take a
 branch far round, and on the 100 MHz base a register's sign bit rose from 0.47
 to 1.17 ns with a new input and a branch of 196 um.
 
-Where the router finds no way into a spare's pin, or leaves a fault between
-a routed net and a held one that it may not route again, the pins of the
-routed net beside it are listed, and the ECO runs again with other spares, up
-to eight times. A net of the base that loses its other loads near a pin, and
-whose held wiring then breaks the antenna rule at that pin, takes a spare
-diode, or the input of a spare buffer where no diode is free, on a branch
-from that pin.
-
-A spare whose tie net the base's antenna repair took up to met4 is taken
-last, because freeing it makes the ECO cut that net back among its held met4.
-Where the ECO cuts back a net of the base, old wire that lies on the new
-route's wire of the same layer is not put back, so that no loop of metal is
-left for extraction to cut.
+The ECO routes the nets that it creates or whose pins it changes on met1 to
+met4, each net whole, and holds every other net's wiring. Where the router
+finds no way into a pin, the held nets beside it are routed again with the
+change. Where that fails too, the pins are listed, and the ECO runs again with
+other spares, up to eight times. The router's antenna repair lays metal bridges
+only, and a net of the base that it routed again and that still breaks the
+antenna rule takes a spare diode in the next run, as does a pin of a new net
+that breaks it.
 
 Each change group (lane, growth test, hold, step gate, clip flag)
 also holds a spare antenna diode for those guards. The three-lane derivative plans its spares by the same method on its

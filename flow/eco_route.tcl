@@ -699,58 +699,49 @@ for {set clean_try 1} {1} {incr clean_try} {
   }
   puts "ECO route: pass $pass, $violations violations, $joins of them where a branch joins its net"
   if {!$counted} break
+  # Input pins of the routed nets within reach of each violation
+  set reach [expr {round($eco(short_pin_reach) * [$block getDbUnitsPerMicron])}]
+  set routed_names [lmap net $routed { plain_name [$net getName] }]
+  set pins {}
+  foreach box $counted_boxes {
+    lassign $box names x0 y0 x1 y1
+    foreach name $names {
+      if {[plain_name $name] ni $routed_names} continue
+      set net [$block findNet [plain_name $name]]
+      if {$net eq "NULL"} { set net [$block findNet $name] }
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [$iterm getBBox]
+        if {[$pin xMax] < $x0 - $reach || [$pin xMin] > $x1 + $reach || [$pin yMax] < $y0 - $reach || [$pin yMin] > $y1 + $reach} continue
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  set pins [lsort -unique $pins]
   set released {}
   if {$clean_try <= 3 && $pass eq "route"} {
     set names [lsort -unique [concat {*}$counted_sources]]
     set candidates [lmap net $held { if {[plain_name [$net getName]] in [lmap name $names { plain_name $name }]} { set net } else continue }]
     set released [release_nets $candidates]
     # A fault between routed nets alone (two growth-test inputs at adjacent pins of one
-    # gate on the three-lane revision): those nets lose their wiring and are routed
-    # again in the wiring of the rest.
-    set routed_names [lmap net $routed { plain_name [$net getName] }]
-    set own [lmap name $names { if {[plain_name $name] in $routed_names} { set name } else continue }]
-    if {![llength $released] && [llength $own] == [llength $names]} {
-      foreach name $own {
-        set net [$block findNet [plain_name $name]]
-        if {$net eq "NULL"} { set net [$block findNet $name] }
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      }
-      puts "ECO route: pass $pass, [join [lmap name $own { plain_name $name }] {, }] routed again for $counted violations between routed nets"
-      detailed_route -output_drc $reports/route_drc_$pass.rpt -droute_end_iter $route(end_iteration) \
-        -droute_time_limit $route(time_limit) -top_routing_layer $eco(top_layer) -bridge_antennas -verbose 1
-      continue
+    # gate on the three-lane revision, routed again alone three times) takes the held
+    # neighbours of those pins along, so that the pins get room.
+    if {![llength $released] && [llength $pins]} {
+      set released [release_near $pins [lindex {1.0 3.0 6.0} [expr {$clean_try - 1}]]]
     }
   }
   if {![llength $released]} {
     # A routed net that touches a held net which cannot be routed again (a branch's net, or
-    # one with held wiring) meets it at a pin of the change that lies under that net's wiring. The
-    # pins of the routed nets within reach of such a violation are listed as pins without a
-    # way in, so that the edit's next attempt replaces their gates by clones (flow/eco.tcl).
-    if {$pass eq "route"} {
-      set reach [expr {round($eco(short_pin_reach) * [$block getDbUnitsPerMicron])}]
-      set routed_names [lmap net $routed { plain_name [$net getName] }]
-      set pins {}
-      foreach box $counted_boxes {
-        lassign $box names x0 y0 x1 y1
-        foreach name $names {
-          if {[plain_name $name] ni $routed_names} continue
-          set net [$block findNet [plain_name $name]]
-          if {$net eq "NULL"} { set net [$block findNet $name] }
-          if {$net eq "NULL"} continue
-          foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set pin [$iterm getBBox]
-            if {[$pin xMax] < $x0 - $reach || [$pin xMin] > $x1 + $reach || [$pin yMax] < $y0 - $reach || [$pin yMin] > $y1 + $reach} continue
-            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-          }
-        }
-      }
-      if {[llength $pins]} {
-        set channel [open $reports/blocked_pins_pass.txt a]
-        foreach pin [lsort -unique $pins] { puts $channel $pin }
-        close $channel
-        puts "ECO route: pass $pass, [join [lmap pin [lsort -unique $pins] { plain_name $pin }] {, }] listed as pins without a way in"
-      }
+    # one with held wiring) meets it at a pin of the change that lies under that net's
+    # wiring. The pins of the routed nets within reach of such a violation are listed as
+    # pins without a way in, so that the edit's next attempt replaces their gates by clones
+    # (flow/eco.tcl).
+    if {$pass eq "route" && [llength $pins]} {
+      set channel [open $reports/blocked_pins_pass.txt a]
+      foreach pin $pins { puts $channel $pin }
+      close $channel
+      puts "ECO route: pass $pass, [join [lmap pin $pins { plain_name $pin }] {, }] listed as pins without a way in"
     }
     error "pass $pass of the ECO route is not clean"
   }

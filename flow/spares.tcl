@@ -377,6 +377,10 @@ foreach lane $lanes {
       if {$master eq "NULL"} continue
       $inst swapMaster $master
       incr resized
+      # The clock tree stage's repair took most such gates back to drive 1 or 2 at
+      # 100 MHz (run 86), so gates keep their size. Registers stay free, since the tree
+      # builder stops at a flop under dont_touch, and the repairs left them as they are.
+      if {![is_register $inst]} { $inst setDoNotTouch 1 }
     }
   }
 }
