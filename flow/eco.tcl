@@ -55,7 +55,10 @@ if {[lsort -integer [dict keys $flag_names]] ne $lanes} {
   error "the patched netlist has clip flags for lanes [dict keys $flag_names], the base has lanes $lanes"
 }
 
-# The copy of a signal nearest to a point, through buffers and inverter pairs
+# The copy of a signal nearest to a point, through buffers and inverter pairs. A copy
+# whose driver is of drive 1 counts as eco(weak_copy_distance) farther: at 80 MHz the
+# product's sign bit, taken from repair buffers of drive 1, reached 1.04 to 1.59 ns of
+# slew with a growth test's input on it (run 85).
 proc nearest_copy {net point} {
   set best $net
   set best_distance 1e18
@@ -63,11 +66,16 @@ proc nearest_copy {net point} {
   while {[llength $todo]} {
     set todo [lassign $todo item]
     lassign $item current inverted
+    set penalty 0
+    set driver [$current getFirstOutput]
+    if {$driver ne "NULL" && [regexp {_(\d+)$} [[[$driver getInst] getMaster] getName] -> drive] && $drive <= 1} {
+      set penalty [micron $::eco(weak_copy_distance)]
+    }
     foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
-      if {!$inverted && [distance [centre $inst] $point] < $best_distance} {
+      if {!$inverted && [distance [centre $inst] $point] + $penalty < $best_distance} {
         set best $current
-        set best_distance [distance [centre $inst] $point]
+        set best_distance [expr {[distance [centre $inst] $point] + $penalty}]
       }
       if {[$iterm isInputSignal] && [is_buffer $inst] && [output_net $inst] ne "NULL"} {
         lappend todo [list [output_net $inst] [expr {$inverted ^ [is_inverter $inst]}]]

@@ -39,6 +39,9 @@ set eco(driver_reach) 50.0
 # A new net that a gate of drive 1 or less carries farther than this, in microns, takes a
 # buffer at its driver (flow/eco.tcl).
 set eco(weak_reach) 80.0
+# A copy of a signal behind a buffer of drive 1 counts as this many microns farther
+# when the change picks the copy that it loads (flow/eco.tcl).
+set eco(weak_copy_distance) 150.0
 # A net of the base with more routed slew than this, in ns, has the loads that it gains
 # behind a spare buffer. A load within the branch reach adds up to about 0.3 ns against
 # the limit of 1.0; at 0.5 the parting buffers took the spares that the change's weak
