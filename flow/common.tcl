@@ -27,10 +27,11 @@ proc read_stage {database} {
 # repair still resized and rebuffered thousands of cells on paths that met (release 1.1:
 # 5,408 cells resized after placement and 5,822 behind the clock tree, 1,302 buffers added
 # there, at a worst slack of +0.32 and +0.63 ns), which cost area and switching power.
-proc repair_setup {margin} {
+proc repair_setup {margin {guard {}}} {
+  if {$guard eq {}} { set guard $::repair(setup_guard) }
   set reserved [reserve_change_slack]
   set slack [worst_slack -max]
-  if {$slack >= $margin + $::repair(setup_guard)} {
+  if {$slack >= $margin + $guard} {
     puts [format "Repair: setup left as it is, worst slack %.3f ns" $slack]
   } else {
     repair_timing -setup -setup_margin $margin

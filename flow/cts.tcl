@@ -210,6 +210,45 @@ foreach pair $macro_clocks {
   puts [format "Clock tree: %s %s, leaf %.0f um away, %.0f ps from the mean of its %d registers" $pin_name $how \
     [expr {$distance / double($dbu)}] [expr {1000 * $miss}] [llength $registers]]
 }
+
+# The registers that frame_ready reaches take their clock through one more buffer of
+# their own on each leaf, at the levels that name one. At 100 MHz the frame stream has
+# about 2.8 ns inside the block from frame_ready, and the output registers, the earliest
+# of the port registers (-163 ps from the mean), missed setup by up to 0.10 ns at sign-off
+# (run 92), where the paths from them to the frame pins had over 1 ns to spare.
+if {$cts(stream_buffer) ne {}} {
+  set stream_leaves {}
+  foreach endpoint [get_fanout -from [get_ports frame_ready] -endpoints_only] {
+    set name [get_full_name [get_cells -of_objects $endpoint]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "no instance $name in the database" }
+    if {![is_register $inst]} continue
+    dict lappend stream_leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  if {![dict size $stream_leaves]} { error "no register found in the fan-out of frame_ready" }
+  set count 0
+  set registers 0
+  dict for {leaf insts} $stream_leaves {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts(stream_buffer)] "clkbuf_stream_$count"]
+    set net [odb::dbNet_create $block "clknet_stream_$count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $leaf]
+    [$buffer findITerm X] connect $net
+    set xs [lmap inst $insts { lindex [$inst getLocation] 0 }]
+    set ys [lmap inst $insts { lindex [$inst getLocation] 1 }]
+    foreach inst $insts {
+      set clk [$inst findITerm CLK]
+      $clk disconnect
+      $clk connect $net
+    }
+    $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $buffer setPlacementStatus PLACED
+    incr count
+    incr registers [llength $insts]
+  }
+  puts "Clock tree: $registers registers behind frame_ready take their clock through $count buffers of their own ($cts(stream_buffer))"
+}
 detailed_placement
 
 # Port budgets follow the tree, so the constraints are read again on the built clocks.

@@ -38,7 +38,11 @@ foreach net $enable_nets { $net setDoNotTouch 0 }
 repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
 foreach object [enable_tree] { $object setDoNotTouch 1 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_setup $cts(setup_margin)
+# Before detailed routing the setup repair sizes all cells together, also on paths that
+# meet: on the 80 MHz base, with the worst path at +0.135 ns against a margin of 0.05, it
+# resized 2,769 cells, 2,051 of them up (run 91). Here it runs only where a path misses
+# its margin.
+repair_setup $cts(setup_margin) 0.0
 repair_timing -hold -hold_margin $cts(hold_margin)
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $cts(hold_margin)
