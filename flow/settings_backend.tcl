@@ -188,7 +188,7 @@ set cts(buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_
 set cts(max_slew) [dict get {witney_dan 0.22 witney_dan_100 0.20 witney_dan_lanes3 0.22} $::env(LEVEL)]
 # The clock buffer that the registers behind frame_ready take on each leaf, by level
 # (flow/cts.tcl); none at 80 MHz, where the stream has about 5.3 ns inside the block
-set cts(stream_buffer) [dict get {witney_dan {} witney_dan_100 sky130_fd_sc_hd__clkbuf_4 witney_dan_lanes3 {}} $::env(LEVEL)]
+set cts(stream_buffer) [dict get {witney_dan {} witney_dan_100 sky130_fd_sc_hd__clkbuf_8 witney_dan_lanes3 {}} $::env(LEVEL)]
 # The placement spreads the registers thinly, so a leaf cluster 60 um across held
 # only three of them and the tree took 2,100 buffers. At 120 um it takes 1,240.
 set cts(cluster_size) 30
