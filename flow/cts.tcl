@@ -215,7 +215,8 @@ foreach pair $macro_clocks {
 # their own on each leaf, at the levels that name one. At 100 MHz the frame stream has
 # about 2.8 ns inside the block from frame_ready, and the output registers, the earliest
 # of the port registers (-163 ps from the mean), missed setup by up to 0.10 ns at sign-off
-# (run 92), where the paths from them to the frame pins had over 1 ns to spare.
+# (run 92). Behind their buffers the paths from them to the frame pins keep at least
+# +0.51 ns at the slow corner (run 97).
 if {$cts(stream_buffer) ne {}} {
   set stream_leaves {}
   foreach endpoint [get_fanout -from [get_ports frame_ready] -endpoints_only] {
