@@ -275,17 +275,17 @@ whose pins it changes, on met1 to met4, so via4 and met5 are the base's too.
 The revision's masks are checked by a layer-by-layer XOR of the two
 revisions' GDS (``make eco-masks``), which fails on any difference below the
 contact to met1 and was seen to fail on a copy of the revision's GDS with one
-cell moved by a site. On the present bases no revision is built yet (the
-README's Targets and results), so there is no comparison of their masks;
-release 1.5's revisions differ from their bases in mcon, met1, via, met2, via2
-and met3 alone (runs/masks_run46.txt to runs/masks_run48.txt).
+cell moved by a site. On the present bases the revisions of runs 97 to 99
+differ from their bases in mcon, met1, via, met2, via2, met3, via3 and met4
+alone (runs/masks_run97.txt to runs/masks_run99.txt); release 1.5's revisions
+differ in mcon to met3 alone (runs/masks_run46.txt to runs/masks_run48.txt).
 
 The chip therefore takes either revision by its metal masks alone: the base
 layers (wells, diffusion, implants, poly, licon1 and li1) are made once for
-both, and the masks mcon, met1, via, met2, via2 and met3 are those of the
-revision chosen; via3 and everything above are common. Each revision's GDS
-is complete, so a chip-level merge takes one or the other whole, and their
-DRC and LVS were run on each.
+both, and the masks mcon, met1, via, met2, via2, met3, via3 and met4 are those
+of the revision chosen; via4 and met5 are common. Each revision's GDS is
+complete, so a chip-level merge takes one or the other whole, and their DRC
+and LVS were run on each.
 
 The ports, pins and pin order are the same in both revisions, so the chip
 can take either one without changing its own floorplan or routing. The
@@ -296,56 +296,62 @@ in edge, layer or position fails the hand-off.
 Figures of the two revisions
 ----------------------------
 
-The figures below come from the bases of runs 82 to 84, laid out for the
-growth rule from commit f27e686 (runs/runs.rst, The growth rule). They are not
-a release: the 80 MHz and three-lane bases meet every target but power with
-the engine running, the 100 MHz base misses the slew limit at one pin too,
-and no anti-windup revision is built on them (the README's Targets and
-results). Until the revisions are signed off, the chip takes release 1.5,
-whose revisions hold by the first rule. Latency is taken from the clock port to
-each register's clock pin, midway between early and late, and skew is the
-spread over all registers of the clock (the project's clock report, on the
-flow's extraction). Power and IR drop are sign-off's own.
+The figures below come from the bases of runs 97 to 99, laid out for the
+growth rule from commit bd952e3 (runs/runs.rst, The growth rule's ECO on met1
+to met4). They are not a release: the three bases meet every target but power
+with the engine running, and their anti-windup revisions, made on them by the
+ECO, do not pass sign-off (the README's Targets and results). Until the
+revisions are signed off, the chip takes release 1.5, whose revisions hold by
+the first rule. Latency is taken from the clock port to each register's clock
+pin, midway between early and late, and skew is the spread over all registers
+of the clock (the project's clock report, on the flow's extraction). Power and
+IR drop are sign-off's own.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 80 MHz base (run 82)
-     - 100 MHz base (run 83)
-     - Three-lane base (run 84)
+     - 80 MHz base (run 98)
+     - 100 MHz base (run 97)
+     - Three-lane base (run 99)
    * - ``clk_core`` latency (skew), ss_100C_1v60
-     - 3.384 to 3.822 ns (438 ps)
-     - 3.173 to 3.574 ns (401 ps)
-     - 3.127 to 3.530 ns (404 ps)
+     - 3.457 to 3.950 ns (493 ps)
+     - 3.484 to 4.142 ns (659 ps)
+     - 3.005 to 3.436 ns (431 ps)
    * - ``clk_core`` latency (skew), tt_025C_1v80
-     - 1.857 to 2.062 ns (206 ps)
-     - 1.759 to 1.948 ns (190 ps)
-     - 1.706 to 1.904 ns (199 ps)
+     - 1.889 to 2.155 ns (266 ps)
+     - 1.895 to 2.238 ns (343 ps)
+     - 1.645 to 1.855 ns (210 ps)
    * - ``clk_core`` latency (skew), ff_n40C_1v95
-     - 1.220 to 1.359 ns (139 ps)
-     - 1.173 to 1.295 ns (122 ps)
-     - 1.123 to 1.250 ns (128 ps)
+     - 1.253 to 1.429 ns (175 ps)
+     - 1.245 to 1.459 ns (214 ps)
+     - 1.090 to 1.234 ns (144 ps)
    * - ``clk_core`` port registers, farthest from the mean, ss / tt / ff
-     - +113 / +74 / +55 ps
-     - +127 / +64 / +36 ps
-     - -233 / -118 / -74 ps
+     - -150 / -87 / -56 ps
+     - +398 / +209 / +125 ps
+     - +186 / -78 / -49 ps
    * - SRAM clock pins, from the register mean at ss
-     - -217 to +163 ps
-     - -79 to +150 ps
-     - -271 to +76 ps
+     - -215 to +60 ps
+     - -204 to +129 ps
+     - -218 to +150 ps
    * - ``clk_cfg`` mean latency (skew), ss / tt / ff
-     - 0.973 ns (10 ps) / 0.534 ns (5 ps) / 0.357 ns (4 ps)
-     - 1.138 ns (64 ps) / 0.631 ns (40 ps) / 0.424 ns (29 ps)
-     - 1.094 ns (21 ps) / 0.604 ns (15 ps) / 0.407 ns (12 ps)
+     - 0.991 ns (17 ps) / 0.545 ns (10 ps) / 0.366 ns (7 ps)
+     - 1.212 ns (22 ps) / 0.659 ns (10 ps) / 0.438 ns (13 ps)
+     - 1.099 ns (21 ps) / 0.603 ns (13 ps) / 0.404 ns (11 ps)
    * - Power with the engine running (the locked window)
-     - 91.6 mW (estimate, 42.0 mW of it the SRAMs')
-     - 115.9 mW (estimate, 52.4 mW of it the SRAMs')
-     - 68.2 mW (estimate, 31.5 mW of it the SRAMs')
+     - 91.5 mW (estimate, 42.0 mW of it the SRAMs')
+     - 116.6 mW (estimate, 52.4 mW of it the SRAMs')
+     - 68.7 mW (estimate, 31.5 mW of it the SRAMs')
    * - Static IR drop, worst rail
      - 0.15% (2.4 mV, estimate)
      - 0.19% (3.0 mV, estimate)
      - 0.13% (2.1 mV, estimate)
+
+At 100 MHz the 50 registers that ``frame_ready`` reaches take their clock
+through a buffer of their own on each leaf (the specification's Floorplan
+section), so they are the latest of the port registers, up to +398 ps from the
+mean at ss, and the clock's skew at ss is 659 ps. Sign-off's clocks check
+passed with them (run 97).
 
 The chip's power budget should take the running figure above, and not a
 figure over the whole workload, which includes the table and channel set-up
@@ -422,17 +428,17 @@ mode that needs nothing else:
   only counts with the built clock trees.
 
 The register is chosen again for every revision and every build, so its name
-may differ between them. On run 82's build the 80 MHz base chose
-``gen_lane[1].u_lane.sample[6]`` for ``clk_core`` (3.625 ns at ss, against a
-mean of 3.626 ns) and ``u_cfg_front.cfg_rdata[25]`` for ``clk_cfg`` (0.973
-ns, the mean). On run 83's build the 100 MHz base chose
-``gen_lane[2].u_lane.u_decimator.gen_channel[1].value_i[20]`` (3.432 ns,
-against 3.434 ns) and ``u_cfg_front.cfg_rdata[10]`` (1.137 ns, against 1.138
-ns). On run 84's build the three-lane base chose
-``gen_lane[0].u_lane.u_decimator.gen_channel[1].value_i[27]`` (3.372 ns, the
-mean) and ``u_cfg_front.hold_wdata[9]`` (1.093 ns, against 1.094 ns). Each
-base's hand-off wrote its 16 views, and its checks passed. No revision of these
-bases is built, so none has a hand-off. The driving cells stay in the delivered SDC.
+may differ between them. On run 98's build the 80 MHz base chose
+``gen_lane[3].u_lane.u_phase.gen_channel[3].phase_value[30]`` for
+``clk_core`` (3.770 ns at ss, the mean) and ``u_cfg_front.armed`` for
+``clk_cfg`` (0.991 ns, the mean). On run 97's build the 100 MHz base chose
+``gen_lane[1].u_lane.u_decimator.gen_channel[3].value_q[5]`` (3.744 ns, the
+mean) and ``u_cfg_front.hold_addr[11]`` (1.210 ns, against 1.212 ns). On run
+99's build the three-lane base chose ``u_output.carry_carrier[0]`` (3.249 ns,
+against 3.250 ns) and ``u_cfg_front.hold_addr[8]`` (1.099 ns, the mean). Each
+revision's hand-off on those builds wrote its 16 views and its checks passed,
+the anti-windup revisions' too, although those revisions do not pass sign-off
+and are not for a chip. The driving cells stay in the delivered SDC.
 
 ``make handoff`` reads each delivered SDC alone in OpenSTA, from inside the
 hand-off folder, against the delivered netlist, the kit's slow Liberty and

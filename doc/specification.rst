@@ -668,8 +668,8 @@ layout flow counts on the placed netlist:
 In all, at 80 MHz, 2,094 spares in 211 groups, with a tie cell for every 12
 tied pins of a group: 434 buffers, 184 inverters, 144 delay cells, 39 flops, 77
 diodes and 1,216 other gates (292 of them a22o, 160 half adders and 152 xor3),
-21,735 um2 of cells, 4.2% of the standard cell area (run 82). The ECO of run
-82 took 1,217 of the 1,982 that it may take (all but the 112 buffers that hold
+21,735 um2 of cells, 4.2% of the standard cell area (run 98). The ECO of run
+98 took 1,212 of the 1,982 that it may take (all but the 112 buffers that hold
 tie nets), the growth tests' 728 gates among them.
 
 Each spare's inputs are tied by a tie cell of its group and its outputs are
@@ -815,14 +815,21 @@ port and frame stream in the south channel.
 
 The 100 MHz grade keeps this floorplan, macro order included. Its paths were
 read by class on the trial layouts before anything moved. The frame stream's
-registers already stand in the row strip below the south macros, within
-about 500 um of the frame pins, and their paths lose their time to the clock
-tree's derates rather than to wire (runs/runs.rst, Release 1.4). Holding them
+registers stand in the row strip below the south macros, along the read pins
+of lane 2's frame buffer, up to about 600 um from the frame pins (run 92), and
+their paths lose their time to the clock tree's derates rather than to wire
+(runs/runs.rst, Release 1.4). Holding them
 in a box over the frame pins made the stream ready path 0.08 ns worse after
-the clock tree, so that box was left out. The ADC input registers and the DAC
-registers keep more than 0.6 ns at 100 MHz where they stand, and the table
-read and the table values into the demodulator keep more than 0.4 ns, so no
-timing report asks for a macro to move.
+the clock tree, so that box was left out. At 100 MHz the 50 registers that
+``frame_ready`` reaches (the output register, its valid and last flags, the
+queue's pointers and counts, and the credit and frame counters) take their
+clock through a clkbuf_8 of their own on each leaf, which sets them 0.24 to
+0.34 ns after their leaf's other sinks at ss_100C_1v60: their paths from
+``frame_ready`` gain that much, and the paths from them to the frame pins keep
+at least +0.51 ns (run 97, on the flow's extraction). The ADC input
+registers and the DAC registers keep more than 0.6 ns at 100 MHz where they
+stand, and the table read and the table values into the demodulator keep more
+than 0.4 ns, so no timing report asks for a macro to move.
 
 Three-lane floorplan
 ~~~~~~~~~~~~~~~~~~~~
