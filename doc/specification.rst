@@ -612,37 +612,44 @@ layout flow counts on the placed netlist:
      - Cells in each
      - Basis
    * - Growth test, 2 a lane
-     - centre of the drivers of the component's error bits and of its current
-       registers
-     - the growth test's 91 gates (20 half adders, 12 a21oi, 11 nand2, 6
-       o21ai, 4 nor2, 19 xor3, 5 or4, 3 or2, 2 or3, 2 a21o, and3, inv, 2 mux2,
-       2 and2, buffer), wired among themselves, and a buffer on each of the
-       group's tie cells, which the change never takes, so that each tie net
-       keeps a load
+     - the least crowded place within 120 um of the centre of the drivers of
+       the component's error bits
+     - the growth test's 180 gates (40 xnor2, 31 nand2, 28 buffers, 21 nor2b,
+       20 nand2b, 14 a21oi, 6 o21ai, 6 nor2, 4 nand4, nand4b, 3 a21o, 2 and3,
+       nor3, or4, or2, and2), wired among themselves, and a buffer on each of
+       the group's tie cells, which the change never takes, so that each tie
+       net keeps a load
      - the test of ``2I + eI`` against ``eI`` for one component, which the
        change joins to its signals
+   * - Gate, 12 a lane
+     - centre of each cluster of four of a component's current registers, by
+       place
+     - 4 and2 of drive 4 and a buffer, wired among themselves
+     - the cluster's current bits gated by the flag, for the growth test and
+       the step gates' held values
    * - Hold, 4 a lane
      - centre of the gates that compute the step values of one half of a
        component's bits, by place
-     - mux2 and mux2i of drive 4, inv, 2 buffers
-     - the gates that hold and pass the half's twelve bits, an inverter for a
-       step value that the amplitude register takes inverted, a buffer, and a
-       buffer that the change never takes on the group's tie cell
-   * - Step gate, 12 a lane
-     - beside each cluster of four gates of one component's step values
-     - 6 a22o, buffer
-     - an a22o for each bit and two more, and a buffer that the change never
+     - 2 a22o of drive 4, inv, 2 buffers
+     - the gates that hold and pass the half's twelve bits, an inverter, a
+       buffer, and a buffer that the change never takes on the group's tie
+       cell
+   * - Step gate, 24 a lane
+     - beside each cluster of two gates of one component's step values
+     - 3 a22o of drive 2, buffer
+     - an a22o for each bit and one more, and a buffer that the change never
        takes on the group's tie cell, so that the tie net keeps a load
    * - State gate, where a component has state values with gates of their
-       own (at 80 MHz, lane 2's I)
+       own
      - centre of those gates
-     - an a22o for each such value and one more, inv, 2 buffers
-     - the a22o after each such gate, and the hold and run with its inverse
+     - two a22o for each such value and one more, inv, 2 buffers
+     - the a22o after each such gate, and the held value and run
    * - Lane, 1 a lane
      - centre of the lane's current registers
      - nand3, nor2, xor2, xnor2, o21ai, a22o, 2 nand2, 2 inv, a21oi, or2,
-       mux2, 6 buffers, 2 delay cells, a scan flop with and one without reset
-     - one more of each gate of the change
+       mux2, 7 buffers, 2 delay cells, a scan flop with and one without reset
+     - the lane's clip flag and the buffer of drive 8 that carries it to the
+       gate groups and growth tests; one more of each gate of the change
    * - Clip flag, 1
      - centre of the output's clip flag, the DAC load and the run bit
      - 5 scan flops with reset, 5 mux2, 5 nand2, 5 inv, 6 buffers, 2 delay
@@ -673,9 +680,9 @@ diodes and 1,216 other gates (292 of them a22o, 160 half adders and 152 xor3),
 tie nets), the growth tests' 728 gates among them.
 
 Each spare's inputs are tied by a tie cell of its group and its outputs are
-open, but for the growth tests' gates, which are wired among themselves in the
-base, with the signals that the change joins tied and the three outputs that
-it takes open. Spare flops take clk_core from the port and the clock tree gives each a
+open, but for the gates of the growth tests and of the gate groups, which are
+wired among themselves in the base, with the signals that the change joins
+tied and the outputs that it takes open. Spare flops take clk_core from the port and the clock tree gives each a
 leaf beside its group; they stay off the scan chains while unused, and the
 change links a flop that it uses into the chain of its nearest scan flop on the
 same leaf. Spare gates are held from sizing and buffering. While the base is
@@ -694,27 +701,41 @@ at 100 MHz they missed the integrator step by 1.02 ns.
 
 Each component's growth test reads its current register's bits and the
 error bits of the base, with ``h = eI >>> 1`` and ``X = I + h``, so that
-``2I + eI = 2X + e0``. For ``I >= 0`` a step grows the magnitude when ``eI``
-is positive, or when ``X < 0``. For ``I < 0`` it grows it when ``eI`` is
-negative, or when ``X > 0``, or when ``X = 0`` and ``e0`` is set. A half adder
-for each of bits 0 to 19 of ``I`` and ``h`` gives that bit's carry generate and
-sum, and the carry of ``X`` out of bit 19 comes from a prefix tree over them:
-balanced trees of a21oi and nand2 levels alternating with o21ai and nor2 levels
-over bits 0 to 15 and 16 to 19, and an a21o that joins them. Above bit 19,
-``h`` is its own sign, so bits 20 to 22 of ``I`` only need to be all clear
-(``I >= 0``) or all set (``I < 0``). ``X = 0`` is tested without carries: two
-numbers add to zero exactly when their lowest bits are equal and each higher
-pair's sum bit is set exactly when the pair below has a bit set, which an xor3
-of that sum bit with the lower pair's sum and generate tests for each bit. The
-base holds each growth test as a group of spares already wired among
-themselves, and the change joins only its 55 signals and its three outputs:
-with each gate taken from the spares and wired by the ECO, the router found
-no way into 22 to 40 of the groups' pins at each level. Two and2
-gates form the hold for a set and a clear carry from the flag, the sign of
-``I`` and these tests, and the carry selects between them in a mux2 that holds
-and a mux2i that passes each half of the component's bits, each driving the
-half's twelve a22o gates. The test works beside the adder and does not wait
-for the sum, so the hold is ready before the step value that it gates.
+``2I + eI = 2X + e0``. Above bit 19, ``h`` is its own sign ``s``, and ``c``
+is the carry of ``X`` into bit 20. A step grows the magnitude when the error
+has the component's sign, zero counted as positive (a zero error then holds,
+which changes nothing), or when it crosses zero and ends larger: for
+``I >= 0`` and ``s`` set when ``X < 0``, which is ``c`` clear with bits 20 to
+22 of ``I`` clear; for ``I < 0`` and ``s`` clear when ``2X + e0 > 0``, which is
+``c`` set with bits 20 to 22 of ``I`` set and the low 20 bits of ``X`` nonzero
+or ``e0`` set. The hold is therefore ``c & H1 | ~c & H0``, where ``H0`` and
+``H1`` are the flag and the sign terms above, and only ``c`` and the nonzero
+test wait for the error.
+
+The flag gates both operands, so that the test stands still while the nuller
+does not clip: each error bit enters through a nand2 with the flag, and the
+current bits come from the gate groups beside the current registers, gated by
+the flag in an and2 each, so that the long wires to the test carry nothing
+while the flag is clear. A nor2b and a nand2b of each bit give its carry
+generate and carry-pass, and ``c`` comes from a prefix tree over them: balanced
+trees of a21oi and nand2 levels alternating with o21ai and nor2 levels over
+bits 0 to 15 and 16 to 19, which an a21o and an a21oi of drive 4 join into
+``c`` and its inverse. The low bits of ``X`` are tested for zero without
+carries: two numbers add to zero exactly when their lowest bits are equal and
+each higher pair's sum bit is set exactly when the pair below has a bit set,
+which an xnor2 of the pair's sum bit with the lower pair's carry-pass tests
+for each bit, and nand4, nor3, nor2 and nand2 levels gather the tests. The
+spare plan lays the test out in rows that run left and right in turn, each
+gate by the mean of the bits that reach it, so that each bit's gates stand
+together and each node of the trees between the bits that it joins. The base
+holds each growth test and gate group as groups of spares already wired among
+themselves, and the change joins only their signals and outputs: with each
+gate taken from the spares and wired by the ECO, the router found no way into
+22 to 40 of the groups' pins at each level. For each half of the component's
+bits, an a22o takes ``c`` with ``H1`` and the inverse of ``c`` with ``H0``
+to hold, and another the inverses of ``H1`` and ``H0`` to pass, each driving
+the half's twelve step gates. The test works beside the adder and does not
+wait for the sum, so the hold is ready before the step value that it gates.
 
 The hold does not go through the base's hold term, whose fan-out the base
 built for a register's early output: through it, the hold missed the
@@ -729,7 +750,9 @@ base's repairs keep 0.5 ns of setup slack in hand at the integrators'
 registers for it. The flow finds each step value at the amplitude register's
 D pin, back through buffers and delay cells. Where the amplitude register
 takes the value through an inverter whose input also feeds the run gating,
-that gating takes the a22o's output through a spare inverter.
+that gating takes a second a22o, which passes the complement from the gate
+that computes it, or the complement of the current bit where the component
+holds.
 
 Each channel's state register takes the step value gated by run. The flow
 counts a state register as served by the step value's net only where that net
@@ -739,8 +762,10 @@ fold other terms into their run gating: on the 80 MHz base, twelve bits of
 lane 2's I are such, two of them with a clamp term beside run, which is
 redundant in the base but would clear the held state in a hold. Each such
 state value takes an a22o of its own after its gate (which may be an
-inverter), held by the half's hold and run, and passed by the inverse of that
-from a spare inverter beside it. The spare plan counts these gates on the
+inverter), held by the half's hold and passed by its pass; the held value
+that it takes is the current bit and run from a second spare a22o, so that a
+stop, which clears the state at once where the flag is cleared one edge
+later, clears both of its terms. The spare plan counts these gates on the
 placed netlist and puts a group of spares beside them, and the ECO gives them
 their spares after every step gate of every lane has its own.
 
@@ -748,11 +773,11 @@ The growth test needs each component's error after the gain shift, which the
 base's netlist would otherwise carry only inside the adder. The base therefore
 keeps the error bits as named nets (``error_i`` and ``error_q`` of each lane's
 integrator), which the adder reads, so that the change can tap them. The
-gates and registers that drive each component's current bits and error bits
-0 to 21 are of drive 4 in the base, because the growth test and the step gates
-load those nets. At drive 1 the revision's loads took them from 0.1 to 0.6 ns
-of slew to 1.0 to 1.6 ns, and the spare buffers that could have parted the
-loads stood up to 350 um away.
+gates that drive each component's error bits 0 to 21 are of drive 4 in the
+80 MHz and 100 MHz bases and of drive 2 in the three-lane base, because the
+growth test loads those nets with an input each and up to 300 um of wire. The
+current registers keep their size, since each loads only an and2 of a gate
+group beside it.
 
 Its buffering, design-rule and hold repair take spares too:
 
@@ -764,7 +789,8 @@ Its buffering, design-rule and hold repair take spares too:
 - a new net gets a spare buffer within 50 um of its driver where it is over the
   slew or capacitance limit less 30%, or where a gate of drive 1 or less
   carries it farther than 80 um, and repeaters every 120 um or so where a load
-  lies more than 200 um from its driver.
+  lies more than 200 um from its driver, 300 um from a driver of drive 4 and
+  400 um from one of drive 8.
 
 The ECO's finish reads the slew at each spare input that a net of the base
 drives, on the extracted wires. Where it exceeds the limit less 3%, the net is
@@ -782,7 +808,7 @@ only, and a net of the base that it routed again and that still breaks the
 antenna rule takes a spare diode in the next run, as does a pin of a new net
 that breaks it.
 
-Each change group (lane, growth test, hold, step gate, clip flag)
+Each change group (lane, growth test, gate, hold, step gate, clip flag)
 also holds a spare antenna diode for those guards. The three-lane derivative plans its spares by the same method on its
 own placed netlist, so it has three of each lane group, four flag copies in
 the clip flag group (one for each lane and one more), and repeater sites where

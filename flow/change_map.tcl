@@ -128,14 +128,17 @@ proc step_halves {nets} {
   list [lrange $ordered 0 11] [lrange $ordered 12 end]
 }
 
-# The gates of one component's step values in six clusters of four, by place (each half
-# in three rows of four by y), for a group of spare gates beside each
+# The gates of one component's step values in twelve clusters of two, by place (each half
+# in six rows of two by y), for a group of spare gates beside each: with clusters of four,
+# the new net from a step value's gate to its a22o reached 20 fF, and with the a22o the
+# change cost the integrator step 0.7 to 0.9 ns where the base kept 0.5 (trials on the
+# bases of runs 97 and 98)
 proc step_clusters {nets} {
   set clusters {}
   foreach half [step_halves $nets] {
     set by_y [lsort -integer -index 0 [lmap net $half { list [lindex [centre [[$net getFirstOutput] getInst]] 1] [$net getFirstOutput] }]]
-    foreach row {0 1 2} {
-      lappend clusters [lmap item [lrange $by_y [expr {4 * $row}] [expr {4 * $row + 3}]] { [lindex $item 1] getInst }]
+    foreach row {0 1 2 3 4 5} {
+      lappend clusters [lmap item [lrange $by_y [expr {2 * $row}] [expr {2 * $row + 1}]] { [lindex $item 1] getInst }]
     }
   }
   return $clusters
@@ -251,35 +254,74 @@ proc error_net {lane side bit} {
   return $net
 }
 
-# The growth test's site: the centre of the drivers of the error bits that it reads and of
-# the component's current registers
+# The growth test's site: the centre of the drivers of the error bits that it reads, which
+# come last and switch with the data; the current bits come to it gated by the flag
 proc compare_site {lane side} {
   set insts {}
   for {set bit 0} {$bit < 22} {incr bit} { lappend insts [[[error_net $lane $side $bit] getFirstOutput] getInst] }
-  dict for {name inst} [register_map] {
-    if {[regexp "^gen_lane\\\[$lane\\\]\\.u_lane\\.u_integrator\\.current_$side\\\[" $name]} { lappend insts $inst }
-  }
   centre_of $insts
 }
 
-# The growth test of one component, as gates: name, function, inputs and output. An input
-# is the output name of another gate, or a signal of the change: I:k (the component's
-# current bit k), h:k (its error bit k + 1, so h = eI >>> 1), e0 (error bit 0), sign (the
-# product's top bit, the error's sign) or flag (the lane's clip flag). The spare plan
-# builds it from spares with those signals tied, and the ECO joins them.
-#   X = I + h, so 2I + eI = 2X + e0. For I >= 0 a step grows the magnitude when eI > 0 or
-# X < 0, and for I < 0 when eI < 0, X > 0, or X = 0 with e0 set. A half adder for each of
-# bits 0 to 19 gives each bit's generate and sum, and a prefix tree the carry out of bit
-# 19; above it h is its own sign, so I's bits 20 to 22 need only be all clear (I >= 0) or
-# all set (I < 0). X = 0 takes no carries: the low bits of I and h are equal, and each
-# higher pair's sum bit is set exactly when the pair below has a bit set.
+# The growth test of one component, as gates: name, function, inputs, outputs and, where
+# it is not the function's usual master (spares(growth_masters)), the drive. An input is
+# the output name of another gate, or a signal of the change: I:k (the component's current
+# bit k, gated by the flag, from the component's gate groups), h:k (its error bit k + 1,
+# so h = eI >>> 1), e0 (error bit 0), sign (the product's top bit, the error's sign) or
+# flag (the lane's clip flag). The spare plan builds it from spares with those signals tied,
+# and the ECO joins them.
+#   X = I + h, so 2I + eI = 2X + e0; above bit 19, h is its own sign s, and c is the
+# carry of X into bit 20. A step grows the magnitude when the error has the component's
+# sign, zero counted as positive (a zero error then holds, which changes nothing), or
+# when it crosses zero and ends larger: for I >= 0 and s set when X < 0, which is c clear
+# with I's bits 20 to 22 clear; for I < 0 and s clear when 2X + e0 > 0, which is c set
+# with I's bits 20 to 22 set and X's low 20 bits nonzero or e0 set. The hold is thus
+# c & H1 | ~c & H0, with H0 = flag & (same | I's bits 20 to 23 all clear) and
+# H1 = flag & (same | (I's bits 20 to 23 all set & (e0 | X's low bits nonzero))): only c
+# and the nonzero test wait for the error, and the hold groups' a22o gates take c and its
+# inverse from two gates side by side.
+#   The flag gates both operands, so that the test stands still while the nuller does not
+# clip: each error bit enters through a nand2 with the flag, and the current bits come
+# gated from the gate groups, each through a buffer of its own. Each bit's nor2b and
+# nand2b give its generate and carry-pass for a prefix tree of a21oi and nand2 levels
+# alternating with o21ai and nor2 levels over bits 0 to 15 and 16 to 19, which an a21o
+# and an a21oi join into c and its inverse. X's low bits are zero exactly when bit 0 of I and h differ
+# in no place and each higher pair's sum bit is set exactly when the pair below has a bit
+# set: an xnor2 of the pair's sum bit with the lower pair's carry-pass tests that, and
+# nand4, nor3, nor2 and nand2 levels gather the tests.
 proc growth_test_gates {} {
   set gates {}
   set leaves {}
-  for {set bit 0} {$bit < 20} {incr bit} {
-    lappend gates [list ha$bit ha [list I:$bit h:$bit] [list g$bit t$bit]]
-    lappend leaves [list g$bit [expr {$bit ? "t$bit" : ""}]]
+  set matches {}
+  lappend gates [list flag_in buf {flag} flag_in 4]
+  foreach index {0 1 2} { lappend gates [list f$index buf {flag_in} f$index 4] }
+  for {set bit 0} {$bit < 24} {incr bit} {
+    lappend gates [list i$bit buf [list I:$bit] i$bit]
+    if {$bit >= 20} continue
+    lappend gates [list u$bit nand2 [list h:$bit f[expr {$bit % 3}]] u$bit]
+    lappend gates [list g$bit nor2b [list u$bit i$bit] g$bit]
+    lappend gates [list o$bit nand2b [list i$bit u$bit] o$bit]
+    lappend gates [list t$bit xnor2 [list i$bit u$bit] t$bit]
+    if {$bit} {
+      lappend gates [list m$bit xnor2 [list t$bit o[expr {$bit - 1}]] m$bit]
+      lappend matches m$bit
+    } else {
+      lappend matches t$bit
+    }
+    lappend leaves [list g$bit [expr {$bit ? "o$bit" : ""}]]
   }
+
+  # Zero test of X's low 20 bits: bit 0 matches where its sum bit is clear
+  set parts {}
+  foreach {a b c d} $matches {
+    set name d[llength $parts]
+    lappend gates [list $name [expr {[llength $parts] ? "nand4" : "nand4b"}] [list $a $b $c $d] $name]
+    lappend parts $name
+  }
+  lappend gates [list zero_low nor3 [lrange $parts 0 2] zero_low]
+  lappend gates [list zero_high nor2 [lrange $parts 3 4] zero_high]
+  lappend gates [list nonzero nand2 {zero_low zero_high} nonzero]
+
+  # Carry tree
   set trees {}
   foreach {label first last} {low 0 15 high 16 19} {
     set nodes [lrange $leaves $first $last]
@@ -293,13 +335,13 @@ proc growth_test_gates {} {
         lassign $low low_generate low_propagate
         lassign $high high_generate high_propagate
         set tag "${label}${level}_$index"
-        lappend gates [list g$tag [expr {$inverted ? "o21ai" : "a21oi"}] [list $high_propagate $low_generate $high_generate] g$tag]
+        lappend gates [list c$tag [expr {$inverted ? "o21ai" : "a21oi"}] [list $high_propagate $low_generate $high_generate] c$tag]
         set propagate ""
         if {$low_propagate ne ""} {
           lappend gates [list p$tag [expr {$inverted ? "nor2" : "nand2"}] [list $high_propagate $low_propagate] p$tag]
           set propagate p$tag
         }
-        lappend next [list g$tag $propagate]
+        lappend next [list c$tag $propagate]
         incr index
       }
       set nodes $next
@@ -310,42 +352,110 @@ proc growth_test_gates {} {
   }
   lassign [dict get $trees low] low_generate
   lassign [dict get $trees high] high_generate high_propagate
-  lappend gates [list carry_raw a21o [list $high_propagate $low_generate $high_generate] carry_raw]
-  lappend gates [list carry buf [list carry_raw] carry]
+  lappend gates [list carry a21o [list $high_propagate $low_generate $high_generate] carry 4]
+  lappend gates [list carry_inverse a21oi [list $high_propagate $low_generate $high_generate] carry_inverse 4]
 
-  set mismatches [list t0]
-  for {set bit 1} {$bit < 20} {incr bit} {
-    set previous [expr {$bit - 1}]
-    lappend gates [list m$bit xor3 [list t$bit t$previous g$previous] m$bit]
-    lappend mismatches m$bit
-  }
-  set parts {}
-  foreach {a b c d} $mismatches {
-    set name mismatch_part[llength $parts]
-    lappend gates [list $name or4 [list $a $b $c $d] $name]
-    lappend parts $name
-  }
-  lappend gates [list mismatch_low or3 [lrange $parts 0 2] mismatch_low]
-  lappend gates [list mismatch_high or2 [lrange $parts 3 4] mismatch_high]
-  lappend gates [list nonzero or2 {mismatch_low mismatch_high} nonzero]
+  # The early terms and the two holds, each in both senses
+  lappend gates [list same xnor2 {sign i23} same]
+  lappend gates [list hold_same and2 {f0 same} hold_same]
+  lappend gates [list upper_any or4 {i20 i21 i22 i23} upper_any]
+  lappend gates [list hold_clear nor2b {upper_any f1} hold_clear]
+  lappend gates [list upper_all and3 {i20 i21 i22} upper_all]
+  lappend gates [list hold_set and3 {f2 i23 upper_all} hold_set]
+  lappend gates [list hold_low or2 {hold_same hold_clear} hold_low 4]
+  lappend gates [list pass_low nor2 {hold_same hold_clear} pass_low 4]
+  lappend gates [list hold_odd a21o {hold_set e0 hold_same} hold_odd]
+  lappend gates [list hold_high a21o {hold_set nonzero hold_odd} hold_high 4]
+  lappend gates [list pass_high a21oi {hold_set nonzero hold_odd} pass_high 4]
+  return [wired_gates [by_bits $gates]]
+}
 
-  lappend gates [list upper_any or3 {I:20 I:21 I:22} upper_any]
-  lappend gates [list upper_all and3 {I:20 I:21 I:22} upper_all]
-  lappend gates [list error_positive inv {sign} error_positive]
-  lappend gates [list odd_or_nonzero or2 {e0 nonzero} odd_or_nonzero]
-  lappend gates [list negative_carry a21o {upper_all odd_or_nonzero sign} negative_carry]
-  lappend gates [list grow_carry mux2 {error_positive negative_carry I:23} grow_carry]
-  lappend gates [list positive_clear nand2 {sign upper_any} positive_clear]
-  lappend gates [list grow_clear mux2 {positive_clear sign I:23} grow_clear]
-  lappend gates [list hold_carry and2 {flag grow_carry} hold_carry]
-  lappend gates [list hold_clear and2 {flag grow_clear} hold_clear]
+# A wired group's gates in the order in which the spare plan lays them out, a serpentine
+# of rows: each gate by the mean of the bits that reach it, so that each bit's gates stand
+# together and each node of the trees between the bits that it joins. A gate that no bit
+# reaches stands in the middle.
+proc by_bits {gates} {
+  set bits {}
+  foreach item $gates {
+    lassign $item name function inputs outputs
+    set reached {}
+    foreach input $inputs {
+      if {[regexp {^[Ih]:(\d+)$} $input -> bit]} {
+        lappend reached $bit
+      } elseif {[dict exists $bits $input]} {
+        lappend reached {*}[dict get $bits $input]
+      }
+    }
+    foreach output $outputs { dict set bits $output [lsort -unique -integer $reached] }
+  }
+  set keyed {}
+  foreach item $gates {
+    set reached [dict get $bits [lindex $item 3 0]]
+    set key [expr {[llength $reached] ? [tcl::mathop::+ {*}$reached] / double([llength $reached]) : 11.5}]
+    lappend keyed [list $key $item]
+  }
+  lmap pair [lsort -real -index 0 $keyed] { lindex $pair 1 }
+}
+
+# A wired group's gates, refused where an output bears the name of a signal of the change
+proc wired_gates {gates} {
+  foreach item $gates {
+    foreach output [lindex $item 3] {
+      if {[regexp {^(I:\d+|h:\d+|e0|sign|flag)$} $output]} { error "a wired spare's output is named like the signal $output" }
+    }
+  }
   return $gates
 }
 
-# Pins of each function of the growth test, inputs in order, then outputs
+# The growth test's outputs, which the change joins to the hold groups' a22o gates: each
+# holds, or passes, on the carry and hold_high or on its inverse and hold_low
+set growth_outputs {carry carry_inverse hold_low pass_low hold_high pass_high}
+
+# A component's gate groups: its current bits gated by the flag, for the growth test and
+# for the step gates' held values, so that the long wires to them stand still while the
+# nuller does not clip. Each group stands at the centre of a cluster of four current
+# registers and takes the flag through a buffer of its own: a single group at the centre
+# of all 24 left 50 current bits behind isolation buffers and 34 repeaters at 80 MHz,
+# which switched with the data (trial on run 98's base).
+proc current_gate_gates {bits} {
+  set gates [list [list flag_buffer buf {flag} flag_local]]
+  foreach bit $bits {
+    lappend gates [list i$bit and2 [list I:$bit flag_local] i$bit 4]
+  }
+  return [wired_gates $gates]
+}
+proc current_gate_outputs {bits} { lmap bit $bits { set bit i$bit } }
+
+# The current registers of one component in six clusters of four bits, by place (each
+# half by x in three rows of four by y)
+proc current_clusters {registers lane side} {
+  set placed {}
+  for {set bit 0} {$bit < 24} {incr bit} {
+    lassign [centre [dict get $registers "gen_lane\[$lane\].u_lane.u_integrator.current_$side\[$bit\]"]] x y
+    lappend placed [list $bit $x $y]
+  }
+  set clusters {}
+  set by_x [lsort -integer -index 1 $placed]
+  foreach half [list [lrange $by_x 0 11] [lrange $by_x 12 end]] {
+    set by_y [lsort -integer -index 2 $half]
+    foreach row {0 1 2} {
+      lappend clusters [lsort -integer [lmap item [lrange $by_y [expr {4 * $row}] [expr {4 * $row + 3}]] { lindex $item 0 }]]
+    }
+  }
+  return $clusters
+}
+
+# The master of a growth test's gate
+proc growth_master {item} {
+  set master [dict get $::spares(growth_masters) [lindex $item 1]]
+  if {[llength $item] > 4} { regsub {_\d+$} $master _[lindex $item 4] master }
+  return $master
+}
+
+# Pins of each function of the growth test and gate group, inputs in order, then outputs
 set growth_pins {
-  ha {{A B} {COUT SUM}} nand2 {{A B} Y} nor2 {{A B} Y} xor3 {{A B C} X} or4 {{A B C D} X}
-  or2 {{A B} X} or3 {{A B C} X} and2 {{A B} X} and3 {{A B C} X}
-  inv {{A} Y} buf {{A} X} o21ai {{A1 A2 B1} Y} a21oi {{A1 A2 B1} Y} a21o {{A1 A2 B1} X}
-  mux2 {{A0 A1 S} X}
+  nand2 {{A B} Y} nor2 {{A B} Y} xnor2 {{A B} Y} nand4 {{A B C D} Y} nand4b {{A_N B C D} Y}
+  nor3 {{A B C} Y} nor2b {{A B_N} Y} nand2b {{A_N B} Y}
+  or2 {{A B} X} or4 {{A B C D} X} and2 {{A B} X} and3 {{A B C} X}
+  buf {{A} X} o21ai {{A1 A2 B1} Y} a21oi {{A1 A2 B1} Y} a21o {{A1 A2 B1} X}
 }

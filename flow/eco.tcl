@@ -337,6 +337,18 @@ foreach lane $lanes {
   wire $invert A $cleared
   wire $invert Y $next
   wire $flag D $next
+  # The gate groups and growth tests take the flag from the lane group's buffer of drive 8
+  # beside the flop: behind the design-rule repair's buffers of drive 2 it reached the
+  # tests' error gates after the error itself, and the hold missed by 0.31 ns at 100 MHz
+  # (trial on run 97's base).
+  set driver [$block findInst "$spares(prefix)_${group}_buf_8_0"]
+  if {$driver eq "NULL" || ![is_free $driver]} { error "lane $lane has no free buffer of drive 8 for its flag" }
+  dict set used $driver 1
+  $driver setDoNotTouch 0
+  lappend eco_cells $driver
+  set flag_far [new_net "${eco(prefix)}_${group}_flag_far"]
+  wire $driver A $flag_net
+  wire $driver X $flag_far
 
   # The flop keeps the clock leaf that the tree gave its spare, which must be a leaf of the
   # ungated clk_core tree: only clock buffers and inverters up to the port.
@@ -401,12 +413,39 @@ foreach lane $lanes {
   # each level. The test reads the errors beside the sum, not the sum itself, so the hold
   # is ready before the step value that its a22o gates.
   foreach side {i q} {
+    # The component's gate groups: its current bits, gated by the flag, for the growth
+    # test and the step gates' held values
+    set current [lrepeat 24 {}]
+    for {set index 0} {[set buffer [$block findInst "$spares(prefix)_${group}gate$side${index}_flag_buffer"]] ne "NULL"} {incr index} {
+      set ggroup ${group}gate$side$index
+      set bits {}
+      foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [regexp "^$spares(prefix)_${ggroup}_i(\\d+)\$" [[$iterm getInst] getName] -> bit]} { lappend bits $bit }
+      }
+      foreach item [current_gate_gates [lsort -integer $bits]] {
+        lassign $item name function inputs outputs
+        set inst [$block findInst "$spares(prefix)_${ggroup}_$name"]
+        dict set used $inst 1
+        $inst setDoNotTouch 0
+        lappend eco_cells $inst
+        foreach pin [lindex [dict get $growth_pins $function] 0] input $inputs {
+          if {[regexp {^I:(\d+)$} $input -> bit]} {
+            wire $inst $pin [nearest_copy [q_net "$lane_name.u_integrator.current_$side\[$bit\]"] [centre $inst]]
+          } elseif {$input eq "flag"} {
+            wire $inst $pin $flag_far
+          }
+        }
+        if {[regexp {^i(\d+)$} $outputs -> bit]} {
+          set net [new_net "${eco(prefix)}_${ggroup}_$outputs"]
+          wire $inst [lindex [dict get $growth_pins $function] 1] $net
+          lset current $bit $net
+        }
+      }
+    }
+    if {[llength [lsearch -all -exact $current {}]]} { error "the gate groups of lane $lane $side leave current bits [lsearch -all -exact $current {}] ungated" }
+
     set cgroup ${group}cmp$side
     set point [centre_of [lmap item [growth_test_gates] { $block findInst "$spares(prefix)_${cgroup}_[lindex $item 0]" }]]
-    set current {}
-    for {set bit 0} {$bit < 24} {incr bit} {
-      lappend current [nearest_copy [q_net "$lane_name.u_integrator.current_$side\[$bit\]"] $point]
-    }
     set error {}
     for {set bit 0} {$bit < 22} {incr bit} { lappend error [error_net $lane $side $bit] }
     set product_sign [nearest_copy [q_net "$lane_name.u_demod.product_$side\[29\]"] $point]
@@ -428,7 +467,7 @@ foreach lane $lanes {
         } elseif {$input eq "sign"} {
           set net $product_sign
         } elseif {$input eq "flag"} {
-          set net $flag_net
+          set net $flag_far
         } else {
           continue
         }
@@ -437,33 +476,37 @@ foreach lane $lanes {
       }
     }
     set outputs {}
-    foreach name {carry hold_carry hold_clear} {
+    foreach item [growth_test_gates] {
+      lassign $item name function
+      if {$name ni $growth_outputs} continue
       set net [new_net "${eco(prefix)}_${cgroup}_$name"]
-      wire [$block findInst "$spares(prefix)_${cgroup}_$name"] X $net
+      wire [$block findInst "$spares(prefix)_${cgroup}_$name"] [lindex [dict get $growth_pins $function] 1] $net
       dict set outputs $name $net
     }
     puts "ECO: lane $lane $side growth test, [llength [growth_test_gates]] gates, $joined signals joined"
 
     set steps [step_nets $registers $lane $side]
 
-    # For each half of the bits, by place, the mux2 that holds and the mux2i that passes, on
-    # the carry, from the half's hold group, each driving the half's twelve a22o gates
+    # For each half of the bits, by place, the a22o that passes and the a22o that holds,
+    # on the carry and its inverse, from the half's hold group, each driving the half's
+    # twelve step gates
     set halves [step_halves $steps]
     set half_nets {}
     foreach half $halves {
       set index [llength $half_nets]
       set copies {}
-      foreach {label kind pin} {pass mux2i_4 Y hold mux2_4 X} {
-        set gate [$block findInst "$spares(prefix)_${group}hold$side${index}_${kind}_0"]
-        if {$gate eq "NULL" || ![is_free $gate]} { set gate [take_spare [cell_function $kind] [centre_of [lmap net $half { [$net getFirstOutput] getInst }]] ${group}hold$side$index] }
+      foreach {label kind} {pass 0 hold 1} {
+        set gate [$block findInst "$spares(prefix)_${group}hold$side${index}_a22o_4_$kind"]
+        if {$gate eq "NULL" || ![is_free $gate]} { set gate [take_spare a22o [centre_of [lmap net $half { [$net getFirstOutput] getInst }]] ${group}hold$side$index] }
         dict set used $gate 1
         $gate setDoNotTouch 0
         if {[lsearch -exact $eco_cells $gate] < 0} { lappend eco_cells $gate }
         set copy [new_net "${eco(prefix)}_${group}_${label}_${side}_$index"]
-        wire $gate A0 [dict get $outputs hold_clear]
-        wire $gate A1 [dict get $outputs hold_carry]
-        wire $gate S [dict get $outputs carry]
-        wire $gate $pin $copy
+        wire $gate A1 [dict get $outputs carry]
+        wire $gate A2 [dict get $outputs ${label}_high]
+        wire $gate B1 [dict get $outputs carry_inverse]
+        wire $gate B2 [dict get $outputs ${label}_low]
+        wire $gate X $copy
         lappend copies $copy
       }
       lappend half_nets $copies
@@ -490,12 +533,17 @@ foreach lane $lanes {
       wire $mux X $net
       set held $net
       wire $mux A2 $half_pass
-      wire $mux B1 [nearest_copy [q_net "$lane_name.u_integrator.current_$side\[$bit\]"] [centre $mux]]
+      wire $mux B1 [lindex $current $bit]
       wire $mux B2 $half_hold
       incr muxes
       set complements [dict get $::step_complements [$net getName]]
       if {[llength $complements]} {
-        set invert [take_spare inv [centre $mux]]
+        # The loads of the complement go behind an a22o of their own, which takes the
+        # complement from the gate that computes it, and the complement of the current bit
+        # where the component holds, beside the step value's a22o: behind an inverter of
+        # that a22o's output they took 0.9 ns more than in the base, and the state register
+        # missed by 0.48 ns at 100 MHz (trial on run 97's base).
+        set complement_mux [take_spare a22o [centre $mux]]
         set held_complement [new_net "${eco(prefix)}_${group}_step_${side}_${bit}_complement"]
         set chain [dict get $::step_chains [$net getName]]
         foreach complement $complements {
@@ -503,12 +551,20 @@ foreach lane $lanes {
             if {[$iterm isInputSignal] && [$iterm getInst] ni $chain} { move_load $iterm $held_complement }
           }
         }
-        wire $invert A $held
-        wire $invert Y $held_complement
-        puts "ECO: lane $lane $side bit $bit, the run gating takes the complement of the a22o behind [plain_name [$invert getName]]"
+        set invert [take_spare inv [centre $complement_mux]]
+        set current_complement [new_net "${eco(prefix)}_${group}_current_${side}_${bit}_complement"]
+        wire $invert A [lindex $current $bit]
+        wire $invert Y $current_complement
+        wire $complement_mux A1 [lindex $complements end]
+        dict set unbuffered "[$complement_mux getName]/A1" 1
+        wire $complement_mux A2 $half_pass
+        wire $complement_mux B1 $current_complement
+        wire $complement_mux B2 $half_hold
+        wire $complement_mux X $held_complement
+        puts "ECO: lane $lane $side bit $bit, the run gating takes the complement behind [plain_name [$complement_mux getName]]"
       }
       if {[llength $value_nets]} {
-        lappend state_jobs [list $lane $side [lsearch $half_nets $copies] $half_hold $bit $value_nets]
+        lappend state_jobs [list $lane $side [lsearch $half_nets $copies] $half_hold $bit $value_nets [lindex $current $bit] $half_pass]
       }
     }
     puts "ECO: lane $lane $side hold, [llength $steps] step values behind $muxes a22o gates, [llength [lsearch -all -exact [lmap job $state_jobs { lrange $job 0 1 }] [list $lane $side]]] bits whose state values take gates of their own"
@@ -517,42 +573,32 @@ foreach lane $lanes {
 
 # The state values with gates of their own, once the step gates of every lane have their
 # spares: on the 80 MHz base the twelve of lane 2's I took the a22o spares that its Q's
-# step gates and lane 3's stood beside. Such a state value is the step value already gated by
-# run, so its a22o holds only while running: its hold is the half's hold and run, which a
-# stop clears at once, where the flag is cleared one edge later. A spare a22o of the step
-# groups, with its B inputs left tied low, forms that and: the nearest and2 spare stood
-# 300 um away and cost 2.28 ns. Its pass is the inverse of that hold, from an inverter
-# beside it, since with run low the state gate's own value is zero: the half's pass net
-# with these gates added reached 0.14 pF and 1.54 ns of slew.
-set hold_runs {}
+# step gates and lane 3's stood beside. Such a state value is the step value already gated
+# by run, and a stop clears the state at once, where the flag is cleared one edge later:
+# its a22o takes the held value and run from a spare a22o beside it, whose B inputs stay
+# tied low, and the half's hold and pass as they are, so that with run low both of its
+# terms are clear. With the hold and run formed in series, the state registers missed by
+# 0.20 ns at 100 MHz (trial on run 97's base).
 set value_muxes 0
 foreach job $state_jobs {
-  lassign $job lane side half half_hold bit value_nets
+  lassign $job lane side half half_hold bit value_nets held half_pass
   set group lane$lane
   set lane_name "gen_lane\[$lane\].u_lane"
   foreach value_net $value_nets {
-    if {![dict exists $hold_runs $lane$side$half]} {
-      set gate [take_spare a22o [centre [[$value_net getFirstOutput] getInst]]]
-      set hold_run [new_net "${eco(prefix)}_${group}_hold_run_${side}_$half"]
-      wire $gate A1 $half_hold
-      wire $gate A2 [nearest_copy [q_net u_regs.run] [centre $gate]]
-      wire $gate X $hold_run
-      set invert [take_spare inv [centre $gate]]
-      set pass_run [new_net "${eco(prefix)}_${group}_pass_run_${side}_$half"]
-      wire $invert A $hold_run
-      wire $invert Y $pass_run
-      dict set hold_runs $lane$side$half [list $hold_run $pass_run]
-    }
-    lassign [dict get $hold_runs $lane$side$half] hold_run pass_run
     set value_pin [$value_net getFirstOutput]
     set value_driver [$value_pin getInst]
     set mux [take_spare a22o [centre $value_driver]]
-    set raw [new_net "${eco(prefix)}_${group}_state_${side}_${bit}_[incr value_muxes]"]
+    set gate [take_spare a22o [centre $mux]]
+    set held_run [new_net "${eco(prefix)}_${group}_held_run_${side}_${bit}_[incr value_muxes]"]
+    wire $gate A1 $held
+    wire $gate A2 [nearest_copy [q_net u_regs.run] [centre $gate]]
+    wire $gate X $held_run
+    set raw [new_net "${eco(prefix)}_${group}_state_${side}_${bit}_$value_muxes"]
     wire $value_driver [[$value_pin getMTerm] getName] $raw
     wire $mux A1 $raw
-    wire $mux A2 $pass_run
-    wire $mux B1 [nearest_copy [q_net "$lane_name.u_integrator.current_$side\[$bit\]"] [centre $mux]]
-    wire $mux B2 $hold_run
+    wire $mux A2 $half_pass
+    wire $mux B1 $held_run
+    wire $mux B2 $half_hold
     wire $mux X $value_net
     puts "ECO: lane $lane $side bit $bit, the state registers take a gate of their own, behind [plain_name [$mux getName]]"
   }
@@ -714,9 +760,15 @@ for {set round 1} {$round <= $eco(repair_rounds) * 10} {incr round} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} continue
     set from [centre [$driver getInst]]
+    set net_length $length
+    if {[regexp {_(\d+)$} [[[$driver getInst] getMaster] getName] -> drive]} {
+      foreach {strength reach} $eco(strong_wire_length) {
+        if {$drive >= $strength} { set net_length [micron $reach] }
+      }
+    }
     set far {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [distance [centre [$iterm getInst]] $from] > $length} {
+      if {[$iterm isInputSignal] && [distance [centre [$iterm getInst]] $from] > $net_length} {
         lappend far [list [distance [centre [$iterm getInst]] $from] $iterm]
       }
     }

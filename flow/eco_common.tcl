@@ -50,6 +50,12 @@ set eco(isolate_slew) 0.7
 # Nets that cross lanes broke the antenna side-area rule on met3 by up to 15 times, so the
 # edit's repair buffers a new net's wire every this many microns.
 set eco(max_wire_length) 200
+# A net driven at drive 4 or more runs this much farther before a repeater: the growth
+# test's outputs, from drive 4 and 8 gates by the error drivers, reached the hold groups
+# 250 to 300 um away through four repeaters of drive 2 and 2.7 ns at 100 MHz, where one
+# wire costs about 0.2 ns (trial on run 97's base). A pin that then breaks the antenna
+# rule takes a diode or a buffer halfway in the next attempt.
+set eco(strong_wire_length) {4 300 8 400}
 # A spare whose tie net carries held wiring costs this much more than one at the same
 # distance.
 # Below the cost of leaving a named group (1e14), it orders only the spares of one group.

@@ -93,6 +93,7 @@ set repair(setup_guard) 0.25
 # 0.5 ns with its wires at the slow corner, so the repairs keep that much more in hand at
 # the integrators' registers (flow/common.tcl), on top of the SDC's setup uncertainty. On
 # the 80 MHz base without it the revision missed the integrator step by 0.67 ns with a mux
-# in that place.
+# in that place. With 0.75 the bases drew 92.6 mW at 80 MHz and 117.2 mW at 100 MHz,
+# over their running-power figures (trials on the bases of runs 97 and 98).
 set repair(change_reserve) 0.5
 set repair(setup_uncertainty) 0.375

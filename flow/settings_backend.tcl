@@ -7,44 +7,54 @@
 # inputs are tied, outputs open, flops on clk_core and outside the scan chains.
 #
 # Change groups, from the mapping of the change onto each lane (flow/change_map.tcl):
-# - at the centre of each component's error drivers and current registers, the growth
-#   test (flow/change_map.tcl): its 91 gates wired among themselves, with the signals
-#   that the change joins tied, and a buffer on each of its tie cells;
-# - at the centre of the gates of each half of a component's 24 step values, by place, the
-#   mux2 and mux2i of drive 4 that hold and pass the half's twelve bits, an inverter for a
-#   step value that its amplitude register takes inverted, a buffer, and a buffer on the
-#   group's tie cell;
-# - beside each cluster of four of those gates, an a22o for each bit, which passes the
-#   step value or, where the component holds, its current value, two more, and a buffer
+# - at the least crowded place near the centre of each component's error drivers, the
+#   growth test (flow/change_map.tcl): its 180 gates wired among themselves, with the
+#   signals that the change joins tied, and a buffer on each of its tie cells;
+# - at the centre of each cluster of four of a component's current registers, a gate
+#   group: an and2 for each of those current bits with the flag, from a buffer of the
+#   group, wired alike;
+# - at the centre of the gates of each half of a component's 24 step values, by place,
+#   two a22o of drive 4 that hold and pass the half's twelve bits, an inverter, a buffer,
+#   and a buffer on the group's tie cell;
+# - beside each cluster of two of those gates, an a22o for each bit, which passes the
+#   step value or, where the component holds, its current value, one more, and a buffer
 #   on the group's tie cell;
-# - at the centre of the lane's current registers, one more of each gate of the change,
-#   buffers and delay cells.
-# The tree's inverting gates are of drive 2: of drive 1, two or four of their outputs
-# reached 1.06 to 1.08 ns of slew across the group in the bases of runs 79 and 80.
+# - at the centre of the lane's current registers, the clip flag's flop and the buffer of
+#   drive 8 that carries the flag, one more of each gate of the change, buffers and delay
+#   cells.
+# The test's gates are of drive 2 where they drive other gates of the test, and its
+# outputs of drive 4: with half adders, xor3 and or4 gates of drive 1 and no gating, the
+# test took 7.6 ns at the slow corner, the revisions missed setup by 2.5 to 4.5 ns, and
+# the tests, their inputs' repeaters and the isolation buffers of the current bits,
+# switching with the data while the flag stood clear, drew 1.8 of the 80 MHz revision's
+# 3.2 mW above its base (runs 97 to 99). A mux2i of drive 4 reached 1.24 ns of slew on a
+# hold group's twelve step gates, where an a22o of drive 4 stays under 0.5 ns.
 set spares(growth_masters) {
-  ha sky130_fd_sc_hd__ha_1 a21oi sky130_fd_sc_hd__a21oi_2 o21ai sky130_fd_sc_hd__o21ai_2
-  nand2 sky130_fd_sc_hd__nand2_2 nor2 sky130_fd_sc_hd__nor2_2 a21o sky130_fd_sc_hd__a21o_1
-  xor3 sky130_fd_sc_hd__xor3_1 or4 sky130_fd_sc_hd__or4_1 or2 sky130_fd_sc_hd__or2_1 or3 sky130_fd_sc_hd__or3_1 and3 sky130_fd_sc_hd__and3_1
-  inv sky130_fd_sc_hd__inv_1 mux2 sky130_fd_sc_hd__mux2_1 and2 sky130_fd_sc_hd__and2_2
-  buf sky130_fd_sc_hd__buf_4
+  buf sky130_fd_sc_hd__buf_2 nand2 sky130_fd_sc_hd__nand2_2 nor2 sky130_fd_sc_hd__nor2_2
+  nor2b sky130_fd_sc_hd__nor2b_2 nand2b sky130_fd_sc_hd__nand2b_2
+  xnor2 sky130_fd_sc_hd__xnor2_2 nand4 sky130_fd_sc_hd__nand4_2 nand4b sky130_fd_sc_hd__nand4b_2
+  nor3 sky130_fd_sc_hd__nor3_2 a21oi sky130_fd_sc_hd__a21oi_2 o21ai sky130_fd_sc_hd__o21ai_2
+  a21o sky130_fd_sc_hd__a21o_2 or2 sky130_fd_sc_hd__or2_2 or4 sky130_fd_sc_hd__or4_1
+  and2 sky130_fd_sc_hd__and2_2 and3 sky130_fd_sc_hd__and3_2
 }
 set spares(compare_cells) {}
 set spares(compare_anchor) sky130_fd_sc_hd__buf_4
 set spares(hold_cells) {
-  sky130_fd_sc_hd__mux2_4 1
-  sky130_fd_sc_hd__mux2i_4 1
+  sky130_fd_sc_hd__a22o_4 2
   sky130_fd_sc_hd__inv_2 1
   sky130_fd_sc_hd__buf_4 1
 }
-# The a22o of drive 4 spreads its four inputs over 4 um, where drive 2 packs them into
-# 2.3 um: among the growth tests' new wiring the router found no way into 30 to 60 inputs
-# of the a22o_2 gates.
+# The step gates are a22o of drive 2, which draw half the power of drive 4 at the same
+# delay on a step value's loads: of drive 4 they drew 0.32 mW at 80 MHz while the nuller
+# did not clip (trial on run 98's base). Where the growth tests stood among them, the
+# router found no way into 30 to 60 of their inputs; the tests now stand by the error
+# drivers.
 set spares(step_cells) {
-  sky130_fd_sc_hd__a22o_4 6
+  sky130_fd_sc_hd__a22o_2 3
 }
 # Beside the gates of a component's state values that take gates of their own (the
-# specification's Spare cells section), an a22o for each such value and one for their hold
-# and run, and an inverter and buffers for that hold and its inverse
+# specification's Spare cells section), two a22o for each such value, one that holds it and
+# one for its held value and run, one more, an inverter and two buffers
 set spares(state_value_cell) sky130_fd_sc_hd__a22o_2
 set spares(state_cells) {
   sky130_fd_sc_hd__inv_2 1
@@ -64,6 +74,7 @@ set spares(lane_cells) {
   sky130_fd_sc_hd__mux2_1 1
   sky130_fd_sc_hd__buf_2 4
   sky130_fd_sc_hd__buf_4 2
+  sky130_fd_sc_hd__buf_8 1
   sky130_fd_sc_hd__dlygate4sd3_1 2
 }
 set spares(lane_flops) {
@@ -155,7 +166,9 @@ set spares(padding) 3
 # among the base's wires, left 60 to 329 faults, most of them in those groups, at every
 # level, and with eight sites in a block 80 um wide it found no way into 22 to 40 pins.
 set spares(compare_padding) 10
-set spares(compare_block_width) 80.0
+set spares(compare_block_width) 60.0
+# The test's gates that the change does not join keep two free sites on each side.
+set spares(compare_inner_padding) 2
 # A growth test stands at the least crowded place within this distance of the centre of
 # its inputs (um), where each step of 20 um away counts as much as this many cells in its
 # square
@@ -165,12 +178,15 @@ set spares(compare_distance_cells) 8
 # found no way into 25 to 49 of their inputs with three free sites beside each, so they
 # keep six.
 set spares(step_padding) 6
-# Drive strength of the gates and registers that drive the nets which the change loads
-# (each integrator's current and error bits). At drive 1 their nets reached 1.0 to 1.6 ns
-# of slew once the revision's growth tests and step gates joined them, where the base
-# read 0.1 to 0.6 ns, and the spare buffers that could part the loads stood up to 350 um
-# away (three-lane trial on run 84's base).
-set spares(tap_drive) 4
+# Drive strength of the gates that drive the nets which the change loads (each
+# integrator's error bits), by level: the growth test, at the centre of those drivers,
+# loads each with an input and up to 300 um of wire. At 80 MHz with drive 2 that wire
+# cost the integrator step 0.4 ns in the base's adder and the revision missed by 0.35 ns;
+# the three-lane revision kept 0.53 ns (trials on the bases of runs 98 and 99), and drive 2
+# draws less power. At drive 1 the nets reached 1.0 to 1.6 ns of slew (three-lane trial on
+# run 84's base). The current registers keep their size: the gate groups beside them load
+# each with one input.
+set spares(tap_drive) [dict get {witney_dan 4 witney_dan_100 4 witney_dan_lanes3 2} $::env(LEVEL)]
 
 # Clock tree
 # Registers on port paths must lie within 2% of the period (250 ps on clk_core) of the

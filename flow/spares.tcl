@@ -97,6 +97,7 @@ set groups {}
 
 # Change groups, from the mapping of the change onto this netlist (flow/change_map.tcl)
 set mapping {}
+set gate_bits {}
 foreach lane $lanes {
   set lane_name "gen_lane\[$lane\].u_lane"
   set current {}
@@ -109,6 +110,14 @@ foreach lane $lanes {
   dict set groups lane$lane [list [centre_of $current] [with_diode $cells]]
   foreach side {i q} {
     dict set groups lane${lane}cmp$side [list [quiet_site [compare_site $lane $side]] [with_diode $spares(compare_cells)]]
+    set index 0
+    foreach bits [current_clusters $registers $lane $side] {
+      dict set groups lane${lane}gate$side$index [list [centre_of [lmap bit $bits {
+        dict get $registers "gen_lane\[$lane\].u_lane.u_integrator.current_$side\[$bit\]"
+      }]] [with_diode {}]]
+      dict set gate_bits lane${lane}gate$side$index [list current $bits]
+      incr index
+    }
     set steps [step_nets $registers $lane $side]
     set index 0
     foreach half [step_halves $steps] {
@@ -125,7 +134,7 @@ foreach lane $lanes {
     foreach net $steps { lappend value_nets {*}[state_value_nets $registers $lane $side $net] }
     if {[llength $value_nets]} {
       set cells $spares(state_cells)
-      add_cells cells $spares(state_value_cell) [expr {[llength $value_nets] + 1}]
+      add_cells cells $spares(state_value_cell) [expr {2 * [llength $value_nets] + 1}]
       dict set groups lane${lane}state$side [list [centre_of [lmap net $value_nets { [$net getFirstOutput] getInst }]] [with_diode $cells]]
       lappend mapping [format "lane %d %s: %d state values with gates of their own" $lane $side [llength $value_nets]]
     }
@@ -198,6 +207,7 @@ set site [[lindex [$block getRows] 0] getSite]
 set row_height [$site getHeight]
 set created {}
 set compare_spares {}
+set compare_inner {}
 set step_spares {}
 set flop_masters [concat [dict keys $spares(lane_flops)] [dict keys $spares(flag_lane_flops)] [dict keys $spares(general_flops)]]
 set plan_file [open $build/reports/spare_plan.txt w]
@@ -233,6 +243,27 @@ proc new_tie {group x y} {
   return [list $low $high]
 }
 
+# The place of the next cell of a wired group, whose rows run left to right and right to
+# left in turn, so that gates that follow each other stand side by side
+proc serpentine {width gap} {
+  upvar x x y y direction direction centre_x centre_x block_width block_width
+  set left [expr {$centre_x - $block_width / 2}]
+  set right [expr {$centre_x + $block_width / 2}]
+  if {($direction > 0 && $x + $width > $right) || ($direction < 0 && $x - $width < $left)} {
+    set y [expr {$y - $::row_height}]
+    set direction [expr {-$direction}]
+    set x [expr {$direction > 0 ? $left : $right}]
+  }
+  if {$direction > 0} {
+    set place $x
+    set x [expr {$x + $width + $gap}]
+  } else {
+    set place [expr {$x - $width}]
+    set x [expr {$place - $gap}]
+  }
+  list $place $y
+}
+
 dict for {group item} $groups {
   lassign $item centre cells
   lassign $centre centre_x centre_y
@@ -242,6 +273,7 @@ dict for {group item} $groups {
   lassign [new_tie $group $centre_x $centre_y] low high
   set tied 0
   set compare [string match "lane*cmp*" $group]
+  set gating [string match "lane*gate*" $group]
   set step [string match "lane*step*" $group]
   set padding [expr {$compare ? $spares(compare_padding) : $step ? $spares(step_padding) : $spares(padding)}]
   set gap [expr {2 * $padding * [$site getWidth]}]
@@ -250,6 +282,7 @@ dict for {group item} $groups {
   # Spares in rows of the block around the centre
   set x [expr {$centre_x - $block_width / 2}]
   set y [expr {$centre_y + $row_height}]
+  set direction 1
   set count 0
   # A step or hold group's tie net keeps a buffer that the ECO never takes, since the
   # change may take every other spare from it (a tie net with its driver alone had no
@@ -266,20 +299,28 @@ dict for {group item} $groups {
     incr tied
     set x [expr {$x + [[$anchor getMaster] getWidth] + $gap}]
   }
-  # A growth test's gates come first, wired among themselves. Each of their tie cells
-  # also ties a buffer that the ECO never takes, which keeps the tie net once the change
-  # has taken every signal from it: a tie net left with its driver alone had no wiring to
-  # hold the met4 that the base's router laid on it.
-  if {$compare} {
+  # The gates of a growth test or gate group come first, wired among themselves. Each of
+  # their tie cells also ties a buffer that the ECO never takes, which keeps the tie net
+  # once the change has taken every signal from it: a tie net left with its driver alone
+  # had no wiring to hold the met4 that the base's router laid on it.
+  if {$compare || $gating} {
     set anchors 0
-    foreach item [growth_test_gates] {
+    if {$compare} {
+      set wired_outputs $growth_outputs
+      set wired [growth_test_gates]
+    } else {
+      lassign [dict get $gate_bits $group] kind bits
+      set wired_outputs [${kind}_gate_outputs $bits]
+      set wired [${kind}_gate_gates $bits]
+    }
+    foreach item $wired {
       lassign $item name function inputs outputs
       set signals [llength [lsearch -all -regexp $inputs {^(I:|h:|e0$|sign$|flag$)}]]
       if {$tied == 0 || $tied + $signals > $spares(tie_pins)} {
         if {$tied} { lassign [new_tie $group $x $y] low high }
         set anchor [odb::dbInst_create $block [$db findMaster $spares(compare_anchor)] "$spares(prefix)_${group}_anchor_$anchors"]
         [$anchor findITerm A] connect $low
-        $anchor setLocation $x $y
+        $anchor setLocation {*}[serpentine [[$anchor getMaster] getWidth] $gap]
         $anchor setPlacementStatus PLACED
         $anchor setDoNotTouch 1
         lappend created $anchor
@@ -287,10 +328,9 @@ dict for {group item} $groups {
         puts $plan_file [format "%s %s 1" $group [cell_function $spares(compare_anchor)]]
         incr anchors
         incr count
-        set x [expr {$x + [[$anchor getMaster] getWidth] + $gap}]
         set tied 1
       }
-      set master [$db findMaster [dict get $spares(growth_masters) $function]]
+      set master [$db findMaster [growth_master $item]]
       set inst [odb::dbInst_create $block $master "$spares(prefix)_${group}_$name"]
       lassign [dict get $growth_pins $function] input_pins output_pins
       incr tied $signals
@@ -302,21 +342,30 @@ dict for {group item} $groups {
         }
       }
       foreach pin $output_pins output $outputs {
-        if {$output ni {carry hold_carry hold_clear}} { [$inst findITerm $pin] connect [growth_net $group $output] }
+        if {$output ni $wired_outputs} { [$inst findITerm $pin] connect [growth_net $group $output] }
       }
-      $inst setLocation $x $y
+      # Only the gates that the change joins keep the group's wide padding, for the
+      # router's way into their pins; the rest stand closer, which shortens the test's
+      # own wires.
+      set joined $signals
+      foreach output $outputs { if {$output in $wired_outputs} { incr joined } }
+      if {$joined} {
+        lappend compare_spares $inst
+        $inst setLocation {*}[serpentine [$master getWidth] $gap]
+      } else {
+        lappend compare_inner $inst
+        $inst setLocation {*}[serpentine [$master getWidth] [expr {2 * $spares(compare_inner_padding) * [$site getWidth]}]]
+      }
       $inst setPlacementStatus PLACED
       $inst setDoNotTouch 1
       lappend created $inst
-      lappend compare_spares $inst
       incr count
-      set x [expr {$x + [$master getWidth] + $gap}]
-      if {$x > $centre_x + $block_width / 2} {
-        set x [expr {$centre_x - $block_width / 2}]
-        set y [expr {$y - $row_height}]
-      }
       puts $plan_file [format "%s %s 1" $group $function]
     }
+    # The group's other spares start on a fresh row, left to right
+    set x [expr {$centre_x - $block_width / 2}]
+    set y [expr {$y - $row_height}]
+    set direction 1
   }
   dict for {master_name number} $cells {
     set master [$db findMaster $master_name]
@@ -360,15 +409,13 @@ dict for {group item} $groups {
 }
 foreach line $mapping { puts "Spares: change mapping, $line" }
 
-# Drivers of the nets that the change loads, at the drive of spares(tap_drive) where the
-# kit has it
+
+# Drivers of the error nets that the change loads, at the drive of spares(tap_drive) where
+# the kit has it
 set resized 0
 foreach lane $lanes {
   foreach side {i q} {
     set drivers {}
-    dict for {name inst} $registers {
-      if {[regexp "^gen_lane\\\[$lane\\\]\\.u_lane\\.u_integrator\\.current_$side\\\[" $name]} { lappend drivers $inst }
-    }
     for {set bit 0} {$bit < 22} {incr bit} { lappend drivers [[[error_net $lane $side $bit] getFirstOutput] getInst] }
     foreach inst [lsort -unique $drivers] {
       set name [[$inst getMaster] getName]
@@ -384,12 +431,14 @@ foreach lane $lanes {
     }
   }
 }
-puts "Spares: $resized drivers of the nets that the change loads taken to drive $spares(tap_drive)"
+puts "Spares: $resized drivers of the error nets that the change loads taken to drive $spares(tap_drive)"
 
 # Legal places, with free sites kept beside every spare
 set_placement_padding -instances [lmap inst $created { $inst getName }] -left $spares(padding) -right $spares(padding)
 set_placement_padding -instances [lmap inst $compare_spares { $inst getName }] \
   -left $spares(compare_padding) -right $spares(compare_padding)
+set_placement_padding -instances [lmap inst $compare_inner { $inst getName }] \
+  -left $spares(compare_inner_padding) -right $spares(compare_inner_padding)
 set_placement_padding -instances [lmap inst $step_spares { $inst getName }] \
   -left $spares(step_padding) -right $spares(step_padding)
 detailed_placement
