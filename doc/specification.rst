@@ -774,8 +774,8 @@ base's netlist would otherwise carry only inside the adder. The base therefore
 keeps the error bits as named nets (``error_i`` and ``error_q`` of each lane's
 integrator), which the adder reads, so that the change can tap them. The
 gates that drive each component's error bits 0 to 21 are of drive 4 in the
-80 MHz and 100 MHz bases and of drive 2 in the three-lane base, because the
-growth test loads those nets with an input each and up to 300 um of wire. The
+base, because the growth test loads those nets with an input each and up to
+300 um of wire. The
 current registers keep their size, since each loads only an and2 of a gate
 group beside it.
 

@@ -179,14 +179,14 @@ set spares(compare_distance_cells) 8
 # keep six.
 set spares(step_padding) 6
 # Drive strength of the gates that drive the nets which the change loads (each
-# integrator's error bits), by level: the growth test, at the centre of those drivers,
-# loads each with an input and up to 300 um of wire. At 80 MHz with drive 2 that wire
-# cost the integrator step 0.4 ns in the base's adder and the revision missed by 0.35 ns;
-# the three-lane revision kept 0.53 ns (trials on the bases of runs 98 and 99), and drive 2
-# draws less power. At drive 1 the nets reached 1.0 to 1.6 ns of slew (three-lane trial on
-# run 84's base). The current registers keep their size: the gate groups beside them load
-# each with one input.
-set spares(tap_drive) [dict get {witney_dan 4 witney_dan_100 4 witney_dan_lanes3 2} $::env(LEVEL)]
+# integrator's error bits): the growth test, at the centre of those drivers, loads each
+# with an input and up to 300 um of wire. With drive 2, the wire cost the 80 MHz base's
+# adder 0.4 ns and the revision missed by 0.35 ns (trial on run 98's base), and at three
+# lanes 20 inputs went over the slew limit, the worst 1.515 ns on a driver that carried
+# 84 fF against 82 (run 102). At drive 1 the nets reached 1.0 to 1.6 ns of slew
+# (three-lane trial on run 84's base). The current registers keep their size: the gate
+# groups beside them load each with one input.
+set spares(tap_drive) 4
 
 # Clock tree
 # Registers on port paths must lie within 2% of the period (250 ps on clk_core) of the
