@@ -275,9 +275,9 @@ whose pins it changes, on met1 to met4, so via4 and met5 are the base's too.
 The revision's masks are checked by a layer-by-layer XOR of the two
 revisions' GDS (``make eco-masks``), which fails on any difference below the
 contact to met1 and was seen to fail on a copy of the revision's GDS with one
-cell moved by a site. On the present bases the revisions of runs 97 to 99
+cell moved by a site. On the present bases the revisions of runs 103 to 105
 differ from their bases in mcon, met1, via, met2, via2, met3, via3 and met4
-alone (runs/masks_run97.txt to runs/masks_run99.txt); release 1.5's revisions
+alone (runs/masks_run103.txt to runs/masks_run105.txt); release 1.5's revisions
 differ in mcon to met3 alone (runs/masks_run46.txt to runs/masks_run48.txt).
 
 The chip therefore takes either revision by its metal masks alone: the base
@@ -296,11 +296,13 @@ in edge, layer or position fails the hand-off.
 Figures of the two revisions
 ----------------------------
 
-The figures below come from the bases of runs 97 to 99, laid out for the
-growth rule from commit bd952e3 (runs/runs.rst, The growth rule's ECO on met1
-to met4). They are not a release: the three bases meet every target but power
-with the engine running, and their anti-windup revisions, made on them by the
-ECO, do not pass sign-off (the README's Targets and results). Until the
+The figures below come from the bases of runs 103 to 105, laid out for the
+growth rule with the rebuilt growth test from commit 45d6bb2 (runs/runs.rst,
+The growth test rebuilt). They are not a release: the three bases meet every
+target but power with the engine running, and of their anti-windup revisions,
+made on them by the ECO, the 80 MHz one meets every target but power, while
+the 100 MHz one misses setup and the slew limit and the three-lane one the
+slew limit and its power figure (the README's Targets and results). Until the
 revisions are signed off, the chip takes release 1.5, whose revisions hold by
 the first rule. Latency is taken from the clock port to each register's clock
 pin, midway between early and late, and skew is the spread over all registers
@@ -311,37 +313,37 @@ IR drop are sign-off's own.
    :header-rows: 1
 
    * - Figure
-     - 80 MHz base (run 98)
-     - 100 MHz base (run 97)
-     - Three-lane base (run 99)
+     - 80 MHz base (run 103)
+     - 100 MHz base (run 104)
+     - Three-lane base (run 105)
    * - ``clk_core`` latency (skew), ss_100C_1v60
-     - 3.457 to 3.950 ns (493 ps)
-     - 3.484 to 4.142 ns (659 ps)
-     - 3.005 to 3.436 ns (431 ps)
+     - 3.079 to 3.618 ns (539 ps)
+     - 3.638 to 4.334 ns (696 ps)
+     - 3.473 to 3.877 ns (404 ps)
    * - ``clk_core`` latency (skew), tt_025C_1v80
-     - 1.889 to 2.155 ns (266 ps)
-     - 1.895 to 2.238 ns (343 ps)
-     - 1.645 to 1.855 ns (210 ps)
+     - 1.689 to 1.991 ns (303 ps)
+     - 1.999 to 2.376 ns (377 ps)
+     - 1.907 to 2.096 ns (189 ps)
    * - ``clk_core`` latency (skew), ff_n40C_1v95
-     - 1.253 to 1.429 ns (175 ps)
-     - 1.245 to 1.459 ns (214 ps)
-     - 1.090 to 1.234 ns (144 ps)
+     - 1.124 to 1.310 ns (186 ps)
+     - 1.311 to 1.551 ns (240 ps)
+     - 1.264 to 1.379 ns (116 ps)
    * - ``clk_core`` port registers, farthest from the mean, ss / tt / ff
-     - -150 / -87 / -56 ps
-     - +398 / +209 / +125 ps
-     - +186 / -78 / -49 ps
+     - +217 / +127 / +70 ps
+     - +394 / +231 / +147 ps
+     - -197 / -88 / -51 ps
    * - SRAM clock pins, from the register mean at ss
-     - -215 to +60 ps
-     - -204 to +129 ps
-     - -218 to +150 ps
+     - -198 to +300 ps
+     - -94 to +194 ps
+     - -191 to +92 ps
    * - ``clk_cfg`` mean latency (skew), ss / tt / ff
-     - 0.991 ns (17 ps) / 0.545 ns (10 ps) / 0.366 ns (7 ps)
-     - 1.212 ns (22 ps) / 0.659 ns (10 ps) / 0.438 ns (13 ps)
-     - 1.099 ns (21 ps) / 0.603 ns (13 ps) / 0.404 ns (11 ps)
+     - 0.970 ns (9 ps) / 0.536 ns (9 ps) / 0.361 ns (8 ps)
+     - 1.338 ns (16 ps) / 0.731 ns (13 ps) / 0.484 ns (14 ps)
+     - 1.124 ns (20 ps) / 0.621 ns (14 ps) / 0.418 ns (12 ps)
    * - Power with the engine running (the locked window)
-     - 91.5 mW (estimate, 42.0 mW of it the SRAMs')
-     - 116.6 mW (estimate, 52.4 mW of it the SRAMs')
-     - 68.7 mW (estimate, 31.5 mW of it the SRAMs')
+     - 91.2 mW (estimate)
+     - 116.3 mW (estimate)
+     - 69.0 mW (estimate)
    * - Static IR drop, worst rail
      - 0.15% (2.4 mV, estimate)
      - 0.19% (3.0 mV, estimate)
@@ -349,9 +351,9 @@ IR drop are sign-off's own.
 
 At 100 MHz the 50 registers that ``frame_ready`` reaches take their clock
 through a buffer of their own on each leaf (the specification's Floorplan
-section), so they are the latest of the port registers, up to +398 ps from the
-mean at ss, and the clock's skew at ss is 659 ps. Sign-off's clocks check
-passed with them (run 97).
+section), so they are the latest of the port registers, up to +394 ps from the
+mean at ss, and the clock's skew at ss is 696 ps. Sign-off's clocks check
+passed with them (run 104).
 
 The chip's power budget should take the running figure above, and not a
 figure over the whole workload, which includes the table and channel set-up
@@ -428,17 +430,18 @@ mode that needs nothing else:
   only counts with the built clock trees.
 
 The register is chosen again for every revision and every build, so its name
-may differ between them. On run 98's build the 80 MHz base chose
-``gen_lane[3].u_lane.u_phase.gen_channel[3].phase_value[30]`` for
-``clk_core`` (3.770 ns at ss, the mean) and ``u_cfg_front.armed`` for
-``clk_cfg`` (0.991 ns, the mean). On run 97's build the 100 MHz base chose
-``gen_lane[1].u_lane.u_decimator.gen_channel[3].value_q[5]`` (3.744 ns, the
-mean) and ``u_cfg_front.hold_addr[11]`` (1.210 ns, against 1.212 ns). On run
-99's build the three-lane base chose ``u_output.carry_carrier[0]`` (3.249 ns,
-against 3.250 ns) and ``u_cfg_front.hold_addr[8]`` (1.099 ns, the mean). Each
-revision's hand-off on those builds wrote its 16 views and its checks passed,
-the anti-windup revisions' too, although those revisions do not pass sign-off
-and are not for a chip. The driving cells stay in the delivered SDC.
+may differ between them. On run 103's build the 80 MHz base chose
+``gen_lane[0].u_lane.u_synth.carrier_sum[13]`` for ``clk_core`` (3.374 ns at
+ss, against 3.375 ns) and ``u_cfg_front.req_history[0]`` for ``clk_cfg``
+(0.969 ns, against 0.970 ns). On run 104's build the 100 MHz base chose
+``gen_lane[1].u_lane.u_channel_regs.gen_channel[3].carrier_value[3]`` (3.941
+ns, against 3.940 ns) and ``u_cfg_front.cfg_rdata[2]`` (1.338 ns, the mean).
+On run 105's build the three-lane base chose ``u_output.dac_nuller[2]``
+(3.687 ns, against 3.688 ns) and ``u_cfg_front.armed`` (1.124 ns, the mean).
+Each revision's hand-off on those builds wrote its 16 views and its checks
+passed, the anti-windup revisions' too, although the 100 MHz and three-lane
+revisions do not pass sign-off, and no revision of this work is released, so
+none is for a chip. The driving cells stay in the delivered SDC.
 
 ``make handoff`` reads each delivered SDC alone in OpenSTA, from inside the
 hand-off folder, against the delivered netlist, the kit's slow Liberty and

@@ -672,12 +672,12 @@ layout flow counts on the placed netlist:
      - a long new net, such as a lane's clip flag from the output sums, finds a
        buffer every pitch on its way, and a hold repair a delay cell nearby
 
-In all, at 80 MHz, 2,094 spares in 211 groups, with a tie cell for every 12
-tied pins of a group: 434 buffers, 184 inverters, 144 delay cells, 39 flops, 77
-diodes and 1,216 other gates (292 of them a22o, 160 half adders and 152 xor3),
-21,735 um2 of cells, 4.2% of the standard cell area (run 98). The ECO of run
-98 took 1,212 of the 1,982 that it may take (all but the 112 buffers that hold
-tie nets), the growth tests' 728 gates among them.
+In all, at 80 MHz, 3,234 spares in 307 groups, with a tie cell for every 12
+tied pins of a group: 790 buffers, 176 inverters, 144 delay cells, 39 flops,
+173 diodes and 1,912 other gates (337 of them xnor2 and 324 a22o), 27,590 um2
+of cells, 5.3% of the standard cell area (run 103). The ECO of run 103 took
+1,978 of the 3,034 that it may take (all but the buffers that hold tie nets),
+the growth tests' 1,440 gates among them.
 
 Each spare's inputs are tied by a tie cell of its group and its outputs are
 open, but for the gates of the growth tests and of the gate groups, which are

@@ -23,7 +23,7 @@ section).
 ![Routed layout of the three-lane derivative: tables along the north, each frame buffer centred under its table](doc/layout_lanes3.png)
 
 The pictures are the routed layouts of the base revision of the 80 MHz grade
-in run 98, of the 100 MHz grade in run 97 and of the derivative in run 99,
+in run 103, of the 100 MHz grade in run 104 and of the derivative in run 105,
 made by `make readme-picture`, `make readme-picture GRADE=100` and `make
 readme-picture LEVEL=witney_dan_lanes3` from the final DEFs. They show the
 macros, the standard-cell rows in two shades (N and FS) and the signal wires
@@ -37,41 +37,37 @@ revision: while the nuller clips, a component holds exactly when its step
 would grow its magnitude (the specification's Anti-windup revision section;
 runs/runs.rst, The growth rule). The base keeps each integrator's error bits as
 named nets, and its spare plan holds each component's growth test, wired among
-itself. The present figures come from `make signoff SIGNOFF_FLAGS="--record -j
-4" THREADS=5`, with `GRADE=100` and with `LEVEL=witney_dan_lanes3`, each on a
-clean checkout of commit bd952e3 in its own clone and build folder, the three
-side by side: runs 98 (80 MHz), 97 (100 MHz) and 99 (three lanes).
-runs/signoff_run97.txt to runs/signoff_run99.txt hold excerpts of their
+itself, beside the error drivers, and gate groups beside the current registers
+that gate the test's operands by the clip flag (the specification's Spare
+cells section; runs/runs.rst, The growth test rebuilt). The present figures
+come from `make signoff SIGNOFF_FLAGS="--record -j 4" THREADS=5`, with
+`GRADE=100` and with `LEVEL=witney_dan_lanes3`, each on a clean checkout of
+commit 45d6bb2 in its own clone and build folder, the three side by side:
+runs 103 (80 MHz), 104 (100 MHz) and 105 (three lanes).
+runs/signoff_run103.txt to runs/signoff_run105.txt hold excerpts of their
 reports.
 
 | Target | Limit, 80 MHz / 100 MHz / three lanes | 80 MHz base | 80 MHz anti-windup | 100 MHz base | 100 MHz anti-windup | Three lanes, base | Three lanes, anti-windup |
 |---|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | OPEN, on the power goal only | FAIL, on setup and slew; open on the power goal | OPEN, on the power goal only | FAIL, on setup, slew and one load; open on the power goal | OPEN, on the power goal only | FAIL, on setup and slew; open on the power goal |
-| Setup, func and shift, three corners | slack not negative at 12.5 / 10 / 12.5 ns | +0.527 ns | -2.629 ns, 960 endpoints | +0.102 ns | -4.533 ns, 960 endpoints | +0.679 ns | -2.506 ns, 720 endpoints |
-| Hold, func and shift, three corners | slack not negative | +0.125 ns | +0.126 ns | +0.106 ns | +0.112 ns | +0.107 ns | +0.107 ns |
-| Slew, capacitance, fanout | sign-off's limits | all met | 238 pins over the slew limit, the worst 1.326 ns | all met | 254 pins over the slew limit at ss, the worst 2.585 ns; one load of 344.3 fF against 198.7 | all met | 177 pins over the slew limit, the worst 1.207 ns |
-| Power with the engine running at ss_100C_1v60 (the locked window) | at most 89.0 / 111.0 / 67.0 mW | 91.5 mW, not met | 94.7 mW, not met | 116.6 mW, not met | 120.7 mW, not met | 68.7 mW, not met | 71.2 mW, not met |
+| Sign-off | SIGNOFF PASS | OPEN, on the power goal only | OPEN, on the power goal only | OPEN, on the power goal only | OPEN, on setup, slew and the power goal, all pending | OPEN, on the power goal only | FAIL, on slew; open on the power goal |
+| Setup, func and shift, three corners | slack not negative at 12.5 / 10 / 12.5 ns | +0.468 ns | +0.245 ns | +0.067 ns | -0.190 ns, 30 endpoints | +0.677 ns | +0.604 ns |
+| Hold, func and shift, three corners | slack not negative | +0.128 ns | +0.120 ns | +0.116 ns | +0.105 ns | +0.130 ns | +0.131 ns |
+| Slew, capacitance, fanout | sign-off's limits | all met | all met | all met | 5 pins over the slew limit at ss, the worst 1.013 ns | all met | 10 pins over the slew limit at ss, the worst 1.037 ns |
+| Power with the engine running at ss_100C_1v60 (the locked window) | at most 89.0 / 111.0 / 67.0 mW | 91.2 mW, not met | 91.982 mW, not met | 116.3 mW, not met | 117.28 mW, not met | 69.0 mW, not met | 69.6 mW, not met |
 | Latency, ADC pin to DAC pin | at most 13 cycles | 11 cycles | 11 cycles | 11 cycles | 11 cycles | 11 cycles | 11 cycles |
 | Cycles per sample | at most 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 |
-| Static IR drop, each rail, at the running power | at most 2% | 0.15% (2.4 mV) | 0.15% (2.4 mV) | 0.19% (3.0 mV) | 0.19% (3.0 mV) | 0.13% (2.1 mV) | 0.13% (2.1 mV) |
-| Cells after synthesis, standard cell area | about 35,000 planned; at most 70,000 / 70,000 / 54,000 | 35,229, 515,710 um2 | 36,200 of the patched RTL; the base's cells | 38,072, 533,590 um2 | 39,745 of the patched RTL; the base's cells | 26,839, 390,950 um2 | 27,461 of the patched RTL; the base's cells |
-| ECO disturbance | at most 250 cells added or moved | - | 0 added, moved or resized; 1,212 of 1,982 spares used; 1,395 nets rerouted | - | 0 added, moved or resized; 1,239 of 1,995 spares used; 1,450 nets rerouted | - | 0 added, moved or resized; 926 of 1,508 spares used; 1,071 nets rerouted |
-| `clk_core` insertion at ss (skew) | - | 3.46 to 3.95 ns (493 ps) | the base's tree | 3.48 to 4.14 ns (659 ps) | the base's tree | 3.01 to 3.44 ns (431 ps) | the base's tree |
-| Spares | - | 2,094 in 211 groups | - | 2,107 in 213 groups | - | 1,592 in 159 groups | - |
+| Cells after synthesis, standard cell area | about 35,000 planned; at most 70,000 / 70,000 / 54,000 | 35,229, 520,770 um2 | 36,200 of the patched RTL; the base's cells | 38,072, 539,720 um2 | 39,745 of the patched RTL; the base's cells | 26,839, 396,010 um2 | 27,461 of the patched RTL; the base's cells |
+| ECO disturbance | at most 250 cells added or moved | - | 0 added, moved or resized; 1,978 of the 3,034 spares that it may take | - | 0 added, moved or resized; 2,016 of 3,050 | - | 0 added, moved or resized; 1,544 of 2,297 |
 
 The three bases passed every check but their power goal, and the project's
 own checks passed on them (the scan shift through every chain, the four-state
 reset check, the floorplan and scan targets). Their power with the engine
 running stays above each goal, whose recovery is deferred, and below the
 figures of release 1.5's layouts (91.7, 116.9 and 69.1 mW). The anti-windup
-revisions were made on them by the ECO, metal-only, and pass equivalence with
-the patched RTL, the bench, the gate-level bench and the frozen check, but
-not setup or slew: the growth test, built from spare gates of drive 1 and 2,
-takes about 7.6 ns at ss in series with the integrators' step, and spare
-buffers chained round the base's wires bring some of its inputs (runs/runs.rst,
-The growth rule's ECO on met1 to met4). The revisions' power is above release
-1.5's revisions' figures (92.0, 117.3 and 69.4 mW). signoff/pending lists each
-item.
+revisions were made on them by the ECO, metal-only, with no cell added, moved
+or resized, and pass equivalence with the patched RTL, the bench, the
+gate-level bench and the frozen check. The 80 MHz revision meets setup, hold and the slew limit and is open only on its power goal, at 91.982 mW, at most release 1.5's revision's 92.0 mW. The 100 MHz revision misses setup by 0.190 ns on 30 endpoints, the base's adder paths into the integrator state through the step gates that the change adds, and puts 5 inputs of the hold groups over the slew limit (1.013 ns); both items are on the pending list, so its verdict is OPEN, but it is not met. The three-lane revision meets setup and hold but puts 10 hold-group inputs over the slew limit (1.037 ns), which is not on the pending list, and draws 69.6 mW, above release 1.5's revision's 69.4 mW (runs/runs.rst, Runs 103 to 105). signoff/pending lists
+each open item.
 
 Release 1.5 (commit 74bdf30) stays the signed-off release of all six levels,
 with the first hold rule; no release was made from this work.
@@ -228,19 +224,15 @@ The anti-windup revision's rule was made exact: while the nuller clips, a
 component holds exactly when its step would grow its magnitude, and every
 other step is taken. The patched RTL, the specification, the bench's model,
 a new run and a check in every run of the revision follow it, and all of them
-passed at four and three lanes. The three bases were laid out again for it and
-signed off with all six levels from commit bd952e3 (runs 97 to 99, above):
-each meets every target but power, and draws less power with the engine
-running than release 1.5's base. At 100 MHz the registers behind
-`frame_ready` take their clock through buffers of their own (the
-specification's Floorplan section). The ECO now routes on met1 to met4 and
-makes all three anti-windup revisions from their bases' spares, metal-only,
-with no cell added or moved; they pass equivalence and the bench, but miss
-setup by 2.5 to 4.5 ns through the growth test and break the slew limit at
-the step gates' inputs, and their power is above release 1.5's revisions'
-(runs/runs.rst, The growth rule's ECO on met1 to met4). signoff/pending lists
-each item, and release 1.5 stays the signed-off release of all six levels. The
-power goals with the engine running are still open at every level; their
+passed at four and three lanes. The growth test that the revisions build from
+spares was rebuilt for speed and for power: gates of drive 2 and 4 in a
+prefix tree and a zero test, beside the error drivers, with both operands
+gated by the clip flag so that it stands still while the nuller does not
+clip. All six levels were laid out again with it and signed off from commit
+45d6bb2 (runs 103 to 105, above). The three bases meet every target but
+power, each below release 1.5's figure. Of the revisions, the 80 MHz one meets every target but power; the 100 MHz one misses setup by 0.190 ns and the slew limit at 5 pins, and the three-lane one misses the slew limit at 10 pins and its power figure (runs 103 to 105). signoff/pending lists
+each item, and release 1.5 stays the signed-off release of all six levels.
+The power goals with the engine running are still open at every level; their
 recovery is deferred.
 
 Release 1.5 is commit 74bdf30: the three-lane derivative of both revisions at
@@ -351,27 +343,30 @@ was reading it (the rebuilt final DEF was byte for byte the same); both passed
 
 Open:
 
-- The anti-windup revisions of the growth rule miss setup at every level
-  (-2.629, -4.533 and -2.506 ns in runs 98, 97 and 99) on the integrators'
-  step through the growth test, and break the slew limit at the step gates'
-  inputs. The test's chain of spare gates of drive 1 and 2 takes about 7.6 ns
-  at ss, and the ECO's isolation buffers for loaded nets of the base, taken as
-  the free spare nearest each driver, can stand hundreds of um away, so that
-  repeaters carry the new net back (three buffers and 2.3 ns on one input in
-  run 91). Each hold group's mux2i_4 drives 12 step gate inputs on about 114
-  fF. Closing them needs a faster test in the spare plan, isolation buffers
-  near the loads and a stronger hold drive; none of these was tried
-  (runs/runs.rst, The growth rule's ECO on met1 to met4).
-- The revisions' power with the engine running (94.7, 120.7 and 71.2 mW) is
-  above release 1.5's revisions' figures (92.0, 117.3 and 69.4 mW).
+- The 100 MHz anti-windup revision misses setup by 0.190 ns on 30 endpoints
+  (run 104): the step gate after each step value and the growth tests' loads
+  on the error nets cost the base's adder paths into the integrator state more
+  than the 0.5 ns that the base keeps in hand; keeping 0.75 ns in hand brought
+  the base to 117.2 mW, over its figure (runs/runs.rst, The growth test
+  rebuilt). It also puts 5 inputs of the hold groups over the slew limit
+  (1.013 ns), the growth test's carry that a gate of drive 4 carries about 300
+  um.
+- The three-lane revision puts 10 hold-group inputs over the slew limit (1.037
+  ns, run 105), the same carry wire, and draws 69.6 mW against release 1.5's
+  revision's 69.4; with the error drivers of drive 2 (run 102) it drew 68.96
+  mW but put 20 inputs on the error nets over the limit. A buffer on the
+  carry's wire, or error drivers of drive 4 on the far nets alone, are the
+  likely mends; neither was tried.
+- The 80 MHz revision draws 91.982 mW against release 1.5's revision's 92.0,
+  a margin of 0.018 mW.
 - Power with the engine running exceeds the goal at all six levels
   (signoff/pending); its recovery is deferred.
 - The ECO's outcome moves with every base: on this work's trial bases it met
   shorts with held nets, spare pins without a way in, step nets on met4 whose
   branch found no old pin or that break the antenna rule once their driver
   moves, far spares, state gates of their own, and nets of the base that the
-  change loads over the slew limit; each is mended in the flow, where runs 97
-  to 99 made all three revisions, and the next base may show another.
+  change loads over the slew limit; each is mended in the flow, where runs 103
+  to 105 made all three revisions, and the next base may show another.
 - The ECO's finish judges the nets of the base that the change loads on the
   flow's extraction, which read 5% above sign-off's on two nets of the
   three-lane revision (1.033 against 0.981 ns) and 1% below it on one of the
@@ -388,12 +383,12 @@ Open:
 - The bench sizes its amplitude history for 16 channel addresses at every
   lane count, because the simulator mis-indexes an array of queues whose size
   is not a power of two.
-- The 100 MHz base closes with +0.102 ns of setup slack at sign-off (run 97),
+- The 100 MHz base closes with +0.067 ns of setup slack at sign-off (run 104),
   the paths from `frame_ready` to the stream's registers among the worst. Those
   registers take their clock through a clkbuf_8 of their own on each leaf,
   0.24 to 0.34 ns after their leaf's other sinks, which makes them the latest
-  port registers (+398 ps from the mean at ss) and leaves the paths from them
-  to the frame pins +0.51 ns on the flow's extraction. Without the buffers the
+  port registers (+394 ps from the mean at ss in run 104) and leaves the paths from them
+  to the frame pins +0.51 ns on the flow's extraction (run 97). Without the buffers the
   same paths missed by 0.10 ns (run 92): they take about 1.7 ns through ten
   cells after the port buffer and 0.67 ns of setup, and about 0.4 ns of their
   budget goes to the derates on the clock's insertion. Holding the registers
