@@ -66,7 +66,7 @@ running stays above each goal, whose recovery is deferred, and below the
 figures of release 1.5's layouts (91.7, 116.9 and 69.1 mW). The anti-windup
 revisions were made on them by the ECO, metal-only, with no cell added, moved
 or resized, and pass equivalence with the patched RTL, the bench, the
-gate-level bench and the frozen check. The 80 MHz revision meets setup, hold and the slew limit and is open only on its power goal, at 91.982 mW, at most release 1.5's revision's 92.0 mW. The 100 MHz revision misses setup by 0.190 ns on 30 endpoints, the base's adder paths into the integrator state through the step gates that the change adds, and puts 5 inputs of the hold groups over the slew limit (1.013 ns); both items are on the pending list, so its verdict is OPEN, but it is not met. The three-lane revision meets setup and hold but puts 10 hold-group inputs over the slew limit (1.037 ns), which is not on the pending list, and draws 69.6 mW, above release 1.5's revision's 69.4 mW (runs/runs.rst, Runs 103 to 105). signoff/pending lists
+gate-level bench and the frozen check. The 80 MHz revision meets setup, hold and the slew limit and is open only on its power goal, at 91.982 mW, at most release 1.5's revision's 92.0 mW. The 100 MHz revision misses setup by 0.190 ns on 30 endpoints, the base's adder paths into the integrator state through the step gates that the change adds, and puts 5 inputs of the hold groups over the slew limit (1.013 ns); both items are on the pending list, so its verdict is OPEN, but it is not met. The three-lane revision meets setup and hold but puts 10 hold-group inputs over the slew limit (1.037 ns), which the pending list did not name in run 105 (a row now does), and draws 69.6 mW, above release 1.5's revision's 69.4 mW (runs/runs.rst, Runs 103 to 105). signoff/pending lists
 each open item.
 
 Release 1.5 (commit 74bdf30) stays the signed-off release of all six levels,
