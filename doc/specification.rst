@@ -614,8 +614,8 @@ layout flow counts on the placed netlist:
    * - Growth test, 2 a lane
      - the least crowded place within 120 um of the centre of the drivers of
        the component's error bits
-     - the growth test's 180 gates (40 xnor2, 31 nand2, 28 buffers, 21 nor2b,
-       20 nand2b, 14 a21oi, 6 o21ai, 6 nor2, 4 nand4, nand4b, 3 a21o, 2 and3,
+     - the growth test's 177 gates (40 xnor2, 31 nand2, 28 buffers, 21 nor2b,
+       20 nand2b, 12 a21oi, 6 o21ai, 5 nor2, 4 nand4, nand4b, 3 a21o, 2 and3,
        nor3, or4, or2, and2), wired among themselves, and a buffer on each of
        the group's tie cells, which the change never takes, so that each tie
        net keeps a load
@@ -627,13 +627,21 @@ layout flow counts on the placed netlist:
      - 4 and2 of drive 4 and a buffer, wired among themselves
      - the cluster's current bits gated by the flag, for the growth test and
        the step gates' held values
+   * - Tap, 44 a lane
+     - beside the driver of each error bit 0 to 21 of a component
+     - and2 of drive 4
+     - the error bit gated by the flag, which carries it to the growth test
+   * - Tap flag, 2 a lane
+     - centre of the drivers of a component's error bits
+     - buffer of drive 8
+     - the flag for the component's 22 taps
    * - Hold, 4 a lane
      - centre of the gates that compute the step values of one half of a
        component's bits, by place
-     - 2 a22o of drive 4, inv, 2 buffers
-     - the gates that hold and pass the half's twelve bits, an inverter, a
-       buffer, and a buffer that the change never takes on the group's tie
-       cell
+     - 2 a22o of drive 4, 3 inv, 2 buffers
+     - the gates that hold and pass the half's twelve bits, the inverters of
+       the test's carry and holds, a buffer, and a buffer that the change
+       never takes on the group's tie cell
    * - Step gate, 24 a lane
      - beside each cluster of two gates of one component's step values
      - 3 a22o of drive 2, buffer
@@ -713,28 +721,35 @@ or ``e0`` set. The hold is therefore ``c & H1 | ~c & H0``, where ``H0`` and
 test wait for the error.
 
 The flag gates both operands, so that the test stands still while the nuller
-does not clip: each error bit enters through a nand2 with the flag, and the
-current bits come from the gate groups beside the current registers, gated by
-the flag in an and2 each, so that the long wires to the test carry nothing
-while the flag is clear. A nor2b and a nand2b of each bit give its carry
+does not clip. Each error bit comes from a tap beside the gate that drives it,
+an and2 of drive 4 with the flag, and enters the test through a nand2 with the
+flag, which the tap makes redundant but which the base wires into the test.
+The current bits come from the gate groups beside the current registers,
+gated by the flag in an and2 each. The long wires to the test therefore carry
+nothing while the flag is clear, and the error nets, which are nets of the
+base's adder, gain one input beside their drivers and no wire. A nor2b and a nand2b of each bit give its carry
 generate and carry-pass, and ``c`` comes from a prefix tree over them: balanced
 trees of a21oi and nand2 levels alternating with o21ai and nor2 levels over
-bits 0 to 15 and 16 to 19, which an a21o and an a21oi of drive 4 join into
-``c`` and its inverse. The low bits of ``X`` are tested for zero without
+bits 0 to 15 and 16 to 19, which an a21o of drive 4 joins into ``c``. The low bits of ``X`` are tested for zero without
 carries: two numbers add to zero exactly when their lowest bits are equal and
 each higher pair's sum bit is set exactly when the pair below has a bit set,
 which an xnor2 of the pair's sum bit with the lower pair's carry-pass tests
-for each bit, and nand4, nor3, nor2 and nand2 levels gather the tests. The
-spare plan lays the test out in rows that run left and right in turn, each
-gate by the mean of the bits that reach it, so that each bit's gates stand
-together and each node of the trees between the bits that it joins. The base
+for each bit, and nand4, nor3, nor2 and nand2 levels of drive 4 gather the
+tests. The spare plan lays the test out in rows that run left and right in
+turn, each gate by the mean of the bits that reach it, so that each bit's
+gates stand together and each node of the trees between the bits that it
+joins. Each bit's second xnor2 stands beside its first, whose sum bit is the
+later of its inputs. The base
 holds each growth test and gate group as groups of spares already wired among
 themselves, and the change joins only their signals and outputs: with each
 gate taken from the spares and wired by the ECO, the router found no way into
 22 to 40 of the groups' pins at each level. For each half of the component's
 bits, an a22o takes ``c`` with ``H1`` and the inverse of ``c`` with ``H0``
 to hold, and another the inverses of ``H1`` and ``H0`` to pass, each driving
-the half's twelve step gates. The test works beside the adder and does not
+the half's twelve step gates. The hold group inverts ``c``, ``H1`` and ``H0``
+itself, beside its a22o gates: an inverting gate of drive 4 in the test,
+whose pull-up is weak, carried an inverse 150 to 320 um to over the slew
+limit. The test works beside the adder and does not
 wait for the sum, so the hold is ready before the step value that it gates.
 
 The hold does not go through the base's hold term, whose fan-out the base
@@ -745,7 +760,8 @@ net into the a22o, and the a22o drives the step value's net, which keeps its
 loads (the amplitude register and the run gating of the four channel state
 registers) and its wiring. The a22o passes the step value, or the bit's
 current value where the component holds, and takes the late step value
-through one stage: a mux in its place cost the 80 MHz revision 0.67 ns. The
+through one stage, at its fastest input (B1, with the pass on B2 and the hold
+on A1): a mux in its place cost the 80 MHz revision 0.67 ns. The
 base's repairs keep 0.5 ns of setup slack in hand at the integrators'
 registers for it. The flow finds each step value at the amplitude register's
 D pin, back through buffers and delay cells. Where the amplitude register
@@ -773,11 +789,10 @@ The growth test needs each component's error after the gain shift, which the
 base's netlist would otherwise carry only inside the adder. The base therefore
 keeps the error bits as named nets (``error_i`` and ``error_q`` of each lane's
 integrator), which the adder reads, so that the change can tap them. The
-gates that drive each component's error bits 0 to 21 are of drive 4 in the
-base, because the growth test loads those nets with an input each and up to
-300 um of wire. The
-current registers keep their size, since each loads only an and2 of a gate
-group beside it.
+gates that drive each component's error bits 0 to 21 keep their size in the
+base, and at 100 MHz are of drive 2 at least, so that each drives its tap's
+input beside it with the base's own loads within the integrator step. The current registers keep their size,
+since each loads only an and2 of a gate group beside it.
 
 Its buffering, design-rule and hold repair take spares too:
 

@@ -14,6 +14,11 @@ proc cell_function {master_name} {
   regsub {_\d+$} $kind {} kind
   return $kind
 }
+# A master's name without the kit's prefix, as the spare plan names its cells
+proc cell_kind {master_name} {
+  regsub {^sky130_fd_sc_hd__} $master_name {} kind
+  return $kind
+}
 
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
@@ -254,6 +259,12 @@ proc error_net {lane side bit} {
   return $net
 }
 
+# The error bits that a growth test reads, 0 to 21, each from a tap beside the bit's
+# driver (spares(tap_cells))
+proc tap_site {lane side bit} {
+  centre [[[error_net $lane $side $bit] getFirstOutput] getInst]
+}
+
 # The growth test's site: the centre of the drivers of the error bits that it reads, which
 # come last and switch with the data; the current bits come to it gated by the flag
 proc compare_site {lane side} {
@@ -277,32 +288,38 @@ proc compare_site {lane side} {
 # with I's bits 20 to 22 set and X's low 20 bits nonzero or e0 set. The hold is thus
 # c & H1 | ~c & H0, with H0 = flag & (same | I's bits 20 to 23 all clear) and
 # H1 = flag & (same | (I's bits 20 to 23 all set & (e0 | X's low bits nonzero))): only c
-# and the nonzero test wait for the error, and the hold groups' a22o gates take c and its
-# inverse from two gates side by side.
+# and the nonzero test wait for the error. The hold groups' a22o gates take c, H1 and H0,
+# and their inverses from inverters of their own.
 #   The flag gates both operands, so that the test stands still while the nuller does not
-# clip: each error bit enters through a nand2 with the flag, and the current bits come
-# gated from the gate groups, each through a buffer of its own. Each bit's nor2b and
+# clip: each error bit comes from a tap beside the gate that drives it, an and2 with the
+# flag, and enters the test through a nand2 with the flag (the tap's gating makes that
+# one redundant, but the test is wired in the base without it), and the current bits
+# come gated from the gate groups, each through a buffer of its own. Each bit's nor2b and
 # nand2b give its generate and carry-pass for a prefix tree of a21oi and nand2 levels
 # alternating with o21ai and nor2 levels over bits 0 to 15 and 16 to 19, which an a21o
-# and an a21oi join into c and its inverse. X's low bits are zero exactly when bit 0 of I and h differ
-# in no place and each higher pair's sum bit is set exactly when the pair below has a bit
-# set: an xnor2 of the pair's sum bit with the lower pair's carry-pass tests that, and
-# nand4, nor3, nor2 and nand2 levels gather the tests.
+# joins into c. X's low bits are zero exactly when bit 0 of I and h differ in no place
+# and each higher pair's sum bit is set exactly when the pair below has a bit set: an
+# xnor2 of the pair's sum bit with the lower pair's carry-pass tests that, and nand4,
+# nor3, nor2 and nand2 levels gather the tests.
 proc growth_test_gates {} {
   set gates {}
   set leaves {}
   set matches {}
+  # Each bit's zero test stands beside the sum bit that it tests, the later of its inputs:
+  # by the mean of its bits, the xnor2 gates of the 100 MHz test drove 25 to 29 fF.
+  set beside {}
   lappend gates [list flag_in buf {flag} flag_in 4]
   foreach index {0 1 2} { lappend gates [list f$index buf {flag_in} f$index 4] }
   for {set bit 0} {$bit < 24} {incr bit} {
     lappend gates [list i$bit buf [list I:$bit] i$bit]
     if {$bit >= 20} continue
     lappend gates [list u$bit nand2 [list h:$bit f[expr {$bit % 3}]] u$bit]
+    lappend gates [list t$bit xnor2 [list i$bit u$bit] t$bit]
     lappend gates [list g$bit nor2b [list u$bit i$bit] g$bit]
     lappend gates [list o$bit nand2b [list i$bit u$bit] o$bit]
-    lappend gates [list t$bit xnor2 [list i$bit u$bit] t$bit]
     if {$bit} {
       lappend gates [list m$bit xnor2 [list t$bit o[expr {$bit - 1}]] m$bit]
+      dict set beside m$bit t$bit
       lappend matches m$bit
     } else {
       lappend matches t$bit
@@ -310,16 +327,18 @@ proc growth_test_gates {} {
     lappend leaves [list g$bit [expr {$bit ? "o$bit" : ""}]]
   }
 
-  # Zero test of X's low 20 bits: bit 0 matches where its sum bit is clear
+  # Zero test of X's low 20 bits: bit 0 matches where its sum bit is clear. The nonzero
+  # test is the test's latest output, so its gathering gates are of drive 4: of drive 2,
+  # with the test's wires, it missed the 100 MHz integrator step by 0.24 ns.
   set parts {}
   foreach {a b c d} $matches {
     set name d[llength $parts]
-    lappend gates [list $name [expr {[llength $parts] ? "nand4" : "nand4b"}] [list $a $b $c $d] $name]
+    lappend gates [list $name [expr {[llength $parts] ? "nand4" : "nand4b"}] [list $a $b $c $d] $name 4]
     lappend parts $name
   }
-  lappend gates [list zero_low nor3 [lrange $parts 0 2] zero_low]
-  lappend gates [list zero_high nor2 [lrange $parts 3 4] zero_high]
-  lappend gates [list nonzero nand2 {zero_low zero_high} nonzero]
+  lappend gates [list zero_low nor3 [lrange $parts 0 2] zero_low 4]
+  lappend gates [list zero_high nor2 [lrange $parts 3 4] zero_high 4]
+  lappend gates [list nonzero nand2 {zero_low zero_high} nonzero 4]
 
   # Carry tree
   set trees {}
@@ -353,9 +372,8 @@ proc growth_test_gates {} {
   lassign [dict get $trees low] low_generate
   lassign [dict get $trees high] high_generate high_propagate
   lappend gates [list carry a21o [list $high_propagate $low_generate $high_generate] carry 4]
-  lappend gates [list carry_inverse a21oi [list $high_propagate $low_generate $high_generate] carry_inverse 4]
 
-  # The early terms and the two holds, each in both senses
+  # The early terms and the two holds
   lappend gates [list same xnor2 {sign i23} same]
   lappend gates [list hold_same and2 {f0 same} hold_same]
   lappend gates [list upper_any or4 {i20 i21 i22 i23} upper_any]
@@ -363,18 +381,16 @@ proc growth_test_gates {} {
   lappend gates [list upper_all and3 {i20 i21 i22} upper_all]
   lappend gates [list hold_set and3 {f2 i23 upper_all} hold_set]
   lappend gates [list hold_low or2 {hold_same hold_clear} hold_low 4]
-  lappend gates [list pass_low nor2 {hold_same hold_clear} pass_low 4]
   lappend gates [list hold_odd a21o {hold_set e0 hold_same} hold_odd]
   lappend gates [list hold_high a21o {hold_set nonzero hold_odd} hold_high 4]
-  lappend gates [list pass_high a21oi {hold_set nonzero hold_odd} pass_high 4]
-  return [wired_gates [by_bits $gates]]
+  return [wired_gates [by_bits $gates $beside]]
 }
 
 # A wired group's gates in the order in which the spare plan lays them out, a serpentine
 # of rows: each gate by the mean of the bits that reach it, so that each bit's gates stand
 # together and each node of the trees between the bits that it joins. A gate that no bit
-# reaches stands in the middle.
-proc by_bits {gates} {
+# reaches stands in the middle, and one named in beside stands after the gate named there.
+proc by_bits {gates {beside {}}} {
   set bits {}
   foreach item $gates {
     lassign $item name function inputs outputs
@@ -389,9 +405,13 @@ proc by_bits {gates} {
     foreach output $outputs { dict set bits $output [lsort -unique -integer $reached] }
   }
   set keyed {}
+  set keys {}
   foreach item $gates {
+    set name [lindex $item 0]
     set reached [dict get $bits [lindex $item 3 0]]
     set key [expr {[llength $reached] ? [tcl::mathop::+ {*}$reached] / double([llength $reached]) : 11.5}]
+    if {[dict exists $beside $name]} { set key [dict get $keys [dict get $beside $name]] }
+    dict set keys $name $key
     lappend keyed [list $key $item]
   }
   lmap pair [lsort -real -index 0 $keyed] { lindex $pair 1 }
@@ -407,9 +427,10 @@ proc wired_gates {gates} {
   return $gates
 }
 
-# The growth test's outputs, which the change joins to the hold groups' a22o gates: each
-# holds, or passes, on the carry and hold_high or on its inverse and hold_low
-set growth_outputs {carry carry_inverse hold_low pass_low hold_high pass_high}
+# The growth test's outputs, which the change joins to the hold groups: their a22o gates
+# hold on the carry and hold_high or on its inverse and hold_low, and pass on the same
+# with the holds inverted, each inverse from an inverter of the group
+set growth_outputs {carry hold_low hold_high}
 
 # A component's gate groups: its current bits gated by the flag, for the growth test and
 # for the step gates' held values, so that the long wires to them stand still while the

@@ -96,6 +96,11 @@ foreach inst [$block getInsts] {
   dict lappend pool $function $inst
 }
 set pool_count [llength [concat {*}[dict values $pool]]]
+# The taps of the error bits serve their own bits alone.
+set used {}
+foreach inst [$block getInsts] {
+  if {[string match "$spares(prefix)_lane*tap*" [$inst getName]] && ![string match "*_tie" [$inst getName]]} { dict set used $inst 1 }
+}
 proc is_free {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -153,7 +158,6 @@ proc tied_over_upper {inst} {
 # tie wiring, which comes off with the change, and its outputs, over which keep-outs held
 # met1 and met2 clear while the base was routed (the specification's Spare cells).
 set eco_cells {}
-set used {}
 # A spare with a pin that the route pass of an earlier attempt found no way into, or left
 # in a fault with a net that it could not route again, is not taken again.
 proc spare_pins_blocked {inst} {
@@ -446,9 +450,27 @@ foreach lane $lanes {
 
     set cgroup ${group}cmp$side
     set point [centre_of [lmap item [growth_test_gates] { $block findInst "$spares(prefix)_${cgroup}_[lindex $item 0]" }]]
+    # Each error bit through its tap, gated by the flag, bit 21 being the product's sign
+    set tap_flag [$block findInst "$spares(prefix)_${group}tapflag${side}_[cell_kind [lindex $spares(tap_flag_cells) 0]]_0"]
+    if {$tap_flag eq "NULL" || ![is_free $tap_flag]} { error "lane $lane $side has no free buffer for its taps' flag" }
+    $tap_flag setDoNotTouch 0
+    lappend eco_cells $tap_flag
+    set tap_flag_net [new_net "${eco(prefix)}_${group}_tap_flag_$side"]
+    wire $tap_flag A $flag_far
+    wire $tap_flag X $tap_flag_net
     set error {}
-    for {set bit 0} {$bit < 22} {incr bit} { lappend error [error_net $lane $side $bit] }
-    set product_sign [nearest_copy [q_net "$lane_name.u_demod.product_$side\[29\]"] $point]
+    for {set bit 0} {$bit < 22} {incr bit} {
+      set tap [$block findInst "$spares(prefix)_${group}tap$side${bit}_[cell_kind [lindex $spares(tap_cells) 0]]_0"]
+      if {$tap eq "NULL" || ![is_free $tap]} { error "lane $lane $side has no free tap for error bit $bit" }
+      $tap setDoNotTouch 0
+      lappend eco_cells $tap
+      set tapped [new_net "${eco(prefix)}_${group}_tap_${side}_$bit"]
+      wire $tap A [error_net $lane $side $bit]
+      wire $tap B $tap_flag_net
+      wire $tap X $tapped
+      lappend error $tapped
+    }
+    set product_sign [lindex $error 21]
     set joined 0
     foreach item [growth_test_gates] {
       lassign $item name function inputs
@@ -495,6 +517,19 @@ foreach lane $lanes {
     foreach half $halves {
       set index [llength $half_nets]
       set copies {}
+      # The inverses of the carry and of the two holds, from the group's inverters
+      set inverse {}
+      foreach {signal label} {carry carry_inverse hold_high pass_high hold_low pass_low} kind {0 1 2} {
+        set invert [$block findInst "$spares(prefix)_${group}hold$side${index}_[cell_kind [lindex $spares(hold_cells) 2]]_$kind"]
+        if {$invert eq "NULL" || ![is_free $invert]} { set invert [take_spare inv [centre_of [lmap net $half { [$net getFirstOutput] getInst }]] ${group}hold$side$index] }
+        dict set used $invert 1
+        $invert setDoNotTouch 0
+        if {[lsearch -exact $eco_cells $invert] < 0} { lappend eco_cells $invert }
+        set net [new_net "${eco(prefix)}_${group}_${label}_${side}_$index"]
+        wire $invert A [dict get $outputs $signal]
+        wire $invert Y $net
+        dict set inverse $label $net
+      }
       foreach {label kind} {pass 0 hold 1} {
         set gate [$block findInst "$spares(prefix)_${group}hold$side${index}_a22o_4_$kind"]
         if {$gate eq "NULL" || ![is_free $gate]} { set gate [take_spare a22o [centre_of [lmap net $half { [$net getFirstOutput] getInst }]] ${group}hold$side$index] }
@@ -503,9 +538,14 @@ foreach lane $lanes {
         if {[lsearch -exact $eco_cells $gate] < 0} { lappend eco_cells $gate }
         set copy [new_net "${eco(prefix)}_${group}_${label}_${side}_$index"]
         wire $gate A1 [dict get $outputs carry]
-        wire $gate A2 [dict get $outputs ${label}_high]
-        wire $gate B1 [dict get $outputs carry_inverse]
-        wire $gate B2 [dict get $outputs ${label}_low]
+        wire $gate B1 [dict get $inverse carry_inverse]
+        if {$label eq "hold"} {
+          wire $gate A2 [dict get $outputs hold_high]
+          wire $gate B2 [dict get $outputs hold_low]
+        } else {
+          wire $gate A2 [dict get $inverse pass_high]
+          wire $gate B2 [dict get $inverse pass_low]
+        }
         wire $gate X $copy
         lappend copies $copy
       }
@@ -529,12 +569,15 @@ foreach lane $lanes {
       set mux [take_spare a22o [centre $driver]]
       set raw [new_net "${eco(prefix)}_${group}_step_${side}_$bit"]
       wire $driver [[$driver_pin getMTerm] getName] $raw
-      wire $mux A1 $raw
+      # The step value, the latest input, takes B1, the a22o's fastest at the slow
+      # corner (0.46 ns falling against 0.51 at A1), with the pass beside it, and the hold
+      # takes A1, the faster of the other pair.
+      wire $mux B1 $raw
       wire $mux X $net
       set held $net
-      wire $mux A2 $half_pass
-      wire $mux B1 [lindex $current $bit]
-      wire $mux B2 $half_hold
+      wire $mux B2 $half_pass
+      wire $mux A2 [lindex $current $bit]
+      wire $mux A1 $half_hold
       incr muxes
       set complements [dict get $::step_complements [$net getName]]
       if {[llength $complements]} {
@@ -555,11 +598,11 @@ foreach lane $lanes {
         set current_complement [new_net "${eco(prefix)}_${group}_current_${side}_${bit}_complement"]
         wire $invert A [lindex $current $bit]
         wire $invert Y $current_complement
-        wire $complement_mux A1 [lindex $complements end]
-        dict set unbuffered "[$complement_mux getName]/A1" 1
-        wire $complement_mux A2 $half_pass
-        wire $complement_mux B1 $current_complement
-        wire $complement_mux B2 $half_hold
+        wire $complement_mux B1 [lindex $complements end]
+        dict set unbuffered "[$complement_mux getName]/B1" 1
+        wire $complement_mux B2 $half_pass
+        wire $complement_mux A2 $current_complement
+        wire $complement_mux A1 $half_hold
         wire $complement_mux X $held_complement
         puts "ECO: lane $lane $side bit $bit, the run gating takes the complement behind [plain_name [$complement_mux getName]]"
       }
@@ -595,10 +638,10 @@ foreach job $state_jobs {
     wire $gate X $held_run
     set raw [new_net "${eco(prefix)}_${group}_state_${side}_${bit}_$value_muxes"]
     wire $value_driver [[$value_pin getMTerm] getName] $raw
-    wire $mux A1 $raw
-    wire $mux A2 $half_pass
-    wire $mux B1 $held_run
-    wire $mux B2 $half_hold
+    wire $mux B1 $raw
+    wire $mux B2 $half_pass
+    wire $mux A2 $held_run
+    wire $mux A1 $half_hold
     wire $mux X $value_net
     puts "ECO: lane $lane $side bit $bit, the state registers take a gate of their own, behind [plain_name [$mux getName]]"
   }

@@ -13,9 +13,11 @@
 # - at the centre of each cluster of four of a component's current registers, a gate
 #   group: an and2 for each of those current bits with the flag, from a buffer of the
 #   group, wired alike;
+# - beside the driver of each error bit that the test reads, a tap (below);
 # - at the centre of the gates of each half of a component's 24 step values, by place,
-#   two a22o of drive 4 that hold and pass the half's twelve bits, an inverter, a buffer,
-#   and a buffer on the group's tie cell;
+#   two a22o of drive 4 that hold and pass the half's twelve bits, the inverters that
+#   give them the test's carry and holds inverted, a buffer, and a buffer on the group's
+#   tie cell;
 # - beside each cluster of two of those gates, an a22o for each bit, which passes the
 #   step value or, where the component holds, its current value, one more, and a buffer
 #   on the group's tie cell;
@@ -39,9 +41,12 @@ set spares(growth_masters) {
 }
 set spares(compare_cells) {}
 set spares(compare_anchor) sky130_fd_sc_hd__buf_4
+# Each hold group inverts the carry and the two holds beside its a22o gates: from
+# inverting gates of drive 4 in the test, whose pull-up is weak, the inverses reached
+# 0.92 to 1.03 ns of slew at those inputs over 150 to 320 um (runs 104 and 105).
 set spares(hold_cells) {
   sky130_fd_sc_hd__a22o_4 2
-  sky130_fd_sc_hd__inv_2 1
+  sky130_fd_sc_hd__inv_2 3
   sky130_fd_sc_hd__buf_4 1
 }
 # The step gates are a22o of drive 2, which draw half the power of drive 4 at the same
@@ -178,15 +183,23 @@ set spares(compare_distance_cells) 8
 # found no way into 25 to 49 of their inputs with three free sites beside each, so they
 # keep six.
 set spares(step_padding) 6
-# Drive strength of the gates that drive the nets which the change loads (each
-# integrator's error bits): the growth test, at the centre of those drivers, loads each
-# with an input and up to 300 um of wire. With drive 2, the wire cost the 80 MHz base's
-# adder 0.4 ns and the revision missed by 0.35 ns (trial on run 98's base), and at three
-# lanes 20 inputs went over the slew limit, the worst 1.515 ns on a driver that carried
-# 84 fF against 82 (run 102). At drive 1 the nets reached 1.0 to 1.6 ns of slew
-# (three-lane trial on run 84's base). The current registers keep their size: the gate
-# groups beside them load each with one input.
-set spares(tap_drive) 4
+# A tap beside the driver of each error bit that a growth test reads: an and2 of drive 4
+# with the flag, which carries the bit the 100 to 250 um to the test, so that the error
+# net, a net of the base's adder, gains one input and no wire, and the long wire stands
+# still while the nuller does not clip. Taken straight from the error nets, the test's
+# wire cost the 100 MHz revision's adder paths 0.33 ns at a gate of drive 4 (run 104);
+# behind buffers that switched with the errors, the 80 MHz revision drew 92.34 mW. A
+# buffer of drive 8 at the centre of each component's error drivers brings the taps the
+# flag.
+set spares(tap_cells) {
+  sky130_fd_sc_hd__and2_4 1
+}
+set spares(tap_flag_cells) {
+  sky130_fd_sc_hd__buf_8 1
+}
+# The error bits' drivers keep their size, and at 100 MHz are of drive 2 at least, since
+# each carries its tap's input: an o21ai_0 and its tap took 1.2 ns there.
+set spares(error_drive) [dict get {witney_dan 0 witney_dan_100 2 witney_dan_lanes3 0} $::env(LEVEL)]
 
 # Clock tree
 # Registers on port paths must lie within 2% of the period (250 ps on clk_core) of the

@@ -110,6 +110,10 @@ foreach lane $lanes {
   dict set groups lane$lane [list [centre_of $current] [with_diode $cells]]
   foreach side {i q} {
     dict set groups lane${lane}cmp$side [list [quiet_site [compare_site $lane $side]] [with_diode $spares(compare_cells)]]
+    for {set bit 0} {$bit < 22} {incr bit} {
+      dict set groups lane${lane}tap$side$bit [list [tap_site $lane $side $bit] $spares(tap_cells)]
+    }
+    dict set groups lane${lane}tapflag$side [list [compare_site $lane $side] $spares(tap_flag_cells)]
     set index 0
     foreach bits [current_clusters $registers $lane $side] {
       dict set groups lane${lane}gate$side$index [list [centre_of [lmap bit $bits {
@@ -278,6 +282,8 @@ dict for {group item} $groups {
   set padding [expr {$compare ? $spares(compare_padding) : $step ? $spares(step_padding) : $spares(padding)}]
   set gap [expr {2 * $padding * [$site getWidth]}]
   set block_width [expr {round(($compare ? $spares(compare_block_width) : $spares(block_width)) * $dbu)}]
+  # A tap stands right over its driver.
+  if {[string match "lane*tap*" $group]} { set block_width 0 }
 
   # Spares in rows of the block around the centre
   set x [expr {$centre_x - $block_width / 2}]
@@ -409,29 +415,31 @@ dict for {group item} $groups {
 }
 foreach line $mapping { puts "Spares: change mapping, $line" }
 
-
-# Drivers of the error nets that the change loads, at the drive of spares(tap_drive) where
-# the kit has it
+# Drivers of the error nets that the change taps, at least of the drive of
+# spares(error_drive) where the kit has it
 set resized 0
 foreach lane $lanes {
   foreach side {i q} {
     set drivers {}
     for {set bit 0} {$bit < 22} {incr bit} { lappend drivers [[[error_net $lane $side $bit] getFirstOutput] getInst] }
     foreach inst [lsort -unique $drivers] {
-      set name [[$inst getMaster] getName]
-      if {![regexp {^(.*)_(\d+)$} $name -> stem drive] || $drive >= $spares(tap_drive)} continue
-      set master [$db findMaster ${stem}_$spares(tap_drive)]
-      if {$master eq "NULL"} continue
-      $inst swapMaster $master
-      incr resized
       # The clock tree stage's repair took most such gates back to drive 1 or 2 at
-      # 100 MHz (run 86), so gates keep their size. Registers stay free, since the tree
-      # builder stops at a flop under dont_touch, and the repairs left them as they are.
+      # 100 MHz (run 86), and one of drive 2 to drive 1 beside a tap, so gates keep their
+      # size. Registers stay free, since the tree builder stops at a flop under
+      # dont_touch, and the repairs left them as they are.
+      set name [[$inst getMaster] getName]
+      if {[regexp {^(.*)_(\d+)$} $name -> stem drive] && $drive < $spares(error_drive)} {
+        set master [$db findMaster ${stem}_$spares(error_drive)]
+        if {$master ne "NULL"} {
+          $inst swapMaster $master
+          incr resized
+        }
+      }
       if {![is_register $inst]} { $inst setDoNotTouch 1 }
     }
   }
 }
-puts "Spares: $resized drivers of the error nets that the change loads taken to drive $spares(tap_drive)"
+puts "Spares: $resized drivers of the error nets that the change taps taken to drive $spares(error_drive)"
 
 # Legal places, with free sites kept beside every spare
 set_placement_padding -instances [lmap inst $created { $inst getName }] -left $spares(padding) -right $spares(padding)
