@@ -74,7 +74,15 @@ proc without {flops inst} { lsearch -all -inline -exact -not $flops $inst }
 # to its scan_out, so the long way out to its column lies between two flops and not in the port
 # budgets. A chain starts on an ungated flop, the earliest clock, to give scan_in its hold margin.
 set dbu [$block getDbUnitsPerMicron]
-set free_core [lmap inst $core_flops { if {[clock_group $inst] eq "clk_core"} { set inst } else continue }]
+set late {}
+if {$scan(late_heads)} {
+  foreach endpoint [get_fanout -from [get_ports frame_ready] -endpoints_only] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $endpoint]]]
+    if {$inst ne "NULL"} { dict set late $inst 1 }
+  }
+  if {![dict size $late]} { error "no register found in the fan-out of frame_ready" }
+}
+set free_core [lmap inst $core_flops { if {[clock_group $inst] eq "clk_core" && ![dict exists $late $inst]} { set inst } else continue }]
 set firsts {}
 set lasts {}
 for {set chain 0} {$chain < $scan(chains)} {incr chain} {

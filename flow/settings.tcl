@@ -70,6 +70,11 @@ set place(max_layer) met4
 set scan(chains) 8
 # Chain 7 holds the clk_cfg flops, chains 0 to 6 the clk_core flops.
 set scan(cfg_chain) 7
+# No chain starts on a register behind frame_ready where the clock tree gives those a
+# buffer of their own (the 100 MHz grade, flow/cts.tcl): their clock comes late, and at a
+# chain's head the hold repair put 1.75 ns of delay cells after scan_in[4], whose path to
+# the flop then missed setup in the functional mode by 0.016 ns at sign-off.
+set scan(late_heads) [dict get {witney_dan 0 witney_dan_100 1 witney_dan_lanes3 0} $::env(LEVEL)]
 # Bands of the path through a column, in um, inside which flops are grouped by clock gate.
 # About half a column wide, so a group's stitches stay within a square of that size.
 set scan(band) 200.0
