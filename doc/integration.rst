@@ -275,9 +275,9 @@ whose pins it changes, on met1 to met4, so via4 and met5 are the base's too.
 The revision's masks are checked by a layer-by-layer XOR of the two
 revisions' GDS (``make eco-masks``), which fails on any difference below the
 contact to met1 and was seen to fail on a copy of the revision's GDS with one
-cell moved by a site. On the present bases the revisions of runs 103 to 105
+cell moved by a site. On the present bases the revisions of runs 109 to 111
 differ from their bases in mcon, met1, via, met2, via2, met3, via3 and met4
-alone (runs/masks_run103.txt to runs/masks_run105.txt); release 1.5's revisions
+alone (runs/masks_run109.txt to runs/masks_run111.txt); release 1.5's revisions
 differ in mcon to met3 alone (runs/masks_run46.txt to runs/masks_run48.txt).
 
 The chip therefore takes either revision by its metal masks alone: the base
@@ -296,54 +296,53 @@ in edge, layer or position fails the hand-off.
 Figures of the two revisions
 ----------------------------
 
-The figures below come from the bases of runs 103 to 105, laid out for the
-growth rule with the rebuilt growth test from commit 45d6bb2 (runs/runs.rst,
-The growth test rebuilt). They are not a release: the three bases meet every
-target but power with the engine running, and of their anti-windup revisions,
-made on them by the ECO, the 80 MHz one meets every target but power, while
-the 100 MHz one misses setup and the slew limit and the three-lane one the
-slew limit and its power figure (the README's Targets and results). Until the
-revisions are signed off, the chip takes release 1.5, whose revisions hold by
-the first rule. Latency is taken from the clock port to each register's clock
-pin, midway between early and late, and skew is the spread over all registers
-of the clock (the project's clock report, on the flow's extraction). Power and
-IR drop are sign-off's own.
+The figures below come from the bases of runs 109 to 111, laid out from commit
+42e52db with the growth test's taps and the hold groups' inverters (runs/runs.rst,
+Taps, inverters and chain heads). They are not a release: the three bases meet
+every target but power with the engine running, and so do the 80 MHz and
+three-lane anti-windup revisions, while the 100 MHz revision misses setup by
+0.001 ns on one path of the base and its power figure (the README's Targets and
+results). Until every revision is signed off, the chip takes release 1.5, whose
+revisions hold by the first rule. Latency is taken from the clock port to each
+register's clock pin, midway between early and late, and skew is the spread
+over all registers of the clock (the project's clock report, on the flow's
+extraction). Power and IR drop are sign-off's own.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 80 MHz base (run 103)
-     - 100 MHz base (run 104)
-     - Three-lane base (run 105)
+     - 80 MHz base (run 109)
+     - 100 MHz base (run 110)
+     - Three-lane base (run 111)
    * - ``clk_core`` latency (skew), ss_100C_1v60
-     - 3.079 to 3.618 ns (539 ps)
-     - 3.638 to 4.334 ns (696 ps)
-     - 3.473 to 3.877 ns (404 ps)
+     - 3.120 to 3.716 ns (596 ps)
+     - 3.991 to 4.598 ns (608 ps)
+     - 3.497 to 3.848 ns (351 ps)
    * - ``clk_core`` latency (skew), tt_025C_1v80
-     - 1.689 to 1.991 ns (303 ps)
-     - 1.999 to 2.376 ns (377 ps)
-     - 1.907 to 2.096 ns (189 ps)
+     - 1.716 to 2.017 ns (301 ps)
+     - 2.197 to 2.532 ns (335 ps)
+     - 1.914 to 2.098 ns (184 ps)
    * - ``clk_core`` latency (skew), ff_n40C_1v95
-     - 1.124 to 1.310 ns (186 ps)
-     - 1.311 to 1.551 ns (240 ps)
-     - 1.264 to 1.379 ns (116 ps)
+     - 1.138 to 1.331 ns (193 ps)
+     - 1.451 to 1.654 ns (203 ps)
+     - 1.260 to 1.380 ns (119 ps)
    * - ``clk_core`` port registers, farthest from the mean, ss / tt / ff
-     - +217 / +127 / +70 ps
-     - +394 / +231 / +147 ps
-     - -197 / -88 / -51 ps
+     - -166 / -88 / -59 ps
+     - +346 / +205 / +122 ps
+     - -154 / -79 / -48 ps
    * - SRAM clock pins, from the register mean at ss
-     - -198 to +300 ps
-     - -94 to +194 ps
-     - -191 to +92 ps
+     - -489 to +106 ps
+     - -150 to +253 ps
+     - -194 to +49 ps
    * - ``clk_cfg`` mean latency (skew), ss / tt / ff
-     - 0.970 ns (9 ps) / 0.536 ns (9 ps) / 0.361 ns (8 ps)
-     - 1.338 ns (16 ps) / 0.731 ns (13 ps) / 0.484 ns (14 ps)
-     - 1.124 ns (20 ps) / 0.621 ns (14 ps) / 0.418 ns (12 ps)
+     - 0.986 ns (5 ps) / 0.544 ns (8 ps) / 0.366 ns (8 ps)
+     - 1.407 ns (29 ps) / 0.765 ns (9 ps) / 0.510 ns (9 ps)
+     - 1.128 ns (15 ps) / 0.626 ns (11 ps) / 0.421 ns (9 ps)
    * - Power with the engine running (the locked window)
-     - 91.2 mW (estimate)
-     - 116.3 mW (estimate)
-     - 69.0 mW (estimate)
+     - 90.6 mW (estimate)
+     - 116.7 mW (estimate)
+     - 68.4 mW (estimate)
    * - Static IR drop, worst rail
      - 0.15% (2.4 mV, estimate)
      - 0.19% (3.0 mV, estimate)
@@ -351,9 +350,9 @@ IR drop are sign-off's own.
 
 At 100 MHz the 50 registers that ``frame_ready`` reaches take their clock
 through a buffer of their own on each leaf (the specification's Floorplan
-section), so they are the latest of the port registers, up to +394 ps from the
-mean at ss, and the clock's skew at ss is 696 ps. Sign-off's clocks check
-passed with them (run 104).
+section), so they are the latest of the port registers, up to +346 ps from the
+mean at ss, and the clock's skew at ss is 608 ps. Sign-off's clocks check
+passed with them (run 110).
 
 The chip's power budget should take the running figure above, and not a
 figure over the whole workload, which includes the table and channel set-up
@@ -430,18 +429,19 @@ mode that needs nothing else:
   only counts with the built clock trees.
 
 The register is chosen again for every revision and every build, so its name
-may differ between them. On run 103's build the 80 MHz base chose
-``gen_lane[0].u_lane.u_synth.carrier_sum[13]`` for ``clk_core`` (3.374 ns at
-ss, against 3.375 ns) and ``u_cfg_front.req_history[0]`` for ``clk_cfg``
-(0.969 ns, against 0.970 ns). On run 104's build the 100 MHz base chose
-``gen_lane[1].u_lane.u_channel_regs.gen_channel[3].carrier_value[3]`` (3.941
-ns, against 3.940 ns) and ``u_cfg_front.cfg_rdata[2]`` (1.338 ns, the mean).
-On run 105's build the three-lane base chose ``u_output.dac_nuller[2]``
-(3.687 ns, against 3.688 ns) and ``u_cfg_front.armed`` (1.124 ns, the mean).
+may differ between them. On run 109's build the 80 MHz base chose
+``gen_lane[3].u_lane.u_decimator.gen_channel[2].value_q[16]`` for ``clk_core``
+(3.484 ns at ss, against 3.482 ns) and ``u_cfg_front.hold_wdata[25]`` for
+``clk_cfg`` (0.985 ns, against 0.986 ns). On run 110's build the 100 MHz base
+chose ``gen_lane[3].u_lane.u_synth.nuller_sum[3]`` (4.253 ns, against 4.252
+ns) and ``u_cfg_front.cfg_rdata[4]`` (1.405 ns, against 1.407 ns). On run
+111's build the three-lane base chose
+``gen_lane[0].u_lane.u_decimator.gen_channel[3].value_i[25]`` (3.685 ns,
+against 3.684 ns) and ``u_cfg_front.cfg_rdata[30]`` (1.128 ns, the mean).
 Each revision's hand-off on those builds wrote its 16 views and its checks
-passed, the anti-windup revisions' too, although the 100 MHz and three-lane
-revisions do not pass sign-off, and no revision of this work is released, so
-none is for a chip. The driving cells stay in the delivered SDC.
+passed, the anti-windup revisions' too, although the 100 MHz revision does not
+pass sign-off, and no revision of this work is released, so none is for a
+chip. The driving cells stay in the delivered SDC.
 
 ``make handoff`` reads each delivered SDC alone in OpenSTA, from inside the
 hand-off folder, against the delivered netlist, the kit's slow Liberty and

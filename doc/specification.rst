@@ -680,12 +680,12 @@ layout flow counts on the placed netlist:
      - a long new net, such as a lane's clip flag from the output sums, finds a
        buffer every pitch on its way, and a hold repair a delay cell nearby
 
-In all, at 80 MHz, 3,234 spares in 307 groups, with a tie cell for every 12
-tied pins of a group: 790 buffers, 176 inverters, 144 delay cells, 39 flops,
-173 diodes and 1,912 other gates (337 of them xnor2 and 324 a22o), 27,590 um2
-of cells, 5.3% of the standard cell area (run 103). The ECO of run 103 took
-1,978 of the 3,034 that it may take (all but the buffers that hold tie nets),
-the growth tests' 1,440 gates among them.
+In all, at 80 MHz, 3,426 spares in 491 groups, with a tie cell for every 12
+tied pins of a group: 798 buffers, 208 inverters, 144 delay cells, 39 flops,
+173 diodes and 2,064 other gates (389 of them and2, 337 xnor2 and 324 a22o),
+29,502 um2 of cells, 5.7% of the standard cell area (run 109). The ECO of run
+109 took 2,185 of the 3,226 that it may take (all but the buffers that hold tie
+nets), the growth tests' 1,416 gates and the 176 taps among them.
 
 Each spare's inputs are tied by a tie cell of its group and its outputs are
 open, but for the gates of the growth tests and of the gate groups, which are
@@ -724,32 +724,32 @@ The flag gates both operands, so that the test stands still while the nuller
 does not clip. Each error bit comes from a tap beside the gate that drives it,
 an and2 of drive 4 with the flag, and enters the test through a nand2 with the
 flag, which the tap makes redundant but which the base wires into the test.
-The current bits come from the gate groups beside the current registers,
-gated by the flag in an and2 each. The long wires to the test therefore carry
+The current bits come from the gate groups beside the current registers, gated
+by the flag in an and2 each. The long wires to the test therefore carry
 nothing while the flag is clear, and the error nets, which are nets of the
-base's adder, gain one input beside their drivers and no wire. A nor2b and a nand2b of each bit give its carry
-generate and carry-pass, and ``c`` comes from a prefix tree over them: balanced
-trees of a21oi and nand2 levels alternating with o21ai and nor2 levels over
-bits 0 to 15 and 16 to 19, which an a21o of drive 4 joins into ``c``. The low bits of ``X`` are tested for zero without
-carries: two numbers add to zero exactly when their lowest bits are equal and
-each higher pair's sum bit is set exactly when the pair below has a bit set,
-which an xnor2 of the pair's sum bit with the lower pair's carry-pass tests
-for each bit, and nand4, nor3, nor2 and nand2 levels of drive 4 gather the
-tests. The spare plan lays the test out in rows that run left and right in
+base's adder, gain one input beside their drivers and no wire. A nor2b and a
+nand2b of each bit give its carry generate and carry-pass, and ``c`` comes
+from a prefix tree over them: balanced trees of a21oi and nand2 levels
+alternating with o21ai and nor2 levels over bits 0 to 15 and 16 to 19, which
+an a21o of drive 4 joins into ``c``. The low bits of ``X`` are tested for zero
+without carries: two numbers add to zero exactly when their lowest bits are
+equal and each higher pair's sum bit is set exactly when the pair below has a
+bit set, which an xnor2 of the pair's sum bit with the lower pair's carry-pass
+tests for each bit, and nand4, nor3, nor2 and nand2 levels of drive 4 gather
+the tests. The spare plan lays the test out in rows that run left and right in
 turn, each gate by the mean of the bits that reach it, so that each bit's
 gates stand together and each node of the trees between the bits that it
 joins. Each bit's second xnor2 stands beside its first, whose sum bit is the
-later of its inputs. The base
-holds each growth test and gate group as groups of spares already wired among
-themselves, and the change joins only their signals and outputs: with each
-gate taken from the spares and wired by the ECO, the router found no way into
-22 to 40 of the groups' pins at each level. For each half of the component's
-bits, an a22o takes ``c`` with ``H1`` and the inverse of ``c`` with ``H0``
-to hold, and another the inverses of ``H1`` and ``H0`` to pass, each driving
-the half's twelve step gates. The hold group inverts ``c``, ``H1`` and ``H0``
-itself, beside its a22o gates: an inverting gate of drive 4 in the test,
-whose pull-up is weak, carried an inverse 150 to 320 um to over the slew
-limit. The test works beside the adder and does not
+later of its inputs. The base holds each growth test and gate group as groups
+of spares already wired among themselves, and the change joins only their
+signals and outputs: with each gate taken from the spares and wired by the
+ECO, the router found no way into 22 to 40 of the groups' pins at each level.
+For each half of the component's bits, an a22o takes ``c`` with ``H1`` and the
+inverse of ``c`` with ``H0`` to hold, and another the inverses of ``H1`` and
+``H0`` to pass, each driving the half's twelve step gates. The hold group
+inverts ``c``, ``H1`` and ``H0`` itself, beside its a22o gates: an inverting
+gate of drive 4 in the test, whose pull-up is weak, carried an inverse 150 to
+320 um to over the slew limit. The test works beside the adder and does not
 wait for the sum, so the hold is ready before the step value that it gates.
 
 The hold does not go through the base's hold term, whose fan-out the base

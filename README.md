@@ -23,7 +23,7 @@ section).
 ![Routed layout of the three-lane derivative: tables along the north, each frame buffer centred under its table](doc/layout_lanes3.png)
 
 The pictures are the routed layouts of the base revision of the 80 MHz grade
-in run 103, of the 100 MHz grade in run 104 and of the derivative in run 105,
+in run 109, of the 100 MHz grade in run 110 and of the derivative in run 111,
 made by `make readme-picture`, `make readme-picture GRADE=100` and `make
 readme-picture LEVEL=witney_dan_lanes3` from the final DEFs. They show the
 macros, the standard-cell rows in two shades (N and FS) and the signal wires
@@ -32,32 +32,32 @@ because it would cover every wire at this scale.
 
 ## Targets and results
 
-All six levels were laid out again for a third hold rule of the anti-windup
-revision: while the nuller clips, a component holds exactly when its step
-would grow its magnitude (the specification's Anti-windup revision section;
-runs/runs.rst, The growth rule). The base keeps each integrator's error bits as
-named nets, and its spare plan holds each component's growth test, wired among
-itself, beside the error drivers, and gate groups beside the current registers
-that gate the test's operands by the clip flag (the specification's Spare
-cells section; runs/runs.rst, The growth test rebuilt). The present figures
-come from `make signoff SIGNOFF_FLAGS="--record -j 4" THREADS=5`, with
-`GRADE=100` and with `LEVEL=witney_dan_lanes3`, each on a clean checkout of
-commit 45d6bb2 in its own clone and build folder, the three side by side:
-runs 103 (80 MHz), 104 (100 MHz) and 105 (three lanes).
-runs/signoff_run103.txt to runs/signoff_run105.txt hold excerpts of their
+All six levels were laid out again for the anti-windup revision's growth
+test: while the nuller clips, a component holds exactly when its step would
+grow its magnitude (the specification's Anti-windup revision section). The
+base's spare plan holds each component's growth test, wired among itself, a
+tap beside the driver of each error bit that it reads, gate groups beside the
+current registers that gate the test's operands by the clip flag, and hold
+groups that invert the test's carry and holds themselves (the specification's
+Spare cells section; runs/runs.rst, Taps, inverters and chain heads). The
+present figures come from `make signoff SIGNOFF_FLAGS="--record -j 4"
+THREADS=5`, with `GRADE=100` and with `LEVEL=witney_dan_lanes3`, each on a
+clean checkout of commit 42e52db in its own clone and build folder, the three
+side by side: runs 109 (80 MHz), 110 (100 MHz) and 111 (three lanes).
+runs/signoff_run109.txt to runs/signoff_run111.txt hold excerpts of their
 reports.
 
 | Target | Limit, 80 MHz / 100 MHz / three lanes | 80 MHz base | 80 MHz anti-windup | 100 MHz base | 100 MHz anti-windup | Three lanes, base | Three lanes, anti-windup |
 |---|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | OPEN, on the power goal only | OPEN, on the power goal only | OPEN, on the power goal only | OPEN, on setup, slew and the power goal, all pending | OPEN, on the power goal only | FAIL, on slew; open on the power goal |
-| Setup, func and shift, three corners | slack not negative at 12.5 / 10 / 12.5 ns | +0.468 ns | +0.245 ns | +0.067 ns | -0.190 ns, 30 endpoints | +0.677 ns | +0.604 ns |
-| Hold, func and shift, three corners | slack not negative | +0.128 ns | +0.120 ns | +0.116 ns | +0.105 ns | +0.130 ns | +0.131 ns |
-| Slew, capacitance, fanout | sign-off's limits | all met | all met | all met | 5 pins over the slew limit at ss, the worst 1.013 ns | all met | 10 pins over the slew limit at ss, the worst 1.037 ns |
-| Power with the engine running at ss_100C_1v60 (the locked window) | at most 89.0 / 111.0 / 67.0 mW | 91.2 mW, not met | 91.982 mW, not met | 116.3 mW, not met | 117.28 mW, not met | 69.0 mW, not met | 69.6 mW, not met |
+| Sign-off | SIGNOFF PASS | OPEN, on the power goal only | OPEN, on the power goal only | OPEN, on the power goal only | FAIL, on setup; open on the power goal | OPEN, on the power goal only | OPEN, on the power goal only |
+| Setup, func and shift, three corners | slack not negative at 12.5 / 10 / 12.5 ns | +0.457 ns | +0.321 ns | +0.015 ns | -0.001 ns, 1 endpoint | +0.540 ns | +0.526 ns |
+| Hold, func and shift, three corners | slack not negative | +0.126 ns | +0.121 ns | +0.088 ns | +0.092 ns | +0.132 ns | +0.126 ns |
+| Slew, capacitance, fanout | sign-off's limits | all met | all met | all met | all met | all met | all met |
+| Power with the engine running at ss_100C_1v60 (the locked window) | at most 89.0 / 111.0 / 67.0 mW | 90.573 mW, not met | 91.103 mW, not met | 116.70 mW, not met | 117.33 mW, not met | 68.435 mW, not met | 68.841 mW, not met |
 | Latency, ADC pin to DAC pin | at most 13 cycles | 11 cycles | 11 cycles | 11 cycles | 11 cycles | 11 cycles | 11 cycles |
 | Cycles per sample | at most 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 |
-| Cells after synthesis, standard cell area | about 35,000 planned; at most 70,000 / 70,000 / 54,000 | 35,229, 520,770 um2 | 36,200 of the patched RTL; the base's cells | 38,072, 539,720 um2 | 39,745 of the patched RTL; the base's cells | 26,839, 396,010 um2 | 27,461 of the patched RTL; the base's cells |
-| ECO disturbance | at most 250 cells added or moved | - | 0 added, moved or resized; 1,978 of the 3,034 spares that it may take | - | 0 added, moved or resized; 2,016 of 3,050 | - | 0 added, moved or resized; 1,544 of 2,297 |
+| Cells after synthesis, standard cell area | about 35,000 planned; at most 70,000 / 70,000 / 54,000 | 35,229, 520,980 um2 | 36,200 of the patched RTL; the base's cells | 38,072, 542,310 um2 | 39,745 of the patched RTL; the base's cells | 26,839, 396,610 um2 | 27,461 of the patched RTL; the base's cells |
+| ECO disturbance | at most 250 cells added or moved | - | 0 added, moved or resized; 2,185 of the 3,226 spares that it may take | - | 0 added, moved or resized; 2,202 of 3,237 | - | 0 added, moved or resized; 1,697 of 2,441 |
 
 The three bases passed every check but their power goal, and the project's
 own checks passed on them (the scan shift through every chain, the four-state
@@ -66,11 +66,18 @@ running stays above each goal, whose recovery is deferred, and below the
 figures of release 1.5's layouts (91.7, 116.9 and 69.1 mW). The anti-windup
 revisions were made on them by the ECO, metal-only, with no cell added, moved
 or resized, and pass equivalence with the patched RTL, the bench, the
-gate-level bench and the frozen check. The 80 MHz revision meets setup, hold and the slew limit and is open only on its power goal, at 91.982 mW, at most release 1.5's revision's 92.0 mW. The 100 MHz revision misses setup by 0.190 ns on 30 endpoints, the base's adder paths into the integrator state through the step gates that the change adds, and puts 5 inputs of the hold groups over the slew limit (1.013 ns); both items are on the pending list, so its verdict is OPEN, but it is not met. The three-lane revision meets setup and hold but puts 10 hold-group inputs over the slew limit (1.037 ns), which the pending list did not name in run 105 (a row now does), and draws 69.6 mW, above release 1.5's revision's 69.4 mW (runs/runs.rst, Runs 103 to 105). signoff/pending lists
-each open item.
+gate-level bench, the frozen check and the slew, capacitance and fanout
+limits. The 80 MHz and three-lane revisions meet every target but power, each
+below release 1.5's revision's figure (92.0 and 69.4 mW). The 100 MHz revision
+misses setup by 0.001 ns on one endpoint, the base's own worst path from
+`frame_ready` to the stream's data register, which keeps +0.015 ns in the
+base, and draws 117.33 mW, 0.03 mW above release 1.5's revision's 117.3 mW
+(runs/runs.rst, Runs 109 to 111). signoff/pending lists each open item.
 
 Release 1.5 (commit 74bdf30) stays the signed-off release of all six levels,
-with the first hold rule; no release was made from this work.
+with the first hold rule; no release was made from this work, because the
+100 MHz revision does not pass. The last finished layouts of all six levels
+are those of commit 42e52db (runs 109 to 111).
 
 ### Release 1.5's layouts against the running-power window
 
@@ -220,20 +227,23 @@ um2 (505,086).
 
 ## Status
 
-The anti-windup revision's rule was made exact: while the nuller clips, a
+The anti-windup revision's rule is exact: while the nuller clips, a
 component holds exactly when its step would grow its magnitude, and every
-other step is taken. The patched RTL, the specification, the bench's model,
-a new run and a check in every run of the revision follow it, and all of them
-passed at four and three lanes. The growth test that the revisions build from
-spares was rebuilt for speed and for power: gates of drive 2 and 4 in a
-prefix tree and a zero test, beside the error drivers, with both operands
-gated by the clip flag so that it stands still while the nuller does not
-clip. All six levels were laid out again with it and signed off from commit
-45d6bb2 (runs 103 to 105, above). The three bases meet every target but
-power, each below release 1.5's figure. Of the revisions, the 80 MHz one meets every target but power; the 100 MHz one misses setup by 0.190 ns and the slew limit at 5 pins, and the three-lane one misses the slew limit at 10 pins and its power figure (runs 103 to 105). signoff/pending lists
-each item, and release 1.5 stays the signed-off release of all six levels.
-The power goals with the engine running are still open at every level; their
-recovery is deferred.
+other step is taken. The table write that a reset catches stores its own word
+or nothing. The patched RTL, the specification, the bench's model and a check
+in every run of the revision follow the rule, the bench's table reset run
+follows the write, and the layouts of commit 42e52db carry both at all six
+levels (runs 109 to 111, above). The growth test reads the error bits through
+taps gated by the flag beside their drivers, and the hold groups invert its
+carry and holds beside their a22o gates, so that the error nets gain no wire
+and no inverse runs far from a weak gate. The three bases and the 80 MHz and
+three-lane revisions meet every target but power, each below release 1.5's
+figure. The 100 MHz revision misses setup by 0.001 ns on one path of the base
+and its power figure by 0.03 mW. No script or patch of the ECO was set aside:
+the ECO's scripts changed in place, and commit 45d6bb2 runs their earlier form
+(runs 103 to 105). signoff/pending lists each item, and release
+1.5 stays the signed-off release of all six levels. The power goals with the
+engine running are still open at every level; their recovery is deferred.
 
 Release 1.5 is commit 74bdf30: the three-lane derivative of both revisions at
 80 MHz, `witney_dan_lanes3` (base) and `witney_dan_eco_lanes3` (anti-windup
@@ -343,30 +353,27 @@ was reading it (the rebuilt final DEF was byte for byte the same); both passed
 
 Open:
 
-- The 100 MHz anti-windup revision misses setup by 0.190 ns on 30 endpoints
-  (run 104): the step gate after each step value and the growth tests' loads
-  on the error nets cost the base's adder paths into the integrator state more
-  than the 0.5 ns that the base keeps in hand; keeping 0.75 ns in hand brought
-  the base to 117.2 mW, over its figure (runs/runs.rst, The growth test
-  rebuilt). It also puts 5 inputs of the hold groups over the slew limit
-  (1.013 ns), the growth test's carry that a gate of drive 4 carries about 300
-  um.
-- The three-lane revision puts 10 hold-group inputs over the slew limit (1.037
-  ns, run 105), the same carry wire, and draws 69.6 mW against release 1.5's
-  revision's 69.4; with the error drivers of drive 2 (run 102) it drew 68.96
-  mW but put 20 inputs on the error nets over the limit. A buffer on the
-  carry's wire, or error drivers of drive 4 on the far nets alone, are the
-  likely mends; neither was tried.
-- The 80 MHz revision draws 91.982 mW against release 1.5's revision's 92.0,
-  a margin of 0.018 mW.
+- The 100 MHz anti-windup revision misses setup by 0.001 ns (run 110) on the
+  base's worst path, from `frame_ready` to `u_stream.frame_data[15]`, which
+  keeps +0.015 ns in the base: the path's cells are the base's, and the mean
+  clock arrival at ss from which the port budgets count is 15 ps later in the
+  revision (4.267 against 4.252 ns in the hand-off's search for its reference
+  register), a change of the clock wires' extraction among the new wires that
+  was not read further. It draws 117.33 mW, 0.03 mW
+  above release 1.5's revision's 117.3 mW; its base drew 116.70 mW, where a
+  trial's base with another scan chain head drew 115.92 mW (runs/runs.rst,
+  Taps, inverters and chain heads). The power at this level moves by up to
+  0.8 mW between layouts that differ in a few spare or scan cells.
+- The 80 MHz and three-lane revisions draw 91.103 and 68.841 mW against
+  release 1.5's revisions' 92.0 and 69.4 mW.
 - Power with the engine running exceeds the goal at all six levels
   (signoff/pending); its recovery is deferred.
 - The ECO's outcome moves with every base: on this work's trial bases it met
   shorts with held nets, spare pins without a way in, step nets on met4 whose
   branch found no old pin or that break the antenna rule once their driver
   moves, far spares, state gates of their own, and nets of the base that the
-  change loads over the slew limit; each is mended in the flow, where runs 103
-  to 105 made all three revisions, and the next base may show another.
+  change loads over the slew limit; each is mended in the flow, where runs 109
+  to 111 made all three revisions, and the next base may show another.
 - The ECO's finish judges the nets of the base that the change loads on the
   flow's extraction, which read 5% above sign-off's on two nets of the
   three-lane revision (1.033 against 0.981 ns) and 1% below it on one of the
@@ -383,11 +390,12 @@ Open:
 - The bench sizes its amplitude history for 16 channel addresses at every
   lane count, because the simulator mis-indexes an array of queues whose size
   is not a power of two.
-- The 100 MHz base closes with +0.067 ns of setup slack at sign-off (run 104),
-  the paths from `frame_ready` to the stream's registers among the worst. Those
+- The 100 MHz base closes with +0.015 ns of setup slack at sign-off (run 110),
+  on the paths from `frame_ready` to the stream's registers. Those
   registers take their clock through a clkbuf_8 of their own on each leaf,
   0.24 to 0.34 ns after their leaf's other sinks, which makes them the latest
-  port registers (+394 ps from the mean at ss in run 104) and leaves the paths from them
+  port registers (+346 ps from the mean at ss in run 110), keeps them off the
+  scan chains' heads, and leaves the paths from them
   to the frame pins +0.51 ns on the flow's extraction (run 97). Without the buffers the
   same paths missed by 0.10 ns (run 92): they take about 1.7 ns through ten
   cells after the port buffer and 0.67 ns of setup, and about 0.4 ns of their
