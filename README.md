@@ -358,8 +358,11 @@ Open:
   keeps +0.015 ns in the base: the path's cells are the base's, and the mean
   clock arrival at ss from which the port budgets count is 15 ps later in the
   revision (4.267 against 4.252 ns in the hand-off's search for its reference
-  register), a change of the clock wires' extraction among the new wires that
-  was not read further. It draws 117.33 mW, 0.03 mW
+  register). The clock wires are the base's, but the revision's new wires run
+  beside them and add 0.42 pF to the clock nets on the flow's extraction, so
+  the registers' clock arrives 12 ps later on average (up to 46 ps in lane 1's
+  integrator). Keeping the change's wires off the tracks beside the clock
+  wires was not tried. It draws 117.33 mW, 0.03 mW
   above release 1.5's revision's 117.3 mW; its base drew 116.70 mW, where a
   trial's base with another scan chain head drew 115.92 mW (runs/runs.rst,
   Taps, inverters and chain heads). The power at this level moves by up to
